@@ -1,0 +1,111 @@
+=============
+Design review
+=============
+
+Before any design work, the first draft of the specification was reviewed by
+reviewers who had no part in it and were given only the requirements and that
+draft. They worked concrete cases through it and reported only the faults that
+they could show with a failing case. Every fix below is in the specification
+and the interface description.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - With two reset stages, the pin is sampled high and the SMs, which
+       share it, send in the next cycle. The input register takes that flit
+       while still in reset, so the flit and its credit are lost, N-1 per port
+       and class for N stages.
+     - high
+     - One sampling register per pin and a buffered fan-out timed as a
+       single-cycle path. Input registers qualify the valid with the pin.
+     - Runs reset_core and reset_cfg
+   * - DR-2
+     - Seven SMs send to SM 0 every cycle. With escape offered first at the
+       inputs and taken first at the outputs, no normal head is offered again,
+       and 124 flits per port wait as long as the load lasts.
+     - high
+     - Each input offers a VC whose head can be granted now, alternating when
+       both can. Outputs still take escape first.
+     - Runs workload (maximum flit age, counts per class and VC), hotspot and
+       cyclic
+   * - DR-3
+     - An escape head for an output with no credit blocks a normal head that
+       could go. With an initial escape response credit of 1, an escape atomic
+       never meets the rule of 2. With 2, ordinary responses take every
+       returning credit and the atomic waits without bound.
+     - high
+     - Inputs offer only heads that can be granted now. Ordinary responses to
+       (i, v) are held while an atomic waits on it. An initial response credit
+       below 2 is refused.
+     - Runs atomic and config, the Murphi models' deadlock check
+   * - DR-4
+     - SM 2's normal atomic reserves a normal response credit, and SM 5
+       answers on escape. The reservation is never released, and after four
+       such results every normal response VC toward SM 2 blocks.
+     - high
+     - A result is matched to a reservation on either VC, the same VC first,
+       and delivered on the reserved VC. Targets answer on the request's VC,
+       and the testbench's SMs never fall back for results.
+     - Run atomic (results on the other VC, all reservations and credits back
+       at their initial values after the drain), the Murphi message model
+   * - DR-5
+     - A tail pointer behind a clock gate enabled by accepted flits gets no
+       edge while ``rst_core_n`` is low. It is X at power-on and keeps its old
+       value after a reset, replaying stale flits. Configuration registers
+       miss ``rst_cfg_n`` the same way.
+     - medium
+     - Every gated bank with a reset value has the reset in its gate's
+       enable.
+     - Four-state reset simulation from X and after a scan load, run
+       reset_core
+   * - DR-6
+     - A 50 um west strip left 5,674 um2 beside the SRAMs for about
+       4,540 um2 of slice cells (80 %, 97 % at RSP_DEPTH 6). A 540 um2 south
+       band had to hold about 710 um2 of configuration and counters.
+     - high
+     - West strip 70 um, spine 30 um, east strip 20 um. Configuration and
+       counters get 1,500 um2 at the south end of the spine, and port
+       counters sit with their ports.
+     - Density map of the first placement, utilization script by region
+   * - DR-7
+     - 1,024 bits cross every horizontal cut. A 45 um spine on M5 to M7 gave
+       820 tracks, since M6 is horizontal. Moving them to M3 and M5 would add
+       the kit update's 10 % capacitance and strain the ECO budget.
+     - medium
+     - Vertical buses on M5 and M7 over x = 40 to 100 um (about 2,200
+       tracks). The crossbar cycle keeps margin, and long paths are timed with
+       the updated extraction rules from the first routed build.
+     - Global-route overflow map at the first placement, first routed build
+       timed with the updated rules
+   * - DR-8
+     - The IR budget was 3 % of 0.7 V (21 mV). At SS the limit is 3 % of
+       0.63 V (18.9 mV), so a grid at 20 mV would have passed the draft and
+       failed the requirement.
+     - medium
+     - IR drop is judged at SS, 18.9 mV per rail, each SRAM at 2 mW.
+     - Sign-off power and ir checks
+   * - DR-9
+     - Our three cycles were added to the SM's four, so a response stream
+       carried RSP_DEPTH/7 flit per cycle (0.43 at depth 3) instead of
+       RSP_DEPTH/4.
+     - medium
+     - The loop is four cycles in all. Ours is held to three and the SM
+       takes the fourth. The depth is chosen only where the throughput holds.
+     - Runs stream (RSP_DEPTH/4 from one SM on one VC) and workload
+   * - DR-10
+     - 300 ps of insertion taken off the east output budget leaves 205 ps.
+     - not accepted
+     - Port budgets count from the mean clock arrival at the port registers,
+       so the insertion cancels and only their spread counts. Every port
+       register sits beside its pins behind one buffer.
+     - Sign-off sdc, slack and clocks checks on the port paths
+
+The review also corrected two figures, which the specification now uses: the
+SRAM has 210 signal pins at a 0.144 um pitch, and the south edge has 143 pins.

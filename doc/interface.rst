@@ -1,0 +1,659 @@
+========================
+Padstow-DSMC interface
+========================
+
+This is what the SMs and the chip see at the ports of ``dsmc``. Each SM has a
+west port, on which it sends requests and responses into the block and gets
+credits back, and an east port, on which the block delivers flits to it and
+takes its credits. The chip configures the block over AXI4-Lite on the south
+edge.
+
+SM n (0 to 7) owns bits [64n+63:64n] of a flit bus, bit [n] of a valid or VC
+bus, and bits [2n+1:2n] of a credit bus, where bit 2n is the normal VC and bit
+2n+1 the escape VC. A VC tag of 1 means escape.
+
+Edges are rising edges of the port's clock. A value "at edge k" is captured by
+a register at that edge, so an input at edge k is driven in the cycle before
+it, and an output loaded at edge k is seen by the receiver at edge k+1. The
+port budgets are given in the specification, section Timing budgets.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 21 7 6 7 9 50
+
+   * - Port
+     - Width
+     - Dir
+     - Edge
+     - Clock
+     - Meaning
+   * - ``west_req_valid``
+     - 8
+     - in
+     - west
+     - clk_core
+     - SM n offers a request flit at this edge
+   * - ``west_req_vc``
+     - 8
+     - in
+     - west
+     - clk_core
+     - VC of that flit
+   * - ``west_req_flit``
+     - 512
+     - in
+     - west
+     - clk_core
+     - The request flit
+   * - ``west_rsp_valid``
+     - 8
+     - in
+     - west
+     - clk_core
+     - SM n offers a response flit at this edge
+   * - ``west_rsp_vc``
+     - 8
+     - in
+     - west
+     - clk_core
+     - VC of that flit
+   * - ``west_rsp_flit``
+     - 512
+     - in
+     - west
+     - clk_core
+     - The response flit
+   * - ``west_req_credit``
+     - 16
+     - out
+     - west
+     - clk_core
+     - One request credit returned to SM n for VC v per cycle high
+   * - ``west_rsp_credit``
+     - 16
+     - out
+     - west
+     - clk_core
+     - One response credit returned to SM n for VC v per cycle high
+   * - ``east_req_valid``
+     - 8
+     - out
+     - east
+     - clk_core
+     - A request flit is delivered to SM n
+   * - ``east_req_vc``
+     - 8
+     - out
+     - east
+     - clk_core
+     - VC of the delivered flit
+   * - ``east_req_flit``
+     - 512
+     - out
+     - east
+     - clk_core
+     - The delivered request flit
+   * - ``east_rsp_valid``
+     - 8
+     - out
+     - east
+     - clk_core
+     - A response flit is delivered to SM n
+   * - ``east_rsp_vc``
+     - 8
+     - out
+     - east
+     - clk_core
+     - VC of the delivered flit
+   * - ``east_rsp_flit``
+     - 512
+     - out
+     - east
+     - clk_core
+     - The delivered response flit
+   * - ``east_req_credit``
+     - 16
+     - in
+     - east
+     - clk_core
+     - SM n frees one request entry of VC v per cycle high
+   * - ``east_rsp_credit``
+     - 16
+     - in
+     - east
+     - clk_core
+     - SM n frees one response entry of VC v per cycle high
+   * - ``cfg_awvalid``, ``cfg_awready``
+     - 1, 1
+     - in, out
+     - south
+     - clk_cfg
+     - Write address handshake
+   * - ``cfg_awaddr``
+     - 12
+     - in
+     - south
+     - clk_cfg
+     - Write byte address
+   * - ``cfg_wvalid``, ``cfg_wready``
+     - 1, 1
+     - in, out
+     - south
+     - clk_cfg
+     - Write data handshake
+   * - ``cfg_wdata``
+     - 32
+     - in
+     - south
+     - clk_cfg
+     - Write data
+   * - ``cfg_wstrb``
+     - 4
+     - in
+     - south
+     - clk_cfg
+     - Byte strobes, only bit 0 is used
+   * - ``cfg_bvalid``, ``cfg_bready``
+     - 1, 1
+     - out, in
+     - south
+     - clk_cfg
+     - Write response handshake
+   * - ``cfg_bresp``
+     - 2
+     - out
+     - south
+     - clk_cfg
+     - Write response code
+   * - ``cfg_arvalid``, ``cfg_arready``
+     - 1, 1
+     - in, out
+     - south
+     - clk_cfg
+     - Read address handshake
+   * - ``cfg_araddr``
+     - 12
+     - in
+     - south
+     - clk_cfg
+     - Read byte address
+   * - ``cfg_rvalid``, ``cfg_rready``
+     - 1, 1
+     - out, in
+     - south
+     - clk_cfg
+     - Read data handshake
+   * - ``cfg_rdata``
+     - 32
+     - out
+     - south
+     - clk_cfg
+     - Read data
+   * - ``cfg_rresp``
+     - 2
+     - out
+     - south
+     - clk_cfg
+     - Read response code
+   * - ``clk_core``
+     - 1
+     - in
+     - south
+     -
+     - 1.0 GHz core clock
+   * - ``clk_cfg``
+     - 1
+     - in
+     - south
+     -
+     - 500 MHz, clk_core divided by two, rising edges aligned
+   * - ``rst_core_n``
+     - 1
+     - in
+     - south
+     - clk_core
+     - Synchronous reset of the traffic logic and counters, active low
+   * - ``rst_cfg_n``
+     - 1
+     - in
+     - south
+     - clk_cfg
+     - Synchronous reset of the AXI slave and registers, active low
+   * - ``scan_en``
+     - 1
+     - in
+     - south
+     -
+     - Shift enable, also opens every clock gate. Held at 0 in function.
+   * - ``scan_in``
+     - 16
+     - in
+     - south
+     - see note
+     - Chain inputs
+   * - ``scan_out``
+     - 16
+     - out
+     - south
+     - see note
+     - Chain outputs
+
+Chain 15 is clocked by clk_cfg and chains 0 to 14 by clk_core.
+
+Flit format
+===========
+
+Every flit is 64 bits. The block reads only the destination and opcode bit 57,
+and passes every bit unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Bits
+     - Request
+     - Response
+   * - 63:61
+     - Destination SM
+     - Destination SM (the requester)
+   * - 60:58
+     - Source SM
+     - Source SM
+   * - 57:54
+     - Opcode, bit 57 set for the eight atomics
+     - Opcode, bit 57 set for an atomic result
+   * - 53:48
+     - Tag
+     - Tag
+   * - 47:32
+     - Word address
+     - Status
+   * - 31:0
+     - Data
+     - Data
+
+A flit is sent to its destination's east port, in the same class. An SM must
+put its own number in the source field of a request, because the target
+addresses the answer by it and the block matches an atomic result to the
+reservation that the requester's port made.
+
+Credits
+=======
+
+Every credit is a pulse of one cycle on one bit, and each cycle that the bit is
+high returns one credit. An SM may present a flit on a class and VC only while
+it holds a credit for it, and each flit presented at an edge at which
+``rst_core_n`` is high uses one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Credit
+     - Count after each core reset
+     - Returned
+   * - West request, SM n
+     - ESC_SIZE[n] on escape, 128 - ESC_SIZE[n] on normal
+     - When the block reads the flit out of its SRAM. For a flit at edge 0
+       in an idle slice the pulse is loaded at edge 3.
+   * - West response, SM n
+     - RSP_DEPTH on each VC (INFO[7:0])
+     - When the flit is granted. Uncontended, the pulse is loaded at edge 3.
+   * - East request, SM n
+     - REQ_CREDIT_NORMAL and REQ_CREDIT_ESCAPE
+     - The SM pulses ``east_req_credit[2n+v]`` when it frees an entry
+   * - East response, SM n
+     - RSP_CREDIT_NORMAL and RSP_CREDIT_ESCAPE
+     - The SM pulses ``east_rsp_credit[2n+v]`` when it frees an entry
+
+The counts in force are the values that the registers hold just before the
+clk_core edge at which ``rst_core_n`` is first sampled high (section Resets).
+The block gives the initial west credits no pulses, so the SMs load the same
+values at the same reset. An SM must be able to receive as many flits on each
+class and VC as the block's initial east credits for it.
+
+An east credit pulse at edge 0 can be used by a grant at edge 2, and the flit
+that uses it is loaded into the east output register at edge 4. The block's
+east counters are 8 bits and saturate at 255.
+
+Deliveries have no ready. An east valid high at an edge is one flit delivered,
+and the SM must take it, which it can because the block held its credit.
+
+VCs and atomics
+===============
+
+A request is delivered on the VC on which it arrived. So is a response, except
+an atomic result, which is delivered on the VC of its reservation. Flits of one
+west port, class and VC reach each east port in the order in which they
+arrived. Nothing else is ordered.
+
+An atomic request (bit 57 set) from SM i on VC v is granted only while the
+block's response counter for east port i on VC v holds at least 2. The grant
+reserves one of those credits for the result. While such an atomic waits, the
+block holds ordinary responses to SM i on VC v.
+
+The target must return an atomic result with bit 57 set, on the request's VC,
+and must never fall back to the other VC for it. The block matches a result to
+a reservation of its destination on the same VC first and otherwise on the
+other VC, and delivers it on the reserved VC without a credit check. The result
+still uses a west response credit of its sender.
+
+Registers
+=========
+
+The slave has a 12-bit byte address and 32-bit data. Address bits [1:0] are
+ignored. Bits [31:8] of the read-write registers are ignored on a write and
+read as 0, and every range check looks at bits [7:0] alone. All fields are in
+byte 0, so a write with ``cfg_wstrb[0]`` at 0 changes nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 20 9 9 31 18
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+     - Errors
+   * - 0x000
+     - INFO
+     - RO
+     - 0x0000_08nn
+     - [7:0] RSP_DEPTH, [15:8] port count (8)
+     - Write: SLVERR
+   * - 0x004
+     - CTRL
+     - WO, reads 0
+     - 0
+     - [0] CLEAR: writing 1 clears every event counter
+     -
+   * - 0x020 + 4p, p = 0 to 7
+     - ESC_SIZE[p]
+     - RW
+     - 16
+     - [7:0] escape VC's share of port p's 128 request entries, 0 to 128.
+       The normal VC gets the rest.
+     - Write of 129 to 255: SLVERR, value kept
+   * - 0x040
+     - REQ_CREDIT_NORMAL
+     - RW
+     - 8
+     - [7:0] initial request credits of every east port, normal VC,
+       0 to 255
+     -
+   * - 0x044
+     - REQ_CREDIT_ESCAPE
+     - RW
+     - 8
+     - [7:0] the same for the escape VC
+     -
+   * - 0x048
+     - RSP_CREDIT_NORMAL
+     - RW
+     - 8
+     - [7:0] initial response credits of every east port, normal VC,
+       2 to 255
+     - Write of 0 or 1: SLVERR, value kept
+   * - 0x04C
+     - RSP_CREDIT_ESCAPE
+     - RW
+     - 8
+     - [7:0] the same for the escape VC
+     - Write of 0 or 1: SLVERR, value kept
+   * - 0x100 + 8p + 4c
+     - ACCEPTED[p][c]
+     - RO
+     - 0
+     - [31:0] flits accepted at west port p, class c (0 request,
+       1 response)
+     - Write: SLVERR
+   * - 0x180 + 8p + 4c
+     - DELIVERED[p][c]
+     - RO
+     - 0
+     - [31:0] flits delivered at east port p, class c
+     - Write: SLVERR
+   * - 0x200 + 4c
+     - CREDIT_WAIT[c]
+     - RO
+     - 0
+     - [31:0] cycles in which at least one head of class c waited only for
+       a credit or for the rule of 2, or was held for an atomic
+     - Write: SLVERR
+   * - 0x210
+     - PROTOCOL_ERRORS
+     - RO
+     - 0
+     - [31:0] atomic results granted with no reservation on either VC
+     - Write: SLVERR
+
+Every other address returns DECERR, with read data 0, and a write to it changes
+nothing. In INFO, nn is RSP_DEPTH, so INFO reads 0x0000_0804 at the default
+depth. The counters are 32 bits and wrap. A flit is counted in ACCEPTED when
+the block takes it into its VC's buffer, so a dropped flit is not counted, and
+in DELIVERED when the east output register is loaded with it. A write of 0x100
+to ESC_SIZE[p] is a write of 0, because only bits [7:0] count.
+
+A write is checked in this order, and the first rule that applies gives the
+response: an unmapped address gives DECERR, a read-only register gives SLVERR,
+``cfg_wstrb[0]`` at 0 gives OKAY with no change, a value out of range gives
+SLVERR with the old value kept, and anything else is written with OKAY. Reads
+of mapped addresses give OKAY.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Response
+     - Code
+     - When
+   * - OKAY
+     - 2'b00
+     - The access was done, or a write with ``cfg_wstrb[0]`` at 0
+   * - SLVERR
+     - 2'b10
+     - A write to a read-only register, or a value out of range
+   * - DECERR
+     - 2'b11
+     - An unmapped address
+
+AXI4-Lite behaviour
+===================
+
+The slave handles one write and one read at a time, and the two are
+independent. AW and W are accepted in either order or together. ``cfg_awready``
+is high at every edge at which no write address is held and no write response
+is waiting, and ``cfg_wready`` likewise for write data. The write is performed
+at the edge after both are held, and ``cfg_bvalid`` rises with it and holds
+with ``cfg_bresp`` until the B handshake. The readies rise again at the edge
+after the B handshake.
+
+``cfg_arready`` is high at every edge at which no read is pending. A read
+returns the value that the register holds just before its AR handshake edge A.
+``cfg_rdata``, ``cfg_rresp`` and ``cfg_rvalid`` are loaded at edge A+1 and held
+until the R handshake, and ``cfg_arready`` rises again at the edge after it.
+
+For example, with AW and W both presented at edge c and ``cfg_bready`` held
+high, the write is performed at c+1, the B handshake is at c+2, and the next
+write can be taken at c+3. A read with its AR handshake at edge A and
+``cfg_rready`` high completes at A+2, and the next AR can be taken at A+3.
+
+Resets
+======
+
+Each reset is synchronous and active low on its own clock, and either may be
+asserted alone. Below, E is the first edge at which the pin is sampled low and
+H the first edge after it at which the pin is sampled high. A pulse of one
+cycle (H = E+1) is enough.
+
+Core reset
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - clk_core edge
+     - At the pins
+   * - E to H-1
+     - West flits and east credits offered at these edges are ignored
+   * - E+1 to H+1
+     - The SMs sample every ``west_*_credit`` and ``east_*_valid`` bit as 0
+   * - H, H+1, ...
+     - West flits and east credits are accepted again. A flit presented at H
+       or at H+1 is taken.
+   * - H+2
+     - The first edge at which an SM can see a credit or a delivery
+
+All traffic state is cleared. Flits accepted before E are never delivered, and
+their credits are not returned, because the SMs reset their own counts with the
+same pin. The event counters read 0 from the clk_core edge after E until they
+count again after H. The configuration registers and the AXI side carry on, and
+the block's working copies of the sizes and credits load from the registers at
+every edge from E+1 to H. A write performed at a clk_cfg edge before H is in
+force after the reset, and one performed at H or later waits for the next core
+reset.
+
+Configuration reset
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - clk_cfg edge
+     - At the pins
+   * - E to H-1
+     - No AXI handshake counts
+   * - E+1 to H
+     - ``cfg_awready``, ``cfg_wready`` and ``cfg_arready`` are sampled 0
+   * - E+1 to H+1
+     - ``cfg_bvalid`` and ``cfg_rvalid`` are sampled 0
+   * - H+1
+     - The readies are 1, so an access presented in the first cycle after
+       the reset is taken at H+1
+
+A transaction whose response was not handshaken before E is dropped with no
+response, and the master must abandon it. The registers hold their reset values
+from edge E+1. Traffic goes on with the working copies already loaded, and the
+defaults only come into force at the next core reset. The event counters keep
+counting.
+
+When requests meet
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 33 67
+
+   * - Case
+     - Outcome
+   * - AXI read and write of one register
+     - A read whose AR handshake is at the edge at which the write is
+       performed returns the old value. A write performed at an earlier edge
+       is seen.
+   * - AXI read and write of different registers
+     - Independent, and either may finish first
+   * - Counter read in the cycle it counts
+     - The value is the count held at some clk_core edge from the AR
+       handshake to the rise of ``cfg_rvalid``. Whether an event near the
+       handshake is included is free.
+   * - CLEAR while counting
+     - Every counter is held at 0 for the two clk_core cycles of the clk_cfg
+       cycle after the write, and events in those cycles are lost. A read
+       overlapping the clear may return the old count or 0.
+   * - Two inputs for one output, one class
+     - An escape offer beats a normal one. Within a VC the output takes
+       inputs in round robin, starting after its last winner. The loser keeps
+       its head and offers again.
+   * - One input with both VCs grantable
+     - The input offers the VC named by its pointer, then the other one the
+       next time both can go
+   * - Two classes for one east port
+     - Separate crossbars, so both are delivered in the same cycle
+   * - Atomic and ordinary response for one response credit of (i, v)
+     - With the counter at 2 or more, both are granted at one edge. Below 2
+       the atomic waits and ordinary responses to (i, v) are held until the
+       counter reaches 2. At 0 both wait.
+   * - East credit and a grant on one counter at one edge
+     - Both apply
+   * - Atomic result on the other VC
+     - Matched to the requester's reservation on the same VC first, else on
+       the other VC, and delivered on the reserved VC with no credit check
+   * - Atomic result with no reservation on either VC
+     - Treated as an ordinary response on its own VC, needing a credit and
+       subject to holds, and PROTOCOL_ERRORS counts it when it is granted
+   * - Flit sent without a credit
+     - If its VC has no free entry, the flit is dropped, not counted in
+       ACCEPTED, and no credit is returned for it
+   * - Credit returned beyond 255
+     - The counter stays at 255 and the extra credit is lost
+   * - Configuration written while traffic runs
+     - The registers change at once, and traffic keeps the working copies
+       until the next core reset. INFO and the counters are not affected.
+   * - ESC_SIZE of 0
+     - The escape VC has no entries and its SM gets no escape request
+       credits. Escape requests from that port are dropped as sent without a
+       credit, and the port loses the escape VC's protection against cyclic
+       waits.
+   * - ESC_SIZE of 128
+     - The normal VC has no entries and all requests from that port go on
+       the escape VC
+   * - Initial request credit of 0
+     - That VC carries no requests until the SM returns credits by pulses
+   * - Initial response credit of 0 or 1
+     - Refused with SLVERR, the old value stays
+   * - Both resets together
+     - Each domain behaves as above. The working copies load what the
+       registers hold at H, which is the defaults unless a write is performed
+       between the end of the configuration reset and H.
+
+Bench figures
+=============
+
+The testbench prints each figure as ``FIGURE name N``. It samples the outputs,
+so it sees a load of the east output register one edge later and subtracts that
+edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 12 48 15
+
+   * - Figure
+     - Run
+     - Definition
+     - Limit
+   * - ``flit_rate_permille``
+     - workload
+     - For each class, flits delivered per east port per 1,000 cycles,
+       averaged over the eight ports over the measuring window. The lower of
+       the two classes is printed.
+     - at least 500
+   * - ``request_latency_cycles``
+     - latency
+     - For a request flit into an idle block with credits available, the
+       edge at which the east output register is loaded with it less the
+       edge at which the west input register took it. The largest over the
+       run is printed. The design gives 6.
+     - at most 8
+   * - ``credit_grant_cycles``
+     - latency
+     - For a head that waits only for one east credit, the edge at which its
+       east valid is loaded, less the edge at which the credit pulse was
+       captured, less 2 for the two edges from grant to east output register.
+       The design gives 2.
+     - at most 5
+
+In the workload run every SM is always ready in both classes and picks each
+flit's destination uniformly from all eight SMs. It sends on the normal VC and
+falls back to the escape VC when the normal one has no credit, except for
+atomic results, which never fall back. Requests include atomics. Responses are
+sent independently of the requests, except that each atomic request delivered
+is answered by one atomic result on its VC. An SM model that sees a delivery at
+edge k drives its credit so that the block captures it at edge k+1. The
+measuring window starts after at least 500 cycles of load and lasts at least
+2,000 cycles.
