@@ -109,3 +109,62 @@ and the interface description.
 
 The review also corrected two figures, which the specification now uses: the
 SRAM has 210 signal pins at a 0.144 um pitch, and the south edge has 143 pins.
+
+Findings during the design
+==========================
+
+Four more faults turned up after the review, while the units, the bench and
+the documents were written. Each changes the architecture, so each is listed
+here with the case that showed it and the run that now covers it. They have
+not yet been through a review by people outside the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-11
+     - Response credits of 2 on (d, v). One atomic from d is granted, so the
+       count is 1 with one credit reserved. The next atomic from d waits and
+       holds ordinary responses to (d, v). The result that would free the
+       reservation sits behind a held response, so the count never reaches 2
+       and nothing moves. Found by a random test of the centre units against
+       a cycle model, at initial credits of 2 and 3.
+     - high
+     - Ordinary responses to (d, v) are held only while nothing is reserved
+       on (d, v). No new reservation on (d, v) can be made while the atomic
+       waits, so the count climbs back once the results arrive.
+     - Run atomic (credits of 2, saturated response class), the allocator
+       model's deadlock check
+   * - DR-12
+     - Seven SMs to one. Each input alternated its own VC pointer, so the
+       inputs drifted out of phase and in every cycle some input offered
+       escape. The output takes escape first, so the normal VC toward the hot
+       spot delivered nothing for 250 cycles in the bench's hotspot run.
+     - high
+     - One turn bit serves every input and toggles every cycle, so in the
+       normal turn every input that holds both VCs offers normal at once.
+       Escape keeps its fixed priority at the output.
+     - Run hotspot (both VCs move), run workload (maximum flit age)
+   * - DR-13
+     - A one-cycle pulse on rst_core_n. The output registers were qualified by
+       the pin alone, so at the edge where the pin is first sampled high they
+       took a credit or a valid computed from the state before the reset,
+       and the SMs, already out of reset, would count it.
+     - high
+     - West credit, east valid, bvalid and rvalid registers take both the pin
+       and the domain's reset register.
+     - Runs reset_core and reset_cfg
+   * - DR-14
+     - Each output's band needs 1,024 horizontal taps into its two
+       multiplexers, but M4 and M6 give only about 820 tracks across a
+       22.5 um band, fewer under the grid straps.
+     - medium
+     - The multiplexers' first levels are placed over the vertical buses in
+       the output's band, so fewer bits travel east. The placer does this
+       from the netlist, with no guide.
+     - Global-route overflow map by region at the first placement
