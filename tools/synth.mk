@@ -35,7 +35,16 @@ syn_run = $(SYN_PIN) gatesyn tools/synth.tcl \
 
 synth: $(SYN_NETLIST)
 
-$(SYN_NETLIST): $(SYN_RTL) $(SYN_SDC) tools/synth.tcl tools/synth.mk design.json
+# The sum of the inputs' content is rewritten only when it changes, so a newer
+# date alone never redoes synthesis.
+SYN_INPUTS := $(SYN_RTL) $(SYN_SDC) tools/synth.tcl tools/synth.mk design.json
+
+$(SYN_DIR)/synth.sum: $(SYN_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@{ gatesyn --version; sha256sum $(SYN_INPUTS); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SYN_NETLIST): $(SYN_DIR)/synth.sum
 	@mkdir -p $(SYN_DIR)
 	rm -rf $@ $(SYN_DIR)/stages
 	$(call syn_run,$(SYN_DIR),$@)
