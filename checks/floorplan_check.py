@@ -1,0 +1,415 @@
+#!/usr/bin/env python3
+"""Hold a placed DEF and the layout settings to the floorplan and scan targets."""
+
+import argparse
+import os
+import re
+import sys
+import tomllib
+from collections import defaultdict
+from pathlib import Path
+
+LEF_FILES = ["asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef",
+             "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeregfile_128x64.lef"]
+LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
+UTILIZATION_TOLERANCE = 0.02
+ASPECT_TOLERANCE = 0.02
+
+
+def read_settings(path):
+    settings = {}
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"set\s+(\w+)\s+(.*?)\s*$", line)
+        if not match or match.group(2).endswith("{"):
+            continue
+        value = match.group(2)
+        if value.startswith("{") and value.endswith("}"):
+            value = value[1:-1]
+        settings[match.group(1)] = value
+    return settings
+
+
+def read_lef_sizes(platform):
+    sizes = {}
+    for name in LEF_FILES:
+        text = (platform / "lef" / name).read_text()
+        for macro, width, height in re.findall(
+                r"MACRO\s+(\S+).*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.S):
+            sizes[macro] = (float(width), float(height))
+    return sizes
+
+
+class Def:
+    def __init__(self, path):
+        text = Path(path).read_text()
+        self.units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+        die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+        self.die = [int(v) / self.units for v in die.groups()]
+        self.rows = []
+        for x, y, orient, count, step in re.findall(
+                r"^ROW \S+ \S+ (-?\d+) (-?\d+) (\S+) DO (\d+) BY 1 STEP (\d+) 0", text, re.M):
+            x0, y0 = int(x) / self.units, int(y) / self.units
+            self.rows.append((x0, y0, x0 + int(count) * int(step) / self.units))
+        self.components = {}
+        section = self.section(text, "COMPONENTS")
+        for name, master, rest in re.findall(r"- (\S+) (\S+)([^;]*);", section):
+            place = re.search(r"\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", rest)
+            if place:
+                location = (int(place.group(1)) / self.units, int(place.group(2)) / self.units)
+                self.components[name] = (master, location, place.group(3))
+            else:
+                self.components[name] = (master, None, None)
+        self.pins = {}
+        section = self.section(text, "PINS")
+        for name, rest in re.findall(r"- (\S+) \+ NET \S+([^;]*);", section):
+            layer = re.search(r"\+ LAYER (\S+)", rest)
+            place = re.search(r"\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", rest)
+            special = "+ SPECIAL" in rest
+            if place and not special:
+                self.pins[name] = (layer.group(1), int(place.group(1)) / self.units,
+                                   int(place.group(2)) / self.units)
+        self.nets = {}
+        self.wire_layers = set()
+        section = self.section(text, "NETS")
+        for name, rest, _ in re.findall(r"- (\S+)((?:\s+\( [^)]* \))*)([^;]*);", section):
+            self.nets[name] = re.findall(r"\( (\S+) (\S+) \)", rest)
+        for layer in re.findall(r"(?:ROUTED|NEW) (M\d)", section):
+            self.wire_layers.add(layer)
+
+    @staticmethod
+    def section(text, name):
+        start = text.find("\n" + name + " ")
+        if start < 0:
+            return ""
+        return text[start:text.index("\nEND " + name, start)]
+
+
+class Report:
+    def __init__(self):
+        self.failed = []
+
+    def check(self, name, ok, detail):
+        print(f"{'PASS' if ok else 'FAIL'}  {name:22s} {detail}")
+        if not ok:
+            self.failed.append(name)
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def size(sizes, master, orient):
+    width, height = sizes[master]
+    if orient in ("E", "W", "FE", "FW"):
+        return height, width
+    return width, height
+
+
+def utilization(layout, sizes):
+    """Cells, taps and macros over the core, the core being the rows' outline."""
+    heights = sorted({row[1] for row in layout.rows})
+    row_height = min(b - a for a, b in zip(heights, heights[1:]))
+    core = (min(row[0] for row in layout.rows), heights[0],
+            max(row[2] for row in layout.rows), heights[-1] + row_height)
+    area = sum(sizes[master][0] * sizes[master][1]
+               for master, _, _ in layout.components.values() if master in sizes)
+    return area / ((core[2] - core[0]) * (core[3] - core[1]))
+
+
+def port_of_pin(name):
+    """SM that owns a west or east port bit, from the plan's bit numbering."""
+    match = re.match(r"(west|east)_(req|rsp)_(valid|vc|credit|flit)\[(\d+)\]$", name)
+    if not match:
+        return None, None
+    bit = int(match.group(4))
+    width = {"valid": 1, "vc": 1, "credit": 2, "flit": 64}[match.group(3)]
+    return match.group(1), bit // width
+
+
+def check_outline(report, settings, layout, floorplan, sizes):
+    width = layout.die[2] - layout.die[0]
+    height = layout.die[3] - layout.die[1]
+    aspect = float(settings["aspect_ratio"])
+    report.check("outline", abs(height / width - aspect) <= ASPECT_TOLERANCE * aspect,
+                 f"die {width:.2f} x {height:.2f} um, height/width {height / width:.3f} (target {aspect})")
+    target = float(settings["target_utilization"])
+    share = utilization(floorplan, sizes)
+    report.check("utilization", abs(share - target) <= UTILIZATION_TOLERANCE,
+                 f"{100 * share:.1f}% of the core at the floorplan (target {100 * target:.0f}%)")
+    placed = utilization(layout, sizes)
+    print(f"      {'':22s} {100 * placed:.1f}% after placement")
+
+
+def check_macros(report, settings, layout, sizes):
+    cell = settings["sram_cell"]
+    owner = re.compile(settings["sram_owner"])
+    halo = float(settings["sram_halo"])
+    clearance = float(settings["sram_west_clearance"])
+    ports = int(settings["port_count"])
+    band = (layout.die[3] - layout.die[1]) / ports
+    columns = [float(x) * (layout.die[2] - layout.die[0]) / float(settings["plan_width"])
+               for x in settings["sram_column_x"].split()]
+    macros = {n: c for n, c in layout.components.items() if c[0] == cell}
+    report.check("sram count", len(macros) == ports, f"{len(macros)} {cell}, {ports} expected")
+    boxes = []
+    problems = []
+    for name, (master, location, orient) in sorted(macros.items()):
+        if location is None:
+            problems.append(f"{plain(name)} unplaced")
+            continue
+        width, height = size(sizes, master, orient)
+        box = (location[0], location[1], location[0] + width, location[1] + height)
+        boxes.append((plain(name), box))
+        match = owner.search(name)
+        if not match:
+            problems.append(f"{plain(name)} belongs to no port")
+            continue
+        port = int(match.group(1))
+        # MY in OpenROAD is FN in DEF
+        if orient != {"MY": "FN", "MX": "FS", "R0": "N", "R180": "S"}[settings["sram_orientation"]]:
+            problems.append(f"{plain(name)} orientation {orient}")
+        if box[0] - layout.die[0] < clearance:
+            problems.append(f"{plain(name)} {box[0] - layout.die[0]:.2f} um from the west edge")
+        if abs(box[0] - columns[port % 2]) > 2.0:
+            problems.append(f"{plain(name)} at x {box[0]:.2f}, column {columns[port % 2]:.2f}")
+        if box[3] <= port * band or box[1] >= (port + 1) * band:
+            problems.append(f"{plain(name)} misses its band {port}")
+        if box[0] < layout.die[0] or box[2] > layout.die[2] or box[1] < layout.die[1] or box[3] > layout.die[3]:
+            problems.append(f"{plain(name)} outside the die")
+    for i, (a, first) in enumerate(boxes):
+        for b, second in boxes[i + 1:]:
+            if first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]:
+                problems.append(f"{a} overlaps {b}")
+    report.check("sram placement", not problems,
+                 "; ".join(problems[:6]) or f"orientation {settings['sram_orientation']}, "
+                 f"at least {clearance} um from the west edge, each in its column and band")
+
+    intruders = []
+    for name, (master, location, orient) in layout.components.items():
+        if master == cell or location is None or master not in sizes:
+            continue
+        width, height = size(sizes, master, orient)
+        for macro, box in boxes:
+            if (location[0] < box[2] + halo - 1e-6 and location[0] + width > box[0] - halo + 1e-6
+                    and location[1] < box[3] + halo - 1e-6 and location[1] + height > box[1] - halo + 1e-6):
+                intruders.append(f"{plain(name)} in the halo of {macro}")
+    report.check("sram halo", not intruders, "; ".join(intruders[:4]) or f"no cell within {halo} um of an SRAM")
+
+
+def check_pins(report, settings, layout):
+    x0, y0, x1, y1 = layout.die
+    ports = int(settings["port_count"])
+    band = (y1 - y0) / ports
+    side_layers = settings["side_pin_layers"].split()
+    south_layers = settings["south_pin_layers"].split()
+    scale = (x1 - x0) / float(settings["plan_width"])
+    spine = (float(settings["west_strip_end"]) * scale, float(settings["spine_end"]) * scale)
+    edge = 0.5
+    problems = []
+    for name, (layer, x, y) in sorted(layout.pins.items()):
+        side, port = port_of_pin(name)
+        if side is None:
+            if abs(y - y0) > edge:
+                problems.append(f"{name} not on the south edge")
+            if layer not in south_layers:
+                problems.append(f"{name} on {layer}")
+            if (name.startswith("cfg_") or name.startswith("clk_")) and not spine[0] <= x <= spine[1]:
+                problems.append(f"{name} at x {x:.2f}, outside the spine")
+            continue
+        wanted = x0 if side == "west" else x1
+        if abs(x - wanted) > edge:
+            problems.append(f"{name} not on the {side} edge")
+        if layer not in side_layers:
+            problems.append(f"{name} on {layer}")
+        if not port * band - edge <= y - y0 <= (port + 1) * band + edge:
+            problems.append(f"{name} at y {y:.2f}, outside the band of SM {port}")
+    expected = 2 * (2 * ports * (1 + 1 + 64) + 2 * 2 * ports)
+    sides = sum(1 for name in layout.pins if port_of_pin(name)[0])
+    if sides != expected:
+        problems.append(f"{sides} west and east pins, {expected} expected")
+    report.check("pins", not problems, "; ".join(problems[:6]) or
+                 f"{len(layout.pins)} pins: west and east on {'/'.join(side_layers)} in SM order, "
+                 f"south on {'/'.join(south_layers)}, clocks and AXI at the spine")
+
+
+def check_layers(report, settings, layout, limits):
+    low, high = settings["signal_layers"].split()
+    top = limits["routing"]["top_layer"]
+    allowed = LAYERS[:LAYERS.index(top) + 1]
+    problems = []
+    if high not in allowed or low not in allowed:
+        problems.append(f"signal layers {low}-{high} reach above {top}")
+    if settings["top_signal_layer"] != top:
+        problems.append(f"top signal layer {settings['top_signal_layer']}, the limits say {top}")
+    above = sorted({layer for layer, _, _ in layout.pins.values()} - set(allowed))
+    if above:
+        problems.append(f"pins on {', '.join(above)}")
+    wires = sorted(layout.wire_layers - set(allowed))
+    if wires:
+        problems.append(f"signal wires on {', '.join(wires)}")
+    report.check("routing layers", not problems, "; ".join(problems) or f"signals on M1 to {top} only")
+
+
+def check_taps(report, settings, layout, sizes):
+    tap = settings["tap_cell"]
+    limit = float(settings["tap_limit"])
+    taps = defaultdict(list)
+    for master, location, _ in layout.components.values():
+        if master == tap and location:
+            taps[round(location[1], 3)].append(location[0])
+    far = []
+    for name, (master, location, orient) in layout.components.items():
+        if master == tap or location is None or master not in sizes or master == settings["sram_cell"]:
+            continue
+        width, _ = size(sizes, master, orient)
+        centre = location[0] + width / 2
+        row = taps.get(round(location[1], 3), [])
+        if not row or min(abs(centre - x) for x in row) > limit:
+            far.append(plain(name))
+    report.check("taps", not far, f"{len(far)} cells farther than {limit} um from a tap in their row"
+                 + (f", such as {far[0]}" if far else ""))
+
+
+def check_scan(report, settings, layout):
+    chains = int(settings["scan_chain_count"])
+    pins_of = defaultdict(dict)
+    loads = defaultdict(list)
+    for net, connections in layout.nets.items():
+        for instance, pin in connections:
+            pins_of[instance][pin] = net
+            loads[net].append((instance, pin))
+    master = {name: value[0] for name, value in layout.components.items()}
+    driver = {}
+    for net, connections in layout.nets.items():
+        for instance, pin in connections:
+            if instance == "PIN":
+                if any(i != "PIN" for i, _ in connections):
+                    driver.setdefault(net, ("PIN", pin))
+            elif pin in ("QN", "Q", "Y", "GCLK", "H", "L"):
+                driver[net] = (instance, pin)
+
+    def source(net, seen=0):
+        """Port behind a clock or enable net, through gates, buffers and inverters."""
+        kind = driver.get(net)
+        if kind is None or seen > 64:
+            return None
+        instance, pin = kind
+        if instance == "PIN":
+            return pin
+        cell = master.get(instance, "")
+        if cell.startswith("ICG"):
+            return source(pins_of[instance].get("CLK"), seen + 1)
+        if re.match(r"(BUF|INV|HB|CKINV)", cell):
+            return source(pins_of[instance].get("A"), seen + 1)
+        return None
+
+    def inverting(cell):
+        return cell.startswith("INV") or cell.startswith("SDF")
+
+    flops = {name for name, cell in master.items() if cell.startswith("SDF")}
+    plain_flops = [name for name, cell in master.items() if re.match(r"(DFF|DHL|DLL)", cell)]
+    problems = []
+    if plain_flops:
+        problems.append(f"{len(plain_flops)} registers without scan, such as {plain(plain_flops[0])}")
+    enable = [plain(f) for f in flops if source(pins_of[f].get("SE")) != "scan_en"]
+    if enable:
+        problems.append(f"{len(enable)} SE pins not on scan_en, such as {enable[0]}")
+
+    members = {}
+    lengths = {}
+    clocks = {}
+    for chain in range(chains):
+        net = next((n for n, c in layout.nets.items() if ("PIN", f"scan_in[{chain}]") in c), None)
+        order = []
+        inversions = 0
+        ends = False
+        while net is not None and len(order) <= len(flops):
+            step = None
+            frontier = [(net, 0)]
+            visited = set()
+            while frontier and step is None:
+                current, flips = frontier.pop(0)
+                if current in visited:
+                    continue
+                visited.add(current)
+                for instance, pin in loads[current]:
+                    if instance == "PIN" and pin == f"scan_out[{chain}]":
+                        step = ("end", flips)
+                    elif pin == "SI" and instance in flops:
+                        step = (instance, flips)
+                    elif instance != "PIN" and re.match(r"(BUF|INV|HB)", master.get(instance, "")) and pin == "A":
+                        frontier.append((pins_of[instance].get("Y"),
+                                         flips + inverting(master[instance])))
+                    if step:
+                        break
+            if step is None:
+                break
+            instance, flips = step
+            inversions += flips
+            if instance == "end":
+                ends = True
+                break
+            order.append(instance)
+            inversions += 1
+            net = pins_of[instance].get("QN")
+        if not ends:
+            problems.append(f"chain {chain} does not reach scan_out[{chain}]")
+        if inversions % 2:
+            problems.append(f"chain {chain} inverts from scan_in to scan_out")
+        members[chain] = order
+        lengths[chain] = len(order)
+        clocks[chain] = {source(pins_of[f].get("CLK")) for f in order}
+
+    counted = [f for chain in members.values() for f in chain]
+    if len(counted) != len(set(counted)):
+        problems.append("a flop is on two chains")
+    missing = flops - set(counted)
+    if missing:
+        problems.append(f"{len(missing)} scan flops on no chain, such as {plain(sorted(missing)[0])}")
+    if clocks.get(0) and clocks[0] != {settings["scan_cfg_clock"]}:
+        problems.append(f"chain 0 clocked by {sorted(map(str, clocks[0]))}")
+    core = [lengths[c] for c in range(1, chains) if c in lengths]
+    for chain in range(1, chains):
+        if clocks.get(chain) and clocks[chain] != {settings["scan_core_clock"]}:
+            problems.append(f"chain {chain} clocked by {sorted(map(str, clocks[chain]))}")
+    if core and max(core) - min(core) > 1:
+        problems.append(f"clk_core chains from {min(core)} to {max(core)} flops")
+    report.check("scan chains", not problems, "; ".join(problems[:6]) or
+                 f"{chains} chains, chain 0 {lengths.get(0)} {settings['scan_cfg_clock']} flops, "
+                 f"chains 1-{chains - 1} {min(core)}-{max(core)} {settings['scan_core_clock']} flops, "
+                 "none inverts end to end")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="placed", required=True, help="placed DEF")
+    parser.add_argument("--floorplan-def", help="DEF of the floorplan (default: floorplan.def beside --def)")
+    parser.add_argument("--settings", required=True, help="flow/settings.tcl")
+    parser.add_argument("--limits", default="signoff/dsmc.limits.toml", help="locked limits")
+    parser.add_argument("--platform", help="ASAP7 platform folder (default: $FLOW_HOME/platforms/asap7)")
+    args = parser.parse_args()
+
+    platform = Path(args.platform or Path(os.environ["FLOW_HOME"]) / "platforms" / "asap7")
+    floorplan_path = args.floorplan_def or Path(args.placed).with_name("floorplan.def")
+    settings = read_settings(args.settings)
+    limits = tomllib.loads(Path(args.limits).read_text())
+    sizes = read_lef_sizes(platform)
+    layout = Def(args.placed)
+    floorplan = Def(floorplan_path)
+
+    report = Report()
+    check_outline(report, settings, layout, floorplan, sizes)
+    check_macros(report, settings, layout, sizes)
+    check_pins(report, settings, layout)
+    check_layers(report, settings, layout, limits)
+    check_taps(report, settings, layout, sizes)
+    check_scan(report, settings, layout)
+    if report.failed:
+        print(f"floorplan check failed: {', '.join(report.failed)}")
+        return 1
+    print("floorplan check passed")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

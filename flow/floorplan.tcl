@@ -1,0 +1,242 @@
+# Outline, rows, tracks, SRAMs, pins and taps, then the power grid and the scan swap
+
+source flow/setup.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# cell area as it will be after the scan swap
+set db [ord::get_db]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[regexp {^(\w+)_ASAP7_75t_\w+$} [$master getName] -> base] && [dict exists $scan_flop_map $base]} {
+        set master [$db findMaster [dict get $scan_flop_map $base]_ASAP7_75t_$scan_flop_flavor]
+    }
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+# outline
+# The die, not the core, is 1.5 times as tall as wide. The core is sized for the target
+# utilization of cells and macros, then rounded to whole sites and an even number of rows.
+set row_site [$db findMaster $tap_cell]
+set site_width [expr {double([[$row_site getSite] getWidth]) / $dbu}]
+set row_height [expr {double([[$row_site getSite] getHeight]) / $dbu}]
+if {[llength $fixed_core_size]} {
+    lassign $fixed_core_size core_width core_height
+} else {
+    set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
+    set slope [expr {2 * $core_margin * ($aspect_ratio - 1)}]
+    set core_width [expr {(sqrt($slope ** 2 + 4 * $aspect_ratio * $core_area) - $slope) / (2 * $aspect_ratio)}]
+    set core_height [expr {$aspect_ratio * ($core_width + 2 * $core_margin) - 2 * $core_margin}]
+}
+set core_width [expr {round($core_width / $site_width) * $site_width}]
+set core_height [expr {2 * round($core_height / $row_height / 2) * $row_height}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+set report [open $results/reports/outline.rpt w]
+puts $report [format "cell area, scan flops counted   %10.1f um2" $cell_area]
+puts $report [format "macro area                      %10.1f um2" $macro_area]
+puts $report [format "core                            %10.3f x %.3f um" $core_width $core_height]
+puts $report [format "die                             %10.3f x %.3f um" $die_width $die_height]
+puts $report [format "utilization                     %10.1f %%" [expr {100 * ($cell_area + $macro_area) / $core_width / $core_height}]]
+close $report
+
+# plan grid scaled to the die
+set scale_x [expr {$die_width / $plan_width}]
+set band [expr {$die_height / $port_count}]
+
+# SRAM columns
+# Even ports stand in the west column and odd ports in the east one, each centred on its
+# port's band where the core allows. Neighbours in a column are pushed apart to keep both
+# halos, then the column is pulled back inside the core. Places count in row pairs from
+# the core's edge, and place_macro then puts the pins on the M4 tracks. MY turns the pins east.
+set pair [expr {2 * $row_height}]
+set columns {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    if {![regexp $sram_owner [$inst getName] -> port]} {
+        error "macro [$inst getName] belongs to no port"
+    }
+    dict lappend columns [expr {$port % 2}] [list $port $inst]
+}
+foreach column [dict keys $columns] {
+    set srams [lsort -integer -index 0 [dict get $columns $column]]
+    set master [[lindex $srams 0 1] getMaster]
+    set height [expr {double([$master getHeight]) / $dbu}]
+    set step [expr {int(ceil(($height + 2 * $sram_halo) / $pair))}]
+    set lowest [expr {int(ceil($sram_halo / $pair))}]
+    set highest [expr {int(floor(($core_height - $sram_halo - $height) / $pair))}]
+    set x [expr {max([lindex $sram_column_x $column] * $scale_x, $sram_west_clearance + $sram_halo)}]
+    set places {}
+    set floor $lowest
+    foreach sram $srams {
+        set centre [expr {([lindex $sram 0] + 0.5) * $band}]
+        set place [expr {max(round(($centre - $height / 2 - $core_margin) / $pair), $floor)}]
+        lappend places $place
+        set floor [expr {$place + $step}]
+    }
+    set ceiling $highest
+    for {set i [llength $places]} {[incr i -1] >= 0} {} {
+        lset places $i [expr {min([lindex $places $i], $ceiling)}]
+        set ceiling [expr {[lindex $places $i] - $step}]
+    }
+    if {[lindex $places 0] < $lowest} {
+        error "column $column: the SRAMs do not fit the core height"
+    }
+    foreach sram $srams place $places {
+        set inst [lindex $sram 1]
+        set y [expr {$core_margin + $place * $pair}]
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $sram_orientation
+        $inst setPlacementStatus FIRM
+    }
+}
+
+# Every SRAM must lie inside the core and clear of the others.
+set placed {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set edges [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
+    lassign $edges left low right high
+    if {$left < $core_margin || $low < $core_margin || $right > $core_margin + $core_width
+        || $high > $core_margin + $core_height} {
+        error "[$inst getName] lies outside the core"
+    }
+    foreach other $placed {
+        lassign $other name a b c d
+        if {$left < $c && $a < $right && $low < $d && $b < $high} {
+            error "[$inst getName] overlaps $name"
+        }
+    }
+    lappend placed [list [$inst getName] {*}$edges]
+}
+
+# west and east pins in port bands, SM 0 at the south
+for {set n 0} {$n < $port_count} {incr n} {
+    set west {}
+    set east {}
+    foreach class {req rsp} {
+        lappend west west_${class}_valid\[$n\] west_${class}_vc\[$n\]
+        lappend east east_${class}_valid\[$n\] east_${class}_vc\[$n\]
+        foreach bit [list [expr {2 * $n}] [expr {2 * $n + 1}]] {
+            lappend west west_${class}_credit\[$bit\]
+            lappend east east_${class}_credit\[$bit\]
+        }
+        for {set bit [expr {64 * $n}]} {$bit < 64 * ($n + 1)} {incr bit} {
+            lappend west west_${class}_flit\[$bit\]
+            lappend east east_${class}_flit\[$bit\]
+        }
+    }
+    set low [expr {max($n * $band, $pin_corner_clearance)}]
+    set high [expr {min(($n + 1) * $band, $die_height - $pin_corner_clearance)}]
+    set_io_pin_constraint -pin_names [get_ports $west] -region left:$low-$high
+    set_io_pin_constraint -pin_names [get_ports $east] -region right:$low-$high
+}
+
+# south pins
+# The clocks and resets enter at the middle of the spine, and the AXI port spans the spine.
+# Scan pins are spread along the whole edge, one pair to each fifteenth, with chain 0 at the
+# spine's west end beside the clk_cfg registers.
+set spine_low [expr {$west_strip_end * $scale_x}]
+set spine_high [expr {$spine_end * $scale_x}]
+set spine_middle [expr {($spine_low + $spine_high) / 2}]
+set_io_pin_constraint -pin_names [get_ports {clk_core clk_cfg rst_core_n rst_cfg_n}] \
+    -region bottom:[expr {$spine_middle - 2}]-[expr {$spine_middle + 2}]
+set_io_pin_constraint -pin_names [get_ports cfg_*] -region bottom:$spine_low-$spine_high
+set_io_pin_constraint -pin_names [get_ports {scan_in[0] scan_out[0] scan_en}] \
+    -region bottom:$spine_low-[expr {$spine_low + 3}]
+set core_chains [expr {$scan_chain_count - 1}]
+for {set chain 1} {$chain < $scan_chain_count} {incr chain} {
+    set low [expr {max(($chain - 1) * $die_width / $core_chains, $pin_corner_clearance)}]
+    set high [expr {min($chain * $die_width / $core_chains, $die_width - $pin_corner_clearance)}]
+    set_io_pin_constraint -pin_names [get_ports [list scan_in\[$chain\] scan_out\[$chain\]]] -region bottom:$low-$high
+}
+place_pins -hor_layers $side_pin_layers -ver_layers $south_pin_layers \
+    -corner_avoidance $pin_corner_clearance -exclude top:*
+
+# taps, with rows cut around the SRAM halos
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $sram_halo -halo_width_y $sram_halo
+
+source flow/pdn.tcl
+
+source flow/scan.tcl
+scan_swap
+
+# placement regions
+# Left alone, the placer draws the east output registers toward the middle, away from
+# their pins, so each output's registers are held to its band of the east strip.
+# Every input bit fans out to all eight outputs. With the multiplexers beside the east
+# registers, each band would take all 1,024 bits across on M2, M4 and M6, which is more
+# than its horizontal tracks. Each output's multiplexer gates of a class (the part of its
+# registers' fan-in that feeds no other output or class) and its select registers are
+# therefore held to its band over the vertical buses, and only the selected bits cross
+# east. The two classes take boxes side by side, so their buses share out the spine.
+# The placer keeps other cells out of a region, so each box takes only the middle part of
+# its band and leaves the rest of the spine to the centre units.
+proc make_region {name box cells} {
+    global block dbu
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    lassign $box left low right high
+    odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($low * $dbu)}] \
+        [expr {round($right * $dbu)}] [expr {round($high * $dbu)}]
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $cells { $group addInst $inst }
+    puts "region $name: [llength $cells] cells"
+}
+
+# multiplexer gates: combinational cells in the fan-in of exactly one output and class
+set feeds {}
+for {set n 0} {$n < $port_count} {incr n} {
+    foreach class [dict keys $crossbar_boxes] {
+        set registers [get_cells -regexp [string map [list %d $n %s $class] $class_output_cells]]
+        set data [get_pins -of_objects $registers -filter "lib_pin_name == D"]
+        foreach cell [get_fanin -to $data -only_cells] {
+            set inst [sta::sta_to_db_inst $cell]
+            if {$inst eq "NULL" || [$inst getMaster] eq "NULL" || [[$inst getMaster] isBlock]} continue
+            if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} [[$inst getMaster] getName]]} continue
+            dict lappend feeds $inst [list $n $class]
+        }
+    }
+}
+set gates {}
+dict for {inst fed} $feeds {
+    if {[llength $fed] == 1} { dict lappend gates [lindex $fed 0] $inst }
+}
+
+set top [expr {$core_margin + $core_height}]
+for {set n 0} {$n < $port_count} {incr n} {
+    set middle [expr {($n + 0.5) * $band}]
+    lassign $east_box left right share
+    set half [expr {$share * $band / 2}]
+    make_region east_$n [list [expr {$left * $scale_x}] [expr {max($middle - $half, $core_margin)}] \
+                             [expr {$core_margin + $core_width}] [expr {min($middle + $half, $top)}]] \
+        [lmap cell [get_cells -regexp [string map [list %d $n] $output_cells]] {sta::sta_to_db_inst $cell}]
+    set half [expr {$crossbar_share * $band / 2}]
+    dict for {class range} $crossbar_boxes {
+        lassign $range left right
+        set cells [lmap cell [get_cells -regexp [string map [list %d $n %s $class] $crossbar_cells]] {
+            sta::sta_to_db_inst $cell}]
+        if {[dict exists $gates [list $n $class]]} {
+            lappend cells {*}[dict get $gates [list $n $class]]
+        }
+        make_region crossbar_${class}_$n [list [expr {$left * $scale_x}] [expr {max($middle - $half, $core_margin)}] \
+                                             [expr {$right * $scale_x}] [expr {min($middle + $half, $top)}]] $cells
+    }
+}
+
+report_design_area
+write_db $results/floorplan.odb
+write_def $results/floorplan.def

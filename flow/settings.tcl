@@ -1,0 +1,85 @@
+# Layout settings by stage of the flow
+
+# design and kit
+set design dsmc
+set thread_count 8
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set site asap7sc7p5t
+set vt_flavors {L R SL}
+set sram_cell fakeregfile_128x64
+
+# floorplan outline
+set target_utilization 0.48
+set aspect_ratio 1.5
+set core_margin 1.08
+# core {width height} once the outline is frozen; empty sizes it from the netlist
+set fixed_core_size {}
+
+# floorplan plan grid, in the coordinates of the 120 x 180 um plan
+set plan_width 120.0
+set plan_height 180.0
+set port_count 8
+set west_strip_end 70.0
+set spine_end 100.0
+set south_spine_top 30.0
+
+# macros
+set sram_owner {^g_port\\?\[(\d+)\\?\]\.u_port\.}
+set sram_column_x {8.0 30.0}
+set sram_orientation MY
+set sram_halo 1.5
+set sram_west_clearance 5.0
+
+# placement regions: patterns on the RTL's names, with %d for the port and %s for the class,
+# and boxes in plan x with the share of the band's height that they take
+set output_cells {g_east\[%d\]\..*}
+set class_output_cells {g_east\[%d\]\..*\.east_%s_.*}
+set crossbar_cells {u_%s_crossbar\.g_output\[%d\]\..*}
+set east_box {104.0 120.0 0.6}
+set crossbar_boxes {req {60.0 80.0} rsp {80.0 100.0}}
+set crossbar_share 0.5
+
+# pins
+set side_pin_layers {M4 M6}
+set south_pin_layers {M5 M7}
+set pin_corner_clearance 1.0
+
+# taps
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set tap_limit 30
+
+# power grid
+set rail_pitch 0.54
+set m5_strap {0.12 0.072 5.4}
+set m5_sram_strap {0.12 0.072 2.16}
+set sram_grid_halo 0.5
+set m6_strap {0.288 0.096 5.4}
+set m7_strap {0.544 0.096 10.8}
+set m8_strap {1.6 1.0 10.8}
+set m9_strap {1.6 1.0 10.8}
+set m6_m7_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# scan
+set scan_chain_count 16
+set scan_cfg_clock clk_cfg
+set scan_core_clock clk_core
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFHQx4 SDFHx4}
+set scan_flop_flavor L
+
+# placement
+set place_density 0.62
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+set top_signal_layer M7
+set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.15 M7 0.25}
+
+# regions of the density and congestion maps, by plan x range
+set density_regions {
+    west_strip  {0 70}
+    spine       {70 100}
+    east_strip  {100 120}
+}
