@@ -133,23 +133,26 @@ not yet been through a review by people outside the design.
        holds ordinary responses to (d, v). The result that would free the
        reservation sits behind a held response, so the count never reaches 2
        and nothing moves. Found by a random test of the centre units against
-       a cycle model, at initial credits of 2 and 3.
+       a cycle model at initial credits of 2 and 3, and by the message model.
      - high
      - Ordinary responses to (d, v) are held only while nothing is reserved
        on (d, v). No new reservation on (d, v) can be made while the atomic
        waits, so the count climbs back once the results arrive.
-     - Run atomic (credits of 2, saturated response class), the allocator
-       model's deadlock check
+     - Run atomic (credits of 2, saturated response class), both Murphi
+       models (deadlock in the message model, liveness in the pipeline model)
    * - DR-12
      - Seven SMs to one. Each input alternated its own VC pointer, so the
        inputs drifted out of phase and in every cycle some input offered
        escape. The output takes escape first, so the normal VC toward the hot
-       spot delivered nothing for 250 cycles in the bench's hotspot run.
+       spot delivered nothing for 250 cycles in the bench's hotspot run. The
+       reference model showed the same with all 1,000 flits of a window on
+       escape.
      - high
      - One turn bit serves every input and toggles every cycle, so in the
        normal turn every input that holds both VCs offers normal at once.
        Escape keeps its fixed priority at the output.
-     - Run hotspot (both VCs move), run workload (maximum flit age)
+     - Run hotspot (both VCs move), run workload (maximum flit age), the
+       pipeline model and the reference model's hot-spot test
    * - DR-13
      - A one-cycle pulse on rst_core_n. The output registers were qualified by
        the pin alone, so at the edge where the pin is first sampled high they
@@ -164,7 +167,9 @@ not yet been through a review by people outside the design.
        multiplexers, but M4 and M6 give only about 820 tracks across a
        22.5 um band, fewer under the grid straps.
      - medium
-     - The multiplexers' first levels are placed over the vertical buses in
-       the output's band, so fewer bits travel east. The placer does this
-       from the netlist, with no guide.
-     - Global-route overflow map by region at the first placement
+     - Each output's multiplexer cells and select registers are held, by
+       the floorplan, to a box over the vertical buses in the middle of the
+       output's band (request at x = 60 to 80 um, response at 80 to 100 um),
+       so only the selected bits travel east. Left to itself the placer gave
+       49 gcells of overflow, boxes over whole bands 340, these boxes none.
+     - Global-route overflow map by region at each placement

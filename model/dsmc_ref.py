@@ -1,0 +1,367 @@
+#!/usr/bin/env python3
+"""Cycle-level reference model of the Padstow-DSMC block at its ports."""
+
+import argparse
+import random
+from collections import deque
+from dataclasses import dataclass
+
+PORTS = 8
+ENTRIES = 128
+HEAD_DEPTH = 4
+REQ, RSP = 0, 1
+NORMAL, ESCAPE = 0, 1
+
+
+@dataclass
+class Config:
+    rsp_depth: int = 4
+    esc_size: int = 16
+    req_credit: tuple = (8, 8)      # initial east request credits, normal and escape
+    rsp_credit: tuple = (8, 8)      # initial east response credits, 2 or more
+
+
+@dataclass
+class Flit:
+    dest: int
+    source: int
+    atomic: bool = False
+    result_vc: int = NORMAL         # atomic results go back on their request's VC
+    born: int = 0                   # edge at which the west input register took it
+
+
+class Block:
+    """State after the last edge. edge() moves every register by one clk_core edge."""
+
+    def __init__(self, config):
+        self.config = config
+        self.edge_count = 0
+        size = [ENTRIES - config.esc_size, config.esc_size]
+        self.sram_size = size
+
+        # request slices
+        self.req_in = [None] * PORTS
+        self.sram = [[deque(), deque()] for _ in range(PORTS)]
+        self.sram_out = [None] * PORTS
+        self.read_turn = [NORMAL] * PORTS
+        self.head = [[deque(), deque()] for _ in range(PORTS)]
+        self.req_credit_out = [None] * PORTS
+
+        # response slices
+        self.rsp_in = [None] * PORTS
+        self.rsp_buffer = [[deque(), deque()] for _ in range(PORTS)]
+        self.rsp_credit_out = [None] * PORTS
+
+        # allocators, one per class
+        self.queue = [[[deque(), deque()] for _ in range(PORTS)] for _ in (REQ, RSP)]
+        # One pointer for all inputs, toggled at every edge. Pointers of their own fall out
+        # of step, so that some input offers escape at every edge and the escape-first
+        # output never grants a normal head again.
+        self.phase = [NORMAL, NORMAL]
+        self.round_robin = [[[0, 0] for _ in range(PORTS)] for _ in (REQ, RSP)]
+        self.grant = [[None] * PORTS for _ in (REQ, RSP)]          # input -> popped VC
+        self.out_grant = [[None] * PORTS for _ in (REQ, RSP)]      # output -> (input, VC out)
+        self.select = [[None] * PORTS for _ in (REQ, RSP)]
+        self.slice_out = [[None] * PORTS for _ in (REQ, RSP)]
+
+        # credits and reservations
+        self.req_count = [list(config.req_credit) for _ in range(PORTS)]
+        self.rsp_count = [list(config.rsp_credit) for _ in range(PORTS)]
+        self.reservation = [[0, 0] for _ in range(PORTS)]
+        self.east_credit = [[set() for _ in range(PORTS)] for _ in (REQ, RSP)]
+
+        # east output registers: (vc, flit) or None
+        self.east = [[None] * PORTS for _ in (REQ, RSP)]
+
+        # event counters
+        self.accepted = [[0, 0] for _ in range(PORTS)]
+        self.delivered = [[0, 0] for _ in range(PORTS)]
+        self.credit_wait = [0, 0]
+        self.protocol_errors = 0
+        self.dropped = 0
+
+    # grant rules
+
+    def hold(self, dest, vc):
+        head = self.queue[REQ][dest][vc]
+        # No hold while a reservation is outstanding: its result may sit behind a held response.
+        return (bool(head) and head[0][1] and self.rsp_count[dest][vc] < 2
+                and self.reservation[dest][vc] == 0)
+
+    def route(self, cls, i, vc):
+        """VC the head of queue (i, vc) is delivered on if granted now, else None."""
+        if not self.queue[cls][i][vc]:
+            return None
+        dest, atomic = self.queue[cls][i][vc][0]
+        if cls == REQ:
+            if self.req_count[dest][vc] >= 1 and (not atomic or self.rsp_count[i][vc] >= 2):
+                return vc
+            return None
+        if atomic and self.reservation[dest][vc] > 0:
+            return vc
+        if atomic and self.reservation[dest][1 - vc] > 0:
+            return 1 - vc
+        if self.rsp_count[dest][vc] >= 1 and not self.hold(dest, vc):
+            return vc
+        return None
+
+    def arbitrate(self, cls):
+        offers = {}
+        waiting = False
+        for i in range(PORTS):
+            routes = [self.route(cls, i, vc) for vc in (NORMAL, ESCAPE)]
+            waiting |= any(self.queue[cls][i][vc] and routes[vc] is None for vc in (NORMAL, ESCAPE))
+            if routes[NORMAL] is not None and routes[ESCAPE] is not None:
+                vc = self.phase[cls]
+            elif routes[NORMAL] is not None:
+                vc = NORMAL
+            elif routes[ESCAPE] is not None:
+                vc = ESCAPE
+            else:
+                continue
+            offers[i] = (vc, routes[vc])
+        if waiting:
+            self.credit_wait[cls] += 1
+
+        grants = []
+        for output in range(PORTS):
+            for vc in (ESCAPE, NORMAL):
+                inputs = [i for i, (in_vc, _) in offers.items()
+                          if in_vc == vc and self.queue[cls][i][vc][0][0] == output]
+                if inputs:
+                    start = self.round_robin[cls][output][vc]
+                    winner = min(inputs, key=lambda i: (i - start) % PORTS)
+                    self.round_robin[cls][output][vc] = (winner + 1) % PORTS
+                    grants.append((winner, vc, output, offers[winner][1]))
+                    break
+        self.phase[cls] ^= 1
+        return grants
+
+    # one clock edge
+
+    def edge(self, west_req, west_rsp, east_req_credit, east_rsp_credit):
+        """west_*: per port None or (vc, flit). east_*_credit: per port a set of VCs pulsed."""
+        self.edge_count += 1
+        now = self.edge_count
+
+        # decisions from the state before the edge
+        grants = [self.arbitrate(REQ), self.arbitrate(RSP)]
+        reads = []
+        for n in range(PORTS):
+            can = [bool(self.sram[n][vc]) and len(self.head[n][vc]) + (self.sram_out[n] is not None
+                   and self.sram_out[n][0] == vc) < HEAD_DEPTH for vc in (NORMAL, ESCAPE)]
+            if can[NORMAL] and can[ESCAPE]:
+                vc = self.read_turn[n]
+                self.read_turn[n] ^= 1
+            elif can[NORMAL] or can[ESCAPE]:
+                vc = NORMAL if can[NORMAL] else ESCAPE
+            else:
+                vc = None
+            reads.append(vc)
+
+        # east output registers, through the crossbar
+        for cls in (REQ, RSP):
+            for output in range(PORTS):
+                chosen = self.select[cls][output]
+                if chosen is None:
+                    self.east[cls][output] = None
+                    continue
+                source, vc = chosen
+                flit = self.slice_out[cls][source]
+                assert flit is not None and flit.dest == output
+                self.east[cls][output] = (vc, flit)
+                self.delivered[output][cls] += 1
+
+        # slices pop at the edge that loads their grant register
+        for cls in (REQ, RSP):
+            buffers = self.head if cls == REQ else self.rsp_buffer
+            for i in range(PORTS):
+                vc = self.grant[cls][i]
+                self.slice_out[cls][i] = buffers[i][vc].popleft() if vc is not None else None
+                if cls == RSP:
+                    self.rsp_credit_out[i] = vc
+            self.select[cls] = self.out_grant[cls][:]
+
+        # counters: east credits registered at the last edge, then this edge's takes
+        for output in range(PORTS):
+            for vc in self.east_credit[REQ][output]:
+                self.req_count[output][vc] = min(255, self.req_count[output][vc] + 1)
+            for vc in self.east_credit[RSP][output]:
+                self.rsp_count[output][vc] = min(255, self.rsp_count[output][vc] + 1)
+        for cls in (REQ, RSP):
+            self.grant[cls] = [None] * PORTS
+            self.out_grant[cls] = [None] * PORTS
+            for i, vc, output, vc_out in grants[cls]:
+                _, atomic = self.queue[cls][i][vc].popleft()
+                if cls == REQ:
+                    self.req_count[output][vc] -= 1
+                    if atomic:
+                        self.rsp_count[i][vc] -= 1
+                        self.reservation[i][vc] += 1
+                elif atomic and self.reservation[output][vc_out] > 0:
+                    self.reservation[output][vc_out] -= 1
+                else:
+                    self.rsp_count[output][vc] -= 1
+                    self.protocol_errors += atomic
+                self.grant[cls][i] = vc
+                self.out_grant[cls][output] = (i, vc_out)
+        for row in self.req_count + self.rsp_count + self.reservation:
+            assert min(row) >= 0
+        self.east_credit = [[set(c) for c in east_req_credit], [set(c) for c in east_rsp_credit]]
+
+        # request slices: head buffer and queue push, SRAM read, SRAM write, input register
+        for n in range(PORTS):
+            out = self.sram_out[n]
+            self.req_credit_out[n] = out[0] if out else None
+            if out:
+                vc, flit = out
+                self.head[n][vc].append(flit)
+                self.queue[REQ][n][vc].append((flit.dest, flit.atomic))
+                assert len(self.head[n][vc]) <= HEAD_DEPTH
+            vc = reads[n]
+            self.sram_out[n] = (vc, self.sram[n][vc].popleft()) if vc is not None else None
+            if self.req_in[n]:
+                vc, flit = self.req_in[n]
+                if len(self.sram[n][vc]) < self.sram_size[vc]:
+                    self.sram[n][vc].append(flit)
+                else:
+                    self.dropped += 1
+            self.req_in[n] = None
+            if west_req[n]:
+                vc, flit = west_req[n]
+                flit.born = now
+                self.req_in[n] = (vc, flit)
+                self.accepted[n][REQ] += 1
+
+        # response slices: VC buffer and queue push, input register
+        for n in range(PORTS):
+            if self.rsp_in[n]:
+                vc, flit = self.rsp_in[n]
+                if len(self.rsp_buffer[n][vc]) < self.config.rsp_depth:
+                    self.rsp_buffer[n][vc].append(flit)
+                    self.queue[RSP][n][vc].append((flit.dest, flit.atomic))
+                else:
+                    self.dropped += 1
+            self.rsp_in[n] = None
+            if west_rsp[n]:
+                vc, flit = west_rsp[n]
+                flit.born = now
+                self.rsp_in[n] = (vc, flit)
+                self.accepted[n][RSP] += 1
+
+    def idle(self):
+        return (not any(self.req_in + self.rsp_in + self.sram_out)
+                and all(c is None for c in self.req_credit_out + self.rsp_credit_out)
+                and not any(c for cls in (REQ, RSP) for c in self.east_credit[cls])
+                and not any(q for port in self.sram + self.head + self.rsp_buffer for q in port)
+                and not any(g for cls in (REQ, RSP)
+                            for g in self.grant[cls] + self.select[cls] + self.east[cls]))
+
+
+class Sms:
+    """The eight SMs: always ready in both classes, normal VC first, escape as fallback."""
+
+    def __init__(self, block, seed=1, traffic=None, keep=False):
+        self.block = block
+        self.random = random.Random(seed)
+        config = block.config
+        self.req_credit = [[ENTRIES - config.esc_size, config.esc_size] for _ in range(PORTS)]
+        self.rsp_credit = [[config.rsp_depth] * 2 for _ in range(PORTS)]
+        self.traffic = traffic or self.uniform
+        self.next = [[None, None] for _ in range(PORTS)]
+        self.latency = [[] for _ in (REQ, RSP)]
+        self.received = [[deque() for _ in range(PORTS)] for _ in (REQ, RSP)] if keep else None
+
+    def uniform(self, source, cls):
+        return Flit(dest=self.random.randrange(PORTS), source=source)
+
+    def cycle(self):
+        block = self.block
+        west = [[None] * PORTS, [None] * PORTS]
+        for n in range(PORTS):
+            if block.req_credit_out[n] is not None:
+                self.req_credit[n][block.req_credit_out[n]] += 1
+            if block.rsp_credit_out[n] is not None:
+                self.rsp_credit[n][block.rsp_credit_out[n]] += 1
+            for cls, credit in ((REQ, self.req_credit[n]), (RSP, self.rsp_credit[n])):
+                flit = self.next[n][cls]
+                if flit is None:
+                    self.next[n][cls] = flit = self.traffic(n, cls)
+                    if flit is None:
+                        continue
+                vcs = [flit.result_vc] if cls == RSP and flit.atomic else [NORMAL, ESCAPE]
+                for vc in vcs:
+                    if credit[vc] > 0:
+                        credit[vc] -= 1
+                        west[cls][n] = (vc, flit)
+                        self.next[n][cls] = None
+                        break
+
+        # east SMs take every flit at once and return its credit
+        credits = [[set() for _ in range(PORTS)] for _ in (REQ, RSP)]
+        for cls in (REQ, RSP):
+            for output, entry in enumerate(block.east[cls]):
+                if entry:
+                    credits[cls][output].add(entry[0])
+                    self.latency[cls].append(block.edge_count - entry[1].born)
+                    if self.received:
+                        self.received[cls][output].append(entry[1])
+        block.edge(west[REQ], west[RSP], credits[REQ], credits[RSP])
+
+
+def request_latency(config):
+    """Edges from the west input register to the east output register, idle block."""
+    block = Block(config)
+    sms = Sms(block, traffic=lambda n, cls: None)
+    sms.next[2][REQ] = Flit(dest=5, source=2)
+    for _ in range(20):
+        sms.cycle()
+    return sms.latency[REQ][0]
+
+
+def credit_grant(config):
+    """Edges from an east credit to the east valid of the flit that uses it, less two."""
+    block = Block(Config(rsp_depth=config.rsp_depth, req_credit=(0, 0)))
+    block.edge([(NORMAL, Flit(dest=3, source=6))] + [None] * 7, [None] * 8, [set()] * 8, [set()] * 8)
+    for _ in range(10):
+        block.edge([None] * 8, [None] * 8, [set()] * 8, [set()] * 8)
+    credit = [set()] * 8
+    credit[3] = {NORMAL}
+    block.edge([None] * 8, [None] * 8, credit, [set()] * 8)
+    sampled = block.edge_count
+    while block.east[REQ][3] is None:
+        block.edge([None] * 8, [None] * 8, [set()] * 8, [set()] * 8)
+    return block.edge_count - sampled - 2
+
+
+def workload(config, cycles=20000, warmup=1000, seed=1):
+    block = Block(config)
+    sms = Sms(block, seed=seed)
+    for _ in range(warmup):
+        sms.cycle()
+    start = [sum(port[cls] for port in block.delivered) for cls in (REQ, RSP)]
+    for _ in range(cycles):
+        sms.cycle()
+    rates = [(sum(port[cls] for port in block.delivered) - start[cls]) / (PORTS * cycles)
+             for cls in (REQ, RSP)]
+    return block, sms, rates
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--rsp-depth", type=int, default=4, choices=range(3, 7))
+    parser.add_argument("--cycles", type=int, default=20000)
+    parser.add_argument("--seed", type=int, default=1)
+    args = parser.parse_args()
+    config = Config(rsp_depth=args.rsp_depth)
+
+    block, sms, rates = workload(config, args.cycles, seed=args.seed)
+    print(f"RSP_DEPTH {config.rsp_depth}: request {rates[REQ]:.3f}, response {rates[RSP]:.3f} "
+          f"flit per port per cycle, worst latency {max(sms.latency[REQ])} and {max(sms.latency[RSP])}")
+    print(f"FIGURE flit_rate_permille {round(1000 * min(rates))}")
+    print(f"FIGURE request_latency_cycles {request_latency(config)}")
+    print(f"FIGURE credit_grant_cycles {credit_grant(config)}")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,177 @@
+"""Checks of the reference model against the figures and cases of the specification."""
+
+import pathlib
+import sys
+
+import pytest
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent / "model"))
+
+from dsmc_ref import (ESCAPE, NORMAL, PORTS, REQ, RSP, Block, Config, Flit, Sms,  # noqa: E402
+                      credit_grant, request_latency, workload)
+
+
+def run_until_idle(sms, limit=500):
+    for _ in range(limit):
+        sms.cycle()
+        if sms.block.idle() and not any(f for port in sms.next for f in port):
+            return
+    raise AssertionError("block did not drain")
+
+
+def test_uncontended_latencies():
+    assert request_latency(Config()) == 6
+
+    block = Block(Config())
+    sms = Sms(block, traffic=lambda n, cls: None)
+    sms.next[4][RSP] = Flit(dest=1, source=4)
+    run_until_idle(sms)
+    assert sms.latency[RSP] == [4]
+
+
+def test_east_credit_to_grant():
+    assert credit_grant(Config()) == 2
+
+
+@pytest.mark.parametrize("depth", [3, 4, 5, 6])
+def test_uniform_load_throughput(depth):
+    block, sms, rates = workload(Config(rsp_depth=depth), cycles=3000, warmup=500)
+    assert min(rates) >= 0.5
+    assert block.dropped == 0 and block.protocol_errors == 0
+
+
+@pytest.mark.parametrize("depth", [3, 4, 5, 6])
+def test_one_response_stream(depth):
+    # One SM streams responses on one VC: the four-cycle credit loop allows depth/4 per cycle.
+    block = Block(Config(rsp_depth=depth))
+    sms = Sms(block, traffic=lambda n, cls: Flit(dest=6, source=1) if (n, cls) == (1, RSP) else None)
+    sms.rsp_credit[1][ESCAPE] = 0
+    for _ in range(100):
+        sms.cycle()
+    start = block.delivered[6][RSP]
+    for _ in range(400):
+        sms.cycle()
+    assert (block.delivered[6][RSP] - start) / 400 == pytest.approx(min(1.0, depth / 4), abs=0.01)
+
+
+def test_one_request_stream():
+    # A VC that keeps winning is granted every cycle: the head buffer refills in time.
+    block = Block(Config())
+    sms = Sms(block, traffic=lambda n, cls: Flit(dest=7, source=2) if (n, cls) == (2, REQ) else None)
+    sms.req_credit[2][ESCAPE] = 0
+    for _ in range(50):
+        sms.cycle()
+    start = block.delivered[7][REQ]
+    for _ in range(200):
+        sms.cycle()
+    assert block.delivered[7][REQ] - start == 200
+
+
+def answering_sms(block, answer):
+    """SMs that answer every request delivered to them through answer(request) -> response."""
+    def traffic(n, cls):
+        received = sms.received[REQ][n]
+        return answer(received.popleft()) if cls == RSP and received else None
+
+    sms = Sms(block, traffic=traffic, keep=True)
+    return sms
+
+
+def test_results_on_the_other_vc():
+    # SM 2's atomics reserve on the normal VC, SM 5 returns every result on escape.
+    block = Block(Config())
+    sms = answering_sms(block, lambda request: Flit(
+        dest=request.source, source=5, atomic=True, result_vc=ESCAPE))
+    for _ in range(12):
+        sms.next[2][REQ] = Flit(dest=5, source=2, atomic=True)
+        for _ in range(3):
+            sms.cycle()
+    run_until_idle(sms)
+    assert len(sms.received[RSP][2]) == 12
+    assert block.reservation == [[0, 0]] * PORTS
+    assert block.rsp_count == [[8, 8]] * PORTS
+    assert block.protocol_errors == 0
+
+
+def test_result_behind_held_response():
+    # Two atomics and a load from SM 1 to SM 2 with response credits of 2. SM 2 answers the
+    # load, then the first atomic, both on normal, while the second atomic waits at the head.
+    block = Block(Config(rsp_credit=(2, 2)))
+    sms = Sms(block, traffic=lambda n, cls: None, keep=True)
+    requests = [(NORMAL, Flit(dest=2, source=1, atomic=True)),
+                (NORMAL, Flit(dest=2, source=1, atomic=True)),
+                (ESCAPE, Flit(dest=2, source=1))]
+    for vc, flit in requests:
+        sms.req_credit[1][1 - vc] = 0
+        sms.next[1][REQ] = flit
+        sms.cycle()
+        sms.req_credit[1] = [112, 16]
+    for _ in range(12):
+        sms.cycle()
+    arrived = sms.received[REQ][2]
+    assert [f.atomic for f in arrived] == [True, False]
+    sms.next[2][RSP] = Flit(dest=1, source=2)
+    sms.cycle()
+    sms.next[2][RSP] = Flit(dest=1, source=2, atomic=True)
+    run_until_idle(sms)
+    assert [f.atomic for f in sms.received[RSP][1]] == [False, True]
+    assert len(sms.received[REQ][2]) == 3
+
+    sms.next[2][RSP] = Flit(dest=1, source=2, atomic=True)
+    run_until_idle(sms)
+    assert block.reservation == [[0, 0]] * PORTS
+    assert block.rsp_count == [[2, 2]] * PORTS
+
+
+def test_atomics_against_saturated_responses():
+    # SM 0's response credits are 2 per VC and the other SMs send it responses every cycle.
+    block = Block(Config(rsp_credit=(2, 2)))
+
+    def traffic(n, cls):
+        if cls == REQ:
+            return Flit(dest=3, source=0, atomic=True) if n == 0 else None
+        if n == 3 and sms.received[REQ][3]:
+            sms.received[REQ][3].popleft()
+            return Flit(dest=0, source=3, atomic=True, result_vc=NORMAL)
+        return Flit(dest=0, source=n) if n != 3 else None
+
+    sms = Sms(block, traffic=traffic, keep=True)
+    sms.req_credit[0][ESCAPE] = 0
+    last, gaps = 0, []
+    for cycle in range(2000):
+        sms.cycle()
+        if block.delivered[3][REQ] > len(gaps):
+            gaps.append(cycle - last)
+            last = cycle
+    assert len(gaps) >= 100
+    assert max(gaps) <= 20
+
+
+def test_ungrantable_escape_head_does_not_block_normal():
+    # No east port has an escape request credit, so SM 3's escape head can never go.
+    block = Block(Config(req_credit=(8, 0)))
+    sms = Sms(block, traffic=lambda n, cls: Flit(dest=6, source=3) if (n, cls) == (3, REQ) else None)
+    sms.req_credit[3][NORMAL] = 0
+    sms.next[3][REQ] = Flit(dest=5, source=3)
+    sms.cycle()
+    sms.req_credit[3][NORMAL] = 112
+    for _ in range(100):
+        sms.cycle()
+    start = block.delivered[6][REQ]
+    for _ in range(200):
+        sms.cycle()
+    assert (block.delivered[6][REQ] - start) / 200 >= 0.95
+
+
+def test_hot_spot_moves_both_vcs():
+    # Seven SMs send every request to SM 0 until their normal partitions fill.
+    block = Block(Config())
+    sms = Sms(block, traffic=lambda n, cls: Flit(dest=0, source=n) if cls == REQ and n else None)
+    for _ in range(3000):
+        sms.cycle()
+    per_vc = [0, 0]
+    for _ in range(1000):
+        sms.cycle()
+        if block.east[REQ][0]:
+            per_vc[block.east[REQ][0][0]] += 1
+    assert min(per_vc) >= 100
