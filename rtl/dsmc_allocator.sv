@@ -1,0 +1,322 @@
+// Separable switch allocator for one traffic class. For each input and VC we
+// keep a small queue of {destination, atomic} for the flits that the slice has
+// ready, with the head in registers. Each cycle every input offers one head that
+// can be granted now, the VC of this cycle's turn when both can, and every
+// output takes escape offers before normal ones with round robin among inputs.
+// A grant pops its queue and takes its credit at the edge at which it is registered.
+module dsmc_allocator #(
+  parameter int CLASS = 0,
+  parameter int RSP_DEPTH = 4
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic [7:0]  push_valid,
+  input  logic [7:0]  push_vc,
+  input  logic [23:0] push_dest,
+  input  logic [7:0]  push_atomic,
+  input  logic [15:0] count_ok,
+  input  logic [15:0] atomic_ok,
+  input  logic [15:0] reserved,
+  input  logic [15:0] hold,
+  output logic [15:0] head_atomic,
+  output logic [15:0] count_take,
+  output logic [15:0] atomic_take,
+  output logic [15:0] reserve_use,
+  output logic [7:0]  protocol_error,
+  output logic        credit_wait,
+  output logic [7:0]  in_grant_valid,
+  output logic [7:0]  in_grant_vc,
+  output logic [7:0]  out_grant_valid,
+  output logic [23:0] out_grant_input,
+  output logic [7:0]  out_grant_vc
+);
+
+  // The response queue mirrors a VC buffer of RSP_DEPTH flits, so it needs
+  // that many entries. Request queues mirror the four-flit head buffer.
+  localparam int DEPTH = (CLASS == 1) ? RSP_DEPTH : 4;
+
+  // Lowest set bit of a request vector
+  function automatic logic [7:0] lowest(input logic [7:0] bits);
+    logic [7:0] below;
+    below[0] = 1'b0;
+    for (int j = 1; j < 8; j++) begin
+      below[j] = below[j - 1] | bits[j - 1];
+    end
+    return bits & ~below;
+  endfunction
+
+  // Round robin starting after the last winner
+  function automatic logic [7:0] round_robin(input logic [7:0] request, input logic [2:0] last);
+    logic [7:0] after_last;
+    logic [7:0] masked;
+    after_last = 8'hfe << last;
+    masked = request & after_last;
+    if (|masked) begin
+      return lowest(masked);
+    end
+    return lowest(request);
+  endfunction
+
+  function automatic logic [2:0] index_of(input logic [7:0] one_hot);
+    logic [2:0] index;
+    index = 3'd0;
+    for (int j = 0; j < 8; j++) begin
+      if (one_hot[j]) begin
+        index = index | 3'(j);
+      end
+    end
+    return index;
+  endfunction
+
+  logic [15:0] pop;
+  logic [15:0] head_valid;
+  logic [15:0] head_is_atomic;
+  logic [7:0]  head_target [16];
+
+  // Queues, one per input and VC
+  for (genvar q = 0; q < 16; q++) begin : queue
+    localparam int INPUT = q / 2;
+    localparam int VC = q % 2;
+
+    logic                  push;
+    logic [3:0]            incoming;
+    logic                  enable;
+    logic                  gated_clk;
+    logic [DEPTH-1:0]      filled;
+    logic [DEPTH:0]        occupied;
+    logic [DEPTH-1:0][3:0] entries;
+    logic [DEPTH:0][3:0]   stack;
+    logic [DEPTH-1:0][3:0] kept;
+    logic [DEPTH-1:0][3:0] popped;
+    logic [DEPTH-1:0]      filled_kept;
+    logic [DEPTH-1:0]      filled_popped;
+
+    assign push = push_valid[INPUT] & (push_vc[INPUT] == 1'(VC));
+    assign incoming = {push_dest[3*INPUT +: 3], push_atomic[INPUT]};
+    assign enable = push | pop[q] | ~rst_n;
+
+    dsmc_clock_gate gate (
+      .clk        (clk),
+      .enable     (enable),
+      .test_enable(scan_en),
+      .gated_clk  (gated_clk)
+    );
+
+    // A push writes every empty slot and only the lowest one becomes filled,
+    // which saves decoding the tail position.
+    assign occupied = {1'b0, filled};
+    assign stack = {incoming, entries};
+
+    always_comb begin
+      for (int k = 0; k < DEPTH; k++) begin
+        kept[k] = (push && !occupied[k]) ? incoming : stack[k];
+        popped[k] = (push && !occupied[k + 1]) ? incoming : stack[k + 1];
+      end
+    end
+
+    assign filled_kept = push ? {filled[DEPTH-2:0], 1'b1} : filled;
+    assign filled_popped = push ? filled : filled >> 1;
+
+    // The grant arrives late and only selects between the two outcomes
+    always_ff @(posedge gated_clk) begin
+      if (!rst_n) begin
+        filled <= '0;
+      end else begin
+        filled <= pop[q] ? filled_popped : filled_kept;
+      end
+    end
+
+    always_ff @(posedge gated_clk) begin
+      entries <= pop[q] ? popped : kept;
+    end
+
+    assign head_valid[q] = filled[0];
+    assign head_target[q] = 8'b1 << entries[0][3:1];
+    assign head_is_atomic[q] = entries[0][0];
+
+    push_when_full : assert property (@(posedge clk) disable iff (!rst_n) !(push && filled[DEPTH-1]));
+    pop_when_empty : assert property (@(posedge clk) disable iff (!rst_n) !(pop[q] && !filled[0]));
+  end
+
+  // Credit state by VC, one bit per destination
+  logic [7:0] count_ok_of [2];
+  logic [7:0] ordinary_ok_of [2];
+  logic [7:0] any_reserved;
+
+  for (genvar d = 0; d < 8; d++) begin : destination
+    assign count_ok_of[0][d] = count_ok[2*d];
+    assign count_ok_of[1][d] = count_ok[2*d + 1];
+    assign ordinary_ok_of[0][d] = count_ok[2*d] & !hold[2*d];
+    assign ordinary_ok_of[1][d] = count_ok[2*d + 1] & !hold[2*d + 1];
+    assign any_reserved[d] = reserved[2*d] | reserved[2*d + 1];
+  end
+
+  // Which heads can be granted now
+  logic [15:0] ready;
+
+  for (genvar q = 0; q < 16; q++) begin : head
+    localparam int VC = q % 2;
+
+    if (CLASS == 0) begin : request
+      logic atomic_allowed;
+
+      assign atomic_allowed = !head_is_atomic[q] || atomic_ok[q];
+      assign ready[q] = head_valid[q] & |(head_target[q] & count_ok_of[VC]) & atomic_allowed;
+    end else begin : response
+      logic [7:0] result_ok;
+
+      // An atomic result can go on a reservation of either VC
+      assign result_ok = head_is_atomic[q] ? any_reserved : 8'h00;
+      assign ready[q] = head_valid[q] & |(head_target[q] & (ordinary_ok_of[VC] | result_ok));
+    end
+  end
+
+  // Input stage
+  // One turn bit serves every input. With a pointer per input the inputs drift
+  // out of phase, some input then offers escape in every cycle, and at a hot
+  // spot the output's escape priority starves the normal VC for good.
+  logic       escape_turn;
+  logic [7:0] offer_normal;
+  logic [7:0] offer_escape;
+
+  for (genvar i = 0; i < 8; i++) begin : input_stage
+    assign offer_escape[i] = ready[2*i + 1] & (!ready[2*i] | escape_turn);
+    assign offer_normal[i] = ready[2*i] & (!ready[2*i + 1] | !escape_turn);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      escape_turn <= 1'b0;
+    end else begin
+      escape_turn <= !escape_turn;
+    end
+  end
+
+  // Output stage
+  logic [15:0] won [8];
+  logic [7:0]  any_escape;
+  logic [7:0]  any_normal;
+  logic [2:0]  winner_index [8];
+
+  for (genvar o = 0; o < 8; o++) begin : output_stage
+    logic [7:0] request_normal;
+    logic [7:0] request_escape;
+    logic [7:0] winner_normal;
+    logic [7:0] winner_escape;
+    logic [7:0] winner;
+    logic [2:0] last_normal;
+    logic [2:0] last_escape;
+
+    for (genvar i = 0; i < 8; i++) begin : offer
+      assign request_normal[i] = offer_normal[i] & head_target[2*i][o];
+      assign request_escape[i] = offer_escape[i] & head_target[2*i + 1][o];
+    end
+
+    assign any_normal[o] = |request_normal;
+    assign any_escape[o] = |request_escape;
+    assign winner_normal = round_robin(request_normal, last_normal);
+    assign winner_escape = round_robin(request_escape, last_escape);
+    assign winner = any_escape[o] ? winner_escape : winner_normal;
+    assign winner_index[o] = index_of(winner);
+
+    // Winner by head, bit 2i+v
+    for (genvar i = 0; i < 8; i++) begin : spread
+      assign won[o][2*i] = winner_normal[i] & !any_escape[o];
+      assign won[o][2*i + 1] = winner_escape[i];
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        last_normal <= 3'd7;
+        last_escape <= 3'd7;
+      end else if (any_escape[o]) begin
+        last_escape <= winner_index[o];
+      end else if (any_normal[o]) begin
+        last_normal <= winner_index[o];
+      end
+    end
+
+    one_grant_per_output : assert property (@(posedge clk) disable iff (!rst_n) (won[o] & (won[o] - 16'd1)) == 16'd0);
+  end
+
+  // Pops
+  always_comb begin
+    pop = '0;
+    for (int o = 0; o < 8; o++) begin
+      pop = pop | won[o];
+    end
+  end
+
+  // Credit effects. The winner at output o is headed for port o, so the
+  // reservation that a result spends is found from the output alone.
+  logic [7:0] delivered_vc;
+  logic [7:0] result_error;
+
+  for (genvar o = 0; o < 8; o++) begin : effects
+    if (CLASS == 0) begin : request
+      assign count_take[2*o] = any_normal[o] & !any_escape[o];
+      assign count_take[2*o + 1] = any_escape[o];
+      assign reserve_use[2*o] = 1'b0;
+      assign reserve_use[2*o + 1] = 1'b0;
+      assign delivered_vc[o] = any_escape[o];
+      assign result_error[o] = 1'b0;
+    end else begin : response
+      logic winner_vc;
+      logic result;
+      logic same_reserved;
+      logic other_reserved;
+      logic use_same;
+      logic use_other;
+
+      assign winner_vc = any_escape[o];
+      assign result = |(won[o] & head_is_atomic);
+      assign same_reserved = winner_vc ? reserved[2*o + 1] : reserved[2*o];
+      assign other_reserved = winner_vc ? reserved[2*o] : reserved[2*o + 1];
+      assign use_same = result & same_reserved;
+      assign use_other = result & !same_reserved & other_reserved;
+
+      assign count_take[2*o] = any_normal[o] & !any_escape[o] & !use_same & !use_other;
+      assign count_take[2*o + 1] = any_escape[o] & !use_same & !use_other;
+      assign reserve_use[2*o] = winner_vc ? use_other : use_same;
+      assign reserve_use[2*o + 1] = winner_vc ? use_same : use_other;
+      assign delivered_vc[o] = winner_vc ^ use_other;
+      assign result_error[o] = result & !same_reserved & !other_reserved;
+    end
+  end
+
+  if (CLASS == 0) begin : request_atomics
+    assign head_atomic = head_valid & head_is_atomic;
+    assign atomic_take = pop & head_is_atomic;
+  end else begin : response_atomics
+    assign head_atomic = '0;
+    assign atomic_take = '0;
+  end
+
+  assign protocol_error = result_error;
+  assign credit_wait = |(head_valid & ~ready);
+
+  // Registered grants
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_grant_valid <= '0;
+      in_grant_vc <= '0;
+      out_grant_valid <= '0;
+      out_grant_vc <= '0;
+      out_grant_input <= '0;
+    end else begin
+      for (int i = 0; i < 8; i++) begin
+        in_grant_valid[i] <= pop[2*i] | pop[2*i + 1];
+        in_grant_vc[i] <= pop[2*i + 1];
+      end
+      for (int o = 0; o < 8; o++) begin
+        out_grant_valid[o] <= any_normal[o] | any_escape[o];
+        out_grant_vc[o] <= delivered_vc[o];
+        out_grant_input[3*o +: 3] <= winner_index[o];
+      end
+    end
+  end
+
+  pop_needs_ready : assert property (@(posedge clk) disable iff (!rst_n) (pop & ~ready) == '0);
+
+endmodule

@@ -1,0 +1,79 @@
+// Response credits reserved by granted atomics, per requester and VC, and the
+// hold on ordinary responses while an atomic waits for the rule of 2.
+module dsmc_atomic_tracker (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic [15:0] atomic_take,
+  input  logic [15:0] reserve_use,
+  input  logic [15:0] head_atomic,
+  input  logic [15:0] rsp_ok2,
+  output logic [15:0] reserved,
+  output logic [15:0] hold
+);
+
+  for (genvar c = 0; c < 16; c++) begin : reservation
+    logic       gated_clk;
+    logic [7:0] count;
+    logic       added;
+    logic       spent;
+    logic [7:0] settled;
+    logic       nonzero;
+
+    // The grant decisions arrive late, so they only set the flag at once and
+    // reach the count one cycle later.
+    always_comb begin
+      case ({added, spent})
+        2'b10: settled = count + 8'd1;
+        2'b01: settled = count - 8'd1;
+        default: settled = count;
+      endcase
+    end
+
+    dsmc_clock_gate gate (
+      .clk        (clk),
+      .enable     ((added ^ spent) | ~rst_n),
+      .test_enable(scan_en),
+      .gated_clk  (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      if (!rst_n) begin
+        count <= '0;
+      end else begin
+        count <= settled;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        added <= 1'b0;
+        spent <= 1'b0;
+        nonzero <= 1'b0;
+      end else begin
+        added <= atomic_take[c];
+        spent <= reserve_use[c];
+        case ({atomic_take[c], reserve_use[c]})
+          2'b10: nonzero <= 1'b1;
+          2'b01: nonzero <= settled >= 8'd2;
+          default: nonzero <= settled != 8'd0;
+        endcase
+      end
+    end
+
+    assign reserved[c] = nonzero;
+
+    no_use_without_reservation : assert property (@(posedge clk) disable iff (!rst_n)
+      !(reserve_use[c] && !nonzero));
+    no_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+      !(atomic_take[c] && !reserve_use[c] && settled == 8'hff));
+    flag_matches : assert property (@(posedge clk) disable iff (!rst_n)
+      nonzero == (settled != 8'd0));
+  end
+
+  // Hold ordinary responses only while nothing is reserved on that VC. With a
+  // reservation outstanding its result may sit behind a held response, and the
+  // count could then never reach 2.
+  assign hold = head_atomic & ~rsp_ok2 & ~reserved;
+
+endmodule
