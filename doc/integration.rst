@@ -3,69 +3,41 @@ Integration notes
 =================
 
 Padstow-DSMC is placed once in each of the GPU's 18 clusters, as a hard block
-of about 120 um by 180 um with its west and east edges the long ones. The
-cluster's eight SMs connect on the west edge for what they send and on the east
-edge for what they receive, each in its own band, and the chip connects
-configuration, clocks, resets and scan on the south edge. The north edge has no
-pins. Measured figures for the block (area, insertion delay, power, IR drop and
-slack) are in the README table.
+of 124.25 um by 186.30 um with its west and east edges the long ones. That is
+the outline that the placement run record gives for the current netlist, and
+it is frozen at RTL freeze. The cluster's eight SMs connect on the west edge
+for what they send and on the east edge for what they receive, each in its own
+band, and the chip connects configuration, clocks, resets and scan on the
+south edge. The north edge has no pins. Measured figures for the block (area, insertion delay, power, IR drop and
+slack) are in the table of targets and results that opens the project.
 
 Pins
 ====
 
-Each SM's pins sit in its band of the floorplan (the specification, section
-Regions), with SM 0 at the south. The west edge and the east edge carry the
-same order, with ``west_`` and ``east_`` names. In each band the 136 pins are
-spread evenly from y = 22.5 n + 0.75 to 22.5 n + 21.75 um and alternate between
-M4 and M6, starting with M4 at the south.
+Each SM's pins sit in its band of the die, with SM 0 at the south. The die
+height is cut into eight equal bands, so SM n's band runs from y = 23.29 n to
+23.29 (n + 1) um. The west edge carries the SM's ``west_*`` pins of both
+classes (136) and the east edge its ``east_*`` pins (136). Side pins are on M4
+and M6, and south pins on M5 and M7. The pin placer chooses the order inside
+each band and each span below, and the LEF of the hand-off gives the place of
+every pin. Pins stay where they are in the ECO build.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 60 30
+   :widths: 25 75
 
-   * - Order
-     - West edge pins of SM n, from the south
-     - Count
-   * - 1
-     - ``west_req_flit[64n]`` to ``west_req_flit[64n+63]``
-     - 64
-   * - 2
-     - ``west_req_valid[n]``, ``west_req_vc[n]``
-     - 2
-   * - 3
-     - ``west_req_credit[2n]``, ``west_req_credit[2n+1]``
-     - 2
-   * - 4
-     - ``west_rsp_flit[64n]`` to ``west_rsp_flit[64n+63]``
-     - 64
-   * - 5
-     - ``west_rsp_valid[n]``, ``west_rsp_vc[n]``
-     - 2
-   * - 6
-     - ``west_rsp_credit[2n]``, ``west_rsp_credit[2n+1]``
-     - 2
-
-The south edge's pins are on M5, except the two clocks, which are on M7. Each
-group below is spread evenly over its span, in the order given from west to
-east, with bus bits in rising order.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 80
-
-   * - x (um)
-     - Pins, from the west
-   * - 5 to 65
-     - ``scan_in[k]``, ``scan_out[k]`` for k = 0 to 14, in pairs
-   * - 70 to 100
-     - ``scan_en``, ``scan_in[15]``, ``scan_out[15]``, the AW channel, the W
-       channel, the B channel, ``rst_cfg_n``, ``clk_cfg``, ``clk_core``,
-       ``rst_core_n``, the AR channel and the R channel
-
-Within each channel the valid comes first, then the ready, then the channel's
-buses, with ``cfg_wstrb`` after ``cfg_wdata`` and ``cfg_rresp`` after
-``cfg_rdata``. The clocks fall near x = 86 um, over the spine where both trees
-start.
+   * - x on the south edge (um)
+     - Pins
+   * - 86.0 to 90.0
+     - ``clk_core``, ``clk_cfg``, ``rst_core_n``, ``rst_cfg_n``, over the
+       middle of the spine where both trees start
+   * - 72.5 to 103.5
+     - Every ``cfg_*`` pin, over the spine
+   * - 72.5 to 75.5
+     - ``scan_en``, ``scan_in[0]``, ``scan_out[0]``
+   * - 8.28 (k - 1) to 8.28 k
+     - ``scan_in[k]`` and ``scan_out[k]`` for k = 1 to 15, so the chains'
+       stripes follow their pins from west to east
 
 Clocks
 ======
@@ -87,7 +59,8 @@ Resets
 
 Both resets are synchronous and active low. The chip must drive ``rst_core_n``
 from a clk_core register and ``rst_cfg_n`` from a clk_cfg register, and route
-each as a single-cycle path. A pulse of one cycle is enough.
+each as a single-cycle path within the outside budget of the specification,
+section Timing budgets (half the period). A pulse of one cycle is enough.
 
 The block and the cluster's eight SMs share ``rst_core_n``, and they must all
 see it at the same clk_core edges, because the SMs' credit counts and the
@@ -105,20 +78,20 @@ with it or abandon any transaction that it had open.
 Power
 =====
 
-The block is fed on M9 at the parent's power bumps, at the feed points given in
-the specification, section Power grid, and the parent must land its VDD and VSS
-bumps there. Of the 3 % of 0.63 V allowed at SS, the block holds its own drop
-from those points to any cell within its share. The parent's drop from its
-bumps down to our M9 must stay within the rest, 0.5 % of 0.63 V (3.15 mV). The
-block uses M8 and M9 for its own supply mesh and M1 to M7 for signals, so the
-parent routes no signal over it below the pad layer.
+The block is fed on M9 at the parent's power bumps, at the pads given in the
+specification, section Power grid, and the parent must land its VDD and VSS
+bumps there. Sign-off holds the block's own drop, from those pads to any cell,
+to 3 % of 0.63 V (18.9 mV per rail) at SS. The drop in the parent above the
+bumps adds to it and is the parent's to budget. The block uses M8 and M9 for
+its own supply mesh and M1 to M7 for signals, so the parent routes no signal
+over it below the pad layer.
 
 Hand-off views
 ==============
 
 We hand off two builds, one signed off on the installed kit and one closed by
 ECO on the updated kit, with macros, pins and outline unchanged between them.
-The Makefile builds every view from a clean checkout, as the README says.
+The Makefile builds every view from a clean checkout.
 
 .. list-table::
    :header-rows: 1
@@ -133,8 +106,7 @@ The Makefile builds every view from a clean checkout, as the README says.
        must fill.
      - installed kit, updated kit
    * - LEF
-     - Outline, pins as listed above, VDD and VSS on M9, obstructions on
-       M1 to M9
+     - Outline, pins as placed, VDD and VSS on M9, obstructions on M1 to M9
      - one, valid for both
    * - Liberty
      - Mode ``func`` at SS (0.63 V, 100 C) and at FF. SRAM arcs rest on a
@@ -154,11 +126,14 @@ The Makefile builds every view from a clean checkout, as the README says.
 Scan
 ====
 
-Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Chain 15 holds the clk_cfg
-registers and chains 0 to 14 the clk_core registers, balanced within one flop.
-The order of the flops within each chain is the one in the hand-off netlist,
-since the chains are stitched by location. The ECO changes no sequential cell,
-so both builds share that order. Chain lengths are in the README table.
+Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Chain 0 holds the 185
+clk_cfg flops, and chains 1 to 15 hold the clk_core flops, 911 or 912 each, as
+stitched in run G of the placement run record. Every scan flop drives only its
+inverting output, and a chain of odd length ends in an inverter, so each chain
+passes its data unchanged from ``scan_in`` to ``scan_out``. The order of the
+flops within each chain is the one in the hand-off netlist, since the chains
+are stitched by location. The ECO changes no sequential cell, so both builds
+share that order.
 
 To shift, the tester holds ``scan_en`` at 1, which also opens every clock gate,
 and runs both clocks at 10 ns. The reset pins do not matter while shifting,

@@ -241,7 +241,8 @@ Ports
      - see note
      - Chain outputs
 
-Chain 15 is clocked by clk_cfg and chains 0 to 14 by clk_core.
+The chains, their clocks and their lengths are given in the integration notes,
+section Scan.
 
 Flit format
 ===========
@@ -317,7 +318,7 @@ class and VC as the block's initial east credits for it.
 
 An east credit pulse at edge 0 can be used by a grant at edge 2, and the flit
 that uses it is loaded into the east output register at edge 4. The block's
-east counters are 8 bits and saturate at 255.
+east counters are 8 bits.
 
 Deliveries have no ready. An east valid high at an edge is one flit delivered,
 and the SM must take it, which it can because the block held its credit.
@@ -332,8 +333,16 @@ arrived. Nothing else is ordered.
 
 An atomic request (bit 57 set) from SM i on VC v is granted only while the
 block's response counter for east port i on VC v holds at least 2. The grant
-reserves one of those credits for the result. While such an atomic waits, the
-block holds ordinary responses to SM i on VC v.
+reserves one of those credits for the result, as a reservation of (i, v).
+Ordinary responses to SM i on VC v are held while all three of these are true:
+
+* the oldest request of SM i on VC v that the block has read out of its SRAM
+  (its west request credit returned) and not yet granted is an atomic,
+* the counter of (i, v) is below 2,
+* no reservation of (i, v) is outstanding.
+
+While a reservation is outstanding, responses are not held, because the result
+that frees it may be queued behind one of them.
 
 The target must return an atomic result with bit 57 set, on the request's VC,
 and must never fall back to the other VC for it. The block matches a result to
@@ -428,21 +437,25 @@ byte 0, so a write with ``cfg_wstrb[0]`` at 0 changes nothing.
      - PROTOCOL_ERRORS
      - RO
      - 0
-     - [31:0] atomic results granted with no reservation on either VC
+     - [31:0] atomic results granted with no reservation on either VC.
+       Several outputs can add one each in the same cycle.
      - Write: SLVERR
 
 Every other address returns DECERR, with read data 0, and a write to it changes
 nothing. In INFO, nn is RSP_DEPTH, so INFO reads 0x0000_0804 at the default
 depth. The counters are 32 bits and wrap. A flit is counted in ACCEPTED when
 the block takes it into its VC's buffer, so a dropped flit is not counted, and
-in DELIVERED when the east output register is loaded with it. A write of 0x100
-to ESC_SIZE[p] is a write of 0, because only bits [7:0] count.
+in DELIVERED when the east output register is loaded with it. Both reach the
+counter two clk_core edges after the edge at which the west input register or
+the east output register takes the flit. A write of 0x100 to ESC_SIZE[p] is a
+write of 0, because only bits [7:0] count.
 
 A write is checked in this order, and the first rule that applies gives the
 response: an unmapped address gives DECERR, a read-only register gives SLVERR,
 ``cfg_wstrb[0]`` at 0 gives OKAY with no change, a value out of range gives
 SLVERR with the old value kept, and anything else is written with OKAY. Reads
-of mapped addresses give OKAY.
+of mapped addresses give OKAY. ``cfg_bresp``, ``cfg_rresp`` and ``cfg_rdata``
+reset to 0.
 
 .. list-table::
    :header-rows: 1
@@ -558,27 +571,34 @@ When requests meet
        is seen.
    * - AXI read and write of different registers
      - Independent, and either may finish first
-   * - Counter read in the cycle it counts
-     - The value is the count held at some clk_core edge from the AR
-       handshake to the rise of ``cfg_rvalid``. Whether an event near the
-       handshake is included is free.
+   * - Counter read while it counts
+     - The value is the count as loaded at the clk_core edge of the AR
+       handshake. Events that reach the counter after that edge are not
+       included.
    * - CLEAR while counting
-     - Every counter is held at 0 for the two clk_core cycles of the clk_cfg
-       cycle after the write, and events in those cycles are lost. A read
-       overlapping the clear may return the old count or 0.
+     - Every counter loads 0 at the two clk_core edges after the edge at
+       which the CTRL write is performed, and events that reach a counter at
+       those edges are lost. A read whose AR handshake is at the edge of the
+       write returns the old count.
    * - Two inputs for one output, one class
      - An escape offer beats a normal one. Within a VC the output takes
-       inputs in round robin, starting after its last winner. The loser keeps
-       its head and offers again.
+       inputs in round robin, starting after that VC's last winner, which is
+       input 7 after a core reset. The escape winner is recorded on an escape
+       grant, and the normal winner only when normal wins. The loser keeps its
+       head and offers again.
    * - One input with both VCs grantable
-     - The input offers the VC named by its pointer, then the other one the
-       next time both can go
+     - The input offers the VC of the allocator's turn. One turn serves all
+       inputs of a class and alternates every clk_core cycle. It is normal for
+       grants registered at edges H+1, H+3, and so on after a core reset, and
+       escape at H+2, H+4. A flit granted at edge g is loaded into the east
+       output register at g+2.
    * - Two classes for one east port
      - Separate crossbars, so both are delivered in the same cycle
    * - Atomic and ordinary response for one response credit of (i, v)
      - With the counter at 2 or more, both are granted at one edge. Below 2
-       the atomic waits and ordinary responses to (i, v) are held until the
-       counter reaches 2. At 0 both wait.
+       the atomic waits. If no reservation of (i, v) is outstanding, ordinary
+       responses to (i, v) are held until the counter reaches 2. Otherwise
+       they go on while the counter is at 1 or more. At 0 both wait.
    * - East credit and a grant on one counter at one edge
      - Both apply
    * - Atomic result on the other VC
@@ -589,9 +609,13 @@ When requests meet
        subject to holds, and PROTOCOL_ERRORS counts it when it is granted
    * - Flit sent without a credit
      - If its VC has no free entry, the flit is dropped, not counted in
-       ACCEPTED, and no credit is returned for it
+       ACCEPTED, and no credit is returned for it. The entries are counted
+       before any entry leaves at the same edge, so a flit that arrives as
+       the last entry is freed is also dropped.
    * - Credit returned beyond 255
-     - The counter stays at 255 and the extra credit is lost
+     - The counter stays at 255 and the extra credit is lost. A credit is
+       added before any take at the same edge, so a credit that finds the
+       count at 255 is lost even if a grant takes one at that edge.
    * - Configuration written while traffic runs
      - The registers change at once, and traffic keeps the working copies
        until the next core reset. INFO and the counters are not affected.

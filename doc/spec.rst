@@ -39,6 +39,10 @@ Units
      - ``dsmc_sram_128x64``
      - 8
      - Inside each slice
+   * - Head and response VC buffers
+     - ``dsmc_flit_buffer``
+     - 32
+     - Inside each slice, four per slice
    * - Switch allocator
      - ``dsmc_allocator``
      - 2
@@ -50,12 +54,12 @@ Units
    * - Crossbar
      - ``dsmc_crossbar``
      - 2
-     - Vertical buses over the west strip and spine, multiplexers in each
-       output's band
+     - Vertical buses over the west strip and spine. Each output's
+       multiplexer and select registers sit over the buses in its band.
    * - East port
      - ``dsmc_east_port``
      - 8
-     - East strip, in its SM's band
+     - East strip, in the middle of its SM's band
    * - Configuration
      - ``dsmc_config`` (clk_cfg)
      - 1
@@ -71,18 +75,33 @@ Units
 
 A port slice holds the input registers of both classes, the request SRAM with a
 head and a tail pointer for each VC, a head buffer of four request flits per
-VC, the response VC buffers in flops (2 x RSP_DEPTH x 64 bits), the west credit
-registers, and the push of each ready flit's destination to the allocator.
+VC, the response VC buffers of RSP_DEPTH flits each, the west credit
+registers, the slice's copy of the grant, and the push of each ready flit's
+destination to the allocator.
+
+The head and response VC buffers are all ``dsmc_flit_buffer``, a FIFO whose
+entries shift toward entry 0. The head flit therefore always leaves from a
+register, and the crossbar sees no read multiplexer. Every entry has its own
+clock gate, which opens only when the entry loads. Flit data registers (west
+input, buffers, east output) have no reset and keep their last value, because
+only the valids and counts say what they hold.
 
 The SRAM is ASAP7's ``fakeregfile_128x64`` behind ``dsmc_sram_128x64``, with
 its write mask tied to all ones and both clocks taken from clk_core without a
 gate. The escape VC owns entries 0 to ESC_SIZE - 1 and the normal VC owns
-ESC_SIZE to 127. Each VC's pointers wrap inside its own partition. The slice
-reads a VC when that VC has a flit in the SRAM and room in its head buffer,
-counting reads already in flight. When both VCs can read, it alternates. A flit
-is written at edge 1 and read at edge 2 at the earliest, so the slice never
-reads an entry at the edge at which it is written, and the SRAM's
-read-during-write behaviour does not matter.
+ESC_SIZE to 127. Each VC's pointers wrap inside its own partition, and a core
+reset puts the normal pointers back to ESC_SIZE and the escape pointers to 0.
+A VC counts the flits stored in the SRAM, and the drop of a flit sent without
+a credit is judged on that count.
+
+The slice starts a read of a VC when that VC has a flit in the SRAM and its
+head buffer has room, counting the read in flight and the pop that the slice's
+grant register signals for the coming edge. When both VCs can read, the slice
+alternates between them, starting with the normal VC after reset, and the turn
+changes only in cycles in which both can read. A flit is written at edge 1 and
+read at edge 2 at the earliest, so the slice never reads an entry at the edge
+at which it is written, and the SRAM's read-during-write behaviour does not
+matter.
 
 Pipelines
 =========
@@ -120,15 +139,22 @@ when nothing contends with it.
        the output's crossbar select (input, VC)
      - Spine and slice
    * - 6
-     - Flit through the crossbar into the east output register
+     - Flit through the crossbar into the east output register, and out of
+       the head buffer
      - East edge
 
 An uncontended request therefore takes 6 cycles, against the specification's
 limit of 8. We keep the two spare cycles for a repeater stage in the crossbar
-if placed timing asks for one. One VC that keeps winning is granted every
-cycle, because the allocator's queue is popped in the cycle of the grant and
-the head buffer's four entries cover the four edges it takes to refill one from
-the SRAM.
+if placed timing asks for one.
+
+The slice's grant register pops the head buffer from edge 5. The read logic
+counts the entry as free from then on, and the entry shifts out at edge 6, as
+the east output register takes it. So a popped entry is read again from the
+SRAM at edge 6 at the earliest, its destination reaches the allocator's queue
+three edges after the grant, and it can be granted four edges after the grant.
+Four entries are exactly enough for one VC to be granted every cycle. Popping
+one edge later, when the flit enters the east output register, gives only four
+grants in five cycles.
 
 Response flits skip the SRAM.
 
@@ -141,15 +167,18 @@ Response flits skip the SRAM.
    * - 0
      - West input register
    * - 1
-     - Flit into its VC's buffer of RSP_DEPTH flops, {destination, atomic
+     - Flit into its VC's buffer of RSP_DEPTH flits, {destination, atomic
        result} into the allocator's queue
    * - 2
      - Grant registered at the centre
    * - 3
-     - Grant at the slice (pop, west response credit registered) and at the
-       crossbar select
+     - Grant at the slice (pop), at the crossbar select and at the west
+       response credit register
    * - 4
-     - East output register
+     - East output register, and the flit leaves the VC buffer
+
+The west response credit registers are separate from the slice's grant
+register, and both load the centre's grant of edge 2.
 
 An east credit is registered at the east edge at edge 0, reaches its counter at
 edge 1 and can be used by a grant at edge 2. That is 2 cycles against the limit
@@ -160,8 +189,11 @@ Switch allocation
 
 Each class has one allocator. It is separable and input first, runs one
 iteration per cycle, and takes two cycles from request to the select at the
-output, as the pipelines show. For each input and VC it keeps a queue of four
+output, as the pipelines show. For each input and VC it keeps a queue of
 {destination, atomic} entries, one per flit that the slice has ready, in order.
+A request queue has four entries, like the head buffer, and a response queue
+has RSP_DEPTH. The queues have no bypass, so an entry pushed at edge k can
+first be granted at edge k+1. A push and a pop in one cycle both take effect.
 
 A queue head is grantable now when its flit could leave this cycle.
 
@@ -180,13 +212,19 @@ A queue head is grantable now when its flit could leave this cycle.
        credit check. Otherwise the response counter of (d, v) is at least 1
        and responses to (d, v) are not held.
 
-In the input stage, each input offers one grantable VC. When both are grantable
-it offers the one named by its own pointer and flips the pointer, so a normal
-VC is never starved behind a busy escape VC. In the output stage, each output
-takes escape offers before normal ones, and round robin among inputs within
-each VC, with a pointer per output and VC that moves past the winner. Escape
-traffic thus always wins where inputs meet, which is what lets a cyclic wait
-among normal VCs drain.
+In the input stage, each input offers one grantable VC. When both are
+grantable it offers the VC of the allocator's turn. One turn bit serves all
+eight inputs and toggles at every edge, with the normal turn first after
+reset. In the output stage, each output takes escape offers before normal
+ones, and round robin among inputs within each VC. Escape traffic thus always
+wins where inputs meet, which is what lets a cyclic wait among normal VCs
+drain. Because all inputs share the turn, in every normal turn each input that
+holds both VCs offers normal at once, so a normal VC is never starved behind
+busy escape VCs.
+
+Each output keeps a last winner for each VC, reset to input 7, so input 0 goes
+first. The escape pointer moves to the winner on an escape grant, and the
+normal pointer moves only when normal wins.
 
 For example, say input 2 offers a normal request to output 6 and input 5 an
 escape request to output 6 in the same cycle. Output 6 grants input 5. Input 2
@@ -197,7 +235,9 @@ A grant pops the queue and takes its credit in the same cycle. A request grant
 takes one request credit of (d, v). An atomic request grant also takes one
 response credit of (i, v) and adds one to the reservation count of (i, v). An
 ordinary response grant takes one response credit of (d, v), and a response
-delivered on a reservation takes the reservation and no credit.
+delivered on a reservation takes the reservation and no credit. The allocator
+also flags every cycle in which some valid queue head, held heads included, is
+not grantable now, and that flag drives CREDIT_WAIT.
 
 Atomics
 =======
@@ -208,17 +248,22 @@ of those credits and reserves it for the result. The threshold of 2 leaves the
 second credit for the response allocator, which may take it in the same cycle,
 so the counter can fall by 2 at one edge without going below 0.
 
-While such an atomic waits at a request head and the counter of (i, v) is below
-2, the response allocator holds ordinary responses to (i, v). The counter then
-rises as SM i drains its buffer, and the atomic's wait is bounded. The
-configuration refuses an initial response credit below 2 for the same reason.
+Ordinary responses to (i, v) are held while the head of request queue (i, v)
+is an atomic, the response counter of (i, v) is below 2 and nothing is
+reserved on (i, v). The counter then rises as SM i drains its buffer, and the
+atomic's wait is bounded. While the counter is below 2, no new atomic of
+(i, v) can be granted, so an outstanding reservation count only falls, and the
+hold starts once the last result is delivered. Holding while a reservation is
+outstanding deadlocks, because the result that frees the reservation can sit
+behind a held response (DR-11). The configuration refuses an initial response
+credit below 2 for the same reason.
 
 The target SM returns the result on the request's VC. The response allocator
 matches a result to a reservation of its requester, on the same VC first and
 otherwise on the other VC, delivers it on the reserved VC without a credit
 check and releases the reservation. A result sent on the wrong VC therefore
 strands nothing. A result with no reservation on either VC is treated as an
-ordinary response and counted as a protocol error.
+ordinary response and counted as a protocol error when it is granted.
 
 For example, SM 2 sends an atomic to SM 5 on the normal VC while the normal
 response counter of port 2 holds 3. The grant leaves it at 2 and sets the
@@ -232,11 +277,15 @@ Credits
 The block returns a west request credit when it reads the flit out of the SRAM,
 and a west response credit when the flit is granted. Both are single-cycle
 pulses, one credit each. East credits come back from the SMs the same way. The
-credit counters, one per east port, class and VC, are 8 bits wide, load the
-configured initial values while the core is in reset, and saturate at 255.
+credit counters, one per east port, class and VC, are 8 bits wide and load the
+configured initial values while the core is in reset. The allocators read only
+registered flags (at least 1, at least 2), and a grant's take reaches the count
+itself one cycle later, so the late grant decision only drives a small select
+in front of the flags.
 
-Reservation counts are 8 bits, one per east port and VC. They cannot overflow,
-because each reservation holds one of the port's response credits.
+Reservation counts are 8 bits, one per east port and VC, and do not saturate.
+Each reservation holds one of the port's response credits, so a count can only
+pass 255 if an SM returns credits that it never received.
 
 Response depth and throughput
 =============================
@@ -271,12 +320,12 @@ The second VC at each input raises that a little. No stream needs more than
 that, and even at depth 3 one stream can carry 0.75, so depth does not limit
 the uniform case from 3 upward. The east credit loop is about six cycles when
 the SMs return a credit within a cycle of a delivery, so the default 8 credits
-per east port and VC cover it. The workload run of the testbench measures the
-figure at the chosen depth.
+per east port and VC cover it.
 
-RSP_DEPTH is a parameter of ``dsmc`` (3 to 6, default 4). The first synthesis
-picks the depth whose cell count is nearest 50,000, provided the throughput
-holds there, and otherwise the smallest depth at which it holds.
+The measurements agree. The reference model gives 617, 616, 619 and 616 flits
+per port per 1,000 cycles at RSP_DEPTH 3, 4, 5 and 6 (Protocol models and
+reference model, section Reference model), and the testbench's workload run
+gives 617 at depth 4.
 
 Configuration
 =============
@@ -287,9 +336,17 @@ credit values, a counter clear, and read access to the 35 event counters. The
 core keeps working copies of the sizes and credits. They load from the
 registers at every clk_core edge at which the core's reset register is low and
 hold otherwise, so new settings take effect at the next core reset and a
-configuration reset alone never disturbs traffic. The event counters run on
-clk_core. Reads pass through a registered multiplexer into the clk_cfg read
-data.
+configuration reset alone never disturbs traffic.
+
+A read samples the addressed register, or the counter index, at its AR
+handshake edge. The counters run on clk_core and are read through one
+register, which takes the indexed counter one clk_core edge after the
+handshake and feeds the clk_cfg read data. The counters are numbered in this
+order: ACCEPTED[p][c] at 2p + c (0 to 15), DELIVERED[p][c] at 16 + 2p + c,
+CREDIT_WAIT[c] at 32 + c and PROTOCOL_ERRORS at 34. Every event is registered
+once before it is counted, so the sources at the ports and the allocators need
+no timing toward the counters. CLEAR clears the counters and not those event
+registers.
 
 Clocks
 ======
@@ -338,14 +395,20 @@ interface description, section Resets.
 Scan and modes
 ==============
 
-Scan is full, in 16 chains, so that no chain crosses a clock. Chain 15 holds
-the clk_cfg registers and chains 0 to 14 hold the clk_core registers, balanced
-to within one flop. Every register bank with a write enable sits behind a
-``dsmc_clock_gate`` (ASAP7 ICG) whose test enable is ``scan_en``, so every gate
-is open during shift. The SRAMs are not scanned. The RTL carries the scan ports
-with ``scan_out`` tied to 0, and the layout swaps in scan flops after the
-floorplan and stitches the chains by location after the first global placement.
-Chain lengths are known at the first synthesis.
+Scan is full, in 16 chains, and no chain crosses a clock. Every register bank
+of several bits that has a load enable sits behind a ``dsmc_clock_gate`` (ASAP7
+ICG) whose test enable is ``scan_en``, so every gate is open during shift.
+Registers of one to three bits load every cycle instead. The first synthesis, recorded in the synthesis run
+record, has 348 clock gates. The SRAMs are not scanned.
+
+The RTL carries the scan ports with ``scan_out`` tied to 0. After the
+floorplan, the layout swaps every flop for the LVT scan flop of its drive
+strength (``SDFHx1`` to ``SDFHx4``). These drive only QN, so a flop whose Q was
+used gets an inverter behind it. After the first global placement the chains
+are stitched by location. Chain 0 takes the clk_cfg flops, and the clk_core
+flops are cut into fifteen stripes of equal count that run west to east in the
+order of their ``scan_in`` pins. Chain lengths and polarity are given in the
+integration notes, section Scan.
 
 .. list-table::
    :header-rows: 1
@@ -374,7 +437,7 @@ Outline
 -------
 
 We size the core from the cell and macro areas at the starting utilization of
-48 %, counting cells and macros over the core area.
+48 %, counting cells and macros over the core area. The plan used estimates.
 
 .. list-table::
    :header-rows: 1
@@ -398,99 +461,122 @@ We size the core from the cell and macro areas at the starting utilization of
 
 That gives 10,650 / 0.48 = 22,200 um2. With the west and east edges 1.5 times
 the north and south edges, the width is the square root of 22,200 / 1.5, or
-about 122 um. We take 120 um by 180 um (21,600 um2, 49 % at these estimates),
-rounded to whole rows (0.27 um) and sites (0.054 um). The first synthesis gives
-the real cell area, and the outline is frozen at RTL freeze.
+about 122 um, and the plan took 120 um by 180 um.
+
+The floorplan now sizes the core from the netlist it reads, rounded to whole
+rows (0.27 um) and sites (0.054 um). For the netlist of the placement run
+record, the cells take 8,548 um2 once every flop is counted as its scan flop,
+and the SRAMs 2,247 um2. That needs 10,795 / 0.48 = 22,490 um2, which gives a
+core of 122.09 by 184.14 um inside a margin of 1.08 um, and a die of 124.25 by
+186.30 um (aspect 1.499). Taps and end caps bring the floorplan to 48.6 %, and
+repair to 50.2 % after placement. The outline is frozen at RTL freeze.
 
 Regions
 -------
 
-SM n's band runs from y = 22.5 n to 22.5 (n + 1) um, with SM 0 at the south.
+Regions are given in plan coordinates, on the 120 by 180 um grid with SM 0 at
+the south, where SM n's band runs from y = 22.5 n to 22.5 (n + 1) um. The
+floorplan stretches plan x to the die by 124.25 / 120 and cuts the die height
+into eight equal bands of 23.29 um.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 45 25
+   :widths: 14 12 44 15 15
 
    * - Region
      - x (um)
      - Contents
-     - Density at RSP_DEPTH 4
+     - Density, plan
+     - Density, run G
    * - West strip
      - 0 to 70
      - SRAMs and the eight port slices, each in its band, with the head and
        response VC buffers on the strip's east side
      - about 50 % beside the SRAMs
+     - 55 %
    * - Spine
      - 70 to 100
-     - Allocators, credit counters and tracker at mid-height. Configuration
-       and common counters in the south 50 um (1,500 um2).
+     - Allocators, credit counters and tracker at mid-height, configuration
+       and common counters at the south end. Each output's two crossbar
+       multiplexers and select registers, in boxes at x = 60 to 80 um
+       (request) and 80 to 100 um (response).
      - about 30 %
+     - 37 %
    * - East strip
      - 100 to 120
-     - Each output's multiplexers, output registers and east credit
-       registers, in its band
+     - Each output's output registers and east credit registers, in its band
      - about 30 %
+     - 42 %
 
 The west strip holds most of the flops, so it takes more than half the width.
-Its 12,600 um2 less the SRAMs and their halos (8 x 11.36 x 36.6 um = 3,326 um2)
-leaves 9,274 um2 for about 4,540 um2 of slice cells, which is 49 % at RSP_DEPTH
-4 and about 59 % at RSP_DEPTH 6. The south end of the spine holds about 710 um2
-of configuration and counter cells in 1,500 um2. Event counters that belong to
-one port sit with that port.
+Its 12,600 um2 less the SRAMs and their halos (8 x 11.36 x 36.6 um = 3,326
+um2) leaves 9,274 um2 for about 4,540 um2 of slice cells, which is 49 % at
+RSP_DEPTH 4. Event counters that belong to one port sit with that port. The
+measured densities are those of run G in the placement run record, with the
+cells of each region over the area that is free for cells.
+
+The port slices, the centre units and the configuration block have no
+placement region. In run G the slices spread beyond their bands (port 4's
+registers from 95 to 137 um against its band of 93 to 116 um, die
+coordinates), and the configuration block is not held to the south end of the
+spine. Neither costs timing or tracks there.
 
 SRAMs
 -----
 
-Eight SRAMs are 269 um tall in all and do not fit one 180 um column, so they
-stand in two columns of four. Even ports have their left edge at x = 8 um and
-odd ports at x = 30 um. Each is placed in orientation MY, so its 210 signal
-pins, on M4 at a 0.144 um pitch along one long edge (30.2 um of its 33.6 um),
-face east toward the spine. Each has a 1.5 um halo. The even column's halo ends
-at x = 6.5 um, so no SRAM is within 5 um of the west edge and the west pin
-tracks stay open. Each SRAM is centred on its band where the core allows.
+Eight SRAMs are 269 um tall in all and do not fit one column, so they stand in
+two columns of four. Even ports stand in the west column at plan x = 8 um and
+odd ports in the east column at plan x = 30 um. Each is placed in orientation
+MY, so its 210 signal pins, on M4 at a 0.144 um pitch along one long edge
+(30.2 um of its 33.6 um), face east toward the spine. Each has a 1.5 um halo,
+and none is within 5 um of the west edge, so the west pin tracks stay open.
+Each SRAM is centred on its band where the core allows. Neighbours in a column
+are pushed apart to keep both halos, and the column is then pulled back inside
+the core.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 20 30 30
 
    * - Port
-     - x (um)
-     - y (um)
+     - x (um, die)
+     - y (um, die)
      - Note
    * - 0
-     - 8
-     - 1.5 to 35.1
-     - held 1.5 um above the south edge
+     - 8.28
+     - 2.74 to 36.34
+     - held above the south edge
    * - 1
-     - 30
-     - 16.95 to 50.55
+     - 31.06
+     - 18.38 to 51.98
      -
    * - 2
-     - 8
-     - 39.45 to 73.05
+     - 8.28
+     - 41.62 to 75.22
      -
    * - 3
-     - 30
-     - 61.95 to 95.55
+     - 31.06
+     - 64.80 to 98.40
      -
    * - 4
-     - 8
-     - 84.45 to 118.05
+     - 8.28
+     - 88.03 to 121.63
      -
    * - 5
-     - 30
-     - 106.95 to 140.55
+     - 31.06
+     - 111.26 to 144.86
      -
    * - 6
-     - 8
-     - 129.45 to 163.05
+     - 8.28
+     - 134.50 to 168.10
      -
    * - 7
-     - 30
-     - 144.9 to 178.5
-     - held 1.5 um below the north edge
+     - 31.06
+     - 150.14 to 183.74
+     - held below the north edge
 
-Neighbours in a column are at least 4.35 um apart, more than two halos.
+These are the places that the floorplan gives the current netlist. Neighbours
+in a column are at least 5.28 um apart, more than two halos.
 
 Crossbar wiring
 ---------------
@@ -499,26 +585,54 @@ Every input's request and response flits must reach every output, so 1,024 bits
 (8 inputs x 2 classes x 64) cross every horizontal cut of the block. Each
 input's flits leave its slice and run north and south on M5 and M7 over x = 40
 to 100 um. That span has 60 / 0.048 = 1,250 M5 tracks and 60 / 0.064 = 937 M7
-tracks, about 2,200 in all and about 1,880 after the power straps, so the buses
-use a little over half. They then turn east on M4 and M6 to the multiplexers in
-each output's band. Long horizontal nets are kept on M6 and vertical ones on M7
-where the tracks allow, because the kit update leaves those layers unchanged.
+tracks, about 2,200 in all before the power straps, so the buses use about
+half. Long horizontal nets are kept on M6 and vertical ones
+on M7 where the tracks allow, because the kit update leaves those layers
+unchanged.
 
-Each band takes 1,024 taps into its two multiplexers, but M4 and M6 offer only
-22.5 / 0.048 + 22.5 / 0.064 = 819 tracks across a band, about 760 after the M6
-straps. The first levels of each multiplexer are therefore placed over the
-buses in the output's band, and only their reduced outputs run on into the east
-strip. The global-route overflow map at the first placement confirms it.
+A band cannot take all 1,024 bits east. M4 and M6 offer only 22.5 / 0.048 +
+22.5 / 0.064 = 819 tracks across a band, fewer under the grid straps. The
+floorplan therefore holds each output's multiplexer gates of one class (the
+cells in the fan-in of that output's registers of that class and of no other)
+and its select registers to a box over the vertical buses, and only the
+selected 64 bits per class cross into the east strip (DR-14). The request
+boxes span x = 60 to 80 um and the response boxes 80 to 100 um, each over the
+middle half of its output's band. The east output and credit registers are
+held to the middle 60 % of their band, from x = 104 um. The placer keeps every
+other cell out of a region, so the boxes take only part of each band and leave
+the rest of the spine to the centre units.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 20 25
+
+   * - Guidance (placement run record)
+     - Run
+     - Overflow (tracks)
+   * - None
+     - A
+     - 49
+   * - East registers in their bands, multiplexers following them
+     - C
+     - 276,069
+   * - Multiplexers in whole spine bands
+     - D
+     - 340
+   * - Boxes as above
+     - G
+     - 0
+
+The global-route overflow map at each placement checks it.
 
 Pins
 ----
 
-West and east pins are on M4 and M6, in each SM's band, in SM order from the
-south. South pins are on M5, except the clocks, which are on M7 at the spine.
-The order within a band and along the south edge is given in the integration
-notes, section Pins. The counts are 1,088 pins on the west edge, 1,088 on the
-east edge and 143 on the south edge. A band's 136 pins take 0.165 um of edge
-each on average, spread over two layers.
+West and east pins are on M4 and M6, each SM's in its band, in SM order from
+the south. South pins are on M5 and M7. The pin placer chooses the order inside
+each band and each span of the south edge. The spans are given in the
+integration notes, section Pins. The counts are 1,088 pins on the west edge,
+1,088 on the east edge and 143 on the south edge. A band's 136 pins take 0.17
+um of edge each on average, spread over two layers.
 
 Power grid
 ==========
@@ -542,52 +656,59 @@ supply mesh. Signals stay on M1 to M7.
      - 0.54
    * - M5
      - vertical
-     - Straps over cells and SRAMs, joined to the rails and to the SRAMs'
-       M4 supply stripes
+     - Straps over the cells, joined to the rails
+     - 0.12
+     - 5.4
+   * - M5
+     - vertical
+     - Straps over each SRAM, joined to its M4 supply rails and to M6
      - 0.12
      - 2.16
    * - M6
      - horizontal
      - Straps
      - 0.288
-     - 4.32
+     - 5.4
    * - M7
      - vertical
      - Straps
-     - 0.288
-     - 8.64
+     - 0.544
+     - 10.8
    * - M8
      - horizontal
      - Mesh
-     - 0.96
+     - 1.6
      - 10.8
    * - M9
      - vertical
      - Mesh, fed at the parent's bumps
-     - 0.96
+     - 1.6
      - 10.8
 
-The M5 straps over an SRAM stop at its halo on the pin edge, so every signal
-pin can be reached on M4. The technology LEF allows V6 cuts closer than the DRC
-deck does (34 nm against 45 nm), so the grid sets the cut pitch itself. V6 (M6
-to M7) arrays use a 0.128 um pitch against the deck's minimum of 0.077 um, and
-V8 (M8 to M9) arrays use 0.16 um against 0.097 um.
+The SRAMs' supply pins are M4 rails across the whole macro, so the closer M5
+straps over each SRAM pick them up and hand them to M6. The SRAM grid keeps a
+halo of 0.5 um, narrower than the rows' 1.5 um, because an equal halo left rows
+beside an SRAM whose rails had no via up. The default via arrays on V6 (M6 to
+M7) and V8 (M8 to M9) break the DRC deck's cut spacing, so the grid sets those
+cut pitches itself, 0.078 um on V6 and 0.114 um on V8.
 
-The block is fed on M9 at the parent's power bumps and not over every strap. We
-assume a VDD and a VSS feed point at each point of a lattice at x = 20, 60 and
-100 um and y = 22.5, 67.5, 112.5 and 157.5 um, on the nearest M9 strap of each
-net. The sign-off configuration lists the same points.
+The block is fed on M9 at the parent's power bumps and not over every strap. A
+VDD and a VSS bump stand at each point of a lattice at x = 20, 60 and 100 um
+and y = 22.5, 67.5, 112.5 and 157.5 um (die coordinates), with the VDD pad 9 um
+below the point and the VSS pad 9 um above it. Each pad is 16 um square. It
+lands on every M9 strap of its net whose centre lies within 8 um of the pad's
+centre in x, and feeds each such strap at the pad's centre and 6 um either
+side. The sign-off configuration lists the same points.
 
 IR drop
 -------
 
-Static IR drop is judged at the SS corner, at 3 % of 0.63 V, which is 18.9 mV
-per rail. The block's own share, from the feed points to any cell, is 2.5 %
-(15.75 mV), and the rest belongs to the parent (the integration notes, section
-Power). Each SRAM is taken as 2 mW, or 2 / 0.63 = 3.2 mA, so the eight draw
-25.4 mA. These SRAM figures are estimates, since the SRAM has a typical-only
-model. The cells' current comes from the workload run's activity on the
-netlist, at the first synthesis and again on the routed database.
+Static IR drop is judged by sign-off at the SS corner, from those feed points,
+at 3 % of 0.63 V, which is 18.9 mV per rail. Each SRAM is taken as 2 mW, or 2 /
+0.63 = 3.2 mA, so the eight draw 25.4 mA. These SRAM figures are estimates,
+since the SRAM has a typical-only model. The cells' current comes from the
+workload run's activity on the netlist, at the first synthesis and again on the
+routed database.
 
 Clock tree
 ==========
@@ -637,6 +758,14 @@ through, one buffer.
      - 800
      - 2,000 - 800 - 30 - 30 = 1,140
      - Buffer, wire, setup or clock to Q
+   * - ``rst_core_n``
+     - 500
+     - 1,000 - 500 - 30 - 30 = 440
+     - Buffered fan-out to the sampling register and the port registers
+   * - ``rst_cfg_n``
+     - 1,000
+     - 2,000 - 1,000 - 30 - 30 = 940
+     - Buffered fan-out to the sampling register and the AXI registers
 
 In each row the first 30 ps is the setup uncertainty and the second is the
 furthest a port register may sit from the mean arrival. The remainder carries 5
@@ -653,8 +782,10 @@ sign-off timing adds 10 % for a typical-only view, which gives 240 ps. Its
 setup and hold on inputs are 50 ps each in the same model, so the write-side
 inputs need hold buffering at FF. All SRAM timing figures are estimates.
 
-Size estimate
-=============
+Size
+====
+
+The plan estimated the cells by unit.
 
 .. list-table::
    :header-rows: 1
@@ -679,9 +810,45 @@ Size estimate
    * - Total
      - 44,000
 
-Each step of RSP_DEPTH moves about 2,000 cells (8 ports x 2 VCs x 64 flops and
-their multiplexers), so the estimate is 42,000 at depth 3 and 48,000 at depth
-6. The first synthesis replaces these figures.
+The first synthesis, recorded in the synthesis run record, replaces the
+estimate. It maps each depth with the same script and constraints, and counts
+logic cells as sign-off does (buffers and ties aside).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - RSP_DEPTH
+     - Estimate
+     - Logic cells
+     - Flip-flops
+     - Area (um2)
+   * - 3
+     - 42,000
+     - 47,511
+     - 12,734
+     - 9,179
+   * - 4
+     - 44,000
+     - 51,514
+     - 13,854
+     - 9,739
+   * - 5
+     - 46,000
+     - 54,808
+     - 14,958
+     - 10,241
+   * - 6
+     - 48,000
+     - 58,226
+     - 16,062
+     - 10,762
+
+A step of depth costs about 3,600 cells, not the 2,000 of the estimate,
+because each added response entry is 64 flip-flops in every one of the 16
+response VCs, with its own clock gate. We keep RSP_DEPTH at 4, the default of
+``dsmc``. It is nearest 50,000 cells (1,514 over, against 2,489 under at depth
+3), and the throughput holds there (section Response depth and throughput).
 
 The kit update
 ==============
@@ -698,8 +865,13 @@ We design for it from the start.
 
 * No sequential cell is SLVT. Flops and clock gates in LVT also leak less and
   hold better.
-* The banned complex gates are counted from the first synthesis and held to
-  2 % of cells, which leaves most of the 5 % for timing repair in the ECO.
+* Synthesis is never offered the banned complex gates or an SLVT sequential
+  cell, so the netlist holds no banned cell and the ECO's 5 % is left for
+  timing repair. The first synthesis has none, and 3.7 % of its cells are SLVT
+  (synthesis run record).
+* Synthesis aims at a late derate of 15 % and is reported at sign-off's 5 %,
+  which keeps margin for the heavier wires. In the synthesis run record that
+  margin cost 0.5 % of area.
 * Long nets use M6 and M7, and the crossbar paths that must use M5 keep enough
   slack for the added capacitance. From the first routed build, long paths are
   also timed with the updated extraction rules.
@@ -711,9 +883,58 @@ We design for it from the start.
 Model-checking results
 ======================
 
-The credit, VC and reservation protocol and the allocator pipeline are
-model-checked in Murphi (``make model``) at the smallest size at which requests
-collide, for the ownership of every credit and reservation, the data and order
-of flits, and freedom from deadlock. What the models found, what their writer
-had to decide and what each model leaves out will be recorded here once they
-have run.
+The credit, VC and reservation protocol and the allocator pipeline were
+model-checked in Murphi (``make model``) before the allocator RTL was written,
+at the smallest sizes at which requests collide.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 15 15
+
+   * - Model
+     - Size
+     - States
+     - Time
+   * - Messages
+     - 3 SMs, 3 requests in all, 2 entries per VC in every buffer, initial
+       response credits of 2
+     - 549,170
+     - 32 s
+   * - Allocator pipeline
+     - 2 ports, queues and head buffers of 4 entries, response buffers of 2,
+       one rule per clk_core edge
+     - 826,064
+     - 76 s
+
+Both check that every credit and reservation has exactly one owner, that no
+flit is lost, repeated or overtaken on its VC, and that the block can always
+drain (no deadlock, and in the pipeline model no queue stuck for ever). The
+pipeline model also checks that a VC that keeps winning is granted every cycle,
+that the rule of 2 never takes a response count below zero, and two bounds,
+both tight. Once no reservation of its VC is outstanding, an atomic fails the
+rule of 2 for at most 4 cycles, and a grantable head waits at most 3 cycles at
+an output that two inputs share. What each model leaves out is listed in
+Protocol models and reference model.
+
+The models found two faults, and both changed the design.
+
+Result behind a held response (DR-11). With response credits of 2, SM 1 sends
+SM 2 two normal atomics and an escape load. The first atomic is granted, which
+leaves one normal credit and one reservation. SM 2 answers the load on normal
+and then returns the atomic result behind it. The second atomic now waits at
+the head with a count of 1, so the first form of the hold held SM 2's ordinary
+response, and the result waited behind it for ever. The hold now applies only
+while nothing is reserved on that VC (section Atomics).
+
+Input pointers out of step (DR-12). With a pointer per input, two inputs with
+both VCs grantable can hold opposite pointers, so at every edge one of them
+offers escape, which the output takes first, and neither normal head goes
+again. The reference model showed the same with seven SMs sending to one.
+Once the normal partitions had filled, every delivery was on escape. One turn bit for all inputs fixed it
+(section Switch allocation).
+
+Writing the pipeline model also fixed the pop timing and the read rule of the
+head buffer (section Pipelines). A pop when the flit enters the east output
+register, or a head buffer of three entries, gives only four grants in five
+cycles. Each of the three cases is a testbench case, in the atomic, hotspot
+and stream runs.

@@ -1,6 +1,6 @@
 // Crossbar of one class. Each output registers its grant as a one-hot input select in its
-// own band of the east strip, then takes the flit through an AND-OR multiplexer straight
-// into the east output register, so the long vertical wires see no decode.
+// own band, over the vertical buses, then takes the flit through an AND-OR multiplexer
+// straight into the east output register, so the long vertical wires see no decode.
 module dsmc_crossbar (
   input  logic         clk,
   input  logic         rst_n,
