@@ -1,0 +1,228 @@
+// Output checks, once per clk_core edge
+
+  function automatic void check_quiet_outputs();
+    if (west_req_credit !== '0 || west_rsp_credit !== '0)
+      fail($sformatf("west credits %h %h while the core is in reset", west_req_credit, west_rsp_credit));
+    if (east_req_valid !== '0 || east_rsp_valid !== '0)
+      fail($sformatf("east valids %h %h while the core is in reset", east_req_valid, east_rsp_valid));
+  endfunction
+
+  // One pulse is one credit, never more than were taken and never before the entry
+  // could have been freed (edge 3 after the flit entered)
+  function automatic void take_west_credits(int t);
+    logic [15:0] pulses;
+    int k;
+    for (int c = 0; c < 2; c++) begin
+      pulses = c ? west_rsp_credit : west_req_credit;
+      for (int b = 0; b < 16; b++) begin
+        k = c * 16 + b;
+        if (pulses[b] === 1'b1) begin
+          sm_credit[k]++;
+          credit_total[k]++;
+          last_west_credit[k] = t;
+          if (sm_credit[k] > sm_init[k])
+            fail($sformatf("SM %0d class %0d vc %0d: credit returned that was not taken (%0d of %0d)",
+                           b / 2, c, b % 2, sm_credit[k], sm_init[k]));
+          if (credit_total[k] > accept_ring[ring(t - 3)][k])
+            fail($sformatf("SM %0d class %0d vc %0d: credit %0d returned before its flit could leave",
+                           b / 2, c, b % 2, credit_total[k]));
+          if (strict_credit[c]) begin
+            if (timing_queue[k].size() == 0)
+              fail($sformatf("SM %0d class %0d vc %0d: unexpected credit", b / 2, c, b % 2));
+            else begin
+              int entered = timing_queue[k].pop_front();
+              if (entered + 3 != t)
+                fail($sformatf("SM %0d class %0d vc %0d: credit %0d cycles after the flit entered, expected 3",
+                               b / 2, c, b % 2, t - entered));
+            end
+          end
+        end
+      end
+    end
+  endfunction
+
+  // One delivered flit, judged against the counts before this edge
+  function automatic void deliver(int c, int p, int w, logic [63:0] f, int t, ref int take [32],
+                                  ref int reserve_add [16]);
+    int source;
+    int sent;
+    int q;
+    int age;
+    int expected_vc;
+    bit reserved;
+    int k;
+    entry_t e;
+    item_t result;
+
+    source = int'(f[60:58]);
+    sent = int'(f[53]);
+    if (int'(f[63:61]) != p) begin
+      fail($sformatf("class %0d flit %h delivered at east port %0d", c, f, p));
+      return;
+    end
+    q = si(c, source, p, sent);
+    if (scoreboard[q].size() == 0 || scoreboard[q][0].flit !== f) begin
+      bit found = 1'b0;
+      foreach (scoreboard[q][i])
+        if (scoreboard[q][i].flit === f)
+          found = 1'b1;
+      if (found)
+        fail($sformatf("class %0d flit %h from SM %0d to %0d delivered out of order", c, f, source, p));
+      else if (scoreboard[q].size() == 0)
+        fail($sformatf("class %0d flit %h at east port %0d was never sent (or sent before a reset)", c, f, p));
+      else
+        fail($sformatf("class %0d flit %h at east port %0d, expected %h", c, f, p, scoreboard[q][0].flit));
+      return;
+    end
+    e = scoreboard[q].pop_front();
+    scoreboard_total--;
+    age = t - int'(e.accepted);
+    if (max_age > 0 && age > max_age)
+      fail($sformatf("class %0d flit from SM %0d to %0d took %0d cycles (limit %0d)", c, source, p, age, max_age));
+    if (strict_latency[c] && age != (c ? 4 : 6))
+      fail($sformatf("uncontended class %0d flit from SM %0d to %0d took %0d cycles, expected %0d", c, source,
+                     p, age, c ? 4 : 6));
+    if (age > latency_max[c])
+      latency_max[c] = age;
+    last_delivery_edge[c] = t;
+
+    // VC and credit rules
+    reserved = 1'b0;
+    expected_vc = sent;
+    if (c == 1 && f[57]) begin
+      if (reservation[p * 2 + sent] > 0) begin
+        reserved = 1'b1;
+      end else if (reservation[p * 2 + 1 - sent] > 0) begin
+        reserved = 1'b1;
+        expected_vc = 1 - sent;
+      end else begin
+        protocol_errors++;
+        counter[34]++;
+      end
+    end
+    if (w != expected_vc)
+      fail($sformatf("class %0d flit %h from SM %0d sent on vc %0d delivered on vc %0d, expected %0d", c, f,
+                     source, sent, w, expected_vc));
+    if (reserved) begin
+      reservation[p * 2 + expected_vc]--;
+    end else begin
+      k = ci(c, p, w);
+      if (mirror_count[k] < 1)
+        fail($sformatf("class %0d vc %0d delivered to SM %0d with no credit", c, w, p));
+      take[k]++;
+    end
+    if (c == 0 && f[57]) begin
+      atomic_delivered++;
+      k = ci(1, source, w);
+      if (mirror_count[k] < 2)
+        fail($sformatf("atomic from SM %0d on vc %0d granted with %0d response credits", source, w,
+                       mirror_count[k]));
+      take[k]++;
+      reserve_add[source * 2 + w]++;
+    end
+
+    // Response credit goes back one edge before the flit leaves
+    if (c == 1) begin
+      if (!rsp_credit_last[source * 2 + sent])
+        fail($sformatf("response from SM %0d vc %0d delivered without its west credit one cycle before",
+                       source, sent));
+      rsp_credit_last[source * 2 + sent] = 1'b0;
+    end
+
+    deliver_total[ci(c, source, sent)]++;
+    counter[16 + p * 2 + c]++;
+    delivered[c][w]++;
+    port_delivered[c][p][w]++;
+    if (t >= window_start && t < window_end) begin
+      window_count[c][w]++;
+      port_window_count[c][p][w]++;
+      source_window_count[c][source]++;
+    end
+
+    // Sink
+    if (forward_on && c == 0 && w == 0 && !f[52]) begin
+      item_t forward;
+      forward.flit = make_flit(p, (p + 1) % 8, 1'b0, 1'b1);
+      forward.policy = 2'd0;
+      forward.vc = 1'b0;
+      forward.owed = 1'b1;
+      forward.owed_port = 3'(p);
+      forward_queue[p].push_back(forward);
+    end else begin
+      owed_queue[ci(c, p, w)].push_back(t + $urandom_range(sink_delay_max[c], sink_delay_min[c]));
+    end
+    if (results_on && c == 0 && f[57]) begin
+      result.flit = make_flit(p, source, 1'b1, 1'b0);
+      result.policy = 2'd1;
+      result.vc = ($urandom_range(999, 0) < result_flip) ? 1'(1 - w) : 1'(w);
+      result.owed = 1'b0;
+      result.owed_port = '0;
+      result_queue[p].push_back(result);
+    end
+  endfunction
+
+  function automatic void take_deliveries(int t);
+    int take [32];
+    int reserve_add [16];
+    for (int k = 0; k < 32; k++) begin
+      take[k] = 0;
+      while (mirror_queue[k].size() > 0 && mirror_queue[k][0] <= t) begin
+        void'(mirror_queue[k].pop_front());
+        if (mirror_count[k] < 255)
+          mirror_count[k]++;
+      end
+    end
+    for (int k = 0; k < 16; k++)
+      reserve_add[k] = 0;
+
+    // Responses before requests, since a grant decides on the reservations before this edge
+    for (int p = 0; p < 8; p++) begin
+      if (east_rsp_valid[p] === 1'b1)
+        deliver(1, p, int'(east_rsp_vc[p]), east_rsp_flit[64 * p +: 64], t, take, reserve_add);
+    end
+    for (int p = 0; p < 8; p++) begin
+      if (east_req_valid[p] === 1'b1)
+        deliver(0, p, int'(east_req_vc[p]), east_req_flit[64 * p +: 64], t, take, reserve_add);
+    end
+    for (int k = 0; k < 32; k++)
+      mirror_count[k] -= take[k];
+    for (int k = 0; k < 16; k++)
+      reservation[k] += reserve_add[k];
+
+    // A request leaves the SRAM at least 4 edges before it is delivered
+    for (int k = 0; k < 16; k++)
+      if (deliver_total[k] > credit_ring[ring(t - 3)][k])
+        fail($sformatf("request from SM %0d vc %0d delivered before its entry was freed", k / 2, k % 2));
+  endfunction
+
+  // A west response credit at one edge means a delivery at the next
+  function automatic void check_response_credits(bit core_pin);
+    if (core_pin)
+      for (int b = 0; b < 16; b++)
+        if (rsp_credit_last[b])
+          fail($sformatf("west response credit of SM %0d vc %0d without a delivery the next cycle", b / 2,
+                         b % 2));
+    rsp_credit_last = west_rsp_credit;
+  endfunction
+
+  function automatic void scan_ages(int t);
+    if (max_age == 0 || age_reported)
+      return;
+    for (int q = 0; q < 256; q++)
+      if (scoreboard[q].size() > 0 && t - int'(scoreboard[q][0].accepted) > max_age) begin
+        fail($sformatf("class %0d flit from SM %0d to %0d vc %0d waiting for over %0d cycles", q / 128,
+                       (q / 16) % 8, (q / 2) % 8, q % 2, max_age));
+        age_reported = 1'b1;
+        return;
+      end
+  endfunction
+
+  function automatic logic [63:0] make_flit(int source, int destination, bit atomic, bit hop);
+    logic [63:0] f;
+    f = {$urandom, $urandom};
+    f[63:61] = 3'(destination);
+    f[60:58] = 3'(source);
+    f[57] = atomic;
+    f[52] = hop;
+    return f;
+  endfunction

@@ -1,0 +1,1014 @@
+// Runs, each named by its +test plusarg
+
+  localparam logic [11:0] INFO = 12'h000;
+  localparam logic [11:0] CTRL = 12'h004;
+  localparam logic [11:0] ESC_SIZE = 12'h020;
+  localparam logic [11:0] REQ_CREDIT_NORMAL = 12'h040;
+  localparam logic [11:0] REQ_CREDIT_ESCAPE = 12'h044;
+  localparam logic [11:0] RSP_CREDIT_NORMAL = 12'h048;
+  localparam logic [11:0] RSP_CREDIT_ESCAPE = 12'h04C;
+  localparam logic [11:0] ACCEPTED = 12'h100;
+  localparam logic [11:0] DELIVERED = 12'h180;
+  localparam logic [11:0] CREDIT_WAIT = 12'h200;
+  localparam logic [11:0] PROTOCOL_ERRORS = 12'h210;
+
+  task automatic cycles(int n);
+    repeat (n) @(posedge clk_core);
+  endtask
+
+  // Configuration access
+  task automatic write_start(logic [11:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF,
+                             int aw_delay = 0, int w_delay = 0, int b_delay = 0);
+    write_address = address;
+    write_data = data;
+    write_strobe = strobe;
+    write_aw_delay = aw_delay;
+    write_w_delay = w_delay;
+    write_b_delay = b_delay;
+    write_go = 1'b1;
+    do
+      @(posedge clk_core);
+    while (write_go);
+  endtask
+
+  task automatic write_wait();
+    while (write_go || write_busy)
+      @(posedge clk_core);
+  endtask
+
+  task automatic read_start(logic [11:0] address, int ar_delay = 0, int r_delay = 0);
+    read_address = address;
+    read_ar_delay = ar_delay;
+    read_r_delay = r_delay;
+    read_go = 1'b1;
+    do
+      @(posedge clk_core);
+    while (read_go);
+  endtask
+
+  task automatic read_wait();
+    while (read_go || read_busy)
+      @(posedge clk_core);
+  endtask
+
+  task automatic axi_write(logic [11:0] address, logic [31:0] data, logic [1:0] expected = OKAY,
+                           logic [3:0] strobe = 4'hF);
+    write_start(address, data, strobe);
+    write_wait();
+    if (write_aborted || write_resp !== expected)
+      fail($sformatf("write of %h to %h answered %b, expected %b", data, address, write_resp, expected));
+  endtask
+
+  task automatic axi_read(logic [11:0] address, output logic [31:0] data, input logic [1:0] expected = OKAY);
+    read_start(address);
+    read_wait();
+    data = read_data;
+    if (read_aborted || read_resp !== expected)
+      fail($sformatf("read of %h answered %b, expected %b", address, read_resp, expected));
+  endtask
+
+  task automatic expect_register(logic [11:0] address, logic [31:0] value);
+    logic [31:0] data;
+    axi_read(address, data);
+    if (data !== value)
+      fail($sformatf("register %h reads %h, expected %h", address, data, value));
+  endtask
+
+  task automatic core_reset(int length);
+    core_reset_left = length;
+    cycles(length + 2);
+  endtask
+
+  // Traffic must go on while the configuration side is in reset
+  task automatic cfg_reset(int length);
+    int moved = delivered[0][0] + delivered[0][1] + delivered[1][0] + delivered[1][1];
+    cfg_reset_left = length;
+    cycles(2 * length + 4);
+    if ((gen_on[0] || gen_on[1]) && delivered[0][0] + delivered[0][1] + delivered[1][0] + delivered[1][1] == moved)
+      fail("no flit delivered across a configuration reset");
+  endtask
+
+  // Traffic helpers
+  function automatic void push_direct(int c, int n, int destination, int policy, int vc, bit atomic = 1'b0);
+    item_t it;
+    it.flit = make_flit(n, destination, atomic, 1'b0);
+    it.policy = 2'(policy);
+    it.vc = 1'(vc);
+    it.owed = 1'b0;
+    it.owed_port = '0;
+    direct_queue[c * 8 + n].push_back(it);
+  endfunction
+
+  function automatic bit traffic_idle();
+    if (scoreboard_total != 0)
+      return 1'b0;
+    for (int s = 0; s < 16; s++)
+      if (direct_queue[s].size() > 0)
+        return 1'b0;
+    for (int n = 0; n < 8; n++)
+      if (result_queue[n].size() > 0 || forward_queue[n].size() > 0)
+        return 1'b0;
+    for (int k = 0; k < 32; k++)
+      if (owed_queue[k].size() > 0 || sink_seed[k] > 0)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic wait_idle(int limit, string what);
+    int waited = 0;
+    while (!traffic_idle() && waited < limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (!traffic_idle())
+      fail($sformatf("%s: traffic did not drain in %0d cycles (%0d flits undelivered)", what, limit,
+                     scoreboard_total));
+    cycles(8);
+  endtask
+
+  function automatic bit all_delivered();
+    for (int s = 0; s < 16; s++)
+      if (direct_queue[s].size() > 0)
+        return 1'b0;
+    return scoreboard_total == 0;
+  endfunction
+
+  task automatic wait_delivered(int limit, string what);
+    int waited = 0;
+    while (!all_delivered() && waited < limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (!all_delivered())
+      fail($sformatf("%s: %0d flits undelivered after %0d cycles", what, scoreboard_total, limit));
+  endtask
+
+  task automatic set_sinks(int low, int high);
+    for (int c = 0; c < 2; c++) begin
+      sink_delay_min[c] = low;
+      sink_delay_max[c] = high;
+    end
+  endtask
+
+  function automatic void traffic(bit requests, bit responses, int load);
+    gen_on[0] = requests;
+    gen_on[1] = responses;
+    gen_load[0] = load;
+    gen_load[1] = load;
+  endfunction
+
+  // Stop sources, release sinks, and see every flit and credit come back
+  task automatic drain(int limit);
+    gen_on[0] = 1'b0;
+    gen_on[1] = 1'b0;
+    for (int k = 0; k < 32; k++)
+      sink_hold[k] = 1'b0;
+    wait_idle(limit, "drain");
+    for (int k = 0; k < 32; k++)
+      if (sm_credit[k] != sm_init[k])
+        fail($sformatf("after the drain SM %0d class %0d vc %0d holds %0d credits, expected %0d", (k % 16) / 2,
+                       k / 16, k % 2, sm_credit[k], sm_init[k]));
+  endtask
+
+  // Every counter, judged by the register model
+  task automatic read_counters();
+    logic [31:0] data;
+    for (int p = 0; p < 8; p++)
+      for (int c = 0; c < 2; c++) begin
+        axi_read(ACCEPTED + 12'(8 * p + 4 * c), data);
+        axi_read(DELIVERED + 12'(8 * p + 4 * c), data);
+      end
+    axi_read(CREDIT_WAIT, data);
+    axi_read(CREDIT_WAIT + 12'h4, data);
+    axi_read(PROTOCOL_ERRORS, data);
+    if (data != 32'(protocol_errors))
+      fail($sformatf("PROTOCOL_ERRORS reads %0d, expected %0d", data, protocol_errors));
+  endtask
+
+  task automatic start_run();
+    logic [31:0] data;
+    core_reset_left = 6;
+    cfg_reset_left = 3;
+    cycles(14);
+    axi_read(INFO, data);
+    if (rsp_depth == 0)
+      fail("RSP_DEPTH could not be read from INFO");
+    for (int n = 0; n < 8; n++)
+      for (int v = 0; v < 2; v++) begin
+        sm_init[ci(1, n, v)] = rsp_depth;
+        sm_credit[ci(1, n, v)] = rsp_depth;
+      end
+  endtask
+
+  task automatic finish_run();
+    drain(4000);
+    read_counters();
+    cycles(4);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  endtask
+
+  function automatic int count_sum(int c);
+    return delivered[c][0] + delivered[c][1];
+  endfunction
+
+  // Uncontended latencies, credit timing and credit to grant
+  task automatic measure_credit_grant(int c, int source, int destination, int vc, output int grant,
+                                      output int waited);
+    int k = ci(c, destination, vc);
+    int accepted;
+    int limit = 0;
+    sink_hold[k] = 1'b1;
+    repeat (8)
+      push_direct(c, source, destination, 1, vc);
+    while (owed_queue[k].size() < 8 && limit < 200) begin
+      cycles(1);
+      limit++;
+    end
+    cycles(4);
+    push_direct(c, source, destination, 1, vc);
+    cycles(16);
+    if (scoreboard_total != 1)
+      fail($sformatf("class %0d: %0d flits in flight while the destination had no credit", c, scoreboard_total));
+    accepted = int'(scoreboard[si(c, source, destination, vc)][0].accepted);
+    sink_release[k] = 1;
+    limit = 0;
+    while (scoreboard_total != 0 && limit < 50) begin
+      cycles(1);
+      limit++;
+    end
+    grant = last_delivery_edge[c] - last_credit_edge[k] - 2;
+    waited = c ? last_credit_edge[k] - accepted : last_credit_edge[k] - accepted - 2;
+    if (grant != 2)
+      fail($sformatf("class %0d vc %0d: credit sampled at edge %0d, flit delivered at %0d (credit to grant %0d, expected 2)",
+                     c, vc, last_credit_edge[k], last_delivery_edge[c], grant));
+    sink_hold[k] = 1'b0;
+    wait_idle(200, "credit to grant");
+  endtask
+
+  // A VC draining a backlog from the SRAM reads every cycle; a flit arriving on the other VC
+  // must be read at the first or second contention, since reads alternate
+  task automatic read_alternation(int backlog_vc);
+    int accepted [8];
+    int probe = 1 - backlog_vc;
+    for (int n = 0; n < 8; n++)
+      sink_hold[ci(0, (n + 1) % 8, backlog_vc)] = 1'b1;
+    for (int n = 0; n < 8; n++)
+      repeat (backlog_vc ? 28 : 60)
+        push_direct(0, n, (n + 1) % 8, 1, backlog_vc);
+    cycles(80);
+    for (int n = 0; n < 8; n++)
+      sink_hold[ci(0, (n + 1) % 8, backlog_vc)] = 1'b0;
+    cycles(4);
+    for (int n = 0; n < 8; n++)
+      push_direct(0, n, (n + 2) % 8, 1, probe);
+    cycles(2);
+    for (int n = 0; n < 8; n++) begin
+      int q = si(0, n, (n + 2) % 8, probe);
+      accepted[n] = scoreboard[q].size() > 0 ? int'(scoreboard[q][$].accepted) : -100;
+    end
+    cycles(8);
+    for (int n = 0; n < 8; n++)
+      if (last_west_credit[ci(0, n, probe)] < accepted[n] + 3 || last_west_credit[ci(0, n, probe)] > accepted[n] + 4)
+        fail($sformatf("SM %0d: vc %0d read %0d cycles after it entered while vc %0d drained a backlog", n, probe,
+                       last_west_credit[ci(0, n, probe)] - accepted[n] - 1, backlog_vc));
+    wait_idle(400, "read alternation");
+  endtask
+
+  task automatic run_latency();
+    int grant_max;
+    int waited [2];
+    int uncontended [2];
+    logic [31:0] data;
+    set_sinks(1, 1);
+    strict_latency[0] = 1'b1;
+    strict_latency[1] = 1'b1;
+    strict_credit[0] = 1'b1;
+    strict_credit[1] = 1'b1;
+
+    // Single flits
+    push_direct(0, 0, 5, 1, 0);
+    push_direct(1, 2, 6, 1, 0);
+    wait_idle(100, "single flits");
+
+    // Permutation waves, one flit per port and cycle
+    for (int vc = 0; vc < 2; vc++)
+      for (int c = 0; c < 2; c++) begin
+        for (int k = 0; k < 24; k++)
+          for (int n = 0; n < 8; n++)
+            push_direct(c, n, (n + k) % 8, 1, vc);
+        wait_idle(400, "permutation waves");
+      end
+    for (int k = 0; k < 16; k++)
+      for (int n = 0; n < 8; n++) begin
+        push_direct(0, n, (n + k) % 8, 1, 1);
+        push_direct(1, n, (n + 3 * k + 1) % 8, 1, 0);
+      end
+    wait_idle(400, "both classes");
+    uncontended = latency_max;
+    if (uncontended[0] != 6 || uncontended[1] != 4)
+      fail($sformatf("uncontended latencies %0d and %0d, expected 6 and 4", uncontended[0], uncontended[1]));
+
+    strict_latency[0] = 1'b0;
+    strict_latency[1] = 1'b0;
+    strict_credit[1] = 1'b0;
+
+    // Credit to grant, with the destination's credits used up, for every input and VC
+    grant_max = 0;
+    for (int c = 0; c < 2; c++) begin
+      waited[c] = 0;
+      for (int n = 0; n < 8; n++)
+        for (int v = 0; v < 2; v++) begin
+          int grant;
+          int cycles_waited;
+          measure_credit_grant(c, n, (n + 3 + v) % 8, v, grant, cycles_waited);
+          waited[c] += cycles_waited;
+          if (grant > grant_max)
+            grant_max = grant;
+        end
+    end
+    axi_read(CREDIT_WAIT, data);
+    if (data != 32'(waited[0]))
+      fail($sformatf("CREDIT_WAIT[0] reads %0d, expected %0d", data, waited[0]));
+    axi_read(CREDIT_WAIT + 12'h4, data);
+    if (data != 32'(waited[1]))
+      fail($sformatf("CREDIT_WAIT[1] reads %0d, expected %0d", data, waited[1]));
+
+    // SRAM reads alternate between the VCs of a port
+    strict_credit[0] = 1'b0;
+    read_alternation(0);
+    read_alternation(1);
+
+    $display("response latency %0d cycles", uncontended[1]);
+    $display("FIGURE request_latency_cycles %0d", uncontended[0]);
+    $display("FIGURE credit_grant_cycles %0d", grant_max);
+  endtask
+
+  // Uniform random destinations at full load in both classes
+  task automatic run_workload();
+    int rate [2];
+    int length = 3000;
+    set_sinks(1, 2);
+    max_age = 1500;
+    traffic(1'b1, 1'b1, 1000);
+    window_start = edge_now + 1000;
+    window_end = window_start + length;
+    cycles(1000 + length);
+    for (int c = 0; c < 2; c++) begin
+      rate[c] = (window_count[c][0] + window_count[c][1]) * 1000 / (8 * length);
+      $display("%s: %0d flits per port per 1000 cycles, normal %0d, escape %0d (delivered in the window)",
+               c ? "responses" : "requests", rate[c], window_count[c][0], window_count[c][1]);
+      if (window_count[c][0] == 0 || window_count[c][1] == 0)
+        fail($sformatf("class %0d: a VC delivered nothing under full load", c));
+    end
+    $display("FIGURE flit_rate_permille %0d", rate[0] < rate[1] ? rate[0] : rate[1]);
+    if (rate[0] < 500 || rate[1] < 500)
+      fail($sformatf("throughput %0d and %0d per 1000 cycles, below 500", rate[0], rate[1]));
+  endtask
+
+  // Seven SMs to one, and both VCs must keep moving
+  task automatic run_hotspot();
+    int earlier [2][2];
+    set_sinks(1, 1);
+    traffic(1'b1, 1'b1, 1000);
+    gen_sources[0] = 8'hFE;
+    gen_sources[1] = 8'hFE;
+    gen_dest_mode = 1;
+    for (int n = 0; n < 8; n++)
+      gen_dest[n] = 0;
+    cycles(500);
+    for (int window = 0; window < 8; window++) begin
+      for (int c = 0; c < 2; c++)
+        for (int v = 0; v < 2; v++)
+          earlier[c][v] = port_delivered[c][0][v];
+      cycles(250);
+      for (int c = 0; c < 2; c++)
+        for (int v = 0; v < 2; v++)
+          if (port_delivered[c][0][v] == earlier[c][v])
+            fail($sformatf("hot spot: class %0d vc %0d delivered nothing in cycles %0d to %0d", c, v,
+                           edge_now - 250, edge_now));
+    end
+    $display("hot spot deliveries: requests normal %0d escape %0d, responses normal %0d escape %0d",
+             port_delivered[0][0][0], port_delivered[0][0][1], port_delivered[1][0][0], port_delivered[1][0][1]);
+  endtask
+
+  // Rule of 2 under a saturated response class, and results on either VC
+  task automatic run_atomic();
+    int requester = 2;
+    int earlier [2];
+    int atomics = 0;
+    logic [31:0] data;
+    axi_write(RSP_CREDIT_NORMAL, 2);
+    axi_write(RSP_CREDIT_ESCAPE, 2);
+    core_reset(3);
+    set_sinks(1, 3);
+    max_age = 1500;
+
+    // Ordinary responses from every other SM saturate the requester's response VCs
+    traffic(1'b0, 1'b1, 1000);
+    gen_sources[1] = ~(8'h01 << requester);
+    gen_dest_mode = 1;
+    for (int n = 0; n < 8; n++)
+      gen_dest[n] = requester;
+    for (int phase = 0; phase < 3; phase++) begin
+      int waited = 0;
+      result_flip = (phase == 0) ? 0 : (phase == 1) ? 1000 : 500;
+      atomics = atomic_delivered;
+      for (int i = 0; i < 12; i++)
+        push_direct(0, requester, (requester + 1 + i % 7) % 8, 1, i % 2, 1'b1);
+      while (atomic_delivered - atomics < 12 && waited < 2000) begin
+        cycles(1);
+        waited++;
+      end
+      if (atomic_delivered - atomics != 12)
+        fail($sformatf("atomic phase %0d: %0d of 12 atomics granted in 2000 cycles", phase,
+                       atomic_delivered - atomics));
+      else
+        $display("atomic phase %0d: 12 atomics granted in %0d cycles", phase, waited);
+    end
+    drain(3000);
+    if (protocol_errors != 0)
+      fail($sformatf("%0d results found no reservation", protocol_errors));
+    axi_read(PROTOCOL_ERRORS, data);
+    result_flip = 0;
+
+    // After the drain an atomic is granted at once on either VC
+    strict_latency[0] = 1'b1;
+    for (int v = 0; v < 2; v++) begin
+      push_direct(0, requester, 5, 1, v, 1'b1);
+      wait_idle(100, "atomic after the drain");
+    end
+    strict_latency[0] = 1'b0;
+
+    // With no response credit left, ordinary requests still go at once
+    for (int n = 0; n < 8; n++)
+      for (int v = 0; v < 2; v++) begin
+        sink_hold[ci(1, n, v)] = 1'b1;
+        repeat (2)
+          push_direct(1, (n + 1) % 8, n, 1, v);
+      end
+    wait_delivered(100, "responses to use up the credits");
+    strict_latency[0] = 1'b1;
+    for (int n = 0; n < 8; n++)
+      for (int v = 0; v < 2; v++)
+        push_direct(0, n, (n + 4 + v) % 8, 1, v);
+    wait_delivered(100, "ordinary requests with no response credit");
+    strict_latency[0] = 1'b0;
+    for (int n = 0; n < 8; n++)
+      for (int v = 0; v < 2; v++)
+        sink_hold[ci(1, n, v)] = 1'b0;
+    wait_idle(100, "credits back");
+
+    // Exactly two response credits per VC are left
+    for (int v = 0; v < 2; v++)
+      sink_hold[ci(1, requester, v)] = 1'b1;
+    for (int v = 0; v < 2; v++) begin
+      earlier[v] = port_delivered[1][requester][v];
+      repeat (4)
+        push_direct(1, 6, requester, 1, v);
+    end
+    cycles(60);
+    for (int v = 0; v < 2; v++)
+      if (port_delivered[1][requester][v] - earlier[v] != 2)
+        fail($sformatf("%0d responses on vc %0d reached SM %0d with 2 credits", port_delivered[1][requester][v] -
+                       earlier[v], v, requester));
+    drain(200);
+
+    // A result finds the reservation on the other VC, at every port
+    results_on = 1'b0;
+    for (int r = 0; r < 8; r++)
+      push_direct(0, r, (r + 5) % 8, 1, r % 2, 1'b1);
+    wait_idle(100, "atomics without their results");
+    for (int r = 0; r < 8; r++)
+      push_direct(1, (r + 5) % 8, r, 1, 1 - r % 2, 1'b1);
+    wait_idle(100, "results on the other VC");
+
+    // A result without any reservation is an ordinary response and a protocol error
+    for (int r = 0; r < 8; r++)
+      push_direct(1, (r + 3) % 8, r, 1, (r / 2) % 2, 1'b1);
+    wait_idle(100, "stray results");
+    results_on = 1'b1;
+    if (protocol_errors != 8)
+      fail($sformatf("protocol errors %0d, expected 8", protocol_errors));
+  endtask
+
+  // Core resets of 1 to 5 cycles in mid-traffic while the AXI side carries on
+  task automatic run_reset_core();
+    int lengths [6] = '{1, 2, 3, 1, 5, 2};
+    axi_write(ESC_SIZE + 12'h0C, 40);
+    axi_write(ESC_SIZE + 12'h18, 100);
+    axi_write(REQ_CREDIT_NORMAL, 5);
+    axi_write(RSP_CREDIT_ESCAPE, 3);
+    core_reset(2);
+    set_sinks(1, 4);
+    gen_atomic = 50;
+    traffic(1'b1, 1'b1, 1000);
+    for (int r = 0; r < 6; r++) begin
+      cycles($urandom_range(300, 150));
+      if (r == 1)
+        axi_write(ESC_SIZE + 12'h04, 30);
+      if (r == 3) begin
+        axi_write(REQ_CREDIT_ESCAPE, 4);
+        axi_write(ESC_SIZE + 12'h0C, 0);
+      end
+
+      // A write and a counter read in flight across the reset
+      if (r == 2 || r == 4) begin
+        read_start(ACCEPTED + 12'h08, 0, 4);
+        write_start(ESC_SIZE + 12'h14, 20 + r, 4'hF, 0, 0, 4);
+      end
+      core_reset(lengths[r]);
+      write_wait();
+      read_wait();
+      if (sent_at_release != 16)
+        fail($sformatf("only %0d of 16 flits offered in the first cycle after the core reset", sent_at_release));
+
+      // Configuration registers untouched by the core reset
+      expect_register(ESC_SIZE + 12'h0C, r < 3 ? 40 : 0);
+      expect_register(REQ_CREDIT_NORMAL, 5);
+    end
+    cycles(200);
+  endtask
+
+  // Configuration resets in mid-transaction while traffic carries on
+  task automatic check_defaults();
+    for (int p = 0; p < 8; p++)
+      expect_register(ESC_SIZE + 12'(4 * p), 16);
+    expect_register(REQ_CREDIT_NORMAL, 8);
+    expect_register(REQ_CREDIT_ESCAPE, 8);
+    expect_register(RSP_CREDIT_NORMAL, 8);
+    expect_register(RSP_CREDIT_ESCAPE, 8);
+  endtask
+
+  task automatic run_reset_cfg();
+    int limit;
+    int moved;
+    for (int p = 0; p < 8; p++)
+      axi_write(ESC_SIZE + 12'(4 * p), 40);
+    axi_write(REQ_CREDIT_NORMAL, 3);
+    axi_write(RSP_CREDIT_NORMAL, 5);
+    core_reset(2);
+    set_sinks(1, 4);
+    gen_atomic = 50;
+    traffic(1'b1, 1'b1, 800);
+    cycles(200);
+
+    // Response held by the master
+    write_start(ESC_SIZE + 12'h08, 77, 4'hF, 0, 0, 8);
+    limit = 0;
+    while (!b_seen && limit < 40) begin
+      cycles(1);
+      limit++;
+    end
+    cfg_reset(1);
+    write_wait();
+    if (!write_aborted)
+      fail("write with its response pending survived the configuration reset");
+    check_defaults();
+
+    // Read data held by the master
+    read_start(REQ_CREDIT_NORMAL, 0, 8);
+    limit = 0;
+    while (!r_seen && limit < 40) begin
+      cycles(1);
+      limit++;
+    end
+    cfg_reset(2);
+    read_wait();
+    if (!read_aborted)
+      fail("read with its data pending survived the configuration reset");
+
+    // Address taken, data not yet
+    write_start(RSP_CREDIT_ESCAPE, 6, 4'hF, 0, 12, 0);
+    cycles(6);
+    cfg_reset(3);
+    write_wait();
+    if (!write_aborted)
+      fail("write with only its address taken survived the configuration reset");
+    check_defaults();
+
+    // Offered as the pin falls and while it is low, taken in the first cycle after
+    for (int length = 1; length < 4; length++) begin
+      moved = count_sum(0) + count_sum(1);
+      cfg_reset_left = length;
+      write_start(REQ_CREDIT_ESCAPE, 9 + length);
+      read_start(ESC_SIZE + 12'h10);
+      write_wait();
+      read_wait();
+      if (write_aw_edge != cfg_release_edge + 2 || write_w_edge != cfg_release_edge + 2)
+        fail($sformatf("write taken at edges %0d and %0d, expected %0d", write_aw_edge, write_w_edge,
+                       cfg_release_edge + 2));
+      if (read_ar_edge != cfg_release_edge + 2)
+        fail($sformatf("read taken at edge %0d, expected %0d", read_ar_edge, cfg_release_edge + 2));
+      if (read_data != 16 || write_resp != OKAY)
+        fail($sformatf("first access after reset: read %0d, write response %b", read_data, write_resp));
+      expect_register(REQ_CREDIT_ESCAPE, 9 + length);
+      if (count_sum(0) + count_sum(1) == moved)
+        fail("no flit delivered across a configuration reset");
+      cycles($urandom_range(30, 10));
+    end
+    cycles(200);
+  endtask
+
+  // Register map, responses, channel order and counters
+  task automatic run_config();
+    logic [31:0] data;
+    int values [4];
+    logic [11:0] unmapped [12] = '{12'h008, 12'h010, 12'h01C, 12'h050, 12'h0FC, 12'h140, 12'h17C, 12'h1C0,
+                                   12'h208, 12'h20C, 12'h214, 12'hFFC};
+
+    // Reset values
+    expect_register(INFO, {16'h0, 8'd8, 8'(rsp_depth)});
+    expect_register(CTRL, 0);
+    check_defaults();
+    read_counters();
+
+    // Every RW register
+    for (int p = 0; p < 8; p++)
+      axi_write(ESC_SIZE + 12'(4 * p), $urandom_range(128, 0));
+    for (int p = 0; p < 8; p++)
+      expect_register(ESC_SIZE + 12'(4 * p), 32'(reg_esc[p]));
+    for (int k = 0; k < 4; k++)
+      values[k] = $urandom_range(255, k < 2 ? 0 : 2);
+    for (int k = 0; k < 4; k++)
+      axi_write(REQ_CREDIT_NORMAL + 12'(4 * k), values[k]);
+    for (int k = 0; k < 4; k++)
+      expect_register(REQ_CREDIT_NORMAL + 12'(4 * k), values[k]);
+
+    // Only bits 7:0 count
+    axi_write(ESC_SIZE + 12'h0C, 32'hFFFF_FF05);
+    expect_register(ESC_SIZE + 12'h0C, 5);
+    axi_write(ESC_SIZE + 12'h10, 32'h0000_0180);
+    expect_register(ESC_SIZE + 12'h10, 128);
+    axi_write(RSP_CREDIT_ESCAPE, 32'h0000_0102, OKAY);
+    expect_register(RSP_CREDIT_ESCAPE, 2);
+
+    // Out of range values are refused and the old value stays
+    axi_write(ESC_SIZE + 12'h10, 129, SLVERR);
+    axi_write(ESC_SIZE + 12'h10, 255, SLVERR);
+    expect_register(ESC_SIZE + 12'h10, 128);
+    axi_write(ESC_SIZE + 12'h14, 0);
+    expect_register(ESC_SIZE + 12'h14, 0);
+    axi_write(RSP_CREDIT_NORMAL, 0, SLVERR);
+    axi_write(RSP_CREDIT_NORMAL, 1, SLVERR);
+    axi_write(RSP_CREDIT_ESCAPE, 1, SLVERR);
+    axi_write(RSP_CREDIT_ESCAPE, 32'h0000_0301, SLVERR);
+    expect_register(RSP_CREDIT_NORMAL, values[2]);
+    expect_register(RSP_CREDIT_ESCAPE, 2);
+    axi_write(RSP_CREDIT_NORMAL, 2);
+    axi_write(REQ_CREDIT_NORMAL, 0);
+    axi_write(REQ_CREDIT_ESCAPE, 255);
+    expect_register(RSP_CREDIT_NORMAL, 2);
+    expect_register(REQ_CREDIT_NORMAL, 0);
+    expect_register(REQ_CREDIT_ESCAPE, 255);
+
+    // Nothing changes without byte 0
+    axi_write(ESC_SIZE + 12'h14, 7, OKAY, 4'b1110);
+    axi_write(REQ_CREDIT_ESCAPE, 3, OKAY, 4'b0000);
+    axi_write(RSP_CREDIT_NORMAL, 9, OKAY, 4'b0010);
+    expect_register(ESC_SIZE + 12'h14, 0);
+    expect_register(REQ_CREDIT_ESCAPE, 255);
+    expect_register(RSP_CREDIT_NORMAL, 2);
+
+    // Unmapped addresses and read-only registers
+    foreach (unmapped[i]) begin
+      axi_read(unmapped[i], data, DECERR);
+      if (data != 0)
+        fail($sformatf("read of unmapped %h returned %h", unmapped[i], data));
+    end
+    for (int i = 0; i < 6; i++)
+      axi_write(unmapped[2 * i], 32'h55, DECERR);
+    axi_write(INFO, 32'hFFFF_FFFF, SLVERR);
+    axi_write(ACCEPTED, 32'h1234, SLVERR);
+    axi_write(DELIVERED + 12'h3C, 32'h1234, SLVERR);
+    axi_write(CREDIT_WAIT + 12'h4, 32'h1234, SLVERR);
+    axi_write(PROTOCOL_ERRORS, 32'h1234, SLVERR);
+    expect_register(INFO, {16'h0, 8'd8, 8'(rsp_depth)});
+    expect_register(CTRL, 0);
+    for (int p = 0; p < 8; p++)
+      expect_register(ESC_SIZE + 12'(4 * p), 32'(reg_esc[p]));
+    read_counters();
+
+    // Address bits 1:0 are ignored
+    axi_write(ESC_SIZE + 12'h0E, 9);
+    expect_register(ESC_SIZE + 12'h0F, 9);
+    expect_register(REQ_CREDIT_NORMAL + 12'h3, 0);
+
+    // Channel order and held responses
+    write_start(ESC_SIZE + 12'h18, 33, 4'hF, 3, 0, 0);
+    write_wait();
+    write_start(ESC_SIZE + 12'h1C, 44, 4'hF, 0, 3, 5);
+    write_wait();
+    write_start(ESC_SIZE + 12'h00, 55, 4'hF, 2, 2, 1);
+    write_wait();
+    read_start(ESC_SIZE + 12'h18, 2, 5);
+    read_wait();
+    if (read_data != 33)
+      fail($sformatf("held read returned %0d", read_data));
+    expect_register(ESC_SIZE + 12'h1C, 44);
+    expect_register(ESC_SIZE + 12'h00, 55);
+
+    // A read meeting a write of the same register sees the old value, a later one the new
+    read_address = ESC_SIZE + 12'h18;
+    read_ar_delay = 1;
+    read_r_delay = 0;
+    read_go = 1'b1;
+    write_start(ESC_SIZE + 12'h18, 70);
+    write_wait();
+    read_wait();
+    if (read_ar_edge != write_done_edge)
+      fail($sformatf("read taken at %0d, write done at %0d: the meeting case was not made", read_ar_edge,
+                     write_done_edge));
+    if (read_data != 33)
+      fail($sformatf("read meeting the write returned %0d, expected the old 33", read_data));
+    read_address = ESC_SIZE + 12'h18;
+    read_ar_delay = 2;
+    read_go = 1'b1;
+    write_start(ESC_SIZE + 12'h18, 71);
+    write_wait();
+    read_wait();
+    if (read_data != 71)
+      fail($sformatf("read after the write returned %0d, expected 71", read_data));
+
+    // Counters read and cleared while counting
+    for (int p = 0; p < 8; p++)
+      axi_write(ESC_SIZE + 12'(4 * p), 16);
+    axi_write(REQ_CREDIT_NORMAL, 8);
+    axi_write(REQ_CREDIT_ESCAPE, 8);
+    core_reset(2);
+    set_sinks(1, 3);
+    traffic(1'b1, 1'b1, 600);
+    cycles(150);
+    for (int i = 0; i < 6; i++) begin
+      axi_read(DELIVERED + 12'(8 * i + 4 * (i % 2)), data);
+      axi_read(ACCEPTED + 12'(8 * i + 4 * (i % 2)), data);
+    end
+    axi_write(CTRL, 1);
+    cycles(60);
+    read_counters();
+    gen_on[0] = 1'b0;
+    gen_on[1] = 1'b0;
+    drain(500);
+    read_counters();
+
+    // Clear while quiet, then count exactly
+    axi_write(CTRL, 32'h1, OKAY, 4'b1110);
+    axi_write(CTRL, 32'h0);
+    read_counters();
+    axi_write(CTRL, 32'h3);
+    read_counters();
+    traffic(1'b1, 1'b1, 500);
+    cycles(100);
+  endtask
+
+  // Escape sizes 0, 1, 127 and 128, initial credits 0, 1, 2 and 255
+  task automatic run_partition();
+    int esc [8] = '{0, 1, 127, 128, 0, 1, 127, 128};
+    int earlier [2];
+    int normal_start;
+    int saturated [2];
+    int limit;
+    for (int p = 0; p < 8; p++)
+      axi_write(ESC_SIZE + 12'(4 * p), esc[p]);
+    axi_write(REQ_CREDIT_NORMAL, 0);
+    axi_write(REQ_CREDIT_ESCAPE, 0);
+    core_reset(3);
+    set_sinks(1, 1);
+
+    // With no east credits a VC takes its partition plus the four head entries, and no more
+    for (int n = 0; n < 8; n++)
+      for (int v = 0; v < 2; v++)
+        for (int i = 0; i < sm_init[ci(0, n, v)]; i++)
+          push_direct(0, n, (n + 1) % 8, 1, v);
+    cycles(300);
+    for (int n = 0; n < 8; n++)
+      for (int v = 0; v < 2; v++)
+        if (sm_init[ci(0, n, v)] > 0)
+          repeat (4)
+            push_direct(0, n, (n + 1) % 8, 1, v);
+    cycles(60);
+    for (int n = 0; n < 8; n++)
+      for (int v = 0; v < 2; v++) begin
+        if (direct_queue[n].size() > 0)
+          fail($sformatf("SM %0d: %0d requests still waiting for credits that the partition owes", n,
+                         direct_queue[n].size()));
+        if (sm_credit[ci(0, n, v)] != 0)
+          fail($sformatf("SM %0d vc %0d (escape size %0d): %0d credits more than the partition and head entries",
+                         n, v, esc[n], sm_credit[ci(0, n, v)]));
+      end
+    for (int n = 0; n < 8; n++)
+      direct_queue[n].delete();
+
+    // One more flit on each VC without a credit must be dropped
+    for (int n = 0; n < 8; n++)
+      for (int v = 0; v < 2; v++)
+        push_direct(0, n, (n + 1) % 8, 2, v);
+    cycles(30);
+    read_counters();
+    for (int k = 0; k < 32; k++)
+      sink_seed[k] = (k < 16) ? 3 : 0;
+    drain(3000);
+
+    // Initial credits 0 and 1, then 2 for responses
+    for (int p = 0; p < 8; p++)
+      axi_write(ESC_SIZE + 12'(4 * p), 16);
+    axi_write(REQ_CREDIT_NORMAL, 0);
+    axi_write(REQ_CREDIT_ESCAPE, 1);
+    axi_write(RSP_CREDIT_NORMAL, 2);
+    axi_write(RSP_CREDIT_ESCAPE, 2);
+    core_reset(2);
+    set_sinks(3, 6);
+    normal_start = delivered[0][0];
+    traffic(1'b1, 1'b1, 1000);
+    cycles(300);
+    if (delivered[0][0] != normal_start)
+      fail("normal requests delivered with no credits");
+    earlier[0] = delivered[0][1];
+    earlier[1] = delivered[1][0] + delivered[1][1];
+    cycles(200);
+    if (delivered[0][1] == earlier[0] || delivered[1][0] + delivered[1][1] == earlier[1])
+      fail("no progress with one escape request credit and two response credits");
+    for (int p = 0; p < 8; p++)
+      sink_seed[ci(0, p, 0)] = 1;
+    cycles(300);
+    if (delivered[0][0] == normal_start)
+      fail("normal requests did not move after a credit was returned");
+    drain(4000);
+
+    // At 255 credits one more is dropped
+    axi_write(REQ_CREDIT_NORMAL, 255);
+    axi_write(REQ_CREDIT_ESCAPE, 2);
+    axi_write(RSP_CREDIT_NORMAL, 255);
+    axi_write(RSP_CREDIT_ESCAPE, 2);
+    core_reset(2);
+    set_sinks(1, 1);
+    sink_hold[ci(0, 0, 0)] = 1'b1;
+    sink_hold[ci(1, 1, 0)] = 1'b1;
+    sink_seed[ci(0, 0, 0)] = 1;
+    sink_seed[ci(1, 1, 0)] = 1;
+    cycles(10);
+    saturated[0] = port_delivered[0][0][0];
+    saturated[1] = port_delivered[1][1][0];
+    for (int n = 1; n < 4; n++)
+      repeat (90)
+        push_direct(0, n, 0, 1, 0);
+    for (int n = 2; n < 8; n++)
+      repeat (45)
+        push_direct(1, n, 1, 1, 0);
+    limit = 0;
+    while (limit < 800 && (port_delivered[0][0][0] - saturated[0] < 255 ||
+                           port_delivered[1][1][0] - saturated[1] < 255)) begin
+      cycles(1);
+      limit++;
+    end
+    cycles(40);
+    saturated[0] = port_delivered[0][0][0] - saturated[0];
+    saturated[1] = port_delivered[1][1][0] - saturated[1];
+    if (saturated[0] != 255 || saturated[1] != 255)
+      fail($sformatf("with 255 initial credits and one extra, %0d requests and %0d responses were delivered",
+                     saturated[0], saturated[1]));
+    drain(2000);
+  endtask
+
+  // One source streaming to one destination on one VC
+  task automatic stream_window(int c, int source, int destination, int vc, int length, int low, int high);
+    int count;
+    for (int i = 0; i < length + 150; i++)
+      push_direct(c, source, destination, 1, vc);
+    cycles(60);
+    for (int v = 0; v < 2; v++)
+      window_count[c][v] = 0;
+    window_start = edge_now + 2;
+    window_end = window_start + length;
+    cycles(length + 4);
+    count = window_count[c][0] + window_count[c][1];
+    $display("stream class %0d vc %0d: %0d flits in %0d cycles", c, vc, count, length);
+    if (count < low || count > high)
+      fail($sformatf("stream class %0d vc %0d carried %0d flits in %0d cycles, expected %0d to %0d", c, vc,
+                     count, length, low, high));
+    wait_idle(400, "stream");
+  endtask
+
+  task automatic run_stream();
+    int per_cycle = rsp_depth < 4 ? rsp_depth : 4;
+    set_sinks(1, 1);
+    stream_window(1, 0, 5, 0, 200, 200 * per_cycle / 4 - 1, 200 * per_cycle / 4 + 1);
+    stream_window(1, 4, 1, 1, 200, 200 * per_cycle / 4 - 1, 200 * per_cycle / 4 + 1);
+    strict_latency[0] = 1'b1;
+    strict_credit[0] = 1'b1;
+    stream_window(0, 3, 6, 0, 200, 199, 201);
+    strict_latency[0] = 1'b0;
+    strict_credit[0] = 1'b0;
+
+    // Eight credits around a loop of 4 + 8 cycles
+    set_sinks(8, 8);
+    stream_window(0, 7, 2, 1, 240, 159, 161);
+    set_sinks(1, 1);
+
+    // Two sources share every output, so round robin gives each half
+    for (int phase = 0; phase < 4; phase++) begin
+      for (int n = 0; n < 8; n++)
+        for (int c = 0; c < 2; c++)
+          repeat (350)
+            push_direct(c, n, n / 2 + 4 * ((c ^ (phase >> 1)) & 1), 1, (c ^ phase) & 1);
+      cycles(60);
+      for (int n = 0; n < 8; n++)
+        for (int c = 0; c < 2; c++)
+          source_window_count[c][n] = 0;
+      window_start = edge_now + 2;
+      window_end = window_start + 200;
+      cycles(204);
+      for (int n = 0; n < 8; n++)
+        for (int c = 0; c < 2; c++)
+          if (source_window_count[c][n] < 99 || source_window_count[c][n] > 101)
+            fail($sformatf("round robin: SM %0d class %0d got %0d of 200 cycles at an output shared by two",
+                           n, c, source_window_count[c][n]));
+      wait_idle(1000, "round robin");
+    end
+
+    // Escape credits come in bursts of seven, so each VC has cycles without a grant, and its
+    // pointer must still alternate between the two sources of that VC
+    axi_write(REQ_CREDIT_ESCAPE, 7);
+    axi_write(RSP_CREDIT_ESCAPE, 7);
+    core_reset(2);
+    set_sinks(8, 8);
+    for (int phase = 0; phase < 8; phase++) begin
+      int pair_vc = phase < 4 ? 1 : 0;
+      for (int c = 0; c < 2; c++)
+        for (int half = 0; half < 2; half++) begin
+          int o = (phase + 2 * c + 4 * half) % 8;
+          repeat (300) begin
+            push_direct(c, (o + 1) % 8, o, 1, pair_vc);
+            push_direct(c, (o + 2) % 8, o, 1, pair_vc);
+            push_direct(c, (o + 3) % 8, o, 1, 1 - pair_vc);
+          end
+        end
+      cycles(80);
+      for (int n = 0; n < 8; n++)
+        for (int c = 0; c < 2; c++)
+          source_window_count[c][n] = 0;
+      window_start = edge_now + 2;
+      window_end = window_start + 240;
+      cycles(244);
+      for (int c = 0; c < 2; c++)
+        for (int half = 0; half < 2; half++) begin
+          int o = (phase + 2 * c + 4 * half) % 8;
+          int first = source_window_count[c][(o + 1) % 8];
+          int second = source_window_count[c][(o + 2) % 8];
+          if (first - second > 2 || second - first > 2 || first + second == 0)
+            fail($sformatf("round robin: vc %0d sources of class %0d output %0d got %0d and %0d", pair_vc, c, o,
+                           first, second));
+        end
+      wait_idle(3000, "round robin with credit bursts");
+    end
+    set_sinks(1, 1);
+  endtask
+
+  // Normal VCs waiting on each other in a ring, drained by the escape VC
+  task automatic run_cyclic();
+    axi_write(REQ_CREDIT_NORMAL, 1);
+    core_reset(2);
+    set_sinks(1, 1);
+    forward_on = 1'b1;
+    max_age = 5000;
+    for (int n = 0; n < 8; n++)
+      repeat (160)
+        push_direct(0, n, (n + 1) % 8, 1, 0);
+    cycles(400);
+    wait_idle(6000, "cyclic wait");
+    forward_on = 1'b0;
+    $display("ring: normal %0d, escape %0d requests delivered", delivered[0][0], delivered[0][1]);
+    if (delivered[0][1] == 0)
+      fail("the ring drained without the escape VC");
+  endtask
+
+  // Random settings and traffic with atomics
+  task automatic run_mix();
+    logic [31:0] data;
+    for (int p = 0; p < 8; p++)
+      axi_write(ESC_SIZE + 12'(4 * p), $urandom_range(64, 4));
+    axi_write(REQ_CREDIT_NORMAL, $urandom_range(12, 1));
+    axi_write(REQ_CREDIT_ESCAPE, $urandom_range(12, 1));
+    axi_write(RSP_CREDIT_NORMAL, $urandom_range(10, 2));
+    axi_write(RSP_CREDIT_ESCAPE, $urandom_range(10, 2));
+    core_reset($urandom_range(3, 1));
+    gen_atomic = 80;
+    gen_stray = 10;
+    result_flip = 100;
+    max_age = 3000;
+    for (int phase = 0; phase < 5; phase++) begin
+      set_sinks(1, $urandom_range(8, 1));
+      traffic(1'b1, 1'b1, $urandom_range(1000, 300));
+      gen_dest_mode = phase % 2;
+      for (int n = 0; n < 8; n++)
+        gen_dest[n] = (phase == 3) ? n : $urandom_range(7, 0);
+      for (int i = 0; i < 6; i++) begin
+        cycles($urandom_range(80, 20));
+        axi_read(DELIVERED + 12'(4 * $urandom_range(15, 0)), data);
+      end
+    end
+    drain(4000);
+  endtask
