@@ -1,0 +1,101 @@
+include = "signoff/dsmc.limits.toml"
+design = "design.json"
+
+# clk_cfg is clk_core divided by two in the chip, rising edges aligned
+related_clocks = [["clk_core", "clk_cfg"]]
+
+[files]
+synth = "build/syn/dsmc_synth.v"
+def = "build/pnr/final.def"
+gds = "build/pnr/final.gds"
+
+# Supply feed at the parent's bumps
+# A VDD and a VSS bump stand at each point of a lattice at x = 20, 60 and 100 um and
+# y = 22.5, 67.5, 112.5 and 157.5 um, the VDD pad 9 um below the point and the VSS
+# pad 9 um above it. Each pad is 16 um square, so it lands on every M9 strap of its
+# net whose centre lies within 8 um of the pad's centre in x, and feeds each such
+# strap at its own centre and 6 um either side.
+[power]
+sources.VDD = [
+    ["M9", 16.48, 7.5], ["M9", 16.48, 13.5], ["M9", 16.48, 19.5], ["M9", 27.28, 7.5],
+    ["M9", 27.28, 13.5], ["M9", 27.28, 19.5], ["M9", 16.48, 52.5], ["M9", 16.48, 58.5],
+    ["M9", 16.48, 64.5], ["M9", 27.28, 52.5], ["M9", 27.28, 58.5], ["M9", 27.28, 64.5],
+    ["M9", 16.48, 97.5], ["M9", 16.48, 103.5], ["M9", 16.48, 109.5], ["M9", 27.28, 97.5],
+    ["M9", 27.28, 103.5], ["M9", 27.28, 109.5], ["M9", 16.48, 142.5], ["M9", 16.48, 148.5],
+    ["M9", 16.48, 154.5], ["M9", 27.28, 142.5], ["M9", 27.28, 148.5], ["M9", 27.28, 154.5],
+    ["M9", 59.68, 7.5], ["M9", 59.68, 13.5], ["M9", 59.68, 19.5], ["M9", 59.68, 52.5],
+    ["M9", 59.68, 58.5], ["M9", 59.68, 64.5], ["M9", 59.68, 97.5], ["M9", 59.68, 103.5],
+    ["M9", 59.68, 109.5], ["M9", 59.68, 142.5], ["M9", 59.68, 148.5], ["M9", 59.68, 154.5],
+    ["M9", 92.08, 7.5], ["M9", 92.08, 13.5], ["M9", 92.08, 19.5], ["M9", 102.88, 7.5],
+    ["M9", 102.88, 13.5], ["M9", 102.88, 19.5], ["M9", 92.08, 52.5], ["M9", 92.08, 58.5],
+    ["M9", 92.08, 64.5], ["M9", 102.88, 52.5], ["M9", 102.88, 58.5], ["M9", 102.88, 64.5],
+    ["M9", 92.08, 97.5], ["M9", 92.08, 103.5], ["M9", 92.08, 109.5], ["M9", 102.88, 97.5],
+    ["M9", 102.88, 103.5], ["M9", 102.88, 109.5], ["M9", 92.08, 142.5], ["M9", 92.08, 148.5],
+    ["M9", 92.08, 154.5], ["M9", 102.88, 142.5], ["M9", 102.88, 148.5], ["M9", 102.88, 154.5],
+]
+sources.VSS = [
+    ["M9", 13.88, 25.5], ["M9", 13.88, 31.5], ["M9", 13.88, 37.5], ["M9", 24.68, 25.5],
+    ["M9", 24.68, 31.5], ["M9", 24.68, 37.5], ["M9", 13.88, 70.5], ["M9", 13.88, 76.5],
+    ["M9", 13.88, 82.5], ["M9", 24.68, 70.5], ["M9", 24.68, 76.5], ["M9", 24.68, 82.5],
+    ["M9", 13.88, 115.5], ["M9", 13.88, 121.5], ["M9", 13.88, 127.5], ["M9", 24.68, 115.5],
+    ["M9", 24.68, 121.5], ["M9", 24.68, 127.5], ["M9", 13.88, 160.5], ["M9", 13.88, 166.5],
+    ["M9", 13.88, 172.5], ["M9", 24.68, 160.5], ["M9", 24.68, 166.5], ["M9", 24.68, 172.5],
+    ["M9", 57.08, 25.5], ["M9", 57.08, 31.5], ["M9", 57.08, 37.5], ["M9", 67.88, 25.5],
+    ["M9", 67.88, 31.5], ["M9", 67.88, 37.5], ["M9", 57.08, 70.5], ["M9", 57.08, 76.5],
+    ["M9", 57.08, 82.5], ["M9", 67.88, 70.5], ["M9", 67.88, 76.5], ["M9", 67.88, 82.5],
+    ["M9", 57.08, 115.5], ["M9", 57.08, 121.5], ["M9", 57.08, 127.5], ["M9", 67.88, 115.5],
+    ["M9", 67.88, 121.5], ["M9", 67.88, 127.5], ["M9", 57.08, 160.5], ["M9", 57.08, 166.5],
+    ["M9", 57.08, 172.5], ["M9", 67.88, 160.5], ["M9", 67.88, 166.5], ["M9", 67.88, 172.5],
+    ["M9", 100.28, 25.5], ["M9", 100.28, 31.5], ["M9", 100.28, 37.5], ["M9", 100.28, 70.5],
+    ["M9", 100.28, 76.5], ["M9", 100.28, 82.5], ["M9", 100.28, 115.5], ["M9", 100.28, 121.5],
+    ["M9", 100.28, 127.5], ["M9", 100.28, 160.5], ["M9", 100.28, 166.5], ["M9", 100.28, 172.5],
+]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dsmc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dsmc_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after the first global placement"
+
+# Resets come from the chip's reset controller on their own clocks. Half the
+# period is outside, and the other half is kept for the fan-out inside.
+[[timing.port]]
+name = "rst_core_n"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "rst_cfg_n"
+modes = ["func"]
+input_ns = [0.0, 1.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# Scan ports idle in function, timed at half the core period
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# Clock ports
+[[timing.port]]
+name = "clk_*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
