@@ -115,8 +115,10 @@ Findings during the design
 
 Four more faults turned up after the review, while the units, the bench and
 the documents were written. Each changes the architecture, so each is listed
-here with the case that showed it and the run that now covers it. They have
-not yet been through a review by people outside the design.
+here with the case that showed it and the run that now covers it. The four
+changes then went to a reviewer outside the design, with only the
+requirements, the specification, the interface description and this table.
+Those findings follow as DR-15 to DR-19.
 
 .. list-table::
    :header-rows: 1
@@ -173,3 +175,55 @@ not yet been through a review by people outside the design.
        so only the selected bits travel east. Left to itself the placer gave
        49 gcells of overflow, boxes over whole bands 340, these boxes none.
      - Global-route overflow map by region at each placement
+   * - DR-15
+     - Response credits of 2 toward SM 1, ordinary responses to SM 1 without a
+       break, an atomic at the head of SM 1's normal request VC and an escape
+       request behind which SM 1 can always send. The count reaches 2 only at
+       edges where the turn favours escape, so input 1 offers escape, the
+       ordinary response takes the credit and the hold returns. The atomic and
+       the normal VC behind it wait for ever (DR-11 with DR-12).
+     - high
+     - The hold also stays on while the atomic meets the rule of 2 and has its
+       request credit but has not been granted, so the count stays at 2 until
+       the atomic wins. The hold is registered, one cycle behind the state.
+     - Run atomic (credits of 2 and 3, the case above in both phases), the
+       pipeline model
+   * - DR-16
+     - SM 0 frees one normal request entry every second cycle, so a credit of
+       (0, normal) is usable only at edges of one parity, which the
+       alternating turn gave to escape. Input 1 sends only normal to SM 0,
+       input 2 has a normal head for SM 0 and escape traffic that can always
+       go. Input 2's normal VC got 4 grants in 2,000 cycles.
+     - high
+     - The shared turn follows a 16-bit LFSR instead of alternating, so no
+       periodic credit return can lock with it. Every input still takes the
+       same turn, which keeps DR-12's hot spot moving.
+     - Run stream (credits every second cycle), run hotspot
+   * - DR-17
+     - ESC_SIZE of SM 5 at 128 sends everything on escape to SM 0, and SM 2's
+       normal requests to SM 0 are never granted.
+     - low
+     - None in the logic, since escape keeps its fixed priority at the outputs.
+       The specification now states the guarantee as it is: normal is offered
+       in every normal turn but loses at an output that has an escape offer.
+     - The specification, section on allocation
+   * - DR-18
+     - A configuration written just before a core reset ends: the
+       documents did not say whether the credit counters and SRAM pointers
+       load from the registers or from the working copies, and both resets
+       together with a short core pulse did not deliver the defaults as the
+       interface said.
+     - medium
+     - Counters and pointers load from the registers at the same edge as the
+       working copies (the RTL already did), and the interface now says when
+       the defaults arrive with both resets together.
+     - Run reset_core (a write at H-1 and a one-cycle pulse after a change)
+   * - DR-19
+     - The floorplan text still gave the west strip 49 % and the
+       configuration block 1,500 um2 at the south end of the spine, which the
+       multiplexer boxes of bands 0 and 1 now partly take, and the overflow
+       figures used two units.
+     - low
+     - The specification's floorplan figures now follow the boxes, and
+       overflow is given in gcells throughout.
+     - Density by region at each placement

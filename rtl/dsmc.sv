@@ -195,6 +195,7 @@ module dsmc #(
   logic [15:0] atomic_take;
   logic [15:0] reserve_use;
   logic [15:0] head_atomic;
+  logic [15:0] head_atomic_ready;
   logic [15:0] reserved;
   logic [15:0] hold;
 
@@ -223,6 +224,7 @@ module dsmc #(
     .atomic_take (atomic_take),
     .reserve_use (reserve_use),
     .head_atomic (head_atomic),
+    .head_atomic_ready (head_atomic_ready),
     .rsp_ok2     (rsp_ok2),
     .reserved    (reserved),
     .hold        (hold)
@@ -238,6 +240,7 @@ module dsmc #(
   logic [15:0] req_reserve_use_unused;
   logic [7:0]  req_protocol_error_unused;
   logic [15:0] rsp_head_atomic_unused;
+  logic [15:0] rsp_head_atomic_ready_unused;
   logic [15:0] rsp_atomic_take_unused;
 
   dsmc_allocator #(
@@ -256,6 +259,7 @@ module dsmc #(
     .reserved        (16'h0000),
     .hold            (16'h0000),
     .head_atomic     (head_atomic),
+    .head_atomic_ready (head_atomic_ready),
     .count_take      (req_count_take),
     .atomic_take     (atomic_take),
     .reserve_use     (req_reserve_use_unused),
@@ -284,6 +288,7 @@ module dsmc #(
     .reserved        (reserved),
     .hold            (hold),
     .head_atomic     (rsp_head_atomic_unused),
+    .head_atomic_ready (rsp_head_atomic_ready_unused),
     .count_take      (rsp_count_take),
     .atomic_take     (rsp_atomic_take_unused),
     .reserve_use     (reserve_use),

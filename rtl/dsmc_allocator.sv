@@ -20,6 +20,7 @@ module dsmc_allocator #(
   input  logic [15:0] reserved,
   input  logic [15:0] hold,
   output logic [15:0] head_atomic,
+  output logic [15:0] head_atomic_ready,
   output logic [15:0] count_take,
   output logic [15:0] atomic_take,
   output logic [15:0] reserve_use,
@@ -175,21 +176,28 @@ module dsmc_allocator #(
   // Input stage
   // One turn bit serves every input. With a pointer per input the inputs drift
   // out of phase, some input then offers escape in every cycle, and at a hot
-  // spot the output's escape priority starves the normal VC for good.
-  logic       escape_turn;
-  logic [7:0] offer_normal;
-  logic [7:0] offer_escape;
+  // spot the output's escape priority starves the normal VC for good. The turn
+  // follows a 16-bit LFSR rather than alternating, because an alternating turn
+  // can lock in step with credits that return every second cycle and starve
+  // one input's normal VC.
+  logic [15:0] turn_lfsr;
+  logic        escape_turn;
+  logic [7:0]  offer_normal;
+  logic [7:0]  offer_escape;
+
+  assign escape_turn = turn_lfsr[0];
 
   for (genvar i = 0; i < 8; i++) begin : input_stage
     assign offer_escape[i] = ready[2*i + 1] & (!ready[2*i] | escape_turn);
     assign offer_normal[i] = ready[2*i] & (!ready[2*i + 1] | !escape_turn);
   end
 
+  // Galois form of x^16 + x^14 + x^13 + x^11 + 1
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      escape_turn <= 1'b0;
+      turn_lfsr <= 16'hace1;
     end else begin
-      escape_turn <= !escape_turn;
+      turn_lfsr <= {1'b0, turn_lfsr[15:1]} ^ ({16{turn_lfsr[0]}} & 16'hb400);
     end
   end
 
@@ -287,9 +295,11 @@ module dsmc_allocator #(
 
   if (CLASS == 0) begin : request_atomics
     assign head_atomic = head_valid & head_is_atomic;
+    assign head_atomic_ready = head_valid & head_is_atomic & ready;
     assign atomic_take = pop & head_is_atomic;
   end else begin : response_atomics
     assign head_atomic = '0;
+    assign head_atomic_ready = '0;
     assign atomic_take = '0;
   end
 

@@ -7,6 +7,7 @@ module dsmc_atomic_tracker (
   input  logic [15:0] atomic_take,
   input  logic [15:0] reserve_use,
   input  logic [15:0] head_atomic,
+  input  logic [15:0] head_atomic_ready,
   input  logic [15:0] rsp_ok2,
   output logic [15:0] reserved,
   output logic [15:0] hold
@@ -71,9 +72,19 @@ module dsmc_atomic_tracker (
       nonzero == (settled != 8'd0));
   end
 
-  // Hold ordinary responses only while nothing is reserved on that VC. With a
-  // reservation outstanding its result may sit behind a held response, and the
-  // count could then never reach 2.
-  assign hold = head_atomic & ~rsp_ok2 & ~reserved;
+  // Hold ordinary responses while the atomic waits for the rule of 2 with
+  // nothing reserved, and keep holding while it meets the rule but has not won.
+  // With a reservation outstanding its result may sit behind a held response,
+  // so that case is left alone. Lifting the hold as soon as the count reached 2
+  // let an ordinary response take the headroom in every cycle the atomic lost.
+  // The hold is registered to keep the request allocator out of the response
+  // allocator's cycle, so it follows the state one cycle late.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold <= '0;
+    end else begin
+      hold <= head_atomic & ((~rsp_ok2 & ~reserved) | head_atomic_ready);
+    end
+  end
 
 endmodule
