@@ -340,6 +340,9 @@ def check_scan(report, settings, layout):
                     elif instance != "PIN" and re.match(r"(BUF|INV|HB)", master.get(instance, "")) and pin == "A":
                         frontier.append((pins_of[instance].get("Y"),
                                          flips + inverting(master[instance])))
+                    elif (instance != "PIN" and master.get(instance, "").startswith("AND2") and pin == "A"
+                          and source(pins_of[instance].get("B")) == "scan_en"):
+                        frontier.append((pins_of[instance].get("Y"), flips))
                     if step:
                         break
             if step is None:

@@ -77,7 +77,7 @@ proc scan_loop_order {flops} {
 # Chain 0 holds the clk_cfg flops, chains 1 to 15 split the clk_core flops into x stripes of
 # equal count, the stripes going west to east in the order of their scan_in pins. Every
 # scan flop inverts, so a chain of odd length ends in an inverter and every chain passes
-# its data unchanged from scan_in to scan_out.
+# its data unchanged from scan_in to scan_out while scan_en is high.
 proc scan_stitch {chain_file} {
     global scan_chain_count scan_cfg_clock scan_core_clock scan_flop_flavor
     set block [ord::get_db_block]
@@ -120,8 +120,12 @@ proc scan_stitch {chain_file} {
     }
 
     # stitch
-    set buffer [$db findMaster BUFx2_ASAP7_75t_$scan_flop_flavor]
+    set gate [$db findMaster AND2x2_ASAP7_75t_$scan_flop_flavor]
     set inverter [$db findMaster INVx2_ASAP7_75t_$scan_flop_flavor]
+    set scan_enable [[$block findBTerm scan_en] getNet]
+    if {$scan_enable eq "NULL"} {
+        error "scan_en drives nothing"
+    }
     set listing [open $chain_file w]
     puts $listing "# chain, position from scan_in, instance, 1 where its SI sees the scan_in data inverted"
     for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
@@ -161,12 +165,23 @@ proc scan_stitch {chain_file} {
                 odb::dbNet_destroy $old
             }
         }
+        # Most chains end on flit flops, which have no reset, so the chain end is
+        # gated with scan_en. scan_out then reads 0 in function mode, as the RTL ties it.
         set last [lindex [dict get $chains $chain] end 2]
-        set cell [odb::dbInst_create $block [expr {$position % 2 ? $inverter : $buffer}] scan_out_driver_$chain]
+        if {$position % 2} {
+            set cell [odb::dbInst_create $block $inverter scan_out_inverter_$chain]
+            $cell setLocation {*}[$last getLocation]
+            $cell setPlacementStatus PLACED
+            [$cell findITerm A] connect $net
+            set net [odb::dbNet_create $block scan_out_true_$chain]
+            [$cell findITerm Y] connect $net
+        }
+        set cell [odb::dbInst_create $block $gate scan_out_gate_$chain]
         $cell setLocation {*}[$last getLocation]
         $cell setPlacementStatus PLACED
         set out [odb::dbNet_create $block scan_out_$chain]
         [$cell findITerm A] connect $net
+        [$cell findITerm B] connect $scan_enable
         [$cell findITerm Y] connect $out
         $scan_out connect $out
         puts "scan chain $chain: $position flops"
