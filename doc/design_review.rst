@@ -173,7 +173,7 @@ Those findings follow as DR-15 to DR-19.
        the floorplan, to a box over the vertical buses in the middle of the
        output's band (request at x = 60 to 80 um, response at 80 to 100 um),
        so only the selected bits travel east. Left to itself the placer gave
-       49 gcells of overflow, boxes over whole bands 340, these boxes none.
+       an overflow of 49 tracks, boxes over whole bands 340, these boxes none.
      - Global-route overflow map by region at each placement
    * - DR-15
      - Response credits of 2 toward SM 1, ordinary responses to SM 1 without a
@@ -225,5 +225,6 @@ Those findings follow as DR-15 to DR-19.
        figures used two units.
      - low
      - The specification's floorplan figures now follow the boxes, and
-       overflow is given in gcells throughout.
+       overflow is given throughout as the global router's count of tracks
+       over capacity.
      - Density by region at each placement

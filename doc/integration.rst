@@ -60,7 +60,8 @@ Resets
 Both resets are synchronous and active low. The chip must drive ``rst_core_n``
 from a clk_core register and ``rst_cfg_n`` from a clk_cfg register, and route
 each as a single-cycle path within the outside budget of the specification,
-section Timing budgets (half the period). A pulse of one cycle is enough.
+section Timing budgets (half the period). A pulse of one cycle is enough for
+either reset alone.
 
 The block and the cluster's eight SMs share ``rst_core_n``, and they must all
 see it at the same clk_core edges, because the SMs' credit counts and the
@@ -71,6 +72,16 @@ make room to receive the block's initial east credits. They can send in the
 first cycle after the pin rises. New configuration values only take effect at a
 core reset, so software that changes them must follow the writes with one. The
 exact edges are in the interface description, section Resets.
+
+When the chip asserts both resets together, for example at power-on, the
+defaults reach the traffic logic only if the core reset lasts long enough. The
+block's working copies of the configuration take what the registers hold as
+the core reset ends, and the registers take their defaults at the first
+clk_cfg edge after ``rst_cfg_n`` is sampled low. So ``rst_core_n`` must still
+be sampled low at that edge. With both pins sampled low first at the same
+edge, that means at least three clk_core cycles of core reset. A shorter core
+pulse leaves the values from before the configuration reset in force until the
+next core reset.
 
 A configuration reset alone leaves traffic running. The AXI master must reset
 with it or abandon any transaction that it had open.

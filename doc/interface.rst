@@ -334,15 +334,32 @@ arrived. Nothing else is ordered.
 An atomic request (bit 57 set) from SM i on VC v is granted only while the
 block's response counter for east port i on VC v holds at least 2. The grant
 reserves one of those credits for the result, as a reservation of (i, v).
-Ordinary responses to SM i on VC v are held while all three of these are true:
 
-* the oldest request of SM i on VC v that the block has read out of its SRAM
-  (its west request credit returned) and not yet granted is an atomic,
-* the counter of (i, v) is below 2,
-* no reservation of (i, v) is outstanding.
+Ordinary responses to SM i on VC v are held while the oldest request of SM i on
+VC v that the block has read out of its SRAM (its west request credit
+returned) and not yet granted is an atomic, and either of these is true:
 
-While a reservation is outstanding, responses are not held, because the result
-that frees it may be queued behind one of them.
+* the counter of (i, v) is below 2 and no reservation of (i, v) is
+  outstanding,
+* the atomic can be granted, because its destination's request counter on v
+  is at least 1 and the counter of (i, v) is at least 2.
+
+The first case lets the counter climb back to 2. It does not apply while a
+reservation is outstanding, because the result that frees it may be queued
+behind an ordinary response. The second case keeps the counter at 2 until the
+atomic is granted, whether or not a reservation is outstanding. Atomic results
+that find a reservation are never held.
+
+The hold is registered, so it acts one edge late. A response grant at edge g
+is held if the conditions were true of the block's state after edge g-2,
+whereas the grant itself looks at the state after edge g-1. Seen at the east
+port, a held response is not loaded into the east output register at g+2. So
+when the atomic is granted at edge a, ordinary responses to (i, v) are still
+held at a+1, and the first of them can be granted at a+2 and loaded into the
+east output register at a+4, unless the next request is also an atomic that
+holds them. At the other end, an atomic that becomes the oldest such request at
+edge k holds responses from edge k+2, so an ordinary response can still be
+granted at k+1, together with the atomic when the counter is at 2 or more.
 
 The target must return an atomic result with bit 57 set, on the request's VC,
 and must never fall back to the other VC for it. The block matches a result to
@@ -501,7 +518,7 @@ Resets
 Each reset is synchronous and active low on its own clock, and either may be
 asserted alone. Below, E is the first edge at which the pin is sampled low and
 H the first edge after it at which the pin is sampled high. A pulse of one
-cycle (H = E+1) is enough.
+cycle (H = E+1) is enough for either reset alone.
 
 Core reset
 ----------
@@ -525,11 +542,12 @@ Core reset
 All traffic state is cleared. Flits accepted before E are never delivered, and
 their credits are not returned, because the SMs reset their own counts with the
 same pin. The event counters read 0 from the clk_core edge after E until they
-count again after H. The configuration registers and the AXI side carry on, and
-the block's working copies of the sizes and credits load from the registers at
-every edge from E+1 to H. A write performed at a clk_cfg edge before H is in
-force after the reset, and one performed at H or later waits for the next core
-reset.
+count again after H. The configuration registers and the AXI side carry on.
+The block's working copies of the escape sizes, its east credit counters and
+its SRAM pointers all load from the registers at every edge from E+1 to H, the
+pointers straight from ESC_SIZE rather than through the copies. A write
+performed at a clk_cfg edge before H is therefore in force after the reset for
+all of them, and one performed at H or later waits for the next core reset.
 
 Configuration reset
 -------------------
@@ -555,6 +573,19 @@ response, and the master must abandon it. The registers hold their reset values
 from edge E+1. Traffic goes on with the working copies already loaded, and the
 defaults only come into force at the next core reset. The event counters keep
 counting.
+
+Both resets together
+--------------------
+
+The working copies take the registers' values just before the core reset's H,
+so they get the defaults only if the registers have taken them by then. The
+registers take them at the configuration reset's edge E+1, a clk_cfg edge, and
+the core's H must come at a later clk_core edge. For example, with both pins
+first sampled low at the same edge t, the registers reset at t+2 (clk_core
+edges), so ``rst_core_n`` must be sampled low at t, t+1 and t+2 and H must be
+t+3 or later. With a shorter core reset the working copies keep the values
+that the registers held before the configuration reset, and the defaults come
+into force only at the next core reset.
 
 When requests meet
 ==================
@@ -587,18 +618,24 @@ When requests meet
        grant, and the normal winner only when normal wins. The loser keeps its
        head and offers again.
    * - One input with both VCs grantable
-     - The input offers the VC of the allocator's turn. One turn serves all
-       inputs of a class and alternates every clk_core cycle. It is normal for
-       grants registered at edges H+1, H+3, and so on after a core reset, and
-       escape at H+2, H+4. A flit granted at edge g is loaded into the east
-       output register at g+2.
+     - The input offers the VC of the allocator's turn, which is bit 0 of a
+       16-bit Galois LFSR (x^16 + x^14 + x^13 + x^11 + 1, shifted right with
+       0xB400 XORed in when the bit shifted out is 1). The LFSR advances at
+       every clk_core edge and is reset to 0xACE1. A 1 is an escape turn. Both
+       classes use the same sequence, so after a core reset the turns for
+       grants registered at H+1 to H+10 are escape, normal, normal, normal,
+       normal, escape, escape, escape, normal, normal. A flit granted at
+       edge g is loaded into the east output register at g+2.
    * - Two classes for one east port
      - Separate crossbars, so both are delivered in the same cycle
    * - Atomic and ordinary response for one response credit of (i, v)
-     - With the counter at 2 or more, both are granted at one edge. Below 2
-       the atomic waits. If no reservation of (i, v) is outstanding, ordinary
-       responses to (i, v) are held until the counter reaches 2. Otherwise
-       they go on while the counter is at 1 or more. At 0 both wait.
+     - With the counter at 2 or more, both can be granted at one edge if the
+       hold is not yet in force. Once the atomic can be granted, ordinary
+       responses to (i, v) are held from the next edge through the edge after
+       its grant. Below 2 the atomic waits. If no reservation of (i, v) is
+       outstanding, ordinary responses to (i, v) are then held until the
+       counter reaches 2. Otherwise they go on while the counter is at 1 or
+       more. At 0 both wait.
    * - East credit and a grant on one counter at one edge
      - Both apply
    * - Atomic result on the other VC
@@ -632,9 +669,11 @@ When requests meet
    * - Initial response credit of 0 or 1
      - Refused with SLVERR, the old value stays
    * - Both resets together
-     - Each domain behaves as above. The working copies load what the
-       registers hold at H, which is the defaults unless a write is performed
-       between the end of the configuration reset and H.
+     - Each domain behaves as above, and the working copies load what the
+       registers hold just before the core reset's H (section Resets). They
+       get the defaults only if that H comes after the clk_cfg edge E+1 of
+       the configuration reset, and no write is performed between that edge
+       and H.
 
 Bench figures
 =============

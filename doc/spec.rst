@@ -63,11 +63,11 @@ Units
    * - Configuration
      - ``dsmc_config`` (clk_cfg)
      - 1
-     - South end of the spine
+     - Spine, no region (section Regions)
    * - Event counters
      - ``dsmc_counters`` (clk_core)
      - 1
-     - South end of the spine, port counters with their ports
+     - Spine, port counters with their ports
    * - Clock gate and reset wrappers
      - ``dsmc_clock_gate``, ``dsmc_reset_pipe``
      - many
@@ -98,7 +98,8 @@ The slice starts a read of a VC when that VC has a flit in the SRAM and its
 head buffer has room, counting the read in flight and the pop that the slice's
 grant register signals for the coming edge. When both VCs can read, the slice
 alternates between them, starting with the normal VC after reset, and the turn
-changes only in cycles in which both can read. A flit is written at edge 1 and
+changes only in cycles in which both can read. This read turn belongs to the
+slice and is separate from the allocator's turn. A flit is written at edge 1 and
 read at edge 2 at the earliest, so the slice never reads an entry at the edge
 at which it is written, and the SRAM's read-during-write behaviour does not
 matter.
@@ -213,14 +214,38 @@ A queue head is grantable now when its flit could leave this cycle.
        and responses to (d, v) are not held.
 
 In the input stage, each input offers one grantable VC. When both are
-grantable it offers the VC of the allocator's turn. One turn bit serves all
-eight inputs and toggles at every edge, with the normal turn first after
-reset. In the output stage, each output takes escape offers before normal
-ones, and round robin among inputs within each VC. Escape traffic thus always
-wins where inputs meet, which is what lets a cyclic wait among normal VCs
-drain. Because all inputs share the turn, in every normal turn each input that
-holds both VCs offers normal at once, so a normal VC is never starved behind
-busy escape VCs.
+grantable it offers the VC of the allocator's turn. In the output stage, each
+output takes escape offers before normal ones, and round robin among inputs
+within each VC. Escape traffic thus always wins where inputs meet, which is
+what lets a cyclic wait among normal VCs drain.
+
+One turn bit serves all eight inputs of an allocator (DR-12). It is bit 0 of a
+16-bit Galois LFSR with the polynomial x^16 + x^14 + x^13 + x^11 + 1, which
+shifts right at every clk_core edge and XORs 0xB400 into the shifted value
+when the bit shifted out is 1. A 1 in bit 0 is an escape turn. The LFSR resets
+to 0xACE1, so the first cycle after a core reset is an escape turn, and the
+two allocators run the same sequence. The sequence is maximal and never gives
+more than 16 escape turns or 15 normal turns in a row. The turns that follow a
+reset are listed in the interface description, section When requests meet.
+
+We used to toggle the turn at every edge. That locks in step with anything
+periodic on the other side, such as an SM that frees one request entry every
+second cycle (DR-16). The credit of that VC was then usable only at edges of
+the escape turn, and the normal VC of an input that also had escape traffic
+got 4 grants in 2,000 cycles. The LFSR repeats only every 65,535 cycles, far
+longer than any credit loop, so no periodic credit return stays in step with
+it.
+
+Sharing the turn means that in every normal turn each input that holds both
+VCs offers normal at once. That keeps a hot spot moving, but it is the only
+promise made to a normal VC. A normal offer still loses at an output that has
+an escape offer in the same cycle, so a normal VC can wait for as long as some
+input keeps offering escape to its output (DR-17). For example, with
+ESC_SIZE of SM 5 set to 128, all of SM 5's requests travel on escape, and
+while they stream to SM 0 without a break, SM 2's normal requests to SM 0 are
+not granted. An atomic on a normal VC waits the same way, and
+while it waits with the rule of 2 met, the ordinary responses held for it
+wait too (section Atomics).
 
 Each output keeps a last winner for each VC, reset to input 7, so input 0 goes
 first. The escape pointer moves to the winner on an escape grant, and the
@@ -249,14 +274,42 @@ second credit for the response allocator, which may take it in the same cycle,
 so the counter can fall by 2 at one edge without going below 0.
 
 Ordinary responses to (i, v) are held while the head of request queue (i, v)
-is an atomic, the response counter of (i, v) is below 2 and nothing is
-reserved on (i, v). The counter then rises as SM i drains its buffer, and the
-atomic's wait is bounded. While the counter is below 2, no new atomic of
-(i, v) can be granted, so an outstanding reservation count only falls, and the
-hold starts once the last result is delivered. Holding while a reservation is
-outstanding deadlocks, because the result that frees the reservation can sit
-behind a held response (DR-11). The configuration refuses an initial response
-credit below 2 for the same reason.
+is an atomic and either of these is true:
+
+* the response counter of (i, v) is below 2 and nothing is reserved on (i, v),
+* the atomic can be granted now, having its request credit toward its
+  destination and meeting the rule of 2.
+
+The first term lets the counter rise as SM i frees entries, since no ordinary
+response can take the credits it returns. While the counter is below 2, no new
+atomic of (i, v) can be granted, so an outstanding reservation count only
+falls, and this term starts once the last result is delivered. Holding while a
+reservation is outstanding deadlocks, because the result that frees the
+reservation can sit behind a held response (DR-11). The configuration refuses
+an initial response credit below 2 for the same reason.
+
+The second term keeps the counter at 2 or more until the atomic is granted.
+Without it, the hold dropped as soon as the counter reached 2, and an ordinary
+response could take the credit in every cycle that the atomic lost. In the
+review's case (DR-15), SM 1 receives ordinary responses without a break and
+returns each credit a fixed time after the delivery, and SM 1's normal request
+VC has an atomic at its head and escape requests that can always go. The
+counter reached 2 only at edges of the escape turn, input 1 offered escape,
+and the atomic and everything behind it waited for ever. The second term
+applies whether or not a reservation is outstanding. It holds responses only
+while the atomic can go, and a result with a reservation is never held, so
+it does not bring back the deadlock of DR-11. Once the counter stays at 2,
+the atomic waits only for its VC's turn and for its output, like any other
+head.
+
+The hold is a register in ``dsmc_atomic_tracker``, computed from the state
+that a grant at edge k sees and applied to the response grant at edge k+1.
+This keeps the request allocator's decision out of the response allocator's
+cycle. The lag shows at both ends. When an atomic reaches the head with the
+counter already at 2 or more, an ordinary response can still be granted at
+the first edge at which the atomic can be, which the rule of 2 allows. And the
+hold stays on for the edge after the atomic's grant, although the atomic has
+left the queue by then.
 
 The target SM returns the result on the request's VC. The response allocator
 matches a result to a reservation of its requester, on the same VC first and
@@ -278,7 +331,8 @@ The block returns a west request credit when it reads the flit out of the SRAM,
 and a west response credit when the flit is granted. Both are single-cycle
 pulses, one credit each. East credits come back from the SMs the same way. The
 credit counters, one per east port, class and VC, are 8 bits wide and load the
-configured initial values while the core is in reset. The allocators read only
+configured initial values straight from the registers while the core is in
+reset. The allocators read only
 registered flags (at least 1, at least 2), and a grant's take reaches the count
 itself one cycle later, so the late grant decision only drives a small select
 in front of the flags.
@@ -333,10 +387,20 @@ Configuration
 ``dsmc_config`` is an AXI4-Lite slave on clk_cfg with one transaction of each
 kind in flight. It holds the escape VC size of each port, the four initial
 credit values, a counter clear, and read access to the 35 event counters. The
-core keeps working copies of the sizes and credits. They load from the
-registers at every clk_core edge at which the core's reset register is low and
-hold otherwise, so new settings take effect at the next core reset and a
+core keeps working copies of the sizes in the slices, and the credit counters
+serve as the copies of the initial credits. They load from the registers at
+every clk_core edge at which the core's reset register is low and hold
+otherwise, so new settings take effect at the next core reset and a
 configuration reset alone never disturbs traffic.
+
+The SRAM pointers load their reset values (ESC_SIZE for the normal VC, 0 for
+the escape VC) from the registers too, at the same edges as the copies, rather
+than from the copies, which would be one edge late. So pointers, partitions
+and counters always start from the same values, and a write performed at the
+last clk_cfg edge before a core reset ends is in force for all of them
+(DR-18). When both resets are asserted together, the copies take the defaults
+only if the core reset outlasts the edge at which the registers take theirs.
+The edges are given in the interface description, section Resets.
 
 A read samples the addressed register, or the counter index, at its AR
 handshake edge. The counters run on clk_core and are read through one
@@ -491,15 +555,15 @@ into eight equal bands of 23.29 um.
    * - West strip
      - 0 to 70
      - SRAMs and the eight port slices, each in its band, with the head and
-       response VC buffers on the strip's east side
+       response VC buffers on the strip's east side. The west half of each
+       request multiplexer box (x = 60 to 70 um).
      - about 50 % beside the SRAMs
      - 55 %
    * - Spine
      - 70 to 100
-     - Allocators, credit counters and tracker at mid-height, configuration
-       and common counters at the south end. Each output's two crossbar
-       multiplexers and select registers, in boxes at x = 60 to 80 um
-       (request) and 80 to 100 um (response).
+     - The east half of each request multiplexer box and each response box
+       (x = 80 to 100 um). Allocators, credit counters and tracker at
+       mid-height, and the configuration block and common counters.
      - about 30 %
      - 37 %
    * - East strip
@@ -509,17 +573,30 @@ into eight equal bands of 23.29 um.
      - 42 %
 
 The west strip holds most of the flops, so it takes more than half the width.
-Its 12,600 um2 less the SRAMs and their halos (8 x 11.36 x 36.6 um = 3,326
-um2) leaves 9,274 um2 for about 4,540 um2 of slice cells, which is 49 % at
-RSP_DEPTH 4. Event counters that belong to one port sit with that port. The
-measured densities are those of run G in the placement run record, with the
-cells of each region over the area that is free for cells.
+The plan gave it about 4,540 um2 of slice cells in the 9,274 um2 left by the
+SRAMs and their halos (8 x 11.36 x 36.6 um = 3,326 um2), or 49 %. The
+request boxes were added later and put part of the crossbar there as well.
+In run G the strip has 9,782 um2 free for cells and holds 5,407 um2 of them,
+which is 55 %. Event counters that belong to one port sit with that port. The
+densities of run G are from the placement run record, with the cells of each
+region over the area that is free for cells.
+
+The plan reserved 1,500 um2 at the south end of the spine for the configuration
+block and the common counters (DR-6). Each band's two boxes now cover the whole
+width of the spine over the middle half of the band, so at the south end only
+30 by 5.6 um (169 um2) is left below the boxes of band 0 and 30 by 11.25 um
+(338 um2) between those of bands 0 and 1. The configuration block needs far
+less than the plan assumed. Its registers and clock gates take 72 um2 in run G,
+and a synthesis of the block alone puts the rest of its logic at about 24 um2,
+so it needs about 100 um2 of cells. The common counters are three 32-bit
+counters and the read register.
 
 The port slices, the centre units and the configuration block have no
 placement region. In run G the slices spread beyond their bands (port 4's
 registers from 95 to 137 um against its band of 93 to 116 um, die
-coordinates), and the configuration block is not held to the south end of the
-spine. Neither costs timing or tracks there.
+coordinates), and the configuration block's registers spread from y = 1.4 to
+88.6 um (die) over the spine and the east half of the west strip. The
+placement run record finds that neither costs timing or tracks there.
 
 SRAMs
 -----
@@ -604,25 +681,28 @@ the rest of the spine to the centre units.
 
 .. list-table::
    :header-rows: 1
-   :widths: 55 20 25
+   :widths: 40 10 50
 
-   * - Guidance (placement run record)
+   * - Guidance
      - Run
-     - Overflow (tracks)
+     - Outcome
    * - None
      - A
-     - 49
+     - East output registers drawn toward the middle of the east edge, away
+       from their pins
    * - East registers in their bands, multiplexers following them
      - C
-     - 276,069
+     - Horizontal layers overflowed over a quarter of the die
    * - Multiplexers in whole spine bands
      - D
-     - 340
+     - Every other cell squeezed into the west strip at 83 %
    * - Boxes as above
      - G
-     - 0
+     - No gcell over its derated capacity on M2 to M7
 
-The global-route overflow map at each placement checks it.
+The router's figures for each run are in the placement run record. Overflow is
+counted in gcells whose global routes exceed their derated capacity, by layer
+and region, in the global-route overflow map at each placement.
 
 Pins
 ----
@@ -909,12 +989,28 @@ at the smallest sizes at which requests collide.
 Both check that every credit and reservation has exactly one owner, that no
 flit is lost, repeated or overtaken on its VC, and that the block can always
 drain (no deadlock, and in the pipeline model no queue stuck for ever). The
-pipeline model also checks that a VC that keeps winning is granted every cycle,
-that the rule of 2 never takes a response count below zero, and two bounds,
-both tight. Once no reservation of its VC is outstanding, an atomic fails the
-rule of 2 for at most 4 cycles, and a grantable head waits at most 3 cycles at
-an output that two inputs share. What each model leaves out is listed in
-Protocol models and reference model.
+pipeline model also checks that a VC that keeps winning is granted every cycle
+and that the rule of 2 never takes a response count below zero. What each
+model leaves out is listed in Protocol models and reference model.
+
+The figures in the table are from the models as they stood before the
+registered hold with its second term (DR-15) and the LFSR turn (DR-16). The
+pipeline model has since been given both, with the turn left free at every edge
+so that it covers every sequence the LFSR can give. Its results on them are not
+given here. The message model grants in any order and keeps the hold without
+the second term. The earlier pipeline model also proved two wait bounds, one
+for an atomic under the rule of 2 and one for a grantable head at an output
+that two inputs want. Both assumed the alternating turn and the unregistered
+hold, and we no longer claim them. The turn alone can now keep a VC from being
+offered for 16 cycles.
+
+For the two new rules we rely on the testbench. The atomic run repeats the case
+of DR-15 at response credits of 2 and 3, with SM 1 returning each credit 1 to 4
+cycles after the delivery and the atomic started in two phases, and fails
+unless the atomic is granted within a limit that allows for that delay and the
+longest run of escape turns. The stream run repeats the case of DR-16 with the
+request credit returned at even and at odd edges, and fails unless input 2 gets
+at least a quarter of output 0's normal grants over 2,000 cycles in both.
 
 The models found two faults, and both changed the design.
 
@@ -923,15 +1019,17 @@ SM 2 two normal atomics and an escape load. The first atomic is granted, which
 leaves one normal credit and one reservation. SM 2 answers the load on normal
 and then returns the atomic result behind it. The second atomic now waits at
 the head with a count of 1, so the first form of the hold held SM 2's ordinary
-response, and the result waited behind it for ever. The hold now applies only
-while nothing is reserved on that VC (section Atomics).
+response, and the result waited behind it for ever. The hold for an atomic
+that fails the rule of 2 now applies only while nothing is reserved on that VC
+(section Atomics).
 
 Input pointers out of step (DR-12). With a pointer per input, two inputs with
 both VCs grantable can hold opposite pointers, so at every edge one of them
 offers escape, which the output takes first, and neither normal head goes
 again. The reference model showed the same with seven SMs sending to one.
-Once the normal partitions had filled, every delivery was on escape. One turn bit for all inputs fixed it
-(section Switch allocation).
+Once the normal partitions had filled, every delivery was on escape. One turn
+bit for all inputs fixed it (section Switch allocation), and the turn now
+follows an LFSR rather than toggling (DR-16).
 
 Writing the pipeline model also fixed the pop timing and the read rule of the
 head buffer (section Pipelines). A pop when the flit enters the east output
