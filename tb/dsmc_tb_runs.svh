@@ -395,6 +395,66 @@
              port_delivered[0][0][0], port_delivered[0][0][1], port_delivered[1][0][0], port_delivered[1][0][1]);
   endtask
 
+  // SM 1's normal atomic to SM 5 behind ordinary responses from SMs 2 and 3 that never pause,
+  // while SM 1's escape requests to SM 6 can go in every cycle. The phase sets the parity, after
+  // the core reset, at which the responses start, and how long after them the atomic is sent.
+  task automatic atomic_behind_responses(int credits, int delay, int phase);
+    int q = si(0, 1, 5, 0);
+    int atomics = atomic_delivered;
+    int accepted = -1;
+    int waited = 0;
+    int age;
+    int bound;
+
+    // Responses granted up to edge 4 after the atomic entered are delivered by edge 6, and their
+    // credits can be used again from edge 8 + delay. The hold then keeps the count at 2 or more,
+    // and the turn's longest run of escape turns is 16 (the run of ones in the LFSR's sequence).
+    bound = 8 + delay + 16 + 2;
+
+    set_sinks(delay, delay);
+    gen_dest_mode = 1;
+    gen_dest[1] = 6;
+    gen_dest[2] = 1;
+    gen_dest[3] = 1;
+    gen_sources[0] = 8'h02;
+    gen_sources[1] = 8'h0C;
+    gen_policy[0] = 1;
+    gen_policy[1] = 1;
+    gen_vc[0] = 1;
+    gen_vc[1] = 0;
+    while (((edge_now - core_release_edge) & 1) != (phase & 1))
+      cycles(1);
+    traffic(1'b1, 1'b1, 1000);
+    cycles(60 + phase / 2);
+
+    push_direct(0, 1, 5, 1, 0, 1'b1);
+    while (atomic_delivered == atomics && waited < 300) begin
+      cycles(1);
+      waited++;
+      if (accepted < 0 && scoreboard[q].size() > 0)
+        accepted = int'(scoreboard[q][0].accepted);
+    end
+    age = edge_now - accepted;
+    if (atomic_delivered == atomics)
+      fail($sformatf("atomic behind responses (credits %0d, sink delay %0d, phase %0d) not granted in %0d cycles",
+                     credits, delay, phase, waited));
+    else if (age > bound)
+      fail($sformatf("atomic behind responses (credits %0d, sink delay %0d, phase %0d) took %0d cycles (limit %0d)",
+                     credits, delay, phase, age, bound));
+    else
+      $display("atomic behind responses, credits %0d, sink delay %0d, phase %0d: %0d cycles", credits, delay,
+               phase, age);
+
+    traffic(1'b0, 1'b0, 1000);
+    drain(1000);
+    gen_dest_mode = 0;
+    gen_sources[0] = 8'hFF;
+    gen_sources[1] = 8'hFF;
+    gen_policy[0] = 0;
+    gen_policy[1] = 0;
+    gen_vc[0] = 0;
+  endtask
+
   // Rule of 2 under a saturated response class, and results on either VC
   task automatic run_atomic();
     int requester = 2;
@@ -493,6 +553,75 @@
     results_on = 1'b1;
     if (protocol_errors != 8)
       fail($sformatf("protocol errors %0d, expected 8", protocol_errors));
+
+    // An atomic whose response credits come back only while responses stream in
+    for (int credits = 2; credits < 4; credits++) begin
+      axi_write(RSP_CREDIT_NORMAL, credits);
+      core_reset(2);
+      for (int delay = 1; delay < 5; delay++)
+        for (int phase = 0; phase < 8; phase++)
+          atomic_behind_responses(credits, delay, phase);
+    end
+  endtask
+
+  // A write performed at the clk_cfg edge before the core reset ends (offset 0) is in force
+  // after it, and one performed at the edge where it ends (offset 1) waits for the next one.
+  // The command is taken at a clk_cfg edge c, so the write is performed at c + 4 + 2 * delay,
+  // and a reset started after wait_cycles more cycles ends at c + 2 + wait_cycles + length.
+  task automatic write_at_release(logic [11:0] address, int data, int length, int offset);
+    int delay = 0;
+    int wait_cycles = 3 - length - offset;
+    while (wait_cycles < 0) begin
+      delay++;
+      wait_cycles += 2;
+    end
+    write_wait();
+    write_start(address, data, 4'hF, delay, delay, 0);
+    cycles(wait_cycles);
+    core_reset(length);
+    write_wait();
+    if (write_aborted || write_resp !== OKAY)
+      fail($sformatf("write of %0d to %h at the end of a core reset answered %b", data, address, write_resp));
+    if (write_done_edge != core_release_edge - 1 + offset)
+      fail($sformatf("write performed at edge %0d, core reset ended at %0d: the case was not made",
+                     write_done_edge, core_release_edge));
+  endtask
+
+  // With its sink held, SM 4 takes exactly its initial request credits on each VC, and SM 0
+  // sends its partition, the four head entries and one entry per delivery, all of which arrive
+  task automatic check_in_force(int normal_credits, int escape_size);
+    int credits [2] = '{normal_credits, force_credit[1]};
+    int entries [2] = '{128 - escape_size, escape_size};
+    for (int v = 0; v < 2; v++) begin
+      int k = ci(0, 4, v);
+      int delivered_before = port_delivered[0][4][v];
+      int sent_before = accept_total[ci(0, 0, v)];
+      int sent;
+      int taken;
+      sink_hold[k] = 1'b1;
+      repeat (entries[v] + credits[v] + 12)
+        push_direct(0, 0, 4, 1, v);
+      cycles(entries[v] + 60);
+      sent = accept_total[ci(0, 0, v)] - sent_before;
+      taken = port_delivered[0][4][v] - delivered_before;
+      if (taken != credits[v])
+        fail($sformatf("after the core reset SM 4 took %0d requests on vc %0d with %0d initial credits", taken, v,
+                       credits[v]));
+      if (sent != entries[v] + 4 + credits[v])
+        fail($sformatf("after the core reset SM 0 sent %0d requests on vc %0d, expected %0d entries + 4 + %0d",
+                       sent, v, entries[v], credits[v]));
+
+      // One more without a credit must be dropped
+      direct_queue[0].delete();
+      push_direct(0, 0, 4, 2, v);
+      cycles(10);
+      sink_hold[k] = 1'b0;
+      wait_idle(entries[v] + 200, "settings after the core reset");
+      taken = port_delivered[0][4][v] - delivered_before;
+      if (taken != sent)
+        fail($sformatf("after the core reset %0d of %0d requests on vc %0d reached SM 4", taken, sent, v));
+    end
+    $display("after the core reset: %0d normal request credits, escape size %0d", normal_credits, escape_size);
   endtask
 
   // Core resets of 1 to 5 cycles in mid-traffic while the AXI side carries on
@@ -531,6 +660,21 @@
       expect_register(REQ_CREDIT_NORMAL, 5);
     end
     cycles(200);
+
+    // Settings written in the last clk_cfg cycle of a core reset, with pulses of one and four cycles
+    drain(4000);
+    axi_write(REQ_CREDIT_NORMAL, 8);
+    core_reset(2);
+    write_at_release(REQ_CREDIT_NORMAL, 4, 1, 0);
+    check_in_force(4, 16);
+    write_at_release(ESC_SIZE, 32, 1, 0);
+    check_in_force(4, 32);
+    write_at_release(REQ_CREDIT_NORMAL, 6, 4, 0);
+    check_in_force(6, 32);
+    write_at_release(ESC_SIZE, 24, 4, 0);
+    check_in_force(6, 24);
+    write_at_release(ESC_SIZE, 40, 2, 1);
+    check_in_force(6, 24);
   endtask
 
   // Configuration resets in mid-transaction while traffic carries on
@@ -892,6 +1036,66 @@
     wait_idle(400, "stream");
   endtask
 
+  // SM 0 frees one normal request entry every second cycle, so each credit of (0, normal) can
+  // only be used at edges of one parity. Input 1 sends only normal requests to SM 0, and input
+  // 2 keeps a normal head for SM 0 beside escape requests to SM 3 that can always go.
+  task automatic credit_parity(int parity, int length);
+    int k = ci(0, 0, 0);
+    int total;
+    int second;
+    int escape;
+
+    sink_hold[k] = 1'b1;
+    gen_dest_mode = 1;
+    gen_dest[2] = 3;
+    gen_sources[0] = 8'h04;
+    gen_policy[0] = 1;
+    gen_vc[0] = 1;
+    traffic(1'b1, 1'b0, 1000);
+    repeat (length / 2 + 400)
+      push_direct(0, 1, 0, 1, 0);
+
+    // SM 2 sends a normal request whenever it holds a credit, and escape otherwise
+    for (int i = 0; i < length + 300; i++) begin
+      if (i == 300) begin
+        port_window_count[0][0][0] = 0;
+        for (int n = 0; n < 8; n++)
+          source_window_count[0][n] = 0;
+        window_start = edge_now + 2;
+        window_end = window_start + length;
+      end
+      if (direct_queue[2].size() == 0 && sm_credit[ci(0, 2, 0)] > 0)
+        push_direct(0, 2, 0, 1, 0);
+      sink_release[k] = ((edge_now & 1) == parity) ? 1 : 0;
+      cycles(1);
+    end
+    cycles(4);
+
+    // SM 2 offers normal in about half of the cycles that have a credit, since the turn follows
+    // the LFSR, and round robin then gives it a third of them. A quarter leaves room.
+    total = port_window_count[0][0][0];
+    second = total - source_window_count[0][1];
+    escape = source_window_count[0][2] - second;
+    $display("credits every second cycle, parity %0d: SM 0 took %0d normal requests, %0d from SM 2; SM 2 sent %0d on escape",
+             parity, total, second, escape);
+    if (4 * second < total)
+      fail($sformatf("credits every second cycle, parity %0d: SM 2's normal VC got %0d of %0d grants to SM 0 in %0d cycles",
+                     parity, second, total, length));
+    if (escape < length / 2)
+      fail($sformatf("credits every second cycle, parity %0d: SM 2's escape VC moved only %0d flits", parity, escape));
+
+    traffic(1'b0, 1'b0, 1000);
+    direct_queue[1].delete();
+    direct_queue[2].delete();
+    sink_release[k] = 0;
+    sink_hold[k] = 1'b0;
+    wait_idle(1000, "credits every second cycle");
+    gen_dest_mode = 0;
+    gen_sources[0] = 8'hFF;
+    gen_policy[0] = 0;
+    gen_vc[0] = 0;
+  endtask
+
   task automatic run_stream();
     int per_cycle = rsp_depth < 4 ? rsp_depth : 4;
     set_sinks(1, 1);
@@ -965,6 +1169,10 @@
       wait_idle(3000, "round robin with credit bursts");
     end
     set_sinks(1, 1);
+
+    // Credits of one parity, in both parities
+    for (int parity = 0; parity < 2; parity++)
+      credit_parity(parity, 2000);
   endtask
 
   // Normal VCs waiting on each other in a ring, drained by the escape VC
