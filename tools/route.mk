@@ -1,0 +1,86 @@
+# Clock tree, routing and hand-off views, run by laypnr; the GDS merge and the
+# picture by KLayout and openroad.
+
+KLAYOUT ?= klayout
+VIEWS ?= $(BUILD)/views
+CORNERS := SS FF
+
+PNR_CTS_INPUTS := $(PNR)/place.sum $(FUNC_SDC) flow/settings.tcl flow/setup.tcl \
+	flow/reports.tcl flow/cts.tcl tools/route.mk
+PNR_ROUTE_INPUTS := $(PNR)/cts.sum $(FUNC_SDC) flow/settings.tcl flow/setup.tcl \
+	flow/reports.tcl flow/route.tcl tools/route.mk
+
+.PHONY: cts route gds clock-report views
+
+cts: $(PNR)/cts.odb $(PNR)/reports/clock_SS.rpt $(PNR)/reports/clock_FF.rpt
+
+route: $(PNR)/final.odb $(PNR)/final.def $(PNR)/final.gds $(PNR)/final.png \
+	$(PNR)/reports/final_clock_SS.rpt $(PNR)/reports/final_clock_FF.rpt
+
+gds: $(PNR)/final.gds
+
+$(PNR)/cts.sum: $(PNR_CTS_INPUTS) FORCE
+	$(call pnr_sum,cts,$(PNR_CTS_INPUTS))
+
+$(PNR)/route.sum: $(PNR_ROUTE_INPUTS) FORCE
+	$(call pnr_sum,route,$(PNR_ROUTE_INPUTS))
+
+$(PNR)/cts.odb: $(PNR)/cts.sum | $(PNR)/placed.odb
+	$(call pnr_run,cts,RESULTS=$(PNR) STAGE_DB=$(PNR)/placed.odb SDC=$(FUNC_SDC) MODE=func,flow/cts.tcl)
+
+$(PNR)/cts.def: $(PNR)/cts.odb
+
+# skew and insertion at the port registers, one corner a session
+$(PNR)/reports/clock_%.rpt: $(PNR)/cts.def checks/clock_report.tcl
+	$(call pnr_run,clock_$*,DEF=$(PNR)/cts.def CORNER=$* SDC=$(FUNC_SDC) REPORT=$@,checks/clock_report.tcl)
+
+$(PNR)/reports/final_clock_%.rpt: $(PNR)/final.def $(PNR)/final_%.spef checks/clock_report.tcl
+	$(call pnr_run,final_clock_$*,DEF=$(PNR)/final.def SPEF=$(PNR)/final_$*.spef CORNER=$* SDC=$(FUNC_SDC) REPORT=$@,checks/clock_report.tcl)
+
+# routing; the timing at both corners is written from the extracted parasitics
+$(PNR)/final.odb: $(PNR)/route.sum | $(PNR)/cts.odb
+	$(call pnr_run,route,RESULTS=$(PNR) STAGE_DB=$(PNR)/cts.odb SDC=$(FUNC_SDC) MODE=func,flow/route.tcl)
+
+$(PNR)/final.def $(PNR)/final.v $(PNR)/final_SS.spef $(PNR)/final_FF.spef: $(PNR)/final.odb
+
+$(PNR)/final.gds: $(PNR)/final.def flow/gds.py
+	@mkdir -p $(PNR)/logs
+	$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(PNR)/final.def -rd out=$@ \
+	    -rd platform=$(FLOW_HOME)/platforms/asap7 2>&1 | tee $(PNR)/logs/gds.log
+
+$(PNR)/final.png: $(PNR)/final.def flow/picture.tcl
+	DEF=$(PNR)/final.def PICTURE=$@ WIDTH=400 QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl
+
+# hand-off views
+# Each corner's Liberty and the LEF are written in a session of their own, from an SDC
+# without the driving cells, so that no corner's figures leak into another's.
+VIEW_FILES := $(VIEWS)/dsmc.gds $(VIEWS)/dsmc.lef $(VIEWS)/dsmc.v \
+	$(foreach corner,$(CORNERS),$(VIEWS)/dsmc_$(corner).lib $(VIEWS)/dsmc_$(corner).spef) \
+	$(VIEWS)/dsmc_func.sdc $(VIEWS)/dsmc_shift.sdc
+
+views: $(VIEW_FILES)
+
+$(VIEWS)/dsmc.gds: $(PNR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/dsmc.v: $(PNR)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/dsmc_%.spef: $(PNR)/final_%.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/dsmc_%.sdc: constraints/dsmc_%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/dsmc.lef: $(PNR)/final.odb flow/views.tcl
+	@mkdir -p $(@D)
+	$(call pnr_run,view_lef,RESULTS=$(PNR) STAGE_DB=$(PNR)/final.odb SDC=$(FUNC_SDC) VIEW=lef OUT=$@,flow/views.tcl)
+
+$(VIEWS)/dsmc_%.lib: $(PNR)/final.odb $(PNR)/final_%.spef flow/views.tcl
+	@mkdir -p $(@D)
+	$(call pnr_run,view_lib_$*,RESULTS=$(PNR) STAGE_DB=$(PNR)/final.odb SDC=$(FUNC_SDC) VIEW=lib CORNER=$* \
+	    SPEF=$(PNR)/final_$*.spef OUT=$@,flow/views.tcl)
