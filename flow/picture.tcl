@@ -8,5 +8,5 @@ foreach flavor {L R SL} {
 read_lef $platform_dir/lef/fakeregfile_128x64.lef
 read_def $::env(DEF)
 
-save_image -width 600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+save_image -width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 600}] -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     $::env(PICTURE)

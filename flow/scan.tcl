@@ -74,6 +74,41 @@ proc scan_loop_order {flops} {
            [lsort -real -decreasing -index 1 [lrange $by_x $half end]]
 }
 
+# The RTL ties scan_out low through a port buffer. Once the port is taken off
+# that net, the buffer and tie drive nothing, and a net left with the port's
+# name would give the written netlist a second driver on the port.
+proc scan_remove_dangling {net} {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set driver ""
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT"} {
+                set driver [$iterm getInst]
+            } else {
+                incr loads
+            }
+        }
+        if {$loads > 0} {
+            return
+        }
+        if {$driver eq ""} {
+            odb::dbNet_destroy $net
+            return
+        }
+        if {![regexp {^(TIE|BUF|HB)} [[$driver getMaster] getName]]} {
+            return
+        }
+        set next "NULL"
+        set input [$driver findITerm A]
+        if {$input ne "NULL"} {
+            set next [$input getNet]
+        }
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $next
+    }
+}
+
 # Chain 0 holds the clk_cfg flops, chains 1 to 15 split the clk_core flops into x stripes of
 # equal count, the stripes going west to east in the order of their scan_in pins. Every
 # scan flop inverts, so a chain of odd length ends in an inverter and every chain passes
@@ -154,16 +189,7 @@ proc scan_stitch {chain_file} {
         set old [$scan_out getNet]
         if {$old ne "NULL"} {
             $scan_out disconnect
-            foreach iterm [$old getITerms] {
-                set tie [$iterm getInst]
-                if {[$iterm getIoType] eq "OUTPUT" && [regexp {^TIE} [[$tie getMaster] getName]]
-                    && [llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
-                    odb::dbInst_destroy $tie
-                }
-            }
-            if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
-                odb::dbNet_destroy $old
-            }
+            scan_remove_dangling $old
         }
         # Most chains end on flit flops, which have no reset, so the chain end is
         # gated with scan_en. scan_out then reads 0 in function mode, as the RTL ties it.

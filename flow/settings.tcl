@@ -83,3 +83,22 @@ set density_regions {
     spine       {70 100}
     east_strip  {100 120}
 }
+
+# clock tree
+# Trunk and branch buffers are placed by the flow, and the tree builder makes the
+# leaves below them. Clock wires are estimated on M5, the layer most of them take.
+set clock_flavor L
+set trunk_buffer BUFx16f
+set branch_buffer BUFx12f
+set leaf_buffers {BUFx4f BUFx6f BUFx8 BUFx12f}
+set clock_estimate_layer M5
+set clock_ndr_layers M5:M7
+set clock_skew_target 30
+set hold_margin 10
+set clock_pad_buffer BUFx4f
+set sram_clock_buffer BUFx8
+set clock_pad_step 20
+set sram_clock_delay 60
+
+# routing
+set filler_cells {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}

@@ -63,6 +63,20 @@ sdc = ["constraints/dsmc_shift.sdc"]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
 
+# Every register field sits in byte 0 of a word-aligned register, so address
+# bits [1:0], write data bits [31:8] and strobes [3:1] are ignored by design.
+[[allow]]
+what = "unread_input"
+names = [
+    "cfg_araddr[0]", "cfg_araddr[1]", "cfg_awaddr[0]", "cfg_awaddr[1]", "cfg_wdata[8]", "cfg_wdata[9]",
+    "cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]",
+    "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]",
+    "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]",
+    "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]", "cfg_wstrb[1]", "cfg_wstrb[2]",
+    "cfg_wstrb[3]",
+]
+reason = "the interface ignores address bits [1:0], write data bits [31:8] and strobes [3:1]: every field lies in byte 0"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
