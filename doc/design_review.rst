@@ -228,3 +228,19 @@ Those findings follow as DR-15 to DR-19.
        overflow is given throughout as the global router's count of tracks
        over capacity.
      - Density by region at each placement
+   * - DR-20
+     - Found by the pipeline model once its turn was left free. SM 0's atomic
+       waits for the rule of 2 while SM 1 takes each normal request credit
+       toward the same target as it returns. The response count reaches 2
+       just after the credit has gone, so the hold's second term (the atomic
+       can be granted now) is false, the hold lets go, an ordinary response
+       takes the count back to 1, and the loop repeats every 6 cycles with the
+       turn always normal.
+     - medium
+     - Open. A hold kept whenever the head is an atomic and the count is at
+       least 2, without the request-credit term, keeps every bounded wait of
+       the pipeline model, but it has not been shown free of a cycle through
+       a target whose responses are held while it waits for request credits.
+       The RTL is frozen with the rule as built and the fault is listed as a
+       miss.
+     - The pipeline model's protocol run with SM 1's requests in, which fails

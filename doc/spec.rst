@@ -794,13 +794,16 @@ Clock tree
 ==========
 
 clk_core enters at the south end of the spine and runs a trunk north along the
-spine, on M7, with a branch on M6 in each band to the west and to the east.
-Trunk and branches use double width and spacing. The tree builder makes the
-leaves below the branches, and the SRAM clock pins hang on the register tree.
-We aim for about 300 ps of insertion and keep every port register within 30 ps
-of the mean arrival at port registers, at every corner. clk_cfg feeds only the
-south end of the spine. Its few registers get a tree padded to the same
-insertion as clk_core.
+spine, with a branch in each band to the west and to the east. Trunk and
+branches use double width and spacing on M5 to M7, and the router picks their
+layers within that range, so they are not held to M7 and M6 as first planned.
+The tree builder makes the leaves below the branches, and the SRAM clock pins
+hang on the register tree. We aimed for about 300 ps of insertion and keep
+every port register within 30 ps of the mean arrival at port registers, at
+every corner. The routed build of the routing record's run R6 gives about
+320 ps at the port registers at SS and 200 ps at FF, with every port register
+within 18 ps of the mean. clk_cfg feeds only the south end of the spine. Its
+few registers get a tree padded to the same insertion as clk_core.
 
 Timing budgets
 ==============

@@ -6,16 +6,41 @@ const
   REQ_CREDITS : 2;
   STREAM_CREDITS : 5;   -- a credit is back for a grant five edges after its take
   RSP_CREDITS : 2;
-  WAIT_BOUND  : 4;   -- cycles an atomic may fail the rule of 2 with no reservation left
-  READY_BOUND : 3;   -- cycles a grantable head of SM 0 may go without a grant
+  GRANT_BOUND : 8;   -- cycles of its own turn an atomic with nothing reserved may go without a grant
+  READY_BOUND : 1;   -- cycles of its own turn a grantable head of SM 0 may lose
+
+  -- The bounded waits and the liveness properties are checked in separate
+  -- builds, since together they take far longer than five minutes.
+  CHECK_BOUNDS   : true;
+  CHECK_LIVENESS : true;
 
   -- Hold ordinary responses to (d, v) only while d has no reservation on v.
   HOLD_ONLY_WITHOUT_RESERVATION : true;
 
-  -- Every input of an allocator takes the VC named by one pointer that toggles
-  -- at every edge. With false each input has its own pointer, toggled at every
-  -- edge at which both of its VCs were grantable.
+  -- Keep the hold on while the atomic is grantable, so that the count it
+  -- needs stays at 2 until it wins.
+  HOLD_WHILE_READY : true;
+
+  -- The hold is a register, one edge behind the state it is computed from.
+  HOLD_REGISTERED : true;
+
+  -- SM 0 sends atomics on escape as well as on normal.
+  ATOMICS_ON_ESCAPE : true;
+
+  -- SM 1 also sends requests in a protocol run, competing with SM 0's atomics
+  -- for the output's request credits. Kept false because the hold as built
+  -- starves the atomic then, once its response count and request credit fall
+  -- out of step.
+  PROTOCOL_CONTENTION : false;
+
+  -- Every input of an allocator takes the VC named by one shared turn bit.
+  -- With false each input has its own pointer, toggled at every edge at which
+  -- both of its VCs were grantable.
   SHARED_POINTER : true;
+
+  -- The turn is a free choice at every edge, which covers every sequence the
+  -- LFSR can give. With false it alternates, starting with normal.
+  FREE_TURN : true;
 
   -- The slice pops its head buffer at the edge that loads its grant register.
   -- With false the pop waits for the flit to reach the east register.
@@ -24,11 +49,17 @@ const
   REQUESTER : 0;
   TARGET    : 1;
 
+  -- kinds of run, chosen at reset
+  STREAM     : 0;
+  CONTENTION : 1;
+  PROTOCOL   : 2;
+  PERIODIC   : 3;
+
 type
   Port  : 0..1;
   Vc    : 0..1;
   Fill  : 0..QUEUE_DEPTH;
-  Run   : enum { STREAM, CONTENTION, PROTOCOL };   -- chosen at reset
+  Run   : STREAM..PERIODIC;
 
   RequestQueue : record
     count  : Fill;
@@ -67,7 +98,7 @@ var
   -- request class, centre
   req_queue       : array [Vc] of RequestQueue;
   req_pointer     : array [Port] of Vc;
-  req_phase       : Vc;
+  phase           : Vc;      -- alternating turn only
   req_round_robin : array [Vc] of Port;
   req_grant       : array [Port] of Pulse;
   req_out_grant   : OutputGrant;
@@ -77,6 +108,8 @@ var
   req_select      : OutputGrant;
   req_east        : Pulse;
   req_east_credit : Pulse;
+  held            : 0..REQ_CREDITS;   -- normal flits the target has not freed yet
+  parity          : Vc;
 
   -- response class, target's slice
   sm_credit       : array [Vc] of 0..RSP_DEPTH;
@@ -86,10 +119,10 @@ var
   -- response class, centre
   rsp_queue       : array [Vc] of ResponseQueue;
   rsp_pointer     : Vc;
-  rsp_phase       : Vc;
   rsp_grant       : ResponseGrant;
   rsp_count       : array [Vc] of 0..RSP_CREDITS;
   reservation     : array [Vc] of 0..RSP_CREDITS;
+  hold_q          : array [Vc] of boolean;
 
   -- response class, requester's east port
   rsp_select      : Pulse;
@@ -101,14 +134,14 @@ var
   run             : Run;
   results_owed    : 0..2*RSP_CREDITS;
   primed          : array [Vc] of boolean;
-  atomic_wait     : array [Vc] of 0..WAIT_BOUND;
+  grant_wait      : array [Vc] of 0..GRANT_BOUND;
   ready_wait      : array [Vc] of 0..READY_BOUND;
 
 -- functions
 
 function initial_credits() : 0..STREAM_CREDITS;
 begin
-  return run = PROTOCOL ? REQ_CREDITS : STREAM_CREDITS;
+  return run = PROTOCOL | run = PERIODIC ? REQ_CREDITS : STREAM_CREDITS;
 end;
 
 function on(p : Pulse; v : Vc) : 0..1;
@@ -156,18 +189,45 @@ begin
   return true;
 end;
 
-function hold(v : Vc) : boolean;
+-- In a periodic run SM 0's escape requests go to a third SM that always has
+-- credits, so they neither take nor wait for a credit of the output.
+function side(i : Port; v : Vc) : boolean;
 begin
-  if HOLD_ONLY_WITHOUT_RESERVATION & reservation[v] > 0 then
-    return false;
-  end;
-  return head_atomic(REQUESTER, v) & rsp_count[v] < 2;
+  return run = PERIODIC & i = REQUESTER & v = 1;
+end;
+
+function to_output(g : Pulse; i : Port) : boolean;
+begin
+  return g.valid & !side(i, g.vc);
 end;
 
 function request_grantable(i : Port; v : Vc) : boolean;
 begin
-  return (i = TARGET & run != STREAM | i = REQUESTER & req_queue[v].count > 0) & req_count[v] >= 1
+  if i = TARGET then
+    return (run = CONTENTION | run = PROTOCOL & PROTOCOL_CONTENTION | run = PERIODIC & v = 0)
+           & req_count[v] >= 1;
+  end;
+  return req_queue[v].count > 0 & (req_count[v] >= 1 | side(i, v))
          & (!head_atomic(i, v) | rsp_count[v] >= 2);
+end;
+
+function next_hold(v : Vc) : boolean;
+begin
+  if !head_atomic(REQUESTER, v) then
+    return false;
+  end;
+  if HOLD_WHILE_READY & request_grantable(REQUESTER, v) then
+    return true;
+  end;
+  if HOLD_ONLY_WITHOUT_RESERVATION & reservation[v] > 0 then
+    return false;
+  end;
+  return rsp_count[v] < 2;
+end;
+
+function hold(v : Vc) : boolean;
+begin
+  return HOLD_REGISTERED ? hold_q[v] : next_hold(v);
 end;
 
 -- 0 or 1 the VC a result is delivered on, 2 ordinary, 3 not grantable
@@ -208,14 +268,15 @@ end;
 -- entry by entry. SM 0's normal VC always has an SRAM entry, and its escape VC
 -- has one in every cycle or in none, since an SM falls back to escape only
 -- while its normal VC is full.
-ruleset escape_fed : boolean; kind : Run do
+ruleset escape_fed : boolean; kind : Run; offset : Vc do
 startstate "reset"
 begin
   run := kind;
   fed[0] := true;
   fed[1] := escape_fed;
-  req_phase := 0;
-  rsp_phase := 0;
+  phase := 0;
+  parity := kind = PERIODIC ? offset : 0;
+  held := 0;
   undefine req_queue;
   undefine rsp_queue;
   clear_pulse(sram_read);
@@ -250,7 +311,8 @@ begin
     rsp_queue[v].count := 0;
     rsp_count[v] := RSP_CREDITS;
     reservation[v] := 0;
-    atomic_wait[v] := 0;
+    hold_q[v] := false;
+    grant_wait[v] := 0;
     ready_wait[v] := 0;
   end;
   results_owed := 0;
@@ -261,7 +323,8 @@ end;
 -- so that the edge rule does not multiply out every combination.
 ruleset v : Vc; atomic : boolean do
   rule "SRAM data"
-    req_queue[v].count > 0 & isundefined(req_queue[v].atomic) & (!atomic | run = PROTOCOL)
+    req_queue[v].count > 0 & isundefined(req_queue[v].atomic)
+    & (!atomic | run = PROTOCOL & (v = 0 | ATOMICS_ON_ESCAPE))
   ==>
   begin
     req_queue[v].atomic := atomic;
@@ -270,9 +333,11 @@ end;
 
 -- arrival: 0 none, else the VC and kind of a response that SM 1 sends this cycle
 -- pause: SM 1 offers no request this cycle
-ruleset arrival : 0..4; pause : boolean do
+-- turn: the VC offered by an input whose two VCs are both grantable
+ruleset arrival : 0..4; pause : boolean; turn : Vc do
   rule "edge"
     heads_known()
+    & (FREE_TURN | turn = phase)
     & (arrival = 0 | run = PROTOCOL)
     & (!pause | run = CONTENTION)
     & (arrival = 0 | sm_credit[(arrival-1) / 2] > 0)
@@ -292,6 +357,9 @@ ruleset arrival : 0..4; pause : boolean do
     route       : 0..3;
     offered     : 0..2;
     next_grant  : array [Port] of Pulse;
+    hold_next   : array [Vc] of boolean;
+    side_grant  : boolean;
+    won         : array [Vc] of boolean;
     next_out    : OutputGrant;
     next_rsp    : ResponseGrant;
     req_take    : array [Vc] of 0..1;
@@ -300,14 +368,9 @@ ruleset arrival : 0..4; pause : boolean do
     pop         : array [Vc] of 0..1;
     w           : Vc;
   begin
-    -- bounded wait of an atomic under the hold
+    -- hold register input, from the state before the edge
     for v : Vc do
-      if head_atomic(REQUESTER, v) & rsp_count[v] < 2 & reservation[v] = 0 then
-        assert atomic_wait[v] < WAIT_BOUND "atomic waits too long for the rule of 2";
-        atomic_wait[v] := atomic_wait[v] + 1;
-      else
-        atomic_wait[v] := 0;
-      end;
+      hold_next[v] := next_hold(v);
     end;
 
     -- SRAM reads, counting the read in flight but not this edge's pop
@@ -342,7 +405,7 @@ ruleset arrival : 0..4; pause : boolean do
       end;
       both[i] := ready[0] & ready[1];
       if both[i] & SHARED_POINTER then
-        offer[i] := req_phase;
+        offer[i] := turn;
       elsif both[i] then
         offer[i] := req_pointer[i];
         req_pointer[i] := 1 - req_pointer[i];
@@ -353,6 +416,12 @@ ruleset arrival : 0..4; pause : boolean do
       else
         offer[i] := 2;
       end;
+    end;
+
+    -- side output of a periodic run
+    side_grant := offer[REQUESTER] = 1 & side(REQUESTER, 1);
+    if side_grant then
+      offer[REQUESTER] := 2;
     end;
 
     -- request output stage, escape first, round robin inside a VC
@@ -378,6 +447,11 @@ ruleset arrival : 0..4; pause : boolean do
       atomic_take[v] := 0;
       rsp_take[v] := 0;
     end;
+    if side_grant then
+      pop[1] := 1;
+      next_grant[REQUESTER].valid := true;
+      next_grant[REQUESTER].vc := 1;
+    end;
     if winner != 2 then
       w := winner_vc;
       req_take[w] := 1;
@@ -394,21 +468,31 @@ ruleset arrival : 0..4; pause : boolean do
       next_out.vc := w;
       req_round_robin[w] := 1 - winner;
     end;
-    req_phase := 1 - req_phase;
 
-    -- bounded wait of a grantable head of SM 0
+    -- bounded waits of SM 0, counted in cycles of the VC's own turn
     for v : Vc do
-      if request_grantable(REQUESTER, v) & !(winner = REQUESTER & winner_vc = v) then
-        assert ready_wait[v] < READY_BOUND "grantable head waits too long";
-        ready_wait[v] := ready_wait[v] + 1;
+      won[v] := winner = REQUESTER & winner_vc = v | side_grant & v = 1;
+      if CHECK_BOUNDS & request_grantable(REQUESTER, v) & !won[v] then
+        if turn = v then
+          assert ready_wait[v] < READY_BOUND "grantable head waits too long";
+          ready_wait[v] := ready_wait[v] + 1;
+        end;
       else
         ready_wait[v] := 0;
+      end;
+      if CHECK_BOUNDS & head_atomic(REQUESTER, v) & reservation[v] = 0 & !won[v] then
+        if turn = v then
+          assert grant_wait[v] < GRANT_BOUND "atomic waits too long for its turn";
+          grant_wait[v] := grant_wait[v] + 1;
+        end;
+      else
+        grant_wait[v] := 0;
       end;
     end;
 
     -- response input stage; the output has one input, so it takes the offer
     if response_route(0) != 3 & response_route(1) != 3 & SHARED_POINTER then
-      offered := rsp_phase;
+      offered := turn;
     elsif response_route(0) != 3 & response_route(1) != 3 then
       offered := rsp_pointer;
       rsp_pointer := 1 - rsp_pointer;
@@ -420,7 +504,6 @@ ruleset arrival : 0..4; pause : boolean do
       offered := 2;
     end;
 
-    rsp_phase := 1 - rsp_phase;
     undefine next_rsp;
     next_rsp.valid := false;
     if offered != 2 then
@@ -459,8 +542,20 @@ ruleset arrival : 0..4; pause : boolean do
       results_owed := results_owed + atomic_take[v];
     end;
 
-    -- east ports: the SM frees each flit at once and returns its credit
-    req_east_credit := req_east;
+    -- east ports: the SM frees each flit at once and returns its credit, except
+    -- in a periodic run, where it frees one normal flit at every second edge
+    if run = PERIODIC then
+      held := held + on(req_east, 0);
+      clear_pulse(req_east_credit);
+      if parity = 1 & held > 0 then
+        held := held - 1;
+        req_east_credit.valid := true;
+        req_east_credit.vc := 0;
+      end;
+      parity := 1 - parity;
+    else
+      req_east_credit := req_east;
+    end;
     clear_pulse(req_east);
     if req_select.valid then
       assert slice_grant[req_select.input].valid & slice_grant[req_select.input].vc = req_select.vc
@@ -529,6 +624,12 @@ ruleset arrival : 0..4; pause : boolean do
     end;
     req_out_grant := next_out;
     rsp_grant := next_rsp;
+    for v : Vc do
+      hold_q[v] := hold_next[v];
+    end;
+    if !FREE_TURN then
+      phase := 1 - phase;
+    end;
   end;
 end;
 
@@ -537,7 +638,7 @@ end;
 invariant "request credits conserved"
   forall v : Vc do
     req_count[v] + granted(req_out_grant, v) + granted(req_select, v)
-    + on(req_east, v) + on(req_east_credit, v) = initial_credits()
+    + on(req_east, v) + on(req_east_credit, v) + (v = 0 ? held : 0) = initial_credits()
   end;
 
 invariant "response credits conserved"
@@ -568,8 +669,8 @@ invariant "response buffer holds the queue and the grant in transit"
   end;
 
 invariant "one grant per output"
-  req_out_grant.valid = (req_grant[0].valid | req_grant[1].valid)
-  & !(req_grant[0].valid & req_grant[1].valid);
+  req_out_grant.valid = (to_output(req_grant[0], 0) | req_grant[1].valid)
+  & !(to_output(req_grant[0], 0) & req_grant[1].valid);
 
 invariant "a VC that keeps winning is granted every cycle"
   forall v : Vc do
@@ -579,14 +680,14 @@ invariant "a VC that keeps winning is granted every cycle"
 -- deadlock: every queue can always empty or move
 
 liveness "request (0, normal) moves"
-  req_queue[0].count = 0 | on(req_grant[0], 0) = 1;
+  !CHECK_LIVENESS | req_queue[0].count = 0 | on(req_grant[0], 0) = 1;
 liveness "request (0, escape) moves"
-  req_queue[1].count = 0 | on(req_grant[0], 1) = 1;
+  !CHECK_LIVENESS | req_queue[1].count = 0 | on(req_grant[0], 1) = 1;
 liveness "request (1, normal) moves"
-  run = STREAM | on(req_grant[1], 0) = 1;
+  !CHECK_LIVENESS | run = STREAM | run = PROTOCOL & !PROTOCOL_CONTENTION | on(req_grant[1], 0) = 1;
 liveness "request (1, escape) moves"
-  run = STREAM | on(req_grant[1], 1) = 1;
+  !CHECK_LIVENESS | run = STREAM | run = PROTOCOL & !PROTOCOL_CONTENTION | run = PERIODIC | on(req_grant[1], 1) = 1;
 liveness "response normal moves"
-  rsp_queue[0].count = 0 | popping(rsp_grant, 0) = 1;
+  !CHECK_LIVENESS | rsp_queue[0].count = 0 | popping(rsp_grant, 0) = 1;
 liveness "response escape moves"
-  rsp_queue[1].count = 0 | popping(rsp_grant, 1) = 1;
+  !CHECK_LIVENESS | rsp_queue[1].count = 0 | popping(rsp_grant, 1) = 1;

@@ -27,6 +27,7 @@ class Flit:
     source: int
     atomic: bool = False
     result_vc: int = NORMAL         # atomic results go back on their request's VC
+    vc: int = None                  # the only VC the SM may send it on, if given
     born: int = 0                   # edge at which the west input register took it
 
 
@@ -54,10 +55,9 @@ class Block:
 
         # allocators, one per class
         self.queue = [[[deque(), deque()] for _ in range(PORTS)] for _ in (REQ, RSP)]
-        # One pointer for all inputs, toggled at every edge. Pointers of their own fall out
-        # of step, so that some input offers escape at every edge and the escape-first
-        # output never grants a normal head again.
-        self.phase = [NORMAL, NORMAL]
+        # One turn for all inputs of both allocators. Pointers of their own fall out of step,
+        # and a turn that simply alternates can lock with a credit returned every second cycle.
+        self.lfsr = 0xACE1
         self.round_robin = [[[0, 0] for _ in range(PORTS)] for _ in (REQ, RSP)]
         self.grant = [[None] * PORTS for _ in (REQ, RSP)]          # input -> popped VC
         self.out_grant = [[None] * PORTS for _ in (REQ, RSP)]      # output -> (input, VC out)
@@ -68,6 +68,7 @@ class Block:
         self.req_count = [list(config.req_credit) for _ in range(PORTS)]
         self.rsp_count = [list(config.rsp_credit) for _ in range(PORTS)]
         self.reservation = [[0, 0] for _ in range(PORTS)]
+        self.hold_q = [[False, False] for _ in range(PORTS)]
         self.east_credit = [[set() for _ in range(PORTS)] for _ in (REQ, RSP)]
 
         # east output registers: (vc, flit) or None
@@ -82,11 +83,18 @@ class Block:
 
     # grant rules
 
-    def hold(self, dest, vc):
+    def turn(self):
+        return ESCAPE if self.lfsr & 1 else NORMAL
+
+    def next_hold(self, dest, vc):
         head = self.queue[REQ][dest][vc]
+        if not head or not head[0][1]:
+            return False
+        # Stay on while the atomic can go, so that the count it needs is not taken again.
+        if self.route(REQ, dest, vc) is not None:
+            return True
         # No hold while a reservation is outstanding: its result may sit behind a held response.
-        return (bool(head) and head[0][1] and self.rsp_count[dest][vc] < 2
-                and self.reservation[dest][vc] == 0)
+        return self.rsp_count[dest][vc] < 2 and self.reservation[dest][vc] == 0
 
     def route(self, cls, i, vc):
         """VC the head of queue (i, vc) is delivered on if granted now, else None."""
@@ -101,7 +109,7 @@ class Block:
             return vc
         if atomic and self.reservation[dest][1 - vc] > 0:
             return 1 - vc
-        if self.rsp_count[dest][vc] >= 1 and not self.hold(dest, vc):
+        if self.rsp_count[dest][vc] >= 1 and not self.hold_q[dest][vc]:
             return vc
         return None
 
@@ -112,7 +120,7 @@ class Block:
             routes = [self.route(cls, i, vc) for vc in (NORMAL, ESCAPE)]
             waiting |= any(self.queue[cls][i][vc] and routes[vc] is None for vc in (NORMAL, ESCAPE))
             if routes[NORMAL] is not None and routes[ESCAPE] is not None:
-                vc = self.phase[cls]
+                vc = self.turn()
             elif routes[NORMAL] is not None:
                 vc = NORMAL
             elif routes[ESCAPE] is not None:
@@ -134,7 +142,6 @@ class Block:
                     self.round_robin[cls][output][vc] = (winner + 1) % PORTS
                     grants.append((winner, vc, output, offers[winner][1]))
                     break
-        self.phase[cls] ^= 1
         return grants
 
     # one clock edge
@@ -146,6 +153,8 @@ class Block:
 
         # decisions from the state before the edge
         grants = [self.arbitrate(REQ), self.arbitrate(RSP)]
+        hold = [[self.next_hold(d, vc) for vc in (NORMAL, ESCAPE)] for d in range(PORTS)]
+        self.lfsr = (self.lfsr >> 1) ^ (0xB400 if self.lfsr & 1 else 0)
         reads = []
         for n in range(PORTS):
             can = [bool(self.sram[n][vc]) and len(self.head[n][vc]) + (self.sram_out[n] is not None
@@ -207,6 +216,7 @@ class Block:
                 self.out_grant[cls][output] = (i, vc_out)
         for row in self.req_count + self.rsp_count + self.reservation:
             assert min(row) >= 0
+        self.hold_q = hold
         self.east_credit = [[set(c) for c in east_req_credit], [set(c) for c in east_rsp_credit]]
 
         # request slices: head buffer and queue push, SRAM read, SRAM write, input register
@@ -261,7 +271,7 @@ class Block:
 class Sms:
     """The eight SMs: always ready in both classes, normal VC first, escape as fallback."""
 
-    def __init__(self, block, seed=1, traffic=None, keep=False):
+    def __init__(self, block, seed=1, traffic=None, keep=False, frees=None):
         self.block = block
         self.random = random.Random(seed)
         config = block.config
@@ -271,6 +281,10 @@ class Sms:
         self.next = [[None, None] for _ in range(PORTS)]
         self.latency = [[] for _ in (REQ, RSP)]
         self.received = [[deque() for _ in range(PORTS)] for _ in (REQ, RSP)] if keep else None
+        # frees(cls, output, edge, arrived) says whether the oldest flit held at an east SM
+        # is freed now, one a cycle. By default every flit is freed as it arrives.
+        self.frees = frees or (lambda cls, output, edge, arrived: True)
+        self.held = [[deque() for _ in range(PORTS)] for _ in (REQ, RSP)]
 
     def uniform(self, source, cls):
         return Flit(dest=self.random.randrange(PORTS), source=source)
@@ -289,7 +303,12 @@ class Sms:
                     self.next[n][cls] = flit = self.traffic(n, cls)
                     if flit is None:
                         continue
-                vcs = [flit.result_vc] if cls == RSP and flit.atomic else [NORMAL, ESCAPE]
+                if flit.vc is not None:
+                    vcs = [flit.vc]
+                elif cls == RSP and flit.atomic:
+                    vcs = [flit.result_vc]
+                else:
+                    vcs = [NORMAL, ESCAPE]
                 for vc in vcs:
                     if credit[vc] > 0:
                         credit[vc] -= 1
@@ -297,15 +316,19 @@ class Sms:
                         self.next[n][cls] = None
                         break
 
-        # east SMs take every flit at once and return its credit
+        # east SMs take every flit and free it when frees() allows
         credits = [[set() for _ in range(PORTS)] for _ in (REQ, RSP)]
+        now = block.edge_count
         for cls in (REQ, RSP):
             for output, entry in enumerate(block.east[cls]):
+                held = self.held[cls][output]
                 if entry:
-                    credits[cls][output].add(entry[0])
-                    self.latency[cls].append(block.edge_count - entry[1].born)
+                    held.append((entry[0], now))
+                    self.latency[cls].append(now - entry[1].born)
                     if self.received:
                         self.received[cls][output].append(entry[1])
+                if held and self.frees(cls, output, now, held[0][1]):
+                    credits[cls][output].add(held.popleft()[0])
         block.edge(west[REQ], west[RSP], credits[REQ], credits[RSP])
 
 

@@ -14,6 +14,9 @@ const
   -- With false this is the plain rule, which deadlocks.
   HOLD_ONLY_WITHOUT_RESERVATION : true;
 
+  -- Keep the hold on while the atomic is grantable.
+  HOLD_WHILE_READY : true;
+
   -- A target may return an atomic result on the other VC.
   RESULT_ON_OTHER_VC : true;
 
@@ -84,14 +87,6 @@ end;
 
 -- allocator rules
 
-function hold(d : Sm; v : Vc) : boolean;
-begin
-  if HOLD_ONLY_WITHOUT_RESERVATION & reservation[d][v] > 0 then
-    return false;
-  end;
-  return head_is_atomic(req_queue[d][v]) & rsp_count[d][v] < 2;
-end;
-
 function request_grantable(i : Sm; v : Vc) : boolean;
 var k : MsgId;
 begin
@@ -103,6 +98,22 @@ begin
     return false;
   end;
   return !message[k].atomic | rsp_count[i][v] >= 2;
+end;
+
+-- The hold acts on the state of the same step. Its register lags by one edge,
+-- which only the pipeline model has.
+function hold(d : Sm; v : Vc) : boolean;
+begin
+  if !head_is_atomic(req_queue[d][v]) then
+    return false;
+  end;
+  if HOLD_WHILE_READY & request_grantable(d, v) then
+    return true;
+  end;
+  if HOLD_ONLY_WITHOUT_RESERVATION & reservation[d][v] > 0 then
+    return false;
+  end;
+  return rsp_count[d][v] < 2;
 end;
 
 -- 0 or 1 the VC a result is delivered on, 2 ordinary, 3 not grantable

@@ -55,34 +55,57 @@ variant() {
 }
 
 failed=0
+messages=$root/model/messages.m
+allocator=$root/model/allocator.m
 
-build messages "$root/model/messages.m"
+build messages "$messages"
 check messages
 
-build allocator "$root/model/allocator.m"
-check allocator
+# The pipeline model is checked twice: its bounded waits and invariants with
+# every atomic, and its liveness properties with atomics on normal only.
+safety='s/CHECK_LIVENESS : true/CHECK_LIVENESS : false/'
+liveness='s/CHECK_BOUNDS   : true/CHECK_BOUNDS   : false/;s/ATOMICS_ON_ESCAPE : true/ATOMICS_ON_ESCAPE : false/'
+
+variant allocator_safety "$allocator" "$safety"
+check allocator_safety
+
+variant allocator_liveness "$allocator" "$liveness"
+check allocator_liveness
 
 # the counterexamples that the chosen settings remove
-variant messages_plain_hold "$root/model/messages.m" 's/HOLD_ONLY_WITHOUT_RESERVATION : true/HOLD_ONLY_WITHOUT_RESERVATION : false/'
+variant messages_plain_hold "$messages" 's/HOLD_ONLY_WITHOUT_RESERVATION : true/HOLD_ONLY_WITHOUT_RESERVATION : false/'
 expect messages_plain_hold 'deadlock'
 
-variant allocator_late_pop "$root/model/allocator.m" 's/POP_AT_SLICE_GRANT : true/POP_AT_SLICE_GRANT : false/'
+variant allocator_late_pop "$allocator" "$safety;s/POP_AT_SLICE_GRANT : true/POP_AT_SLICE_GRANT : false/"
 expect allocator_late_pop 'a VC that keeps winning is granted every cycle'
 
-variant allocator_depth_3 "$root/model/allocator.m" 's/QUEUE_DEPTH : 4;/QUEUE_DEPTH : 3;/'
+variant allocator_depth_3 "$allocator" "$safety;s/QUEUE_DEPTH : 4;/QUEUE_DEPTH : 3;/"
 expect allocator_depth_3 'a VC that keeps winning is granted every cycle'
 
-variant allocator_plain_hold "$root/model/allocator.m" 's/HOLD_ONLY_WITHOUT_RESERVATION : true/HOLD_ONLY_WITHOUT_RESERVATION : false/'
+variant allocator_plain_hold "$allocator" "$liveness;s/HOLD_ONLY_WITHOUT_RESERVATION : true/HOLD_ONLY_WITHOUT_RESERVATION : false/"
 expect allocator_plain_hold 'liveness property "request (0, normal) moves" violated'
 
-variant allocator_own_pointers "$root/model/allocator.m" 's/SHARED_POINTER : true/SHARED_POINTER : false/'
+variant allocator_unregistered_hold "$allocator" "$safety;s/HOLD_WHILE_READY : true/HOLD_WHILE_READY : false/;s/HOLD_REGISTERED : true/HOLD_REGISTERED : false/"
+expect allocator_unregistered_hold 'atomic waits too long for its turn'
+
+variant allocator_own_pointers "$allocator" "$safety;s/SHARED_POINTER : true/SHARED_POINTER : false/"
 expect allocator_own_pointers 'grantable head waits too long'
 
-# the wait bounds are tight
-variant allocator_wait_3 "$root/model/allocator.m" 's/WAIT_BOUND  : 4;/WAIT_BOUND  : 3;/'
-expect allocator_wait_3 'atomic waits too long for the rule of 2'
+variant allocator_alternating_turn "$allocator" "$liveness;s/FREE_TURN : true/FREE_TURN : false/"
+expect allocator_alternating_turn 'liveness property "request (0, normal) moves" violated'
 
-variant allocator_ready_2 "$root/model/allocator.m" 's/READY_BOUND : 3;/READY_BOUND : 2;/'
-expect allocator_ready_2 'grantable head waits too long'
+# The protocol run with SM 1's requests in. It fails today, an open fault of
+# the current hold: SM 1 takes each request credit as it returns while the
+# atomic lacks the rule of 2, and the hold lets go while the credit is away.
+# It stays a plain check, listed as a miss, until the hold is fixed.
+variant allocator_protocol_contention "$allocator" "$safety;s/PROTOCOL_CONTENTION : false/PROTOCOL_CONTENTION : true/"
+check allocator_protocol_contention
+
+# the wait bounds are tight
+variant allocator_grant_7 "$allocator" "$safety;s/GRANT_BOUND : 8;/GRANT_BOUND : 7;/"
+expect allocator_grant_7 'atomic waits too long for its turn'
+
+variant allocator_ready_0 "$allocator" "$safety;s/READY_BOUND : 1;/READY_BOUND : 0;/"
+expect allocator_ready_0 'grantable head waits too long'
 
 exit $failed

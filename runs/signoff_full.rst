@@ -42,9 +42,8 @@ so each scan_out port had two drivers there. The clock tree stage now removes
 every buffer and tie cell that drives nothing before it buffers the ports.
 
 The unread inputs are the address bits [1:0] and the bits of the write data
-and strobes above byte 0. The register map ignores them on purpose, so they
-need an ``[[allow]]`` entry with that reason in the sign-off configuration
-rather than a change in the layout.
+and strobes above byte 0. The register map ignores them on purpose, and the
+sign-off configuration now lists them under ``[[allow]]`` with that reason.
 
 The record check fails until ``runs/signoff.csv`` holds a row, which a run
 with ``--record`` writes once the design passes.
@@ -91,6 +90,29 @@ or two, at a 10.8 um pitch) are fed at three points each, 6 um apart. That
 models the width of a bump on the thin M9, where one point for each bump reads
 about twice the drop. The sign-off configuration lists the 60 points of each
 net.
+
+After the run
+-------------
+
+The layout was rebuilt twice after this run (the routing record's R5 and R6),
+with the dead scan-out ties removed, the RTL and scan stitch that had changed
+in the meantime, a buffer on every output that logic drives, and clk_cfg
+balanced again after repair. The structure, electrical and slack checks were
+run on the last build, the others were not::
+
+    signoff run signoff/dsmc.toml --only structure,electrical,slack -j 8
+
+===============================  =============  =============  =============
+Figure, rebuilt layout           SS             TT             FF
+===============================  =============  =============  =============
+Setup slack, func                +74.2 ps       +202.3 ps      +257.9 ps
+Hold slack, func                 +29.2 ps       +15.1 ps       +4.6 ps
+===============================  =============  =============  =============
+
+Structure, electrical and slack passed, apart from the pending rows, which
+had gone stale and were removed. The record row is the only one left in
+``signoff/pending``. The complete sign-off has to be run again on this build,
+and it takes close to an hour at this size.
 
 Not run or not judged
 ---------------------

@@ -175,3 +175,85 @@ def test_hot_spot_moves_both_vcs():
         if block.east[REQ][0]:
             per_vc[block.east[REQ][0][0]] += 1
     assert min(per_vc) >= 100
+
+
+def test_turn_sequence():
+    # Escape turn first after reset, then the full period of the 16-bit LFSR.
+    block = Block(Config())
+    turns = []
+    seen = set()
+    while block.lfsr not in seen:
+        seen.add(block.lfsr)
+        turns.append(block.turn())
+        block.edge([None] * 8, [None] * 8, [set()] * 8, [set()] * 8)
+    assert turns[:6] == [ESCAPE, NORMAL, NORMAL, NORMAL, NORMAL, ESCAPE]
+    assert len(seen) == 65535 and block.lfsr == 0xACE1
+    assert turns.count(ESCAPE) == 32768
+
+
+def atomic_delay(credits, delay, start):
+    """Cycles until SM 1's normal atomic reaches SM 5, against a stream of responses to SM 1."""
+    block = Block(Config(rsp_credit=(credits, 8)))
+
+    def traffic(n, cls):
+        if cls == RSP and n in (2, 3):
+            return Flit(dest=1, source=n, vc=NORMAL)
+        if cls == REQ and n == 1:
+            return Flit(dest=6, source=1, vc=ESCAPE)
+        return None
+
+    # SM 1 frees each response a fixed delay after it arrives.
+    sms = Sms(block, traffic=traffic, keep=True,
+              frees=lambda cls, output, edge, arrived: cls == REQ or edge - arrived >= delay)
+    for _ in range(100 + start):
+        sms.cycle()
+    sms.next[1][REQ] = Flit(dest=5, source=1, atomic=True, vc=NORMAL)
+    for cycle in range(1, 1000):
+        sms.cycle()
+        if sms.received[REQ][5]:
+            return cycle
+    return None
+
+
+@pytest.mark.parametrize("credits", [2, 3])
+def test_atomic_against_response_stream(credits):
+    # SMs 2 and 3 keep sending responses to SM 1 on normal while an atomic heads SM 1's normal
+    # request VC and its escape requests can go every cycle. Every phase must let the atomic out.
+    delays = {(delay, start): atomic_delay(credits, delay, start)
+              for delay in range(4) for start in range(8)}
+    late = {phase: cycles for phase, cycles in delays.items() if cycles is None or cycles > 40}
+    assert not late
+
+
+@pytest.mark.parametrize("phase", [0, 1])
+def test_credit_every_second_cycle(phase):
+    # SM 0 frees one normal request entry every second cycle. SM 1 sends only normal requests
+    # to SM 0, and SM 2 has normal requests for SM 0 and escape requests for SM 3.
+    block = Block(Config())
+    sent = []
+
+    def traffic(n, cls):
+        if cls == REQ and n == 1:
+            return Flit(dest=0, source=1, vc=NORMAL)
+        # After filling its normal VC, SM 2 sends normal only while its escape VC is full too,
+        # so that the escape head never runs dry and can go whenever the turn allows.
+        if cls == REQ and n == 2 and sms.req_credit[2][NORMAL] and (
+                len(sent) < 112 or not sms.req_credit[2][ESCAPE]):
+            sent.append(n)
+            return Flit(dest=0, source=2, vc=NORMAL)
+        if cls == REQ and n == 2:
+            return Flit(dest=3, source=2, vc=ESCAPE)
+        return None
+
+    sms = Sms(block, traffic=traffic, keep=True,
+              frees=lambda cls, output, edge, arrived: (cls, output) != (REQ, 0) or edge % 2 == phase)
+    for _ in range(500):
+        sms.cycle()
+    sources = [0] * PORTS
+    for _ in range(2000):
+        sms.cycle()
+        entry = block.east[REQ][0]
+        if entry and entry[0] == NORMAL:
+            sources[entry[1].source] += 1
+    assert sum(sources) >= 950
+    assert sources[2] >= sum(sources) / 4
