@@ -459,6 +459,7 @@
   task automatic run_atomic();
     int requester = 2;
     int earlier [2];
+    int earlier_stray [16];
     int atomics = 0;
     logic [31:0] data;
     axi_write(RSP_CREDIT_NORMAL, 2);
@@ -495,11 +496,12 @@
     axi_read(PROTOCOL_ERRORS, data);
     result_flip = 0;
 
-    // After the drain an atomic is granted at once on either VC
+    // After the drain an atomic is granted at once, from every SM on either VC
     strict_latency[0] = 1'b1;
     for (int v = 0; v < 2; v++) begin
-      push_direct(0, requester, 5, 1, v, 1'b1);
-      wait_idle(100, "atomic after the drain");
+      for (int n = 0; n < 8; n++)
+        push_direct(0, n, (n + 5) % 8, 1, v, 1'b1);
+      wait_idle(100, "atomics after the drain");
     end
     strict_latency[0] = 1'b0;
 
@@ -517,10 +519,27 @@
         push_direct(0, n, (n + 4 + v) % 8, 1, v);
     wait_delivered(100, "ordinary requests with no response credit");
     strict_latency[0] = 1'b0;
+
+    // Stray results wait for a credit like any response
+    for (int n = 0; n < 8; n++)
+      for (int v = 0; v < 2; v++) begin
+        earlier_stray[n * 2 + v] = port_delivered[1][n][v];
+        push_direct(1, (n + 3) % 8, n, 1, v, 1'b1);
+      end
+    cycles(40);
+    for (int n = 0; n < 8; n++)
+      for (int v = 0; v < 2; v++)
+        if (port_delivered[1][n][v] != earlier_stray[n * 2 + v])
+          fail($sformatf("stray result delivered to SM %0d on vc %0d with no response credit", n, v));
+    if (protocol_errors != 0)
+      fail($sformatf("protocol errors %0d before any stray result had a credit", protocol_errors));
     for (int n = 0; n < 8; n++)
       for (int v = 0; v < 2; v++)
         sink_hold[ci(1, n, v)] = 1'b0;
     wait_idle(100, "credits back");
+    if (protocol_errors != 16)
+      fail($sformatf("protocol errors %0d after the held strays, expected 16", protocol_errors));
+    expect_register(PROTOCOL_ERRORS, 32'd16);
 
     // Exactly two response credits per VC are left
     for (int v = 0; v < 2; v++)
@@ -551,8 +570,8 @@
       push_direct(1, (r + 3) % 8, r, 1, (r / 2) % 2, 1'b1);
     wait_idle(100, "stray results");
     results_on = 1'b1;
-    if (protocol_errors != 8)
-      fail($sformatf("protocol errors %0d, expected 8", protocol_errors));
+    if (protocol_errors != 24)
+      fail($sformatf("protocol errors %0d, expected 24", protocol_errors));
 
     // An atomic whose response credits come back only while responses stream in
     for (int credits = 2; credits < 4; credits++) begin
