@@ -93,6 +93,6 @@ model:
 clean:
 	rm -rf $(BUILD)/*
 
-# the README's picture, reduced from the placement picture
-doc/images/dsmc_placed.png: $(PNR_PICTURE)
+# the README's picture, reduced from the routed layout's picture
+doc/images/dsmc_routed.png: $(PNR)/final.png
 	pngquant --quality=40-80 --speed 1 --force --output $@ $<

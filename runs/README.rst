@@ -4,7 +4,10 @@ Runs
 One row for each run that decided something. Slacks are at SS with 5 % OCV and
 30 ps of setup uncertainty; hold is at FF. Overflow is the global router's
 count on M2 to M7. Area is standard cells (scan flops counted) and does not
-include the 2,247 um2 of SRAMs. The records beside this page tell each story.
+include the 2,247 um2 of SRAMs; the routed rows include fill and taps, the
+sign-off row is the sign-off's cell area without them. Slacks of the routed
+rows are our own timing on extracted parasitics, and the sign-off row is the
+sign-off command's. The records beside this page tell each story.
 
 .. list-table::
    :header-rows: 1
@@ -72,3 +75,93 @@ include the 2,247 um2 of SRAMs. The records beside this page tell each story.
      - 
      - 8,548
      - placement.rst
+   * - placement, new RTL (registered hold, LFSR turn)
+     - global route
+     - +88.6
+     - 0
+     - not timed
+     - 0
+     - 
+     - 
+     - own_checks.rst
+   * - route R1, first route script
+     - fill
+     - not read
+     - not read
+     - not read
+     - 2 (derated)
+     - not run
+     - 12,666
+     - route.rst
+   * - route R2, fill in every threshold
+     - extraction
+     - not read
+     - not read
+     - not read
+     - 0
+     - 2,044
+     - 12,752
+     - route.rst
+   * - route R3, M5 blockage at SRAM pins
+     - routed
+     - +7.8
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 12,752
+     - route.rst
+   * - route R4, a buffer at every data port
+     - routed
+     - +13.5
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 12,851
+     - route.rst
+   * - first complete sign-off, on R4
+     - sign-off
+     - +21.2
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - 10,465
+     - signoff_full.rst
+   * - route R5, new RTL, dead ties removed
+     - routed
+     - +57.3
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 12,897
+     - route.rst
+   * - route R6, scan_out buffers, clk_cfg balanced
+     - routed
+     - +63.7
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 12,869
+     - route.rst
+   * - R6 with the kit update's wire capacitance
+     - timing
+     - +52.7
+     - 0
+     - +7.2
+     - 
+     - 
+     - 
+     - own_checks.rst
+   * - release build, sign-off with --record
+     - sign-off
+     - +74.2
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 10,484
+     - signoff_release.rst

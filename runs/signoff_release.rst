@@ -1,0 +1,69 @@
+Release sign-off
+================
+
+The release build is a clean clone of commit ``9424735``, the first with the
+frozen RTL, built with ``make synth place cts route views picture`` and signed
+off with::
+
+    signoff run signoff/dsmc.toml -j 8 --record
+
+The build took about six minutes on 8 threads and the sign-off 59 minutes, 47
+of them in the single-threaded constraint audit of the SS corner in each mode.
+
+Result
+------
+
+Every check but one passed::
+
+    PASS  structure    7 of 7 items passed, 96 s
+    PASS  lvs          7 of 7 items passed, 468 s
+    PASS  electrical   13 of 13 items passed, 534 s
+    PASS  slack        36 of 36 items passed, 538 s
+    PASS  routing      5 of 5 items passed, 1125 s
+    PASS  ir           2 of 2 items passed, 1342 s
+    PASS  gatesim      24 of 24 items passed, 1456 s
+    PASS  drc          3 of 3 items passed, 1555 s
+    PASS  clocks       16 of 16 items passed, 3523 s
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/run: nothing fails under the pending row dsmc:record:run: remove the row
+    figures: ... setup_slack_ns=0.074164 hold_slack_ns=0.004604 power_mw=87.377 ...
+    SIGNOFF FAIL dsmc (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The first complete run, on the routing record's run R4, had failed on
+unread configuration inputs and on scan_out ports with two drivers (see the
+first sign-off's record). Both are gone here: the inputs have an allow entry,
+since the interface ignores them, and the stitch removes the dead tie logic.
+The record check failed only because the pending row for the missing record
+was still in the list while the same run wrote ``runs/signoff.csv``. That row
+is removed, and a repeat of the whole run is the next step.
+
+========================  =====================  =====================
+Figure                    First run (R4)         Release build
+========================  =====================  =====================
+Setup slack, SS           +21.2 ps               +74.2 ps
+Hold slack, FF            +2.8 ps                +4.6 ps
+Power                     89.1 mW                87.4 mW
+Synthesized cells         51,581                 51,252
+Cell area                 10,465 um2             10,484 um2
+Verdict                   FAIL (structure)       FAIL (record row)
+========================  =====================  =====================
+
+The project's own checks passed on the same build (``make own-checks``, one
+minute): the scan shift through all 16 chains, the four-state reset runs on
+the synthesized and routed netlists, the floorplan check, the port-register
+skew at SS and FF, and the kit-update timing, which gives +63.7 ps of setup at
+SS with the installed rules and +52.7 ps with 10 % more wire capacitance on M1
+to M5, with no banned cell.
+
+Two mutants survived in this run (28 of 30, above the bar of 26). Two tests
+added afterwards catch both, and the function checks on that bench give 30 of
+30 and 20 of 20.
+
+Not covered
+-----------
+
+The SRAM has typical-only views, so every SRAM path and the power and IR
+figures are estimates. The DRC deck ran on 50 of the die's 247 windows, and
+ASAP7's LVS traces metal and vias to the cells' pins without extracting
+devices. The bench change that caught the two survivors came after this run,
+so the run's own mutant figures are the older ones.
