@@ -88,7 +88,7 @@
       fail("no flit delivered across a configuration reset");
   endtask
 
-  // Traffic helpers
+  // Traffic routines
   function automatic void push_direct(int c, int n, int destination, int policy, int vc, bit atomic = 1'b0);
     item_t it;
     it.flit = make_flit(n, destination, atomic, 1'b0);
