@@ -67,3 +67,14 @@ figures are estimates. The DRC deck ran on 50 of the die's 247 windows, and
 ASAP7's LVS traces metal and vias to the cells' pins without extracting
 devices. The bench change that caught the two survivors came after this run,
 so the run's own mutant figures are the older ones.
+
+Repeat
+------
+
+The repeat of the whole run on commit ``b47bffc`` (the same build, the
+pending row removed and the two mutant tests added) ended::
+
+    SIGNOFF PASS dsmc
+
+with setup slack 74.2 ps at SS, hold 4.6 ps, IR drop 14.7 mV (2.33 %),
+power 87.4 mW, lines 99.4 % and branches 99.3 %, and mutants 100 % and 100 % in control.
