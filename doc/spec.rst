@@ -171,15 +171,19 @@ Response flits skip the SRAM.
      - Flit into its VC's buffer of RSP_DEPTH flits, {destination, atomic
        result} into the allocator's queue
    * - 2
-     - Grant registered at the centre
+     - Grant registered at the centre, and the west response credit
+       registered at the slice
    * - 3
-     - Grant at the slice (pop), at the crossbar select and at the west
-       response credit register
+     - Grant at the slice (pop) and at the crossbar select
    * - 4
      - East output register, and the flit leaves the VC buffer
 
-The west response credit registers are separate from the slice's grant
-register, and both load the centre's grant of edge 2.
+The west response credit registers load straight from the arbitration result,
+at the same edge as the centre's grant register, and not from that register.
+That keeps the credit loop at four cycles with SMs that register the credit
+(section Response depth and throughput). The arbitration result then has to
+reach the west edge within the allocation cycle. The routed slack of those
+paths is in the run records.
 
 An east credit is registered at the east edge at edge 0, reaches its counter at
 edge 1 and can be used by a grant at edge 2. That is 2 cycles against the limit
@@ -328,7 +332,7 @@ Credits
 =======
 
 The block returns a west request credit when it reads the flit out of the SRAM,
-and a west response credit when the flit is granted. Both are single-cycle
+and a west response credit at the edge at which the flit is granted. Both are single-cycle
 pulses, one credit each. East credits come back from the SMs the same way. The
 credit counters, one per east port, class and VC, are 8 bits wide and load the
 configured initial values straight from the registers while the core is in
@@ -344,12 +348,26 @@ pass 255 if an SM returns credits that it never received.
 Response depth and throughput
 =============================
 
-The SMs see the response credit loop as four cycles. A flit in our input
-register at edge 0 is granted at edge 2, its credit is registered at the west
-output at edge 3, and the SM's next flit into that entry reaches our input
-register at edge 4. Our part is therefore held to three cycles, and the SM
-takes the fourth. One response stream, from one SM on one VC, then carries
-RSP_DEPTH/4 flit per cycle, at most one.
+The SMs see the response credit loop as four cycles. Each SM registers the
+credits it receives and sends its flits from a register, because the port
+budgets leave no time to do both in one cycle (a credit leaves with 400 ps of
+the period outside the block, and a flit must arrive with 450 ps outside). A
+flit in our input register at edge 0 is granted at edge 2, and its credit is
+registered at the west output at the same edge. The SM registers the credit at
+edge 3, and its next flit into that entry reaches our input register at edge 4.
+Our part therefore takes two cycles, and the SM the other two. One response
+stream, from one SM on one VC, then carries RSP_DEPTH/4 flit per cycle, at
+most one.
+
+The VC buffer pops the granted flit at edge 4, and the new flit is written at
+edge 5, so the entry is free in time. A credit that leaves at edge t may
+therefore be used by a flit that reaches the input register at edge t + 2 or
+later, on both classes, and never at t + 1.
+
+An earlier draft loaded the credit from the grant register, at edge 3. With a
+registered SM that made the loop five cycles, so one stream carried 0.8 flit
+per cycle at depth 4 and 0.6 at depth 3. A testbench SM that used a credit in
+the cycle in which it arrived hid the loss.
 
 .. list-table::
    :header-rows: 1

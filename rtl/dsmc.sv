@@ -145,6 +145,10 @@ module dsmc #(
   logic [7:0]   req_in_grant_vc;
   logic [7:0]   rsp_in_grant_valid;
   logic [7:0]   rsp_in_grant_vc;
+  logic [7:0]   rsp_in_win_valid;
+  logic [7:0]   rsp_in_win_vc;
+  logic [7:0]   req_in_win_valid_unused;
+  logic [7:0]   req_in_win_vc_unused;
   logic [511:0] req_port_flit;
   logic [511:0] rsp_port_flit;
 
@@ -177,6 +181,8 @@ module dsmc #(
       .req_grant_vc    (req_in_grant_vc[p]),
       .rsp_grant_valid (rsp_in_grant_valid[p]),
       .rsp_grant_vc    (rsp_in_grant_vc[p]),
+      .rsp_win_valid   (rsp_in_win_valid[p]),
+      .rsp_win_vc      (rsp_in_win_vc[p]),
       .req_flit_out    (req_port_flit[64*p +: 64]),
       .rsp_flit_out    (rsp_port_flit[64*p +: 64]),
       .req_accepted    (accepted[2*p]),
@@ -265,6 +271,8 @@ module dsmc #(
     .reserve_use     (req_reserve_use_unused),
     .protocol_error  (req_protocol_error_unused),
     .credit_wait     (req_credit_wait),
+    .in_win_valid    (req_in_win_valid_unused),
+    .in_win_vc       (req_in_win_vc_unused),
     .in_grant_valid  (req_in_grant_valid),
     .in_grant_vc     (req_in_grant_vc),
     .out_grant_valid (req_out_grant_valid),
@@ -294,6 +302,8 @@ module dsmc #(
     .reserve_use     (reserve_use),
     .protocol_error  (protocol_error),
     .credit_wait     (rsp_credit_wait),
+    .in_win_valid    (rsp_in_win_valid),
+    .in_win_vc       (rsp_in_win_vc),
     .in_grant_valid  (rsp_in_grant_valid),
     .in_grant_vc     (rsp_in_grant_vc),
     .out_grant_valid (rsp_out_grant_valid),

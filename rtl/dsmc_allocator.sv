@@ -26,6 +26,8 @@ module dsmc_allocator #(
   output logic [15:0] reserve_use,
   output logic [7:0]  protocol_error,
   output logic        credit_wait,
+  output logic [7:0]  in_win_valid,
+  output logic [7:0]  in_win_vc,
   output logic [7:0]  in_grant_valid,
   output logic [7:0]  in_grant_vc,
   output logic [7:0]  out_grant_valid,
@@ -305,6 +307,12 @@ module dsmc_allocator #(
 
   assign protocol_error = result_error;
   assign credit_wait = |(head_valid & ~ready);
+
+  // Winners of this cycle, for the response credit that leaves at the grant edge
+  for (genvar i = 0; i < 8; i++) begin : winner_out
+    assign in_win_valid[i] = pop[2*i] | pop[2*i + 1];
+    assign in_win_vc[i] = pop[2*i + 1];
+  end
 
   // Registered grants
   always_ff @(posedge clk) begin

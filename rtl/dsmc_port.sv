@@ -34,6 +34,8 @@ module dsmc_port #(
   input  logic        req_grant_vc,
   input  logic        rsp_grant_valid,
   input  logic        rsp_grant_vc,
+  input  logic        rsp_win_valid,
+  input  logic        rsp_win_vc,
   output logic [63:0] req_flit_out,
   output logic [63:0] rsp_flit_out,
 
@@ -304,9 +306,12 @@ module dsmc_port #(
     end
   end
 
+  // The credit is loaded from the arbitration result, at the same edge as the
+  // allocator's grant register. A registered SM can then send into the freed entry
+  // at the fourth edge after its flit, which the buffer pops one edge before.
   always_ff @(posedge clk) begin
-    west_rsp_credit[0] <= rst_pin_n & rst_n & rsp_grant_valid & ~rsp_grant_vc;
-    west_rsp_credit[1] <= rst_pin_n & rst_n & rsp_grant_valid & rsp_grant_vc;
+    west_rsp_credit[0] <= rst_pin_n & rst_n & rsp_win_valid & ~rsp_win_vc;
+    west_rsp_credit[1] <= rst_pin_n & rst_n & rsp_win_valid & rsp_win_vc;
   end
 
   // Response VC buffers
