@@ -577,6 +577,8 @@ ruleset arrival : 0..4; pause : boolean; turn : Vc do
 
     -- slices: west response credit, pops and pushes
     for v : Vc do
+      -- The block loads the west credit at the grant edge, and the SM registers it,
+      -- so the SM can spend it from the slice grant's edge.
       sm_credit[v] := sm_credit[v] + popping(rsp_slice_grant, v);
       rsp_buffer[v] := rsp_buffer[v] - popping(rsp_grant, v);
     end;

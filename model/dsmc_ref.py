@@ -187,8 +187,6 @@ class Block:
             for i in range(PORTS):
                 vc = self.grant[cls][i]
                 self.slice_out[cls][i] = buffers[i][vc].popleft() if vc is not None else None
-                if cls == RSP:
-                    self.rsp_credit_out[i] = vc
             self.select[cls] = self.out_grant[cls][:]
 
         # counters: east credits registered at the last edge, then this edge's takes
@@ -197,6 +195,8 @@ class Block:
                 self.req_count[output][vc] = min(255, self.req_count[output][vc] + 1)
             for vc in self.east_credit[RSP][output]:
                 self.rsp_count[output][vc] = min(255, self.rsp_count[output][vc] + 1)
+        # a response credit leaves at the edge that registers its grant
+        self.rsp_credit_out = [None] * PORTS
         for cls in (REQ, RSP):
             self.grant[cls] = [None] * PORTS
             self.out_grant[cls] = [None] * PORTS
@@ -214,6 +214,8 @@ class Block:
                     self.protocol_errors += atomic
                 self.grant[cls][i] = vc
                 self.out_grant[cls][output] = (i, vc_out)
+                if cls == RSP:
+                    self.rsp_credit_out[i] = vc
         for row in self.req_count + self.rsp_count + self.reservation:
             assert min(row) >= 0
         self.hold_q = hold
@@ -269,7 +271,11 @@ class Block:
 
 
 class Sms:
-    """The eight SMs: always ready in both classes, normal VC first, escape as fallback."""
+    """The eight SMs: always ready in both classes, normal VC first, escape as fallback.
+
+    Each SM registers the credits that the block returns, so a credit that leaves the block
+    at edge t counts from edge t + 1 and the flit that uses it reaches the block at t + 2.
+    """
 
     def __init__(self, block, seed=1, traffic=None, keep=False, frees=None):
         self.block = block
@@ -285,6 +291,7 @@ class Sms:
         # is freed now, one a cycle. By default every flit is freed as it arrives.
         self.frees = frees or (lambda cls, output, edge, arrived: True)
         self.held = [[deque() for _ in range(PORTS)] for _ in (REQ, RSP)]
+        self.credit_q = [[None, None] for _ in range(PORTS)]
 
     def uniform(self, source, cls):
         return Flit(dest=self.random.randrange(PORTS), source=source)
@@ -293,10 +300,10 @@ class Sms:
         block = self.block
         west = [[None] * PORTS, [None] * PORTS]
         for n in range(PORTS):
-            if block.req_credit_out[n] is not None:
-                self.req_credit[n][block.req_credit_out[n]] += 1
-            if block.rsp_credit_out[n] is not None:
-                self.rsp_credit[n][block.rsp_credit_out[n]] += 1
+            for cls, credit in ((REQ, self.req_credit[n]), (RSP, self.rsp_credit[n])):
+                if self.credit_q[n][cls] is not None:
+                    credit[self.credit_q[n][cls]] += 1
+            self.credit_q[n] = [block.req_credit_out[n], block.rsp_credit_out[n]]
             for cls, credit in ((REQ, self.req_credit[n]), (RSP, self.rsp_credit[n])):
                 flit = self.next[n][cls]
                 if flit is None:

@@ -257,3 +257,44 @@ def test_credit_every_second_cycle(phase):
             sources[entry[1].source] += 1
     assert sum(sources) >= 950
     assert sources[2] >= sum(sources) / 4
+
+
+def test_load_answer_passes_waiting_atomic():
+    # SM 0 sends SM 1 a load and atomics A1 to A4 on normal, with 4 response credits. A1 to A3
+    # take the count to 1, so A4 waits. SM 1 answers in order, and the load's answer must pass
+    # while reservations are outstanding, or no credit ever returns to SM 0.
+    block = Block(Config(rsp_credit=(4, 4)))
+    sms = answering_sms(block, lambda request: Flit(
+        dest=request.source, source=1, atomic=request.atomic, result_vc=NORMAL, vc=NORMAL))
+    sms.req_credit[0][ESCAPE] = 0
+    for atomic in (False, True, True, True, True):
+        sms.next[0][REQ] = Flit(dest=1, source=0, atomic=atomic)
+        sms.cycle()
+    run_until_idle(sms, limit=200)
+    assert [f.atomic for f in sms.received[RSP][0]] == [False, True, True, True, True]
+    assert block.reservation == [[0, 0]] * PORTS
+    assert block.rsp_count[0] == [4, 4]
+
+
+def test_escape_request_overtakes_normal():
+    # Order holds per source, destination and VC only. A request on escape passes an earlier
+    # one on normal that waits behind a backlog, so an SM that needs order to one address keeps
+    # to one VC.
+    block = Block(Config(req_credit=(2, 8)))
+    held = {"on": True}
+    sms = Sms(block, traffic=lambda n, cls: None, keep=True,
+              frees=lambda cls, output, edge, arrived: not (held["on"] and cls == REQ and output == 1))
+    for _ in range(4):
+        sms.next[0][REQ] = Flit(dest=1, source=0, vc=NORMAL)
+        sms.cycle()
+    store = Flit(dest=1, source=0, vc=NORMAL)
+    load = Flit(dest=1, source=0, vc=ESCAPE)
+    sms.next[0][REQ] = store
+    sms.cycle()
+    sms.next[0][REQ] = load
+    for _ in range(20):
+        sms.cycle()
+    held["on"] = False
+    run_until_idle(sms)
+    arrived = list(sms.received[REQ][1])
+    assert arrived.index(load) < arrived.index(store)
