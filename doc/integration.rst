@@ -154,13 +154,18 @@ path. In function ``scan_en`` must be tied to 0.
 What the SMs must do
 ====================
 
-* Use a response credit in the cycle in which it appears. The block loads the
-  credit at edge 3 for a flit that it took at edge 0 and expects the SM's next
-  flit into that entry at edge 4, which makes the four-cycle loop. A slower SM
-  gets less than RSP_DEPTH/4 flit per cycle from one stream.
+* Register each credit and send from a register. The block loads a response
+  credit at edge 2 for a flit that it took at edge 0, and the SM's next flit
+  into that entry reaches the block at edge 4, which makes the four-cycle loop.
+  A flit may use a credit two edges after the pulse at the earliest, never one
+  edge after it. An SM that takes longer gets less than RSP_DEPTH/4 flit per
+  cycle from one stream.
 * Send only with a credit. A flit sent without one is dropped.
 * Send on the normal VC and fall back to the escape VC only when the normal
-  one has no credit, and never for an atomic result.
+  one has no credit, never for an atomic result, and never for a request to an
+  address that has unanswered earlier requests on the normal VC. The block
+  keeps order only per source, destination and VC, so such a request waits for
+  a normal credit.
 * Return every atomic result with bit 57 set, on the VC of the request, and
   put their own number in the source field of every request.
 * Take every delivery at once, since the east ports have no ready, and return

@@ -302,13 +302,20 @@ it holds a credit for it, and each flit presented at an edge at which
        in an idle slice the pulse is loaded at edge 3.
    * - West response, SM n
      - RSP_DEPTH on each VC (INFO[7:0])
-     - When the flit is granted. Uncontended, the pulse is loaded at edge 3.
+     - At the edge at which the flit is granted. Uncontended, the pulse is
+       loaded at edge 2.
    * - East request, SM n
      - REQ_CREDIT_NORMAL and REQ_CREDIT_ESCAPE
      - The SM pulses ``east_req_credit[2n+v]`` when it frees an entry
    * - East response, SM n
      - RSP_CREDIT_NORMAL and RSP_CREDIT_ESCAPE
      - The SM pulses ``east_rsp_credit[2n+v]`` when it frees an entry
+
+A credit pulse loaded at edge t may be used by a flit that reaches the west
+input register at edge t + 2 or later, which is what an SM does that registers
+the credit and sends from a register. A flit at edge t + 1 may find its entry
+still taken and is then dropped. With that, one response stream on one VC
+carries RSP_DEPTH/4 flit per cycle, at most one.
 
 The counts in force are the values that the registers hold just before the
 clk_core edge at which ``rst_core_n`` is first sampled high (section Resets).
@@ -329,7 +336,14 @@ VCs and atomics
 A request is delivered on the VC on which it arrived. So is a response, except
 an atomic result, which is delivered on the VC of its reservation. Flits of one
 west port, class and VC reach each east port in the order in which they
-arrived. Nothing else is ordered.
+arrived. Nothing else is ordered. In particular, a request on the escape VC can
+reach its target before an earlier request of the same SM to the same target
+on the normal VC, since escape has its own buffer and priority at the output.
+For example, SM 0 stores to address A in SM 1 on normal behind a backlog, runs
+out of normal credits and sends a load from A on escape: the load arrives first
+and returns the old data. An SM that needs two requests to one address to stay
+in order must send the later one on the same VC as its unanswered earlier
+requests to that address, waiting for a credit on that VC if it has none.
 
 An atomic request (bit 57 set) from SM i on VC v is granted only while the
 block's response counter for east port i on VC v holds at least 2. The grant
@@ -626,6 +640,10 @@ When requests meet
        grants registered at H+1 to H+10 are escape, normal, normal, normal,
        normal, escape, escape, escape, normal, normal. A flit granted at
        edge g is loaded into the east output register at g+2.
+   * - Two requests of one SM to one target, on different VCs
+     - Either may be delivered first, so a later escape request can reach an
+       address before an earlier normal one. An SM that needs their order
+       sends both on one VC (section VCs and atomics).
    * - Two classes for one east port
      - Separate crossbars, so both are delivered in the same cycle
    * - Atomic and ordinary response for one response credit of (i, v)
@@ -714,7 +732,10 @@ edge.
 In the workload run every SM is always ready in both classes and picks each
 flit's destination uniformly from all eight SMs. It sends on the normal VC and
 falls back to the escape VC when the normal one has no credit, except for
-atomic results, which never fall back. Requests include atomics. Responses are
+atomic results, which never fall back. Every request carries its own address,
+so no two requests share one and the fallback needs no ordering rule here. The
+SMs register the block's credits, so a credit pulse loaded at edge t is used
+from edge t + 2. Requests include atomics. Responses are
 sent independently of the requests, except that each atomic request delivered
 is answered by one atomic result on its VC. An SM model that sees a delivery at
 edge k drives its credit so that the block captures it at edge k+1. The
