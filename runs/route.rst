@@ -15,19 +15,19 @@ empty cell, since the kit has no layout for it.
 Results
 -------
 
-Figures of the current build (run R6 below).
+Figures of the current build (run R7 below).
 
 ================================  ==============================
 Item                              Routed layout
 ================================  ==============================
-Cells in the netlist              69,447 (fill and taps aside)
-Cell area, utilization            12,869 um2, 57 %
-SLVT cells                        5,505 (7.9 %)
+Cells in the netlist              68,818 (fill and taps aside)
+Cell area, utilization            12,910 um2, 57 %
+SLVT cells                        3,382 (4.9 %)
 Cells banned by the kit update    0
 Global route overflow             0 gcells
 Router violations                 0
 Antenna violations                0 (the kit has no antenna rules)
-Wire length                       552,009 um, 665,486 vias
+Wire length                       544,502 um, 663,441 vias
 ================================  ==============================
 
 Timing on extracted parasitics, with 5 % OCV and 30 ps setup and 8 ps hold
@@ -87,6 +87,7 @@ R3   M5 blockage along the SRAM pin columns             routed      +7.8      0 
 R4   a buffer at every data port                        routed      +13.5     0         +8.7      0            0        12,851
 R5   new RTL and scan stitch, dead ties removed         routed      +57.3     0         +8.9      0            0        12,897
 R6   scan_out buffers, clk_cfg balanced after repair    routed      +63.7     0         +7.3      0            0        12,869
+R7   response credit from the arbitration result (RTL)  routed      +55.4     0         +2.9      0            0        12,910
 ===  =================================================  ==========  ========  ========  ========  ===========  =======  ========
 
 Overflow counts gcells over the real tracks, except in R1. WNS and hold are in
@@ -149,6 +150,16 @@ clock report, which had compared the means of the port registers alone, failed
 clk_cfg at FF (31 ps early), because repair after the tree made clk_core
 30 ps later. It now compares the mean insertion over all registers of each
 clock, and the flow pads clk_cfg again after repair, to half a pad late at SS.
+
+**R7.** The west response credit register now loads from the response
+allocator's arbitration result at the grant edge (DR-23 in the design review),
+so the arbitration result must reach the west edge in the allocation cycle.
+The worst of those 16 paths has +95 ps at SS in our own timing of the routed
+database, against +100 ps on the allocator's own grant registers. The worst path of the block is
+still the allocator's queue update (+55.4 ps, against +63.7 ps in R6), and
+hold at FF came out at +2.9 ps by our own timing on an input register. The
+sign-off slack check on this database read +71.3 ps of setup and +7.0 ps of
+hold, and the kit-update timing +48.1 ps of setup.
 
 Not checked here
 ----------------
