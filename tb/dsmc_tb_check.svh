@@ -7,23 +7,35 @@
       fail($sformatf("east valids %h %h while the core is in reset", east_req_valid, east_rsp_valid));
   endfunction
 
-  // One pulse is one credit, never more than were taken and never before the entry
-  // could have been freed (edge 3 after the flit entered)
+  // The SM counters are registers, so a credit loaded at edge t is counted at t+1 and can
+  // send a flit for t+2 at the earliest
+  function automatic void count_west_credits();
+    for (int k = 0; k < 32; k++) begin
+      sm_credit[k] += credit_pending[k];
+      credit_pending[k] = 0;
+    end
+  endfunction
+
+  // One pulse is one credit, never more than were taken and never before the entry could have
+  // been freed. A request credit comes 3 edges after its flit entered an idle slice, and a
+  // response credit 2 edges after it, with the grant.
   function automatic void take_west_credits(int t);
     logic [15:0] pulses;
     int k;
+    int earliest;
     for (int c = 0; c < 2; c++) begin
       pulses = c ? west_rsp_credit : west_req_credit;
+      earliest = c ? 2 : 3;
       for (int b = 0; b < 16; b++) begin
         k = c * 16 + b;
         if (pulses[b] === 1'b1) begin
-          sm_credit[k]++;
+          credit_pending[k]++;
           credit_total[k]++;
           last_west_credit[k] = t;
-          if (sm_credit[k] > sm_init[k])
+          if (sm_credit[k] + credit_pending[k] > sm_init[k])
             fail($sformatf("SM %0d class %0d vc %0d: credit returned that was not taken (%0d of %0d)",
-                           b / 2, c, b % 2, sm_credit[k], sm_init[k]));
-          if (credit_total[k] > accept_ring[ring(t - 3)][k])
+                           b / 2, c, b % 2, sm_credit[k] + credit_pending[k], sm_init[k]));
+          if (credit_total[k] > accept_ring[ring(t - earliest)][k])
             fail($sformatf("SM %0d class %0d vc %0d: credit %0d returned before its flit could leave",
                            b / 2, c, b % 2, credit_total[k]));
           if (strict_credit[c]) begin
@@ -31,9 +43,9 @@
               fail($sformatf("SM %0d class %0d vc %0d: unexpected credit", b / 2, c, b % 2));
             else begin
               int entered = timing_queue[k].pop_front();
-              if (entered + 3 != t)
-                fail($sformatf("SM %0d class %0d vc %0d: credit %0d cycles after the flit entered, expected 3",
-                               b / 2, c, b % 2, t - entered));
+              if (entered + earliest != t)
+                fail($sformatf("SM %0d class %0d vc %0d: credit %0d cycles after the flit entered, expected %0d",
+                               b / 2, c, b % 2, t - entered, earliest));
             end
           end
         end
@@ -121,13 +133,16 @@
       reserve_add[source * 2 + w]++;
     end
 
-    // Response credit goes back one edge before the flit leaves
+    // Response credit goes back with the grant, two edges before the flit leaves
     if (c == 1) begin
-      if (!rsp_credit_last[source * 2 + sent])
-        fail($sformatf("response from SM %0d vc %0d delivered without its west credit one cycle before",
+      if (!rsp_credit_due[source * 2 + sent])
+        fail($sformatf("response from SM %0d vc %0d delivered without its west credit two cycles before",
                        source, sent));
-      rsp_credit_last[source * 2 + sent] = 1'b0;
+      rsp_credit_due[source * 2 + sent] = 1'b0;
     end
+    for (int i = 0; i < 2; i++)
+      if (watch_edge[i] < 0 && same_flit(f, watch_flit[i]))
+        watch_edge[i] = t;
 
     deliver_total[ci(c, source, sent)]++;
     counter[16 + p * 2 + c]++;
@@ -147,16 +162,28 @@
       forward.vc = 1'b0;
       forward.owed = 1'b1;
       forward.owed_port = 3'(p);
+      forward.owed_vc = 1'b0;
       forward_queue[p].push_back(forward);
-    end else begin
+    end else if (!(answer_frees && c == 0 && answer_ports[p])) begin
       owed_queue[ci(c, p, w)].push_back(t + $urandom_range(sink_delay_max[c], sink_delay_min[c]));
     end
-    if (results_on && c == 0 && f[57]) begin
+
+    // Answers in the order of the requests, on their VCs
+    if (c == 0 && answer_ports[p]) begin
+      result.flit = make_flit(p, source, f[57], 1'b0);
+      result.policy = 2'd1;
+      result.vc = 1'(w);
+      result.owed = answer_frees;
+      result.owed_port = 3'(p);
+      result.owed_vc = 1'(w);
+      result_queue[p].push_back(result);
+    end else if (results_on && c == 0 && f[57]) begin
       result.flit = make_flit(p, source, 1'b1, 1'b0);
       result.policy = 2'd1;
       result.vc = ($urandom_range(999, 0) < result_flip) ? 1'(1 - w) : 1'(w);
       result.owed = 1'b0;
       result.owed_port = '0;
+      result.owed_vc = 1'b0;
       result_queue[p].push_back(result);
     end
   endfunction
@@ -195,14 +222,14 @@
         fail($sformatf("request from SM %0d vc %0d delivered before its entry was freed", k / 2, k % 2));
   endfunction
 
-  // A west response credit at one edge means a delivery at the next
-  function automatic void check_response_credits(bit core_pin);
-    if (core_pin)
-      for (int b = 0; b < 16; b++)
-        if (rsp_credit_last[b])
-          fail($sformatf("west response credit of SM %0d vc %0d without a delivery the next cycle", b / 2,
-                         b % 2));
-    rsp_credit_last = west_rsp_credit;
+  // A west response credit at one edge means a delivery two edges later
+  function automatic void check_response_credits();
+    for (int b = 0; b < 16; b++)
+      if (rsp_credit_due[b])
+        fail($sformatf("west response credit of SM %0d vc %0d without a delivery two cycles later", b / 2,
+                       b % 2));
+    rsp_credit_due = rsp_credit_recent;
+    rsp_credit_recent = west_rsp_credit;
   endfunction
 
   function automatic void scan_ages(int t);
@@ -215,6 +242,11 @@
         age_reported = 1'b1;
         return;
       end
+  endfunction
+
+  // Bits 53 and 47:32 are set as the flit is sent
+  function automatic bit same_flit(logic [63:0] a, logic [63:0] b);
+    return {a[63:54], a[52:48], a[31:0]} === {b[63:54], b[52:48], b[31:0]};
   endfunction
 
   function automatic logic [63:0] make_flit(int source, int destination, bit atomic, bit hop);

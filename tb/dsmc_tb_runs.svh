@@ -96,6 +96,7 @@
     it.vc = 1'(vc);
     it.owed = 1'b0;
     it.owed_port = '0;
+    it.owed_vc = 1'b0;
     direct_queue[c * 8 + n].push_back(it);
   endfunction
 
@@ -455,6 +456,91 @@
     gen_vc[0] = 0;
   endtask
 
+  // SM 0 sends SM 1 a load and then four atomics on one VC, with 4 response credits. Three
+  // atomics leave the count at 1 with three reservations out, so the fourth waits. SM 1 answers
+  // in order, and the three results queue behind the load's answer in its response VC, so that
+  // answer must not be held for the waiting atomic.
+  task automatic hold_reserved();
+    int atomics;
+    int answers;
+    axi_write(RSP_CREDIT_NORMAL, 4);
+    axi_write(RSP_CREDIT_ESCAPE, 4);
+    core_reset(2);
+    set_sinks(1, 1);
+    max_age = 40;
+    answer_ports = 8'h02;
+    for (int v = 0; v < 2; v++) begin
+      atomics = atomic_delivered;
+      answers = port_delivered[1][0][v];
+      latency_max[0] = 0;
+      push_direct(0, 0, 1, 1, v);
+      repeat (4)
+        push_direct(0, 0, 1, 1, v, 1'b1);
+      wait_idle(200, "atomics behind a load");
+      if (atomic_delivered - atomics != 4 || port_delivered[1][0][v] - answers != 5)
+        fail($sformatf("vc %0d: %0d of 4 atomics and %0d of 5 answers delivered", v, atomic_delivered - atomics,
+                       port_delivered[1][0][v] - answers));
+      else
+        $display("load and four atomics on vc %0d: the last atomic took %0d cycles", v, latency_max[0]);
+    end
+    if (protocol_errors != 0)
+      fail($sformatf("%0d results found no reservation", protocol_errors));
+    answer_ports = '0;
+  endtask
+
+  // SM 0's atomic to SM 1 waits at the head with no request credit, and SM 1 frees a request
+  // entry only when the block accepts its answer. SM 0 keeps its response entries until SM 1's
+  // response VC is full of answers to it. Once SM 0 frees them and the count passes 2, those
+  // answers must go, or the credit that the atomic waits for never comes back.
+  task automatic hold_request();
+    int k = ci(1, 0, 0);
+    int loads;
+    int atomics;
+    int answers;
+    int waited;
+    axi_write(REQ_CREDIT_NORMAL, 2);
+    core_reset(2);
+    set_sinks(1, 1);
+    max_age = 400;
+    answer_ports = 8'h02;
+    answer_frees = 1'b1;
+
+    // Enough loads to use SM 0's response credits, fill SM 1's response VC and then take
+    // every request credit
+    loads = force_credit[2] + rsp_depth + force_credit[0];
+    atomics = atomic_delivered;
+    answers = port_delivered[1][0][0];
+    sink_hold[k] = 1'b1;
+    repeat (loads)
+      push_direct(0, 0, 1, 1, 0);
+    push_direct(0, 0, 1, 1, 0, 1'b1);
+    cycles(200);
+    if (result_queue[1].size() != force_credit[0] || port_delivered[1][0][0] - answers != force_credit[2] ||
+        atomic_delivered != atomics || direct_queue[0].size() != 0)
+      fail($sformatf("atomic without a request credit: the case was not made (%0d answers waiting, %0d delivered)",
+                     result_queue[1].size(), port_delivered[1][0][0] - answers));
+
+    // Two credits back put the count at 2, and the next answer follows within a few cycles
+    answers = port_delivered[1][0][0];
+    sink_hold[k] = 1'b0;
+    waited = 0;
+    while (port_delivered[1][0][0] == answers && waited < 12) begin
+      cycles(1);
+      waited++;
+    end
+    if (port_delivered[1][0][0] == answers)
+      fail("atomic without a request credit: answers to SM 0 held with its response credits back");
+    else
+      $display("atomic without a request credit: %0d answers waiting, the next delivered %0d cycles after SM 0 freed its entries",
+               force_credit[0], waited);
+    wait_idle(300, "atomic without a request credit");
+    if (atomic_delivered - atomics != 1)
+      fail("atomic without a request credit was not delivered");
+    answer_ports = '0;
+    answer_frees = 1'b0;
+    axi_write(REQ_CREDIT_NORMAL, 8);
+  endtask
+
   // Rule of 2 under a saturated response class, and results on either VC
   task automatic run_atomic();
     int requester = 2;
@@ -462,6 +548,12 @@
     int earlier_stray [16];
     int atomics = 0;
     logic [31:0] data;
+
+    // Atomics waiting at the head while ordinary answers must still pass. The core reset
+    // below clears whatever a hang there leaves behind.
+    hold_reserved();
+    hold_request();
+
     axi_write(RSP_CREDIT_NORMAL, 2);
     axi_write(RSP_CREDIT_ESCAPE, 2);
     core_reset(3);
@@ -1194,6 +1286,45 @@
       credit_parity(parity, 2000);
   endtask
 
+  // Order is kept only per source, destination and VC. SM 1 withholds its normal request
+  // credits, so SM 0's store to it waits behind a backlog, with SM 0's normal partition of 8
+  // entries full. A load sent after it on escape may pass it. A load on normal has to wait for
+  // a credit and must arrive after the store.
+  task automatic vc_order();
+    int k = ci(0, 1, 0);
+    int backlog;
+    axi_write(ESC_SIZE, 120);
+    axi_write(REQ_CREDIT_NORMAL, 8);
+    core_reset(2);
+    set_sinks(1, 1);
+    for (int v = 1; v >= 0; v--) begin
+      backlog = force_credit[0] + 4 + (128 - force_esc[0]) - 1;
+      sink_hold[k] = 1'b1;
+      repeat (backlog)
+        push_direct(0, 0, 1, 1, 0);
+      push_direct(0, 0, 1, 1, 0);
+      watch_flit[0] = direct_queue[0][$].flit;
+      watch_edge[0] = -1;
+      push_direct(0, 0, 1, 1, v);
+      watch_flit[1] = direct_queue[0][$].flit;
+      watch_edge[1] = -1;
+      cycles(60);
+      if (watch_edge[0] >= 0 || (v == 1 && (direct_queue[0].size() != 0 || watch_edge[1] < 0)) ||
+          (v == 0 && (direct_queue[0].size() != 1 || sm_credit[ci(0, 0, 0)] != 0)))
+        fail($sformatf("store and load on vc %0d: the case was not made", v));
+      sink_hold[k] = 1'b0;
+      wait_idle(400, "store and load");
+      $display("store on normal delivered at edge %0d, load on vc %0d at edge %0d", watch_edge[0], v,
+               watch_edge[1]);
+      if (v == 1 && watch_edge[1] >= watch_edge[0])
+        fail($sformatf("load on escape delivered at edge %0d, not before the store on normal at %0d",
+                       watch_edge[1], watch_edge[0]));
+      if (v == 0 && watch_edge[1] <= watch_edge[0])
+        fail($sformatf("load on normal delivered at edge %0d, not after the store at %0d", watch_edge[1],
+                       watch_edge[0]));
+    end
+  endtask
+
   // Normal VCs waiting on each other in a ring, drained by the escape VC
   task automatic run_cyclic();
     axi_write(REQ_CREDIT_NORMAL, 1);
@@ -1210,6 +1341,7 @@
     $display("ring: normal %0d, escape %0d requests delivered", delivered[0][0], delivered[0][1]);
     if (delivered[0][1] == 0)
       fail("the ring drained without the escape VC");
+    vc_order();
   endtask
 
   // Random settings and traffic with atomics

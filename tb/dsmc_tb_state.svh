@@ -6,13 +6,15 @@
   } entry_t;
 
   // Policy 0 sends on normal and falls back to escape, 1 keeps to its VC, and 2 sends on its
-  // VC without a credit
+  // VC without a credit. An owed item frees a request entry of (owed_port, owed_vc) once the
+  // block accepts it.
   typedef struct packed {
     logic [63:0] flit;
     logic [1:0]  policy;
     logic        vc;
     logic        owed;
     logic [2:0]  owed_port;
+    logic        owed_vc;
   } item_t;
 
   localparam logic [1:0] OKAY = 2'b00;
@@ -44,6 +46,7 @@
 
   // SM west side, indexed class * 16 + port * 2 + vc
   int sm_credit [32];
+  int credit_pending [32];
   int sm_init [32];
   int credit_total [32];
   int accept_total [32];
@@ -52,7 +55,8 @@
   int credit_ring [8][32];
   int timing_queue [32][$];
   int last_west_credit [32];
-  logic [15:0] rsp_credit_last = '0;
+  logic [15:0] rsp_credit_recent = '0;
+  logic [15:0] rsp_credit_due = '0;
 
   // Traffic sources, indexed class * 8 + port
   item_t direct_queue [16][$];
@@ -73,12 +77,15 @@
   bit results_on = 1'b1;
   int result_flip = 0;
   bit forward_on = 1'b0;
+  logic [7:0] answer_ports = '0;
+  bit answer_frees = 1'b0;
 
   // Flits driven for the next edge
   bit drive_valid [16];
   bit drive_drop [16];
   bit drive_owed [16];
   int drive_owed_port [16];
+  bit drive_owed_vc [16];
   logic [63:0] drive_flit [16];
   bit drive_vc [16];
 
@@ -116,6 +123,8 @@
   int source_window_count [2][8];
   int atomic_delivered = 0;
   int sent_at_release = 0;
+  logic [63:0] watch_flit [2];
+  int watch_edge [2];
 
   // Event counters in register order (accepted, delivered, credit wait, protocol errors)
   int counter [35];
@@ -161,6 +170,10 @@
       reg_credit[k] = 8;
       force_credit[k] = 8;
     end
+    for (int i = 0; i < 2; i++) begin
+      watch_flit[i] = '0;
+      watch_edge[i] = -1;
+    end
     for (int k = 0; k < 16; k++) begin
       direct_queue[k].delete();
       gen_full[k] = 1'b0;
@@ -170,12 +183,14 @@
       drive_drop[k] = 1'b0;
       drive_owed[k] = 1'b0;
       drive_owed_port[k] = 0;
+      drive_owed_vc[k] = 1'b0;
       drive_flit[k] = '0;
       drive_vc[k] = 1'b0;
       reservation[k] = 0;
     end
     for (int k = 0; k < 32; k++) begin
       sm_credit[k] = 0;
+      credit_pending[k] = 0;
       sm_init[k] = 0;
       credit_total[k] = 0;
       accept_total[k] = 0;

@@ -65,6 +65,7 @@
         it.vc = 1'(gen_vc[c]);
         it.owed = 1'b0;
         it.owed_port = '0;
+        it.owed_vc = 1'b0;
         v = choose_vc(c, n, int'(it.policy), int'(it.vc));
         if (v >= 0)
           from = 4;
@@ -87,6 +88,7 @@
     sequence_number[s]++;
     drive_owed[s] = it.owed;
     drive_owed_port[s] = int'(it.owed_port);
+    drive_owed_vc[s] = it.owed_vc;
     if (it.policy == 2'd2 && sm_credit[ci(c, n, v)] == 0)
       drive_drop[s] = 1'b1;
     else
@@ -111,7 +113,7 @@
       if (strict_credit[c])
         timing_queue[k].push_back(t);
       if (drive_owed[s])
-        owed_queue[ci(0, drive_owed_port[s], 0)].push_back(t + sink_delay_min[0]);
+        owed_queue[ci(0, drive_owed_port[s], int'(drive_owed_vc[s]))].push_back(t + sink_delay_min[0]);
     end
   endfunction
 
@@ -189,6 +191,7 @@
       mirror_queue[k].delete();
       timing_queue[k].delete();
       sink_release[k] = 0;
+      credit_pending[k] = 0;
       credit_total[k] = 0;
       accept_total[k] = 0;
       deliver_total[k] = 0;
@@ -214,7 +217,8 @@
       clear_high[i] = 0;
     end
     protocol_errors = 0;
-    rsp_credit_last = '0;
+    rsp_credit_recent = '0;
+    rsp_credit_due = '0;
     core_reset_edge = t;
     core_checking = 1'b1;
   endfunction
@@ -244,13 +248,18 @@
     edge_now++;
     core_pin = rst_core_n;
 
-    // Outputs of this edge
-    if (core_checking && !core_pin_prev)
+    // SM counters take the west credits loaded at the edge before
+    if (core_pin)
+      count_west_credits();
+
+    // Outputs of this edge. Those loaded at the edge that first samples the pin low must be
+    // quiet as well, since only the pin term stops them there.
+    if (core_checking && (!core_pin_prev || !core_pin))
       check_quiet_outputs();
     else if (core_checking) begin
       take_west_credits(edge_now);
       take_deliveries(edge_now);
-      check_response_credits(core_pin);
+      check_response_credits();
     end
     if (core_pin)
       commit_accepts(edge_now);
