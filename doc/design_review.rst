@@ -244,3 +244,86 @@ Those findings follow as DR-15 to DR-19.
        The RTL is frozen with the rule as built and the fault is listed as a
        miss.
      - The pipeline model's protocol run with SM 1's requests in, which fails
+
+Second review of the plan
+=========================
+
+A second review read the plan and the requirements again, ran nothing, and
+reported five cases. Each held for the plan as first written. Three had been
+found and fixed already (DR-11, DR-13 and DR-14), and each case now has a test
+or run of its own on the design as it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-21
+     - RSP_DEPTH 4. SM 0 sends SM 1 a load and atomics A1 to A4 on normal.
+       A1 to A3 take the response counter of (0, normal) to 1, A4 waits, and
+       a hold on every ordinary response to (0, normal) keeps the load's
+       answer at the head of SM 1's response buffer with the three results
+       behind it. SM 0 has nothing to drain, so no credit returns. The same
+       happens if A4 lacks only a request credit at SM 1 and SM 1 frees
+       request entries only as its answers leave.
+     - high
+     - Already fixed by DR-11 and DR-15. The hold applies only while the
+       counter is below 2 and nothing is reserved on (0, normal), or while
+       the atomic can be granted, so neither case holds the load's answer.
+     - Run atomic, which opens with both cases on each VC (the first hangs
+       with the reservation term removed from the hold, the second with a
+       hold on every waiting atomic), the reference model's test of the
+       load's answer
+   * - DR-22
+     - With each output's multiplexers at x = 100 to 120 um, all 1,024 input
+       bits of an output cross into its 22.5 um band, against about 820
+       tracks on M4 and M6.
+     - high
+     - Already fixed by DR-14. The multiplexers stand in boxes over the
+       vertical buses, so only the selected bits run east.
+     - Global-route overflow map by region at each placement (none over
+       capacity, M4 and M6 about half used in the east strip), routed build
+       with no DRC error
+   * - DR-23
+     - The west response credit was loaded one edge after the grant. An SM
+       must register the credit and send from a register, since the port
+       budgets leave no time for both in a cycle, so the loop was five cycles
+       and one stream carried 0.8 flit per cycle at depth 4 (0.6 at 3). The
+       bench's SM used a credit in the cycle it arrived and hid this.
+     - high
+     - The credit register loads from the arbitration result at the grant
+       edge. The bench's and the reference model's SMs register credits, and
+       the interface says a credit is used two edges after its pulse.
+     - Run stream (200 flits in 200 cycles on each VC with registered SMs,
+       160 on the old RTL), run latency (credit two edges after the flit),
+       the reference model's stream test, sign-off timing of the new path
+   * - DR-24
+     - A one-cycle pulse on rst_core_n. Output valid and credit registers
+       that are cleared only through the sampled reset load traffic from
+       before the reset at the pulse's edge, and an SM that has restarted
+       its count takes one credit too many.
+     - high
+     - Already fixed by DR-13. The west credit and east valid registers take
+       the pin and the sampled reset. The bench, however, still passed with
+       the pin removed from the west response credit, and caught its removal
+       from an east valid only by chance, because it began to check quiet
+       outputs one edge late. It now checks the outputs of the edge at which
+       the pin is first sampled low.
+     - Run reset_core (pulses of one cycle in mid-traffic), which now fails
+       at all six resets with the pin removed from either register
+   * - DR-25
+     - SM 0 stores to address A in SM 1 on normal behind a backlog, runs out
+       of normal credits and sends a load from A on escape, which arrives
+       first and reads the old data. The plan gave no ordering rule, and the
+       SMs were told to fall back to escape.
+     - medium
+     - The block is unchanged. Order holds per source, destination and VC,
+       and an SM sends a request on the VC of its unanswered earlier requests
+       to the same address, waiting for a credit if needed.
+     - Run cyclic, which ends with the case (the escape load passes the
+       store, a load kept on normal arrives after it), the reference model's
+       overtaking test
