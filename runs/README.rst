@@ -165,3 +165,30 @@ sign-off command's. The records beside this page tell each story.
      - 0
      - 10,484
      - signoff_release.rst
+   * - route R7, response credit at the grant edge
+     - routed
+     - +55.4
+     - 0
+     - +2.9
+     - 0
+     - 0
+     - 12,910
+     - route.rst, second_review.rst
+   * - R7, sign-off slack check only
+     - sign-off (slack, electrical)
+     - +71.3
+     - 0
+     - +7.0
+     - 
+     - 
+     - 
+     - second_review.rst
+   * - R7 with the kit update's wire capacitance
+     - timing
+     - +48.1
+     - 0
+     - +2.6
+     - 
+     - 
+     - 
+     - second_review.rst
