@@ -96,8 +96,9 @@ and the interface description.
        carried RSP_DEPTH/7 flit per cycle (0.43 at depth 3) instead of
        RSP_DEPTH/4.
      - medium
-     - The loop is four cycles in all. Ours is held to three and the SM
-       takes the fourth. The depth is chosen only where the throughput holds.
+     - The loop is four cycles in all. Ours was held to three with the SM
+       taking the fourth, and since DR-23 ours is two and a registered SM
+       takes two. The depth is chosen only where the throughput holds.
      - Runs stream (RSP_DEPTH/4 from one SM on one VC) and workload
    * - DR-10
      - 300 ps of insertion taken off the east output budget leaves 205 ps.
