@@ -13,7 +13,8 @@ set target_utilization 0.48
 set aspect_ratio 1.5
 set core_margin 1.08
 # core {width height} once the outline is frozen; empty sizes it from the netlist
-set fixed_core_size {}
+# Frozen at RTL freeze, so a later netlist cannot move the pins or the SRAMs.
+set fixed_core_size {122.094 184.140}
 
 # floorplan plan grid, in the coordinates of the 120 x 180 um plan
 set plan_width 120.0
