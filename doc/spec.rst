@@ -551,7 +551,8 @@ record, the cells take 8,548 um2 once every flop is counted as its scan flop,
 and the SRAMs 2,247 um2. That needs 10,795 / 0.48 = 22,490 um2, which gives a
 core of 122.09 by 184.14 um inside a margin of 1.08 um, and a die of 124.25 by
 186.30 um (aspect 1.499). Taps and end caps bring the floorplan to 48.6 %, and
-repair to 50.2 % after placement. The outline is frozen at RTL freeze.
+repair to 50.2 % after placement. The outline is frozen at RTL freeze, and the
+flow's settings hold the core at 122.094 by 184.140 um from then on.
 
 Regions
 -------

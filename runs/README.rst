@@ -192,3 +192,12 @@ sign-off command's. The records beside this page tell each story.
      - 
      - 
      - second_review.rst
+   * - release build of df835b1, sign-off with --record
+     - sign-off
+     - +71.3
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 10,525
+     - signoff_release.rst

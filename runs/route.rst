@@ -20,9 +20,9 @@ Figures of the current build (run R7 below).
 ================================  ==============================
 Item                              Routed layout
 ================================  ==============================
-Cells in the netlist              68,818 (fill and taps aside)
+Cells in the netlist              69,918 (fill and taps aside)
 Cell area, utilization            12,910 um2, 57 %
-SLVT cells                        3,382 (4.9 %)
+SLVT cells                        4,575 (6.5 %)
 Cells banned by the kit update    0
 Global route overflow             0 gcells
 Router violations                 0

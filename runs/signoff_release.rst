@@ -78,3 +78,54 @@ pending row removed and the two mutant tests added) ended::
 
 with setup slack 74.2 ps at SS, hold 4.6 ps, IR drop 14.7 mV (2.33 %),
 power 87.4 mW, lines 99.4 % and branches 99.3 %, and mutants 100 % and 100 % in control.
+
+Release after the second review
+-------------------------------
+
+The response credit change of DR-23 changed the RTL, so the release was built
+and signed off again. A clean clone of commit ``df835b1`` was built with ``make
+synth place cts route views picture`` on 8 threads (about six minutes), signed
+off with the same command as above (51 minutes), and the project's own checks
+were run on the same build. The first attempt ran without the locked limits
+beside the clone, so its lock check read N/A, and it was stopped after the
+first checks and started again with them.
+
+::
+
+    PASS  slack        36 of 36 items passed, 382 s
+    PASS  bench        16 of 16 items passed, 848 s
+    PASS  gatesim      24 of 24 items passed, 1305 s
+    PASS  drc          3 of 3 items passed, 1392 s
+    PASS  ir           2 of 2 items passed, 1393 s
+    PASS  mutants      2 of 2 items passed, 1420 s
+    PASS  clocks       16 of 16 items passed, 3060 s
+    PASS  sdc          21 of 21 items passed, 3063 s
+    figures: ... power_mw=87.309 ... setup_slack_ns=0.071328 hold_slack_ns=0.00702 ...
+    SIGNOFF PASS dsmc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+========================  =====================  =====================
+Figure                    Release (``9424735``)  Release (``df835b1``)
+========================  =====================  =====================
+Setup slack, SS           +74.2 ps               +71.3 ps
+Hold slack, FF            +4.6 ps                +7.0 ps
+Port registers from mean  17.6 ps                15.5 ps
+IR drop, worst rail       14.7 mV (2.33 %)       14.6 mV (2.33 %)
+Power                     87.4 mW                87.3 mW
+Synthesized cells         51,252                 51,574
+Cell area                 10,484 um2             10,525 um2
+Die                       124.200 x 186.300 um   124.254 x 186.300 um
+========================  =====================  =====================
+
+The own checks passed: the scan shift through all 16 chains, the four-state
+reset runs, the floorplan check, the port-register skew, and the kit-update
+timing, which gives +55.4 ps of setup at SS with the installed rules and
++48.1 ps with the update's capacitance, with no banned cell.
+
+The die is 54 nm wider than in the first release. The floorplan still sized
+the core from the netlist's cell area, although the specification called the
+outline frozen, so the first release had a core one site narrower than the
+documented 122.094 um, and this one has the documented core only because its
+netlist is larger. The settings now fix the core at 122.094 by 184.140 um
+(commit ``ecff8e0``), and a rebuild with them gave the same routed layout as
+this release: the same DEF and netlist, and a GDS whose records differ only
+in their time stamps.
