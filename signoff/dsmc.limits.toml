@@ -87,3 +87,9 @@ max = 8
 [[goal]]
 figure = "bench_credit_grant_cycles"
 max = 5
+
+# Outline frozen at RTL freeze: 48 % starting utilization, west and east edges
+# 1.5 times the north and south ones (die 124.254 x 186.300 um)
+[[goal]]
+figure = "die_area_um2"
+max = 23150
