@@ -7,29 +7,32 @@ set corner $::env(CORNER)
 # and the mean insertion of clk_cfg over all its registers within as much of clk_core's.
 set limit [expr {[info exists ::env(LIMIT)] ? $::env(LIMIT) : 30.0}]
 
-# layout and libraries of the corner
-read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-foreach flavor {L R SL} {
-    read_lef $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
-}
-read_lef $platform_dir/lef/fakeregfile_128x64.lef
-set lib_dir $platform_dir/lib/NLDM
-foreach flavor {L R SL} {
-    foreach group {SEQ INVBUF SIMPLE AO OA} {
-        read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${flavor}VT_${corner}_nldm_2*]] 0]
+# layout, libraries of the corner, constraints and parasitics
+# Without DEF the caller has loaded all four, as the kit-update timing does.
+if {[info exists ::env(DEF)]} {
+    read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+    foreach flavor {L R SL} {
+        read_lef $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
     }
-}
-read_liberty $lib_dir/fakeregfile_128x64.lib
-read_def $::env(DEF)
+    read_lef $platform_dir/lef/fakeregfile_128x64.lef
+    set lib_dir $platform_dir/lib/NLDM
+    foreach flavor {L R SL} {
+        foreach group {SEQ INVBUF SIMPLE AO OA} {
+            read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${flavor}VT_${corner}_nldm_2*]] 0]
+        }
+    }
+    read_liberty $lib_dir/fakeregfile_128x64.lib
+    read_def $::env(DEF)
 
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-if {[info exists ::env(SPEF)]} {
-    read_spef $::env(SPEF)
-} else {
-    source $platform_dir/setRC.tcl
-    set_wire_rc -clock -layer M5
-    estimate_parasitics -placement
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC)
+    if {[info exists ::env(SPEF)]} {
+        read_spef $::env(SPEF)
+    } else {
+        source $platform_dir/setRC.tcl
+        set_wire_rc -clock -layer M5
+        estimate_parasitics -placement
+    }
 }
 
 # port registers
