@@ -11,11 +11,12 @@ THREADS ?= 8
 PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/dsmc.toml
+ECO_CONFIG := signoff/dsmc_eco.toml
 
 include $(sort $(wildcard tools/*.mk))
 
-.PHONY: all test ci function early checks model kit-update kit-selftest selftest floorplan-check \
-	clock-check own-checks signoff clean
+.PHONY: all test ci function early checks model kit-update kit-cells kit-selftest selftest floorplan-check \
+	clock-check eco-changes eco-changes-selftest own-checks own-checks-eco signoff clean
 
 all: place
 
@@ -39,31 +40,74 @@ checks: place
 kit-update:
 	$(PYTHON) kit/update.py --out $(KIT_UPDATE) --netlist $(NETLIST)
 
-# Each bad copy must fail: a netlist with one banned cell, and the clocks 2% faster.
+# the kit update alone, for the ECO
+$(KIT_UPDATE)/banned_cells.txt: kit/update.py flow/settings.tcl
+	$(PYTHON) kit/update.py --out $(KIT_UPDATE)
+
+# banned cells and the SLVT share of a netlist, with the kit left as it is
+kit-cells:
+	$(PYTHON) kit/update.py --netlist $(NETLIST)
+
+# Each bad copy must fail: a netlist with one banned cell, one with every logic cell in
+# SLVT, and the clocks 10% faster. The routed build keeps some 50 ps of setup slack on
+# the updated kit, more than 2% of the period takes away.
 kit-selftest:
 	@mkdir -p $(BUILD)/kit_bad
 	awk '!done && /^ *AOI22x1_ASAP7_75t_R / { sub(/AOI22x1/, "AOI221x1"); done = 1 } { print }' \
 	    $(NETLIST) > $(BUILD)/kit_bad/banned.v
 	if $(PYTHON) kit/update.py --out $(BUILD)/kit_bad/kit_update --netlist $(BUILD)/kit_bad/banned.v; then \
 	    echo "kit-update passed a netlist with a banned cell"; exit 1; fi
-	sed 's/-period 1000 /-period 980 /; s/-period 2000 /-period 1960 /' $(FUNC_SDC) > $(BUILD)/kit_bad/fast.sdc
+	sed -E '/^ *(DFF|SDF|ICG|DHL|DLL)/! s/_ASAP7_75t_(L|R) /_ASAP7_75t_SL /' $(NETLIST) > $(BUILD)/kit_bad/slvt.v
+	set -o pipefail; if $(PYTHON) kit/update.py --netlist $(BUILD)/kit_bad/slvt.v | tee $(BUILD)/kit_bad/slvt.log; then \
+	    echo "kit-cells passed a netlist with every logic cell in SLVT"; exit 1; fi
+	grep -q '^SLVT share .* is over 32%' $(BUILD)/kit_bad/slvt.log
+	sed 's/-period 1000 /-period 900 /; s/-period 2000 /-period 1800 /' $(FUNC_SDC) > $(BUILD)/kit_bad/fast.sdc
 	if $(MAKE) --no-print-directory kit-timing FUNC_SDC=$(BUILD)/kit_bad/fast.sdc \
 	    KIT_UPDATE=$(BUILD)/kit_bad/kit_update NETLIST=$(NETLIST); then \
-	    echo "kit-timing passed with the clocks 2% faster"; exit 1; fi
-	@echo "kit-update and kit-timing failed on their bad inputs, as they must"
+	    echo "kit-timing passed with the clocks 10% faster"; exit 1; fi
+	@echo "kit-update, kit-cells and kit-timing failed on their bad inputs, as they must"
 
-selftest: scan-sim-selftest xprop-sim-selftest kit-selftest
+# The ECO's count of changed instances must fail on a copy of its layout with every
+# tenth cell one site further east.
+eco-changes-selftest:
+	@mkdir -p $(BUILD)/eco_bad
+	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	    inside && /PLACED/ && !/(FILLER|DECAP|TAPCELL)/ && ++count % 10 == 0 { \
+	        for (i = 1; i < NF; i++) if ($$i == "(") { $$(i + 1) += 54; break } } { print }' \
+	    $(ECO)/final.def > $(BUILD)/eco_bad/moved.def
+	set -o pipefail; if $(PYTHON) checks/eco_changes.py --start $(ECO_START) --final $(BUILD)/eco_bad/moved.def \
+	    --limit $(ECO_CHANGE_LIMIT) | tee $(BUILD)/eco_bad/moved.log; then \
+	    echo "eco-changes passed a layout with a tenth of its cells moved"; exit 1; fi
+	grep -q '^FAIL: ' $(BUILD)/eco_bad/moved.log
+	@echo "eco-changes failed on its bad input, as it must"
+
+selftest: scan-sim-selftest xprop-sim-selftest kit-selftest eco-changes-selftest
 
 # The project's own checks beside the sign-off command. Every one runs, and any failure
 # fails the whole.
 OWN_CHECKS := scan-sim xprop-sim kit-timing floorplan-check clock-check
 
+# The ECO's build takes the same targets on its own folder. Its chains are the signed-off
+# build's, and its floorplan is held by the sign-off's frozen check instead.
+ECO_OWN_CHECKS := scan-sim xprop-sim clock-check kit-cells eco-changes
+ECO_CHECK_VARS = PNR=$(ECO) SIM=$(BUILD)/sim_eco SCAN_LISTING=$(PNR)/scan_chains.txt \
+	CLOCK_CORNERS="$(ECO_CORNERS)" ECO_START=$(PNR)/final.def
+
 floorplan-check:
 	$(PYTHON) checks/floorplan_check.py --def $(PLACED_DEF) --settings flow/settings.tcl
 
 # skew at the port registers, from the routed build's own reports
+CLOCK_CORNERS ?= $(CORNERS)
 clock-check:
-	grep -H '^PASS at' $(foreach corner,$(CORNERS),$(PNR)/reports/final_clock_$(corner).rpt)
+	grep -H '^PASS at' $(foreach corner,$(CLOCK_CORNERS),$(PNR)/reports/final_clock_$(corner).rpt)
+
+# instances that the ECO changed, against the signed-off layout
+ECO_START ?= $(PNR)/final.def
+ECO_CHANGE_LIMIT := 5
+eco-changes:
+	@mkdir -p $(ECO)/reports
+	set -o pipefail; $(PYTHON) checks/eco_changes.py --start $(ECO_START) --final $(ECO)/final.def \
+	    --limit $(ECO_CHANGE_LIMIT) | tee $(ECO)/reports/changes.rpt
 
 own-checks:
 	@failed=""; \
@@ -73,17 +117,26 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed: $(OWN_CHECKS)"
 
-# Full rebuild to GDS and hand-off views, then the sign-off command and our own checks.
-# SIGNOFF_ECO names the ECO's targets once it has them.
+own-checks-eco:
+	@$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(ECO_OWN_CHECKS)" $(ECO_CHECK_VARS)
+
+# Full rebuild to GDS and hand-off views, the kit-update ECO on that, then the sign-off
+# command on both builds and our own checks. SIGNOFF_FLAGS passes more options to the
+# sign-off command, such as --release or --record.
 SIGNOFF_BUILD ?= synth place cts route views
-SIGNOFF_ECO ?=
+SIGNOFF_ECO ?= eco
+SIGNOFF_FLAGS ?=
 
 signoff:
 	$(MAKE) $(SIGNOFF_BUILD) $(SIGNOFF_ECO)
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) -j 8 2>&1 | tee $(BUILD)/signoff.log; \
-	tail -n 1 $(BUILD)/signoff.log | grep -q '^SIGNOFF PASS' || status=1; \
+	for config in $(CONFIG) $(ECO_CONFIG); do \
+	    log=$(BUILD)/$$(basename $$config .toml)_signoff.log; \
+	    $(SIGNOFF) run $$config -j 8 $(SIGNOFF_FLAGS) 2>&1 | tee $$log; \
+	    tail -n 1 $$log | grep -q '^SIGNOFF PASS' || status=1; \
+	done; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks-eco || status=1; \
 	exit $$status
 
 # Murphi models, outside CI

@@ -8,8 +8,9 @@ file mkdir $results/reports
 # Liberty by corner
 # SS is the sign-off corner for setup, FF for hold. The SRAM has a typical view only,
 # so the same file serves both corners and the constraints derate it.
+# KIT_LIBERTY_DIR takes the files of the same names from the kit update instead.
 define_corners SS FF
-set lib_dir $platform_dir/lib/NLDM
+set lib_dir [expr {[info exists ::env(KIT_LIBERTY_DIR)] ? $::env(KIT_LIBERTY_DIR) : "$platform_dir/lib/NLDM"}]
 foreach corner {SS FF} {
     foreach flavor $vt_flavors {
         foreach group {SEQ INVBUF SIMPLE AO OA} {
@@ -44,10 +45,13 @@ if {[regexp {not found} $sdc_messages]} {
 
 # wire models
 # The platform gives M8 and M9 no resistance, which the grid's drop analysis needs.
-source $platform_dir/setRC.tcl
+# KIT_RC_DIR takes setRC.tcl and the extraction rules from the kit update instead.
+set rc_dir [expr {[info exists ::env(KIT_RC_DIR)] ? $::env(KIT_RC_DIR) : $platform_dir}]
+source $rc_dir/setRC.tcl
 set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
+set rcx_rules $rc_dir/rcx_patterns.rules
+set_extraction_rules_file $rcx_rules
 
 # cells that the kit update bans, and cells that repair must not add
 # Repair keeps to the cells that synthesis may use: no fractional drives, no plain flops

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Make the kit update from the installed ASAP7 platform: wire capacitance 10% higher on M1 to M5,
-and the banned cells with their dont_use list."""
+and Liberty at SS, TT and FF in which the banned cells are marked dont_use."""
 
 import argparse
 import gzip
@@ -13,6 +13,10 @@ CAP_SCALE = 1.10
 SCALED_LAYERS = {1, 2, 3, 4, 5}
 MIN_AOI_INPUTS = 5
 SEQUENTIAL = re.compile(r"^\s*(ff|latch|ff_bank|latch_bank|statetable)\s*\(|clock_gating_integrated_cell", re.M)
+CORNERS = ("SS", "TT", "FF")
+GROUPS = ("SEQ", "INVBUF", "SIMPLE", "AO", "OA")
+CELL_START = re.compile(r'^(\s*)cell\s*\(\s*"?(\w+)"?\s*\)\s*\{')
+DONT_USE = re.compile(r"^\s*dont_use\s*:")
 
 
 def scale_layer_rc(source, target):
@@ -106,6 +110,53 @@ def banned_cells(lib_dir):
     return banned
 
 
+def flow_settings(path):
+    """The Vt flavors and the SRAM cell that the layout flow reads, from its settings."""
+    text = Path(path).read_text()
+    flavors = re.search(r"^set vt_flavors \{([^}]*)\}", text, re.M)
+    sram = re.search(r"^set sram_cell (\S+)", text, re.M)
+    if not flavors or not sram:
+        sys.exit(f"{path}: vt_flavors or sram_cell not found")
+    return flavors.group(1).split(), sram.group(1)
+
+
+def flow_liberty(lib_dir, flavors, sram):
+    """Every Liberty file that the flow reads, chosen as flow/setup.tcl chooses them."""
+    files = []
+    for corner in CORNERS:
+        for flavor in flavors:
+            for group in GROUPS:
+                found = sorted(Path(lib_dir).glob(f"asap7sc7p5t_{group}_{flavor}VT_{corner}_nldm_2*"))
+                if not found:
+                    sys.exit(f"no {group} Liberty of {flavor}VT at {corner} in {lib_dir}")
+                files.append(found[0])
+    return files + [Path(lib_dir) / f"{sram}.lib"]
+
+
+def write_liberty(source, target, banned):
+    """A plain copy of one Liberty file, with dont_use : true in each banned cell.
+
+    A banned cell keeps its timing, so that the instances still in a layout can be timed
+    while they are replaced. Returns the names of the cells marked.
+    """
+    marked = []
+    inside = None
+    with open(target, "w") as out:
+        for line in read_liberty(source).splitlines(keepends=True):
+            start = CELL_START.match(line)
+            if start:
+                inside = start.group(2) if start.group(2) in banned else None
+                out.write(line)
+                if inside:
+                    out.write(f"{start.group(1)}  dont_use : true ;\n")
+                    marked.append(inside)
+                continue
+            if inside and DONT_USE.match(line):
+                continue
+            out.write(line)
+    return marked
+
+
 def netlist_masters(path):
     counts = {}
     for match in re.finditer(r"^\s*(\w+_ASAP7_75t_\w+)\s+\S+\s*\(", Path(path).read_text(), re.M):
@@ -113,45 +164,78 @@ def netlist_masters(path):
     return counts
 
 
+def count_netlist(path, banned, max_slvt):
+    """Report lines on the banned cells and the SLVT share of a netlist, and whether it passes."""
+    masters = netlist_masters(path)
+    found = {name: count for name, count in masters.items() if name in banned}
+    total = sum(masters.values())
+    if not total:
+        return [f"{path}: no ASAP7 cell found"], False
+    slvt = sum(count for name, count in masters.items() if name.endswith("_SL"))
+    share = 100.0 * slvt / total
+    report = [f"{path}: {total} cells, {slvt} SLVT ({share:.1f}%), {sum(found.values())} banned"]
+    report += [f"  {name:36s} {count:6d}" for name, count in sorted(found.items())]
+    if share > max_slvt:
+        report.append(f"SLVT share {share:.1f}% is over {max_slvt:g}%")
+    return report, not found and share <= max_slvt
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--platform", default=os.path.expandvars("$FLOW_HOME/platforms/asap7"))
-    parser.add_argument("--out", required=True)
+    parser.add_argument("--settings", default="flow/settings.tcl", help="the layout flow's settings")
+    parser.add_argument("--out", help="folder of the kit update; without it only the netlist is counted")
     parser.add_argument("--netlist", help="count the banned cells in this netlist, and fail on any")
+    parser.add_argument("--max-slvt", type=float, default=32.0, help="largest SLVT share of the netlist's cells, in percent")
     args = parser.parse_args()
+    if not args.out and not args.netlist:
+        parser.error("give --out, --netlist or both")
 
     platform = Path(args.platform)
-    out = Path(args.out)
-    out.mkdir(parents=True, exist_ok=True)
-
-    layers = scale_layer_rc(platform / "setRC.tcl", out / "setRC.tcl")
-    rows = scale_extraction_rules(platform / "rcx_patterns.rules", out / "rcx_patterns.rules")
-    print(f"setRC.tcl: {layers} layers scaled; rcx_patterns.rules: {rows} rows scaled")
-
     banned = banned_cells(platform / "lib" / "NLDM")
-    with open(out / "banned_cells.txt", "w") as listing:
-        listing.write("# cells banned by the kit update, from the installed Liberty, written by kit/update.py\n")
-        for name in sorted(banned):
-            reason, source = banned[name]
-            listing.write(f"{name:36s} {reason:22s} {source}\n")
-    (out / "dont_use.txt").write_text("\n".join(sorted(banned)) + "\n")
     kinds = {}
     for reason, _ in banned.values():
         key = "SLVT sequential" if reason.startswith("SLVT") else f"{reason[:3]} of 5 or more inputs"
         kinds[key] = kinds.get(key, 0) + 1
     print(f"banned cells: {len(banned)} ({', '.join(f'{n} {k}' for k, n in sorted(kinds.items()))})")
 
+    if args.out:
+        out = Path(args.out)
+        out.mkdir(parents=True, exist_ok=True)
+        layers = scale_layer_rc(platform / "setRC.tcl", out / "setRC.tcl")
+        rows = scale_extraction_rules(platform / "rcx_patterns.rules", out / "rcx_patterns.rules")
+        print(f"setRC.tcl: {layers} layers scaled; rcx_patterns.rules: {rows} rows scaled")
+
+        with open(out / "banned_cells.txt", "w") as listing:
+            listing.write("# cells banned by the kit update, from the installed Liberty, written by kit/update.py\n")
+            for name in sorted(banned):
+                reason, source = banned[name]
+                listing.write(f"{name:36s} {reason:22s} {source}\n")
+        (out / "dont_use.txt").write_text("\n".join(sorted(banned)) + "\n")
+
+        # Liberty under the same names, uncompressed
+        flavors, sram = flow_settings(args.settings)
+        lib_out = out / "lib"
+        lib_out.mkdir(exist_ok=True)
+        marks = {corner: 0 for corner in CORNERS}
+        for source in flow_liberty(platform / "lib" / "NLDM", flavors, sram):
+            name = source.name[:-3] if source.name.endswith(".gz") else source.name
+            marked = write_liberty(source, lib_out / name, banned)
+            for corner in CORNERS:
+                if f"_{corner}_" in name:
+                    marks[corner] += len(marked)
+        files = len(list(lib_out.glob("*.lib")))
+        print(f"Liberty: {files} files in {lib_out}, dont_use on "
+              + ", ".join(f"{count} cells at {corner}" for corner, count in marks.items()))
+        if len(set(marks.values())) != 1 or not marks["SS"]:
+            sys.exit("the corners' Liberty do not mark the same number of banned cells")
+
     if args.netlist:
-        masters = netlist_masters(args.netlist)
-        found = {name: count for name, count in masters.items() if name in banned}
-        total = sum(masters.values())
-        slvt = sum(count for name, count in masters.items() if name.endswith("_SL"))
-        report = [f"{args.netlist}: {total} cells, {slvt} SLVT ({100.0 * slvt / total:.1f}%), "
-                  f"{sum(found.values())} banned"]
-        report += [f"  {name:36s} {count:6d}" for name, count in sorted(found.items())]
-        (out / "banned_in_netlist.rpt").write_text("\n".join(report) + "\n")
+        report, passed = count_netlist(args.netlist, banned, args.max_slvt)
+        if args.out:
+            (Path(args.out) / "banned_in_netlist.rpt").write_text("\n".join(report) + "\n")
         print("\n".join(report))
-        if found:
+        if not passed:
             sys.exit(1)
 
 
