@@ -1,8 +1,7 @@
-# Clock tree, routing and hand-off views, run by laypnr; the GDS merge and the
-# picture by KLayout and openroad.
+# Clock tree and routing, run by laypnr; the GDS merge and the picture by KLayout
+# and openroad.
 
 KLAYOUT ?= klayout
-VIEWS ?= $(BUILD)/views
 CORNERS := SS FF
 
 PNR_CTS_INPUTS := $(PNR)/place.sum $(FUNC_SDC) flow/settings.tcl flow/setup.tcl \
@@ -10,7 +9,7 @@ PNR_CTS_INPUTS := $(PNR)/place.sum $(FUNC_SDC) flow/settings.tcl flow/setup.tcl 
 PNR_ROUTE_INPUTS := $(PNR)/cts.sum $(FUNC_SDC) flow/settings.tcl flow/setup.tcl \
 	flow/reports.tcl flow/route.tcl tools/route.mk
 
-.PHONY: cts route gds clock-report views
+.PHONY: cts route gds clock-report
 
 cts: $(PNR)/cts.odb $(PNR)/reports/clock_SS.rpt $(PNR)/reports/clock_FF.rpt
 
@@ -50,37 +49,3 @@ $(PNR)/final.gds: $(PNR)/final.def flow/gds.py
 
 $(PNR)/final.png: $(PNR)/final.def flow/picture.tcl
 	DEF=$(PNR)/final.def PICTURE=$@ WIDTH=400 QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl
-
-# hand-off views
-# Each corner's Liberty and the LEF are written in a session of their own, from an SDC
-# without the driving cells, so that no corner's figures leak into another's.
-VIEW_FILES := $(VIEWS)/dsmc.gds $(VIEWS)/dsmc.lef $(VIEWS)/dsmc.v \
-	$(foreach corner,$(CORNERS),$(VIEWS)/dsmc_$(corner).lib $(VIEWS)/dsmc_$(corner).spef) \
-	$(VIEWS)/dsmc_func.sdc $(VIEWS)/dsmc_shift.sdc
-
-views: $(VIEW_FILES)
-
-$(VIEWS)/dsmc.gds: $(PNR)/final.gds
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(VIEWS)/dsmc.v: $(PNR)/final.v
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(VIEWS)/dsmc_%.spef: $(PNR)/final_%.spef
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(VIEWS)/dsmc_%.sdc: constraints/dsmc_%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(VIEWS)/dsmc.lef: $(PNR)/final.odb flow/views.tcl
-	@mkdir -p $(@D)
-	$(call pnr_run,view_lef,RESULTS=$(PNR) STAGE_DB=$(PNR)/final.odb SDC=$(FUNC_SDC) VIEW=lef OUT=$@,flow/views.tcl)
-
-$(VIEWS)/dsmc_%.lib: $(PNR)/final.odb $(PNR)/final_%.spef flow/views.tcl
-	@mkdir -p $(@D)
-	$(call pnr_run,view_lib_$*,RESULTS=$(PNR) STAGE_DB=$(PNR)/final.odb SDC=$(FUNC_SDC) VIEW=lib CORNER=$* \
-	    SPEF=$(PNR)/final_$*.spef OUT=$@,flow/views.tcl)
