@@ -44,7 +44,10 @@ module dsmc_crossbar (
     assign out_vc[o] = vc_q;
     assign out_flit[64*o +: 64] = selected;
 
-    select_one_hot: assert property (@(posedge clk) disable iff (!rst_n) (select_q & (select_q - 8'd1)) == 8'd0);
+    // The reset register itself can start high in a simulation from random values, so a
+    // select is judged at the edge after the one that loaded it out of reset.
+    select_one_hot: assert property (@(posedge clk) disable iff (!rst_n)
+      rst_n |=> (select_q & (select_q - 8'd1)) == 8'd0);
   end
 
 endmodule

@@ -541,6 +541,102 @@
     axi_write(REQ_CREDIT_NORMAL, 8);
   endtask
 
+  // DR-20. SM 0's normal atomic to SM 5 waits for the rule of 2 while ordinary responses from
+  // SM 2 take SM 0's normal count back down whenever the hold lets go, and SM 1 keeps a normal
+  // request for SM 5 at its head. SM 5 frees one normal request entry every period cycles at a
+  // chosen phase, SM 0 frees each response entry delay cycles after it arrives, and the initial
+  // credits are 1 request and 2 response credits. Without a claim SM 1 takes every request
+  // credit as it comes, since SM 0's count is at 2 only in the cycles between.
+  task automatic atomic_against_requests(int delay, int phase);
+    int k = ci(0, 5, 0);
+    int period = 6 + delay;
+    int q = si(0, 0, 5, 0);
+    int limit = 200;
+    int start;
+    int accepted = -1;
+    int grant;
+    int waited = 0;
+    int bound;
+    int freed_at = -1;
+    int due;
+    int taken;
+
+    // Bound on the wait from the head (edge a + 3, with a the edge of the west input register)
+    // to the grant. The atomic can first go at a + 4, and losing at a + 4 to a + 7 takes its wait
+    // count to 4, so it takes the claim at a + 8 and SM 1 is masked from a + 9 on. A credit
+    // released at edge r can be used at r + 2, so the first release r at or after a + 7 stays
+    // for the atomic from max(r + 2, a + 9). From then the hold keeps every ordinary response to
+    // SM 0 back while the count is below 2, and the last response granted up to that edge has
+    // its credit back in the count 2 + delay + 2 edges later. The grant comes at the first edge
+    // with both, by max(r + 2, a + 9) + delay + 4. With a release every period cycles, r is at
+    // most a + 6 + period, which gives period + 9 + delay cycles after the head.
+    bound = period + 9 + delay;
+
+    axi_write(REQ_CREDIT_NORMAL, 1);
+    axi_write(RSP_CREDIT_NORMAL, 2);
+    core_reset(2);
+    set_sinks(delay, delay);
+    sink_hold[k] = 1'b1;
+    gen_dest_mode = 1;
+    gen_dest[2] = 0;
+    gen_sources[1] = 8'h04;
+    gen_policy[1] = 1;
+    gen_vc[1] = 0;
+    traffic(1'b0, 1'b1, 1000);
+    watch_flit[0] = '0;
+    watch_edge[0] = -1;
+
+    start = edge_now;
+    taken = port_delivered[0][5][0];
+    while (watch_edge[0] < 0 && waited < limit) begin
+      if (edge_now == start + 40) begin
+        if (port_delivered[0][5][0] - taken < 3)
+          fail($sformatf("DR-20 atomic: SM 1 took only %0d request credits of SM 5 in 40 cycles, the case was not made",
+                         port_delivered[0][5][0] - taken));
+        push_direct(0, 0, 5, 1, 0, 1'b1);
+        watch_flit[0] = direct_queue[0][$].flit;
+      end
+      if (scoreboard[si(0, 1, 5, 0)].size() + direct_queue[1].size() < 6)
+        push_direct(0, 1, 5, 1, 0);
+      if (accepted < 0 && scoreboard[q].size() > 0)
+        accepted = int'(scoreboard[q][0].accepted);
+      if (accepted >= 0)
+        waited = edge_now - accepted - 3;
+
+      // Set here, the pulse reaches the block at edge_now + 2
+      sink_release[k] = ((edge_now + 2 - start) % period == phase) ? 1 : 0;
+      cycles(1);
+      if (accepted >= 0 && freed_at < 0 && last_credit_edge[k] >= accepted + 7)
+        freed_at = last_credit_edge[k];
+    end
+
+    due = bound;
+    if (freed_at >= 0)
+      due = ((freed_at + 2 > accepted + 9) ? freed_at + 2 : accepted + 9) + delay + 4 - (accepted + 3);
+    if (watch_edge[0] < 0) begin
+      fail($sformatf("DR-20 atomic (sink delay %0d, release phase %0d of %0d) not granted %0d cycles after reaching the head (limit %0d)",
+                     delay, phase, period, waited, due));
+    end else begin
+      grant = watch_edge[0] - 2;
+      if (grant - (accepted + 3) > due)
+        fail($sformatf("DR-20 atomic (sink delay %0d, release phase %0d of %0d) granted %0d cycles after reaching the head (limit %0d)",
+                       delay, phase, period, grant - accepted - 3, due));
+      else
+        $display("DR-20 atomic, sink delay %0d, release phase %0d of %0d: granted %0d cycles after reaching the head (limit %0d)",
+                 delay, phase, period, grant - accepted - 3, due);
+    end
+
+    traffic(1'b0, 1'b0, 1000);
+    direct_queue[1].delete();
+    sink_release[k] = 0;
+    sink_hold[k] = 1'b0;
+    drain(1000);
+    gen_dest_mode = 0;
+    gen_sources[1] = 8'hFF;
+    gen_policy[1] = 0;
+    gen_vc[1] = 0;
+  endtask
+
   // Rule of 2 under a saturated response class, and results on either VC
   task automatic run_atomic();
     int requester = 2;
@@ -673,6 +769,14 @@
         for (int phase = 0; phase < 8; phase++)
           atomic_behind_responses(credits, delay, phase);
     end
+
+    // An atomic against another input's requests for the same target
+    for (int delay = 1; delay < 3; delay++)
+      for (int phase = 0; phase < 6 + delay; phase++)
+        atomic_against_requests(delay, phase);
+    axi_write(REQ_CREDIT_NORMAL, 8);
+    axi_write(RSP_CREDIT_NORMAL, 8);
+    core_reset(2);
   endtask
 
   // A write performed at the clk_cfg edge before the core reset ends (offset 0) is in force
@@ -1007,6 +1111,27 @@
     gen_on[0] = 1'b0;
     gen_on[1] = 1'b0;
     drain(500);
+    read_counters();
+
+    // Without byte 0 the address alone gives the response, and nothing changes. The counters
+    // are quiet and not zero here, so a write that reached one would show.
+    axi_write(INFO, 32'h0000_0021, SLVERR, 4'b1110);
+    axi_write(ACCEPTED + 12'h08, 32'h0000_0001, SLVERR, 4'b1110);
+    axi_write(DELIVERED + 12'h14, 32'h0000_0001, SLVERR, 4'b0000);
+    axi_write(CREDIT_WAIT, 32'h0000_0001, SLVERR, 4'b0010);
+    axi_write(PROTOCOL_ERRORS, 32'h0000_0001, SLVERR, 4'b1110);
+    foreach (unmapped[i])
+      axi_write(unmapped[i], 32'h0000_0021, DECERR, (i % 2) ? 4'b1110 : 4'b0000);
+    expect_register(INFO, {16'h0, 8'd8, 8'(rsp_depth)});
+    for (int p = 0; p < 8; p++)
+      expect_register(ESC_SIZE + 12'(4 * p), 32'(reg_esc[p]));
+    for (int k = 0; k < 4; k++)
+      expect_register(REQ_CREDIT_NORMAL + 12'(4 * k), 32'(reg_credit[k]));
+    foreach (unmapped[i]) begin
+      axi_read(unmapped[i], data, DECERR);
+      if (data != 0)
+        fail($sformatf("read of unmapped %h returned %h after a write without byte 0", unmapped[i], data));
+    end
     read_counters();
 
     // Clear while quiet, then count exactly
