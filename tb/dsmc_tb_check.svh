@@ -168,6 +168,12 @@
       owed_queue[ci(c, p, w)].push_back(t + $urandom_range(sink_delay_max[c], sink_delay_min[c]));
     end
 
+    // SM escape_frees gives back one held normal request entry once an escape request reaches it
+    if (c == 0 && w == 1 && p == escape_frees) begin
+      sink_release[ci(0, p, 0)]++;
+      escape_frees = -1;
+    end
+
     // Answers in the order of the requests, on their VCs
     if (c == 0 && answer_ports[p]) begin
       result.flit = make_flit(p, source, f[57], 1'b0);

@@ -637,6 +637,128 @@
     gen_vc[1] = 0;
   endtask
 
+  // DR-28. SM 1's normal atomics to SM 4 are each granted at the edge at which output 4 picks
+  // them, so they never hold a claim. SMs 3 and 5 take turns holding the escape claim on SM 2,
+  // and the one edge between two of their claims falls on those picks, at which only SM 1's
+  // normal VC may ask. SM 1's escape atomic to SM 2 must still get its turn to ask, take the claim
+  // and go. SM 4 and SM 2 each free one request entry every 5 cycles, in that phase, and start
+  // with none.
+  task automatic escape_after_picks();
+    int period = 5;
+    int normal = ci(0, 4, 0);
+    int escape = ci(0, 2, 1);
+    int normal_queue = si(0, 1, 4, 0);
+    int escape_queue = si(0, 1, 2, 1);
+    int sources [3] = '{1, 3, 5};
+    int first = -1;
+    int entered = -1;
+    int waited = 0;
+    int run = 0;
+    int bound = -1;
+    int grant;
+    int slot;
+    int seen [2];
+    int normal_grants [$];
+    int escape_grants [$];
+
+    axi_write(REQ_CREDIT_NORMAL, 0);
+    axi_write(REQ_CREDIT_ESCAPE, 0);
+    axi_write(RSP_CREDIT_NORMAL, 8);
+    axi_write(RSP_CREDIT_ESCAPE, 8);
+    core_reset(2);
+    set_sinks(1, 1);
+    sink_hold[normal] = 1'b1;
+    sink_hold[escape] = 1'b1;
+    watch_flit[0] = '0;
+    watch_edge[0] = -1;
+
+    // SMs 3 and 5 wait at SM 2 first, so one of them holds its claim before SM 1 starts
+    for (int i = 1; i < 3; i++)
+      repeat (4)
+        push_direct(0, sources[i], 2, 1, 1, 1'b1);
+    cycles(12);
+
+    while (watch_edge[0] < 0 && waited < 1000 && run < 1200) begin
+      if (scoreboard[normal_queue].size() + direct_queue[1].size() < 6)
+        push_direct(0, 1, 4, 1, 0, 1'b1);
+      for (int i = 1; i < 3; i++)
+        if (scoreboard[si(0, sources[i], 2, 1)].size() + direct_queue[sources[i]].size() < 6)
+          push_direct(0, sources[i], 2, 1, 1, 1'b1);
+      if (first < 0 && scoreboard[normal_queue].size() > 0)
+        first = int'(scoreboard[normal_queue][0].accepted);
+
+      // SM 1's first normal atomic can go at first + 4, and each later one loses 4 edges at its
+      // head and is picked at the fifth, when SM 4's credit of 2 edges before can first be used.
+      // SM 2's credit comes one edge earlier, so output 2 is free of claims at those picks.
+      if (first >= 0) begin
+        slot = (edge_now + 2 - first) % period;
+        if (slot == 2)
+          sink_seed[normal]++;
+        if (slot == 1)
+          sink_seed[escape]++;
+        if (edge_now == first + 20) begin
+          push_direct(0, 1, 2, 1, 1, 1'b1);
+          watch_flit[0] = direct_queue[1][$].flit;
+        end
+      end
+
+      seen[0] = port_delivered[0][4][0];
+      seen[1] = port_delivered[0][2][1];
+      cycles(1);
+      run++;
+      if (port_delivered[0][4][0] != seen[0])
+        normal_grants.push_back(edge_now - 2);
+      if (port_delivered[0][2][1] != seen[1])
+        escape_grants.push_back(edge_now - 2);
+      if (entered < 0 && scoreboard[escape_queue].size() > 0) begin
+        entered = int'(scoreboard[escape_queue][0].accepted);
+
+        // Read out of the SRAM by entered + 4 (one normal read may come first), the atomic asks
+        // from entered + 9. Output 2 is free once in every period, at most one claim of SM 3 or
+        // SM 5 comes first, and the claim is granted at SM 2's next credit, 4 edges after it
+        // was taken.
+        bound = entered + 9 + (period - 1) + period + 4;
+      end
+      if (entered >= 0)
+        waited = edge_now - entered;
+    end
+
+    // The case holds only while every normal atomic of SM 1 goes at its pick and output 2 is
+    // granted once in each period, one edge before
+    for (int i = 0; i < normal_grants.size(); i++)
+      if (normal_grants[i] != first + 4 + period * i) begin
+        fail($sformatf("DR-28: SM 1's normal atomic %0d to SM 4 granted at edge %0d, expected %0d, the case was not made",
+                       i, normal_grants[i], first + 4 + period * i));
+        break;
+      end
+    for (int i = 0; i < escape_grants.size(); i++)
+      if (escape_grants[i] != first + 8 + period * i) begin
+        fail($sformatf("DR-28: escape atomic %0d to SM 2 granted at edge %0d, expected %0d, the case was not made",
+                       i, escape_grants[i], first + 8 + period * i));
+        break;
+      end
+
+    if (watch_edge[0] < 0) begin
+      fail($sformatf("DR-28: SM 1's escape atomic to SM 2 not granted %0d cycles after it entered (limit %0d)",
+                     waited, bound - entered));
+    end else begin
+      grant = watch_edge[0] - 2;
+      if (grant > bound)
+        fail($sformatf("DR-28: SM 1's escape atomic to SM 2 granted %0d cycles after it entered (limit %0d)",
+                       grant - entered, bound - entered));
+      else
+        $display("DR-28: SM 1's escape atomic to SM 2 granted %0d cycles after it entered (limit %0d), %0d normal atomics to SM 4 granted at their picks",
+                 grant - entered, bound - entered, normal_grants.size());
+    end
+
+    for (int i = 0; i < 3; i++)
+      direct_queue[sources[i]].delete();
+    sink_hold[normal] = 1'b0;
+    sink_hold[escape] = 1'b0;
+    drain(1000);
+    axi_write(REQ_CREDIT_ESCAPE, 8);
+  endtask
+
   // Rule of 2 under a saturated response class, and results on either VC
   task automatic run_atomic();
     int requester = 2;
@@ -774,6 +896,8 @@
     for (int delay = 1; delay < 3; delay++)
       for (int phase = 0; phase < 6 + delay; phase++)
         atomic_against_requests(delay, phase);
+
+    escape_after_picks();
     axi_write(REQ_CREDIT_NORMAL, 8);
     axi_write(RSP_CREDIT_NORMAL, 8);
     core_reset(2);
@@ -1450,6 +1574,118 @@
     end
   endtask
 
+  // DR-26. SM 2's normal request entries are all in use, and SM 2 frees one only once an escape
+  // request reaches it, the kind of wait that escape is there to drain. SM 0's normal atomic to
+  // SM 2 claims SM 2, and then SM 3 streams escape requests to SM 2. The claim must not hold them
+  // back, and once SM 2's credit is back the atomic must beat SM 3's escape offer.
+  task automatic escape_under_claim();
+    int normal = ci(0, 2, 0);
+    int atomic_queue = si(0, 0, 2, 0);
+    int escape_queue = si(0, 3, 2, 1);
+    int stream = 16;
+    int waited = 0;
+    int accepted;
+    int head;
+    int grant;
+    int bound;
+    int oldest;
+    int seen;
+    int gaps = 0;
+    int escape_grant [$];
+    int escape_accepted [$];
+
+    axi_write(ESC_SIZE, 16);
+    axi_write(REQ_CREDIT_NORMAL, 2);
+    core_reset(2);
+    set_sinks(1, 1);
+
+    // SM 1 takes every normal entry of SM 2, and SM 2 keeps them
+    sink_hold[normal] = 1'b1;
+    repeat (force_credit[0])
+      push_direct(0, 1, 2, 1, 0);
+    wait_delivered(50, "normal entries of SM 2");
+    if (owed_queue[normal].size() != force_credit[0])
+      fail($sformatf("DR-26: SM 2 keeps %0d of %0d normal entries, the case was not made", owed_queue[normal].size(),
+                     force_credit[0]));
+
+    push_direct(0, 0, 2, 1, 0, 1'b1);
+    watch_flit[0] = direct_queue[0][$].flit;
+    watch_edge[0] = -1;
+    while (scoreboard[atomic_queue].size() == 0 && waited < 20) begin
+      cycles(1);
+      waited++;
+    end
+    accepted = edge_now;
+    if (scoreboard[atomic_queue].size() > 0)
+      accepted = int'(scoreboard[atomic_queue][0].accepted);
+    else
+      fail("DR-26: SM 0's atomic to SM 2 did not enter, the case was not made");
+
+    // The atomic reaches its head at accepted + 3 and claims SM 2 at accepted + 8. The escape
+    // requests enter from accepted + 7, so their heads come after the claim.
+    while (edge_now < accepted + 5)
+      cycles(1);
+    escape_frees = 2;
+    repeat (stream)
+      push_direct(0, 3, 2, 1, 1);
+
+    waited = 0;
+    while ((watch_edge[0] < 0 || escape_grant.size() < stream) && waited < 100) begin
+      seen = port_delivered[0][2][1];
+      oldest = (scoreboard[escape_queue].size() > 0) ? int'(scoreboard[escape_queue][0].accepted) : -1;
+      cycles(1);
+      waited++;
+      if (port_delivered[0][2][1] != seen) begin
+        escape_grant.push_back(edge_now - 2);
+        escape_accepted.push_back(oldest);
+      end
+    end
+
+    // SM 3's first escape request reaches its head at edge h and is alone at output 2, so it goes
+    // at h + 1 and reaches SM 2 at h + 3. SM 2's credit is loaded at h + 4, and the atomic, which
+    // holds the claim and has its response credits, is granted when that credit can first be
+    // used, at h + 6.
+    if (escape_grant.size() == 0) begin
+      fail($sformatf("DR-26: no escape request from SM 3 to SM 2 granted in %0d cycles while SM 0's normal atomic claimed SM 2",
+                     waited));
+    end else begin
+      head = escape_accepted[0] + 3;
+      bound = head + 6;
+      if (escape_grant[0] != head + 1)
+        fail($sformatf("DR-26: SM 3's first escape head under the claim granted at edge %0d, expected %0d",
+                       escape_grant[0], head + 1));
+      if (watch_edge[0] < 0) begin
+        fail($sformatf("DR-26: SM 0's claimed atomic to SM 2 not granted by edge %0d (limit %0d)", edge_now - 2,
+                       bound));
+      end else begin
+        grant = watch_edge[0] - 2;
+        if (grant > bound || grant != last_credit_edge[normal] + 2)
+          fail($sformatf("DR-26: SM 0's claimed atomic granted at edge %0d, SM 2's credit loaded at %0d (limit %0d)",
+                         grant, last_credit_edge[normal], bound));
+
+        // Output 2 takes SM 3's escape head at every edge of the stream but the atomic's, and at
+        // that edge the escape head that lost had been waiting
+        for (int i = 1; i < escape_grant.size(); i++)
+          if (escape_grant[i] != escape_grant[i - 1] + 1) begin
+            gaps++;
+            if (escape_grant[i] != grant + 1 || escape_grant[i - 1] != grant - 1 || escape_accepted[i] + 4 > grant)
+              fail($sformatf("DR-26: SM 3's escape heads to SM 2 granted at edges %0d and %0d, atomic at %0d",
+                             escape_grant[i - 1], escape_grant[i], grant));
+          end
+        if (gaps != 1)
+          fail($sformatf("DR-26: the atomic at edge %0d did not take its place in SM 3's escape stream (%0d gaps)",
+                         grant, gaps));
+        else
+          $display("DR-26: escape under a normal claim granted at edges %0d to %0d, atomic at %0d (limit %0d)",
+                   escape_grant[0], escape_grant[$], grant, bound);
+      end
+    end
+
+    escape_frees = -1;
+    sink_hold[normal] = 1'b0;
+    wait_idle(400, "escape under a claim");
+  endtask
+
   // Normal VCs waiting on each other in a ring, drained by the escape VC
   task automatic run_cyclic();
     axi_write(REQ_CREDIT_NORMAL, 1);
@@ -1467,6 +1703,7 @@
     if (delivered[0][1] == 0)
       fail("the ring drained without the escape VC");
     vc_order();
+    escape_under_claim();
   endtask
 
   // Random settings and traffic with atomics

@@ -79,6 +79,7 @@
   bit forward_on = 1'b0;
   logic [7:0] answer_ports = '0;
   bit answer_frees = 1'b0;
+  int escape_frees = -1;
 
   // Flits driven for the next edge
   bit drive_valid [16];
@@ -241,5 +242,6 @@
       for (int r = 0; r < 8; r++)
         counter_ring[r][i] = 0;
     end
+    escape_frees = -1;
     clear_axi();
   endfunction
