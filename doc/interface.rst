@@ -311,11 +311,17 @@ it holds a credit for it, and each flit presented at an edge at which
      - RSP_CREDIT_NORMAL and RSP_CREDIT_ESCAPE
      - The SM pulses ``east_rsp_credit[2n+v]`` when it frees an entry
 
-A credit pulse loaded at edge t may be used by a flit that reaches the west
-input register at edge t + 2 or later, which is what an SM does that registers
-the credit and sends from a register. A flit at edge t + 1 may find its entry
-still taken and is then dropped. With that, one response stream on one VC
-carries RSP_DEPTH/4 flit per cycle, at most one.
+A credit pulse loaded at edge t can be used by a flit that reaches the west
+input register at edge t+2 or later, which is what an SM does that registers
+the credit and sends from a register. An SM must not use it earlier. A
+response buffer counts the flit whose grant returned the credit until that
+flit leaves at edge t+2, and the block checks for room before any entry
+leaves at the same edge. A response flit that reaches the west input register
+at edge t+1 is therefore stored only if another entry of its VC is free after
+edge t+1, and is otherwise dropped. The SRAM entry behind a request credit is
+free from edge t-1, so a request flit at t+1 is stored, but the SMs must not
+rely on that. With credits used at t+2, one response stream on one VC carries
+RSP_DEPTH/4 flit per cycle, at most one.
 
 The counts in force are the values that the registers hold just before the
 clk_core edge at which ``rst_core_n`` is first sampled high (section Resets).
@@ -355,8 +361,8 @@ returned) and not yet granted is an atomic, and either of these is true:
 
 * the counter of (i, v) is below 2 and no reservation of (i, v) is
   outstanding,
-* the atomic can be granted, because its destination's request counter on v
-  is at least 1 and the counter of (i, v) is at least 2.
+* the atomic is grantable now (Padstow-DSMC specification, section Switch
+  allocation), a term that takes in the claims described below.
 
 The first case lets the counter climb back to 2. It does not apply while a
 reservation is outstanding, because the result that frees it may be queued
@@ -375,11 +381,66 @@ holds them. At the other end, an atomic that becomes the oldest such request at
 edge k holds responses from edge k+2, so an ordinary response can still be
 granted at k+1, together with the atomic when the counter is at 2 or more.
 
+An atomic can still lose every returning request credit of its destination to
+other SMs, or its output to their escape requests, so the block bounds its wait
+with a claim on the destination. Take an atomic of SM i on VC v to SM d that
+becomes, at edge k, the oldest request of SM i on VC v that the block has read
+out of its SRAM and not granted. If it is not granted at edges k+1 to k+4, it
+asks for a claim on d from then on, unless SM i already holds a claim. An SM
+holds at most one claim. The atomic takes the claim at the first edge at which
+d has no claim and SM i is the first asking SM after d's last owner, counting
+up from it and from 7 round to 0. An SM becomes d's last owner whenever d picks
+it, even if its atomic is granted at that edge and takes no claim. The last
+owner is SM 7 after a core reset. While it keeps asking, at most seven other
+claims on d come before it, and each ends with its own atomic's grant.
+
+When both VCs of SM i are ready to ask, the VC with which an output last
+picked SM i lets the other ask. That VC is loaded at every pick, whether or not
+the atomic is granted at the edge of the pick, and after a core reset the
+normal VC asks first.
+
+While SM i holds the claim, no request of another SM to d on VC v is granted.
+SM i's other VC wins d only at edges at which the atomic cannot be granted.
+The atomic is granted at the first edge g at which, in the state after edge
+g-1, the request counter of (d, v) is at least 1 and the response counter of
+(i, v) is at least 2. Nothing else can take that request credit or win d
+against the atomic in the meantime. The atomic is loaded into the east output
+register at g+2, the claim ends at g, and d can be claimed again at g+1. How
+soon the counters get there rests on SM d, which returns request credits as it
+frees entries, and on SM i, which returns response credits as it takes
+deliveries.
+
+Requests of other SMs to d on the other VC are not held back by the claim.
+Under a normal claim their escape requests go on winning d, so escape still
+drains a cyclic wait among normal VCs. The atomic beats them only at edge g,
+where it wins d even against an escape request. For example, SM 2 frees a
+normal entry only after an escape request from SM 3 arrives, while SM 0's
+normal atomic holds a claim on SM 2. SM 3's request is granted at the edge
+after its west request credit is returned, and the atomic 5 edges after that
+grant, once SM 2's normal credit is back. Under an escape claim the other
+SMs' normal requests to d lose to the atomic at g by the usual escape
+priority.
+
 The target must return an atomic result with bit 57 set, on the request's VC,
 and must never fall back to the other VC for it. The block matches a result to
 a reservation of its destination on the same VC first and otherwise on the
 other VC, and delivers it on the reserved VC without a credit check. The result
-still uses a west response credit of its sender.
+still uses a west response credit of its sender. At the output it competes on
+the VC on which it was sent, and its grant moves that VC's round robin pointer.
+A result sent on normal and delivered on escape therefore loses to escape
+offers like any normal response.
+
+The claim does not bound every wait of an atomic, and three cases remain open
+(the design review's DR-29 to DR-31). An atomic whose response counter is
+below 2 while an earlier atomic's result is outstanding waits for that result,
+and a result on the normal VC can lose its output to escape responses to the
+same SM for as long as they keep coming, while the atomic's claim keeps other
+SMs' requests on its VC away from its target. An SM holds one claim, so its
+normal atomic cannot ask while its escape atomic holds a claim on a target
+that frees no escape entry. While a reservation of (i, v) is outstanding the
+hold's first case does not apply, so ordinary responses take the credits that
+SM i returns and the atomic waits for the earlier result. In these cases the
+wait rests on what other SMs send or free.
 
 Registers
 =========
@@ -461,8 +522,10 @@ byte 0, so a write with ``cfg_wstrb[0]`` at 0 changes nothing.
      - CREDIT_WAIT[c]
      - RO
      - 0
-     - [31:0] cycles in which at least one head of class c waited only for
-       a credit or for the rule of 2, or was held for an atomic
+     - [31:0] cycles in which at least one head of class c was not
+       grantable now: it waited for a credit or for the rule of 2, was held
+       for an atomic, or was kept back by another SM's claim on its
+       destination and VC
      - Write: SLVERR
    * - 0x210
      - PROTOCOL_ERRORS
@@ -630,9 +693,12 @@ When requests meet
        inputs in round robin, starting after that VC's last winner, which is
        input 7 after a core reset. The escape winner is recorded on an escape
        grant, and the normal winner only when normal wins. The loser keeps its
-       head and offers again.
+       head and offers again. While the output is claimed on a VC, only the
+       SM that holds the claim can win it on that VC, and a normal atomic
+       that holds the output's claim beats every escape offer there.
    * - One input with both VCs grantable
-     - The input offers the VC of the allocator's turn, which is bit 0 of a
+     - An input that holds a claim offers the claim's VC. Any other input
+       offers the VC of the allocator's turn, which is bit 0 of a
        16-bit Galois LFSR (x^16 + x^14 + x^13 + x^11 + 1, shifted right with
        0xB400 XORed in when the bit shifted out is 1). The LFSR advances at
        every clk_core edge and is reset to 0xACE1. A 1 is an escape turn. Both
@@ -648,17 +714,40 @@ When requests meet
      - Separate crossbars, so both are delivered in the same cycle
    * - Atomic and ordinary response for one response credit of (i, v)
      - With the counter at 2 or more, both can be granted at one edge if the
-       hold is not yet in force. Once the atomic can be granted, ordinary
+       hold is not yet in force. Once the atomic is grantable now, ordinary
        responses to (i, v) are held from the next edge through the edge after
        its grant. Below 2 the atomic waits. If no reservation of (i, v) is
        outstanding, ordinary responses to (i, v) are then held until the
        counter reaches 2. Otherwise they go on while the counter is at 1 or
        more. At 0 both wait.
+   * - Request of another SM to a claimed target, on the claim's VC
+     - Not granted while the claim lasts, and CREDIT_WAIT counts those
+       cycles. It can be granted from the edge after the claiming atomic's
+       grant.
+   * - Request of another SM to a claimed target, on the other VC
+     - Granted as without the claim, except at the edge of the claiming
+       atomic's grant, when the atomic wins the target. An escape request
+       that loses there keeps its head, and the escape winner is not
+       recorded.
+   * - Two SMs asking for a claim on one target
+     - At an edge at which the target has no claim, the first asking SM after
+       its last owner takes it. The other keeps asking and can take it at the
+       edge after the first atomic's grant.
+   * - Both VCs of one SM asking for a claim
+     - The VC other than the one with which an output last picked the SM
+       asks. The other asks from the edge after that atomic's grant, whether
+       or not it took a claim. After a core reset the normal VC asks first.
+   * - Atomic granted at the edge at which it would take a claim
+     - It takes no claim, but the target's last owner becomes its SM, and
+       the atomic's VC becomes the one with which the SM was last picked.
+       Another SM can claim the target at the next edge.
    * - East credit and a grant on one counter at one edge
      - Both apply
    * - Atomic result on the other VC
      - Matched to the requester's reservation on the same VC first, else on
-       the other VC, and delivered on the reserved VC with no credit check
+       the other VC, and delivered on the reserved VC with no credit check.
+       At the output it offers on the VC on which it was sent and moves that
+       VC's round robin pointer.
    * - Atomic result with no reservation on either VC
      - Treated as an ordinary response on its own VC, needing a credit and
        subject to holds, and PROTOCOL_ERRORS counts it when it is granted

@@ -200,7 +200,9 @@ A request queue has four entries, like the head buffer, and a response queue
 has RSP_DEPTH. The queues have no bypass, so an entry pushed at edge k can
 first be granted at edge k+1. A push and a pop in one cycle both take effect.
 
-A queue head is grantable now when its flit could leave this cycle.
+A queue head is grantable now when its flit could leave this cycle, as the
+table below defines. The input stage offers only such heads, and the atomic
+hold (section Atomics) and CREDIT_WAIT use the same definition.
 
 .. list-table::
    :header-rows: 1
@@ -209,8 +211,9 @@ A queue head is grantable now when its flit could leave this cycle.
    * - Class
      - Head (input i, VC v, destination d) is grantable now when
    * - Request
-     - the request counter of (d, v) is at least 1, and for an atomic the
-       response counter of (i, v) is also at least 2
+     - the request counter of (d, v) is at least 1, no other input holds a
+       claim on d for VC v, and for an atomic the response counter of (i, v)
+       is also at least 2
    * - Response
      - it is an atomic result and its requester d has a reservation on v
        (delivered on v) or else on the other VC (delivered there), with no
@@ -218,10 +221,12 @@ A queue head is grantable now when its flit could leave this cycle.
        and responses to (d, v) are not held.
 
 In the input stage, each input offers one grantable VC. When both are
-grantable it offers the VC of the allocator's turn. In the output stage, each
-output takes escape offers before normal ones, and round robin among inputs
-within each VC. Escape traffic thus always wins where inputs meet, which is
-what lets a cyclic wait among normal VCs drain.
+grantable it offers the VC of the allocator's turn, or the VC of its claim if
+it holds one (section Atomics). In the output stage, each output takes escape
+offers before normal ones, and round robin among inputs within each VC. Escape
+traffic thus wins where inputs meet, which is what lets a cyclic wait among
+normal VCs drain. The one exception is a normal atomic that holds the output's
+claim, whose offer beats escape offers at the edge of its grant.
 
 One turn bit serves all eight inputs of an allocator (DR-12). It is bit 0 of a
 16-bit Galois LFSR with the polynomial x^16 + x^14 + x^13 + x^11 + 1, which
@@ -247,9 +252,11 @@ an escape offer in the same cycle, so a normal VC can wait for as long as some
 input keeps offering escape to its output (DR-17). For example, with
 ESC_SIZE of SM 5 set to 128, all of SM 5's requests travel on escape, and
 while they stream to SM 0 without a break, SM 2's normal requests to SM 0 are
-not granted. An atomic on a normal VC waits the same way, and
-while it waits with the rule of 2 met, the ordinary responses held for it
-wait too (section Atomics).
+not granted. This still holds for ordinary requests, but no longer for
+atomics. An atomic that has lost at four edges asks for a claim on its
+output, and once it holds the claim and is grantable, its offer beats the
+escape offers there (section Atomics). The escape heads stay grantable under
+the claim and lose the output only at that edge.
 
 Each output keeps a last winner for each VC, reset to input 7, so input 0 goes
 first. The escape pointer moves to the winner on an escape grant, and the
@@ -265,8 +272,8 @@ takes one request credit of (d, v). An atomic request grant also takes one
 response credit of (i, v) and adds one to the reservation count of (i, v). An
 ordinary response grant takes one response credit of (d, v), and a response
 delivered on a reservation takes the reservation and no credit. The allocator
-also flags every cycle in which some valid queue head, held heads included, is
-not grantable now, and that flag drives CREDIT_WAIT.
+also flags every cycle in which some valid queue head, held and masked heads
+included, is not grantable now, and that flag drives CREDIT_WAIT.
 
 Atomics
 =======
@@ -281,8 +288,7 @@ Ordinary responses to (i, v) are held while the head of request queue (i, v)
 is an atomic and either of these is true:
 
 * the response counter of (i, v) is below 2 and nothing is reserved on (i, v),
-* the atomic can be granted now, having its request credit toward its
-  destination and meeting the rule of 2.
+* the atomic is grantable now (section Switch allocation).
 
 The first term lets the counter rise as SM i frees entries, since no ordinary
 response can take the credits it returns. While the counter is below 2, no new
@@ -301,10 +307,14 @@ VC has an atomic at its head and escape requests that can always go. The
 counter reached 2 only at edges of the escape turn, input 1 offered escape,
 and the atomic and everything behind it waited for ever. The second term
 applies whether or not a reservation is outstanding. It holds responses only
-while the atomic can go, and a result with a reservation is never held, so
-it does not bring back the deadlock of DR-11. Once the counter stays at 2,
-the atomic waits only for its VC's turn and for its output, like any other
-head.
+while the atomic can go, and a result with a reservation is never held, so it
+does not bring back the deadlock of DR-11. An atomic that another input's
+claim keeps back is not grantable now and holds nothing by this term. Worded
+without the claim, the term let such an atomic hold ordinary responses for
+ever, one of them in front of the result that the claiming atomic waited for
+(DR-27). Once the counter stays at 2, the atomic waits only for its request
+credit, its VC's turn and its output, like any other head, until it claims its
+output.
 
 The hold is a register in ``dsmc_atomic_tracker``, computed from the state
 that a grant at edge k sees and applied to the response grant at edge k+1.
@@ -314,6 +324,122 @@ counter already at 2 or more, an ordinary response can still be granted at
 the first edge at which the atomic can be, which the rule of 2 allows. And the
 hold stays on for the edge after the atomic's grant, although the atomic has
 left the queue by then.
+
+The hold gathers response credits for a waiting atomic, and the claim keeps
+its request credit and its output for it. Each request queue (i, v) counts the
+edges at which its head is an atomic and is not granted. The count stops at 4,
+and a grant or a head that is not an atomic sets it to 0. From a count of 4
+the queue asks for a claim on its head's destination d, as long as input i
+holds none, so an input asks for one output at a time. At an edge at which
+output d has no claim, d picks the first asking input after its last owner, in
+round robin, and gives it the claim for the VC that asks.
+
+While input c holds the claim on d for VC v, the other inputs' heads for d on
+VC v are not grantable now, and they count as waiting for CREDIT_WAIT. This
+keeps every request credit of (d, v) for the atomic. Their heads for d on the
+other VC stay grantable. When both of input c's VCs are grantable, it offers v
+whatever the turn says, and its other VC goes on as before in cycles in which
+the atomic cannot go. A normal atomic that holds the claim beats every escape
+offer at d at the edge at which input c offers it. An escape claim needs no
+such rule, since escape already beats normal and the other escape heads are
+masked. Nothing else can then take a request credit of (d, v) or win output d
+against the atomic, so it is granted at the first edge at which it is
+grantable. Its offer comes only at that edge, so the other inputs' escape
+heads for d lose the output at that one edge and win it at the others as
+usual. The claim is cleared at the atomic's grant and at no other edge, reset
+aside. A claim is taken only while d has none, so there is one edge without a
+claim between two owners, and other inputs can win d at that edge.
+
+Each input also remembers the VC with which an output last picked it, and it
+loads that VC at the pick whether or not the atomic is granted at the same
+edge. When both VCs of an input have counted to 4, the VC of the last pick
+lets the other ask, and after a core reset the normal VC asks first. An input
+with a stream of normal atomics would otherwise keep its escape atomic from
+ever asking.
+
+For example, SM 3 and SM 6 send SM 2 normal atomics while SM 2 has no free
+normal request entry, and SM 4 streams escape requests to SM 2. Both atomics
+reach their heads at edge 10, lose at edges 11 to 14 and ask from then on.
+Output 2's last owner is input 7 after reset, so SM 3 takes the claim at edge
+15, and from then on SM 6's atomic is not grantable. SM 4's escape heads still
+are, and they keep winning output 2 at edges 15 to 21. SM 2 frees an entry,
+the request counter of (2, normal) reaches 1 at edge 21, and at edge 22 SM 3's
+atomic, whose response counter is at 2 or more, beats SM 4's escape offer and
+is granted, which clears the claim. At edge 23 SM 4's escape head wins output
+2 again and SM 6 takes the claim.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 10 56
+
+   * - Register (request allocator)
+     - Bits
+     - Reset
+     - Holds
+   * - Wait count, per input and VC
+     - 3
+     - 0
+     - Edges at which the head was an atomic and was not granted, up to 4
+   * - Claim valid, per output
+     - 1
+     - 0
+     - The output is claimed
+   * - Claim owner, per output
+     - 8
+     - 0x80
+     - The input that holds the claim, one-hot, or the last input picked
+       while there is no claim, which makes it the round robin pointer as
+       well
+   * - Claim VC, per output
+     - 1
+     - 0
+     - The VC of the claiming atomic
+   * - Last claim VC, per input
+     - 1
+     - 1 (escape)
+     - The VC with which an output last picked the input, loaded at every
+       pick, whether or not the atomic is granted at that edge
+
+That is 136 flip-flops. The response allocator has no claims.
+
+The claim fixes DR-20. SM 0's normal atomic waited for the rule of 2 while
+SM 1 sent normal requests to the same target without a break. Each request
+credit came back while SM 0's response counter was below 2, and SM 1 took it.
+The counter reached 2 just after, so the hold's second term was false, the
+hold let go, and ordinary responses took the counter back down. The two
+resources were taken in no fixed order. The claim takes the target first and
+keeps its request credit, and the hold's first term then brings the response
+counter to 2, so neither can be lost again. It also ends the wait of a normal
+atomic behind escape traffic (DR-17), because the claimed atomic beats escape
+offers at its output.
+
+The claim first masked the other inputs' heads for d on both VCs. That broke
+the rule that escape always drains (DR-26). When SM 2 frees a normal entry
+only after an escape request from SM 3 arrives, a normal atomic's claim on SM
+2 kept that escape request out, and neither ever went. With the mask on the
+claim's VC alone, the escape request is granted at the edge after it reaches
+its queue, and the atomic five edges later, as without the claim.
+
+An atomic that is granted at the edge at which it would take the claim takes
+none, because nothing would be left to release it. The owner field still moves
+to its input, and the input's last claim VC is loaded as for any pick. The
+last claim VC was first loaded only while the input held a claim (DR-28). A
+normal atomic granted as it was picked then left it unchanged, and an input
+whose normal atomics all went that way never let its escape atomic ask.
+
+We kept the claim out of the allocation cycle where we could. The masks and
+the per-input turn are a gate or two from the claim registers, which is why
+the owner is kept one-hot, and each mask bit meets the request counter's flag
+before the destination decode selects it. The claimed atomic's priority over
+escape is one term per output, the owner's normal offer, which comes from the
+input stage in parallel with the round robin. It joins after the round robin,
+where it stops the escape winner and selects the normal one, so it adds a gate
+to the select and the pops but nothing to the round robin. Only the wait
+count's clear and the claim's take and release depend on the grant. The
+release is taken from the output's grant on the claimed VC before the round
+robin, since only the owner can win a claimed output on that VC. The take
+needs the round robin's winner, so it ends a few gates later than the queue
+update.
 
 The target SM returns the result on the request's VC. The response allocator
 matches a result to a reservation of its requester, on the same VC first and

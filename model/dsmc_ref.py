@@ -9,6 +9,7 @@ from dataclasses import dataclass
 PORTS = 8
 ENTRIES = 128
 HEAD_DEPTH = 4
+CLAIM_AFTER = 4
 REQ, RSP = 0, 1
 NORMAL, ESCAPE = 0, 1
 
@@ -19,6 +20,7 @@ class Config:
     esc_size: int = 16
     req_credit: tuple = (8, 8)      # initial east request credits, normal and escape
     rsp_credit: tuple = (8, 8)      # initial east response credits, 2 or more
+    claim: bool = True              # the atomic claim, off only to show the wait it bounds
 
 
 @dataclass
@@ -51,6 +53,7 @@ class Block:
         # response slices
         self.rsp_in = [None] * PORTS
         self.rsp_buffer = [[deque(), deque()] for _ in range(PORTS)]
+        self.rsp_leaving = [None] * PORTS       # VC of the response in slice_out
         self.rsp_credit_out = [None] * PORTS
 
         # allocators, one per class
@@ -71,6 +74,14 @@ class Block:
         self.hold_q = [[False, False] for _ in range(PORTS)]
         self.east_credit = [[set() for _ in range(PORTS)] for _ in (REQ, RSP)]
 
+        # atomic claims of the request allocator: a wait count per queue and a claim per output,
+        # whose owner is also the round robin pointer
+        self.wait_count = [[0, 0] for _ in range(PORTS)]
+        self.claim_valid = [False] * PORTS
+        self.claim_owner = [PORTS - 1] * PORTS
+        self.claim_vc = [NORMAL] * PORTS
+        self.last_claim_vc = [ESCAPE] * PORTS
+
         # east output registers: (vc, flit) or None
         self.east = [[None] * PORTS for _ in (REQ, RSP)]
 
@@ -85,6 +96,55 @@ class Block:
 
     def turn(self):
         return ESCAPE if self.lfsr & 1 else NORMAL
+
+    def claim_of(self, i):
+        """(output, VC) of the claim that input i holds, else None."""
+        for output in range(PORTS):
+            if self.claim_valid[output] and self.claim_owner[output] == i:
+                return output, self.claim_vc[output]
+        return None
+
+    def next_claims(self, grants):
+        """Wait counts and claims after this edge's request grants."""
+        popped = {(i, vc) for i, vc, _, _ in grants}
+        wait_count = [[0, 0] for _ in range(PORTS)]
+        for i in range(PORTS):
+            for vc in (NORMAL, ESCAPE):
+                head = self.queue[REQ][i][vc]
+                if head and head[0][1] and (i, vc) not in popped:
+                    wait_count[i][vc] = min(CLAIM_AFTER, self.wait_count[i][vc] + 1)
+
+        valid = self.claim_valid[:]
+        owner = self.claim_owner[:]
+        claim_vc = self.claim_vc[:]
+        asks = {}
+        picks = {}
+        if self.config.claim:
+            for i in range(PORTS):
+                if self.claim_of(i) is not None:
+                    continue
+                # one target at a time, the VC of the last claim after the other
+                order = (ESCAPE, NORMAL) if self.last_claim_vc[i] == NORMAL else (NORMAL, ESCAPE)
+                for vc in order:
+                    if self.wait_count[i][vc] == CLAIM_AFTER:
+                        asks[i] = (vc, self.queue[REQ][i][vc][0][0])
+                        break
+        for output in range(PORTS):
+            if self.claim_valid[output]:
+                valid[output] = (self.claim_owner[output], self.claim_vc[output]) not in popped
+                continue
+            askers = [i for i, (_, dest) in asks.items() if dest == output]
+            if askers:
+                start = self.claim_owner[output] + 1
+                chosen = min(askers, key=lambda i: (i - start) % PORTS)
+                picks[chosen] = asks[chosen][0]
+                owner[output] = chosen
+                claim_vc[output] = asks[chosen][0]
+                # An atomic granted at this edge takes no claim, or nothing would release it.
+                valid[output] = (chosen, asks[chosen][0]) not in popped
+        owners = [owner[output] for output in range(PORTS) if valid[output]]
+        assert len(owners) == len(set(owners))
+        return wait_count, valid, owner, claim_vc, picks
 
     def next_hold(self, dest, vc):
         head = self.queue[REQ][dest][vc]
@@ -102,6 +162,9 @@ class Block:
             return None
         dest, atomic = self.queue[cls][i][vc][0]
         if cls == REQ:
+            # a claim masks the other inputs' heads on its own VC only
+            if self.claim_valid[dest] and self.claim_owner[dest] != i and self.claim_vc[dest] == vc:
+                return None
             if self.req_count[dest][vc] >= 1 and (not atomic or self.rsp_count[i][vc] >= 2):
                 return vc
             return None
@@ -119,8 +182,9 @@ class Block:
         for i in range(PORTS):
             routes = [self.route(cls, i, vc) for vc in (NORMAL, ESCAPE)]
             waiting |= any(self.queue[cls][i][vc] and routes[vc] is None for vc in (NORMAL, ESCAPE))
+            claim = self.claim_of(i) if cls == REQ else None
             if routes[NORMAL] is not None and routes[ESCAPE] is not None:
-                vc = self.turn()
+                vc = claim[1] if claim else self.turn()
             elif routes[NORMAL] is not None:
                 vc = NORMAL
             elif routes[ESCAPE] is not None:
@@ -133,7 +197,10 @@ class Block:
 
         grants = []
         for output in range(PORTS):
-            for vc in (ESCAPE, NORMAL):
+            # a normal atomic that holds the output's claim beats escape offers
+            claimed = (cls == REQ and self.claim_valid[output] and self.claim_vc[output] == NORMAL
+                       and offers.get(self.claim_owner[output], (None,))[0] == NORMAL)
+            for vc in ((NORMAL,) if claimed else (ESCAPE, NORMAL)):
                 inputs = [i for i, (in_vc, _) in offers.items()
                           if in_vc == vc and self.queue[cls][i][vc][0][0] == output]
                 if inputs:
@@ -154,6 +221,7 @@ class Block:
         # decisions from the state before the edge
         grants = [self.arbitrate(REQ), self.arbitrate(RSP)]
         hold = [[self.next_hold(d, vc) for vc in (NORMAL, ESCAPE)] for d in range(PORTS)]
+        claims = self.next_claims(grants[REQ])
         self.lfsr = (self.lfsr >> 1) ^ (0xB400 if self.lfsr & 1 else 0)
         reads = []
         for n in range(PORTS):
@@ -181,6 +249,12 @@ class Block:
                 self.east[cls][output] = (vc, flit)
                 self.delivered[output][cls] += 1
 
+        # A response buffer counts its granted flit until the east output register takes it, and
+        # checks for room before any entry leaves at the same edge.
+        depth = self.config.rsp_depth
+        rsp_room = [[len(self.rsp_buffer[n][vc]) + (self.rsp_leaving[n] == vc) < depth
+                     for vc in (NORMAL, ESCAPE)] for n in range(PORTS)]
+
         # slices pop at the edge that loads their grant register
         for cls in (REQ, RSP):
             buffers = self.head if cls == REQ else self.rsp_buffer
@@ -188,6 +262,7 @@ class Block:
                 vc = self.grant[cls][i]
                 self.slice_out[cls][i] = buffers[i][vc].popleft() if vc is not None else None
             self.select[cls] = self.out_grant[cls][:]
+        self.rsp_leaving = self.grant[RSP][:]
 
         # counters: east credits registered at the last edge, then this edge's takes
         for output in range(PORTS):
@@ -219,9 +294,12 @@ class Block:
         for row in self.req_count + self.rsp_count + self.reservation:
             assert min(row) >= 0
         self.hold_q = hold
+        self.wait_count, self.claim_valid, self.claim_owner, self.claim_vc, picks = claims
+        for i, vc in picks.items():
+            self.last_claim_vc[i] = vc
         self.east_credit = [[set(c) for c in east_req_credit], [set(c) for c in east_rsp_credit]]
 
-        # request slices: head buffer and queue push, SRAM read, SRAM write, input register
+        # request slices: head buffer and queue push, SRAM write, SRAM read, input register
         for n in range(PORTS):
             out = self.sram_out[n]
             self.req_credit_out[n] = out[0] if out else None
@@ -230,28 +308,30 @@ class Block:
                 self.head[n][vc].append(flit)
                 self.queue[REQ][n][vc].append((flit.dest, flit.atomic))
                 assert len(self.head[n][vc]) <= HEAD_DEPTH
-            vc = reads[n]
-            self.sram_out[n] = (vc, self.sram[n][vc].popleft()) if vc is not None else None
+            # the write finds the entry that this edge's read frees still taken
             if self.req_in[n]:
                 vc, flit = self.req_in[n]
                 if len(self.sram[n][vc]) < self.sram_size[vc]:
                     self.sram[n][vc].append(flit)
+                    self.accepted[n][REQ] += 1
                 else:
                     self.dropped += 1
+            vc = reads[n]
+            self.sram_out[n] = (vc, self.sram[n][vc].popleft()) if vc is not None else None
             self.req_in[n] = None
             if west_req[n]:
                 vc, flit = west_req[n]
                 flit.born = now
                 self.req_in[n] = (vc, flit)
-                self.accepted[n][REQ] += 1
 
         # response slices: VC buffer and queue push, input register
         for n in range(PORTS):
             if self.rsp_in[n]:
                 vc, flit = self.rsp_in[n]
-                if len(self.rsp_buffer[n][vc]) < self.config.rsp_depth:
+                if rsp_room[n][vc]:
                     self.rsp_buffer[n][vc].append(flit)
                     self.queue[RSP][n][vc].append((flit.dest, flit.atomic))
+                    self.accepted[n][RSP] += 1
                 else:
                     self.dropped += 1
             self.rsp_in[n] = None
@@ -259,7 +339,6 @@ class Block:
                 vc, flit = west_rsp[n]
                 flit.born = now
                 self.rsp_in[n] = (vc, flit)
-                self.accepted[n][RSP] += 1
 
     def idle(self):
         return (not any(self.req_in + self.rsp_in + self.sram_out)

@@ -4,6 +4,8 @@
 // can be granted now, the VC of this cycle's turn when both can, and every
 // output takes escape offers before normal ones with round robin among inputs.
 // A grant pops its queue and takes its credit at the edge at which it is registered.
+// In the request class an atomic that has lost at four edges claims its output,
+// and until its grant no other input's head for that output can be granted.
 module dsmc_allocator #(
   parameter int CLASS = 0,
   parameter int RSP_DEPTH = 4
@@ -73,6 +75,9 @@ module dsmc_allocator #(
   endfunction
 
   logic [15:0] pop;
+  logic [15:0] won [8];
+  logic [7:0]  any_escape;
+  logic [7:0]  any_normal;
   logic [15:0] head_valid;
   logic [15:0] head_is_atomic;
   logic [7:0]  head_target [16];
@@ -138,7 +143,8 @@ module dsmc_allocator #(
     assign head_target[q] = 8'b1 << entries[0][3:1];
     assign head_is_atomic[q] = entries[0][0];
 
-    push_when_full : assert property (@(posedge clk) disable iff (!rst_n) !(push && filled[DEPTH-1]));
+    // The reset register can start high from random values, so this begins at the second edge
+    push_when_full : assert property (@(posedge clk) 1'b1 |=> !rst_n || !(push && filled[DEPTH-1]));
     pop_when_empty : assert property (@(posedge clk) disable iff (!rst_n) !(pop[q] && !filled[0]));
   end
 
@@ -157,21 +163,180 @@ module dsmc_allocator #(
 
   // Which heads can be granted now
   logic [15:0] ready;
+  logic [7:0]  claim_held;
+  logic [7:0]  claim_on_escape;
+  logic [7:0]  normal_claimant [8];
 
-  for (genvar q = 0; q < 16; q++) begin : head
-    localparam int VC = q % 2;
+  if (CLASS == 0) begin : request_heads
+    localparam int CLAIM_AFTER = 4;
 
-    if (CLASS == 0) begin : request
+    logic [2:0]  wait_count [16];
+    logic [15:0] waited_out;
+    logic [7:0]  claim_valid;
+    logic [7:0]  claim_owner [8];
+    logic [7:0]  claim_escape;
+    logic [7:0]  owned_by [8];
+    logic [7:0]  blocked_for_input [8][2];
+    logic [7:0]  picked_by [8];
+    logic [7:0]  picked;
+    logic [7:0]  ask_normal;
+    logic [7:0]  ask_escape;
+    logic [7:0]  last_claim_escape;
+    logic [7:0]  claim_chosen [8];
+    logic [7:0]  ask_target [8];
+
+    // Wait counts, held at CLAIM_AFTER until the atomic's pop
+    for (genvar q = 0; q < 16; q++) begin : wait_counter
+      logic [2:0] counted;
+
+      assign waited_out[q] = wait_count[q] == 3'(CLAIM_AFTER);
+      assign counted = waited_out[q] ? wait_count[q] : wait_count[q] + 3'd1;
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          wait_count[q] <= '0;
+        end else if (head_valid[q] && head_is_atomic[q] && !pop[q]) begin
+          wait_count[q] <= counted;
+        end else begin
+          wait_count[q] <= '0;
+        end
+      end
+    end
+
+    // Owners and masks, from the claim registers. The owner is kept one-hot so
+    // that every mask bit is a single gate.
+    for (genvar i = 0; i < 8; i++) begin : claimant
+      for (genvar d = 0; d < 8; d++) begin : by_output
+        assign owned_by[i][d] = claim_valid[d] & claim_owner[d][i];
+      end
+
+      assign blocked_for_input[i][0] = claim_valid & ~claim_escape & ~owned_by[i];
+      assign blocked_for_input[i][1] = claim_valid & claim_escape & ~owned_by[i];
+      assign claim_held[i] = |owned_by[i];
+      assign claim_on_escape[i] = |(owned_by[i] & claim_escape);
+
+      // An input asks for one target at a time. When both VCs have waited out,
+      // the VC of its last claim lets the other ask, so neither VC can keep the
+      // other from ever asking.
+      assign ask_normal[i] = waited_out[2*i] & !claim_held[i] & !(waited_out[2*i + 1] & !last_claim_escape[i]);
+      assign ask_escape[i] = waited_out[2*i + 1] & !claim_held[i] & !(waited_out[2*i] & last_claim_escape[i]);
+
+      // VC of the input's last pick. An atomic granted as it is picked takes no
+      // claim but still counts, or its VC could keep the other from asking.
+      for (genvar d = 0; d < 8; d++) begin : pick
+        assign picked_by[i][d] = !claim_valid[d] & claim_chosen[d][i];
+      end
+
+      assign picked[i] = |picked_by[i];
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          last_claim_escape[i] <= 1'b1;
+        end else if (picked[i]) begin
+          last_claim_escape[i] <= ask_escape[i];
+        end
+      end
+      assign ask_target[i] = ({8{ask_normal[i]}} & head_target[2*i])
+                           | ({8{ask_escape[i]}} & head_target[2*i + 1]);
+
+      one_claim_per_input : assert property (@(posedge clk) 1'b1 |=> !rst_n || $onehot0(owned_by[i]));
+    end
+
+    // Claims, one per output
+    // The owner field is also the round robin pointer, so it resets to input 7.
+    // An asker that wins its output at the edge at which it would take the
+    // claim takes none, because nothing would be left to release it.
+    for (genvar d = 0; d < 8; d++) begin : claim
+      logic [7:0]  asking;
+      logic [7:0]  chosen;
+      logic [15:0] chosen_queue;
+      logic [3:0]  owner;
+      logic        chosen_won;
+      logic        owner_won;
+
+      for (genvar i = 0; i < 8; i++) begin : by_input
+        assign asking[i] = ask_target[i][d];
+        assign chosen_queue[2*i] = chosen[i] & ask_normal[i];
+        assign chosen_queue[2*i + 1] = chosen[i] & ask_escape[i];
+      end
+
+      assign chosen = round_robin(asking, index_of(claim_owner[d]));
+      assign claim_chosen[d] = chosen;
+      assign normal_claimant[d] = {8{claim_valid[d] & !claim_escape[d]}} & claim_owner[d];
+      assign owner = {index_of(claim_owner[d]), claim_escape[d]};
+      assign chosen_won = |(won[d] & chosen_queue);
+
+      // Only the owner can win a claimed output, so a grant there on the
+      // claimed VC is the owner's. This takes the release from before the
+      // round robin.
+      assign owner_won = claim_escape[d] ? any_escape[d] : any_normal[d] & !any_escape[d];
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          claim_valid[d] <= 1'b0;
+        end else if (claim_valid[d]) begin
+          claim_valid[d] <= !owner_won;
+        end else begin
+          claim_valid[d] <= |asking & !chosen_won;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          claim_owner[d] <= 8'h80;
+          claim_escape[d] <= 1'b0;
+        end else if (!claim_valid[d] && |asking) begin
+          claim_owner[d] <= chosen;
+          claim_escape[d] <= |(chosen & ask_escape);
+        end
+      end
+
+      // Claim state from a random start is judged from the second edge on
+      owner_one_hot : assert property (@(posedge clk) 1'b1 |=> !rst_n || $onehot(claim_owner[d]));
+      owner_heads_claimed_atomic : assert property (@(posedge clk)
+        1'b1 |=> !rst_n || !claim_valid[d] || (head_valid[owner] && head_is_atomic[owner] && head_target[owner][d]
+                                               && waited_out[owner]));
+      released_at_grant : assert property (@(posedge clk) disable iff (!rst_n)
+        claim_valid[d] && pop[owner] |=> !claim_valid[d]);
+      // disable iff reads the reset after the edge and so misses a reset of one
+      // cycle, which the antecedent therefore names.
+      kept_until_grant : assert property (@(posedge clk) disable iff (!rst_n)
+        rst_n && claim_valid[d] && !pop[owner] |=> claim_valid[d]);
+      claimed_atomic_goes_when_ready : assert property (@(posedge clk)
+        1'b1 |=> !rst_n || !(claim_valid[d] && ready[owner] && !pop[owner]));
+    end
+
+    // Heads masked by another input's claim. The mask joins the credit flags,
+    // beside the destination decode, to keep it off the grant path.
+    for (genvar q = 0; q < 16; q++) begin : head
+      localparam int INPUT = q / 2;
+      localparam int VC = q % 2;
+
       logic atomic_allowed;
 
       assign atomic_allowed = !head_is_atomic[q] || atomic_ok[q];
-      assign ready[q] = head_valid[q] & |(head_target[q] & count_ok_of[VC]) & atomic_allowed;
-    end else begin : response
+      assign ready[q] = head_valid[q] & |(head_target[q] & count_ok_of[VC] & ~blocked_for_input[INPUT][VC])
+                      & atomic_allowed;
+
+      masked_head_not_granted : assert property (@(posedge clk) disable iff (!rst_n)
+        !(pop[q] && |(head_target[q] & blocked_for_input[INPUT][VC])));
+    end
+  end else begin : response_heads
+    for (genvar q = 0; q < 16; q++) begin : head
+      localparam int VC = q % 2;
+
       logic [7:0] result_ok;
 
       // An atomic result can go on a reservation of either VC
       assign result_ok = head_is_atomic[q] ? any_reserved : 8'h00;
       assign ready[q] = head_valid[q] & |(head_target[q] & (ordinary_ok_of[VC] | result_ok));
+    end
+
+    assign claim_held = '0;
+    assign claim_on_escape = '0;
+
+    for (genvar d = 0; d < 8; d++) begin : no_claim
+      assign normal_claimant[d] = '0;
     end
   end
 
@@ -190,8 +355,12 @@ module dsmc_allocator #(
   assign escape_turn = turn_lfsr[0];
 
   for (genvar i = 0; i < 8; i++) begin : input_stage
-    assign offer_escape[i] = ready[2*i + 1] & (!ready[2*i] | escape_turn);
-    assign offer_normal[i] = ready[2*i] & (!ready[2*i + 1] | !escape_turn);
+    logic escape_first;
+
+    // An input that holds a claim offers the claimed VC when both can go
+    assign escape_first = claim_held[i] ? claim_on_escape[i] : escape_turn;
+    assign offer_escape[i] = ready[2*i + 1] & (!ready[2*i] | escape_first);
+    assign offer_normal[i] = ready[2*i] & (!ready[2*i + 1] | !escape_first);
   end
 
   // Galois form of x^16 + x^14 + x^13 + x^11 + 1
@@ -204,9 +373,6 @@ module dsmc_allocator #(
   end
 
   // Output stage
-  logic [15:0] won [8];
-  logic [7:0]  any_escape;
-  logic [7:0]  any_normal;
   logic [2:0]  winner_index [8];
 
   for (genvar o = 0; o < 8; o++) begin : output_stage
@@ -217,14 +383,21 @@ module dsmc_allocator #(
     logic [7:0] winner;
     logic [2:0] last_normal;
     logic [2:0] last_escape;
+    logic       claimed_offer;
 
     for (genvar i = 0; i < 8; i++) begin : offer
       assign request_normal[i] = offer_normal[i] & head_target[2*i][o];
       assign request_escape[i] = offer_escape[i] & head_target[2*i + 1][o];
     end
 
+    // A normal atomic that holds this output's claim beats escape offers. Other
+    // inputs' escape heads stay grantable under the claim, so that escape can
+    // still drain a cyclic wait among normal VCs, and lose only at the edge of
+    // the atomic's grant. The term joins after the round robin.
+    assign claimed_offer = |(normal_claimant[o] & offer_normal);
+
     assign any_normal[o] = |request_normal;
-    assign any_escape[o] = |request_escape;
+    assign any_escape[o] = |request_escape & !claimed_offer;
     assign winner_normal = round_robin(request_normal, last_normal);
     assign winner_escape = round_robin(request_escape, last_escape);
     assign winner = any_escape[o] ? winner_escape : winner_normal;
@@ -233,7 +406,7 @@ module dsmc_allocator #(
     // Winner by head, bit 2i+v
     for (genvar i = 0; i < 8; i++) begin : spread
       assign won[o][2*i] = winner_normal[i] & !any_escape[o];
-      assign won[o][2*i + 1] = winner_escape[i];
+      assign won[o][2*i + 1] = winner_escape[i] & !claimed_offer;
     end
 
     always_ff @(posedge clk) begin

@@ -66,10 +66,11 @@ module dsmc_atomic_tracker (
 
     no_use_without_reservation : assert property (@(posedge clk) disable iff (!rst_n)
       !(reserve_use[c] && !nonzero));
-    no_overflow : assert property (@(posedge clk) disable iff (!rst_n)
-      !(atomic_take[c] && !reserve_use[c] && settled == 8'hff));
-    flag_matches : assert property (@(posedge clk) disable iff (!rst_n)
-      nonzero == (settled != 8'd0));
+    // The reset register can start high from random values, so these begin at the second edge
+    no_overflow : assert property (@(posedge clk)
+      1'b1 |=> !rst_n || !(atomic_take[c] && !reserve_use[c] && settled == 8'hff));
+    flag_matches : assert property (@(posedge clk)
+      1'b1 |=> !rst_n || nonzero == (settled != 8'd0));
   end
 
   // Hold ordinary responses while the atomic waits for the rule of 2 with

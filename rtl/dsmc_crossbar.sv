@@ -44,10 +44,9 @@ module dsmc_crossbar (
     assign out_vc[o] = vc_q;
     assign out_flit[64*o +: 64] = selected;
 
-    // The reset register itself can start high in a simulation from random values, so a
-    // select is judged at the edge after the one that loaded it out of reset.
-    select_one_hot: assert property (@(posedge clk) disable iff (!rst_n)
-      rst_n |=> (select_q & (select_q - 8'd1)) == 8'd0);
+    // The reset register can start high from random values, so this begins at the second edge.
+    select_one_hot: assert property (@(posedge clk)
+      1'b1 |=> !rst_n || (select_q & (select_q - 8'd1)) == 8'd0);
   end
 
 endmodule

@@ -66,8 +66,11 @@ module dsmc_flit_buffer #(
     assign entry[k] = flit_q;
   end
 
-  // Occupancy hazards
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && count_q == COUNT_BITS'(DEPTH)));
-  no_underflow: assert property (@(posedge clk) disable iff (!rst_n) !(pop && count_q == '0));
+  // Occupancy hazards. The reset register can start high from random values, so each check
+  // begins at the second edge.
+  no_overflow: assert property (@(posedge clk)
+    1'b1 |=> !rst_n || !(push && !pop && count_q == COUNT_BITS'(DEPTH)));
+  no_underflow: assert property (@(posedge clk)
+    1'b1 |=> !rst_n || !(pop && count_q == '0));
 
 endmodule

@@ -219,7 +219,8 @@ module dsmc_port #(
       west_req_credit[v] <= rst_pin_n & rst_n & in_flight;
     end
 
-    partition_kept: assert property (@(posedge clk) disable iff (!rst_n) stored_q <= size);
+    // The reset register can start high from random values, so this begins at the second edge
+    partition_kept: assert property (@(posedge clk) 1'b1 |=> !rst_n || stored_q <= size);
   end
 
   // SRAM write at the tail of the flit's VC

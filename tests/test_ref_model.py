@@ -7,8 +7,8 @@ import pytest
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent / "model"))
 
-from dsmc_ref import (ESCAPE, NORMAL, PORTS, REQ, RSP, Block, Config, Flit, Sms,  # noqa: E402
-                      credit_grant, request_latency, workload)
+from dsmc_ref import (CLAIM_AFTER, ESCAPE, HEAD_DEPTH, NORMAL, PORTS, REQ, RSP,  # noqa: E402
+                      Block, Config, Flit, Sms, credit_grant, request_latency, workload)
 
 
 def run_until_idle(sms, limit=500):
@@ -298,3 +298,432 @@ def test_escape_request_overtakes_normal():
     run_until_idle(sms)
     arrived = list(sms.received[REQ][1])
     assert arrived.index(load) < arrived.index(store)
+
+
+class ClaimWatch:
+    """Steps the SMs and holds every claimed atomic to its bound at every edge.
+
+    While (c, v) holds the claim on output d, no other input wins d on VC v, and the atomic is
+    granted at the first edge at which the request counter of (d, v) is at least 1 and the
+    response counter of (c, v) at least 2. Other inputs' heads on the other VC may win d at
+    the other edges.
+    """
+
+    def __init__(self, sms):
+        self.sms = sms
+        self.claims = []        # (edge, output, input, VC) as each claim is taken
+        self.grants = []        # (edge, output, input, VC) of each claimed atomic
+
+    def cycle(self):
+        block = self.sms.block
+        held = [(d, block.claim_owner[d], block.claim_vc[d]) for d in range(PORTS) if block.claim_valid[d]]
+        ready = {d: block.req_count[d][vc] >= 1 and block.rsp_count[c][vc] >= 2 for d, c, vc in held}
+        self.sms.cycle()
+        edge = block.edge_count
+        for d, c, vc in held:
+            granted = block.out_grant[REQ][d]
+            assert granted is None or granted[0] == c or granted[1] != vc, \
+                f"input {granted[0]} won output {d} on the claimed VC"
+            if ready[d]:
+                assert granted == (c, vc), f"claimed atomic of {(c, vc)} not granted at edge {edge}"
+                self.grants.append((edge, d, c, vc))
+        for d in range(PORTS):
+            claim = (d, block.claim_owner[d], block.claim_vc[d])
+            if block.claim_valid[d] and claim not in held:
+                self.claims.append((edge, *claim))
+
+
+def dr20_sms(claim, start):
+    """SM 0's normal atomic to SM 5 against SM 1's normal requests to SM 5 (DR-20). SM 0 also
+    sends escape requests to SM 6, which can go in every cycle."""
+    block = Block(Config(req_credit=(1, 8), rsp_credit=(2, 8), claim=claim))
+
+    def traffic(n, cls):
+        if cls == REQ and n == 1:
+            return Flit(dest=5, source=1, vc=NORMAL)
+        if cls == REQ and n == 0:
+            return Flit(dest=6, source=0, vc=ESCAPE)
+        if cls == RSP and n == 2:
+            return Flit(dest=0, source=2, vc=NORMAL)
+        return None
+
+    # SM 5 frees each request 4 cycles after it arrives, SM 0 each response 2 cycles after.
+    def frees(cls, output, edge, arrived):
+        delay = {(REQ, 5): 4, (RSP, 0): 2}.get((cls, output), 0)
+        return edge - arrived >= delay
+
+    sms = Sms(block, traffic=traffic, keep=True, frees=frees)
+    for _ in range(100 + start):
+        sms.cycle()
+    sms.next[0][REQ] = Flit(dest=5, source=0, atomic=True, vc=NORMAL)
+    return sms
+
+
+def atomic_arrived(sms, dest):
+    return any(f.atomic for f in sms.received[REQ][dest])
+
+
+@pytest.mark.parametrize("start", range(8))
+def test_claim_bounds_dr20_atomic(start):
+    # Without the claim, each request credit of (5, normal) returns while SM 0's response counter
+    # is below 2 and SM 1 takes it. The counter reaches 2 just after, the hold lets go, and two
+    # ordinary responses take it back to 0, so the atomic waits for as long as SM 1 sends.
+    sms = dr20_sms(claim=False, start=start)
+    for _ in range(2000):
+        sms.cycle()
+    assert not atomic_arrived(sms, 5)
+
+    # With it, the atomic claims SM 5 at the fifth edge at its head, keeps the next request
+    # credit, and is granted as soon as the hold has brought its response counter to 2. Input 0
+    # then offers normal whatever the turn, so its escape stream does not delay the atomic.
+    sms = dr20_sms(claim=True, start=start)
+    block = sms.block
+    watch = ClaimWatch(sms)
+    head = None
+    for _ in range(100):
+        watch.cycle()
+        queue = block.queue[REQ][0][NORMAL]
+        if head is None and queue and queue[0] == (5, True):
+            head = block.edge_count
+        if atomic_arrived(sms, 5):
+            break
+    assert watch.claims == [(head + CLAIM_AFTER + 1, 5, 0, NORMAL)]
+    assert len(watch.grants) == 1
+    assert watch.grants[0][0] - head <= 20
+
+
+def atomic_streams(claim, escape_from=None):
+    """SMs 3 and 6 send SM 2 normal atomics, which SM 2 answers. SM 2 has one normal request
+    credit and frees each request 8 cycles after it arrives. escape_from sends SM 2 escape
+    requests without a break."""
+    block = Block(Config(req_credit=(1, 16), claim=claim))
+    seen = [0]
+
+    def traffic(n, cls):
+        if cls == REQ and n in (3, 6):
+            return Flit(dest=2, source=n, atomic=True, vc=NORMAL)
+        if cls == REQ and n == escape_from:
+            return Flit(dest=2, source=n, vc=ESCAPE)
+        received = sms.received[REQ][2]
+        while cls == RSP and n == 2 and seen[0] < len(received):
+            request = received[seen[0]]
+            seen[0] += 1
+            if request.atomic:
+                return Flit(dest=request.source, source=2, atomic=True, vc=NORMAL)
+        return None
+
+    sms = Sms(block, traffic=traffic, keep=True,
+              frees=lambda cls, output, edge, arrived: (cls, output) != (REQ, 2) or edge - arrived >= 8)
+    return sms
+
+
+def test_claims_take_turns():
+    # Both SMs' atomics wait at the head for SM 2's request credit, so both ask, and the claim on
+    # output 2 alternates between them.
+    sms = atomic_streams(claim=True)
+    watch = ClaimWatch(sms)
+    for _ in range(600):
+        watch.cycle()
+    owners = [c for _, d, c, _ in watch.claims]
+    assert len(owners) >= 20
+    assert set(owners) == {3, 6}
+    assert all(first != second for first, second in zip(owners, owners[1:]))
+    # Each claim lasts until its atomic's grant, and the next starts one edge later at the earliest.
+    for (grant, *_), (claim, *_) in zip(watch.grants, watch.claims[1:]):
+        assert claim > grant
+    sources = [f.source for f in sms.received[REQ][2]]
+    assert abs(sources.count(3) - sources.count(6)) <= 1
+
+
+def test_escape_stream_does_not_pass_a_claim():
+    # SM 4's escape requests to SM 2 win output 2 in every cycle against normal heads. Without the
+    # claim the atomics of SMs 3 and 6 wait behind them for as long as the stream lasts.
+    sms = atomic_streams(claim=False, escape_from=4)
+    for _ in range(600):
+        sms.cycle()
+    escape = [f.source for f in sms.received[REQ][2]]
+    assert len(escape) >= 500 and set(escape) == {4}
+
+    # A claimed normal atomic beats SM 4's escape offer, so every claimed atomic goes at the
+    # first edge at which SM 2's request credit is back. SM 4's escape heads stay grantable
+    # under the claim and lose output 2 only at the edges of those grants.
+    sms = atomic_streams(claim=True, escape_from=4)
+    watch = ClaimWatch(sms)
+    for _ in range(600):
+        watch.cycle()
+    assert len(watch.grants) >= 20
+    sources = [f.source for f in sms.received[REQ][2]]
+    assert sources.count(4) >= 600 - 2 * len(watch.grants) - 20
+    assert abs(sources.count(3) - sources.count(6)) <= 1
+
+
+def test_no_claim_for_an_atomic_granted_as_it_asks():
+    # SM 5 starts with no normal request credit and returns one so that SM 0's atomic becomes
+    # grantable in the cycle in which it first asks. It is granted at the edge at which it would
+    # have taken the claim, so it takes none, and the owner field still moves to input 0.
+    block = Block(Config(req_credit=(0, 8)))
+    idle = [None] * PORTS
+    no_credit = [set()] * PORTS
+    west = [(NORMAL, Flit(dest=5, source=0, atomic=True))] + [None] * 7
+    block.edge(west, idle, no_credit, no_credit)
+    while not block.queue[REQ][0][NORMAL]:
+        block.edge(idle, idle, no_credit, no_credit)
+    head = block.edge_count
+    # The credit is captured at head + 3, so the atomic can be granted at head + 5, the edge at
+    # which it would take the claim.
+    while block.edge_count < head + 2:
+        block.edge(idle, idle, no_credit, no_credit)
+    credit = [set() for _ in range(PORTS)]
+    credit[5] = {NORMAL}
+    block.edge(idle, idle, credit, no_credit)
+    block.edge(idle, idle, no_credit, no_credit)
+    assert block.wait_count[0][NORMAL] == CLAIM_AFTER and not block.claim_valid[5]
+    block.edge(idle, idle, no_credit, no_credit)
+    assert block.out_grant[REQ][5] == (0, NORMAL)
+    assert block.edge_count == head + CLAIM_AFTER + 1
+    assert not any(block.claim_valid) and block.claim_owner[5] == 0
+
+
+def escape_drain_sms(claim, stream):
+    """SM 2 has one normal request credit, which SM 5's first request takes, and frees that entry
+    only once an escape request of SM 3 has reached it. SM 0 then sends SM 2 a normal atomic, and
+    SM 3 its escape requests seven edges later, one or a stream."""
+    block = Block(Config(req_credit=(1, 8), claim=claim))
+    sent = {}
+
+    def traffic(n, cls):
+        edge = block.edge_count
+        if cls != REQ:
+            return None
+        if n == 5 and "filler" not in sent:
+            sent["filler"] = edge
+            return Flit(dest=2, source=5, vc=NORMAL)
+        if n == 0 and "atomic" not in sent and edge >= 20:
+            sent["atomic"] = edge
+            return Flit(dest=2, source=0, atomic=True, vc=NORMAL)
+        if n == 3 and edge >= sent.get("atomic", edge) + 7 and (stream or "escape" not in sent):
+            sent.setdefault("escape", edge)
+            return Flit(dest=2, source=3, vc=ESCAPE)
+        return None
+
+    def frees(cls, output, edge, arrived):
+        return (cls, output) != (REQ, 2) or any(f.source == 3 for f in sms.received[REQ][2])
+
+    sms = Sms(block, traffic=traffic, keep=True, frees=frees)
+    return sms
+
+
+def escape_drain_grants(claim, stream, check=None):
+    """Edges at output 2, counted from the atomic's arrival at its queue head: the claim, SM 3's
+    first escape grant and the atomic's grant."""
+    sms = escape_drain_sms(claim, stream)
+    block = sms.block
+    watch = ClaimWatch(sms)
+    head = claimed = escape = atomic = None
+    for _ in range(100):
+        claim = (block.claim_valid[2], block.claim_owner[2], block.claim_vc[2])
+        queue = block.queue[REQ][3][ESCAPE]
+        escape_waiting = bool(queue) and queue[0][0] == 2 and block.req_count[2][ESCAPE] >= 1
+        watch.cycle()
+        edge = block.edge_count
+        granted = block.out_grant[REQ][2]
+        if head is None and block.queue[REQ][0][NORMAL]:
+            head = edge
+        if claimed is None and block.claim_valid[2]:
+            claimed = edge
+        if escape is None and granted == (3, ESCAPE):
+            escape = edge
+        if granted == (0, NORMAL):
+            atomic = edge
+        if check:
+            check(claim, escape_waiting, granted)
+        if atomic is not None:
+            break
+    return [None if edge is None else edge - head for edge in (claimed, escape, atomic)]
+
+
+def test_escape_drains_under_a_normal_claim():
+    # SM 2 frees its normal entry only after SM 3's escape request arrives, the cyclic wait that
+    # escape is there to drain. SM 0's atomic claims output 2 at the fifth edge at its head, and
+    # the claim must not hold back the escape request. The escape request is granted at the edge
+    # after it reaches its queue and delivered two edges later. SM 2 then returns its normal
+    # credit, which a grant can use three edges after that, so the atomic goes 5 edges after the
+    # escape grant, as it does without claims.
+    assert escape_drain_grants(claim=False, stream=False) == [None, 8, 13]
+    assert escape_drain_grants(claim=True, stream=False) == [CLAIM_AFTER + 1, 8, 13]
+
+    # With SM 3 streaming escape requests, every escape head for output 2 that has its request
+    # credit wins output 2 under the normal claim, except at the edge of the atomic's grant.
+    under_claim = []
+
+    def check(claim, escape_waiting, granted):
+        if claim == (True, 0, NORMAL) and escape_waiting:
+            under_claim.append(granted)
+
+    assert escape_drain_grants(claim=True, stream=True, check=check) == [CLAIM_AFTER + 1, 8, 13]
+    assert under_claim == [(3, ESCAPE)] * 5 + [(0, NORMAL)]
+
+
+def alternation_sms(escape_phase, normal_phase, period=12):
+    """No SM has an initial request credit. SM 2 returns one escape request credit every period,
+    and SM 4 two normal ones on consecutive edges. SMs 3 and 5 queue escape atomics to SM 2, SM 6
+    normal atomics to SM 4, and SM 1 normal atomics to SM 4 from the start and one escape atomic
+    to SM 2 from edge 8. SMs 2 and 4 answer every atomic on its own VC."""
+    block = Block(Config(req_credit=(0, 0)))
+    edge = block.edge
+
+    def pulsed_edge(west_req, west_rsp, req_credit, rsp_credit):
+        req_credit = [set(credit) for credit in req_credit]
+        phase = (block.edge_count + 1) % period
+        if phase == escape_phase:
+            req_credit[2].add(ESCAPE)
+        if phase in (normal_phase, (normal_phase + 1) % period):
+            req_credit[4].add(NORMAL)
+        edge(west_req, west_rsp, req_credit, rsp_credit)
+
+    block.edge = pulsed_edge
+    sent = {"escape": False}
+    answered = {2: 0, 4: 0}
+
+    def traffic(n, cls):
+        if cls == REQ and n in (3, 5):
+            return Flit(dest=2, source=n, atomic=True, vc=ESCAPE)
+        if cls == REQ and n == 6:
+            return Flit(dest=4, source=n, atomic=True, vc=NORMAL)
+        if cls == REQ and n == 1 and block.edge_count >= 7 and not sent["escape"]:
+            sent["escape"] = True
+            return Flit(dest=2, source=1, atomic=True, vc=ESCAPE)
+        if cls == REQ and n == 1:
+            return Flit(dest=4, source=1, atomic=True, vc=NORMAL)
+        received = sms.received[REQ][n] if n in answered else ()
+        if cls == RSP and answered.get(n, 0) < len(received):
+            request = received[answered[n]]
+            answered[n] += 1
+            return Flit(dest=request.source, source=n, atomic=True,
+                        result_vc=ESCAPE if n == 2 else NORMAL)
+        return None
+
+    # The east SMs keep every request entry and return credits only by the pulses above.
+    sms = Sms(block, traffic=traffic, keep=True,
+              frees=lambda cls, output, edge, arrived: not (cls == REQ and output in (2, 4)))
+    return sms
+
+
+def escape_atomic_wait(escape_phase, normal_phase, period=12):
+    """Edges from SM 1's escape atomic reaching its queue head to its grant, and the edges at
+    which output 4 picked input 1 and granted its normal atomic at once."""
+    sms = alternation_sms(escape_phase, normal_phase, period)
+    block = sms.block
+    head = None
+    granted_as_picked = []
+    for _ in range(3000):
+        was_owner = block.claim_owner[4]
+        sms.cycle()
+        edge = block.edge_count
+        if head is None and block.queue[REQ][1][ESCAPE]:
+            head = edge
+        if was_owner != 1 and block.claim_owner[4] == 1 and not block.claim_valid[4]:
+            assert block.out_grant[REQ][4] == (1, NORMAL)
+            granted_as_picked.append(edge)
+        if block.out_grant[REQ][2] == (1, ESCAPE):
+            return edge - head, granted_as_picked
+        if head is not None and edge - head > 4 * period:
+            return None, granted_as_picked
+    return None, granted_as_picked
+
+
+def test_escape_atomic_asks_between_normal_picks():
+    # SM 1's normal atomics wait at their head while SM 6 holds the claim on output 4. Output 4
+    # picks input 1 at the edge after SM 6's grant, where SM 4's second credit lets the atomic go
+    # at once, so it takes no claim. SM 1's escape atomic needs a claim on output 2, which SMs 3
+    # and 5 hold in turn. Unless each pick hands the asking turn to the escape VC, the escape
+    # atomic asks only in the four edges after each normal grant, and output 2 can be claimed at
+    # all of them. With the turn handed over it asks until it is picked, behind at most the
+    # claims of SMs 3 and 5, each ended by one escape credit of SM 2, and is granted with the
+    # next, all within four credit periods of reaching its head.
+    period = 12
+    phases_with_such_picks = 0
+    for escape_phase in range(period):
+        for normal_phase in range(period):
+            wait, granted_as_picked = escape_atomic_wait(escape_phase, normal_phase, period)
+            assert wait is not None and wait <= 4 * period, (escape_phase, normal_phase, wait)
+            phases_with_such_picks += bool(granted_as_picked)
+    # Phases in which the escape atomic goes before any such pick do not test the turn.
+    assert phases_with_such_picks >= period
+
+
+@pytest.mark.parametrize("early", [1, 2])
+def test_response_credit_used_early(early):
+    # SM 1 fills its normal response buffer toward SM 6, whose normal counter two responses of
+    # SM 3 have taken to 0. One east credit lets the oldest go, and SM 1 sends again one or two
+    # edges after the west credit's pulse. The buffer counts the granted flit until the east
+    # output register takes it, two edges after the pulse, and checks for room before any entry
+    # leaves at that edge, so the flit one edge after the pulse is dropped.
+    block = Block(Config(rsp_credit=(2, 8)))
+    idle = [None] * PORTS
+    no_credit = [set()] * PORTS
+
+    def send(source):
+        west = [None] * PORTS
+        if source is not None:
+            west[source] = (NORMAL, Flit(dest=6, source=source))
+        block.edge(idle, west, no_credit, no_credit)
+
+    for source in (3, 3, 1, 1, 1, 1, None, None, None, None):
+        send(source)
+    assert len(block.rsp_buffer[1][NORMAL]) == block.config.rsp_depth
+
+    credit = [set() for _ in range(PORTS)]
+    credit[6] = {NORMAL}
+    block.edge(idle, idle, no_credit, credit)
+    while block.rsp_credit_out[1] is None:
+        send(None)
+    for _ in range(early - 1):
+        send(None)
+    send(1)
+    for _ in range(4):
+        send(None)
+    assert block.dropped == (1 if early == 1 else 0)
+    assert block.accepted[1][RSP] == 4 + (early == 2)
+
+
+def request_read_block(arrival=None):
+    """SM 4's escape partition of 2 entries and its escape head buffer are full, since SM 7 has
+    no escape request credit. One east credit then lets the oldest go. arrival places one more
+    escape flit of SM 4 at the west input register that many edges after the east credit.
+    Returns the block and the edge of SM 4's west credit pulse, also counted from the credit."""
+    block = Block(Config(esc_size=2, req_credit=(8, 0)))
+    idle = [None] * PORTS
+    no_credit = [set()] * PORTS
+    for n in range(12):
+        west = [None] * PORTS
+        if n < 6:
+            west[4] = (ESCAPE, Flit(dest=7, source=4))
+        block.edge(west, idle, no_credit, no_credit)
+    assert len(block.sram[4][ESCAPE]) == 2 and len(block.head[4][ESCAPE]) == HEAD_DEPTH
+
+    credit = [set() for _ in range(PORTS)]
+    credit[7] = {ESCAPE}
+    block.edge(idle, idle, credit, no_credit)
+    start = block.edge_count
+    pulse = None
+    for _ in range(12):
+        west = [None] * PORTS
+        if block.edge_count + 1 - start == arrival:
+            west[4] = (ESCAPE, Flit(dest=7, source=4))
+        block.edge(west, idle, no_credit, no_credit)
+        if pulse is None and block.req_credit_out[4] == ESCAPE:
+            pulse = block.edge_count - start
+    return block, pulse
+
+
+def test_request_as_its_entry_is_read():
+    # The grant frees a head buffer entry, and the SRAM read that refills it frees an SRAM entry
+    # at the edge before the west credit's pulse. A flit that reaches the west input register one
+    # edge before that read is written at the edge of the read, finds the entry still taken and
+    # is dropped. One edge later it is stored.
+    _, pulse = request_read_block()
+    for arrival, dropped in ((pulse - 2, 1), (pulse - 1, 0)):
+        block, _ = request_read_block(arrival)
+        assert block.dropped == dropped
+        assert block.accepted[4][REQ] == 7 - dropped
