@@ -238,13 +238,15 @@ Those findings follow as DR-15 to DR-19.
        takes the count back to 1, and the loop repeats every 6 cycles with the
        turn always normal.
      - medium
-     - Open. A hold kept whenever the head is an atomic and the count is at
-       least 2, without the request-credit term, keeps every bounded wait of
-       the pipeline model, but it has not been shown free of a cycle through
-       a target whose responses are held while it waits for request credits.
-       The RTL is frozen with the rule as built and the fault is listed as a
-       miss.
-     - The pipeline model's protocol run with SM 1's requests in, which fails
+     - Fixed by the atomic claim (specification, section Atomics). An atomic
+       that has lost at four edges at its head claims its target, and the
+       other inputs' heads for that target on its VC are no longer grantable,
+       so the request credit waits for the atomic while the hold's first term
+       brings the response counter to 2. The claim was reviewed afterwards
+       (DR-26 to DR-33 below).
+     - Run atomic's DR-20 case (11 of 15 phases never granted on the RTL
+       before the claim, all within the bound after), the reference model's
+       DR-20 test, the pipeline model's protocol run with SM 1's requests in
 
 Second review of the plan
 =========================
@@ -328,3 +330,102 @@ or run of its own on the design as it stands.
      - Run cyclic, which ends with the case (the escape load passes the
        store, a load kept on normal arrives after it), the reference model's
        overtaking test
+
+Review of the atomic claim
+==========================
+
+The claim changed the allocator, so the changed sections of the specification
+and the interface description went to one more reviewer, who had no part in
+the design and was given only those sections and the requirements. The
+reviewer worked cases through a small cycle model of the rules as written and
+reported eight faults. DR-26, DR-27 and DR-28 were fixed before the block was
+built again, and the last two only in the documents. DR-29 to DR-31 stay open:
+each leaves a case in which an atomic's wait is bounded only by other SMs'
+behaviour, not by its own target and requester.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-26
+     - SM 2's normal request entries are all in use and it frees one only
+       after an escape request from SM 3 arrives, the cyclic wait that escape
+       is there to drain. SM 0's normal atomic to SM 2 claims SM 2 at edge 5,
+       the claim masked escape heads as well, and SM 3's escape request never
+       goes. With REQ_CREDIT_ESCAPE at 0, one escape atomic's claim shut every
+       normal request out of its target.
+     - high
+     - A claim masks only the other inputs' heads on its own VC. A normal
+       atomic that holds the claim beats escape offers at its output at the
+       edge at which it is offered, so escape loses the output only at that
+       edge.
+     - The bench's and the reference model's escape-drain cases under a
+       claim (a deadlock on the RTL before the fix)
+   * - DR-27
+     - The hold's second term was worded differently in the two documents.
+       The specification's wording, without the claim, let an atomic that
+       another SM's claim keeps back hold ordinary responses for ever, and the
+       result that the claiming atomic waited for sat behind one of them.
+     - high
+     - Documents only: the RTL takes the term from the head's grantable flag,
+       which includes the claim. "Grantable now" is defined once, in Switch
+       allocation, and both hold texts refer to it.
+     - Run atomic (the RTL as built)
+   * - DR-28
+     - The input's last-claim VC, which lets the other VC ask in turn, was
+       loaded only while the input held a claim. A normal atomic granted at
+       the edge at which it was picked took no claim, the VC never changed,
+       and the input's escape atomic was never granted in 3,000 edges.
+     - medium
+     - The last-claim VC is loaded at every edge at which an output without
+       a claim picks the input, whether or not the atomic is granted there.
+     - The bench's and the reference model's alternation cases
+   * - DR-29
+     - An atomic whose counter is below 2 with an earlier atomic's result
+       outstanding waits for that result. Results on normal lose output 0 to
+       an endless stream of escape responses to SM 0, and the claim blocks
+       the target's claimed VC meanwhile (500 edges in the reviewer's case).
+     - high
+     - Open. The fix would give the response class a claim of its own, which
+       softens the fixed escape priority of the response class that the
+       requirements set, so it needs the customer's decision.
+     - None yet
+   * - DR-30
+     - One claim per SM. SM 1's escape atomic holds a claim on SM 2, which
+       frees no escape entry until edge 600, and SM 1's normal atomic to SM 4
+       loses to an escape stream but cannot ask, so its wait rests on a third
+       SM.
+     - medium
+     - Open. The fix is a claim for each VC of an SM, with one claim per
+       output still, and it needs the models checked again.
+     - None yet
+   * - DR-31
+     - While a reservation of (i, v) is outstanding the hold's first term is
+       off, so ordinary responses take each credit that SM i returns, and the
+       atomic waits for the earlier result (edge 406 against 104).
+     - medium
+     - Open. The fix is to apply the first term while the reservations are at
+       most the initial response credit less 2, so that the credits not
+       reserved still bring the counter to 2. It changes the hold, which the
+       models must check again.
+     - None yet
+   * - DR-32
+     - A credit used one edge after its pulse was described as one that "may"
+       find its entry still taken, which no bench can check.
+     - low
+     - The interface states when such a flit is dropped and that an SM must
+       not use a credit before two edges after its pulse.
+     - Documents only
+   * - DR-33
+     - The output priority of an atomic result delivered on the other VC, and
+       which round-robin pointer it moves, were not stated.
+     - low
+     - The interface states that the result offers on the VC on which it was
+       sent and moves that VC's pointer, and is delivered on the reserved VC.
+     - Documents only
+
