@@ -6,8 +6,17 @@ const
   REQ_CREDITS : 2;
   STREAM_CREDITS : 5;   -- a credit is back for a grant five edges after its take
   RSP_CREDITS : 2;
-  GRANT_BOUND : 8;   -- cycles of its own turn an atomic with nothing reserved may go without a grant
+  -- Edges that an atomic with nothing reserved may lose, on normal and on
+  -- escape. Without the claim only the edges of its own VC's turn count.
+  GRANT_BOUND_NORMAL : 15;
+  GRANT_BOUND_ESCAPE : 16;
   READY_BOUND : 1;   -- cycles of its own turn a grantable head of SM 0 may lose
+  CLAIM_AFTER : 4;   -- losing edges before an atomic asks for a claim on its output
+
+  -- Count against READY_BOUND a turn that a head loses at the edge at which a
+  -- claimed atomic is granted. That loss comes once per claim, and it is left
+  -- out of the bound.
+  COUNT_CLAIM_GRANT : false;
 
   -- The bounded waits and the liveness properties are checked in separate
   -- builds, since together they take far longer than five minutes.
@@ -24,14 +33,47 @@ const
   -- The hold is a register, one edge behind the state it is computed from.
   HOLD_REGISTERED : true;
 
-  -- SM 0 sends atomics on escape as well as on normal.
-  ATOMICS_ON_ESCAPE : true;
+  -- VCs on which SM 0 sends atomics and SM 1 sends responses and results
+  ATOMICS_ON_NORMAL   : true;
+  ATOMICS_ON_ESCAPE   : true;
+  RESPONSES_ON_NORMAL : true;
+  RESPONSES_ON_ESCAPE : true;
 
   -- SM 1 also sends requests in a protocol run, competing with SM 0's atomics
-  -- for the output's request credits. Kept false because the hold as built
-  -- starves the atomic then, once its response count and request credit fall
-  -- out of step.
-  PROTOCOL_CONTENTION : false;
+  -- for the output's request credits. It may pause at any edge, and it may
+  -- ask for a claim with an atomic of its own.
+  PROTOCOL_CONTENTION : true;
+  PROTOCOL_PAUSE      : true;
+  RIVAL_CLAIMS        : true;
+
+  -- An atomic that has lost CLAIM_AFTER edges claims its output. Other inputs'
+  -- heads for that output on the claimed VC are then not grantable, and the
+  -- owner offers the claimed VC, until the atomic is granted. Without the
+  -- claim the atomic can starve against SM 1's requests (DR-20).
+  ATOMIC_CLAIM : true;
+
+  -- An asker whose atomic is granted at the edge at which it would take the
+  -- claim takes none. With false it takes the claim, which then has no atomic
+  -- left to release it and keeps other inputs off the output.
+  SKIP_GRANTED_ASKER : true;
+
+  -- A claim also masks the other inputs' heads on the other VC. Escape
+  -- requests then wait for a normal atomic, and a target that frees normal
+  -- entries only after an escape request arrives never gets one (DR-26).
+  MASK_OTHER_VC : false;
+
+  -- A normal atomic that holds the claim beats escape offers at its output at
+  -- the edge at which its input offers it.
+  CLAIM_BEATS_ESCAPE : true;
+
+  -- When both of SM 0's VCs have counted to CLAIM_AFTER, the VC with which the
+  -- output last picked it lets the other ask. With false normal asks first.
+  ALTERNATE_ASKS : true;
+
+  -- In a protocol run the target frees a normal flit only at an edge at which
+  -- an escape flit reaches it, the cyclic wait that escape must drain. The
+  -- wait bounds do not hold then, so only liveness builds set it.
+  TARGET_WAITS_FOR_ESCAPE : false;
 
   -- Every input of an allocator takes the VC named by one shared turn bit.
   -- With false each input has its own pointer, toggled at every edge at which
@@ -52,14 +94,18 @@ const
   -- kinds of run, chosen at reset
   STREAM     : 0;
   CONTENTION : 1;
-  PROTOCOL   : 2;
-  PERIODIC   : 3;
+  PERIODIC   : 2;
+  PROTOCOL   : 3;
+
+  -- kinds explored by this build
+  FIRST_RUN : STREAM;
+  LAST_RUN  : PROTOCOL;
 
 type
   Port  : 0..1;
   Vc    : 0..1;
   Fill  : 0..QUEUE_DEPTH;
-  Run   : STREAM..PERIODIC;
+  Run   : STREAM..PROTOCOL;
 
   RequestQueue : record
     count  : Fill;
@@ -88,6 +134,12 @@ type
     delivery : Vc;
   end;
 
+  Claim : record
+    valid : boolean;
+    input : Port;
+    vc    : Vc;
+  end;
+
 var
   -- request class, slices
   sram_read       : Pulse;
@@ -103,11 +155,15 @@ var
   req_grant       : array [Port] of Pulse;
   req_out_grant   : OutputGrant;
   req_count       : array [Vc] of 0..STREAM_CREDITS;
+  wait_count      : array [Vc] of 0..CLAIM_AFTER;   -- SM 0's queues
+  claim           : Claim;
+  last_owner      : Port;
+  last_claim_vc   : Vc;      -- SM 0's
 
   -- request class, target's east port
   req_select      : OutputGrant;
   req_east        : Pulse;
-  req_east_credit : Pulse;
+  req_east_credit : array [Vc] of 0..1;
   held            : 0..REQ_CREDITS;   -- normal flits the target has not freed yet
   parity          : Vc;
 
@@ -134,7 +190,7 @@ var
   run             : Run;
   results_owed    : 0..2*RSP_CREDITS;
   primed          : array [Vc] of boolean;
-  grant_wait      : array [Vc] of 0..GRANT_BOUND;
+  grant_wait      : array [Vc] of 0..(GRANT_BOUND_NORMAL > GRANT_BOUND_ESCAPE ? GRANT_BOUND_NORMAL : GRANT_BOUND_ESCAPE);
   ready_wait      : array [Vc] of 0..READY_BOUND;
 
 -- functions
@@ -201,8 +257,21 @@ begin
   return g.valid & !side(i, g.vc);
 end;
 
+function owns_claim(i : Port) : boolean;
+begin
+  return claim.valid & claim.input = i;
+end;
+
+function claimed_away(i : Port; v : Vc) : boolean;
+begin
+  return ATOMIC_CLAIM & claim.valid & claim.input != i & (MASK_OTHER_VC | claim.vc = v) & !side(i, v);
+end;
+
 function request_grantable(i : Port; v : Vc) : boolean;
 begin
+  if claimed_away(i, v) then
+    return false;
+  end;
   if i = TARGET then
     return (run = CONTENTION | run = PROTOCOL & PROTOCOL_CONTENTION | run = PERIODIC & v = 0)
            & req_count[v] >= 1;
@@ -223,6 +292,28 @@ begin
     return false;
   end;
   return rsp_count[v] < 2;
+end;
+
+-- VC with which input i asks for a claim, 2 none. SM 1's atomics are not
+-- modelled, so its asks come from the edge rule (rival).
+function asking(i : Port; rival : 0..2) : 0..2;
+begin
+  if !ATOMIC_CLAIM | owns_claim(i) then
+    return 2;
+  end;
+  if i = TARGET then
+    return rival;
+  end;
+  if wait_count[0] = CLAIM_AFTER & wait_count[1] = CLAIM_AFTER & ALTERNATE_ASKS then
+    return 1 - last_claim_vc;
+  end;
+  if wait_count[0] = CLAIM_AFTER then
+    return 0;
+  end;
+  if wait_count[1] = CLAIM_AFTER then
+    return 1;
+  end;
+  return 2;
 end;
 
 function hold(v : Vc) : boolean;
@@ -268,7 +359,7 @@ end;
 -- entry by entry. SM 0's normal VC always has an SRAM entry, and its escape VC
 -- has one in every cycle or in none, since an SM falls back to escape only
 -- while its normal VC is full.
-ruleset escape_fed : boolean; kind : Run; offset : Vc do
+ruleset escape_fed : boolean; kind : FIRST_RUN..LAST_RUN; offset : Vc do
 startstate "reset"
 begin
   run := kind;
@@ -291,7 +382,9 @@ begin
   undefine req_select;
   req_select.valid := false;
   clear_pulse(req_east);
-  clear_pulse(req_east_credit);
+  for v : Vc do
+    req_east_credit[v] := 0;
+  end;
   undefine rsp_grant;
   rsp_grant.valid := false;
   undefine rsp_slice_grant;
@@ -300,6 +393,10 @@ begin
   clear_pulse(rsp_east);
   clear_pulse(rsp_east_credit);
   rsp_pointer := 0;
+  undefine claim;
+  claim.valid := false;
+  last_owner := 1;
+  last_claim_vc := 1;
   for v : Vc do
     head_buffer[v] := 0;
     req_queue[v].count := 0;
@@ -314,6 +411,7 @@ begin
     hold_q[v] := false;
     grant_wait[v] := 0;
     ready_wait[v] := 0;
+    wait_count[v] := 0;
   end;
   results_owed := 0;
 end;
@@ -324,24 +422,53 @@ end;
 ruleset v : Vc; atomic : boolean do
   rule "SRAM data"
     req_queue[v].count > 0 & isundefined(req_queue[v].atomic)
-    & (!atomic | run = PROTOCOL & (v = 0 | ATOMICS_ON_ESCAPE))
+    & (!atomic | run = PROTOCOL & (v = 0 ? ATOMICS_ON_NORMAL : ATOMICS_ON_ESCAPE))
   ==>
   begin
     req_queue[v].atomic := atomic;
   end;
 end;
 
+-- The turn is read only by an input with two grantable VCs and by the bounds
+-- that count turns. At other edges one turn is enough, to save rule firings.
+function turn_matters() : boolean;
+begin
+  for i : Port do
+    if request_grantable(i, 0) & request_grantable(i, 1) then
+      return true;
+    end;
+  end;
+  if response_route(0) != 3 & response_route(1) != 3 then
+    return true;
+  end;
+  if !CHECK_BOUNDS then
+    return false;
+  end;
+  for v : Vc do
+    if !ATOMIC_CLAIM & head_atomic(REQUESTER, v)
+       | run != STREAM & !(run = PROTOCOL & !PROTOCOL_CONTENTION) & request_grantable(REQUESTER, v) then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
 -- arrival: 0 none, else the VC and kind of a response that SM 1 sends this cycle
 -- pause: SM 1 offers no request this cycle
 -- turn: the VC offered by an input whose two VCs are both grantable
-ruleset arrival : 0..4; pause : boolean; turn : Vc do
+-- rival: 2 none, else the VC of an atomic with which SM 1 asks for a claim
+ruleset arrival : 0..4; pause : boolean; turn : Vc; rival : 0..2 do
   rule "edge"
-    heads_known()
-    & (FREE_TURN | turn = phase)
-    & (arrival = 0 | run = PROTOCOL)
-    & (!pause | run = CONTENTION)
+    (FREE_TURN | turn = phase)
+    & (arrival = 0 | run = PROTOCOL & (arrival <= 2 ? RESPONSES_ON_NORMAL : RESPONSES_ON_ESCAPE))
+    & (!pause | run = CONTENTION | run = PROTOCOL & PROTOCOL_CONTENTION & PROTOCOL_PAUSE)
+    & (rival = 2 | run = PROTOCOL & PROTOCOL_CONTENTION & RIVAL_CLAIMS & ATOMIC_CLAIM & !claim.valid & !pause)
     & (arrival = 0 | sm_credit[(arrival-1) / 2] > 0)
     & (arrival = 0 | (arrival-1) % 2 = 0 | results_owed > 0)
+    & !(pause & owns_claim(TARGET))
+    & heads_known()
+    & (!pause | request_grantable(TARGET, 0) | request_grantable(TARGET, 1))
+    & (turn = 0 | !FREE_TURN | turn_matters())
   ==>
   var
     room        : array [Vc] of boolean;
@@ -350,6 +477,7 @@ ruleset arrival : 0..4; pause : boolean; turn : Vc do
     next_read   : Pulse;
     offer       : array [Port] of 0..2;   -- 2 nothing offered
     both        : array [Port] of boolean;
+    claim_won   : boolean;
     ready       : array [Vc] of boolean;
     winner      : 0..2;
     winner_vc   : Vc;
@@ -366,11 +494,23 @@ ruleset arrival : 0..4; pause : boolean; turn : Vc do
     atomic_take : array [Vc] of 0..1;
     rsp_take    : array [Vc] of 0..1;
     pop         : array [Vc] of 0..1;
+    ask         : array [Port] of 0..2;
+    next_claim  : Claim;
+    next_owner  : Port;
+    next_claim_vc : Vc;
+    grantable   : array [Port] of array [Vc] of boolean;
+    routes      : array [Vc] of 0..3;
     w           : Vc;
   begin
-    -- hold register input, from the state before the edge
+    -- grant conditions and the hold register input, from the state before the edge
+    for i : Port do
+      for v : Vc do
+        grantable[i][v] := request_grantable(i, v);
+      end;
+    end;
     for v : Vc do
       hold_next[v] := next_hold(v);
+      routes[v] := response_route(v);
     end;
 
     -- SRAM reads, counting the read in flight but not this edge's pop
@@ -401,10 +541,12 @@ ruleset arrival : 0..4; pause : boolean; turn : Vc do
     -- request input stage
     for i : Port do
       for v : Vc do
-        ready[v] := request_grantable(i, v) & !(i = TARGET & pause);
+        ready[v] := grantable[i][v] & !(i = TARGET & pause);
       end;
       both[i] := ready[0] & ready[1];
-      if both[i] & SHARED_POINTER then
+      if both[i] & ATOMIC_CLAIM & owns_claim(i) then
+        offer[i] := claim.vc;
+      elsif both[i] & SHARED_POINTER then
         offer[i] := turn;
       elsif both[i] then
         offer[i] := req_pointer[i];
@@ -424,8 +566,13 @@ ruleset arrival : 0..4; pause : boolean; turn : Vc do
       offer[REQUESTER] := 2;
     end;
 
-    -- request output stage, escape first, round robin inside a VC
+    -- request output stage, escape first, round robin inside a VC, except
+    -- that a normal atomic that holds the claim beats escape
     winner := 2;
+    if CLAIM_BEATS_ESCAPE & ATOMIC_CLAIM & claim.valid & claim.vc = 0 & offer[claim.input] = 0 then
+      winner := claim.input;
+      winner_vc := 0;
+    end;
     for k := 1 to 0 by -1 do
       for step := 0 to 1 do
         candidate := (req_round_robin[k] + step) % 2;
@@ -469,11 +616,53 @@ ruleset arrival : 0..4; pause : boolean; turn : Vc do
       req_round_robin[w] := 1 - winner;
     end;
 
-    -- bounded waits of SM 0, counted in cycles of the VC's own turn
+    -- claims: asks and the owner from the registers, the release at the owner's grant
+    claim_won := claim.valid & winner = claim.input & winner_vc = claim.vc;
+    for i : Port do
+      ask[i] := asking(i, rival);
+    end;
+    next_claim := claim;
+    next_owner := last_owner;
+    next_claim_vc := last_claim_vc;
+    if claim.valid then
+      assert !grantable[claim.input][claim.vc]
+             | next_grant[claim.input].valid & next_grant[claim.input].vc = claim.vc
+             "claimed atomic not granted when it can go";
+      if next_grant[claim.input].valid & next_grant[claim.input].vc = claim.vc then
+        undefine next_claim;
+        next_claim.valid := false;
+      end;
+    else
+      for step := 2 to 1 by -1 do
+        candidate := (last_owner + step) % 2;
+        if ask[candidate] != 2 then
+          next_owner := candidate;
+        end;
+      end;
+      if next_owner != last_owner | ask[last_owner] != 2 then
+        w := ask[next_owner];
+        if next_owner = REQUESTER then
+          next_claim_vc := w;
+        end;
+        if !(SKIP_GRANTED_ASKER & next_grant[next_owner].valid & next_grant[next_owner].vc = w) then
+          next_claim.valid := true;
+          next_claim.input := next_owner;
+          next_claim.vc := w;
+        end;
+      end;
+    end;
+
+    -- bounded waits of SM 0, counted in cycles of the VC's own turn, or in
+    -- every cycle with the claim
     for v : Vc do
       won[v] := winner = REQUESTER & winner_vc = v | side_grant & v = 1;
-      if CHECK_BOUNDS & request_grantable(REQUESTER, v) & !won[v] then
-        if turn = v then
+      if head_atomic(REQUESTER, v) & !won[v] then
+        wait_count[v] := wait_count[v] = CLAIM_AFTER ? CLAIM_AFTER : wait_count[v] + 1;
+      else
+        wait_count[v] := 0;
+      end;
+      if CHECK_BOUNDS & grantable[REQUESTER][v] & !won[v] then
+        if turn = v & (COUNT_CLAIM_GRANT | !claim_won) then
           assert ready_wait[v] < READY_BOUND "grantable head waits too long";
           ready_wait[v] := ready_wait[v] + 1;
         end;
@@ -481,8 +670,8 @@ ruleset arrival : 0..4; pause : boolean; turn : Vc do
         ready_wait[v] := 0;
       end;
       if CHECK_BOUNDS & head_atomic(REQUESTER, v) & reservation[v] = 0 & !won[v] then
-        if turn = v then
-          assert grant_wait[v] < GRANT_BOUND "atomic waits too long for its turn";
+        if ATOMIC_CLAIM | turn = v then
+          assert grant_wait[v] < (v = 0 ? GRANT_BOUND_NORMAL : GRANT_BOUND_ESCAPE) "atomic waits too long";
           grant_wait[v] := grant_wait[v] + 1;
         end;
       else
@@ -491,14 +680,14 @@ ruleset arrival : 0..4; pause : boolean; turn : Vc do
     end;
 
     -- response input stage; the output has one input, so it takes the offer
-    if response_route(0) != 3 & response_route(1) != 3 & SHARED_POINTER then
+    if routes[0] != 3 & routes[1] != 3 & SHARED_POINTER then
       offered := turn;
-    elsif response_route(0) != 3 & response_route(1) != 3 then
+    elsif routes[0] != 3 & routes[1] != 3 then
       offered := rsp_pointer;
       rsp_pointer := 1 - rsp_pointer;
-    elsif response_route(0) != 3 then
+    elsif routes[0] != 3 then
       offered := 0;
-    elsif response_route(1) != 3 then
+    elsif routes[1] != 3 then
       offered := 1;
     else
       offered := 2;
@@ -508,7 +697,7 @@ ruleset arrival : 0..4; pause : boolean; turn : Vc do
     next_rsp.valid := false;
     if offered != 2 then
       w := offered;
-      route := response_route(w);
+      route := routes[w];
       next_rsp.valid := true;
       next_rsp.vc := w;
       if route = 2 then
@@ -531,8 +720,8 @@ ruleset arrival : 0..4; pause : boolean; turn : Vc do
 
     -- counters: this edge's takes, east credits registered at the last edge
     for v : Vc do
-      assert req_count[v] + on(req_east_credit, v) <= initial_credits() "request count above its buffer";
-      req_count[v] := req_count[v] - req_take[v] + on(req_east_credit, v);
+      assert req_count[v] + req_east_credit[v] <= initial_credits() "request count above its buffer";
+      req_count[v] := req_count[v] - req_take[v] + req_east_credit[v];
 
       assert rsp_count[v] >= atomic_take[v] + rsp_take[v] "response count below zero";
       assert rsp_count[v] + reservation[v] + on(rsp_east_credit, v) <= RSP_CREDITS
@@ -542,19 +731,30 @@ ruleset arrival : 0..4; pause : boolean; turn : Vc do
       results_owed := results_owed + atomic_take[v];
     end;
 
-    -- east ports: the SM frees each flit at once and returns its credit, except
-    -- in a periodic run, where it frees one normal flit at every second edge
+    -- east ports: the SM frees each flit at once and returns its credit,
+    -- except for the normal flits of a periodic run or of a target that waits
+    -- for escape
     if run = PERIODIC then
       held := held + on(req_east, 0);
-      clear_pulse(req_east_credit);
+      req_east_credit[0] := 0;
+      req_east_credit[1] := 0;
       if parity = 1 & held > 0 then
         held := held - 1;
-        req_east_credit.valid := true;
-        req_east_credit.vc := 0;
+        req_east_credit[0] := 1;
       end;
       parity := 1 - parity;
+    elsif run = PROTOCOL & TARGET_WAITS_FOR_ESCAPE then
+      held := held + on(req_east, 0);
+      req_east_credit[0] := 0;
+      req_east_credit[1] := on(req_east, 1);
+      if on(req_east, 1) = 1 & held > 0 then
+        held := held - 1;
+        req_east_credit[0] := 1;
+      end;
     else
-      req_east_credit := req_east;
+      for v : Vc do
+        req_east_credit[v] := on(req_east, v);
+      end;
     end;
     clear_pulse(req_east);
     if req_select.valid then
@@ -629,6 +829,9 @@ ruleset arrival : 0..4; pause : boolean; turn : Vc do
     for v : Vc do
       hold_q[v] := hold_next[v];
     end;
+    claim := next_claim;
+    last_owner := next_owner;
+    last_claim_vc := next_claim_vc;
     if !FREE_TURN then
       phase := 1 - phase;
     end;
@@ -640,7 +843,7 @@ end;
 invariant "request credits conserved"
   forall v : Vc do
     req_count[v] + granted(req_out_grant, v) + granted(req_select, v)
-    + on(req_east, v) + on(req_east_credit, v) + (v = 0 ? held : 0) = initial_credits()
+    + on(req_east, v) + req_east_credit[v] + (v = 0 ? held : 0) = initial_credits()
   end;
 
 invariant "response credits conserved"
@@ -673,6 +876,11 @@ invariant "response buffer holds the queue and the grant in transit"
 invariant "one grant per output"
   req_out_grant.valid = (to_output(req_grant[0], 0) | req_grant[1].valid)
   & !(to_output(req_grant[0], 0) & req_grant[1].valid);
+
+invariant "a claim is held by a waiting atomic"
+  !claim.valid | claim.input != REQUESTER
+  | req_queue[claim.vc].count > 0
+    & (isundefined(req_queue[claim.vc].atomic) | req_queue[claim.vc].atomic);
 
 invariant "a VC that keeps winning is granted every cycle"
   forall v : Vc do

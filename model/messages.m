@@ -20,6 +20,15 @@ const
   -- A target may return an atomic result on the other VC.
   RESULT_ON_OTHER_VC : true;
 
+  -- An atomic at a request head may claim its target while no other atomic
+  -- holds it and its SM holds no claim. Other SMs' requests to that target on
+  -- the atomic's VC are then not granted until the atomic is. The claim is
+  -- taken at any step, which covers every wait count and every order of asks.
+  ATOMIC_CLAIM : true;
+
+  -- The claim also keeps back other SMs' requests on the other VC.
+  MASK_OTHER_VC : false;
+
 type
   Sm     : scalarset(SM_COUNT);
   Vc     : 0..1;
@@ -40,6 +49,12 @@ type
     count : 0..QUEUE_SLOTS;
   end;
 
+  Claim : record
+    valid  : boolean;
+    source : Sm;
+    vc     : Vc;
+  end;
+
 var
   message         : array [MsgId] of Message;
   issued          : 0..MESSAGES;
@@ -54,6 +69,7 @@ var
   req_count       : array [Sm] of array [Vc] of 0..REQ_CREDITS;
   rsp_count       : array [Sm] of array [Vc] of 0..RSP_CREDITS;
   reservation     : array [Sm] of array [Vc] of 0..RSP_CREDITS;
+  claim           : array [Sm] of Claim;   -- per target
 
   -- SM side of the east edge
   east_req        : array [Sm] of array [Vc] of Queue;
@@ -87,14 +103,28 @@ end;
 
 -- allocator rules
 
+function holds_claim(s : Sm) : boolean;
+begin
+  for d : Sm do
+    if claim[d].valid & claim[d].source = s then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
 function request_grantable(i : Sm; v : Vc) : boolean;
-var k : MsgId;
+var k : MsgId; d : Sm;
 begin
   if req_queue[i][v].count = 0 then
     return false;
   end;
   k := req_queue[i][v].slot[0];
-  if req_count[message[k].target][v] = 0 then
+  d := message[k].target;
+  if req_count[d][v] = 0 then
+    return false;
+  end;
+  if claim[d].valid & claim[d].source != i & (MASK_OTHER_VC | claim[d].vc = v) then
     return false;
   end;
   return !message[k].atomic | rsp_count[i][v] >= 2;
@@ -181,6 +211,8 @@ begin
   issued := 0;
   undefine message;
   for s : Sm do
+    undefine claim[s];
+    claim[s].valid := false;
     for v : Vc do
       west_req_credit[s][v] := REQ_ENTRIES;
       west_rsp_credit[s][v] := RSP_ENTRIES;
@@ -218,6 +250,20 @@ ruleset s : Sm; d : Sm; v : Vc; atomic : boolean do
 end;
 
 ruleset i : Sm; v : Vc do
+  rule "claim"
+    ATOMIC_CLAIM & head_is_atomic(req_queue[i][v]) & !holds_claim(i)
+    & !claim[message[req_queue[i][v].slot[0]].target].valid
+  ==>
+  var d : Sm;
+  begin
+    d := message[req_queue[i][v].slot[0]].target;
+    claim[d].valid := true;
+    claim[d].source := i;
+    claim[d].vc := v;
+  end;
+end;
+
+ruleset i : Sm; v : Vc do
   rule "request grant"
     request_grantable(i, v)
   ==>
@@ -227,6 +273,11 @@ ruleset i : Sm; v : Vc do
     d := message[k].target;
     assert message[k].phase = WEST_REQUEST & message[k].source = i "request queue holds a foreign flit";
     assert !earlier_request_waiting(k) "request overtaken";
+    if claim[d].valid & claim[d].source = i & claim[d].vc = v then
+      assert message[k].atomic "claim released by a request that is not an atomic";
+      undefine claim[d];
+      claim[d].valid := false;
+    end;
 
     pop(req_queue[i][v]);
     west_req_credit[i][v] := west_req_credit[i][v] + 1;
@@ -335,6 +386,18 @@ invariant "response credits conserved"
   forall s : Sm do forall v : Vc do
     west_rsp_credit[s][v] + rsp_queue[s][v].count = RSP_ENTRIES
     & rsp_count[s][v] + reservation[s][v] + east_rsp[s][v].count + east_rsp_return[s][v] = RSP_CREDITS
+  end end;
+
+invariant "a claim is held by the atomic at its owner's head"
+  forall d : Sm do
+    !claim[d].valid
+    | head_is_atomic(req_queue[claim[d].source][claim[d].vc])
+      & message[req_queue[claim[d].source][claim[d].vc].slot[0]].target = d
+  end;
+
+invariant "one claim per SM"
+  forall d : Sm do forall e : Sm do
+    d = e | !claim[d].valid | !claim[e].valid | claim[d].source != claim[e].source
   end end;
 
 invariant "one reservation per result owed"
