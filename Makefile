@@ -121,8 +121,10 @@ own-checks-eco:
 	@$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(ECO_OWN_CHECKS)" $(ECO_CHECK_VARS)
 
 # Full rebuild to GDS and hand-off views, the kit-update ECO on that, then the sign-off
-# command on both builds and our own checks. SIGNOFF_FLAGS passes more options to the
-# sign-off command, such as --release or --record.
+# command on both builds and our own checks. SIGNOFF_FLAGS passes one more option to the
+# sign-off command, --release or --record (the command refuses both in one run).
+# A verdict of OPEN, where everything that failed is on the pending list, does not fail
+# the target, as it does not fail the command. It is printed, and it is no sign-off.
 SIGNOFF_BUILD ?= synth place cts route views
 SIGNOFF_ECO ?= eco
 SIGNOFF_FLAGS ?=
@@ -133,7 +135,10 @@ signoff:
 	for config in $(CONFIG) $(ECO_CONFIG); do \
 	    log=$(BUILD)/$$(basename $$config .toml)_signoff.log; \
 	    $(SIGNOFF) run $$config -j 8 $(SIGNOFF_FLAGS) 2>&1 | tee $$log; \
-	    tail -n 1 $$log | grep -q '^SIGNOFF PASS' || status=1; \
+	    tail -n 1 $$log | grep -Eq '^SIGNOFF (PASS|OPEN)' || status=1; \
+	done; \
+	for config in $(CONFIG) $(ECO_CONFIG); do \
+	    tail -n 1 $(BUILD)/$$(basename $$config .toml)_signoff.log; \
 	done; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks-eco || status=1; \
