@@ -201,3 +201,39 @@ sign-off command's. The records beside this page tell each story.
      - 0
      - 10,525
      - signoff_release.rst
+   * - route R8, atomic claim as first drawn
+     - routed
+     - +17.0
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 13,086
+     - atomic_claim.rst
+   * - route R9, claim with alternating asks
+     - routed
+     - +47.5
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 13,078
+     - atomic_claim.rst
+   * - route R10, claim with the review's fixes
+     - routed
+     - +41.2
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 13,122
+     - atomic_claim.rst
+   * - R7 with the kit update, one corner a session
+     - timing
+     - +48.1
+     - 0
+     - +7.2
+     - 
+     - 
+     - 
+     - clock_kit_update.rst

@@ -144,9 +144,9 @@ OAI cell is counted by its input pins.
 The routed netlist holds none of them. It has 68,818 cells, 3,382 of them
 SLVT (4.9 %).
 
-``make kit-timing`` reads the routed database with the flow's setup, times it
-with the routed build's own parasitics, then extracts again with the updated
-rules and times that. It takes 17 s.
+``make kit-timing`` first timed the routed database at SS only, with the
+routed build's own parasitics and then with the updated rules. The table
+below is from that first version, on an early routed build.
 
 .. list-table::
    :header-rows: 1
@@ -160,29 +160,21 @@ rules and times that. It takes 17 s.
    * - Setup, TNS
      - 0
      - 0
-   * - Setup, worst slack (clk_cfg)
-     - +228.3 ps
-     - +227.0 ps
    * - Crossbar into the east output registers, worst slack
      - +133.2 ps
      - +105.7 ps
-   * - Hold, worst slack (both corners)
-     - +8.7 ps
-     - +8.9 ps
 
-The worst paths stay in the event counters and the atomic tracker and lose
-about 6 ps. The crossbar paths, which have the longest wires, lose 27 ps and
-keep over 100 ps.
-The worst endpoints with the updated rules::
+It now runs four sessions, SS and FF each with the installed and the updated
+rules, and gives setup at SS, hold at FF, insertion and the port-register skew
+for each. It fails on any miss with the updated rules. The clock-tree record
+on the updated kit gives its figures on route R7.
 
-    u_counters.g_counter[21].value_q[31]$_SDFF_PP0_/D   7.49 (MET)
-    u_counters.g_counter[11].value_q[31]$_SDFF_PP0_/D   7.68 (MET)
-    u_atomic_tracker.reservation[1].nonzero$_SDFF_PP0_/D   8.92 (MET)
-    g_east[2].u_east_port.east_rsp_flit[25]$_DFF_P_/D   105.67 (MET)
-
-Both corners take one set of parasitics, as in the routed build, because the
-kit has one set of extraction rules. The check fails if setup is missed with
-the updated rules.
+The ECO build has checks of its own (``make own-checks-eco``): the scan shift
+and the four-state reset on the ECO's netlist, the port-register skew at SS,
+TT and FF from the ECO's clock reports, ``make kit-cells`` (no banned cell and
+an SLVT share of 32 % at most, from ``kit/update.py`` on the ECO netlist) and
+``make eco-changes``, which counts the instances that the ECO added, removed,
+resized or moved against the signed-off DEF and fails above 5 %.
 
 Each check fails on a bad input
 -------------------------------
@@ -212,9 +204,16 @@ the targets below, and must fail on it. All of them did.
      - Routed netlist with one AOI22x1 renamed AOI221x1
      - ``1 banned``, exit 1
    * - ``kit-selftest``
-     - Functional constraints with both clocks 2 % faster
-     - Setup misses by 6.5 ps with the installed rules and 12.5 ps with the
-       updated ones, and the check stops with the latter
+     - Functional constraints with both clocks 10 % faster (2 % took only
+       20 ps once the routed build kept about 50 ps)
+     - Setup misses by about 50 ps with the updated rules, and the check
+       fails
+   * - ``kit-selftest``
+     - Routed netlist with every logic cell renamed to SLVT
+     - ``SLVT share ... is over 32%``, exit 1
+   * - ``eco-changes-selftest``
+     - ECO DEF with every tenth placed cell one site further east
+     - The count is over 5 % and the check fails
 
 What was not run
 ----------------
