@@ -28,53 +28,52 @@ above 5 %.
 Result
 ------
 
-The signed-off layout already meets every target on the updated kit. It holds
-no banned cell, so the ECO replaced none, ran no repair and changed nothing.
-Its log says so::
+The ECO was first written and run on route R7, and then on the release build
+(a clean clone of commit ``8f62fe8``, built by ``make signoff``), whose figures
+follow. That layout also meets every target on the updated kit. It holds no
+banned cell, so the ECO replaced none, ran no repair and changed nothing. Its
+log says so::
 
     eco: banned instances in the signed-off layout: 0
     eco: banned instances replaced: 0
     eco: repairs run: none
     eco: the signed-off layout meets every target on the updated kit, so the ECO changes nothing
     eco: instances changed: 0 added, 0 removed, 0 resized, 0 moved
-    eco: banned instances left: 0; SLVT cells: 4575 of 69918 (6.5%)
+    eco: banned instances left: 0; SLVT cells: 6699 of 71635 (9.4%)
 
 and the count against the signed-off DEF agrees::
 
-    changed instances: 0 of 69926 (0.00%), limit 5%
+    changed instances: 0 of 71643 (0.00%), limit 5%
 
-The count takes every placed instance but fill and taps (69,918 standard
+The count takes every placed instance but fill and taps (71,635 standard
 cells and the eight SRAMs). Fill is removed and placed again by any ECO that
-touches the rows, and taps carry no logic.
+touches the rows, and taps carry no logic. On R7 the same run gave 0 of 69,926.
 
 Before and after
 ----------------
 
-Our own timing on extracted parasitics in the functional mode, with 5 % OCV.
-Port-register skew is the furthest clk_core port register from the mean
-arrival, with the spread (max - min) in brackets. The ECO changed nothing, so
-before and after are the same layout and the same figures.
+Our own timing on extracted parasitics in the functional mode, with 5 % OCV,
+each corner in a session of its own (``make kit-timing`` on the release
+build). Port-register skew is the furthest clk_core port register from the
+mean arrival, with the spread (max - min) in brackets. The ECO changed
+nothing, so before and after are the same layout and the same figures.
 
 ==================  ============  ============  ============  ============
 Figure              SS installed  SS updated    FF installed  FF updated
 ==================  ============  ============  ============  ============
-WNS, setup (ps)     +55.4         +48.1         +249.8        +247.7
+WNS, setup (ps)     +41.2         +29.5         +248.3        +246.5
 TNS, setup (ps)     0             0             0             0
-Hold, worst (ps)    +22.4         +22.1         +7.7          +7.5
-Port skew (ps)      15.4 (29.5)   15.8 (30.9)   15.5 (23.9)   15.8 (24.0)
-Static IR drop      (sign-off)    (sign-off)    (sign-off)    (sign-off)
+Hold, worst (ps)    +18.2         +18.5         +9.1          +9.2
+Port skew (ps)      12.5 (22.3)   12.3 (22.2)   14.1 (26.1)   14.1 (26.0)
+Insertion (ps)      329.9         330.9         203.7         204.2
+Static IR drop      at sign-off   at sign-off   at sign-off   at sign-off
 ==================  ============  ============  ============  ============
 
-IR drop is left to the sign-off run. At TT on the updated kit, setup is
-+187.0 ps, hold +14.4 ps and the port skew 15.3 ps (25.0). The shift mode
-keeps over 7,100 ps of setup slack at every corner, and its worst hold paths
-are the functional ones. No pin misses its slew, load or fanout limit.
-
-The sign-off command on ``signoff/dsmc_eco.toml`` with ``--only frozen,slack``
-passed all 36 slack items on the updated kit: setup +64.6 ps at SS, hold
-+21.6, +13.1 and +6.9 ps at SS, TT and FF. Against its figures our setup is
-16.5 ps pessimistic and our hold at FF 0.6 ps optimistic, which a later ECO
-that repairs hold must leave room for.
+At TT on the updated kit, setup is +183.6 ps and hold +16.6 ps, and the
+clk_core registers spread by 23.2 ps. The shift mode keeps over 7,300 ps of
+setup slack at every corner. No pin misses its slew, load or fanout limit.
+The sign-off figures of the ECO build, IR drop among them, are in the release
+sign-off record.
 
 Trial on a scratch copy
 -----------------------
@@ -121,15 +120,13 @@ the stage took 99 s.
 What went unchecked
 -------------------
 
-- The sign-off command's frozen check could not run. With no change,
+- The sign-off command's frozen check cannot run. With no change,
   ``build/eco/final.def`` is byte for byte ``build/pnr/final.def``, and the
   command stops with ``frozen.start is the final layout itself``. The goal on
   the changed share, which takes the frozen check's figures, is then not
-  computed either. The project's own count (0 of 69,926) stands in. On a copy
-  of the ECO's DEF with one comment line added, the same frozen table passed
-  all seven items.
-- The full sign-off command was not run on either configuration, so IR drop,
-  DRC, LVS and the rest of the ECO's sign-off are open.
+  computed either. Both stand in ``signoff/pending`` as ``tool:`` rows, and
+  the project's own count (0 of 71,643) stands in. On R7, a copy of the ECO's
+  DEF with one comment line added passed all seven items of the same table.
 - The retry of detailed routing on nets that stop with DRT-1231 was never
   triggered, in the real run or in the trial.
 - An AOI or OAI cell whose AO or OA twin the kit lacks (AOI311, AOI321,
