@@ -541,6 +541,77 @@
     axi_write(REQ_CREDIT_NORMAL, 8);
   endtask
 
+  // Once a claim has ended, every SM's requests on either VC to every target go as if no claim
+  // had been taken. Each wave is one permutation, so every flit is uncontended. One credit seeded
+  // per target and VC lets this run where the case left no initial credits.
+  task automatic sweep_after_claim(string what, int seed);
+    for (int k = 0; k < 16; k++)
+      sink_seed[k] += seed;
+    wait_idle(100, what);
+    strict_latency[0] = 1'b1;
+    for (int v = 1; v >= 0; v--)
+      for (int shift = 0; shift < 8; shift++) begin
+        for (int n = 0; n < 8; n++)
+          push_direct(0, n, (n + shift) % 8, 1, v);
+        wait_idle(40, $sformatf("%s, then SM n to SM n + %0d on vc %0d", what, shift, v));
+      end
+    strict_latency[0] = 1'b0;
+  endtask
+
+  // The claimant's atomic waits at the target for a request credit of its VC, which the target
+  // frees so that the atomic can first use it at edge accepted + freed_after + 4. With
+  // freed_after at 4 that is the edge of its first ask, so the output picks it and grants it at
+  // that edge and no claim may be left behind. With a later credit it holds the claim until
+  // that grant.
+  task automatic claim_then_grant(int claimant, int vc, int target, int filler, int freed_after);
+    int k = ci(0, target, vc);
+    int q = si(0, claimant, target, vc);
+    int accepted = -1;
+    int waited = 0;
+    int grant;
+
+    sink_hold[k] = 1'b1;
+    repeat (force_credit[vc])
+      push_direct(0, filler, target, 1, vc);
+    wait_delivered(50, "request entries of the target");
+    if (owed_queue[k].size() != force_credit[vc])
+      fail($sformatf("claim: SM %0d keeps %0d of %0d entries of vc %0d, the case was not made", target,
+                     owed_queue[k].size(), force_credit[vc], vc));
+
+    push_direct(0, claimant, target, 1, vc, 1'b1);
+    watch_flit[0] = direct_queue[claimant][$].flit;
+    watch_edge[0] = -1;
+    while (accepted < 0 && waited < 20) begin
+      cycles(1);
+      waited++;
+      if (scoreboard[q].size() > 0)
+        accepted = int'(scoreboard[q][0].accepted);
+    end
+    if (accepted < 0) begin
+      fail($sformatf("claim: SM %0d's atomic to SM %0d did not enter, the case was not made", claimant, target));
+      accepted = edge_now;
+    end
+
+    // Set here, the pulse reaches the block at edge_now + 2 and can be used 2 edges later
+    while (edge_now < accepted + freed_after)
+      cycles(1);
+    sink_release[k] = 1;
+    waited = 0;
+    while (watch_edge[0] < 0 && waited < 40) begin
+      cycles(1);
+      waited++;
+    end
+    grant = watch_edge[0] - 2;
+    if (watch_edge[0] < 0 || grant != accepted + freed_after + 4)
+      fail($sformatf("claim: SM %0d's atomic to SM %0d on vc %0d granted at edge %0d, expected %0d", claimant, target,
+                     vc, grant, accepted + freed_after + 4));
+
+    sink_hold[k] = 1'b0;
+    wait_idle(200, "claimed atomic");
+    sweep_after_claim($sformatf("atomic of SM %0d to SM %0d on vc %0d, credit at its edge %0d", claimant, target, vc,
+                                freed_after + 4), 0);
+  endtask
+
   // DR-20. SM 0's normal atomic to SM 5 waits for the rule of 2 while ordinary responses from
   // SM 2 take SM 0's normal count back down whenever the hold lets go, and SM 1 keeps a normal
   // request for SM 5 at its head. SM 5 frees one normal request entry every period cycles at a
@@ -637,19 +708,19 @@
     gen_vc[1] = 0;
   endtask
 
-  // DR-28. SM 1's normal atomics to SM 4 are each granted at the edge at which output 4 picks
-  // them, so they never hold a claim. SMs 3 and 5 take turns holding the escape claim on SM 2,
-  // and the one edge between two of their claims falls on those picks, at which only SM 1's
-  // normal VC may ask. SM 1's escape atomic to SM 2 must still get its turn to ask, take the claim
-  // and go. SM 4 and SM 2 each free one request entry every 5 cycles, in that phase, and start
-  // with none.
-  task automatic escape_after_picks();
+  // DR-28. The picker's normal atomics to SM 4 are each granted at the edge at which output 4
+  // picks them, so they never hold a claim. SMs 3 and 5 take turns holding the escape claim on
+  // SM 2, and the one edge between two of their claims falls on those picks, at which only the
+  // picker's normal VC may ask. The picker's escape atomic to SM 2 must still get its turn to
+  // ask, take the claim and go. SM 4 and SM 2 each free one request entry every 5 cycles, in
+  // that phase, and start with none.
+  task automatic escape_after_picks(int picker);
     int period = 5;
     int normal = ci(0, 4, 0);
     int escape = ci(0, 2, 1);
-    int normal_queue = si(0, 1, 4, 0);
-    int escape_queue = si(0, 1, 2, 1);
-    int sources [3] = '{1, 3, 5};
+    int normal_queue = si(0, picker, 4, 0);
+    int escape_queue = si(0, picker, 2, 1);
+    int sources [3] = '{picker, 3, 5};
     int first = -1;
     int entered = -1;
     int waited = 0;
@@ -672,22 +743,22 @@
     watch_flit[0] = '0;
     watch_edge[0] = -1;
 
-    // SMs 3 and 5 wait at SM 2 first, so one of them holds its claim before SM 1 starts
+    // SMs 3 and 5 wait at SM 2 first, so one of them holds its claim before the picker starts
     for (int i = 1; i < 3; i++)
       repeat (4)
         push_direct(0, sources[i], 2, 1, 1, 1'b1);
     cycles(12);
 
     while (watch_edge[0] < 0 && waited < 1000 && run < 1200) begin
-      if (scoreboard[normal_queue].size() + direct_queue[1].size() < 6)
-        push_direct(0, 1, 4, 1, 0, 1'b1);
+      if (scoreboard[normal_queue].size() + direct_queue[picker].size() < 6)
+        push_direct(0, picker, 4, 1, 0, 1'b1);
       for (int i = 1; i < 3; i++)
         if (scoreboard[si(0, sources[i], 2, 1)].size() + direct_queue[sources[i]].size() < 6)
           push_direct(0, sources[i], 2, 1, 1, 1'b1);
       if (first < 0 && scoreboard[normal_queue].size() > 0)
         first = int'(scoreboard[normal_queue][0].accepted);
 
-      // SM 1's first normal atomic can go at first + 4, and each later one loses 4 edges at its
+      // The picker's first normal atomic can go at first + 4, and each later one loses 4 edges at its
       // head and is picked at the fifth, when SM 4's credit of 2 edges before can first be used.
       // SM 2's credit comes one edge earlier, so output 2 is free of claims at those picks.
       if (first >= 0) begin
@@ -697,8 +768,8 @@
         if (slot == 1)
           sink_seed[escape]++;
         if (edge_now == first + 20) begin
-          push_direct(0, 1, 2, 1, 1, 1'b1);
-          watch_flit[0] = direct_queue[1][$].flit;
+          push_direct(0, picker, 2, 1, 1, 1'b1);
+          watch_flit[0] = direct_queue[picker][$].flit;
         end
       end
 
@@ -723,12 +794,12 @@
         waited = edge_now - entered;
     end
 
-    // The case holds only while every normal atomic of SM 1 goes at its pick and output 2 is
+    // The case holds only while every normal atomic of the picker goes at its pick and output 2 is
     // granted once in each period, one edge before
     for (int i = 0; i < normal_grants.size(); i++)
       if (normal_grants[i] != first + 4 + period * i) begin
-        fail($sformatf("DR-28: SM 1's normal atomic %0d to SM 4 granted at edge %0d, expected %0d, the case was not made",
-                       i, normal_grants[i], first + 4 + period * i));
+        fail($sformatf("DR-28: SM %0d's normal atomic %0d to SM 4 granted at edge %0d, expected %0d, the case was not made",
+                       picker, i, normal_grants[i], first + 4 + period * i));
         break;
       end
     for (int i = 0; i < escape_grants.size(); i++)
@@ -739,16 +810,16 @@
       end
 
     if (watch_edge[0] < 0) begin
-      fail($sformatf("DR-28: SM 1's escape atomic to SM 2 not granted %0d cycles after it entered (limit %0d)",
-                     waited, bound - entered));
+      fail($sformatf("DR-28: SM %0d's escape atomic to SM 2 not granted %0d cycles after it entered (limit %0d)",
+                     picker, waited, bound - entered));
     end else begin
       grant = watch_edge[0] - 2;
       if (grant > bound)
-        fail($sformatf("DR-28: SM 1's escape atomic to SM 2 granted %0d cycles after it entered (limit %0d)",
-                       grant - entered, bound - entered));
+        fail($sformatf("DR-28: SM %0d's escape atomic to SM 2 granted %0d cycles after it entered (limit %0d)",
+                       picker, grant - entered, bound - entered));
       else
-        $display("DR-28: SM 1's escape atomic to SM 2 granted %0d cycles after it entered (limit %0d), %0d normal atomics to SM 4 granted at their picks",
-                 grant - entered, bound - entered, normal_grants.size());
+        $display("DR-28: SM %0d's escape atomic to SM 2 granted %0d cycles after it entered (limit %0d), %0d normal atomics to SM 4 granted at their picks",
+                 picker, grant - entered, bound - entered, normal_grants.size());
     end
 
     for (int i = 0; i < 3; i++)
@@ -756,6 +827,7 @@
     sink_hold[normal] = 1'b0;
     sink_hold[escape] = 1'b0;
     drain(1000);
+    sweep_after_claim($sformatf("DR-28 with SM %0d picked at output 4", picker), 1);
     axi_write(REQ_CREDIT_ESCAPE, 8);
   endtask
 
@@ -897,10 +969,15 @@
       for (int phase = 0; phase < 6 + delay; phase++)
         atomic_against_requests(delay, phase);
 
-    escape_after_picks();
+    escape_after_picks(1);
+    escape_after_picks(6);
     axi_write(REQ_CREDIT_NORMAL, 8);
     axi_write(RSP_CREDIT_NORMAL, 8);
     core_reset(2);
+
+    // An escape atomic picked and granted at one edge, and an escape claim that ends
+    claim_then_grant(7, 1, 2, 0, 4);
+    claim_then_grant(5, 1, 3, 0, 8);
   endtask
 
   // A write performed at the clk_cfg edge before the core reset ends (offset 0) is in force
@@ -1574,14 +1651,15 @@
     end
   endtask
 
-  // DR-26. SM 2's normal request entries are all in use, and SM 2 frees one only once an escape
-  // request reaches it, the kind of wait that escape is there to drain. SM 0's normal atomic to
-  // SM 2 claims SM 2, and then SM 3 streams escape requests to SM 2. The claim must not hold them
-  // back, and once SM 2's credit is back the atomic must beat SM 3's escape offer.
-  task automatic escape_under_claim();
-    int normal = ci(0, 2, 0);
-    int atomic_queue = si(0, 0, 2, 0);
-    int escape_queue = si(0, 3, 2, 1);
+  // DR-26. The target's normal request entries are all in use, held by the filler, and the
+  // target frees one only once an escape request reaches it, the kind of wait that escape is
+  // there to drain. The claimant's normal atomic claims the target, and then the streamer sends
+  // escape requests to it. The claim must not hold them back, and once the target's credit is
+  // back the atomic must beat the streamer's escape offer.
+  task automatic escape_under_claim(int claimant, int target, int filler, int streamer);
+    int normal = ci(0, target, 0);
+    int atomic_queue = si(0, claimant, target, 0);
+    int escape_queue = si(0, streamer, target, 1);
     int stream = 16;
     int waited = 0;
     int accepted;
@@ -1599,17 +1677,17 @@
     core_reset(2);
     set_sinks(1, 1);
 
-    // SM 1 takes every normal entry of SM 2, and SM 2 keeps them
+    // The filler takes every normal entry of the target, and the target keeps them
     sink_hold[normal] = 1'b1;
     repeat (force_credit[0])
-      push_direct(0, 1, 2, 1, 0);
-    wait_delivered(50, "normal entries of SM 2");
+      push_direct(0, filler, target, 1, 0);
+    wait_delivered(50, "normal entries of the target");
     if (owed_queue[normal].size() != force_credit[0])
-      fail($sformatf("DR-26: SM 2 keeps %0d of %0d normal entries, the case was not made", owed_queue[normal].size(),
-                     force_credit[0]));
+      fail($sformatf("DR-26: SM %0d keeps %0d of %0d normal entries, the case was not made", target,
+                     owed_queue[normal].size(), force_credit[0]));
 
-    push_direct(0, 0, 2, 1, 0, 1'b1);
-    watch_flit[0] = direct_queue[0][$].flit;
+    push_direct(0, claimant, target, 1, 0, 1'b1);
+    watch_flit[0] = direct_queue[claimant][$].flit;
     watch_edge[0] = -1;
     while (scoreboard[atomic_queue].size() == 0 && waited < 20) begin
       cycles(1);
@@ -1619,71 +1697,72 @@
     if (scoreboard[atomic_queue].size() > 0)
       accepted = int'(scoreboard[atomic_queue][0].accepted);
     else
-      fail("DR-26: SM 0's atomic to SM 2 did not enter, the case was not made");
+      fail($sformatf("DR-26: SM %0d's atomic to SM %0d did not enter, the case was not made", claimant, target));
 
-    // The atomic reaches its head at accepted + 3 and claims SM 2 at accepted + 8. The escape
-    // requests enter from accepted + 7, so their heads come after the claim.
+    // The atomic reaches its head at accepted + 3 and claims the target at accepted + 8. The
+    // escape requests enter from accepted + 7, so their heads come after the claim.
     while (edge_now < accepted + 5)
       cycles(1);
-    escape_frees = 2;
+    escape_frees = target;
     repeat (stream)
-      push_direct(0, 3, 2, 1, 1);
+      push_direct(0, streamer, target, 1, 1);
 
     waited = 0;
     while ((watch_edge[0] < 0 || escape_grant.size() < stream) && waited < 100) begin
-      seen = port_delivered[0][2][1];
+      seen = port_delivered[0][target][1];
       oldest = (scoreboard[escape_queue].size() > 0) ? int'(scoreboard[escape_queue][0].accepted) : -1;
       cycles(1);
       waited++;
-      if (port_delivered[0][2][1] != seen) begin
+      if (port_delivered[0][target][1] != seen) begin
         escape_grant.push_back(edge_now - 2);
         escape_accepted.push_back(oldest);
       end
     end
 
-    // SM 3's first escape request reaches its head at edge h and is alone at output 2, so it goes
-    // at h + 1 and reaches SM 2 at h + 3. SM 2's credit is loaded at h + 4, and the atomic, which
-    // holds the claim and has its response credits, is granted when that credit can first be
-    // used, at h + 6.
+    // The streamer's first escape request reaches its head at edge h and is alone at its output,
+    // so it goes at h + 1 and reaches the target at h + 3. The target's credit is loaded at
+    // h + 4, and the atomic, which holds the claim and has its response credits, is granted when
+    // that credit can first be used, at h + 6.
     if (escape_grant.size() == 0) begin
-      fail($sformatf("DR-26: no escape request from SM 3 to SM 2 granted in %0d cycles while SM 0's normal atomic claimed SM 2",
-                     waited));
+      fail($sformatf("DR-26: no escape request from SM %0d to SM %0d granted in %0d cycles while SM %0d's normal atomic claimed it",
+                     streamer, target, waited, claimant));
     end else begin
       head = escape_accepted[0] + 3;
       bound = head + 6;
       if (escape_grant[0] != head + 1)
-        fail($sformatf("DR-26: SM 3's first escape head under the claim granted at edge %0d, expected %0d",
-                       escape_grant[0], head + 1));
+        fail($sformatf("DR-26: SM %0d's first escape head to SM %0d under the claim granted at edge %0d, expected %0d",
+                       streamer, target, escape_grant[0], head + 1));
       if (watch_edge[0] < 0) begin
-        fail($sformatf("DR-26: SM 0's claimed atomic to SM 2 not granted by edge %0d (limit %0d)", edge_now - 2,
-                       bound));
+        fail($sformatf("DR-26: SM %0d's claimed atomic to SM %0d not granted by edge %0d (limit %0d)", claimant,
+                       target, edge_now - 2, bound));
       end else begin
         grant = watch_edge[0] - 2;
         if (grant > bound || grant != last_credit_edge[normal] + 2)
-          fail($sformatf("DR-26: SM 0's claimed atomic granted at edge %0d, SM 2's credit loaded at %0d (limit %0d)",
-                         grant, last_credit_edge[normal], bound));
+          fail($sformatf("DR-26: SM %0d's claimed atomic to SM %0d granted at edge %0d, credit loaded at %0d (limit %0d)",
+                         claimant, target, grant, last_credit_edge[normal], bound));
 
-        // Output 2 takes SM 3's escape head at every edge of the stream but the atomic's, and at
-        // that edge the escape head that lost had been waiting
+        // The target's output takes the streamer's escape head at every edge of the stream but
+        // the atomic's, and at that edge the escape head that lost had been waiting
         for (int i = 1; i < escape_grant.size(); i++)
           if (escape_grant[i] != escape_grant[i - 1] + 1) begin
             gaps++;
             if (escape_grant[i] != grant + 1 || escape_grant[i - 1] != grant - 1 || escape_accepted[i] + 4 > grant)
-              fail($sformatf("DR-26: SM 3's escape heads to SM 2 granted at edges %0d and %0d, atomic at %0d",
-                             escape_grant[i - 1], escape_grant[i], grant));
+              fail($sformatf("DR-26: SM %0d's escape heads to SM %0d granted at edges %0d and %0d, atomic at %0d",
+                             streamer, target, escape_grant[i - 1], escape_grant[i], grant));
           end
         if (gaps != 1)
-          fail($sformatf("DR-26: the atomic at edge %0d did not take its place in SM 3's escape stream (%0d gaps)",
-                         grant, gaps));
+          fail($sformatf("DR-26: the atomic to SM %0d at edge %0d did not take its place in the escape stream (%0d gaps)",
+                         target, grant, gaps));
         else
-          $display("DR-26: escape under a normal claim granted at edges %0d to %0d, atomic at %0d (limit %0d)",
-                   escape_grant[0], escape_grant[$], grant, bound);
+          $display("DR-26: SM %0d's escape to SM %0d under SM %0d's normal claim granted at edges %0d to %0d, atomic at %0d (limit %0d)",
+                   streamer, target, claimant, escape_grant[0], escape_grant[$], grant, bound);
       end
     end
 
     escape_frees = -1;
     sink_hold[normal] = 1'b0;
     wait_idle(400, "escape under a claim");
+    sweep_after_claim($sformatf("DR-26 claim of SM %0d on SM %0d", claimant, target), 0);
   endtask
 
   // Normal VCs waiting on each other in a ring, drained by the escape VC
@@ -1703,7 +1782,9 @@
     if (delivered[0][1] == 0)
       fail("the ring drained without the escape VC");
     vc_order();
-    escape_under_claim();
+    escape_under_claim(0, 2, 1, 3);
+    escape_under_claim(2, 6, 1, 3);
+    escape_under_claim(6, 3, 4, 5);
   endtask
 
   // Random settings and traffic with atomics
