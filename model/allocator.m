@@ -652,8 +652,8 @@ ruleset arrival : 0..4; pause : boolean; turn : Vc; rival : 0..2 do
       end;
     end;
 
-    -- bounded waits of SM 0, counted in cycles of the VC's own turn, or in
-    -- every cycle with the claim
+    -- SM 0's wait counts, and its bounded waits, counted in cycles of the VC's
+    -- own turn, or in every cycle with the claim
     for v : Vc do
       won[v] := winner = REQUESTER & winner_vc = v | side_grant & v = 1;
       if head_atomic(REQUESTER, v) & !won[v] then

@@ -4,7 +4,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=${MODEL_OUT:-$root/build/model}
-threads=${MODEL_THREADS:-3}
+threads=${MODEL_THREADS:-4}
 limit=${MODEL_TIME_LIMIT:-300}
 mkdir -p "$out"
 
