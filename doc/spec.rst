@@ -1125,32 +1125,32 @@ at the smallest sizes at which requests collide.
      - Time
    * - Messages
      - 3 SMs, 3 requests in all, 2 entries per VC in every buffer, initial
-       response credits of 2
-     - 549,170
-     - 32 s
-   * - Allocator pipeline
+       response credits of 2, the claim as a restriction on grants
+     - 664,188
+     - 29 s
+   * - Allocator pipeline, every run kind
      - 2 ports, queues and head buffers of 4 entries, response buffers of 2,
-       one rule per clk_core edge
-     - 826,064
-     - 76 s
+       one rule per clk_core edge, the turn free at every edge
+     - 5,973,348
+     - 132 s
+   * - Allocator pipeline, claim runs
+     - as above, with SM 1 taking request credits toward the same target,
+       on each VC and for liveness (five builds)
+     - 441,258 to 806,333 each
+     - 25 to 97 s each
 
 Both check that every credit and reservation has exactly one owner, that no
 flit is lost, repeated or overtaken on its VC, and that the block can always
 drain (no deadlock, and in the pipeline model no queue stuck for ever). The
-pipeline model also checks that a VC that keeps winning is granted every cycle
-and that the rule of 2 never takes a response count below zero. What each
-model leaves out is listed in Protocol models and reference model.
-
-The figures in the table are from the models as they stood before the
-registered hold with its second term (DR-15) and the LFSR turn (DR-16). The
-pipeline model has since been given both, with the turn left free at every edge
-so that it covers every sequence the LFSR can give. Its results on them are not
-given here. The message model grants in any order and keeps the hold without
-the second term. The earlier pipeline model also proved two wait bounds, one
-for an atomic under the rule of 2 and one for a grantable head at an output
-that two inputs want. Both assumed the alternating turn and the unregistered
-hold, and we no longer claim them. The turn alone can now keep a VC from being
-offered for 16 cycles.
+pipeline model also checks that a VC that keeps winning is granted every cycle,
+that the rule of 2 never takes a response count below zero, and that an atomic
+with nothing reserved on its VC is granted within 16 edges of reaching its
+head on normal and 17 on escape, whatever the turn, with SMs that free each
+flit at the edge after it reaches their east register. Its variants without
+the claim, with both VCs masked, and with the claim kept at a same-edge grant
+show their counterexamples. The figures are from the last full ``make model``
+on four threads. What each model leaves out is listed in Protocol models and
+reference model.
 
 For the two new rules we rely on the testbench. The atomic run repeats the case
 of DR-15 at response credits of 2 and 3, with SM 1 returning each credit 1 to 4
