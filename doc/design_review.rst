@@ -246,7 +246,8 @@ Those findings follow as DR-15 to DR-19.
        (DR-26 to DR-33 below).
      - Run atomic's DR-20 case (11 of 15 phases never granted on the RTL
        before the claim, all within the bound after), the reference model's
-       DR-20 test, the pipeline model's protocol run with SM 1's requests in
+       DR-20 test, the pipeline model's claim runs (``allocator_claim``, and
+       ``allocator_no_claim``, which must still fail)
 
 Second review of the plan
 =========================
@@ -365,7 +366,8 @@ behaviour, not by its own target and requester.
        edge at which it is offered, so escape loses the output only at that
        edge.
      - The bench's and the reference model's escape-drain cases under a
-       claim (a deadlock on the RTL before the fix)
+       claim (a deadlock on the RTL before the fix), the pipeline model's
+       ``allocator_drain_liveness`` and ``allocator_claim_both_vcs``
    * - DR-27
      - The hold's second term was worded differently in the two documents.
        The specification's wording, without the claim, let an atomic that
