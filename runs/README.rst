@@ -237,3 +237,21 @@ sign-off command's. The records beside this page tell each story.
      - 
      - 
      - clock_kit_update.rst
+   * - release 1.0, routed build of e2878c0, sign-off with --record
+     - sign-off
+     - +58.5
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 10,737
+     - signoff_release.rst
+   * - release 1.0, ECO build on the updated kit, sign-off with --record
+     - sign-off (OPEN)
+     - +47.9
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 10,737
+     - signoff_release.rst, eco.rst

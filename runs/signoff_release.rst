@@ -129,3 +129,66 @@ netlist is larger. The settings now fix the core at 122.094 by 184.140 um
 (commit ``ecff8e0``), and a rebuild with them gave the same routed layout as
 this release: the same DEF and netlist, and a GDS whose records differ only
 in their time stamps.
+
+Release 1.0
+-----------
+
+The atomic claim (DR-20) and its review changed the RTL, and the kit-update
+ECO was added, so both builds were signed off again. A clean clone of commit
+``8f62fe8`` was built by ``make signoff`` with ``SIGNOFF_FLAGS="--release
+--record"``: the rebuild, the ECO and the views took about ten minutes, and
+both sets of own checks passed on that build. Its sign-off step stopped at
+once, since the command refuses ``--release`` and ``--record`` together
+("write it in a run of your own"), so the Makefile now takes one of them. The
+sign-off command then ran on the same build with ``--record``:
+
+- ``signoff/dsmc.toml``, first with the bench of ``8f62fe8``. Every check
+  passed but mutants (24 of 30 caught, 80 % against 85 %): the survivors sat
+  in the claim logic, which the bench reached only in a few directed cases.
+  The bench of ``e2878c0`` catches 29 of 30 (the last is equivalent, since
+  the wait count never reaches 5) and 20 of 20 in control.
+- Both configurations again on the same build with the clone moved to
+  ``e2878c0``, which changes only the bench and documents, side by side
+  (``-j 8`` for the routed build and ``-j 6`` for the ECO build).
+
+The routed build, with the bench of ``e2878c0`` (57 minutes)::
+
+    PASS  mutants      2 of 2 items passed, 1399 s
+    PASS  ir           2 of 2 items passed
+    PASS  sdc          21 of 21 items passed
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    figures: ... synth_cells=52795 die_area_um2=23149 ... power_mw=88.589 setup_slack_ns=0.058493 hold_slack_ns=0.008683 ...
+    SIGNOFF PASS dsmc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The ECO build on the updated kit, the same run side by side::
+
+    OPEN  frozen       0 of 1 items passed, 97 s
+            error run: frozen.start is the final layout itself [open: tool: ...]
+    figures: ... power_mw=88.928 setup_slack_ns=0.047852 hold_slack_ns=0.008874 ...
+    SIGNOFF OPEN dsmc_eco (not signed off): 27 passed; open: frozen, goals; not applicable: antenna, rebuilt, levels, faults, record
+
+The own checks passed on both builds within ``make signoff`` (scan shift
+through 16 chains in 988 cycles, the four-state reset runs, the floorplan
+check, port-register skew, kit-update timing; on the ECO build the banned
+cells, the SLVT share of 9.4 % and 0 of 71,643 instances changed). The ECO
+build's DEF and netlist equal the routed build's byte for byte.
+
+==========================  =======================  ======================  ========================
+Figure                      Release (``df835b1``)    Routed build (R10)      ECO build, updated kit
+==========================  =======================  ======================  ========================
+Setup slack, SS             +71.3 ps                 +58.5 ps                +47.9 ps
+Hold slack, FF              +7.0 ps                  +8.7 ps                 +8.9 ps
+Port registers from mean    15.5 ps                  13.1 ps                 13.1 ps
+IR drop, worst rail         14.6 mV (2.33 %)         14.7 mV (2.33 %)        14.7 mV (2.34 %)
+Power                       87.3 mW                  88.6 mW                 88.9 mW
+Synthesized cells           51,574                   52,795                  52,795
+Cell area                   10,525 um2               10,737 um2              10,737 um2
+Die                         124.254 x 186.300 um     124.254 x 186.300 um    the same
+Verdict                     PASS                     PASS                    OPEN (tool rows)
+==========================  =======================  ======================  ========================
+
+Not run: ``signoff run --release`` on either configuration (the record had
+to be written first, and the recorded runs ended too late in the session), and
+``make signoff`` in one piece with the sign-off step that it now has. The
+sign-off figures of the two builds differ only by the updated kit's Liberty
+and extraction, since the layout is the same.
