@@ -123,22 +123,27 @@ own-checks-eco:
 # Full rebuild to GDS and hand-off views, the kit-update ECO on that, then the sign-off
 # command on both builds and our own checks. SIGNOFF_FLAGS passes one more option to the
 # sign-off command, --release or --record (the command refuses both in one run).
+# The two configurations are judged side by side, SIGNOFF_JOBS threads each.
 # A verdict of OPEN, where everything that failed is on the pending list, does not fail
 # the target, as it does not fail the command. It is printed, and it is no sign-off.
 SIGNOFF_BUILD ?= synth place cts route views
 SIGNOFF_ECO ?= eco
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 7
 
 signoff:
 	$(MAKE) $(SIGNOFF_BUILD) $(SIGNOFF_ECO)
-	@status=0; \
+	@status=0; pids=""; \
 	for config in $(CONFIG) $(ECO_CONFIG); do \
 	    log=$(BUILD)/$$(basename $$config .toml)_signoff.log; \
-	    $(SIGNOFF) run $$config -j 8 $(SIGNOFF_FLAGS) 2>&1 | tee $$log; \
-	    tail -n 1 $$log | grep -Eq '^SIGNOFF (PASS|OPEN)' || status=1; \
+	    $(SIGNOFF) run $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $$log 2>&1 & pids="$$pids $$!"; \
 	done; \
+	for pid in $$pids; do wait $$pid; done; \
 	for config in $(CONFIG) $(ECO_CONFIG); do \
-	    tail -n 1 $(BUILD)/$$(basename $$config .toml)_signoff.log; \
+	    log=$(BUILD)/$$(basename $$config .toml)_signoff.log; \
+	    grep -E '^(FAIL|OPEN|ERROR) ' $$log || true; \
+	    tail -n 1 $$log; \
+	    tail -n 1 $$log | grep -Eq '^SIGNOFF (PASS|OPEN)' || status=1; \
 	done; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks-eco || status=1; \
