@@ -202,8 +202,8 @@ Those findings follow as DR-15 to DR-19.
      - Run stream (credits every second cycle), run hotspot
    * - DR-17
      - ESC_SIZE of SM 5 at 128 sends everything on escape to SM 0, and SM 2's
-       normal requests to SM 0 are never granted.
-     - low
+       normal requests to SM 0 are never granted. The case is wider (DR-35).
+     - medium (raised from low by DR-35)
      - None in the logic, since escape keeps its fixed priority at the outputs.
        The specification now states the guarantee as it is: normal is offered
        in every normal turn but loses at an output that has an escape offer.
@@ -431,3 +431,68 @@ behaviour, not by its own target and requester.
        sent and moves that VC's pointer, and is delivered on the reserved VC.
      - Documents only
 
+
+Review of the fixes
+===================
+
+The fixes for DR-15 to DR-19, DR-23, DR-26 and DR-28 were read once more
+against the requirements, the specification and the interface description,
+after release 1.0 had been built. The review read the RTL of the allocator,
+atomic tracker, credit logic, ports and top level and the commits of the
+fixes, ran the bench's runs stream, atomic, hotspot, reset_core and latency
+again on a copy (all passed), and added one directed run of its own on that
+copy, not in the bench. It found DR-15, DR-16, DR-18, DR-23 and DR-28 correct
+and no new fault in the claim logic, and reported three findings. None of
+them changes the RTL, and all three stay open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-34
+     - The requirements have each allocator serve escape VCs at fixed
+       priority. Since DR-26, a normal atomic that holds an output's claim
+       beats the escape offers there at the edge of its grant. In the
+       directed run SM 5 streams escape requests to SM 0 and SM 3's normal
+       atomic claims output 0, and at its grant edge input 5's escape offer
+       loses to it. Escape still wins at least every other edge at a
+       claimed output, so a cyclic wait among normal VCs still drains, but
+       the priority is no longer fixed in the request class.
+     - medium
+     - Open. It is the same departure that DR-29 would make in the response
+       class, so both need the customer's decision. Masking the other
+       inputs' escape heads for the claimed edge instead is the same
+       departure stated as a mask.
+     - The bench's claim cases show the behaviour but do not flag it as a
+       departure
+   * - DR-35
+     - DR-17 is wider than its row said. It needs no ESC_SIZE of 128: with
+       the default ESC_SIZE, SM 5 streaming escape requests to SM 0 kept SM
+       2's four normal requests to SM 0 from any grant in 1,000 cycles, and
+       a normal atomic queued behind them was not delivered in 1,200 cycles,
+       although another SM's atomic claimed output 0 and went through in
+       that time. All five were delivered once SM 5 stopped. The claim helps
+       only an atomic at the head of its VC.
+     - medium
+     - Open. DR-17 is raised from low to medium, and the specification now
+       says that the claim helps an atomic only at the head of its queue.
+       Only a change to the escape priority removes the wait, so it goes to
+       the customer with DR-29 and DR-34. The bench has no case that
+       asserts the documented outcome.
+     - None in the bench (the directed run was not added)
+   * - DR-36
+     - DR-19 fixed the unit of overflow only in part. The placement record
+       counts tracks over the derated capacity, the route record gcells over
+       the real tracks, and the specification spoke of gcells over the
+       derated capacity, so DR-14's 49 and 340 could not be set against the
+       route record's 0.
+     - low
+     - The specification now gives overflow in tracks over the derated
+       capacity, the placement record's unit, and says that the route
+       record's gcell count is a different figure.
+     - Documents only

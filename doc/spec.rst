@@ -226,7 +226,9 @@ it holds one (section Atomics). In the output stage, each output takes escape
 offers before normal ones, and round robin among inputs within each VC. Escape
 traffic thus wins where inputs meet, which is what lets a cyclic wait among
 normal VCs drain. The one exception is a normal atomic that holds the output's
-claim, whose offer beats escape offers at the edge of its grant.
+claim, whose offer beats escape offers at the edge of its grant. That departs
+from the fixed escape priority of the requirements and awaits the customer's
+decision (DR-34).
 
 One turn bit serves all eight inputs of an allocator (DR-12). It is bit 0 of a
 16-bit Galois LFSR with the polynomial x^16 + x^14 + x^13 + x^11 + 1, which
@@ -252,9 +254,11 @@ an escape offer in the same cycle, so a normal VC can wait for as long as some
 input keeps offering escape to its output (DR-17). For example, with
 ESC_SIZE of SM 5 set to 128, all of SM 5's requests travel on escape, and
 while they stream to SM 0 without a break, SM 2's normal requests to SM 0 are
-not granted. This still holds for ordinary requests, but no longer for
-atomics. An atomic that has lost at four edges asks for a claim on its
-output, and once it holds the claim and is grantable, its offer beats the
+not granted. The stream needs no ESC_SIZE of 128, since any SM that keeps
+sending escape to SM 0 does the same (DR-35). This still holds for ordinary
+requests, and for an atomic queued behind them, but no longer for an atomic
+at the head of its queue. An atomic that has lost at four edges asks for a
+claim on its output, and once it holds the claim and is grantable, its offer beats the
 escape offers there (section Atomics). The escape heads stay grantable under
 the claim and lose the output only at that edge.
 
@@ -410,8 +414,9 @@ hold let go, and ordinary responses took the counter back down. The two
 resources were taken in no fixed order. The claim takes the target first and
 keeps its request credit, and the hold's first term then brings the response
 counter to 2, so neither can be lost again. It also ends the wait of a normal
-atomic behind escape traffic (DR-17), because the claimed atomic beats escape
-offers at its output.
+atomic at the head of its queue behind escape traffic (DR-17), because the
+claimed atomic beats escape offers at its output. An atomic queued behind
+ordinary normal requests still waits for them (DR-35).
 
 The claim first masked the other inputs' heads for d on both VCs. That broke
 the rule that escape always drains (DR-26). When SM 2 frees a normal entry
@@ -843,11 +848,13 @@ the rest of the spine to the centre units.
      - Every other cell squeezed into the west strip at 83 %
    * - Boxes as above
      - G
-     - No gcell over its derated capacity on M2 to M7
+     - An overflow of 0 on M2 to M7
 
 The router's figures for each run are in the placement run record. Overflow is
-counted in gcells whose global routes exceed their derated capacity, by layer
-and region, in the global-route overflow map at each placement.
+the global router's count of tracks over the derated capacity, by layer and
+region, in the global-route overflow map at each placement. The route record
+counts gcells over the real tracks instead, which is a different figure
+(DR-36).
 
 Pins
 ----
