@@ -255,3 +255,12 @@ sign-off command's. The records beside this page tell each story.
      - 0
      - 10,737
      - signoff_release.rst, eco.rst
+   * - release 1.0, both builds of ab3de46, sign-off with --release
+     - sign-off (PASS; ECO build FAIL on its two tool rows)
+     - +58.5 / +47.9
+     - 0
+     - +8.7 / +8.9
+     - 0
+     - 0
+     - 10,737
+     - signoff_release.rst

@@ -187,8 +187,51 @@ Die                         124.254 x 186.300 um     124.254 x 186.300 um    the
 Verdict                     PASS                     PASS                    OPEN (tool rows)
 ==========================  =======================  ======================  ========================
 
-Not run: ``signoff run --release`` on either configuration (the record had
-to be written first, and the recorded runs ended too late in the session), and
-``make signoff`` in one piece with the sign-off step that it now has. The
-sign-off figures of the two builds differ only by the updated kit's Liberty
+The sign-off figures of the two builds differ only by the updated kit's Liberty
 and extraction, since the layout is the same.
+
+Release runs
+------------
+
+The release bars came last, on a fresh clean clone of commit ``ab3de46``,
+which adds only the parallel sign-off step of ``make signoff`` and the
+wording of a ``tool:`` row to ``e2878c0``. The clone had an empty home folder
+and its own copy of the locked limits.
+
+``make signoff THREADS=8`` rebuilt both builds and judged them side by side
+(``-j 7`` each). It passed in 3,881 s, about 5 minutes of it for the rebuild,
+ECO and views, and the rest for the two sign-off runs, which ran side by side::
+
+    SIGNOFF PASS dsmc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN dsmc_eco (not signed off): 28 passed; open: frozen, goals; not applicable: antenna, rebuilt, levels, faults
+    changed instances: 0 of 71643 (0.00%), limit 5%
+    own checks passed: scan-sim xprop-sim clock-check kit-cells eco-changes
+    make signoff rc=0 after 3881 s
+
+``signoff run --release`` then ran on both configurations of the same build,
+side by side (``-j 7`` each, 3,121 s). The record check compared the figures
+with ``runs/signoff.csv`` and found them equal, because the rebuild repeats
+exactly at eight threads::
+
+    PASS  record       17 of 17 items passed, 0 s
+    figures: ... power_mw=88.589 period_ns=1 setup_slack_ns=0.058493 hold_slack_ns=0.008683 ...
+    SIGNOFF PASS dsmc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    ERROR frozen       0 of 1 items passed, 106 s
+            error run: frozen.start is the final layout itself [open: tool: ...]
+    ERROR goals        4 of 5 items passed, 0 s
+            error changed_cells_pct: this run measured no figure cells_added; ...
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL dsmc_eco (not signed off): 28 passed; failed: frozen, goals; not applicable: antenna, rebuilt, levels, faults
+
+At a release nothing may stay open, so the ECO build's two ``tool:`` rows
+fail it, and they are exactly what is open. The routed build passes the
+release bars. Before these runs the frozen check was tried once more with
+signoff 1.6d. It still stops on the ECO build's DEF, and with the signed-off
+``.odb`` as its start it cannot read the database (schema revision 0.139
+against its 0.129).
+
+The own checks of the ECO build point the routed build's rules at the ECO
+folder, so make warns of overridden recipes for ``build/eco/final.odb`` and
+``final.gds`` there. Nothing is built under those rules in that step, as the
+log shows.
