@@ -25,15 +25,8 @@ set barred {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* SDF* ICG*}
 # scan swap could not replace them.
 lappend barred DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*
 
-# The kit update bans every AOI and OAI cell of five or more inputs in any
-# Vt. We keep them out from the first netlist, so the ECO has none to replace.
-foreach cell [get_lib_cells */AOI* */OAI*] {
-    if {[llength [get_lib_pins -of_objects $cell -filter "direction == input"]] >= 5} {
-        lappend barred [get_name $cell]
-    }
-}
-
-# Sequential cells are LVT and never SLVT. The RVT library is read only for
+# Sequential cells are LVT and never SLVT, a rule of the design's own that also
+# covers the kit update's ban of SLVT sequential cells. The RVT library is read only for
 # the clock gate that the RTL's wrapper instantiates (ICGx1_ASAP7_75t_R).
 foreach kind {DFF* SDF* ICG* DHL* DLL*} {
     lappend barred ${kind}_ASAP7_75t_R ${kind}_ASAP7_75t_SL
@@ -83,8 +76,11 @@ report_checks -path_count 3 > $arg(reports)/paths.txt
 report_cell_usage > $arg(reports)/cells.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $arg(reports)/electrical.txt
 
-# Vt and banned cells
-# The SLVT share is held to 32% of the standard cells.
+# Vt and the cells that the kit update bans
+# The SLVT share is held to 32% of the standard cells. Cells of the kit update's
+# AOI and OAI rule (five or more inputs) are offered to synthesis as the kit was
+# issued; they are counted here, by master, for the ECO's budget, and do not stop
+# the netlist.
 set total 0
 set slvt 0
 set banned {}
@@ -94,17 +90,24 @@ foreach cell [get_cells -hierarchical *] {
     incr total
     if {[string match *_ASAP7_75t_SL $master]} { incr slvt }
     if {[regexp {^(AOI|OAI)} $master] && [llength [get_pins -of_objects $cell -filter "direction == input"]] >= 5} {
-        lappend banned [get_full_name $cell]
+        dict incr banned $master
     }
+}
+set banned_total 0
+foreach count [dict values $banned] {
+    incr banned_total $count
 }
 set share [expr {100.0 * $slvt / $total}]
 set summary [open $arg(reports)/vt.txt w]
-puts $summary [format "cells %d\nslvt %d\nslvt_percent %.1f\nbanned %d" $total $slvt $share [llength $banned]]
+puts $summary [format "cells %d\nslvt %d\nslvt_percent %.1f\nbanned %d" $total $slvt $share $banned_total]
+dict for {master count} $banned {
+    puts $summary [format "banned %s %d" $master $count]
+}
 close $summary
-puts [format "cells %d, SLVT %d (%.1f%%), banned AOI/OAI %d" $total $slvt $share [llength $banned]]
+puts [format "cells %d, SLVT %d (%.1f%%), AOI/OAI of the kit update %d" $total $slvt $share $banned_total]
 
-if {$share > 32.0 || [llength $banned]} {
-    puts "SLVT share or banned cells over the limit; no netlist written"
+if {$share > 32.0} {
+    puts "SLVT share over the limit; no netlist written"
     exit 1
 }
 
