@@ -37,8 +37,10 @@ checks: place
 	$(PYTHON) -m pytest -q tests
 
 # kit update, made from the installed kit, and the count of banned cells in the netlist
+# The routed build is made with the kit as issued, so its banned instances are counted
+# for the ECO and do not fail here; the ECO's netlist is held to none by kit-cells.
 kit-update:
-	$(PYTHON) kit/update.py --out $(KIT_UPDATE) --netlist $(NETLIST)
+	$(PYTHON) kit/update.py --out $(KIT_UPDATE) --netlist $(NETLIST) --allow-banned
 
 # the kit update alone, for the ECO
 $(KIT_UPDATE)/banned_cells.txt: kit/update.py flow/settings.tcl
@@ -48,15 +50,20 @@ $(KIT_UPDATE)/banned_cells.txt: kit/update.py flow/settings.tcl
 kit-cells:
 	$(PYTHON) kit/update.py --netlist $(NETLIST)
 
-# Each bad copy must fail: a netlist with one banned cell, one with every logic cell in
-# SLVT, and the clocks 10% faster. The routed build keeps some 50 ps of setup slack on
-# the updated kit, more than 2% of the period takes away.
+# Each bad copy must fail: the ECO's netlist with one banned cell (kit-cells), one with
+# every logic cell in SLVT, and the clocks 10% faster. The routed build keeps some 50 ps
+# of setup slack on the updated kit, more than 2% of the period takes away. The routed
+# build's count (kit-update) must report the banned cell and pass.
+KIT_SELFTEST_NETLIST ?= $(ECO)/final.v
 kit-selftest:
 	@mkdir -p $(BUILD)/kit_bad
 	awk '!done && /^ *AOI22x1_ASAP7_75t_R / { sub(/AOI22x1/, "AOI221x1"); done = 1 } { print }' \
-	    $(NETLIST) > $(BUILD)/kit_bad/banned.v
-	if $(PYTHON) kit/update.py --out $(BUILD)/kit_bad/kit_update --netlist $(BUILD)/kit_bad/banned.v; then \
-	    echo "kit-update passed a netlist with a banned cell"; exit 1; fi
+	    $(KIT_SELFTEST_NETLIST) > $(BUILD)/kit_bad/banned.v
+	if $(PYTHON) kit/update.py --netlist $(BUILD)/kit_bad/banned.v; then \
+	    echo "kit-cells passed a netlist with a banned cell"; exit 1; fi
+	set -o pipefail; $(PYTHON) kit/update.py --out $(BUILD)/kit_bad/kit_update --netlist $(BUILD)/kit_bad/banned.v \
+	    --allow-banned | tee $(BUILD)/kit_bad/banned.log
+	grep -q '^1 banned instances counted' $(BUILD)/kit_bad/banned.log
 	sed -E '/^ *(DFF|SDF|ICG|DHL|DLL)/! s/_ASAP7_75t_(L|R) /_ASAP7_75t_SL /' $(NETLIST) > $(BUILD)/kit_bad/slvt.v
 	set -o pipefail; if $(PYTHON) kit/update.py --netlist $(BUILD)/kit_bad/slvt.v | tee $(BUILD)/kit_bad/slvt.log; then \
 	    echo "kit-cells passed a netlist with every logic cell in SLVT"; exit 1; fi
@@ -90,16 +97,19 @@ OWN_CHECKS := scan-sim xprop-sim kit-timing floorplan-check clock-check
 # The ECO's build takes the same targets on its own folder. Its chains are the signed-off
 # build's, and its floorplan is held by the sign-off's frozen check instead.
 ECO_OWN_CHECKS := scan-sim xprop-sim clock-check kit-cells eco-changes
-ECO_CHECK_VARS = PNR=$(ECO) SIM=$(BUILD)/sim_eco SCAN_LISTING=$(PNR)/scan_chains.txt \
-	CLOCK_CORNERS="$(ECO_CORNERS)" ECO_START=$(PNR)/final.def
+# They name the ECO's files one by one: setting PNR to the ECO's folder would give two
+# recipes to the same targets.
+ECO_CHECK_VARS = NETLIST=$(ECO)/final.v SIM=$(BUILD)/sim_eco SCAN_LISTING=$(PNR)/scan_chains.txt \
+	CLOCK_REPORTS=$(ECO)/reports CLOCK_CORNERS="$(ECO_CORNERS)" ECO_START=$(PNR)/final.def
 
 floorplan-check:
 	$(PYTHON) checks/floorplan_check.py --def $(PLACED_DEF) --settings flow/settings.tcl
 
 # skew at the port registers, from the routed build's own reports
 CLOCK_CORNERS ?= $(CORNERS)
+CLOCK_REPORTS ?= $(PNR)/reports
 clock-check:
-	grep -H '^PASS at' $(foreach corner,$(CLOCK_CORNERS),$(PNR)/reports/final_clock_$(corner).rpt)
+	grep -H '^PASS at' $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_REPORTS)/final_clock_$(corner).rpt)
 
 # instances that the ECO changed, against the signed-off layout
 ECO_START ?= $(PNR)/final.def

@@ -314,7 +314,7 @@ report_clock_skew
 
 # repair at both corners
 repair_design
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 estimate_parasitics -placement

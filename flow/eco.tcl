@@ -217,16 +217,25 @@ if {$changing} {
 
     # SLVT sequential cells become their LVT twins, the flavor of every other register,
     # on the same footprint. An AOI or OAI cell of five or more inputs becomes its AO or
-    # OA twin with an inverter behind it.
+    # OA twin of the same Vt with an inverter behind it. The twin keeps the instance's
+    # name and place where it fits in the old footprint, and the inverter takes the
+    # footprint's free sites beside it (AO221x1 and INVx1 take 13 of AOI221x1's 14);
+    # a replacement that does not fit is left to legalization and counted.
     set replaced 0
+    set kept_in_place {}
+    set left_to_legalize 0
     foreach inst $found {
         set name [$inst getName]
         set master [[$inst getMaster] getName]
+        set old_width [[$inst getMaster] getWidth]
+        lassign [$inst getLocation] x y
+        set orient [$inst getOrient]
         if {[regexp {^(\w+)_ASAP7_75t_SL$} $master -> base]} {
             set twin ${base}_ASAP7_75t_$scan_flop_flavor
             if {$twin in $banned || ![$inst swapMaster [$db findMaster $twin]]} {
                 error "$name: no legal twin for $master"
             }
+            set used [[$inst getMaster] getWidth]
         } elseif {[regexp {^(AO|OA)I(\d+)x\w+_ASAP7_75t_(\w+)$} $master -> kind digits flavor]} {
             set twins [lsort -unique [lmap cell [get_lib_cells -quiet */${kind}${digits}x*_ASAP7_75t_$flavor] {
                 expr {[get_property $cell dont_use] ? [continue] : [get_name $cell]}
@@ -239,17 +248,28 @@ if {$changing} {
             set inner [odb::dbNet_create $block ${name}_twin]
             $output disconnect
             $output connect $inner
-            set inverter [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_$flavor] ${name}_inverter]
-            lassign [$inst getLocation] x y
-            $inverter setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
+            set inverter_master [$db findMaster INVx1_ASAP7_75t_$flavor]
+            set inverter [odb::dbInst_create $block $inverter_master ${name}_inverter]
+            set twin_width [[$inst getMaster] getWidth]
+            $inverter setOrient $orient
+            $inverter setLocation [expr {$x + $twin_width}] $y
             $inverter setPlacementStatus PLACED
             [$inverter findITerm A] connect $inner
             [$inverter findITerm Y] connect $net
+            set used [expr {$twin_width + [$inverter_master getWidth]}]
         } else {
             error "$name: $master is banned by no rule that the ECO knows"
         }
+        $inst setLocation $x $y
+        $inst setOrient $orient
+        if {$used <= $old_width} {
+            lappend kept_in_place $name
+        } else {
+            incr left_to_legalize
+        }
         incr replaced
     }
+    note "banned instances kept in place: [llength $kept_in_place], left to legalization: $left_to_legalize"
     note "banned instances replaced: $replaced"
 
     set repairs {}
@@ -281,7 +301,8 @@ if {$changing} {
         lassign [dict get $start $name] master location orient status
         if {[[$inst getMaster] getName] ne $master} {
             lappend changed $inst
-            continue
+            if {$name ni $kept_in_place
+                || [[$inst getMaster] getWidth] > [[$db findMaster $master] getWidth]} continue
         }
         $inst setLocation {*}$location
         $inst setOrient $orient

@@ -44,7 +44,7 @@ file rename -force $results/reports/timing_$mode.rpt $results/reports/timing_${m
 # repair on global routes, at both corners
 global_route -start_incremental
 repair_design
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

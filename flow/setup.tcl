@@ -53,20 +53,26 @@ set_layer_rc -layer M9 -resistance $m9_resistance
 set rcx_rules $rc_dir/rcx_patterns.rules
 set_extraction_rules_file $rcx_rules
 
-# cells that the kit update bans, and cells that repair must not add
+# cells that repair must not add, and cells that the kit update bans
 # Repair keeps to the cells that synthesis may use: no fractional drives, no plain flops
-# or latches, and no SLVT sequential cell.
+# or latches, and no SLVT sequential cell. These are the design's own rules. The kit
+# update's AOI and OAI cells of five or more inputs stay open to repair, as the kit was
+# issued, and the ECO replaces them. The update's whole ban (those and the SLVT
+# sequential cells) is listed apart, for the reports' count of banned instances.
+set barred {}
 set banned {}
 foreach cell [get_lib_cells */*] {
     set name [get_name $cell]
     if {[regexp {^(DFF|SDF|ICG|DHL|DLL)\w*_SL$} $name]} {
+        lappend barred $name
         lappend banned $name
     } elseif {[regexp {^(?:AOI|OAI)(\d+)} $name -> digits]
               && [tcl::mathop::+ {*}[split $digits {}]] >= 5} {
         lappend banned $name
     }
 }
+set barred [lsort -unique $barred]
 set banned [lsort -unique $banned]
-set_dont_use [get_lib_cells [concat [lmap name $banned {string cat */ $name}] \
+set_dont_use [get_lib_cells [concat [lmap name $barred {string cat */ $name}] \
                                    */*x1p*_ASAP7_75t_* */*xp*_ASAP7_75t_* \
                                    */DFF* */SDFL* */DHL* */DLL* */$sram_cell]]

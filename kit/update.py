@@ -164,8 +164,12 @@ def netlist_masters(path):
     return counts
 
 
-def count_netlist(path, banned, max_slvt):
-    """Report lines on the banned cells and the SLVT share of a netlist, and whether it passes."""
+def count_netlist(path, banned, max_slvt, allow_banned=False):
+    """Report lines on the banned cells and the SLVT share of a netlist, and whether it passes.
+
+    With allow_banned, banned instances are counted and reported but do not fail the netlist:
+    the routed build is made with the kit as issued, and only the ECO's netlist must have none.
+    """
     masters = netlist_masters(path)
     found = {name: count for name, count in masters.items() if name in banned}
     total = sum(masters.values())
@@ -177,7 +181,9 @@ def count_netlist(path, banned, max_slvt):
     report += [f"  {name:36s} {count:6d}" for name, count in sorted(found.items())]
     if share > max_slvt:
         report.append(f"SLVT share {share:.1f}% is over {max_slvt:g}%")
-    return report, not found and share <= max_slvt
+    if found and allow_banned:
+        report.append(f"{sum(found.values())} banned instances counted, for the ECO to replace")
+    return report, (allow_banned or not found) and share <= max_slvt
 
 
 def main():
@@ -185,7 +191,9 @@ def main():
     parser.add_argument("--platform", default=os.path.expandvars("$FLOW_HOME/platforms/asap7"))
     parser.add_argument("--settings", default="flow/settings.tcl", help="the layout flow's settings")
     parser.add_argument("--out", help="folder of the kit update; without it only the netlist is counted")
-    parser.add_argument("--netlist", help="count the banned cells in this netlist, and fail on any")
+    parser.add_argument("--netlist", help="count the banned cells in this netlist, and fail on any unless --allow-banned")
+    parser.add_argument("--allow-banned", action="store_true",
+                        help="count the banned instances of --netlist without failing on them")
     parser.add_argument("--max-slvt", type=float, default=32.0, help="largest SLVT share of the netlist's cells, in percent")
     args = parser.parse_args()
     if not args.out and not args.netlist:
@@ -231,7 +239,7 @@ def main():
             sys.exit("the corners' Liberty do not mark the same number of banned cells")
 
     if args.netlist:
-        report, passed = count_netlist(args.netlist, banned, args.max_slvt)
+        report, passed = count_netlist(args.netlist, banned, args.max_slvt, args.allow_banned)
         if args.out:
             (Path(args.out) / "banned_in_netlist.rpt").write_text("\n".join(report) + "\n")
         print("\n".join(report))
