@@ -78,7 +78,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $arg(repo
 
 # Vt and the cells that the kit update bans
 # The SLVT share is held to 32% of the standard cells. Cells of the kit update's
-# AOI and OAI rule (five or more inputs) are offered to synthesis as the kit was
+# AOI and OAI rule (five or more inputs, A2O1A1O1I among them) are offered to synthesis as the kit was
 # issued; they are counted here, by master, for the ECO's budget, and do not stop
 # the netlist.
 set total 0
@@ -89,7 +89,7 @@ foreach cell [get_cells -hierarchical *] {
     if {[get_property $cell is_macro]} continue
     incr total
     if {[string match *_ASAP7_75t_SL $master]} { incr slvt }
-    if {[regexp {^(AOI|OAI)} $master] && [llength [get_pins -of_objects $cell -filter "direction == input"]] >= 5} {
+    if {[regexp {^(AOI|OAI)\d|^([AO]\d)+I} $master] && [llength [get_pins -of_objects $cell -filter "direction == input"]] >= 5} {
         dict incr banned $master
     }
 }
