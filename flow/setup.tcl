@@ -66,8 +66,9 @@ foreach cell [get_lib_cells */*] {
     if {[regexp {^(DFF|SDF|ICG|DHL|DLL)\w*_SL$} $name]} {
         lappend barred $name
         lappend banned $name
-    } elseif {[regexp {^(?:AOI|OAI)(\d+)} $name -> digits]
-              && [tcl::mathop::+ {*}[split $digits {}]] >= 5} {
+    } elseif {([regexp {^(?:AOI|OAI)(\d+)} $name -> digits]
+               || [regexp {^((?:[AO]\d)+)I} $name -> digits])
+              && [tcl::mathop::+ {*}[split [regsub -all {\D} $digits {}] {}]] >= 5} {
         lappend banned $name
     }
 }

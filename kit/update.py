@@ -12,6 +12,9 @@ from pathlib import Path
 CAP_SCALE = 1.10
 SCALED_LAYERS = {1, 2, 3, 4, 5}
 MIN_AOI_INPUTS = 5
+# AND-OR-invert and OR-AND-invert cells: AOI221, OAI33 and the like, and the compound
+# names of the same kind, such as A2O1A1O1I
+AND_OR_INVERT = re.compile(r"(AOI|OAI)\d|([AO]\d)+I")
 SEQUENTIAL = re.compile(r"^\s*(ff|latch|ff_bank|latch_bank|statetable)\s*\(|clock_gating_integrated_cell", re.M)
 CORNERS = ("SS", "TT", "FF")
 GROUPS = ("SEQ", "INVBUF", "SIMPLE", "AO", "OA")
@@ -103,10 +106,11 @@ def banned_cells(lib_dir):
         for name, body in liberty_cells(text):
             if name.endswith("_ASAP7_75t_SL") and SEQUENTIAL.search(body):
                 banned[name] = ("SLVT sequential", path.name)
-            elif re.match(r"(AOI|OAI)\d", name):
+            elif AND_OR_INVERT.match(name):
                 inputs = input_count(body)
                 if inputs >= MIN_AOI_INPUTS:
-                    banned[name] = (f"{name[:3]} of {inputs} inputs", path.name)
+                    kind = "AOI" if name.startswith("A") else "OAI"
+                    banned[name] = (f"{kind} of {inputs} inputs", path.name)
     return banned
 
 
