@@ -4,11 +4,17 @@ design = "design.json"
 # clk_cfg is clk_core divided by two in the chip, rising edges aligned
 related_clocks = [["clk_core", "clk_cfg"]]
 
-# The ECO only sizes and buffers, so the synthesized netlist stays the reference.
+# Folders of the ECO build and of its start; the ECO's trial names its own with -D.
+[vars]
+eco = "build/eco"
+start = "build/pnr"
+
+# The ECO only replaces cells by the same logic, sizes and buffers, so the synthesized
+# netlist stays the reference.
 [files]
 synth = "build/syn/dsmc_synth.v"
-def = "build/eco/final.def"
-gds = "build/eco/final.gds"
+def = "$eco/final.def"
+gds = "$eco/final.gds"
 
 # Supply feed at the parent's bumps
 # A VDD and a VSS bump stand at each point of a lattice at x = 20, 60 and 100 um and
@@ -132,12 +138,13 @@ name = "FF"
 lib = ["build/kit_update/lib/asap7sc7p5t_*_FF_nldm_*.lib"]
 rcx = "build/kit_update/rcx_patterns.rules"
 
-# The ECO starts from the signed-off routed layout and may only size and buffer. Ports,
-# pins, pin order, outline, the SRAMs' places and the clock trees stay as they were.
+# The ECO starts from the signed-off routed layout. It may replace a banned cell in its
+# own footprint, size and buffer; ports, pins, pin order, outline, the SRAMs' places,
+# every start cell's place and the clock trees stay as they were.
 [frozen]
-start = "build/pnr/final.def"
+start = "$start/final.def"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
-reason = "the kit-update ECO sizes and buffers on the signed-off layout and moves no macro, pin or clock cell"
+reason = "the kit-update ECO replaces banned cells in place, sizes and buffers on the signed-off layout, and moves no start cell, macro, pin or clock cell"
 
 # At most 5 % of the placed instances may change. A cell that is both resized and
 # moved counts twice, so the figure is an upper bound.
