@@ -59,3 +59,24 @@ $(ECO)/reports/final_clock_%.rpt: $(ECO)/final.def $(ECO)/final_%.spef checks/cl
 
 eco-clean:
 	rm -rf $(ECO)
+
+# Trial of the replacement: a start made from the routed build with ECO_TRIAL_CELLS of its
+# AO221x1 cells turned into AOI221x1 (flow/eco_trial.tcl), the ECO on it, and the sign-off
+# command's frozen check and goals on the pair. Not part of the build: the trial is not
+# the design.
+ECO_TRIAL ?= $(BUILD)/eco_trial
+ECO_TRIAL_CELLS ?= 24
+
+.PHONY: eco-trial
+eco-trial: $(PNR)/final.odb $(KIT_UPDATE)/banned_cells.txt
+	rm -rf $(ECO_TRIAL)
+	mkdir -p $(ECO_TRIAL)/logs
+	set -o pipefail; RESULTS=$(ECO_TRIAL)/start START_DB=$(PNR)/final.odb THREADS=$(ECO_THREADS) \
+	    TRIAL_CELLS=$(ECO_TRIAL_CELLS) $(ECO_PIN) $(LAYPNR) -exit flow/eco_trial.tcl 2>&1 | tee $(ECO_TRIAL)/logs/start.log
+	set -o pipefail; RESULTS=$(ECO_TRIAL)/eco START_DB=$(ECO_TRIAL)/start/final.odb THREADS=$(ECO_THREADS) \
+	    KIT_LIBERTY_DIR=$(KIT_UPDATE)/lib KIT_RC_DIR=$(KIT_UPDATE) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
+	    $(ECO_PIN) $(LAYPNR) -exit flow/eco.tcl 2>&1 | tee $(ECO_TRIAL)/logs/eco.log
+	$(PYTHON) checks/eco_changes.py --start $(ECO_TRIAL)/start/final.def --final $(ECO_TRIAL)/eco/final.def \
+	    --limit $(ECO_CHANGE_LIMIT) | tee $(ECO_TRIAL)/changes.rpt
+	set -o pipefail; $(SIGNOFF) run $(ECO_CONFIG) --only frozen -j $(ECO_THREADS) \
+	    -D eco=$(ECO_TRIAL)/eco -D start=$(ECO_TRIAL)/start --out $(ECO_TRIAL)/signoff 2>&1 | tee $(ECO_TRIAL)/signoff.log
