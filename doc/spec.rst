@@ -1096,24 +1096,84 @@ AOI332, AOI333, the OAI cells of the same names, and A2O1A1O1I. We close on the
 updated kit by ECO on the signed-off database, with macros and pins unmoved and
 at most 5 % of placed instances changed.
 
-We design for it from the start.
+We build the routed block with the kit as issued and leave the update's work
+to the ECO. The rules that keep cells out of synthesis and repair are the
+design's own, each with its reason; the update adds only its ban.
 
-* No sequential cell is SLVT. Flops and clock gates in LVT also leak less and
-  hold better.
-* Synthesis is never offered the banned complex gates or an SLVT sequential
-  cell, so the netlist holds no banned cell and the ECO's 5 % is left for
-  timing repair. The first synthesis has none, and 3.7 % of its cells are SLVT
-  (synthesis run record).
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Rule
+     - Whose
+     - Reason
+   * - No fractional drives (``xp``, ``x1p``)
+     - ours
+     - They crowd pin access in a wire-bound design.
+   * - No flop without a scan twin (DFFHQx4, DFFLQx4, DFFASRHQNx1), scan flops
+       only by the scan swap
+     - ours
+     - Every register becomes a scan flop after the floorplan.
+   * - Sequential cells in LVT, never RVT or SLVT
+     - ours
+     - They leak less and hold better. The update's ban of SLVT sequential
+       cells falls inside this rule, so it never reaches the netlist.
+   * - Clock gates only where the RTL instantiates them
+     - ours
+     - The RTL's gates carry the design's enables and test enable.
+   * - SLVT share at most 32 % of the standard cells
+     - ours
+     - Leakage at SS.
+   * - No AOI or OAI cell of five or more inputs, in any Vt
+     - the update
+     - Yield. Offered to synthesis and repair as the kit was issued, counted
+       at every stage, and replaced by the ECO.
+
+With the fractional drives barred, the update's AOI and OAI rule reaches one
+cell, AOI221x1, in each Vt. Of the 130 cell names that the update bans in the
+installed Liberty (42 SLVT sequential, 48 AOI with A2O1A1O1I, 40 OAI), every
+other AOI or OAI has only fractional drives (``kit/update.py`` lists them from
+the Liberty into the kit update's ``banned_cells.txt``).
+
+The ECO's budget
+----------------
+
+The frozen check counts cells_added + cells_removed + cells_resized +
+cells_moved, and at most 5 % of the placed instances may change. Two ways to
+replace an AOI221x1 keep the logic and cost the same:
+
+* AOI221x1 becomes AO221x1 in place with an INVx1 behind it: one resized and
+  one added, 2 in all. AO221x1 (10 sites) and INVx1 (3 sites) fit in
+  AOI221x1's 14 sites, so no cell moves.
+* AOI221x1 and the inverter that it alone drives become one AO221x1: one
+  resized and one removed, 2 in all, where that inverter exists.
+
+The routed build of release 1.1 holds 71,115 placed instances without fill
+and taps, so 5 % is 3,555 changes. Keeping half of that for timing repair on
+the updated kit, synthesis and repair may leave at most 888 banned instances
+(2 x 888 = 1,776). Above that count a synthesis rule would bar AOI221x1 in
+the Vt that holds most of them, with this arithmetic as its reason. The
+first synthesis with the cell offered chose none (52,893 cells, synthesis
+run record), repair cannot turn another cell into it, and the routed build
+holds none, so the replacement costs 0 and no rule is needed.
+
+Closing for the update
+----------------------
+
 * Synthesis aims at a late derate of 15 % and is reported at sign-off's 5 %,
   which keeps margin for the heavier wires. In the synthesis run record that
   margin cost 0.5 % of area.
+* Repair after the clock tree and on global routes aims at 20 ps of setup
+  slack. The update's heavier wires took 10.6 ps from the worst path of
+  release 1.0 in sign-off, and 6 ps in our timing from a rebuild repaired to
+  0, which closed at +10.9 ps (routing run record, R8 and R9).
 * Long nets use M6 and M7, and the crossbar paths that must use M5 keep enough
   slack for the added capacitance. From the first routed build, long paths are
   also timed with the updated extraction rules.
 * The updated Liberty and extraction rules are made by script from the
   installed kit. The ECO is a script on the signed-off database, with its own
-  sign-off configuration holding the same limits and a frozen table for macros,
-  pins and outline.
+  sign-off configuration holding the same limits and a frozen table for
+  ports, logic, clock trees, placement, pins, pin order and outline.
 
 Model-checking results
 ======================

@@ -97,8 +97,9 @@ set clock_ndr_layers M5:M7
 set clock_skew_target 30
 set hold_margin 10
 # Setup slack that repair keeps in hand after the tree and on global routes, in ps. The
-# kit update's heavier wires took 9 ps from the worst path of release 1.0 and 6 ps from
-# a rebuild that repair had left at +11 ps, and our timing reads a few ps off sign-off's.
+# kit update's heavier wires took 10.6 ps from the worst path of release 1.0 in sign-off,
+# and 6 ps from a rebuild that repair had left at +10.9 ps in our timing, which reads a
+# few ps off sign-off's.
 set setup_margin 20
 set clock_pad_buffer BUFx4f
 set sram_clock_buffer BUFx8

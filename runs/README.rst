@@ -264,3 +264,48 @@ sign-off command's. The records beside this page tell each story.
      - 0
      - 10,737
      - signoff_release.rst
+   * - R8, release 1.1: the kit update's AOI and OAI cells offered, repair to 0
+     - routed
+     - +10.9
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - not read
+     - route.rst, synthesis.rst
+   * - R9, repair keeps 20 ps of setup in hand
+     - routed
+     - +27.4
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 13,110
+     - route.rst
+   * - release 1.1, routed build of 46791d3, sign-off with --record
+     - sign-off
+     - +35.7
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 10,725
+     - signoff_release.rst
+   * - release 1.1, ECO build on the updated kit, sign-off with --record
+     - sign-off (OPEN)
+     - +31.1
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 10,725
+     - signoff_release.rst, eco.rst
+   * - ECO trial: 24 AOI221x1 planted on R9 and replaced (make eco-trial)
+     - ECO and frozen check
+     - +22.1
+     - 0
+     - +9.8
+     - 
+     - 
+     - 
+     - eco.rst

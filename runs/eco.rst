@@ -13,8 +13,10 @@ and the 45 Liberty files that the flow reads (SEQ, INVBUF, SIMPLE, AO and OA in
 LVT, RVT and SLVT at SS, TT and FF) with the SRAM's view, uncompressed and
 under their own names. Each banned cell keeps its timing and gets
 ``dont_use : true``, so no repair can pick one while the instances still in a
-layout can be timed. The rules ban 126 cell names over all thresholds (42 SLVT
-sequential, 44 AOI, 40 OAI), of which 96 lie in the files of each corner.
+layout can be timed. Since release 1.1 the rules ban 130 cell names over all
+thresholds (42 SLVT sequential, 48 AOI with the compound A2O1A1O1I, 40 OAI),
+of which 99 lie in the files of each corner; release 1.0 matched AOI and OAI
+names only and banned 126, 96 a corner.
 
 ``make eco`` runs ``flow/eco.tcl`` on that database and kit. It times both
 modes at SS, TT and FF, first with the installed rules and then with the
@@ -25,8 +27,139 @@ stage writes ``build/eco`` with one SPEF a corner. ``checks/eco_changes.py``
 then counts the changed instances against ``build/pnr/final.def`` and fails
 above 5 %.
 
+Release 1.1
+-----------
+
+Release 1.1 makes the routed build with the kit as issued and leaves the
+update's work to the ECO. Synthesis and repair were offered the update's AOI
+and OAI cells of five or more inputs, of which the design's own bars leave
+AOI221x1 in each Vt (specification, section The kit update). The ECO script
+is release 1.0's, with two changes: a replaced AOI or OAI keeps its name and
+place where its twin and the inverter fit the old footprint, and is locked
+through legalization; the inverter takes the row's orientation.
+
+Count and budget
+~~~~~~~~~~~~~~~~
+
+=========================================  ==========  ===========
+Stage                                      AOI221x1    Source
+=========================================  ==========  ===========
+First synthesis with the cell offered      0           ``build/syn/reports/vt.txt``
+Routed build (R9), after every repair      0           ``build/pnr/reports/kit_update_cells.rpt``
+Routed netlist, ``make kit-update``        0           ``build/kit_update/banned_in_netlist.rpt``
+=========================================  ==========  ===========
+
+The replacement would cost 2 of the frozen check's changes an instance
+(resized and added), within the 888 instances that the specification allows
+before a synthesis rule, so the cost is 0 and no rule was needed.
+
 Result
-------
+~~~~~~
+
+The same as in release 1.0: the routed build holds no banned cell and meets
+every target on the updated kit, so the ECO replaced none, ran no repair and
+changed nothing. From the make log of the record runs on a clean clone of
+``46791d3``::
+
+    eco: cells banned by the updated Liberty: 96
+    eco: banned instances in the signed-off layout: 0
+    eco: banned instances replaced: 0
+    eco: repairs run: none
+    eco: the signed-off layout meets every target on the updated kit, so the ECO changes nothing
+    eco: instances changed: 0 added, 0 removed, 0 resized, 0 moved
+    eco: banned instances left: 0; SLVT cells: 3435 of 71107 (4.8%)
+    changed instances: 0 of 71115 (0.00%), limit 5%
+
+Commit ``6bd39b8`` added the compound A2O1A1O1I to the update's ban, which
+the specification named and the script had missed; the updated Liberty then
+marks 99 cells a corner, and the ECO's log reads 99 on the first line. No
+netlist holds the cell, since it has only a fractional drive.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+The ECO changed nothing, so before and after are the same layout. Sign-off
+figures are from the record runs on a clean clone of ``46791d3`` (the routed
+build with ``signoff/dsmc.toml``, the ECO build with
+``signoff/dsmc_eco.toml``); WNS, TNS and hold with our own timing are from
+``make kit-timing`` on the same commit, each corner in a session of its own.
+Port-register skew is the furthest clk_core port register from the mean
+arrival, by the sign-off clocks check.
+
+==========================  ============  ============  ============  ============
+Figure                      SS installed  SS updated    FF installed  FF updated
+==========================  ============  ============  ============  ============
+WNS, setup, sign-off (ps)   +35.7         +31.1         +240.5        +238.1
+WNS, setup, own (ps)        +27.4         +22.1         +244.2        +241.8
+TNS, setup (ps)             0             0             0             0
+Hold, sign-off (ps)         +29.4         +30.0         +9.4          +9.6
+Port-register skew (ps)     15.1          14.9          14.3          14.2
+Static IR drop (SS)         15.05 mV      15.07 mV      --            --
+                            (2.39 %)      (2.39 %)
+==========================  ============  ============  ============  ============
+
+At TT on the updated kit, sign-off reads +185.0 ps of setup and +18.2 ps of
+hold, and the port registers lie within 12.5 ps of the mean. The shift mode
+keeps over 7.3 ns of setup slack at every corner. No pin misses its slew,
+load or fanout limit in either build. Power at SS is 88.57 mW on the
+installed kit and 88.92 mW on the updated one.
+
+Trial with planted cells
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Since the real run replaces nothing, ``make eco-trial`` plants AOI221x1 in a
+copy of the routed build and runs the same ECO on it. ``flow/eco_trial.tcl``
+turns 24 of the 81 AO221x1 cells that have room beside them into AOI221x1
+(each keeps its place; no other cell moves) and routes their 132 nets again.
+The trial is not the design, since each planted cell inverts its output. On
+R9 (commit ``dd4618f``'s scripts on the build of ``46791d3``):
+
+==============================  ========
+Change                          Cells
+==============================  ========
+AOI221x1 to AO221x1, in place   24
+added INVx1 (in the footprint)  24
+moved                           0
+changed in all (own count)      48 of 71,115 (0.07 %)
+nets routed again               156
+repairs                         none
+==============================  ========
+
+The sign-off command's frozen check on the pair (``signoff run
+signoff/dsmc_eco.toml --only frozen`` with the trial's folders given by
+``-D``) passed all seven items, ports, logic, clock tree, placement, pins, pin
+order and outline, with the figures cells_added 24, cells_removed 0,
+cells_resized 24, cells_moved 0 and nets_rerouted 519. The cell figures
+agree with the own count. The ECO routed 156 nets again; why the command
+counts 519 nets with changed wires was not analysed. Timing on the updated kit was unchanged at the reported precision
+(+22.1 ps setup at SS, +9.8 ps hold at FF). The command noted that nothing
+failed under the ``tool:`` row of the frozen check, as expected on a layout
+that changed.
+
+What went unchecked (1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The frozen check and its change-share goal still cannot judge the real ECO
+  build, whose DEF is byte for byte the routed build's. Both stay ``tool:``
+  rows in ``signoff/pending``; the own count (0 of 71,115) stands in, and the
+  trial above shows the same table passing on a layout that the ECO changed.
+- The trial's goal on the changed share was not computed by the command: a
+  partial run measures no placed_cells figure, so the own count stands there.
+- The repairs of the ECO (setup, hold, slew and load) ran only in release
+  1.0's trial, and the retry on DRT-1231 never ran.
+- An AOI or OAI cell whose twin the kit lacks (AOI311, AOI321, OAI311,
+  OAI321, OAI322, A2O1A1O1I) still stops the stage with an error. Each has only
+  fractional drives, which the design bars.
+
+Release 1.0
+-----------
+
+The records below are release 1.0's, on its routed build, which synthesis had
+made with every AOI and OAI cell of five or more inputs barred. Release 1.1
+replaced that build (section Release 1.1 above).
+
+Result (1.0)
+~~~~~~~~~~~~
 
 The ECO was first written and run on route R7, and then on the release build
 (a clean clone of commit ``8f62fe8``, built by ``make signoff``), whose figures
@@ -49,8 +182,8 @@ The count takes every placed instance but fill and taps (71,635 standard
 cells and the eight SRAMs). Fill is removed and placed again by any ECO that
 touches the rows, and taps carry no logic. On R7 the same run gave 0 of 69,926.
 
-Before and after
-----------------
+Before and after (1.0)
+~~~~~~~~~~~~~~~~~~~~~~
 
 Our own timing on extracted parasitics in the functional mode, with 5 % OCV,
 each corner in a session of its own (``make kit-timing`` on the release
@@ -75,8 +208,8 @@ setup slack at every corner. No pin misses its slew, load or fanout limit.
 The sign-off figures of the ECO build, IR drop among them, are in the release
 sign-off record.
 
-Trial on a scratch copy
------------------------
+Trial on a scratch copy (1.0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Since the real run takes neither the replacement nor the repairs, we ran the
 stage on a scratch copy of the database (outside the project) with three SLVT
@@ -108,8 +241,8 @@ ports, logic, clock tree, pins, pin order and outline, and failed placement
 on exactly the nine resized cells that legalizing had moved. An ECO that
 resizes cells will need them listed under ``except``.
 
-Run time
---------
+Run time (1.0)
+~~~~~~~~~~~~~~
 
 On 4 threads, ``make eco`` took 2 min 47 s: 75 s for the ECO stage (four
 extractions and four timings of the six scenes), 11 to 12 s for each of the
@@ -117,8 +250,8 @@ six clock reports before and after, and about 20 s for the GDS merge and the
 count. The kit update takes about 20 s more when it is made anew. In the trial with a hold margin of 0, which routed 2,839 nets again,
 the stage took 99 s.
 
-What went unchecked
--------------------
+What went unchecked (1.0)
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The sign-off command's frozen check cannot run. With no change,
   ``build/eco/final.def`` is byte for byte ``build/pnr/final.def``, and the

@@ -15,19 +15,21 @@ empty cell, since the kit has no layout for it.
 Results
 -------
 
-Figures of the current build (run R7 below).
+Figures of the current build, run R9 below (release 1.1, from ``make route``
+at 8 threads on commit ``46791d3``; a clean clone of that commit gave the same
+DEF byte for byte).
 
 ================================  ==============================
 Item                              Routed layout
 ================================  ==============================
-Cells in the netlist              69,918 (fill and taps aside)
-Cell area, utilization            12,910 um2, 57 %
-SLVT cells                        4,575 (6.5 %)
+Cells in the netlist              71,107 (fill and taps aside)
+Cell area, utilization            13,110 um2, 58 %
+SLVT cells                        3,435 (4.8 %)
 Cells banned by the kit update    0
 Global route overflow             0 gcells
 Router violations                 0
 Antenna violations                0 (the kit has no antenna rules)
-Wire length                       544,502 um, 663,441 vias
+Wire length                       581,615 um, 693,858 vias
 ================================  ==============================
 
 Timing on extracted parasitics, with 5 % OCV and 30 ps setup and 8 ps hold
@@ -37,10 +39,10 @@ same parasitics.
 ============================  ==========  ==========
 Worst slack (ps)              SS          FF
 ============================  ==========  ==========
-clk_core setup                +63.7       +256.0
-clk_core hold                 +31.1       +7.3
-clk_cfg setup                 +265.3      +349.6
-clk_cfg hold                  +37.1       +11.1
+clk_core setup                +27.4       +250.4
+clk_core hold                 +28.8       +9.7
+clk_cfg setup                 +234.4      +343.8
+clk_cfg hold                  +29.6       +11.8
 ============================  ==========  ==========
 
 Setup TNS is 0 at both corners. At the port registers the clock report gives:
@@ -48,10 +50,10 @@ Setup TNS is 0 at both corners. At the port registers the clock report gives:
 ============================  ==========  ==========
 Port registers                SS          FF
 ============================  ==========  ==========
-clk_core mean arrival         318.6 ps    196.9 ps
-clk_core skew (max - min)     34.6 ps     33.7 ps
-furthest from the mean        17.6 ps     17.7 ps
-clk_cfg insertion, all regs   319.2 ps    179.8 ps
+clk_core mean arrival         328.6 ps    201.6 ps
+clk_core skew (max - min)     24.4 ps     25.4 ps
+furthest from the mean        13.3 ps     15.0 ps
+clk_cfg insertion, all regs   333.9 ps    194.8 ps
 ============================  ==========  ==========
 
 Every port register lies within 30 ps of the mean at both corners, so
@@ -88,6 +90,8 @@ R4   a buffer at every data port                        routed      +13.5     0 
 R5   new RTL and scan stitch, dead ties removed         routed      +57.3     0         +8.9      0            0        12,897
 R6   scan_out buffers, clk_cfg balanced after repair    routed      +63.7     0         +7.3      0            0        12,869
 R7   response credit from the arbitration result (RTL)  routed      +55.4     0         +2.9      0            0        12,910
+R8   kit update's AOI and OAI cells offered (1.1)       routed      +10.9     0         +6.5      0            0        not read
+R9   repair keeps 20 ps of setup in hand                routed      +27.4     0         +9.7      0            0        13,110
 ===  =================================================  ==========  ========  ========  ========  ===========  =======  ========
 
 Overflow counts gcells over the real tracks, except in R1. WNS and hold are in
@@ -160,6 +164,25 @@ still the allocator's queue update (+55.4 ps, against +63.7 ps in R6), and
 hold at FF came out at +2.9 ps by our own timing on an input register. The
 sign-off slack check on this database read +71.3 ps of setup and +7.0 ps of
 hold, and the kit-update timing +48.1 ps of setup.
+
+**R8, release 1.1.** Synthesis was offered the kit update's AOI and OAI cells
+of five or more inputs, of which AOI221x1 is the only one that the design's
+own bars leave. It chose none, but the netlist changed (52,893 cells against
+52,795, synthesis run record), and so did the layout. Repair, which aims at
+zero slack, left the worst path at +10.9 ps: a 32-bit event counter's
+increment, ``u_counters.g_counter[3].value_q[0]`` to ``value_q[31]`` through
+27 gates, with its capture clock 51 ps earlier than its launch clock and
+46 ps of that back as reconvergence pessimism. With the updated extraction
+rules the ECO's timing read +4.7 ps there. Release 1.0's layout had kept more
+from the same repair (+58.5 ps in sign-off), and the kit update took 10.6 ps
+of it (+47.9 ps on the ECO build).
+
+**R9.** Repair after the tree and on the global routes now aims at 20 ps of
+setup slack (``setup_margin`` in ``flow/settings.tcl``), which covers the kit
+update's loss with room for the few ps between our timing and sign-off's. The
+worst path came out at +27.4 ps (+22.1 ps with the updated rules), hold at FF
+at +9.7 ps, and the cell area grew to 13,110 um2. R9 is the routed build of
+release 1.1.
 
 Not checked here
 ----------------

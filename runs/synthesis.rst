@@ -40,7 +40,7 @@ which has the ``SDFHx1`` twin that the scan swap needs. The 348 clock gates
 are the RTL's own ``ICGx1_ASAP7_75t_R``, kept as instantiated, and they are
 the only RVT sequential cells. The netlist holds no AOI or OAI cell of five or
 more inputs, which the kit update bans, because synthesis never had them to
-choose from.
+choose from (until release 1.0; see below).
 
 Timing at SS
 ------------
@@ -114,6 +114,35 @@ modes and at all three corners::
     PASS  constrained  19 of 19 items passed, 171 s
     PASS  sdc          21 of 21 items passed, 175 s
     SIGNOFF PARTIAL dsmc (not signed off): 4 passed; not applicable: placement
+
+Release 1.1: the kit update's cells offered
+-------------------------------------------
+
+Release 1.0 kept every AOI and OAI cell of five or more inputs out of
+synthesis. Release 1.1 offers them as the kit was issued and counts them, so
+that the ECO does the update's work. With the fractional drives barred, the
+only such cell left is AOI221x1 in each Vt. The netlist changed, but
+synthesis chose no AOI221x1. Both runs are ``make synth`` at 4 threads, on the
+RTL of release 1.0; the 1.0 column is a rerun of commit ``338cefe``, whose
+synthesis script is release 1.0's.
+
+=====================================  ==========  ==========
+Figure                                 1.0         1.1
+=====================================  ==========  ==========
+Standard cells (script's count)        52,795      52,893
+SLVT share                             4.4 %       4.8 %
+Area (um2, FLOW-040)                   9,894.5     9,894.5
+Layout estimate's spare time (ps)      3           8
+Worst setup slack at 5 % derate (ps)   -8.0        +38.0
+Kit update's AOI and OAI cells         barred      0
+=====================================  ==========  ==========
+
+The count by master goes to ``build/syn/reports/vt.txt``. At 0 banned
+instances the ECO's replacement costs nothing, far under the budget that the
+specification works out (section The kit update), so no synthesis rule
+limits the cell. Repair in the layout cannot turn another cell into an
+AOI221x1, and the routed build's own report
+(``build/pnr/reports/kit_update_cells.rpt``) also counts 0.
 
 Not covered here
 ----------------
