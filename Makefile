@@ -51,9 +51,9 @@ kit-cells:
 	$(PYTHON) kit/update.py --netlist $(NETLIST)
 
 # Each bad copy must fail: the ECO's netlist with one banned cell (kit-cells), one with
-# every logic cell in SLVT, and the clocks 10% faster. The routed build keeps some 50 ps
-# of setup slack on the updated kit, more than 2% of the period takes away. The routed
-# build's count (kit-update) must report the banned cell and pass.
+# every logic cell in SLVT, and the clocks 10% faster. The routed build keeps some 22 ps
+# of setup slack on the updated kit in our timing, far less than 10% of the period takes
+# away. The routed build's count (kit-update) must report the banned cell and pass.
 KIT_SELFTEST_NETLIST ?= $(ECO)/final.v
 kit-selftest:
 	@mkdir -p $(BUILD)/kit_bad

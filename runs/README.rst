@@ -309,3 +309,12 @@ sign-off command's. The records beside this page tell each story.
      - 
      - 
      - eco.rst
+   * - release 1.1, both builds of 0aacbed, sign-off with --release
+     - sign-off (PASS; ECO build FAIL on its two tool rows)
+     - +35.7 / +31.1
+     - 0
+     - +9.4 / +9.6
+     - 0
+     - 0
+     - 10,725
+     - signoff_release.rst

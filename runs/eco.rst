@@ -111,8 +111,9 @@ Since the real run replaces nothing, ``make eco-trial`` plants AOI221x1 in a
 copy of the routed build and runs the same ECO on it. ``flow/eco_trial.tcl``
 turns 24 of the 81 AO221x1 cells that have room beside them into AOI221x1
 (each keeps its place; no other cell moves) and routes their 132 nets again.
-The trial is not the design, since each planted cell inverts its output. On
-R9 (commit ``dd4618f``'s scripts on the build of ``46791d3``):
+The trial is not the design, since each planted cell inverts its output.
+``make eco-trial ECO_THREADS=8`` on the clean clone of release 1.1
+(``0aacbed``), after its release runs, gave:
 
 ==============================  ========
 Change                          Cells
@@ -127,7 +128,7 @@ repairs                         none
 
 The sign-off command's frozen check on the pair (``signoff run
 signoff/dsmc_eco.toml --only frozen`` with the trial's folders given by
-``-D``) passed all seven items, ports, logic, clock tree, placement, pins, pin
+``-D``, verdict PARTIAL as for any partial run) passed all seven items, ports, logic, clock tree, placement, pins, pin
 order and outline, with the figures cells_added 24, cells_removed 0,
 cells_resized 24, cells_moved 0 and nets_rerouted 519. The cell figures
 agree with the own count. The ECO routed 156 nets again; why the command

@@ -291,3 +291,40 @@ port registers spread a little more, well inside the specification's 30 ps.
 The pin order along each edge changed with the netlist (integration notes,
 section Pin order); the die and core did not, and the floorplan script
 places the SRAMs from its fixed settings.
+
+Release runs (1.1)
+~~~~~~~~~~~~~~~~~~
+
+The release bars ran on a fresh clean clone of commit ``0aacbed``, which adds
+the records above, the specification's kit-update section and a comment in
+``flow/settings.tcl`` to ``46791d3``, with an empty home folder and its own
+copy of the locked limits. ``make signoff THREADS=8`` rebuilt both builds and
+judged them side by side; it passed in 4,423 s, and make printed no
+overridden recipe::
+
+    SIGNOFF PASS dsmc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN dsmc_eco (not signed off): 28 passed; open: frozen, goals; not applicable: antenna, rebuilt, levels, faults
+    own checks passed: scan-sim xprop-sim kit-timing floorplan-check clock-check
+    own checks passed: scan-sim xprop-sim clock-check kit-cells eco-changes
+    make signoff rc=0 after 4423 s
+
+``signoff run --release`` then ran on both configurations of the same build,
+side by side (``-j 7`` each, 3,777 s)::
+
+    PASS  record       17 of 17 items passed, 0 s
+    figures: ... power_mw=88.571 period_ns=1 setup_slack_ns=0.03571 hold_slack_ns=0.00944 ...
+    SIGNOFF PASS dsmc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    ERROR frozen       0 of 1 items passed, 72 s
+            error run: frozen.start is the final layout itself [open: tool: ...]
+    ERROR goals        4 of 5 items passed, 0 s
+            error changed_cells_pct: this run measured no figure cells_added; ...
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL dsmc_eco (not signed off): 28 passed; failed: frozen, goals; not applicable: antenna, rebuilt, levels, faults
+
+The record check found the figures of both builds equal to the record runs on
+``46791d3``. As in release 1.0, the ECO build fails the release bars on its
+two ``tool:`` rows alone: the ECO changed nothing, so the frozen check has no
+change to judge. The frozen check itself was tried on the 1.1 ECO build
+before these runs, with the same stop, and on the trial copy of ``make
+eco-trial``, where it passed (kit-update ECO record, section Release 1.1).
