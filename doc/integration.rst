@@ -18,42 +18,106 @@ Each SM's pins sit in its band of the die, with SM 0 at the south. The die
 height is cut into eight equal bands, so SM n's band runs from y = 23.29 n to
 23.29 (n + 1) um. The west edge carries the SM's ``west_*`` pins of both
 classes (136) and the east edge its ``east_*`` pins (136). Side pins are on M4
-and M6, and south pins on M5 and M7. The pin placer chooses the order inside
-each band and each span below, and the tables in Pin order give the order and
-place of every pin. Pins stay where they are in the ECO build.
+and M6, and south pins on M5 and M7. Neighbouring pins alternate between the
+two layers of their edge at a pitch of 0.096 um, so the pins of one layer are
+0.192 um apart. Every pin is placed by the floorplan script at a fixed place,
+and all of them are FIXED in the DEF.
+
+Every band holds the same sequence of pins from its south end, centred in the
+band. The east edge repeats the west edge's heights, so ``east_req_flit[b]``
+leaves at the height at which ``west_req_flit[b]`` enters. For SM n:
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 15 15 70
+
+   * - Slots
+     - Layers
+     - West pins (``east_*`` of the same name on the east edge)
+   * - 0 to 63
+     - M4, M6
+     - ``west_req_flit[64n]`` to ``west_req_flit[64n+63]``
+   * - 64
+     - M4
+     - ``west_req_valid[n]``
+   * - 65
+     - M6
+     - ``west_req_vc[n]``
+   * - 66, 67
+     - M4, M6
+     - ``west_req_credit[2n]`` (normal VC), ``west_req_credit[2n+1]`` (escape VC)
+   * - 68 to 131
+     - M4, M6
+     - ``west_rsp_flit[64n]`` to ``west_rsp_flit[64n+63]``
+   * - 132
+     - M4
+     - ``west_rsp_valid[n]``
+   * - 133
+     - M6
+     - ``west_rsp_vc[n]``
+   * - 134, 135
+     - M4, M6
+     - ``west_rsp_credit[2n]`` (normal VC), ``west_rsp_credit[2n+1]`` (escape VC)
+
+Even slots are on M4 and odd slots on M6. In SM 0's band, for example,
+``west_req_flit[0]`` is at y = 5.100 um on M4, ``west_req_flit[1]`` at 5.200
+um on M6 and ``west_rsp_credit[1]`` at 18.064 um on M6. Each pin sits on a
+track of its own layer, so the gap to the next pin alternates between 0.100
+and 0.092 um. SM n's sequence starts on the M4 track nearest to
+y = 5.16 + 23.29 n um that keeps this alternation, which is never more than
+0.096 um away.
+
+The south edge uses the same pitch, with even slots on M5 and odd slots on M7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
 
    * - x on the south edge (um)
-     - Pins
-   * - 86.0 to 90.0
-     - ``clk_core``, ``clk_cfg``, ``rst_core_n``, ``rst_cfg_n``, over the
-       middle of the spine where both trees start
-   * - 72.5 to 103.5
-     - Every ``cfg_*`` pin, over the spine
-   * - 72.5 to 75.5
-     - ``scan_en``, ``scan_in[0]``, ``scan_out[0]``
-   * - 8.28 (k - 1) to 8.28 k
-     - ``scan_in[k]`` and ``scan_out[k]`` for k = 1 to 15, so the chains'
-       stripes follow their pins from west to east
+     - Pins, from west to east
+   * - 72.49 to 72.68
+     - ``scan_en``, ``scan_in[0]``, ``scan_out[0]``, at the west end of the
+       spine beside the clk_cfg registers
+   * - 82.48 to 87.76
+     - AXI4-Lite write channels in bus order: ``cfg_awvalid``,
+       ``cfg_awready``, ``cfg_awaddr[0]`` to ``[11]``, ``cfg_wvalid``,
+       ``cfg_wready``, ``cfg_wdata[0]`` to ``[31]``, ``cfg_wstrb[0]`` to
+       ``[3]``, ``cfg_bvalid``, ``cfg_bready``, ``cfg_bresp[0]``, ``[1]``
+   * - 87.95 to 88.24
+     - ``clk_cfg``, ``rst_cfg_n``, ``clk_core``, ``rst_core_n``, over the
+       middle of the spine where both trees start. Both clocks are on M7, and
+       an empty slot on each side keeps them off the AXI pins.
+   * - 88.43 to 93.14
+     - AXI4-Lite read channels in bus order: ``cfg_arvalid``,
+       ``cfg_arready``, ``cfg_araddr[0]`` to ``[11]``, ``cfg_rvalid``,
+       ``cfg_rready``, ``cfg_rdata[0]`` to ``[31]``, ``cfg_rresp[0]``, ``[1]``
+   * - 8.28 (k - 0.5)
+     - ``scan_in[k]`` on M5 and ``scan_out[k]`` on M7 for k = 1 to 15, one
+       slot apart at the middle of the k-th fifteenth of the edge, so the
+       chains' stripes follow their pins from west to east. Chain 11 would
+       fall among the AXI pins and moves west of them to 82.09 and 82.19 um.
 
 Pin order
 ---------
 
-The pin placer leaves the bits of a bus mostly in order along the edge, with
-neighbours swapped here and there and the credits and valids between them. The
-first row of the west table, for example, holds SM 0's 64 request flit pins,
-which are the first 64 pins from the south, with bits 13 and 14 placed before
-bit 12. The parent connects each pin on the layer given, and the LEF of the
-hand-off has the shape of every pin.
+From release 1.2 on, the pin order is fixed by the floorplan script and does
+not follow the netlist. Up to release 1.1 the pin placer chose the order
+inside each band and span from the netlist, so it moved between releases 1.0
+and 1.1 and would have moved again at any rebuild. It also left bits out of
+order along the edge (SM 0's response flits came out as
+``west_rsp_flit[55:50, 4, 49:40, 3, ...]``). A parent that places 18 of these
+blocks beside its SMs needs an order that stays put, and bits in order let it
+route each 64-bit channel as one straight bus.
 
-The placer sets the order from the netlist, so it changed with release 1.1's
-routed build: every pin stays on its edge and in its band, but bits and
-credits moved along the edge by up to a few pin pitches. A parent planned on
-release 1.0 must take the 1.1 LEF and these tables, and the ECO build keeps
-the 1.1 order (its frozen table holds pins and pin order).
+Release 1.2 therefore moves every pin once more from 1.1. Every pin stays on
+its edge, on the same two layers and inside its SM's band, but its place along
+the edge changes, so a parent planned on 1.1 must take the 1.2 LEF and these
+tables. After that, a new netlist cannot move a pin. Only a change of the
+floorplan script, the pin settings or the outline can, and the table below
+then changes with it. The ECO build keeps the pins of the routed build that it
+starts from. The parent connects each pin on the layer given, and the LEF of
+the hand-off has the shape of every pin (0.096 um deep from the die edge, as
+wide as its layer's wires).
 
 .. pin order, generated by checks/pin_table.py: edit the script, not the table
 
@@ -70,204 +134,70 @@ West edge, from south to north, 1,088 pins:
 ============  =======  =======  ======  ====
 Order         First y  Last y   Layers  Pins
 ============  =======  =======  ======  ====
-1 to 64       12.876   19.212   M4 M6   ``west_req_flit[0:11, 13, 14, 12, 15:20, 22, 21, 23:27, 29, 28, 30:33, 35, 34, 36:41, 43, 42, 45, 44, 46, 48, 47, 49, 51, 50, 52, 53, 56, 54, 57, 55, 59, 58, 60:63]``
-65            19.308   19.308   M4      ``west_req_vc[0]``
-66            19.404   19.404   M4      ``west_req_valid[0]``
-67            19.472   19.472   M6      ``west_rsp_flit[56]``
-68            19.500   19.500   M4      ``west_req_credit[0]``
-69 to 80      19.596   20.172   M4 M6   ``west_rsp_flit[57:59, 5, 60:63, 6:9]``
-81            20.240   20.240   M6      ``west_rsp_valid[0]``
-82            20.268   20.268   M4      ``west_rsp_vc[0]``
-83 to 133     20.364   23.056   M4 M6   ``west_rsp_flit[55:50, 4, 49:40, 3, 39:30, 2, 29:20, 1, 19:10, 0]``
-134 to 135    23.148   23.184   M4 M6   ``west_rsp_credit[1, 0]``
-136           23.244   23.244   M4      ``west_req_credit[1]``
-137 to 200    27.852   37.164   M4 M6   ``west_req_flit[65, 66, 64, 67:75, 77, 79, 76, 78, 80, 83, 84, 81, 82, 85, 88, 86, 89, 87, 90, 91, 93, 92, 94:96, 100, 97, 101, 98, 99, 102:108, 111, 109, 110, 113, 112, 115, 114, 116:118, 120, 119, 122, 123, 121, 124:127]``
-201           39.696   39.696   M6      ``west_req_vc[1]``
-202           39.948   39.948   M4      ``west_req_valid[1]``
-203 to 204    41.580   41.872   M4 M6   ``west_req_credit[3, 2]``
-205           42.896   42.896   M6      ``west_rsp_vc[1]``
-206           42.924   42.924   M4      ``west_rsp_valid[1]``
-207 to 212    43.020   43.280   M4 M6   ``west_rsp_flit[99:94]``
-213           43.308   43.308   M4      ``west_rsp_credit[2]``
-214 to 217    43.404   43.536   M4 M6   ``west_rsp_flit[93:90]``
-218           43.596   43.596   M4      ``west_rsp_credit[3]``
-219 to 272    43.664   46.572   M4 M6   ``west_rsp_flit[89:64, 127:100]``
-273 to 309    51.564   56.336   M4 M6   ``west_req_flit[129, 128, 130, 132, 133, 131, 134, 139, 135, 137, 140, 136, 138, 141:143, 145, 144, 146:149, 152:150, 154, 153, 155, 156, 158, 157, 159:162, 164, 163]``
-310           56.460   56.460   M4      ``west_req_credit[4]``
-311           56.556   56.556   M4      ``west_req_flit[165]``
-312           56.652   56.652   M4      ``west_req_valid[2]``
-313 to 331    56.720   59.280   M4 M6   ``west_req_flit[166:170, 173:171, 174, 175, 178, 176, 179, 177, 180:184]``
-332           59.340   59.340   M4      ``west_req_vc[2]``
-333 to 339    59.532   59.916   M4 M6   ``west_req_flit[185, 188, 186, 187, 189:191]``
-340           60.588   60.588   M4      ``west_req_credit[5]``
-341 to 361    65.868   67.216   M4 M6   ``west_rsp_flit[135, 152, 134, 153, 138, 140, 129, 160, 131, 154, 158, 146, 130, 147, 163, 149, 150, 136, 142, 165, 143]``
-362           67.308   67.308   M4      ``west_rsp_vc[2]``
-363 to 364    67.344   67.404   M4 M6   ``west_rsp_flit[139, 132]``
-365           67.472   67.472   M6      ``west_rsp_valid[2]``
-366 to 401    67.500   69.420   M4 M6   ``west_rsp_flit[144, 191, 155, 166, 137, 128, 190, 157, 145, 141, 164, 189, 188, 156, 162, 174, 133, 183, 151, 148, 187:185, 161, 168, 169, 178, 167, 159, 172, 171, 184, 182, 170, 177, 173]``
-402           69.516   69.516   M4      ``west_rsp_credit[4]``
-403 to 404    69.520   69.612   M4 M6   ``west_rsp_flit[175, 176]``
-405           69.648   69.648   M6      ``west_rsp_credit[5]``
-406 to 408    69.708   69.804   M4 M6   ``west_rsp_flit[179:181]``
-409 to 410    69.900   69.904   M4 M6   ``west_req_credit[6, 7]``
-411           69.996   69.996   M4      ``west_req_vc[3]``
-412           70.032   70.032   M6      ``west_req_valid[3]``
-413 to 476    72.976   82.192   M4 M6   ``west_req_flit[192:203, 209, 205, 206, 204, 210, 207, 208, 211:213, 215, 214, 216, 218, 217, 219, 221, 220, 222, 223, 226:224, 227, 228, 230, 229, 231:244, 247:245, 251, 253, 250:248, 254, 252, 255]``
-477           89.484   89.484   M4      ``west_rsp_vc[3]``
-478           89.488   89.488   M6      ``west_rsp_valid[3]``
-479 to 487    89.580   90.000   M4 M6   ``west_rsp_flit[255:247]``
-488           90.060   90.060   M4      ``west_rsp_credit[6]``
-489 to 528    90.128   92.268   M4 M6   ``west_rsp_flit[246:207]``
-529           92.304   92.304   M6      ``west_rsp_credit[7]``
-530 to 544    92.364   93.132   M4 M6   ``west_rsp_flit[192:206]``
-545 to 546    93.200   93.228   M4 M6   ``west_req_credit[8, 9]``
-547           93.324   93.324   M4      ``west_req_valid[4]``
-548           93.708   93.708   M4      ``west_req_vc[4]``
-549 to 606    97.168   105.900  M4 M6   ``west_req_flit[256, 257, 260, 258, 261, 259, 262:267, 269, 268, 270, 272, 273, 271, 274:281, 283, 282, 284, 286, 285, 287:289, 291, 293, 290, 294, 292, 295, 297, 296, 298, 299, 301, 302, 300, 303:305, 309, 306, 307, 310, 308, 311:313]``
-607           105.996  105.996  M4      ``west_rsp_credit[8]``
-608 to 613    106.000  106.284  M4 M6   ``west_req_flit[316, 314, 317, 315, 318, 319]``
-614 to 616    107.152  107.280  M4 M6   ``west_rsp_flit[317:319]``
-617           108.688  108.688  M6      ``west_rsp_credit[9]``
-618           110.700  110.700  M4      ``west_rsp_flit[313]``
-619           113.040  113.040  M6      ``west_rsp_valid[4]``
-620 to 623    113.100  113.292  M4 M6   ``west_rsp_flit[258, 267, 257, 256]``
-624           113.296  113.296  M6      ``west_rsp_vc[4]``
-625 to 680    113.388  116.368  M4 M6   ``west_rsp_flit[316, 315, 259, 277, 271, 314, 263, 312, 279, 270, 311, 268, 261, 310, 266, 282, 273, 309:306, 299, 264, 274, 305:303, 288, 302, 290, 280, 287, 301, 286, 285, 300, 298, 297, 295, 293, 296, 294, 292, 291, 275, 289, 269, 284, 283, 281, 278, 260, 276, 272, 265, 262]``
-681 to 682    116.460  116.496  M4 M6   ``west_req_credit[10, 11]``
-683           116.556  116.556  M4      ``west_req_valid[5]``
-684           116.624  116.624  M6      ``west_req_vc[5]``
-685           117.392  117.392  M6      ``west_rsp_credit[10]``
-686 to 693    120.684  122.384  M4 M6   ``west_req_flit[320:322, 324, 323, 326, 325, 327]``
-694 to 697    122.412  122.604  M4 M6   ``west_rsp_flit[377, 383, 381, 382]``
-698 to 700    122.700  123.024  M4 M6   ``west_req_flit[328, 330, 329]``
-701           123.276  123.276  M4      ``west_rsp_credit[11]``
-702 to 728    123.280  126.736  M4 M6   ``west_req_flit[331:333, 335, 334, 336:339, 345, 340:342, 346, 343, 347, 348, 350, 344, 349, 351:354, 357, 358, 355]``
-729           126.828  126.828  M4      ``west_rsp_vc[5]``
-730 to 739    126.924  128.460  M4 M6   ``west_req_flit[356, 359, 360, 365, 366, 361, 362, 367, 371, 368]``
-740           128.556  128.556  M4      ``west_rsp_flit[325]``
-741           128.656  128.656  M6      ``west_req_flit[369]``
-742           128.784  128.784  M6      ``west_rsp_flit[331]``
-743 to 745    128.844  128.940  M4 M6   ``west_req_flit[372, 363, 370]``
-746           129.036  129.036  M4      ``west_rsp_flit[341]``
-747 to 748    129.040  129.168  M6      ``west_req_flit[374, 364]``
-749           129.324  129.324  M4      ``west_rsp_flit[332]``
-750           129.424  129.424  M6      ``west_req_flit[373]``
-751           129.552  129.552  M6      ``west_rsp_valid[5]``
-752 to 753    129.804  129.808  M4 M6   ``west_rsp_flit[372, 347]``
-754           129.900  129.900  M4      ``west_req_flit[375]``
-755           130.064  130.064  M6      ``west_rsp_flit[351]``
-756           130.092  130.092  M4      ``west_req_flit[377]``
-757           130.188  130.188  M4      ``west_rsp_flit[322]``
-758 to 759    130.192  130.284  M4 M6   ``west_req_flit[378, 376]``
-760 to 762    130.380  130.704  M4 M6   ``west_rsp_flit[343, 344, 327]``
-763 to 766    130.764  130.956  M4 M6   ``west_req_flit[379, 383, 380, 381]``
-767           131.052  131.052  M4      ``west_rsp_flit[355]``
-768           131.088  131.088  M6      ``west_req_flit[382]``
-769 to 816    131.344  139.692  M4 M6   ``west_rsp_flit[346, 320, 336, 370, 334, 342, 349, 366, 367, 369, 365, 328, 329, 352, 324, 323, 364, 361, 374, 362, 340, 338, 321, 337, 358, 330, 335, 360, 348, 353, 345, 363, 379, 333, 356, 371, 376, 368, 354, 373, 380, 378, 375, 359, 357, 350, 339, 326]``
-817 to 818    139.788  139.792  M4 M6   ``west_req_credit[12, 13]``
-819           139.884  139.884  M4      ``west_req_valid[6]``
-820           139.920  139.920  M6      ``west_req_vc[6]``
-821 to 822    139.980  140.048  M4 M6   ``west_rsp_credit[12, 13]``
-823 to 842    140.076  141.132  M4 M6   ``west_rsp_flit[384, 385, 389, 406:408, 388, 399, 418, 422, 426, 437, 432, 405, 441, 445, 446, 391, 421, 447]``
-843           141.200  141.200  M6      ``west_rsp_valid[6]``
-844           141.228  141.228  M4      ``west_rsp_vc[6]``
-845 to 859    141.324  143.632  M4 M6   ``west_rsp_flit[436, 444, 427, 424, 423, 420, 428, 430, 411, 425, 387, 403, 416, 395, 434]``
-860 to 862    143.888  144.204  M4 M6   ``west_req_flit[384:386]``
-863 to 864    144.272  144.300  M4 M6   ``west_rsp_flit[410, 409]``
-865 to 866    144.492  144.528  M4 M6   ``west_req_flit[387, 388]``
-867           144.588  144.588  M4      ``west_rsp_flit[400]``
-868 to 869    144.684  144.876  M4      ``west_req_flit[389, 390]``
-870           144.912  144.912  M6      ``west_rsp_flit[397]``
-871           144.972  144.972  M4      ``west_req_flit[391]``
-872           145.040  145.040  M6      ``west_rsp_flit[412]``
-873 to 874    145.164  145.296  M4 M6   ``west_req_flit[392, 393]``
-875           145.424  145.424  M6      ``west_rsp_flit[394]``
-876 to 877    145.452  145.552  M4 M6   ``west_req_flit[394, 395]``
-878 to 879    145.644  145.740  M4      ``west_rsp_flit[390, 442]``
-880           145.808  145.808  M6      ``west_req_flit[396]``
-881           145.836  145.836  M4      ``west_rsp_flit[435]``
-882 to 884    145.932  146.124  M4 M6   ``west_req_flit[397:399]``
-885 to 887    146.192  146.412  M4 M6   ``west_rsp_flit[386, 415, 392]``
-888           146.448  146.448  M6      ``west_req_flit[400]``
-889           146.508  146.508  M4      ``west_rsp_flit[440]``
-890 to 891    146.576  146.604  M4 M6   ``west_req_flit[401, 403]``
-892           146.700  146.700  M4      ``west_rsp_flit[396]``
-893           146.704  146.704  M6      ``west_req_flit[402]``
-894           146.832  146.832  M6      ``west_rsp_flit[431]``
-895 to 897    146.892  147.088  M4 M6   ``west_req_flit[404, 405, 407]``
-898           147.180  147.180  M4      ``west_rsp_flit[439]``
-899           147.216  147.216  M6      ``west_req_flit[406]``
-900 to 903    147.276  147.472  M4 M6   ``west_rsp_flit[413, 414, 402, 429]``
-904           147.564  147.564  M4      ``west_req_flit[408]``
-905           147.600  147.600  M6      ``west_rsp_flit[433]``
-906 to 907    147.728  147.756  M4 M6   ``west_req_flit[410, 409]``
-908 to 909    147.852  147.856  M4 M6   ``west_rsp_flit[393, 417]``
-910 to 911    147.948  148.044  M4      ``west_req_flit[411, 412]``
-912 to 917    148.112  148.368  M4 M6   ``west_rsp_flit[401, 419, 404, 438, 398, 443]``
-918 to 952    148.428  152.844  M4 M6   ``west_req_flit[413:421, 423, 422, 425, 424, 426, 428, 427, 429:432, 434, 433, 435:443, 445, 444, 446, 447]``
-953 to 954    163.020  163.088  M4 M6   ``west_req_credit[14, 15]``
-955 to 961    163.116  163.472  M4 M6   ``west_req_flit[448:452, 454, 456]``
-962           163.500  163.500  M4      ``west_req_valid[7]``
-963           163.596  163.596  M4      ``west_req_flit[455]``
-964           163.600  163.600  M6      ``west_req_vc[7]``
-965           163.692  163.692  M4      ``west_rsp_credit[14]``
-966           163.728  163.728  M6      ``west_req_flit[453]``
-967           163.788  163.788  M4      ``west_rsp_credit[15]``
-968           163.856  163.856  M6      ``west_req_flit[459]``
-969           163.884  163.884  M4      ``west_rsp_flit[448]``
-970 to 971    163.980  163.984  M4 M6   ``west_req_flit[457, 458]``
-972 to 978    164.076  164.368  M4 M6   ``west_rsp_flit[449:453, 459, 455]``
-979           164.460  164.460  M4      ``west_req_flit[460]``
-980           164.496  164.496  M6      ``west_rsp_flit[456]``
-981           164.556  164.556  M4      ``west_req_flit[461]``
-982 to 983    164.624  164.652  M4 M6   ``west_rsp_flit[457, 458]``
-984 to 986    164.748  164.844  M4 M6   ``west_req_flit[464, 466, 463]``
-987 to 989    164.880  165.008  M4 M6   ``west_rsp_flit[454, 460, 461]``
-990 to 991    165.036  165.132  M4      ``west_req_flit[462, 467]``
-992 to 994    165.136  165.264  M4 M6   ``west_rsp_flit[462:464]``
-995           165.324  165.324  M4      ``west_req_flit[465]``
-996 to 999    165.392  165.520  M4 M6   ``west_rsp_flit[465:468]``
-1000          165.612  165.612  M4      ``west_req_flit[468]``
-1001          165.648  165.648  M6      ``west_rsp_flit[469]``
-1002 to 1003  165.708  165.776  M4 M6   ``west_req_flit[471, 469]``
-1004          165.804  165.804  M4      ``west_rsp_flit[470]``
-1005          165.900  165.900  M4      ``west_req_flit[473]``
-1006 to 1009  165.904  166.092  M4 M6   ``west_rsp_flit[471:474]``
-1010          166.160  166.160  M6      ``west_req_flit[475]``
-1011          166.188  166.188  M4      ``west_rsp_flit[475]``
-1012          166.284  166.284  M4      ``west_req_flit[474]``
-1013 to 1016  166.288  166.476  M4 M6   ``west_rsp_flit[476:479]``
-1017 to 1018  166.544  166.572  M4 M6   ``west_req_flit[470, 472]``
-1019 to 1020  166.668  166.672  M4 M6   ``west_rsp_flit[480, 481]``
-1021 to 1022  166.764  166.800  M4 M6   ``west_req_flit[476, 477]``
-1023 to 1025  166.860  166.956  M4 M6   ``west_rsp_flit[482:484]``
-1026          167.052  167.052  M4      ``west_req_flit[478]``
-1027 to 1029  167.056  167.184  M4 M6   ``west_rsp_flit[485:487]``
-1030 to 1031  167.244  167.312  M4 M6   ``west_req_flit[481, 482]``
-1032          167.340  167.340  M4      ``west_rsp_flit[488]``
-1033          167.436  167.436  M4      ``west_req_flit[483]``
-1034 to 1036  167.440  167.568  M4 M6   ``west_rsp_flit[489, 490, 492]``
-1037 to 1038  167.628  167.696  M4 M6   ``west_req_flit[479, 480]``
-1039 to 1043  167.724  167.952  M4 M6   ``west_rsp_flit[491, 493:496]``
-1044          168.012  168.012  M4      ``west_req_flit[485]``
-1045          168.080  168.080  M6      ``west_rsp_flit[497]``
-1046 to 1047  168.108  168.204  M4      ``west_req_flit[486, 490]``
-1048 to 1050  168.208  168.336  M4 M6   ``west_rsp_flit[498:500]``
-1051 to 1052  168.396  168.464  M4 M6   ``west_req_flit[491, 484]``
-1053 to 1056  168.492  168.684  M4 M6   ``west_rsp_flit[501:504]``
-1057 to 1058  168.720  168.780  M4 M6   ``west_req_flit[487, 492]``
-1059 to 1060  168.848  168.876  M4 M6   ``west_rsp_flit[505, 506]``
-1061          168.972  168.972  M4      ``west_req_flit[489]``
-1062 to 1063  168.976  169.068  M4 M6   ``west_rsp_flit[507, 508]``
-1064          169.104  169.104  M6      ``west_req_flit[493]``
-1065          169.164  169.164  M4      ``west_rsp_flit[509]``
-1066          169.232  169.232  M6      ``west_req_flit[488]``
-1067          169.260  169.260  M4      ``west_rsp_flit[510]``
-1068          169.356  169.356  M4      ``west_req_flit[494]``
-1069          169.360  169.360  M6      ``west_rsp_flit[511]``
-1070          169.452  169.452  M4      ``west_rsp_valid[7]``
-1071          169.488  169.488  M6      ``west_rsp_vc[7]``
-1072 to 1088  169.548  171.468  M4 M6   ``west_req_flit[495, 497:499, 503, 496, 500, 504, 505, 501, 502, 507, 506, 509, 508, 510, 511]``
+1 to 64       5.100    11.152   M4 M6   ``west_req_flit[0:63]``
+65            11.244   11.244   M4      ``west_req_valid[0]``
+66            11.344   11.344   M6      ``west_req_vc[0]``
+67 to 68      11.436   11.536   M4 M6   ``west_req_credit[0, 1]``
+69 to 132     11.628   17.680   M4 M6   ``west_rsp_flit[0:63]``
+133           17.772   17.772   M4      ``west_rsp_valid[0]``
+134           17.872   17.872   M6      ``west_rsp_vc[0]``
+135 to 136    17.964   18.064   M4 M6   ``west_rsp_credit[0, 1]``
+137 to 200    28.524   34.576   M4 M6   ``west_req_flit[64:127]``
+201           34.668   34.668   M4      ``west_req_valid[1]``
+202           34.768   34.768   M6      ``west_req_vc[1]``
+203 to 204    34.860   34.960   M4 M6   ``west_req_credit[2, 3]``
+205 to 268    35.052   41.104   M4 M6   ``west_rsp_flit[64:127]``
+269           41.196   41.196   M4      ``west_rsp_valid[1]``
+270           41.296   41.296   M6      ``west_rsp_vc[1]``
+271 to 272    41.388   41.488   M4 M6   ``west_rsp_credit[2, 3]``
+273 to 336    51.756   57.808   M4 M6   ``west_req_flit[128:191]``
+337           57.900   57.900   M4      ``west_req_valid[2]``
+338           58.000   58.000   M6      ``west_req_vc[2]``
+339 to 340    58.092   58.192   M4 M6   ``west_req_credit[4, 5]``
+341 to 404    58.284   64.336   M4 M6   ``west_rsp_flit[128:191]``
+405           64.428   64.428   M4      ``west_rsp_valid[2]``
+406           64.528   64.528   M6      ``west_rsp_vc[2]``
+407 to 408    64.620   64.720   M4 M6   ``west_rsp_credit[4, 5]``
+409 to 472    74.988   81.040   M4 M6   ``west_req_flit[192:255]``
+473           81.132   81.132   M4      ``west_req_valid[3]``
+474           81.232   81.232   M6      ``west_req_vc[3]``
+475 to 476    81.324   81.424   M4 M6   ``west_req_credit[6, 7]``
+477 to 540    81.516   87.568   M4 M6   ``west_rsp_flit[192:255]``
+541           87.660   87.660   M4      ``west_rsp_valid[3]``
+542           87.760   87.760   M6      ``west_rsp_vc[3]``
+543 to 544    87.852   87.952   M4 M6   ``west_rsp_credit[6, 7]``
+545 to 608    98.220   104.272  M4 M6   ``west_req_flit[256:319]``
+609           104.364  104.364  M4      ``west_req_valid[4]``
+610           104.464  104.464  M6      ``west_req_vc[4]``
+611 to 612    104.556  104.656  M4 M6   ``west_req_credit[8, 9]``
+613 to 676    104.748  110.800  M4 M6   ``west_rsp_flit[256:319]``
+677           110.892  110.892  M4      ``west_rsp_valid[4]``
+678           110.992  110.992  M6      ``west_rsp_vc[4]``
+679 to 680    111.084  111.184  M4 M6   ``west_rsp_credit[8, 9]``
+681 to 744    121.644  127.696  M4 M6   ``west_req_flit[320:383]``
+745           127.788  127.788  M4      ``west_req_valid[5]``
+746           127.888  127.888  M6      ``west_req_vc[5]``
+747 to 748    127.980  128.080  M4 M6   ``west_req_credit[10, 11]``
+749 to 812    128.172  134.224  M4 M6   ``west_rsp_flit[320:383]``
+813           134.316  134.316  M4      ``west_rsp_valid[5]``
+814           134.416  134.416  M6      ``west_rsp_vc[5]``
+815 to 816    134.508  134.608  M4 M6   ``west_rsp_credit[10, 11]``
+817 to 880    144.876  150.928  M4 M6   ``west_req_flit[384:447]``
+881           151.020  151.020  M4      ``west_req_valid[6]``
+882           151.120  151.120  M6      ``west_req_vc[6]``
+883 to 884    151.212  151.312  M4 M6   ``west_req_credit[12, 13]``
+885 to 948    151.404  157.456  M4 M6   ``west_rsp_flit[384:447]``
+949           157.548  157.548  M4      ``west_rsp_valid[6]``
+950           157.648  157.648  M6      ``west_rsp_vc[6]``
+951 to 952    157.740  157.840  M4 M6   ``west_rsp_credit[12, 13]``
+953 to 1016   168.108  174.160  M4 M6   ``west_req_flit[448:511]``
+1017          174.252  174.252  M4      ``west_req_valid[7]``
+1018          174.352  174.352  M6      ``west_req_vc[7]``
+1019 to 1020  174.444  174.544  M4 M6   ``west_req_credit[14, 15]``
+1021 to 1084  174.636  180.688  M4 M6   ``west_rsp_flit[448:511]``
+1085          180.780  180.780  M4      ``west_rsp_valid[7]``
+1086          180.880  180.880  M6      ``west_rsp_vc[7]``
+1087 to 1088  180.972  181.072  M4 M6   ``west_rsp_credit[14, 15]``
 ============  =======  =======  ======  ====
 
 East edge, from south to north, 1,088 pins:
@@ -275,103 +205,70 @@ East edge, from south to north, 1,088 pins:
 ============  =======  =======  ======  ====
 Order         First y  Last y   Layers  Pins
 ============  =======  =======  ======  ====
-1             14.992   14.992   M6      ``east_req_credit[1]``
-2             15.888   15.888   M6      ``east_rsp_vc[0]``
-3             15.948   15.948   M4      ``east_rsp_valid[0]``
-4 to 67       16.016   19.472   M4 M6   ``east_rsp_flit[9:6, 63:60, 5, 59:50, 4, 49:40, 3, 39, 38, 18, 36:30, 2, 29:20, 1, 19, 37, 17:10, 0]``
-68 to 69      19.500   19.596   M4      ``east_rsp_credit[1, 0]``
-70            19.600   19.600   M6      ``east_req_vc[0]``
-71            19.692   19.692   M4      ``east_req_valid[0]``
-72 to 135     19.728   23.184   M4 M6   ``east_req_flit[9:6, 63:60, 5, 59:50, 4, 49:40, 3, 39:30, 2, 29:20, 1, 19:10, 0]``
-136           23.244   23.244   M4      ``east_req_credit[0]``
-137           38.412   38.412   M4      ``east_req_vc[1]``
-138           38.604   38.604   M4      ``east_rsp_credit[2]``
-139           39.180   39.180   M4      ``east_req_credit[3]``
-140           39.312   39.312   M6      ``east_rsp_valid[1]``
-141           39.372   39.372   M4      ``east_req_valid[1]``
-142 to 144    39.440   39.564   M4 M6   ``east_rsp_flit[97:99]``
-145           39.568   39.568   M6      ``east_rsp_vc[1]``
-146 to 147    39.660   39.696   M4 M6   ``east_rsp_flit[96, 95]``
-148           39.756   39.756   M4      ``east_req_credit[2]``
-149 to 170    39.824   40.976   M4 M6   ``east_rsp_flit[94:73]``
-171           41.004   41.004   M4      ``east_rsp_credit[3]``
-172 to 208    41.100   43.024   M4 M6   ``east_rsp_flit[72:64, 127:100]``
-209 to 272    43.116   46.572   M4 M6   ``east_req_flit[99:64, 127:100]``
-273           46.608   46.608   M6      ``east_req_credit[4]``
-274           49.424   49.424   M6      ``east_req_valid[2]``
-275           52.908   52.908   M4      ``east_req_credit[5]``
-276           56.336   56.336   M6      ``east_req_vc[2]``
-277           57.900   57.900   M4      ``east_rsp_credit[4]``
-278           60.204   60.204   M4      ``east_rsp_valid[2]``
-279           61.068   61.068   M4      ``east_rsp_credit[5]``
-280 to 283    62.096   62.224   M4 M6   ``east_req_flit[145, 132, 140, 142]``
-284           62.412   62.412   M4      ``east_rsp_vc[2]``
-285 to 331    62.604   65.580   M4 M6   ``east_req_flit[138, 159, 128, 129, 155, 133, 137, 158, 135, 163, 189, 149, 131, 143, 147, 185, 180, 172, 134, 168, 130, 141, 164, 136, 191, 148, 157, 150, 161, 151, 153, 181, 144, 190, 165, 152, 173, 175, 160, 154, 176, 162, 187, 169, 156, 179, 167]``
-332           65.676   65.676   M4      ``east_rsp_flit[191]``
-333           65.680   65.680   M6      ``east_req_flit[171]``
-334           65.772   65.772   M4      ``east_rsp_flit[190]``
-335           65.808   65.808   M6      ``east_req_flit[186]``
-336           65.868   65.868   M4      ``east_rsp_flit[189]``
-337 to 340    65.936   66.064   M4 M6   ``east_req_flit[183, 139, 188, 184]``
-341           66.156   66.156   M4      ``east_rsp_flit[188]``
-342 to 344    66.192   66.320   M4 M6   ``east_req_flit[182, 174, 170]``
-345           66.348   66.348   M4      ``east_rsp_flit[187]``
-346 to 348    66.444   66.540   M4 M6   ``east_req_flit[177, 178, 166]``
-349           66.576   66.576   M6      ``east_rsp_flit[186]``
-350           66.636   66.636   M4      ``east_req_flit[146]``
-351 to 408    66.704   69.804   M4 M6   ``east_rsp_flit[185:128]``
-409 to 410    69.900   69.904   M4 M6   ``east_req_credit[6, 7]``
-411           69.996   69.996   M4      ``east_req_valid[3]``
-412           70.032   70.032   M6      ``east_req_vc[3]``
-413 to 414    70.092   70.160   M4 M6   ``east_rsp_credit[6, 7]``
-415           70.188   70.188   M4      ``east_rsp_vc[3]``
-416 to 442    72.720   82.284   M4 M6   ``east_req_flit[196, 200, 199, 205, 193, 192, 209, 201, 204, 206, 219, 207, 194, 195, 198, 222, 216, 253, 202, 249, 255, 254, 213, 228, 221, 227, 218]``
-443           82.704   82.704   M6      ``east_rsp_valid[3]``
-444 to 474    82.764   89.292   M4 M6   ``east_req_flit[233, 225, 229, 250, 197, 203, 224, 251, 223, 226, 239, 215, 236, 252, 210, 208, 211, 246, 220, 232, 245, 242, 244, 237, 214, 241, 243, 234, 238, 248, 247]``
-475           89.360   89.360   M6      ``east_rsp_flit[255]``
-476 to 481    89.388   89.676   M4 M6   ``east_req_flit[240, 235, 217, 230, 231, 212]``
-482 to 544    89.744   93.132   M4 M6   ``east_rsp_flit[254:192]``
-545 to 546    93.200   93.228   M4 M6   ``east_req_credit[8, 9]``
-547 to 591    93.324   95.724   M4 M6   ``east_req_flit[256:260, 262:266, 268:271, 273, 275, 274, 277, 280, 282, 283, 285, 286, 279, 289, 272, 291, 267, 292, 293, 295, 297, 261, 288, 300, 278, 313, 276, 314, 317, 296, 318, 315, 319, 298]``
-592           95.760   95.760   M6      ``east_req_valid[4]``
-593           95.820   95.820   M4      ``east_req_flit[290]``
-594           95.888   95.888   M6      ``east_req_vc[4]``
-595           95.916   95.916   M4      ``east_rsp_credit[8]``
-596           96.012   96.012   M4      ``east_req_flit[281]``
-597           96.016   96.016   M6      ``east_rsp_credit[9]``
-598 to 614    96.108   97.452   M4 M6   ``east_req_flit[306, 310, 308, 311, 302, 284, 316, 312, 307, 303, 294, 287, 304, 299, 301, 309, 305]``
-615           97.936   97.936   M6      ``east_rsp_vc[4]``
-616           98.704   98.704   M6      ``east_rsp_valid[4]``
-617 to 680    110.796  116.368  M4 M6   ``east_rsp_flit[265, 291, 261, 318, 277, 258, 313, 319, 315, 256, 317, 303, 278, 306, 270, 296, 280, 268, 305, 279, 257, 309, 271, 299, 285, 316, 314, 312, 308, 300, 273, 311, 310, 307, 304, 302, 301, 298, 272, 297, 269, 295, 267, 294:292, 290:286, 284:281, 276:274, 266, 264, 263, 259, 262, 260]``
-681 to 682    116.460  116.496  M4 M6   ``east_req_credit[10, 11]``
-683 to 733    116.556  119.312  M4 M6   ``east_req_flit[320:347, 351, 353, 355, 348, 352, 356, 350, 357, 349, 360, 361, 365, 364, 367, 354, 368, 369, 362, 373, 372, 379, 382, 383]``
-734           119.340  119.340  M4      ``east_req_valid[5]``
-735 to 738    119.436  119.568  M4 M6   ``east_req_flit[358, 377, 359, 381]``
-739           119.628  119.628  M4      ``east_req_vc[5]``
-740 to 741    119.696  119.724  M4 M6   ``east_rsp_credit[10, 11]``
-742           119.820  119.820  M4      ``east_req_flit[363]``
-743           119.824  119.824  M6      ``east_rsp_valid[5]``
-744 to 751    119.916  120.300  M4 M6   ``east_req_flit[376, 366, 378, 370, 371, 374, 375, 380]``
-752 to 755    120.492  120.684  M4 M6   ``east_rsp_flit[344, 343, 341, 320]``
-756           120.720  120.720  M6      ``east_rsp_vc[5]``
-757 to 816    120.780  127.308  M4 M6   ``east_rsp_flit[382, 322, 332, 325, 381, 334, 383, 377, 370, 349, 367, 363, 364, 335, 321, 373, 331, 337, 333, 360, 372, 342, 369, 329, 323, 339, 336, 328, 356, 355, 347, 359, 351, 327, 353, 379, 330, 324, 361, 371, 366, 358, 326, 378, 362, 352, 375, 357, 380, 345, 340, 350, 348, 376, 346, 338, 368, 354, 374, 365]``
-817 to 818    139.788  139.792  M4 M6   ``east_req_credit[12, 13]``
-819 to 882    139.884  143.340  M4 M6   ``east_req_flit[384:447]``
-883           143.376  143.376  M6      ``east_req_valid[6]``
-884           143.436  143.436  M4      ``east_req_vc[6]``
-885 to 886    143.504  143.532  M4 M6   ``east_rsp_credit[12, 13]``
-887 to 948    143.628  146.960  M4 M6   ``east_rsp_flit[384, 385, 387, 388, 390:393, 395, 398:400, 402, 406, 407, 409, 413:415, 405, 417, 389, 410, 411, 416, 394, 386, 397, 401, 403, 421, 423, 412, 424, 425, 420, 428, 404, 427, 429, 422, 396, 430:432, 434:437, 419, 433, 426, 439:442, 418, 443:447]``
-949           146.988  146.988  M4      ``east_rsp_valid[6]``
-950           147.084  147.084  M4      ``east_rsp_vc[6]``
-951 to 952    147.088  147.180  M4 M6   ``east_rsp_flit[438, 408]``
-953 to 954    163.020  163.088  M4 M6   ``east_req_credit[14, 15]``
-955 to 1018   163.116  166.572  M4 M6   ``east_req_flit[448:511]``
-1019          166.668  166.668  M4      ``east_req_valid[7]``
-1020          166.672  166.672  M6      ``east_req_vc[7]``
-1021 to 1022  166.764  166.800  M4 M6   ``east_rsp_credit[14, 15]``
-1023 to 1086  166.860  170.316  M4 M6   ``east_rsp_flit[448:511]``
-1087          170.384  170.384  M6      ``east_rsp_valid[7]``
-1088          170.412  170.412  M4      ``east_rsp_vc[7]``
+1 to 64       5.100    11.152   M4 M6   ``east_req_flit[0:63]``
+65            11.244   11.244   M4      ``east_req_valid[0]``
+66            11.344   11.344   M6      ``east_req_vc[0]``
+67 to 68      11.436   11.536   M4 M6   ``east_req_credit[0, 1]``
+69 to 132     11.628   17.680   M4 M6   ``east_rsp_flit[0:63]``
+133           17.772   17.772   M4      ``east_rsp_valid[0]``
+134           17.872   17.872   M6      ``east_rsp_vc[0]``
+135 to 136    17.964   18.064   M4 M6   ``east_rsp_credit[0, 1]``
+137 to 200    28.524   34.576   M4 M6   ``east_req_flit[64:127]``
+201           34.668   34.668   M4      ``east_req_valid[1]``
+202           34.768   34.768   M6      ``east_req_vc[1]``
+203 to 204    34.860   34.960   M4 M6   ``east_req_credit[2, 3]``
+205 to 268    35.052   41.104   M4 M6   ``east_rsp_flit[64:127]``
+269           41.196   41.196   M4      ``east_rsp_valid[1]``
+270           41.296   41.296   M6      ``east_rsp_vc[1]``
+271 to 272    41.388   41.488   M4 M6   ``east_rsp_credit[2, 3]``
+273 to 336    51.756   57.808   M4 M6   ``east_req_flit[128:191]``
+337           57.900   57.900   M4      ``east_req_valid[2]``
+338           58.000   58.000   M6      ``east_req_vc[2]``
+339 to 340    58.092   58.192   M4 M6   ``east_req_credit[4, 5]``
+341 to 404    58.284   64.336   M4 M6   ``east_rsp_flit[128:191]``
+405           64.428   64.428   M4      ``east_rsp_valid[2]``
+406           64.528   64.528   M6      ``east_rsp_vc[2]``
+407 to 408    64.620   64.720   M4 M6   ``east_rsp_credit[4, 5]``
+409 to 472    74.988   81.040   M4 M6   ``east_req_flit[192:255]``
+473           81.132   81.132   M4      ``east_req_valid[3]``
+474           81.232   81.232   M6      ``east_req_vc[3]``
+475 to 476    81.324   81.424   M4 M6   ``east_req_credit[6, 7]``
+477 to 540    81.516   87.568   M4 M6   ``east_rsp_flit[192:255]``
+541           87.660   87.660   M4      ``east_rsp_valid[3]``
+542           87.760   87.760   M6      ``east_rsp_vc[3]``
+543 to 544    87.852   87.952   M4 M6   ``east_rsp_credit[6, 7]``
+545 to 608    98.220   104.272  M4 M6   ``east_req_flit[256:319]``
+609           104.364  104.364  M4      ``east_req_valid[4]``
+610           104.464  104.464  M6      ``east_req_vc[4]``
+611 to 612    104.556  104.656  M4 M6   ``east_req_credit[8, 9]``
+613 to 676    104.748  110.800  M4 M6   ``east_rsp_flit[256:319]``
+677           110.892  110.892  M4      ``east_rsp_valid[4]``
+678           110.992  110.992  M6      ``east_rsp_vc[4]``
+679 to 680    111.084  111.184  M4 M6   ``east_rsp_credit[8, 9]``
+681 to 744    121.644  127.696  M4 M6   ``east_req_flit[320:383]``
+745           127.788  127.788  M4      ``east_req_valid[5]``
+746           127.888  127.888  M6      ``east_req_vc[5]``
+747 to 748    127.980  128.080  M4 M6   ``east_req_credit[10, 11]``
+749 to 812    128.172  134.224  M4 M6   ``east_rsp_flit[320:383]``
+813           134.316  134.316  M4      ``east_rsp_valid[5]``
+814           134.416  134.416  M6      ``east_rsp_vc[5]``
+815 to 816    134.508  134.608  M4 M6   ``east_rsp_credit[10, 11]``
+817 to 880    144.876  150.928  M4 M6   ``east_req_flit[384:447]``
+881           151.020  151.020  M4      ``east_req_valid[6]``
+882           151.120  151.120  M6      ``east_req_vc[6]``
+883 to 884    151.212  151.312  M4 M6   ``east_req_credit[12, 13]``
+885 to 948    151.404  157.456  M4 M6   ``east_rsp_flit[384:447]``
+949           157.548  157.548  M4      ``east_rsp_valid[6]``
+950           157.648  157.648  M6      ``east_rsp_vc[6]``
+951 to 952    157.740  157.840  M4 M6   ``east_rsp_credit[12, 13]``
+953 to 1016   168.108  174.160  M4 M6   ``east_req_flit[448:511]``
+1017          174.252  174.252  M4      ``east_req_valid[7]``
+1018          174.352  174.352  M6      ``east_req_vc[7]``
+1019 to 1020  174.444  174.544  M4 M6   ``east_req_credit[14, 15]``
+1021 to 1084  174.636  180.688  M4 M6   ``east_rsp_flit[448:511]``
+1085          180.780  180.780  M4      ``east_rsp_valid[7]``
+1086          180.880  180.880  M6      ``east_rsp_vc[7]``
+1087 to 1088  180.972  181.072  M4 M6   ``east_rsp_credit[14, 15]``
 ============  =======  =======  ======  ====
 
 South edge, from west to east, 143 pins:
@@ -379,81 +276,60 @@ South edge, from west to east, 143 pins:
 ==========  =======  =======  ======  ====
 Order       First x  Last x   Layers  Pins
 ==========  =======  =======  ======  ====
-1           1.040    1.040    M7      ``scan_in[1]``
-2           8.268    8.268    M5      ``scan_out[1]``
-3           8.336    8.336    M7      ``scan_in[2]``
-4           16.528   16.528   M7      ``scan_out[2]``
-5           16.620   16.620   M5      ``scan_in[3]``
-6           24.684   24.684   M5      ``scan_out[3]``
-7           24.876   24.876   M5      ``scan_in[4]``
-8           32.652   32.652   M5      ``scan_out[4]``
-9           33.168   33.168   M7      ``scan_in[5]``
-10          36.300   36.300   M5      ``scan_out[5]``
-11          41.484   41.484   M5      ``scan_in[6]``
-12          44.432   44.432   M7      ``scan_out[6]``
-13          49.740   49.740   M5      ``scan_in[7]``
-14          55.184   55.184   M7      ``scan_out[7]``
-15          57.996   57.996   M5      ``scan_in[8]``
-16          66.252   66.252   M5      ``scan_out[8]``
-17          66.320   66.320   M7      ``scan_in[9]``
-18          72.464   72.464   M7      ``scan_out[9]``
-19 to 28    72.492   72.976   M5 M7   ``cfg_araddr[10, 11, 2:9]``
-29 to 36    73.068   73.452   M5 M7   ``cfg_rdata[10:12, 16, 18, 19, 21, 17]``
-37          73.488   73.488   M7      ``scan_out[0]``
-38 to 56    73.548   74.512   M5 M7   ``cfg_rdata[23, 14, 24, 13, 25, 20, 26, 22, 27:29, 2, 30, 31, 3, 4, 9, 15, 8]``
-57 to 58    74.604   74.640   M5 M7   ``cfg_awaddr[2, 3]``
-59          74.700   74.700   M5      ``cfg_rdata[0]``
-60          74.768   74.768   M7      ``cfg_awaddr[4]``
-61          74.796   74.796   M5      ``cfg_rdata[6]``
-62 to 63    74.892   74.896   M5 M7   ``cfg_wdata[1, 2]``
-64          74.988   74.988   M5      ``cfg_awaddr[5]``
-65 to 66    75.024   75.084   M5 M7   ``cfg_rdata[1, 5]``
-67 to 68    75.152   75.180   M5 M7   ``cfg_wdata[3, 4]``
-69          75.276   75.276   M5      ``cfg_awaddr[8]``
-70          75.280   75.280   M7      ``cfg_rdata[7]``
-71          75.372   75.372   M5      ``cfg_wdata[5]``
-72          75.408   75.408   M7      ``scan_en``
-73          75.468   75.468   M5      ``scan_in[0]``
-74          75.536   75.536   M7      ``cfg_awaddr[9]``
-75          75.564   75.564   M5      ``cfg_wdata[6]``
-76          75.660   75.660   M5      ``cfg_awaddr[7]``
-77          75.664   75.664   M7      ``cfg_wdata[0]``
-78          75.756   75.756   M5      ``cfg_awaddr[6]``
-79          75.792   75.792   M7      ``scan_out[10]``
-80 to 81    75.852   75.920   M5 M7   ``cfg_rresp[0, 1]``
-82          75.948   75.948   M5      ``cfg_wdata[7]``
-83          76.044   76.044   M5      ``cfg_wstrb[0]``
-84 to 85    76.176   76.304   M7      ``cfg_awaddr[11, 10]``
-86          77.196   77.196   M5      ``cfg_awvalid``
-87          77.200   77.200   M7      ``cfg_wvalid``
-88          77.388   77.388   M5      ``cfg_arvalid``
-89          77.456   77.456   M7      ``cfg_wready``
-90          77.484   77.484   M5      ``cfg_awready``
-91          77.676   77.676   M5      ``cfg_arready``
-92          77.712   77.712   M7      ``cfg_bready``
-93          78.224   78.224   M7      ``cfg_bresp[1]``
-94          78.252   78.252   M5      ``cfg_bvalid``
-95          78.444   78.444   M5      ``cfg_bresp[0]``
-96          78.608   78.608   M7      ``cfg_rready``
-97          79.248   79.248   M7      ``cfg_rvalid``
-98 to 99    82.764   82.860   M5      ``scan_in[10, 11]``
-100         84.204   84.204   M5      ``scan_out[11]``
-101         86.028   86.028   M5      ``clk_cfg``
-102         86.032   86.032   M7      ``rst_cfg_n``
-103         86.124   86.124   M5      ``rst_core_n``
-104         86.160   86.160   M7      ``clk_core``
-105         91.152   91.152   M7      ``scan_in[12]``
-106         91.596   91.596   M5      ``scan_out[12]``
-107         99.468   99.468   M5      ``scan_in[13]``
-108         99.600   99.600   M7      ``scan_out[13]``
-109 to 110  101.136  101.196  M5 M7   ``cfg_araddr[0, 1]``
-111 to 112  101.264  101.292  M5 M7   ``cfg_awaddr[0, 1]``
-113 to 136  101.388  103.312  M5 M7   ``cfg_wdata[10:31, 8, 9]``
-137 to 139  103.404  103.500  M5 M7   ``cfg_wstrb[1:3]``
-140         107.724  107.724  M5      ``scan_out[14]``
-141         107.792  107.792  M7      ``scan_in[14]``
-142         115.980  115.980  M5      ``scan_out[15]``
-143         115.984  115.984  M7      ``scan_in[15]``
+1           4.140    4.140    M5      ``scan_in[1]``
+2           4.240    4.240    M7      ``scan_out[1]``
+3           12.396   12.396   M5      ``scan_in[2]``
+4           12.496   12.496   M7      ``scan_out[2]``
+5           20.652   20.652   M5      ``scan_in[3]``
+6           20.752   20.752   M7      ``scan_out[3]``
+7           28.908   28.908   M5      ``scan_in[4]``
+8           29.008   29.008   M7      ``scan_out[4]``
+9           37.164   37.164   M5      ``scan_in[5]``
+10          37.264   37.264   M7      ``scan_out[5]``
+11          45.420   45.420   M5      ``scan_in[6]``
+12          45.520   45.520   M7      ``scan_out[6]``
+13          53.868   53.868   M5      ``scan_in[7]``
+14          53.968   53.968   M7      ``scan_out[7]``
+15          62.124   62.124   M5      ``scan_in[8]``
+16          62.224   62.224   M7      ``scan_out[8]``
+17          70.380   70.380   M5      ``scan_in[9]``
+18          70.480   70.480   M7      ``scan_out[9]``
+19          72.492   72.492   M5      ``scan_en``
+20          72.592   72.592   M7      ``scan_in[0]``
+21          72.684   72.684   M5      ``scan_out[0]``
+22          78.636   78.636   M5      ``scan_in[10]``
+23          78.736   78.736   M7      ``scan_out[10]``
+24          82.092   82.092   M5      ``scan_in[11]``
+25          82.192   82.192   M7      ``scan_out[11]``
+26          82.476   82.476   M5      ``cfg_awvalid``
+27          82.576   82.576   M7      ``cfg_awready``
+28 to 39    82.668   83.728   M5 M7   ``cfg_awaddr[0:11]``
+40          83.820   83.820   M5      ``cfg_wvalid``
+41          83.920   83.920   M7      ``cfg_wready``
+42 to 73    84.012   86.992   M5 M7   ``cfg_wdata[0:31]``
+74 to 77    87.084   87.376   M5 M7   ``cfg_wstrb[0:3]``
+78          87.468   87.468   M5      ``cfg_bvalid``
+79          87.568   87.568   M7      ``cfg_bready``
+80 to 81    87.660   87.760   M5 M7   ``cfg_bresp[0, 1]``
+82          87.952   87.952   M7      ``clk_cfg``
+83          88.044   88.044   M5      ``rst_cfg_n``
+84          88.144   88.144   M7      ``clk_core``
+85          88.236   88.236   M5      ``rst_core_n``
+86          88.428   88.428   M5      ``cfg_arvalid``
+87          88.528   88.528   M7      ``cfg_arready``
+88 to 99    88.620   89.680   M5 M7   ``cfg_araddr[0:11]``
+100         89.772   89.772   M5      ``cfg_rvalid``
+101         89.872   89.872   M7      ``cfg_rready``
+102 to 133  89.964   92.944   M5 M7   ``cfg_rdata[0:31]``
+134 to 135  93.036   93.136   M5 M7   ``cfg_rresp[0, 1]``
+136         95.148   95.148   M5      ``scan_in[12]``
+137         95.248   95.248   M7      ``scan_out[12]``
+138         103.404  103.404  M5      ``scan_in[13]``
+139         103.504  103.504  M7      ``scan_out[13]``
+140         111.852  111.852  M5      ``scan_in[14]``
+141         111.952  111.952  M7      ``scan_out[14]``
+142         120.108  120.108  M5      ``scan_in[15]``
+143         120.208  120.208  M7      ``scan_out[15]``
 ==========  =======  =======  ======  ====
 
 ``VDD`` has 11 straps on M9 over the whole height,

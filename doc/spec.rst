@@ -860,11 +860,21 @@ Pins
 ----
 
 West and east pins are on M4 and M6, each SM's in its band, in SM order from
-the south. South pins are on M5 and M7. The pin placer chooses the order inside
-each band and each span of the south edge. The spans are given in the
-integration notes, section Pins. The counts are 1,088 pins on the west edge,
-1,088 on the east edge and 143 on the south edge. A band's 136 pins take 0.17
-um of edge each on average, spread over two layers.
+the south. South pins are on M5 and M7. The floorplan places every pin at a
+fixed place, worked out from its band or span, its slot in a fixed sequence
+and the pitch, so the order does not depend on the netlist. The sequences are
+given in the integration notes, section Pins. The counts are 1,088 pins on the
+west edge, 1,088 on the east edge and 143 on the south edge.
+
+A band is 186.30 / 8 = 23.29 um tall and must hold 136 pins on each side edge,
+which allows at most 0.171 um per pin. The smallest distance that is a whole
+number of tracks on both M4 (0.048 um) and M6 (0.064 um) is 0.192 um, so
+neighbouring pins alternate between the two layers at half that, 0.096 um, and
+the pins of one layer keep 0.192 um between centres, at least five times their
+layer's minimum spacing between edges. A band's sequence then spans 135 x 0.096
+= 12.96 um, centred, which leaves 5.2 um to each end of the band and clears
+the 1 um keep-out at the die's corners. M5 and M7 have the same track pitches,
+so the south edge takes the same pitch.
 
 Power grid
 ==========

@@ -122,48 +122,197 @@ foreach inst [$block getInsts] {
     lappend placed [list [$inst getName] {*}$edges]
 }
 
-# west and east pins in port bands, SM 0 at the south
-for {set n 0} {$n < $port_count} {incr n} {
-    set west {}
-    set east {}
-    foreach class {req rsp} {
-        lappend west west_${class}_valid\[$n\] west_${class}_vc\[$n\]
-        lappend east east_${class}_valid\[$n\] east_${class}_vc\[$n\]
-        foreach bit [list [expr {2 * $n}] [expr {2 * $n + 1}]] {
-            lappend west west_${class}_credit\[$bit\]
-            lappend east east_${class}_credit\[$bit\]
-        }
-        for {set bit [expr {64 * $n}]} {$bit < 64 * ($n + 1)} {incr bit} {
-            lappend west west_${class}_flit\[$bit\]
-            lappend east east_${class}_flit\[$bit\]
-        }
-    }
-    set low [expr {max($n * $band, $pin_corner_clearance)}]
-    set high [expr {min(($n + 1) * $band, $die_height - $pin_corner_clearance)}]
-    set_io_pin_constraint -pin_names [get_ports $west] -region left:$low-$high
-    set_io_pin_constraint -pin_names [get_ports $east] -region right:$low-$high
+# pin tracks
+# Pins are placed one by one at fixed places, so a new netlist cannot reorder them.
+# Neighbours alternate between the lower and the upper layer of their edge.
+set tech [$db getTech]
+set tracks {}
+foreach layer $side_pin_layers {
+    dict set tracks $layer [[$block findTrackGrid [$tech findLayer $layer]] getGridY]
+}
+foreach layer $south_pin_layers {
+    dict set tracks $layer [[$block findTrackGrid [$tech findLayer $layer]] getGridX]
 }
 
-# south pins
-# The clocks and resets enter at the middle of the spine, and the AXI port spans the spine.
-# Scan pins are spread along the whole edge, one pair to each fifteenth, with chain 0 at the
-# spine's west end beside the clk_cfg registers.
+proc nearest_track {layer target} {
+    global tracks
+    set grid [dict get $tracks $layer]
+    set index [lsearch -integer -sorted -bisect $grid $target]
+    set below [lindex $grid [expr {max($index, 0)}]]
+    set above [lindex $grid [expr {min($index + 1, [llength $grid] - 1)}]]
+    expr {$target - $below <= $above - $target ? $below : $above}
+}
+
+proc edge_layers {edge} {
+    global side_pin_layers south_pin_layers
+    expr {$edge eq "south" ? $south_pin_layers : $side_pin_layers}
+}
+
+# Both layers' tracks repeat every two pin pitches (0.192 um). A sequence starts on the
+# lower layer's track whose neighbour one pitch on lies closest to an upper track, so the
+# two layers interleave the same way in every band.
+proc sequence_start {edge position} {
+    global tracks dbu pin_pitch
+    lassign [edge_layers $edge] lower upper
+    set step [expr {round($pin_pitch * $dbu)}]
+    set grid [dict get $tracks $lower]
+    set best {}
+    foreach track [lrange $grid 0 [expr {2 * $step / ([lindex $grid 1] - [lindex $grid 0]) - 1}]] {
+        set misfit [expr {abs([nearest_track $upper [expr {$track + $step}]] - $track - $step)}]
+        if {![llength $best] || $misfit < [lindex $best 1]} {
+            set best [list $track $misfit]
+        }
+    }
+    set phase [lindex $best 0]
+    set start [expr {$phase + 2 * $step * round(($position * $dbu - $phase) / (2.0 * $step))}]
+    expr {double($start) / $dbu}
+}
+
+proc place_on_track {name edge slot position} {
+    global tech dbu die_width pin_length
+    if {[llength [get_ports -quiet $name]] != 1} {
+        error "no port $name"
+    }
+    set layer [lindex [edge_layers $edge] [expr {$slot % 2}]]
+    set track [expr {double([nearest_track $layer [expr {round($position * $dbu)}]]) / $dbu}]
+    set width [expr {double([[$tech findLayer $layer] getWidth]) / $dbu}]
+    set inset [expr {$pin_length / 2}]
+    switch $edge {
+        west  { set location [list $inset $track] }
+        east  { set location [list [expr {$die_width - $inset}] $track] }
+        south { set location [list $track $inset] }
+    }
+    set size [expr {$edge eq "south" ? [list $width $pin_length] : [list $pin_length $width]}]
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size
+}
+
+# west and east pins
+# Every SM band holds the same 136-pin sequence from its south end, centred in the band,
+# and the east edge repeats the west edge's heights, so a flit bit leaves at the height at
+# which it entered.
+set band_sequence {}
+foreach class {req rsp} {
+    foreach {field width} {flit 64 valid 1 vc 1 credit 2} {
+        for {set bit 0} {$bit < $width} {incr bit} {
+            lappend band_sequence [list ${class}_$field $width $bit]
+        }
+    }
+}
+set band_span [expr {([llength $band_sequence] - 1) * $pin_pitch}]
+for {set n 0} {$n < $port_count} {incr n} {
+    set first [sequence_start west [expr {($n + 0.5) * $band - $band_span / 2}]]
+    foreach edge {west east} {
+        set slot 0
+        foreach entry $band_sequence {
+            lassign $entry bus width bit
+            set name ${edge}_$bus\[[expr {$width * $n + $bit}]\]
+            place_on_track $name $edge $slot [expr {$first + $slot * $pin_pitch}]
+            incr slot
+        }
+    }
+}
+
+# configuration, clocks and resets over the spine
+# The AXI write channels run west of the clocks and the read channels east of them, each
+# channel as valid, ready and its buses bit by bit. An empty slot on either side keeps the
+# clocks off the data pins, and with 56 write pins ahead of it both clocks fall on M7.
+set spine_sequence {}
+foreach channel {aw w b} {
+    lappend spine_sequence cfg_${channel}valid cfg_${channel}ready
+    set names [lmap port [get_ports cfg_${channel}*] {get_full_name $port}]
+    lappend spine_sequence {*}[lsort -dictionary [lsearch -all -inline -not -regexp $names {(valid|ready)$}]]
+}
+lappend spine_sequence {} clk_cfg rst_cfg_n clk_core rst_core_n {}
+foreach channel {ar r} {
+    lappend spine_sequence cfg_${channel}valid cfg_${channel}ready
+    set names [lmap port [get_ports cfg_${channel}*] {get_full_name $port}]
+    lappend spine_sequence {*}[lsort -dictionary [lsearch -all -inline -not -regexp $names {(valid|ready)$}]]
+}
 set spine_low [expr {$west_strip_end * $scale_x}]
 set spine_high [expr {$spine_end * $scale_x}]
-set spine_middle [expr {($spine_low + $spine_high) / 2}]
-set_io_pin_constraint -pin_names [get_ports {clk_core clk_cfg rst_core_n rst_cfg_n}] \
-    -region bottom:[expr {$spine_middle - 2}]-[expr {$spine_middle + 2}]
-set_io_pin_constraint -pin_names [get_ports cfg_*] -region bottom:$spine_low-$spine_high
-set_io_pin_constraint -pin_names [get_ports {scan_in[0] scan_out[0] scan_en}] \
-    -region bottom:$spine_low-[expr {$spine_low + 3}]
-set core_chains [expr {$scan_chain_count - 1}]
-for {set chain 1} {$chain < $scan_chain_count} {incr chain} {
-    set low [expr {max(($chain - 1) * $die_width / $core_chains, $pin_corner_clearance)}]
-    set high [expr {min($chain * $die_width / $core_chains, $die_width - $pin_corner_clearance)}]
-    set_io_pin_constraint -pin_names [get_ports [list scan_in\[$chain\] scan_out\[$chain\]]] -region bottom:$low-$high
+set clock_slot [expr {[lsearch -exact $spine_sequence clk_cfg] + 1.5}]
+set spine_first [sequence_start south [expr {($spine_low + $spine_high) / 2 - $clock_slot * $pin_pitch}]]
+set slot 0
+foreach name $spine_sequence {
+    if {$name ne ""} {
+        place_on_track $name south $slot [expr {$spine_first + $slot * $pin_pitch}]
+    }
+    incr slot
 }
-place_pins -hor_layers $side_pin_layers -ver_layers $south_pin_layers \
-    -corner_avoidance $pin_corner_clearance -exclude top:*
+set spine_group [list $spine_first [expr {$spine_first + ($slot - 1) * $pin_pitch}]]
+
+# scan
+# scan_en and chain 0 start at the spine's west end beside the clk_cfg registers. Every
+# other chain's pair sits at the middle of its fifteenth of the edge, and a pair that
+# would land among the spine's pins moves beyond their nearer end, two slots clear.
+set scan_first [sequence_start south $spine_low]
+set slot 0
+foreach name {scan_en scan_in[0] scan_out[0]} {
+    place_on_track $name south $slot [expr {$scan_first + $slot * $pin_pitch}]
+    incr slot
+}
+set core_chains [expr {$scan_chain_count - 1}]
+lassign $spine_group group_west group_east
+set clear [expr {3.5 * $pin_pitch}]
+for {set chain 1} {$chain < $scan_chain_count} {incr chain} {
+    set middle [expr {($chain - 0.5) * $die_width / $core_chains}]
+    if {$middle > $group_west - $clear && $middle < $group_east + $clear} {
+        if {$middle - $group_west < $group_east - $middle} {
+            set middle [expr {$group_west - $clear}]
+        } else {
+            set middle [expr {$group_east + $clear}]
+        }
+    }
+    set first [sequence_start south [expr {$middle - $pin_pitch / 2}]]
+    place_on_track scan_in\[$chain\] south 0 $first
+    place_on_track scan_out\[$chain\] south 1 [expr {$first + $pin_pitch}]
+}
+
+# Every signal port must now be placed on an edge, clear of the corners and of every
+# other pin on its layer. The pin placer is not run, so any port left out fails here.
+set die [$block getDieArea]
+set clearance [expr {round($pin_corner_clearance * $dbu)}]
+set spans {}
+foreach term [$block getBTerms] {
+    if {[$term getSigType] in {POWER GROUND}} continue
+    set name [$term getName]
+    if {![llength [$term getBPins]]} {
+        error "port $name is not placed"
+    }
+    foreach pin [$term getBPins] {
+        foreach box [$pin getBoxes] {
+            if {[$box xMin] == [$die xMin]} {
+                set key [list west [$box yMin] [$box yMax] [$die yMax]]
+            } elseif {[$box xMax] == [$die xMax]} {
+                set key [list east [$box yMin] [$box yMax] [$die yMax]]
+            } elseif {[$box yMin] == [$die yMin]} {
+                set key [list south [$box xMin] [$box xMax] [$die xMax]]
+            } else {
+                error "port $name is on no west, east or south edge"
+            }
+            lassign $key edge low high length
+            if {$low < $clearance || $high > $length - $clearance} {
+                error "port $name is within $pin_corner_clearance um of a corner"
+            }
+            dict lappend spans "$edge [[$box getTechLayer] getName]" [list $low $high $name]
+        }
+    }
+}
+dict for {edge_layer pins} $spans {
+    set reach -1
+    set last {}
+    foreach pin [lsort -integer -index 0 $pins] {
+        lassign $pin low high name
+        if {$low <= $reach} {
+            error "ports $last and $name touch or overlap on $edge_layer"
+        }
+        if {$high > $reach} {
+            set reach $high
+            set last $name
+        }
+    }
+}
+puts "placed [tcl::mathop::+ {*}[lmap {key pins} $spans {llength $pins}]] signal pins by sequence"
 
 # taps, with rows cut around the SRAM halos
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \

@@ -43,6 +43,8 @@ set crossbar_share 0.5
 # pins
 set side_pin_layers {M4 M6}
 set south_pin_layers {M5 M7}
+set pin_pitch 0.096
+set pin_length 0.096
 set pin_corner_clearance 1.0
 
 # taps
