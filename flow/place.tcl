@@ -52,9 +52,8 @@ foreach net {VDD VSS} {
 # global route
 # The router writes its list of congested gcells only when some are left.
 file delete $results/reports/congestion.rpt
-tee -file $results/reports/global_route.rpt {
-    global_route -congestion_report_file $results/reports/congestion.rpt -allow_congestion -verbose
-}
+tee -file $results/reports/global_route.rpt \
+    "global_route -congestion_report_file $results/reports/congestion.rpt -allow_congestion -verbose"
 estimate_parasitics -global_routing
 
 # reports
