@@ -336,6 +336,21 @@ east counters are 8 bits.
 Deliveries have no ready. An east valid high at an edge is one flit delivered,
 and the SM must take it, which it can because the block held its credit.
 
+An SM must free every response entry within a bounded time of receiving the
+flit, without waiting for any further flit from the block. The same holds for
+every request entry, except that a normal request entry may wait for an
+escape flit, which is the cyclic wait that the escape VC is there to drain.
+The block's freedom from deadlock and every bound in this description rest on
+this rule.
+
+An SM that retires responses only in issue order breaks the rule. Say SM 1
+does so for escape responses, RSP_CREDIT_ESCAPE is 2, and SM 1 sends escape
+loads to SM 4 and SM 5 and then an escape atomic to SM 6. The second load's response arrives first and SM 1 keeps
+it. When the atomic reaches the head of its queue, the counter of (1, escape)
+is at 1 with nothing reserved, so ordinary escape responses to SM 1 are held
+(section VCs and atomics). The first load's response is among them, and SM 1
+never frees the entry that the second one holds.
+
 VCs and atomics
 ===============
 
@@ -359,16 +374,25 @@ Ordinary responses to SM i on VC v are held while the oldest request of SM i on
 VC v that the block has read out of its SRAM (its west request credit
 returned) and not yet granted is an atomic, and either of these is true:
 
-* the counter of (i, v) is below 2 and no reservation of (i, v) is
-  outstanding,
+* the counter of (i, v) is below 2 and the outstanding reservations of (i, v)
+  number at most C - 2, where C is the initial response credit of VC v
+  (RSP_CREDIT_NORMAL or RSP_CREDIT_ESCAPE) in force since the last core reset,
 * the atomic is grantable now (Padstow-DSMC specification, section Switch
   allocation), a term that takes in the claims described below.
 
-The first case lets the counter climb back to 2. It does not apply while a
-reservation is outstanding, because the result that frees it may be queued
+The first case lets the counter climb back to 2, because the credits that are
+not reserved all come back to it as SM i frees entries. It does not apply
+while more than C - 2 reservations are outstanding, because the counter then
+reaches 2 only after a result is delivered, and that result may be queued
 behind an ordinary response. The second case keeps the counter at 2 until the
-atomic is granted, whether or not a reservation is outstanding. Atomic results
-that find a reservation are never held.
+atomic is granted, whatever is reserved. Atomic results that find a
+reservation are never held.
+
+For example, with RSP_CREDIT_NORMAL at 4, SM 1's normal atomic waits with the
+counter of (1, normal) at 1 and one earlier result outstanding. One is at most
+4 - 2, so ordinary responses to SM 1 on normal are held until SM 1 frees an
+entry and the counter reaches 2, and the atomic does not wait for the earlier
+result. With three results outstanding it would.
 
 The hold is registered, so it acts one edge late. A response grant at edge g
 is held if the conditions were true of the block's state after edge g-2,
@@ -381,45 +405,92 @@ holds them. At the other end, an atomic that becomes the oldest such request at
 edge k holds responses from edge k+2, so an ordinary response can still be
 granted at k+1, together with the atomic when the counter is at 2 or more.
 
-An atomic can still lose every returning request credit of its destination to
-other SMs, or its output to their escape requests, so the block bounds its wait
-with a claim on the destination. Take an atomic of SM i on VC v to SM d that
-becomes, at edge k, the oldest request of SM i on VC v that the block has read
-out of its SRAM and not granted. If it is not granted at edges k+1 to k+4, it
-asks for a claim on d from then on, unless SM i already holds a claim. An SM
-holds at most one claim. The atomic takes the claim at the first edge at which
-d has no claim and SM i is the first asking SM after d's last owner, counting
-up from it and from 7 round to 0. An SM becomes d's last owner whenever d picks
-it, even if its atomic is granted at that edge and takes no claim. The last
-owner is SM 7 after a core reset. While it keeps asking, at most seven other
-claims on d come before it, and each ends with its own atomic's grant.
+At each edge the block offers at most one flit of each SM in each class for
+grant. On each VC the candidate is the SM's oldest flit of that class and VC
+that the block holds and has not granted, which for requests means the oldest
+one read out of the SRAM. A candidate that is grantable now (Padstow-DSMC
+specification, section Switch allocation) is offered when the other is not.
+When both are, the block offers the escape flit if the SM holds an escape
+claim (requests only, see below), and otherwise the flit on the VC of the
+allocator's turn (section When requests meet).
 
-When both VCs of SM i are ready to ask, the VC with which an output last
-picked SM i lets the other ask. That VC is loaded at every pick, whether or not
-the atomic is granted at the edge of the pick, and after a core reset the
-normal VC asks first.
+Escape traffic has fixed priority at every east port of both classes. At an
+edge at which any SM's escape flit for port d is offered, port d grants an
+escape flit, and a normal flit is granted there only at an edge at which no
+escape flit for d is offered. A normal flit, atomic or not, therefore waits
+for as long as other SMs keep offering escape flits to its port. For example,
+if SM 5's escape requests to SM 0 are offered at every edge from 20 to 59 and
+SM 2's normal request to SM 0 from edge 22, SM 2's request is granted at edge
+60 and reaches SM 0's east port at edge 62.
 
-While SM i holds the claim, no request of another SM to d on VC v is granted.
-SM i's other VC wins d only at edges at which the atomic cannot be granted.
-The atomic is granted at the first edge g at which, in the state after edge
-g-1, the request counter of (d, v) is at least 1 and the response counter of
-(i, v) is at least 2. Nothing else can take that request credit or win d
-against the atomic in the meantime. The atomic is loaded into the east output
-register at g+2, the claim ends at g, and d can be claimed again at g+1. How
-soon the counters get there rests on SM d, which returns request credits as it
-frees entries, and on SM i, which returns response credits as it takes
-deliveries.
+Note that an escape flit that is grantable but not offered does not hold a
+port back. For example, at a normal turn SM 3 has grantable requests for SM 0
+on escape and for SM 1 on normal, so it offers the normal one, and port 0 can
+grant SM 4's normal request at that edge.
 
-Requests of other SMs to d on the other VC are not held back by the claim.
-Under a normal claim their escape requests go on winning d, so escape still
-drains a cyclic wait among normal VCs. The atomic beats them only at edge g,
-where it wins d even against an escape request. For example, SM 2 frees a
-normal entry only after an escape request from SM 3 arrives, while SM 0's
-normal atomic holds a claim on SM 2. SM 3's request is granted at the edge
-after its west request credit is returned, and the atomic 5 edges after that
-grant, once SM 2's normal credit is back. Under an escape claim the other
-SMs' normal requests to d lose to the atomic at g by the usual escape
-priority.
+An atomic can also lose every returning request credit of its destination to
+other SMs, so the block keeps that credit for it with a claim on the
+destination. Take an atomic of SM i on VC v to SM d that becomes, at edge k,
+the oldest request of SM i on VC v that the block has read out of its SRAM and
+not granted. If it is not granted at edges k+1 to k+4, it asks for a claim on
+d for VC v from then on, unless SM i already holds a claim for VC v. An SM
+holds at most one claim for each VC, and a target at most one claim in all.
+The atomic takes the claim at the first edge at which d has no claim and SM i
+is the first asking SM after d's last owner, counting up from it and from 7
+round to 0. An SM becomes d's last owner whenever d picks it, even if its
+atomic is granted at that edge and takes no claim. The last owner is SM 7
+after a core reset. While it keeps asking, at most seven other claims on d
+come before it, and each ends with its own atomic's grant.
+
+When both VCs of SM i ask for a claim on the same target, only the VC other
+than the one with which a target last picked SM i asks there. That VC is
+loaded at every pick, whether or not the atomic is granted at the edge of the
+pick, and keeps its value if two targets pick SM i on both VCs at one edge.
+After a core reset the normal VC asks first. VCs that ask for different
+targets both ask.
+
+While SM i holds the claim on d for VC v, no request of another SM to d on VC
+v is granted, and their requests to d on the other VC go on as without the
+claim. An escape claim makes SM i offer its escape VC, and a normal claim
+leaves the choice to the turn. The claim never beats an escape request. With
+an escape claim, the atomic is granted at the first edge g at which, in the
+state after edge g-1, the request counter of (d, escape) is at least 1 and
+the response counter of (i, escape) is at least 2, because no other SM's
+escape request to d can be grantable. With a normal claim, the counters of
+(d, normal) and (i, normal) must allow it in the same way, SM i must offer
+the atomic, and no SM may offer an escape request to d at g. SM i offers it
+when its escape request is not grantable now, and otherwise at a normal turn
+if SM i holds no escape claim. The atomic is loaded into the east output
+register at g+2, the claim ends at g, and d can be claimed again at g+1.
+
+The wait of an atomic of SM i on VC v to SM d is bounded over a window of
+edges from s to s + B + 6k in which all of these hold:
+
+* the atomic is the oldest request of SM i on VC v that the block has read out
+  of its SRAM and not granted,
+* no other SM offers an escape request to d,
+* at most C - 2 reservations of (i, v) are outstanding,
+* SM d frees each request entry at the edge after the flit is loaded into its
+  east output register, so that a load at edge t gives a credit pulse
+  captured at t+2, and SM i does the same for each response entry.
+
+The atomic is then granted by edge s + B + 6k. B is the pipeline model's
+bound (Padstow-DSMC specification, section Model-checking results), and k,
+from 0 to 7, is the number of claims on d that come before the atomic's own
+in the round robin. Each of them costs at most one request credit loop of 6
+edges, from a grant at g through the east output register at g+2 and the
+credit captured at g+4 to a grant at g+6. The model checks only k = 0 with
+one competitor, and the bound for larger k rests on the specification's
+argument (section The wait of an atomic). An atomic queued behind ordinary
+normal requests waits for them first.
+
+For example, SM 2 frees a normal entry only after an escape request from SM 3
+arrives, while SM 0's normal atomic holds a claim on SM 2. SM 3's request is
+granted at the edge after its west request credit is returned, say edge g, and
+is loaded into SM 2's east output register at g+2. With SM 2 freeing the
+normal entry at g+3, its credit is captured at g+4, and the atomic can be
+granted from g+6, at the first such edge at which SM 0 offers it and no SM
+offers an escape request to SM 2.
 
 The target must return an atomic result with bit 57 set, on the request's VC,
 and must never fall back to the other VC for it. The block matches a result to
@@ -430,17 +501,9 @@ the VC on which it was sent, and its grant moves that VC's round robin pointer.
 A result sent on normal and delivered on escape therefore loses to escape
 offers like any normal response.
 
-The claim does not bound every wait of an atomic, and three cases remain open
-(the design review's DR-29 to DR-31). An atomic whose response counter is
-below 2 while an earlier atomic's result is outstanding waits for that result,
-and a result on the normal VC can lose its output to escape responses to the
-same SM for as long as they keep coming, while the atomic's claim keeps other
-SMs' requests on its VC away from its target. An SM holds one claim, so its
-normal atomic cannot ask while its escape atomic holds a claim on a target
-that frees no escape entry. While a reservation of (i, v) is outstanding the
-hold's first case does not apply, so ordinary responses take the credits that
-SM i returns and the atomic waits for the earlier result. In these cases the
-wait rests on what other SMs send or free.
+The response class has no claims. An atomic result or an ordinary response on
+the normal VC waits at its east port for as long as escape responses to that
+SM are offered there, like any normal flit.
 
 Registers
 =========
@@ -689,18 +752,19 @@ When requests meet
        those edges are lost. A read whose AR handshake is at the edge of the
        write returns the old count.
    * - Two inputs for one output, one class
-     - An escape offer beats a normal one. Within a VC the output takes
-       inputs in round robin, starting after that VC's last winner, which is
-       input 7 after a core reset. The escape winner is recorded on an escape
-       grant, and the normal winner only when normal wins. The loser keeps its
-       head and offers again. While the output is claimed on a VC, only the
-       SM that holds the claim can win it on that VC, and a normal atomic
-       that holds the output's claim beats every escape offer there.
+     - An escape offer always beats a normal one, at every output of both
+       classes and whatever is claimed. Within a VC the output takes inputs
+       in round robin, starting after that VC's last winner, which is input 7
+       after a core reset. The escape winner is recorded on an escape grant,
+       and the normal winner only when normal wins. The loser keeps its head
+       and offers again. While the output is claimed on a VC, only the SM that
+       holds the claim can win it on that VC.
    * - One input with both VCs grantable
-     - An input that holds a claim offers the claim's VC. Any other input
-       offers the VC of the allocator's turn, which is bit 0 of a
-       16-bit Galois LFSR (x^16 + x^14 + x^13 + x^11 + 1, shifted right with
-       0xB400 XORed in when the bit shifted out is 1). The LFSR advances at
+     - An input that holds an escape claim offers escape. Any other input,
+       with or without a normal claim, offers the VC of the allocator's
+       turn, which is bit 0 of a 16-bit Galois LFSR (x^16 + x^14 + x^13 +
+       x^11 + 1, shifted right with 0xB400 XORed in when the bit shifted out
+       is 1). The LFSR advances at
        every clk_core edge and is reset to 0xACE1. A 1 is an escape turn. Both
        classes use the same sequence, so after a core reset the turns for
        grants registered at H+1 to H+10 are escape, normal, normal, normal,
@@ -716,27 +780,40 @@ When requests meet
      - With the counter at 2 or more, both can be granted at one edge if the
        hold is not yet in force. Once the atomic is grantable now, ordinary
        responses to (i, v) are held from the next edge through the edge after
-       its grant. Below 2 the atomic waits. If no reservation of (i, v) is
-       outstanding, ordinary responses to (i, v) are then held until the
-       counter reaches 2. Otherwise they go on while the counter is at 1 or
-       more. At 0 both wait.
+       its grant. Below 2 the atomic waits. If at most C - 2 reservations of
+       (i, v) are outstanding (C as in section VCs and atomics), ordinary
+       responses to (i, v) are then held until the counter reaches 2.
+       Otherwise they go on while the counter is at 1 or more. At 0 both
+       wait.
    * - Request of another SM to a claimed target, on the claim's VC
      - Not granted while the claim lasts, and CREDIT_WAIT counts those
        cycles. It can be granted from the edge after the claiming atomic's
        grant.
    * - Request of another SM to a claimed target, on the other VC
-     - Granted as without the claim, except at the edge of the claiming
-       atomic's grant, when the atomic wins the target. An escape request
-       that loses there keeps its head, and the escape winner is not
-       recorded.
+     - Granted as without the claim. Under a normal claim, an escape request
+       beats the claiming atomic, which waits for an edge at which no SM
+       offers an escape request to the target.
+   * - Normal claim and an escape request of the same SM
+     - The claim does not change which VC the SM offers. With both grantable,
+       the escape request is offered at escape turns, and the claimed atomic
+       waits for a normal turn. No other SM's normal request to the target is
+       granted meanwhile.
+   * - Normal claim on a target, and another SM's escape atomic to it
+     - The escape atomic cannot take a claim on that target until the normal
+       claim ends, but needs none to be granted. It is granted at an edge at
+       which it is offered and wins the target's escape round robin.
    * - Two SMs asking for a claim on one target
      - At an edge at which the target has no claim, the first asking SM after
        its last owner takes it. The other keeps asking and can take it at the
        edge after the first atomic's grant.
-   * - Both VCs of one SM asking for a claim
-     - The VC other than the one with which an output last picked the SM
+   * - Both VCs of one SM asking for a claim on one target
+     - The VC other than the one with which a target last picked the SM
        asks. The other asks from the edge after that atomic's grant, whether
        or not it took a claim. After a core reset the normal VC asks first.
+   * - Both VCs of one SM asking for claims on different targets
+     - Both ask, and the SM can hold both claims. If two targets pick it on
+       both VCs at one edge, the VC with which it was last picked is
+       unchanged.
    * - Atomic granted at the edge at which it would take a claim
      - It takes no claim, but the target's last owner becomes its SM, and
        the atomic's VC becomes the one with which the SM was last picked.

@@ -221,14 +221,13 @@ hold (section Atomics) and CREDIT_WAIT use the same definition.
        and responses to (d, v) are not held.
 
 In the input stage, each input offers one grantable VC. When both are
-grantable it offers the VC of the allocator's turn, or the VC of its claim if
-it holds one (section Atomics). In the output stage, each output takes escape
-offers before normal ones, and round robin among inputs within each VC. Escape
-traffic thus wins where inputs meet, which is what lets a cyclic wait among
-normal VCs drain. The one exception is a normal atomic that holds the output's
-claim, whose offer beats escape offers at the edge of its grant. That departs
-from the fixed escape priority of the requirements and awaits the customer's
-decision (DR-34).
+grantable it offers the VC of the allocator's turn, unless it holds an escape
+claim (section Atomics). In the output stage, an output grants an escape offer
+whenever it has one, and a normal offer only in a cycle in which no input
+offers escape to it. Within each VC the output takes inputs in round robin.
+This fixed priority holds at every output of both classes and has no
+exception, for a claim or anything else. The requirements ask for it (item
+1c) because it lets a cyclic wait among normal VCs always drain.
 
 One turn bit serves all eight inputs of an allocator (DR-12). It is bit 0 of a
 16-bit Galois LFSR with the polynomial x^16 + x^14 + x^13 + x^11 + 1, which
@@ -248,19 +247,19 @@ longer than any credit loop, so no periodic credit return stays in step with
 it.
 
 Sharing the turn means that in every normal turn each input that holds both
-VCs offers normal at once. That keeps a hot spot moving, but it is the only
-promise made to a normal VC. A normal offer still loses at an output that has
-an escape offer in the same cycle, so a normal VC can wait for as long as some
-input keeps offering escape to its output (DR-17). For example, with
-ESC_SIZE of SM 5 set to 128, all of SM 5's requests travel on escape, and
-while they stream to SM 0 without a break, SM 2's normal requests to SM 0 are
-not granted. The stream needs no ESC_SIZE of 128, since any SM that keeps
-sending escape to SM 0 does the same (DR-35). This still holds for ordinary
-requests, and for an atomic queued behind them, but no longer for an atomic
-at the head of its queue. An atomic that has lost at four edges asks for a
-claim on its output, and once it holds the claim and is grantable, its offer beats the
-escape offers there (section Atomics). The escape heads stay grantable under
-the claim and lose the output only at that edge.
+VCs offers normal at once. That keeps a hot spot moving, but escape traffic
+never waits for normal traffic. A normal head, atomic or not, loses at an
+output that has an escape offer in the same cycle, so it waits for as long as
+other inputs keep offering escape to its output (DR-17). This is the behaviour
+that the requirements ask for, not a fault. The escape stream needs no
+ESC_SIZE of 128, since any SM that keeps sending escape requests to one target
+does the same (DR-35), and a claim does not shorten the wait (section
+Atomics).
+
+For example, SM 5 offers SM 0 escape requests at every edge from edge 20 to
+edge 59, and SM 2's normal request to SM 0 is grantable from edge 22. Output 0 grants input 5 at each edge from 20 to 59. Edge 60 is the
+first edge without an escape offer at output 0, so input 2 is granted there,
+and its request is loaded into SM 0's east output register at edge 62.
 
 Each output keeps a last winner for each VC, reset to input 7, so input 0 goes
 first. The escape pointer moves to the winner on an escape grant, and the
@@ -291,16 +290,35 @@ so the counter can fall by 2 at one edge without going below 0.
 Ordinary responses to (i, v) are held while the head of request queue (i, v)
 is an atomic and either of these is true:
 
-* the response counter of (i, v) is below 2 and nothing is reserved on (i, v),
+* the response counter of (i, v) is below 2 and the reservation count of
+  (i, v) is at most C - 2,
 * the atomic is grantable now (section Switch allocation).
+
+Here C is the initial response credit of VC v (RSP_CREDIT_NORMAL or
+RSP_CREDIT_ESCAPE), as loaded at the last core reset. With nothing reserved,
+the first term reads as "the counter is below 2".
 
 The first term lets the counter rise as SM i frees entries, since no ordinary
 response can take the credits it returns. While the counter is below 2, no new
-atomic of (i, v) can be granted, so an outstanding reservation count only
-falls, and this term starts once the last result is delivered. Holding while a
-reservation is outstanding deadlocks, because the result that frees the
-reservation can sit behind a held response (DR-11). The configuration refuses
-an initial response credit below 2 for the same reason.
+atomic of (i, v) can be granted either, so the reservation count only falls.
+Of the C credits of (i, v), the reserved ones wait for their results, and
+every other credit is in the counter or comes back to it as SM i frees the
+entry that holds it. With at least 2 of them not reserved, the counter reaches
+2 without any result being delivered, so a result never has to get past a held
+response. Results that find a reservation are never held in any case, so the
+term cannot bring back the deadlock of DR-11, in which the result that frees a
+reservation sat behind a held response. With more than C - 2 reserved, the
+counter cannot reach 2 until a result is delivered, and the term stays off.
+The argument needs SM i to free every response entry within a bounded time of
+receiving the flit, without waiting for another flit from the block, as the
+interface description requires (Padstow-DSMC interface, section Credits). An
+SM that retires responses only in issue order can deadlock on this term, as it
+could on the term of release 1.1.
+Release 1.1 applied the term only while nothing was reserved. Ordinary
+responses then took every credit that SM i returned while an earlier result
+was outstanding, and the atomic waited for that result (DR-31). The
+configuration refuses an initial response credit below 2, so C - 2 is never
+negative.
 
 The second term keeps the counter at 2 or more until the atomic is granted.
 Without it, the hold dropped as soon as the counter reached 2, and an ordinary
@@ -310,15 +328,12 @@ returns each credit a fixed time after the delivery, and SM 1's normal request
 VC has an atomic at its head and escape requests that can always go. The
 counter reached 2 only at edges of the escape turn, input 1 offered escape,
 and the atomic and everything behind it waited for ever. The second term
-applies whether or not a reservation is outstanding. It holds responses only
-while the atomic can go, and a result with a reservation is never held, so it
-does not bring back the deadlock of DR-11. An atomic that another input's
-claim keeps back is not grantable now and holds nothing by this term. Worded
-without the claim, the term let such an atomic hold ordinary responses for
-ever, one of them in front of the result that the claiming atomic waited for
-(DR-27). Once the counter stays at 2, the atomic waits only for its request
-credit, its VC's turn and its output, like any other head, until it claims its
-output.
+applies whatever is reserved. It holds responses only while the atomic can
+go, and a result with a reservation is never held, so it does not bring back
+DR-11 either. An atomic that another input's claim keeps back is not
+grantable now and holds nothing by this term. Worded without the claim, the
+term let such an atomic hold ordinary responses for ever, one of them in front
+of the result that the claiming atomic waited for (DR-27).
 
 The hold is a register in ``dsmc_atomic_tracker``, computed from the state
 that a grant at edge k sees and applied to the response grant at edge k+1.
@@ -327,50 +342,82 @@ cycle. The lag shows at both ends. When an atomic reaches the head with the
 counter already at 2 or more, an ordinary response can still be granted at
 the first edge at which the atomic can be, which the rule of 2 allows. And the
 hold stays on for the edge after the atomic's grant, although the atomic has
-left the queue by then.
+left the queue by then. The tracker keeps C - 2 for each VC, loaded at the
+same edges as the response counters, and a registered flag for each (i, v)
+that says whether the reservation count is at most C - 2. The flag is updated
+like the flag that says whether anything is reserved, so the compare stays out
+of the allocation cycle.
+
+Claims
+------
 
 The hold gathers response credits for a waiting atomic, and the claim keeps
-its request credit and its output for it. Each request queue (i, v) counts the
-edges at which its head is an atomic and is not granted. The count stops at 4,
-and a grant or a head that is not an atomic sets it to 0. From a count of 4
-the queue asks for a claim on its head's destination d, as long as input i
-holds none, so an input asks for one output at a time. At an edge at which
-output d has no claim, d picks the first asking input after its last owner, in
-round robin, and gives it the claim for the VC that asks.
+its request credit for it. Each request queue (i, v) counts the edges at which
+its head is an atomic and is not granted. The count stops at 4, and a grant or
+a head that is not an atomic sets it to 0. From a count of 4 the queue asks for
+a claim on its head's destination d, as long as input i holds no claim for VC
+v. An output holds at most one claim, which names its owner input and VC. An
+input can hold one claim for each VC, so at most two, and they are on
+different outputs (DR-30). At an edge at which output d has no claim, d picks
+the first asking input after its last owner, in round robin, and gives it the
+claim for the VC that asks. The last owner is input 7 after a core reset.
 
 While input c holds the claim on d for VC v, the other inputs' heads for d on
 VC v are not grantable now, and they count as waiting for CREDIT_WAIT. This
 keeps every request credit of (d, v) for the atomic. Their heads for d on the
-other VC stay grantable. When both of input c's VCs are grantable, it offers v
-whatever the turn says, and its other VC goes on as before in cycles in which
-the atomic cannot go. A normal atomic that holds the claim beats every escape
-offer at d at the edge at which input c offers it. An escape claim needs no
-such rule, since escape already beats normal and the other escape heads are
-masked. Nothing else can then take a request credit of (d, v) or win output d
-against the atomic, so it is granted at the first edge at which it is
-grantable. Its offer comes only at that edge, so the other inputs' escape
-heads for d lose the output at that one edge and win it at the others as
-usual. The claim is cleared at the atomic's grant and at no other edge, reset
-aside. A claim is taken only while d has none, so there is one edge without a
-claim between two owners, and other inputs can win d at that edge.
+other VC stay grantable. The claim never beats an escape offer. A normal
+claim's atomic is granted at the first edge at which it is grantable now,
+input c offers it, and no input offers escape to d. An escape claim's atomic
+is granted at the first edge at which it is grantable now and offered, because
+the other inputs' escape heads for d are masked and nothing else can beat it.
+The claim is cleared at the atomic's grant and at no other edge, reset aside.
+A claim is taken only while d has none, so there is one edge without a claim
+between two owners, and other inputs can win d at that edge.
 
-Each input also remembers the VC with which an output last picked it, and it
-loads that VC at the pick whether or not the atomic is granted at the same
-edge. When both VCs of an input have counted to 4, the VC of the last pick
-lets the other ask, and after a core reset the normal VC asks first. An input
-with a stream of normal atomics would otherwise keep its escape atomic from
-ever asking.
+When both of its VCs are grantable, an input offers escape if it holds an
+escape claim, and otherwise the VC of the turn. A normal claim does not change
+the input's choice. An escape claim's atomic is therefore granted at the first
+edge at which it is grantable now, which frees its claim. A normal claim's
+atomic waits for a normal turn whenever its input's escape head is grantable
+too, and runs of escape turns are short (section Switch allocation).
+Meanwhile the mask keeps the request credit of (d, normal) for it and the
+hold's second term keeps its response credits, so it is still grantable when
+the normal turn comes.
+
+A normal claim must not send its own VC first. Say SM 3 holds the normal claim
+on SM 2 and its atomic is grantable, SM 4 streams escape requests to SM 2, and
+SM 3 also has an escape request for SM 6 with credits. If input 3 offered
+normal whenever both VCs were grantable, it would lose output 2 to SM 4 at
+every edge, and its escape request would not be offered for as long as SM 4
+kept sending. Escape would then wait for normal traffic, against item 1c of
+the requirements. Suppose SM 4 polls SM 2 on escape until SM 6 writes a flag,
+and SM 6 writes it only after SM 3's escape request arrives. The two streams
+then wait for each other for ever. Under the turn, input 3 offers its escape
+request at the next escape turn and the cycle drains.
+
+Each input also keeps the VC with which an output last picked it, the last
+pick VC. It is loaded at every pick, whether or not the atomic is granted at
+the same edge, and it keeps its value if two outputs pick the input on both
+VCs at one edge. When both VCs of an input ask for the same output, only the
+VC other than the last pick VC asks there, and after a core reset the normal
+VC asks first. An input with a stream of normal atomics to one target would
+otherwise keep its escape atomic to that target from ever asking. VCs that ask
+for different outputs both ask.
 
 For example, SM 3 and SM 6 send SM 2 normal atomics while SM 2 has no free
 normal request entry, and SM 4 streams escape requests to SM 2. Both atomics
 reach their heads at edge 10, lose at edges 11 to 14 and ask from then on.
 Output 2's last owner is input 7 after reset, so SM 3 takes the claim at edge
 15, and from then on SM 6's atomic is not grantable. SM 4's escape heads still
-are, and they keep winning output 2 at edges 15 to 21. SM 2 frees an entry,
-the request counter of (2, normal) reaches 1 at edge 21, and at edge 22 SM 3's
-atomic, whose response counter is at 2 or more, beats SM 4's escape offer and
-is granted, which clears the claim. At edge 23 SM 4's escape head wins output
-2 again and SM 6 takes the claim.
+are, and they win output 2 at every edge from 15. SM 2 frees an entry, and the
+request counter of (2, normal) reaches 1 at edge 21. SM 3's atomic, whose
+response counter is at 2 or more, is grantable from then on, and the claim
+keeps that credit from SM 6, but the atomic loses output 2 for as long as SM
+4's stream lasts. Say SM 4's last escape request is granted at edge 40. At
+edge 41 nothing offers escape to output 2, and SM 3, which has no escape
+request waiting, offers its atomic and is granted there, which clears the
+claim. SM 6 takes the claim at edge 42 and waits for the next
+normal request credit of SM 2.
 
 .. list-table::
    :header-rows: 1
@@ -397,12 +444,13 @@ is granted, which clears the claim. At edge 23 SM 4's escape head wins output
    * - Claim VC, per output
      - 1
      - 0
-     - The VC of the claiming atomic
-   * - Last claim VC, per input
+     - The VC of the claim, or of the last pick while there is no claim
+   * - Last pick VC, per input
      - 1
      - 1 (escape)
      - The VC with which an output last picked the input, loaded at every
-       pick, whether or not the atomic is granted at that edge
+       pick whether or not the atomic is granted at that edge, and kept when
+       two outputs pick the input on both VCs at one edge
 
 That is 136 flip-flops. The response allocator has no claims.
 
@@ -413,38 +461,94 @@ The counter reached 2 just after, so the hold's second term was false, the
 hold let go, and ordinary responses took the counter back down. The two
 resources were taken in no fixed order. The claim takes the target first and
 keeps its request credit, and the hold's first term then brings the response
-counter to 2, so neither can be lost again. It also ends the wait of a normal
-atomic at the head of its queue behind escape traffic (DR-17), because the
-claimed atomic beats escape offers at its output. An atomic queued behind
-ordinary normal requests still waits for them (DR-35).
+counter to 2, so neither can be lost again.
 
 The claim first masked the other inputs' heads for d on both VCs. That broke
 the rule that escape always drains (DR-26). When SM 2 frees a normal entry
 only after an escape request from SM 3 arrives, a normal atomic's claim on SM
 2 kept that escape request out, and neither ever went. With the mask on the
 claim's VC alone, the escape request is granted at the edge after it reaches
-its queue, and the atomic five edges later, as without the claim.
+its queue, say edge g. It is in SM 2's east output register at g+2, and an SM
+that frees the normal entry at the next edge, g+3, has its credit captured at
+g+4 (section Pipelines). The atomic can then be granted from g+6, as without
+the claim, at the first edge at which its input offers it and no escape offer
+is at output 2.
+
+Release 1.1 let a normal atomic that held its output's claim beat the escape
+offers there at the edge of its grant. That departed from the fixed escape
+priority of the requirements (DR-34) and is gone. Release 1.1 also let an
+input hold one claim in all, so a normal atomic could not ask while the
+input's escape atomic held a claim on a target that freed no escape entry
+(DR-30).
 
 An atomic that is granted at the edge at which it would take the claim takes
 none, because nothing would be left to release it. The owner field still moves
-to its input, and the input's last claim VC is loaded as for any pick. The
-last claim VC was first loaded only while the input held a claim (DR-28). A
+to its input, and the input's last pick VC is loaded as for any pick. The
+last pick VC was first loaded only while the input held a claim (DR-28). A
 normal atomic granted as it was picked then left it unchanged, and an input
 whose normal atomics all went that way never let its escape atomic ask.
 
 We kept the claim out of the allocation cycle where we could. The masks and
-the per-input turn are a gate or two from the claim registers, which is why
-the owner is kept one-hot, and each mask bit meets the request counter's flag
-before the destination decode selects it. The claimed atomic's priority over
-escape is one term per output, the owner's normal offer, which comes from the
-input stage in parallel with the round robin. It joins after the round robin,
-where it stops the escape winner and selects the normal one, so it adds a gate
-to the select and the pops but nothing to the round robin. Only the wait
-count's clear and the claim's take and release depend on the grant. The
-release is taken from the output's grant on the claimed VC before the round
-robin, since only the owner can win a claimed output on that VC. The take
-needs the round robin's winner, so it ends a few gates later than the queue
-update.
+the input stage's choice of VC are a gate or two from the claim registers,
+which is why the owner is kept one-hot, and each mask bit meets the request
+counter's flag before the destination decode selects it. The output stage
+knows nothing of claims. Only the wait count's clear and the claim's take and
+release depend on the grant. The release is taken from the output's grant on
+the claimed VC before the round robin, since only the owner can win a claimed
+output on that VC. The take needs the round robin's winner, so it ends a few
+gates later than the queue update.
+
+The wait of an atomic
+---------------------
+
+Escape never waits for normal traffic, and a claim does not change that. A
+normal atomic, like any normal head, waits at its output for as long as other
+inputs keep offering escape there (DR-17, DR-35). An atomic queued behind
+ordinary normal requests waits for them first (DR-35). So we bound the wait of
+an atomic of input i on VC v for output d only over a window of edges in which
+all of these hold:
+
+* the atomic is at the head of queue (i, v),
+* no other input offers escape at output d,
+* at most C - 2 reservations of (i, v) are outstanding, so the requester's
+  earlier results beyond that have been delivered,
+* SM d frees each request entry at the edge after the flit reaches its east
+  output register, and SM i frees each response entry in the same way, which
+  is the timing of the testbench's SMs.
+
+The atomic is granted within B + 6k edges of the start of such a window. B is
+the bound that the pipeline model finds for one competitor (section
+Model-checking results). k is the number of claims on d that come before the
+atomic's own in the round robin, from 0 to 7.
+
+The 6 edges are the request credit loop at one credit. A grant at edge g loads the
+flit into the east output register at g+2, SM d frees the entry at g+3, the
+block captures the credit at g+4, and a grant can use it at g+6 (section
+Pipelines). Each claim ahead of the atomic ends with its own
+atomic's grant, and with one request credit of (d, v) those grants are at
+least one loop apart. For example, with REQ_CREDIT_NORMAL at 1 and no escape
+traffic, seven inputs whose normal atomics for SM 2 all wait are granted one
+every 6 edges, so the last is granted 36 edges after the first. The model has
+two ports and checks only k = 0 with one competitor. The bound for k above 0
+rests on this argument.
+
+One claim per output can also make an escape atomic wait behind a normal
+claim. Say SM 3 holds the normal claim on SM 2 while SM 4 streams escape
+requests to SM 2, and SM 6's escape atomic to SM 2 has waited out. SM 6 cannot
+take a claim until SM 3's atomic is granted, which is after SM 4's stream, and
+meanwhile it races SM 4 for the request credits of (2, escape). That wait lies
+inside the part that the window leaves out. Once SM 4 stops, SM 6's atomic is
+the only escape offer at output 2 and is granted at the next request credit of
+(2, escape) at which input 6 offers it, and SM 3's normal atomic follows. The
+fix of DR-30 kept one claim per output, and this case needs no more, because
+its wait ends with the escape stream.
+
+The response class makes the same promise without a claim (DR-29). An atomic
+result or an ordinary response on the normal VC waits at its output while
+escape responses are offered there.
+
+Results
+-------
 
 The target SM returns the result on the request's VC. The response allocator
 matches a result to a reservation of its requester, on the same VC first and
@@ -1126,8 +1230,11 @@ design's own, each with its reason; the update adds only its ban.
      - Every register becomes a scan flop after the floorplan.
    * - Sequential cells in LVT, never RVT or SLVT
      - ours
-     - They leak less and hold better. The update's ban of SLVT sequential
-       cells falls inside this rule, so it never reaches the netlist.
+     - Clock-to-output at 1 GHz. At SS, with a 20 ps clock slew and a 2.9 fF
+       load, SDFHx1 switches in about 73 ps in LVT against 97 ps in RVT, and
+       every allocator and crossbar path starts at a flop. SLVT (58 ps) would
+       leak more and leave less hold margin. The update's ban of SLVT
+       sequential cells falls inside this rule, so it reaches nothing.
    * - Clock gates only where the RTL instantiates them
      - ours
      - The RTL's gates carry the design's enables and test enable.
@@ -1245,8 +1352,9 @@ leaves one normal credit and one reservation. SM 2 answers the load on normal
 and then returns the atomic result behind it. The second atomic now waits at
 the head with a count of 1, so the first form of the hold held SM 2's ordinary
 response, and the result waited behind it for ever. The hold for an atomic
-that fails the rule of 2 now applies only while nothing is reserved on that VC
-(section Atomics).
+that fails the rule of 2 now applies only while at least two credits of that
+VC are not reserved, and with 2 credits one reservation turns it off (section
+Atomics).
 
 Input pointers out of step (DR-12). With a pointer per input, two inputs with
 both VCs grantable can hold opposite pointers, so at every edge one of them

@@ -224,16 +224,18 @@ module dsmc #(
   );
 
   dsmc_atomic_tracker u_atomic_tracker (
-    .clk         (clk_core),
-    .rst_n       (core_rst_n),
-    .scan_en     (scan_en),
-    .atomic_take (atomic_take),
-    .reserve_use (reserve_use),
-    .head_atomic (head_atomic),
+    .clk               (clk_core),
+    .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
+    .atomic_take       (atomic_take),
+    .reserve_use       (reserve_use),
+    .head_atomic       (head_atomic),
     .head_atomic_ready (head_atomic_ready),
-    .rsp_ok2     (rsp_ok2),
-    .reserved    (reserved),
-    .hold        (hold)
+    .rsp_ok2           (rsp_ok2),
+    .init_rsp_normal   (rsp_credit_normal),
+    .init_rsp_escape   (rsp_credit_escape),
+    .reserved          (reserved),
+    .hold              (hold)
   );
 
   // Switch allocators

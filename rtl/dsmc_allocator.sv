@@ -4,8 +4,10 @@
 // can be granted now, the VC of this cycle's turn when both can, and every
 // output takes escape offers before normal ones with round robin among inputs.
 // A grant pops its queue and takes its credit at the edge at which it is registered.
-// In the request class an atomic that has lost at four edges claims its output,
-// and until its grant no other input's head for that output can be granted.
+// In the request class an atomic that has lost at four edges claims its output
+// for its VC, and until its grant no other input's head for that output and VC
+// can be granted. Escape offers still win every output, and only an escape
+// claim changes which VC its input offers.
 module dsmc_allocator #(
   parameter int CLASS = 0,
   parameter int RSP_DEPTH = 4
@@ -81,6 +83,10 @@ module dsmc_allocator #(
   logic [15:0] head_valid;
   logic [15:0] head_is_atomic;
   logic [7:0]  head_target [16];
+  logic [7:0]  offer_normal;
+  logic [7:0]  offer_escape;
+  logic [15:0] turn_lfsr;
+  logic        escape_turn;
 
   // Queues, one per input and VC
   for (genvar q = 0; q < 16; q++) begin : queue
@@ -163,12 +169,12 @@ module dsmc_allocator #(
 
   // Which heads can be granted now
   logic [15:0] ready;
-  logic [7:0]  claim_held;
-  logic [7:0]  claim_on_escape;
-  logic [7:0]  normal_claimant [8];
+  logic [7:0]  escape_claim_held;
 
   if (CLASS == 0) begin : request_heads
     localparam int CLAIM_AFTER = 4;
+
+    logic [15:0] claim_held;
 
     logic [2:0]  wait_count [16];
     logic [15:0] waited_out;
@@ -176,14 +182,19 @@ module dsmc_allocator #(
     logic [7:0]  claim_owner [8];
     logic [7:0]  claim_escape;
     logic [7:0]  owned_by [8];
+    logic [7:0]  owned_on [8][2];
     logic [7:0]  blocked_for_input [8][2];
-    logic [7:0]  picked_by [8];
-    logic [7:0]  picked;
+    logic [7:0]  picked_normal_by [8];
+    logic [7:0]  picked_escape_by [8];
+    logic [7:0]  picked_normal;
+    logic [7:0]  picked_escape;
+    logic [15:0] wants_claim;
+    logic [7:0]  same_target;
     logic [7:0]  ask_normal;
     logic [7:0]  ask_escape;
-    logic [7:0]  last_claim_escape;
+    logic [7:0]  last_pick_escape;
     logic [7:0]  claim_chosen [8];
-    logic [7:0]  ask_target [8];
+    logic [7:0]  chosen_escape;
 
     // Wait counts, held at CLAIM_AFTER until the atomic's pop
     for (genvar q = 0; q < 16; q++) begin : wait_counter
@@ -210,36 +221,46 @@ module dsmc_allocator #(
         assign owned_by[i][d] = claim_valid[d] & claim_owner[d][i];
       end
 
+      assign owned_on[i][0] = owned_by[i] & ~claim_escape;
+      assign owned_on[i][1] = owned_by[i] & claim_escape;
       assign blocked_for_input[i][0] = claim_valid & ~claim_escape & ~owned_by[i];
       assign blocked_for_input[i][1] = claim_valid & claim_escape & ~owned_by[i];
-      assign claim_held[i] = |owned_by[i];
-      assign claim_on_escape[i] = |(owned_by[i] & claim_escape);
+      assign claim_held[2*i] = |owned_on[i][0];
+      assign claim_held[2*i + 1] = |owned_on[i][1];
+      assign escape_claim_held[i] = claim_held[2*i + 1];
 
-      // An input asks for one target at a time. When both VCs have waited out,
-      // the VC of its last claim lets the other ask, so neither VC can keep the
-      // other from ever asking.
-      assign ask_normal[i] = waited_out[2*i] & !claim_held[i] & !(waited_out[2*i + 1] & !last_claim_escape[i]);
-      assign ask_escape[i] = waited_out[2*i + 1] & !claim_held[i] & !(waited_out[2*i] & last_claim_escape[i]);
+      // Each VC asks while it has no claim of its own. When both VCs ask for
+      // one output, the VC of the last pick steps aside, so neither VC can
+      // keep the other from ever asking there.
+      assign wants_claim[2*i] = waited_out[2*i] & !claim_held[2*i];
+      assign wants_claim[2*i + 1] = waited_out[2*i + 1] & !claim_held[2*i + 1];
+      assign same_target[i] = |(head_target[2*i] & head_target[2*i + 1]);
+      assign ask_normal[i] = wants_claim[2*i] & !(wants_claim[2*i + 1] & same_target[i] & !last_pick_escape[i]);
+      assign ask_escape[i] = wants_claim[2*i + 1] & !(wants_claim[2*i] & same_target[i] & last_pick_escape[i]);
 
-      // VC of the input's last pick. An atomic granted as it is picked takes no
-      // claim but still counts, or its VC could keep the other from asking.
+      // An atomic granted as it is picked takes no claim but still counts, or
+      // its VC could keep the other from asking. Picks on both VCs at one edge
+      // leave the value alone.
       for (genvar d = 0; d < 8; d++) begin : pick
-        assign picked_by[i][d] = !claim_valid[d] & claim_chosen[d][i];
+        assign picked_normal_by[i][d] = !claim_valid[d] & claim_chosen[d][i] & !chosen_escape[d];
+        assign picked_escape_by[i][d] = !claim_valid[d] & claim_chosen[d][i] & chosen_escape[d];
       end
 
-      assign picked[i] = |picked_by[i];
+      assign picked_normal[i] = |picked_normal_by[i];
+      assign picked_escape[i] = |picked_escape_by[i];
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
-          last_claim_escape[i] <= 1'b1;
-        end else if (picked[i]) begin
-          last_claim_escape[i] <= ask_escape[i];
+          last_pick_escape[i] <= 1'b1;
+        end else if (picked_normal[i] != picked_escape[i]) begin
+          last_pick_escape[i] <= picked_escape[i];
         end
       end
-      assign ask_target[i] = ({8{ask_normal[i]}} & head_target[2*i])
-                           | ({8{ask_escape[i]}} & head_target[2*i + 1]);
 
-      one_claim_per_input : assert property (@(posedge clk) 1'b1 |=> !rst_n || $onehot0(owned_by[i]));
+      one_normal_claim_per_input : assert property (@(posedge clk) 1'b1 |=> !rst_n || $onehot0(owned_on[i][0]));
+      one_escape_claim_per_input : assert property (@(posedge clk) 1'b1 |=> !rst_n || $onehot0(owned_on[i][1]));
+      one_vc_asks_per_output : assert property (@(posedge clk) disable iff (!rst_n)
+        !(ask_normal[i] && ask_escape[i] && same_target[i]));
     end
 
     // Claims, one per output
@@ -247,28 +268,33 @@ module dsmc_allocator #(
     // An asker that wins its output at the edge at which it would take the
     // claim takes none, because nothing would be left to release it.
     for (genvar d = 0; d < 8; d++) begin : claim
+      logic [7:0]  asking_normal;
+      logic [7:0]  asking_escape;
       logic [7:0]  asking;
       logic [7:0]  chosen;
       logic [15:0] chosen_queue;
       logic [3:0]  owner;
       logic        chosen_won;
       logic        owner_won;
+      logic        owner_turn;
 
       for (genvar i = 0; i < 8; i++) begin : by_input
-        assign asking[i] = ask_target[i][d];
-        assign chosen_queue[2*i] = chosen[i] & ask_normal[i];
-        assign chosen_queue[2*i + 1] = chosen[i] & ask_escape[i];
+        assign asking_normal[i] = ask_normal[i] & head_target[2*i][d];
+        assign asking_escape[i] = ask_escape[i] & head_target[2*i + 1][d];
+        assign chosen_queue[2*i] = chosen[i] & asking_normal[i];
+        assign chosen_queue[2*i + 1] = chosen[i] & asking_escape[i];
       end
 
+      assign asking = asking_normal | asking_escape;
       assign chosen = round_robin(asking, index_of(claim_owner[d]));
       assign claim_chosen[d] = chosen;
-      assign normal_claimant[d] = {8{claim_valid[d] & !claim_escape[d]}} & claim_owner[d];
+      assign chosen_escape[d] = |(chosen & asking_escape);
       assign owner = {index_of(claim_owner[d]), claim_escape[d]};
       assign chosen_won = |(won[d] & chosen_queue);
 
-      // Only the owner can win a claimed output, so a grant there on the
-      // claimed VC is the owner's. This takes the release from before the
-      // round robin.
+      // Only the owner can win a claimed output on the claimed VC, so a grant
+      // there on that VC is the owner's. This takes the release from before
+      // the round robin.
       assign owner_won = claim_escape[d] ? any_escape[d] : any_normal[d] & !any_escape[d];
 
       always_ff @(posedge clk) begin
@@ -287,9 +313,14 @@ module dsmc_allocator #(
           claim_escape[d] <= 1'b0;
         end else if (!claim_valid[d] && |asking) begin
           claim_owner[d] <= chosen;
-          claim_escape[d] <= |(chosen & ask_escape);
+          claim_escape[d] <= chosen_escape[d];
         end
       end
+
+      // The owner's atomic is offered when it is ready, unless its input's
+      // escape head is ready too and goes first
+      assign owner_turn = claim_escape[d] || !ready[{owner[3:1], 1'b1}]
+                          || (!escape_claim_held[owner[3:1]] && !escape_turn);
 
       // Claim state from a random start is judged from the second edge on
       owner_one_hot : assert property (@(posedge clk) 1'b1 |=> !rst_n || $onehot(claim_owner[d]));
@@ -302,8 +333,10 @@ module dsmc_allocator #(
       // cycle, which the antecedent therefore names.
       kept_until_grant : assert property (@(posedge clk) disable iff (!rst_n)
         rst_n && claim_valid[d] && !pop[owner] |=> claim_valid[d]);
+      // A normal claim still yields to any escape offer at its output
       claimed_atomic_goes_when_ready : assert property (@(posedge clk)
-        1'b1 |=> !rst_n || !(claim_valid[d] && ready[owner] && !pop[owner]));
+        1'b1 |=> !rst_n || !(claim_valid[d] && ready[owner] && owner_turn && (claim_escape[d] || !any_escape[d])
+                             && !pop[owner]));
     end
 
     // Heads masked by another input's claim. The mask joins the credit flags,
@@ -332,12 +365,7 @@ module dsmc_allocator #(
       assign ready[q] = head_valid[q] & |(head_target[q] & (ordinary_ok_of[VC] | result_ok));
     end
 
-    assign claim_held = '0;
-    assign claim_on_escape = '0;
-
-    for (genvar d = 0; d < 8; d++) begin : no_claim
-      assign normal_claimant[d] = '0;
-    end
+    assign escape_claim_held = '0;
   end
 
   // Input stage
@@ -347,20 +375,22 @@ module dsmc_allocator #(
   // follows a 16-bit LFSR rather than alternating, because an alternating turn
   // can lock in step with credits that return every second cycle and starve
   // one input's normal VC.
-  logic [15:0] turn_lfsr;
-  logic        escape_turn;
-  logic [7:0]  offer_normal;
-  logic [7:0]  offer_escape;
-
   assign escape_turn = turn_lfsr[0];
 
   for (genvar i = 0; i < 8; i++) begin : input_stage
     logic escape_first;
 
-    // An input that holds a claim offers the claimed VC when both can go
-    assign escape_first = claim_held[i] ? claim_on_escape[i] : escape_turn;
+    // An escape claim sends escape first, and its atomic then goes at once.
+    // A normal claim must not take the turn from the escape VC, or the escape
+    // head would wait for as long as the claimed atomic loses its output to
+    // other inputs' escape offers. The mask keeps that atomic grantable until
+    // a normal turn comes.
+    assign escape_first = escape_claim_held[i] | escape_turn;
     assign offer_escape[i] = ready[2*i + 1] & (!ready[2*i] | escape_first);
     assign offer_normal[i] = ready[2*i] & (!ready[2*i + 1] | !escape_first);
+
+    turn_unless_escape_claim : assert property (@(posedge clk) disable iff (!rst_n)
+      !(ready[2*i] && ready[2*i + 1] && !escape_claim_held[i] && offer_escape[i] != escape_turn));
   end
 
   // Galois form of x^16 + x^14 + x^13 + x^11 + 1
@@ -383,21 +413,14 @@ module dsmc_allocator #(
     logic [7:0] winner;
     logic [2:0] last_normal;
     logic [2:0] last_escape;
-    logic       claimed_offer;
 
     for (genvar i = 0; i < 8; i++) begin : offer
       assign request_normal[i] = offer_normal[i] & head_target[2*i][o];
       assign request_escape[i] = offer_escape[i] & head_target[2*i + 1][o];
     end
 
-    // A normal atomic that holds this output's claim beats escape offers. Other
-    // inputs' escape heads stay grantable under the claim, so that escape can
-    // still drain a cyclic wait among normal VCs, and lose only at the edge of
-    // the atomic's grant. The term joins after the round robin.
-    assign claimed_offer = |(normal_claimant[o] & offer_normal);
-
     assign any_normal[o] = |request_normal;
-    assign any_escape[o] = |request_escape & !claimed_offer;
+    assign any_escape[o] = |request_escape;
     assign winner_normal = round_robin(request_normal, last_normal);
     assign winner_escape = round_robin(request_escape, last_escape);
     assign winner = any_escape[o] ? winner_escape : winner_normal;
@@ -406,7 +429,7 @@ module dsmc_allocator #(
     // Winner by head, bit 2i+v
     for (genvar i = 0; i < 8; i++) begin : spread
       assign won[o][2*i] = winner_normal[i] & !any_escape[o];
-      assign won[o][2*i + 1] = winner_escape[i] & !claimed_offer;
+      assign won[o][2*i + 1] = winner_escape[i];
     end
 
     always_ff @(posedge clk) begin
@@ -421,6 +444,8 @@ module dsmc_allocator #(
     end
 
     one_grant_per_output : assert property (@(posedge clk) disable iff (!rst_n) (won[o] & (won[o] - 16'd1)) == 16'd0);
+    escape_offer_wins : assert property (@(posedge clk) disable iff (!rst_n)
+      !(|request_escape) || ((won[o] & 16'haaaa) != 16'd0 && (won[o] & 16'h5555) == 16'd0));
   end
 
   // Pops
