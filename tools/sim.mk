@@ -74,3 +74,42 @@ xprop-sim-selftest: $(SIM)/vt_cells.v
 	    grep -q '^from power-on: east_req_valid unknown' $(SIM)/faulty/xprop_$$name/xprop.log || exit 1; \
 	    echo "xprop-sim failed on $$name with a register cut from its reset, as it must"; \
 	done
+
+# Every bench run on the RTL from a random start of every register, one run per seed, with the
+# escape priority check added. The seeds are fixed so that a failure repeats. RANDOM_RTL names
+# another copy of rtl/, to see the target fail on a planted fault.
+RANDOM_SEEDS ?= 5 41 977
+RANDOM_RTL ?= rtl
+RANDOM_SIM = $(SIM)/rtl_random
+RANDOM_RTL_FILES = $(patsubst rtl/%,$(RANDOM_RTL)/%,$(shell $(PYTHON) -c \
+	'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+RANDOM_SOURCES = -v $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v rtl/models/fakeregfile_128x64.sv \
+	$(RANDOM_RTL_FILES) tb/dsmc_tb.sv tb/dsmc_tb_priority.sv +incdir+tb
+
+.PHONY: rtl-random
+
+rtl-random:
+	@mkdir -p $(RANDOM_SIM) && rm -f $(RANDOM_SIM)/*.log && start=$$(date +%s) && \
+	$(PYTHON) -c 'import json; [print(i, p) for i, p in enumerate(json.load(open("design.json"))["bench"]["plusargs"])]' | { \
+	while read -r index plusargs; do \
+	    for seed in $(RANDOM_SEEDS); do \
+	        while [ $$(jobs -r | wc -l) -ge $(SIM_THREADS) ]; do sleep 1; done; \
+	        log=$(RANDOM_SIM)/run$${index}_seed$${seed}.log; \
+	        { echo "$$plusargs, random start $$seed" > $$log; \
+	          $(SIM_PIN) $(POPPY) sim $(RANDOM_SOURCES) --top dsmc_tb --threads 1 --build-threads 1 --cache $(RANDOM_SIM)/cache \
+	            --two-state=random:$$seed --two-state-module dsmc --seed $$seed $$plusargs +period_ns=1 >> $$log 2>&1 \
+	            || echo "simulator exit $$?" >> $$log; } & \
+	    done; \
+	done; \
+	wait; }; \
+	expected=$$(( $$($(PYTHON) -c 'import json; print(len(json.load(open("design.json"))["bench"]["plusargs"]))') \
+	    * $(words $(RANDOM_SEEDS)) )); \
+	runs=$$(ls $(RANDOM_SIM)/run*.log 2>/dev/null | wc -l); \
+	failed=$$(( expected - runs )); \
+	for log in $(RANDOM_SIM)/run*.log; do \
+	    if [ "$$(tail -n 1 $$log)" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $$log; then \
+	        failed=$$((failed + 1)); echo "FAIL $$(head -n 1 $$log): see $$log"; \
+	        grep -m 3 'BENCH FAIL\|rror' $$log; fi; \
+	done; \
+	echo "rtl-random on $(RANDOM_RTL), seeds $(RANDOM_SEEDS): $$runs of $$expected runs made, $$failed failed or missing, $$(( $$(date +%s) - start )) s"; \
+	[ $$failed -eq 0 ]
