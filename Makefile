@@ -16,7 +16,7 @@ ECO_CONFIG := signoff/dsmc_eco.toml
 include $(sort $(wildcard tools/*.mk))
 
 .PHONY: all test ci function early checks model kit-update kit-cells kit-selftest selftest floorplan-check \
-	clock-check eco-changes eco-changes-selftest own-checks own-checks-eco signoff clean
+	clock-check eco-changes eco-changes-selftest own-checks own-checks-eco signoff clean rtl-random
 
 all: place
 
@@ -92,7 +92,8 @@ selftest: scan-sim-selftest xprop-sim-selftest kit-selftest eco-changes-selftest
 
 # The project's own checks beside the sign-off command. Every one runs, and any failure
 # fails the whole.
-OWN_CHECKS := scan-sim xprop-sim kit-timing floorplan-check clock-check
+# rtl-random repeats every bench run on the RTL from random register states
+OWN_CHECKS := scan-sim xprop-sim kit-timing floorplan-check clock-check rtl-random
 
 # The ECO's build takes the same targets on its own folder. Its chains are the signed-off
 # build's, and its floorplan is held by the sign-off's frozen check instead.

@@ -710,10 +710,10 @@
 
   // DR-28. The picker's normal atomics to SM 4 are each granted at the edge at which output 4
   // picks them, so they never hold a claim. SMs 3 and 5 take turns holding the escape claim on
-  // SM 2, and the one edge between two of their claims falls on those picks, at which only the
-  // picker's normal VC may ask. The picker's escape atomic to SM 2 must still get its turn to
-  // ask, take the claim and go. SM 4 and SM 2 each free one request entry every 5 cycles, in
-  // that phase, and start with none.
+  // SM 2, and the one edge between two of their claims falls on those picks. The picker's escape
+  // atomic to SM 2 must still get its turn to ask, take the claim and go. Its two VCs ask at
+  // different outputs, so neither steps aside for the other. SM 4 and SM 2 each free one request
+  // entry every 5 cycles, in that phase, and start with none.
   task automatic escape_after_picks(int picker);
     int period = 5;
     int normal = ci(0, 4, 0);
@@ -828,6 +828,433 @@
     sink_hold[escape] = 1'b0;
     drain(1000);
     sweep_after_claim($sformatf("DR-28 with SM %0d picked at output 4", picker), 1);
+    axi_write(REQ_CREDIT_ESCAPE, 8);
+  endtask
+
+  // DR-30, the DR-20 pattern at an SM that already holds a claim on its other VC. SM 1's escape
+  // atomic claims SM 2, which has no escape request credit until the release edge. SM 1's
+  // normal atomic to SM 4 then waits for the rule of 2 while ordinary responses from SM 2 take
+  // SM 1's normal count back down and SM 3 keeps a normal request for SM 4 at its head. SM 4
+  // frees one normal request entry every period cycles at the chosen phase. The normal atomic
+  // must take its own claim on SM 4 and go within the DR-20 bound, while the escape atomic waits.
+  task automatic claim_for_each_vc(int delay, int phase);
+    int normal = ci(0, 4, 0);
+    int escape = ci(0, 2, 1);
+    int period = 6 + delay;
+    int q = si(0, 1, 4, 0);
+    int release_after = 600;
+    int released;
+    int start;
+    int accepted = -1;
+    int escape_entered = -1;
+    int grant;
+    int waited = 0;
+    int freed_at = -1;
+    int due;
+    int taken;
+
+    axi_write(REQ_CREDIT_NORMAL, 1);
+    axi_write(REQ_CREDIT_ESCAPE, 0);
+    axi_write(RSP_CREDIT_NORMAL, 2);
+    axi_write(RSP_CREDIT_ESCAPE, 8);
+    core_reset(2);
+    set_sinks(delay, delay);
+    sink_hold[normal] = 1'b1;
+    gen_dest_mode = 1;
+    gen_dest[2] = 1;
+    gen_sources[1] = 8'h04;
+    gen_policy[1] = 1;
+    gen_vc[1] = 0;
+    traffic(1'b0, 1'b1, 1000);
+    push_direct(0, 1, 2, 1, 1, 1'b1);
+    watch_flit[1] = direct_queue[1][$].flit;
+    watch_edge[1] = -1;
+    watch_flit[0] = '0;
+    watch_edge[0] = -1;
+
+    // The bound on the wait from the head is that of the DR-20 case, since the escape claim
+    // masks nothing on normal and SM 1 may hold a claim for each VC
+    start = edge_now;
+    taken = port_delivered[0][4][0];
+    while (watch_edge[0] < 0 && waited < 200) begin
+      if (edge_now == start + 40) begin
+        if (port_delivered[0][4][0] - taken < 3)
+          fail($sformatf("DR-30: SM 3 took only %0d request credits of SM 4 in 40 cycles, the case was not made",
+                         port_delivered[0][4][0] - taken));
+        push_direct(0, 1, 4, 1, 0, 1'b1);
+        watch_flit[0] = direct_queue[1][$].flit;
+      end
+      if (scoreboard[si(0, 3, 4, 0)].size() + direct_queue[3].size() < 6)
+        push_direct(0, 3, 4, 1, 0);
+      if (escape_entered < 0 && scoreboard[si(0, 1, 2, 1)].size() > 0)
+        escape_entered = int'(scoreboard[si(0, 1, 2, 1)][0].accepted);
+      if (accepted < 0 && scoreboard[q].size() > 0)
+        accepted = int'(scoreboard[q][0].accepted);
+      if (accepted >= 0)
+        waited = edge_now - accepted - 3;
+      sink_release[normal] = ((edge_now + 2 - start) % period == phase) ? 1 : 0;
+      cycles(1);
+      if (accepted >= 0 && freed_at < 0 && last_credit_edge[normal] >= accepted + 7)
+        freed_at = last_credit_edge[normal];
+    end
+
+    if (escape_entered < 0 || accepted < 0 || escape_entered + 12 > accepted)
+      fail($sformatf("DR-30: SM 1's escape atomic entered at edge %0d and its normal atomic at %0d, the case was not made",
+                     escape_entered, accepted));
+    due = period + 9 + delay;
+    if (freed_at >= 0)
+      due = ((freed_at + 2 > accepted + 9) ? freed_at + 2 : accepted + 9) + delay + 4 - (accepted + 3);
+    if (watch_edge[0] < 0) begin
+      fail($sformatf("DR-30: SM 1's normal atomic (sink delay %0d, release phase %0d of %0d) not granted %0d cycles after reaching the head while its escape atomic held a claim (limit %0d)",
+                     delay, phase, period, waited, due));
+    end else begin
+      grant = watch_edge[0] - 2;
+      if (grant - (accepted + 3) > due)
+        fail($sformatf("DR-30: SM 1's normal atomic (sink delay %0d, release phase %0d of %0d) granted %0d cycles after reaching the head (limit %0d)",
+                       delay, phase, period, grant - accepted - 3, due));
+      else
+        $display("DR-30: SM 1's normal atomic, sink delay %0d, release phase %0d of %0d: granted %0d cycles after reaching the head (limit %0d)",
+                 delay, phase, period, grant - accepted - 3, due);
+    end
+    if (watch_edge[1] >= 0)
+      fail($sformatf("DR-30: SM 1's escape atomic to SM 2 delivered at edge %0d with no escape credit of SM 2",
+                     watch_edge[1]));
+
+    traffic(1'b0, 1'b0, 1000);
+    direct_queue[3].delete();
+    sink_release[normal] = 0;
+    sink_hold[normal] = 1'b0;
+
+    // SM 2 frees its first escape entry at the release edge, and the claimed escape atomic goes at
+    // the first edge at which that credit can be used, 2 edges after its pulse
+    while (edge_now < start + release_after)
+      cycles(1);
+    sink_seed[escape] = 1;
+    released = edge_now + 2;
+    waited = 0;
+    while (watch_edge[1] < 0 && waited < 20) begin
+      cycles(1);
+      waited++;
+    end
+    if (watch_edge[1] < 0 || watch_edge[1] - 2 != released + 2)
+      fail($sformatf("DR-30: SM 1's escape atomic to SM 2 granted at edge %0d, SM 2's first escape credit loaded at %0d",
+                     watch_edge[1] - 2, released));
+    drain(1000);
+    axi_write(REQ_CREDIT_ESCAPE, 8);
+    gen_dest_mode = 0;
+    gen_sources[1] = 8'hFF;
+    gen_policy[1] = 0;
+    gen_vc[1] = 0;
+  endtask
+
+  // DR-31. SM 1's first atomic leaves a reservation of (1, normal) that SM 5 does not answer for
+  // a long time, while SM 2's ordinary responses to SM 1 on normal come without a break. SM 1's
+  // next atomic on normal must not wait for that result.
+  task automatic atomic_with_reservation(int credits, int delay);
+    int q = si(0, 1, 6, 0);
+    int answer_after = 200;
+    int accepted = -1;
+    int waited = 0;
+    int answers;
+    bit answered = 1'b0;
+    int grant;
+    int bound;
+
+    results_on = 1'b0;
+    axi_write(REQ_CREDIT_NORMAL, 8);
+    axi_write(RSP_CREDIT_NORMAL, credits);
+    core_reset(2);
+    set_sinks(delay, delay);
+    push_direct(0, 1, 5, 1, 0, 1'b1);
+    wait_idle(40, "DR-31 first atomic");
+    if (reservation[2] != 1)
+      fail($sformatf("DR-31: SM 1 holds %0d normal reservations after its first atomic, the case was not made",
+                     reservation[2]));
+
+    gen_dest_mode = 1;
+    gen_dest[2] = 1;
+    gen_sources[1] = 8'h04;
+    gen_policy[1] = 1;
+    gen_vc[1] = 0;
+    traffic(1'b0, 1'b1, 1000);
+    // Each credit that is not reserved carries one response per 4 + delay cycles
+    cycles(20);
+    answers = port_delivered[1][1][0];
+    cycles(20);
+    if (port_delivered[1][1][0] - answers < 20 * (credits - 1) / (4 + delay) - 1)
+      fail($sformatf("DR-31: only %0d responses reached SM 1 in 20 cycles, the case was not made",
+                     port_delivered[1][1][0] - answers));
+
+    push_direct(0, 1, 6, 1, 0, 1'b1);
+    watch_flit[0] = direct_queue[1][$].flit;
+    watch_edge[0] = -1;
+    while (watch_edge[0] < 0 && waited < 400) begin
+      if (accepted < 0 && scoreboard[q].size() > 0)
+        accepted = int'(scoreboard[q][0].accepted);
+      if (accepted >= 0 && edge_now == accepted + answer_after) begin
+        push_direct(1, 5, 1, 1, 0, 1'b1);
+        answered = 1'b1;
+      end
+      cycles(1);
+      waited++;
+    end
+
+    // The atomic heads its queue at a + 3 and holds responses from a + 5, so the last response
+    // that can take a credit is granted at a + 4. Its credit is back for a grant at a + 8 + delay,
+    // and by then every credit that is not reserved is in the count, at least 2 of them.
+    bound = accepted + 8 + delay;
+    if (watch_edge[0] < 0) begin
+      fail($sformatf("DR-31: SM 1's atomic (credits %0d, sink delay %0d) not granted in %0d cycles (limit %0d)",
+                     credits, delay, waited, bound - accepted));
+    end else begin
+      grant = watch_edge[0] - 2;
+      if (grant > bound)
+        fail($sformatf("DR-31: SM 1's atomic (credits %0d, sink delay %0d) granted %0d cycles after it entered, with an earlier result outstanding (limit %0d)",
+                       credits, delay, grant - accepted, bound - accepted));
+      else
+        $display("DR-31: SM 1's atomic, credits %0d, sink delay %0d: granted %0d cycles after it entered (limit %0d)",
+                 credits, delay, grant - accepted, bound - accepted);
+    end
+
+    traffic(1'b0, 1'b0, 1000);
+    while (accepted >= 0 && edge_now < accepted + answer_after)
+      cycles(1);
+    if (!answered)
+      push_direct(1, 5, 1, 1, 0, 1'b1);
+    push_direct(1, 6, 1, 1, 0, 1'b1);
+    drain(1000);
+    if (reservation[2] != 0)
+      fail($sformatf("DR-31: %0d normal reservations of SM 1 left after both results", reservation[2]));
+    results_on = 1'b1;
+    gen_dest_mode = 0;
+    gen_sources[1] = 8'hFF;
+    gen_policy[1] = 0;
+    gen_vc[1] = 0;
+  endtask
+
+  // Turn of the allocators for a grant at edge g, counted from the last core reset. The LFSR
+  // gives the turn of H + 1 from its reset value and shifts once for every later edge.
+  function automatic bit escape_turn(int g);
+    logic [15:0] state = 16'hACE1;
+    for (int e = core_release_edge + 1; e < g; e++)
+      state = {1'b0, state[15:1]} ^ (state[0] ? 16'hB400 : 16'h0000);
+    return state[0];
+  endfunction
+
+  // Request grants at one target, as edge * 16 + source * 2 + vc. Every flit watched must have
+  // entered before the first edge.
+  int grant_log [$];
+
+  task automatic log_grants(int target, int edges);
+    int sizes [16];
+    grant_log.delete();
+    repeat (edges) begin
+      for (int s = 0; s < 16; s++)
+        sizes[s] = scoreboard[si(0, s / 2, target, s % 2)].size();
+      cycles(1);
+      for (int s = 0; s < 16; s++)
+        if (scoreboard[si(0, s / 2, target, s % 2)].size() < sizes[s])
+          grant_log.push_back((edge_now - 2) * 16 + s);
+    end
+  endtask
+
+  function automatic string grants_seen();
+    string text = "";
+    foreach (grant_log[i])
+      text = {text, $sformatf(" SM %0d vc %0d at %0d", (grant_log[i] % 16) / 2, grant_log[i] % 2, grant_log[i] / 16)};
+    return (text == "") ? " none" : text;
+  endfunction
+
+  // Exactly one grant at the target in the log, of the source and VC at the edge given
+  function automatic bit one_grant(int source, int vc, int grant);
+    return grant_log.size() == 1 && grant_log[0] == grant * 16 + source * 2 + vc;
+  endfunction
+
+  // R3. SM 7's normal and escape atomics both wait out at SM 4, which starts with no request
+  // credit. After a core reset the normal VC asks first and takes the claim, and the escape VC
+  // asks from the edge after that atomic's grant. SM 1's normal requests and the escape requests
+  // of SMs 2 and 6 to SM 4 show which claim stands, since each of them comes before SM 7 in its
+  // VC's round robin. Credits are seeded one at a time, each usable 4 edges after it is set.
+  task automatic claims_in_turn();
+    int claimant = 7;
+    int target = 4;
+    int normal = ci(0, target, 0);
+    int escape = ci(0, target, 1);
+    int entered [2];
+    int waited = 0;
+    int released;
+    int grant;
+
+    axi_write(REQ_CREDIT_NORMAL, 0);
+    axi_write(REQ_CREDIT_ESCAPE, 0);
+    axi_write(RSP_CREDIT_NORMAL, 8);
+    axi_write(RSP_CREDIT_ESCAPE, 8);
+    core_reset(2);
+    set_sinks(1, 1);
+    sink_hold[normal] = 1'b1;
+    sink_hold[escape] = 1'b1;
+
+    push_direct(0, claimant, target, 1, 0, 1'b1);
+    push_direct(0, claimant, target, 1, 1, 1'b1);
+    repeat (2) begin
+      push_direct(0, 1, target, 1, 0);
+      push_direct(0, 2, target, 1, 1);
+      push_direct(0, 6, target, 1, 1);
+    end
+    entered[0] = -1;
+    entered[1] = -1;
+    while ((entered[0] < 0 || entered[1] < 0) && waited < 20) begin
+      cycles(1);
+      waited++;
+      for (int v = 0; v < 2; v++)
+        if (entered[v] < 0 && scoreboard[si(0, claimant, target, v)].size() > 0)
+          entered[v] = int'(scoreboard[si(0, claimant, target, v)][0].accepted);
+    end
+    if (entered[0] < 0 || entered[1] < 0) begin
+      fail($sformatf("R3 order: SM %0d's atomics to SM %0d entered at edges %0d and %0d, the case was not made",
+                     claimant, target, entered[0], entered[1]));
+      entered[0] = edge_now;
+      entered[1] = edge_now;
+    end
+
+    // Both heads have waited out by entered + 8, and the normal VC holds the claim from then
+    while (edge_now < entered[1] + 12)
+      cycles(1);
+    for (int s = 0; s < 8; s++)
+      if (direct_queue[s].size() != 0)
+        fail($sformatf("R3 order: SM %0d still has requests to send, the case was not made", s));
+
+    // An escape credit goes to SM 2, first after input 7 in the escape round robin, because SM 7
+    // holds only the normal claim
+    sink_seed[escape]++;
+    released = edge_now + 4;
+    log_grants(target, 10);
+    if (!one_grant(2, 1, released))
+      fail($sformatf("R3 order: first escape credit of SM %0d, usable at edge %0d, expected SM 2 escape, granted%s",
+                     target, released, grants_seen()));
+
+    // A normal credit goes to SM 7's normal atomic, since its claim masks SM 1
+    sink_seed[normal]++;
+    released = edge_now + 4;
+    log_grants(target, 10);
+    if (!one_grant(claimant, 0, released))
+      fail($sformatf("R3 order: first normal credit of SM %0d, usable at edge %0d, expected SM %0d's normal atomic, granted%s",
+                     target, released, claimant, grants_seen()));
+    grant = (grant_log.size() > 0) ? grant_log[0] / 16 : edge_now;
+
+    // From grant + 1 the escape VC asks and takes the claim, which masks SM 6, next in the
+    // escape round robin after SM 2, and SM 2 as well
+    while (edge_now < grant + 2)
+      cycles(1);
+    sink_seed[escape]++;
+    released = edge_now + 4;
+    log_grants(target, 10);
+    if (!one_grant(claimant, 1, released))
+      fail($sformatf("R3 order: second escape credit of SM %0d, usable at edge %0d, expected SM %0d's escape atomic, granted%s",
+                     target, released, claimant, grants_seen()));
+    else
+      $display("R3 order: SM %0d's normal atomic claimed SM %0d first and was granted at %0d, its escape atomic claimed it next and was granted at %0d",
+               claimant, target, grant, released);
+
+    sink_hold[normal] = 1'b0;
+    sink_hold[escape] = 1'b0;
+    for (int s = 0; s < 8; s++)
+      direct_queue[s].delete();
+    sink_seed[normal] += 2;
+    sink_seed[escape] += 2;
+    wait_idle(200, "R3 order");
+    sweep_after_claim("R3 order", 1);
+  endtask
+
+  // R4. SM 7 holds the normal claim on SM 4 and the escape claim on SM 5, and both atomics
+  // become grantable at one edge, a normal turn. The escape atomic goes there, and the normal one
+  // waits at SM 4 for SM 2's three escape requests, whose credits come at that edge too.
+  task automatic both_claims_grantable();
+    int claimant = 7;
+    int normal = ci(0, 4, 0);
+    int escape = ci(0, 5, 1);
+    int side = ci(0, 4, 1);
+    int entered [2];
+    int waited = 0;
+    int released;
+    int grant [2];
+    int seen;
+    int side_grant [$];
+
+    axi_write(REQ_CREDIT_NORMAL, 0);
+    axi_write(REQ_CREDIT_ESCAPE, 0);
+    core_reset(2);
+    set_sinks(1, 1);
+    sink_hold[normal] = 1'b1;
+    sink_hold[escape] = 1'b1;
+    sink_hold[side] = 1'b1;
+
+    push_direct(0, claimant, 4, 1, 0, 1'b1);
+    watch_flit[0] = direct_queue[claimant][$].flit;
+    push_direct(0, claimant, 5, 1, 1, 1'b1);
+    watch_flit[1] = direct_queue[claimant][$].flit;
+    watch_edge[0] = -1;
+    watch_edge[1] = -1;
+    repeat (3)
+      push_direct(0, 2, 4, 1, 1);
+    entered[0] = -1;
+    entered[1] = -1;
+    while ((entered[0] < 0 || entered[1] < 0) && waited < 20) begin
+      cycles(1);
+      waited++;
+      if (entered[0] < 0 && scoreboard[si(0, claimant, 4, 0)].size() > 0)
+        entered[0] = int'(scoreboard[si(0, claimant, 4, 0)][0].accepted);
+      if (entered[1] < 0 && scoreboard[si(0, claimant, 5, 1)].size() > 0)
+        entered[1] = int'(scoreboard[si(0, claimant, 5, 1)][0].accepted);
+    end
+    if (entered[0] < 0 || entered[1] < 0) begin
+      fail($sformatf("R4 both claims: SM %0d's atomics entered at edges %0d and %0d, the case was not made",
+                     claimant, entered[0], entered[1]));
+      entered[1] = edge_now;
+    end
+
+    // The two VCs ask at different outputs, so both claims stand from entered + 9. The credits
+    // are set so that they are first usable at a normal turn, where the turn alone would send
+    // the normal atomic first.
+    while (edge_now < entered[1] + 12 || escape_turn(edge_now + 4))
+      cycles(1);
+    sink_seed[normal]++;
+    sink_seed[escape]++;
+    sink_seed[side] += 3;
+    released = edge_now + 4;
+
+    // Both claims make SM 7 offer escape at released, and its escape claim masks nothing that
+    // could beat it. SM 2's escape requests win output 4 at released to released + 2, so the
+    // normal atomic, offered alone from released + 1, goes at released + 3.
+    waited = 0;
+    while ((watch_edge[0] < 0 || watch_edge[1] < 0 || side_grant.size() < 3) && waited < 40) begin
+      seen = port_delivered[0][4][1];
+      cycles(1);
+      waited++;
+      if (port_delivered[0][4][1] != seen)
+        side_grant.push_back(edge_now - 2);
+    end
+    for (int v = 0; v < 2; v++)
+      grant[v] = (watch_edge[v] < 0) ? -1 : watch_edge[v] - 2;
+    if (side_grant.size() != 3 || side_grant[0] != released || side_grant[2] != released + 2)
+      fail($sformatf("R4 both claims: SM 2's escape requests to SM 4 granted %0d times from edge %0d, expected 3 from %0d, the case was not made",
+                     side_grant.size(), (side_grant.size() > 0) ? side_grant[0] : -1, released));
+    if (grant[1] != released)
+      fail($sformatf("R4 both claims: SM %0d's escape atomic to SM 5 granted at edge %0d, expected %0d with both claims grantable",
+                     claimant, grant[1], released));
+    if (grant[0] != released + 3)
+      fail($sformatf("R4 both claims: SM %0d's normal atomic to SM 4 granted at edge %0d, expected %0d after escape grants at SM 4 to %0d",
+                     claimant, grant[0], released + 3, released + 2));
+    if (grant[1] == released && grant[0] == released + 3)
+      $display("R4 both claims: escape atomic at edge %0d, a normal turn, normal atomic at %0d after SM 2's escape requests",
+               grant[1], grant[0]);
+
+    sink_hold[normal] = 1'b0;
+    sink_hold[escape] = 1'b0;
+    sink_hold[side] = 1'b0;
+    wait_idle(200, "R4 both claims");
+    sweep_after_claim("R4 both claims", 1);
+    axi_write(REQ_CREDIT_NORMAL, 8);
     axi_write(REQ_CREDIT_ESCAPE, 8);
   endtask
 
@@ -971,6 +1398,14 @@
 
     escape_after_picks(1);
     escape_after_picks(6);
+
+    // A claim for each VC of an SM, and an atomic with an earlier result outstanding
+    for (int delay = 1; delay < 3; delay++)
+      for (int phase = 0; phase < 6 + delay; phase++)
+        claim_for_each_vc(delay, phase);
+    for (int credits = 3; credits < 5; credits++)
+      for (int delay = 1; delay < 4; delay++)
+        atomic_with_reservation(credits, delay);
     axi_write(REQ_CREDIT_NORMAL, 8);
     axi_write(RSP_CREDIT_NORMAL, 8);
     core_reset(2);
@@ -978,6 +1413,10 @@
     // An escape atomic picked and granted at one edge, and an escape claim that ends
     claim_then_grant(7, 1, 2, 0, 4);
     claim_then_grant(5, 1, 3, 0, 8);
+
+    // Both VCs of one SM asking at one target, and both claims of one SM grantable at one edge
+    claims_in_turn();
+    both_claims_grantable();
   endtask
 
   // A write performed at the clk_cfg edge before the core reset ends (offset 0) is in force
@@ -1654,8 +2093,8 @@
   // DR-26. The target's normal request entries are all in use, held by the filler, and the
   // target frees one only once an escape request reaches it, the kind of wait that escape is
   // there to drain. The claimant's normal atomic claims the target, and then the streamer sends
-  // escape requests to it. The claim must not hold them back, and once the target's credit is
-  // back the atomic must beat the streamer's escape offer.
+  // escape requests to it. The claim must not hold them back, and the atomic, although its
+  // credit is back, must not be granted before the escape stream ends.
   task automatic escape_under_claim(int claimant, int target, int filler, int streamer);
     int normal = ci(0, target, 0);
     int atomic_queue = si(0, claimant, target, 0);
@@ -1665,7 +2104,7 @@
     int accepted;
     int head;
     int grant;
-    int bound;
+    int expected;
     int oldest;
     int seen;
     int gaps = 0;
@@ -1720,42 +2159,39 @@
     end
 
     // The streamer's first escape request reaches its head at edge h and is alone at its output,
-    // so it goes at h + 1 and reaches the target at h + 3. The target's credit is loaded at
-    // h + 4, and the atomic, which holds the claim and has its response credits, is granted when
-    // that credit can first be used, at h + 6.
-    if (escape_grant.size() == 0) begin
-      fail($sformatf("DR-26: no escape request from SM %0d to SM %0d granted in %0d cycles while SM %0d's normal atomic claimed it",
-                     streamer, target, waited, claimant));
+    // so it goes at h + 1 and reaches the target at h + 3. The target's credit is loaded at h + 4
+    // and could serve the atomic from h + 6. The streamer's escape heads follow at every edge, and
+    // escape wins, so the atomic goes at the first edge without one, the edge after the last
+    // escape grant.
+    if (escape_grant.size() != stream) begin
+      fail($sformatf("DR-26: %0d of %0d escape requests from SM %0d to SM %0d granted in %0d cycles while SM %0d's normal atomic claimed it",
+                     escape_grant.size(), stream, streamer, target, waited, claimant));
     end else begin
       head = escape_accepted[0] + 3;
-      bound = head + 6;
+      expected = escape_grant[$] + 1;
       if (escape_grant[0] != head + 1)
         fail($sformatf("DR-26: SM %0d's first escape head to SM %0d under the claim granted at edge %0d, expected %0d",
                        streamer, target, escape_grant[0], head + 1));
+      for (int i = 1; i < escape_grant.size(); i++)
+        if (escape_grant[i] != escape_grant[i - 1] + 1)
+          gaps++;
+      if (gaps != 0)
+        fail($sformatf("DR-26: SM %0d's escape stream to SM %0d granted from edge %0d to %0d with %0d gaps",
+                       streamer, target, escape_grant[0], escape_grant[$], gaps));
+      if (last_credit_edge[normal] + 2 >= escape_grant[$])
+        fail($sformatf("DR-26: SM %0d's normal credit loaded at edge %0d, after the escape stream, the case was not made",
+                       target, last_credit_edge[normal]));
       if (watch_edge[0] < 0) begin
-        fail($sformatf("DR-26: SM %0d's claimed atomic to SM %0d not granted by edge %0d (limit %0d)", claimant,
-                       target, edge_now - 2, bound));
+        fail($sformatf("DR-26: SM %0d's claimed atomic to SM %0d not granted by edge %0d (expected %0d)", claimant,
+                       target, edge_now - 2, expected));
       end else begin
         grant = watch_edge[0] - 2;
-        if (grant > bound || grant != last_credit_edge[normal] + 2)
-          fail($sformatf("DR-26: SM %0d's claimed atomic to SM %0d granted at edge %0d, credit loaded at %0d (limit %0d)",
-                         claimant, target, grant, last_credit_edge[normal], bound));
-
-        // The target's output takes the streamer's escape head at every edge of the stream but
-        // the atomic's, and at that edge the escape head that lost had been waiting
-        for (int i = 1; i < escape_grant.size(); i++)
-          if (escape_grant[i] != escape_grant[i - 1] + 1) begin
-            gaps++;
-            if (escape_grant[i] != grant + 1 || escape_grant[i - 1] != grant - 1 || escape_accepted[i] + 4 > grant)
-              fail($sformatf("DR-26: SM %0d's escape heads to SM %0d granted at edges %0d and %0d, atomic at %0d",
-                             streamer, target, escape_grant[i - 1], escape_grant[i], grant));
-          end
-        if (gaps != 1)
-          fail($sformatf("DR-26: the atomic to SM %0d at edge %0d did not take its place in the escape stream (%0d gaps)",
-                         target, grant, gaps));
+        if (grant != expected)
+          fail($sformatf("DR-26: SM %0d's claimed atomic to SM %0d granted at edge %0d, expected %0d after escape grants from %0d to %0d",
+                         claimant, target, grant, expected, escape_grant[0], escape_grant[$]));
         else
-          $display("DR-26: SM %0d's escape to SM %0d under SM %0d's normal claim granted at edges %0d to %0d, atomic at %0d (limit %0d)",
-                   streamer, target, claimant, escape_grant[0], escape_grant[$], grant, bound);
+          $display("DR-26: SM %0d's escape to SM %0d under SM %0d's normal claim granted at edges %0d to %0d, atomic at %0d",
+                   streamer, target, claimant, escape_grant[0], escape_grant[$], grant);
       end
     end
 
@@ -1763,6 +2199,333 @@
     sink_hold[normal] = 1'b0;
     wait_idle(400, "escape under a claim");
     sweep_after_claim($sformatf("DR-26 claim of SM %0d on SM %0d", claimant, target), 0);
+  endtask
+
+  // DR-35 and DR-17. SM 5 streams escape requests to SM 0 without a break while SM 2's four
+  // normal requests to SM 0 and a normal atomic behind them wait. None of SM 2's five may be
+  // granted while an escape offer is at output 0, and all go once the stream ends.
+  task automatic escape_stream_ahead(int length);
+    int streamer = 5;
+    int waiter = 2;
+    int target = 0;
+    int waiting_queue = si(0, waiter, target, 0);
+    int waited = 0;
+    int seen [2];
+    int entered = -1;
+    int last;
+    int bound;
+    int gaps = 0;
+    int escape_grant [$];
+    int normal_grant [$];
+
+    axi_write(REQ_CREDIT_NORMAL, 8);
+    core_reset(2);
+    set_sinks(1, 1);
+    repeat (length)
+      push_direct(0, streamer, target, 1, 1);
+
+    while ((normal_grant.size() < 5 || escape_grant.size() < length) && waited < length + 100) begin
+      if (waited == 20) begin
+        repeat (4)
+          push_direct(0, waiter, target, 1, 0);
+        push_direct(0, waiter, target, 1, 0, 1'b1);
+      end
+      seen[0] = port_delivered[0][target][0];
+      seen[1] = port_delivered[0][target][1];
+      if (entered < 0 && scoreboard[waiting_queue].size() == 5)
+        entered = int'(scoreboard[waiting_queue][4].accepted);
+      cycles(1);
+      waited++;
+      if (port_delivered[0][target][0] != seen[0])
+        normal_grant.push_back(edge_now - 2);
+      if (port_delivered[0][target][1] != seen[1])
+        escape_grant.push_back(edge_now - 2);
+    end
+
+    // The case holds while the escape stream has no gap from before SM 2's flits entered
+    if (escape_grant.size() != length || entered < 0 || escape_grant[0] > entered) begin
+      fail($sformatf("DR-35: %0d of %0d escape grants at SM %0d, SM %0d's five entered at edge %0d, the case was not made",
+                     escape_grant.size(), length, target, waiter, entered));
+    end else begin
+      for (int i = 1; i < escape_grant.size(); i++)
+        if (escape_grant[i] != escape_grant[i - 1] + 1)
+          gaps++;
+      if (gaps != 0)
+        fail($sformatf("DR-35: SM %0d's escape stream to SM %0d had %0d gaps, the case was not made", streamer,
+                       target, gaps));
+
+      // The first four wait in the head buffer and the atomic in the SRAM. Output 0 is free of
+      // escape offers from the edge after the last escape grant, L + 1, and the four heads go at
+      // L + 1 to L + 4, one per edge. The first pop lets the atomic be read, so it reaches the
+      // queue three edges later, at L + 4, and is granted at L + 5 with SM 2's response credits
+      // untouched.
+      last = escape_grant[$];
+      bound = last + 5;
+      if (normal_grant.size() != 5)
+        fail($sformatf("DR-35: %0d of SM %0d's 5 normal requests to SM %0d granted by edge %0d (limit %0d)",
+                       normal_grant.size(), waiter, target, edge_now - 2, bound));
+      foreach (normal_grant[i])
+        if (normal_grant[i] <= last)
+          fail($sformatf("DR-35: SM %0d's normal request %0d to SM %0d granted at edge %0d, during the escape stream (edges %0d to %0d)",
+                         waiter, i, target, normal_grant[i], escape_grant[0], last));
+        else if (normal_grant[i] > bound)
+          fail($sformatf("DR-35: SM %0d's normal request %0d to SM %0d granted at edge %0d, limit %0d after the stream ended at %0d",
+                         waiter, i, target, normal_grant[i], bound, last));
+      if (normal_grant.size() == 5)
+        $display("DR-35: escape stream to SM %0d granted from edge %0d to %0d, SM %0d's five normal requests at %0d to %0d (limit %0d)",
+                 target, escape_grant[0], last, waiter, normal_grant[0], normal_grant[4], bound);
+    end
+    wait_idle(200, "DR-35 escape stream");
+  endtask
+
+  // The twin of DR-29 in the response class, which has no claim. SM 6 streams escape responses to
+  // SM 0 while SM 4's ordinary response and SM 3's atomic result, both on normal, wait for output 0.
+  task automatic escape_responses_ahead(int length);
+    int streamer = 6;
+    int target = 0;
+    int waited = 0;
+    int seen [2];
+    int last;
+    int bound;
+    int gaps = 0;
+    int escape_grant [$];
+    int normal_grant [$];
+
+    // SM 0's atomic to SM 3 leaves a reservation, and SM 3 holds its result back
+    results_on = 1'b0;
+    push_direct(0, target, 3, 1, 0, 1'b1);
+    wait_idle(40, "DR-29 reservation");
+    if (reservation[target * 2] != 1)
+      fail($sformatf("DR-29: SM %0d holds %0d normal reservations, the case was not made", target,
+                     reservation[target * 2]));
+
+    repeat (length)
+      push_direct(1, streamer, target, 1, 1);
+
+    while ((normal_grant.size() < 2 || escape_grant.size() < length) && waited < length + 100) begin
+      if (waited == 20) begin
+        push_direct(1, 4, target, 1, 0);
+        push_direct(1, 3, target, 1, 0, 1'b1);
+      end
+      seen[0] = port_delivered[1][target][0];
+      seen[1] = port_delivered[1][target][1];
+      cycles(1);
+      waited++;
+      if (port_delivered[1][target][0] != seen[0])
+        normal_grant.push_back(edge_now - 2);
+      if (port_delivered[1][target][1] != seen[1])
+        escape_grant.push_back(edge_now - 2);
+    end
+
+    if (escape_grant.size() != length || escape_grant[0] + 30 > escape_grant[$]) begin
+      fail($sformatf("DR-29: %0d of %0d escape responses to SM %0d granted, the case was not made",
+                     escape_grant.size(), length, target));
+    end else begin
+      for (int i = 1; i < escape_grant.size(); i++)
+        if (escape_grant[i] != escape_grant[i - 1] + 1)
+          gaps++;
+      if (gaps != 0)
+        fail($sformatf("DR-29: SM %0d's escape responses to SM %0d had %0d gaps, the case was not made", streamer,
+                       target, gaps));
+
+      // Both wait at their heads with what they need, the response with credits of (0, normal)
+      // and the result with its reservation. From L + 1 no escape offer is at output 0, and round
+      // robin takes the two at L + 1 and L + 2.
+      last = escape_grant[$];
+      bound = last + 2;
+      if (normal_grant.size() != 2)
+        fail($sformatf("DR-29: %0d of 2 normal responses to SM %0d granted by edge %0d (limit %0d)",
+                       normal_grant.size(), target, edge_now - 2, bound));
+      foreach (normal_grant[i])
+        if (normal_grant[i] <= last)
+          fail($sformatf("DR-29: normal response to SM %0d granted at edge %0d, during the escape responses (edges %0d to %0d)",
+                         target, normal_grant[i], escape_grant[0], last));
+        else if (normal_grant[i] > bound)
+          fail($sformatf("DR-29: normal response to SM %0d granted at edge %0d, limit %0d after the escape responses ended at %0d",
+                         target, normal_grant[i], bound, last));
+      if (normal_grant.size() == 2)
+        $display("DR-29: escape responses to SM %0d granted from edge %0d to %0d, the response and the result on normal at %0d and %0d (limit %0d)",
+                 target, escape_grant[0], last, normal_grant[0], normal_grant[1], bound);
+    end
+    if (reservation[target * 2] != 0)
+      fail($sformatf("DR-29: SM %0d's result did not take its reservation", target));
+    results_on = 1'b1;
+    wait_idle(200, "DR-29 escape responses");
+  endtask
+
+  // F1. SM 3 holds the normal claim on SM 2 and its atomic is grantable, SM 4 streams escape
+  // requests to SM 2, and SM 3 also has escape requests for SM 6, where nothing else goes. A
+  // normal claim leaves SM 3's choice to the turn, so its escape requests go at escape turns
+  // while the stream lasts. The atomic goes at the first normal turn after the stream.
+  task automatic escape_beside_claim(int length);
+    int claimant = 3;
+    int target = 2;
+    int streamer = 4;
+    int other = 6;
+    int normal = ci(0, target, 0);
+    int atomic_queue = si(0, claimant, target, 0);
+    int side_queue = si(0, claimant, other, 1);
+    int side_length = length + 100;
+    int added = -1;
+    int remaining;
+    int waited = 0;
+    int accepted;
+    int side_entered = -1;
+    int usable;
+    int last;
+    int grant;
+    int expected;
+    int previous;
+    int gaps = 0;
+    int longest = 0;
+    int mismatch = -1;
+    int seen [2];
+    int stream_grant [$];
+    int side_grant [$];
+
+    axi_write(ESC_SIZE, 16);
+    axi_write(REQ_CREDIT_NORMAL, 2);
+    core_reset(2);
+    set_sinks(1, 1);
+
+    // SM 1 takes both normal entries of SM 2, and SM 2 keeps them
+    sink_hold[normal] = 1'b1;
+    repeat (force_credit[0])
+      push_direct(0, 1, target, 1, 0);
+    wait_delivered(50, "F1 normal entries of the target");
+    if (owed_queue[normal].size() != force_credit[0])
+      fail($sformatf("F1: SM %0d keeps %0d of %0d normal entries, the case was not made", target,
+                     owed_queue[normal].size(), force_credit[0]));
+
+    push_direct(0, claimant, target, 1, 0, 1'b1);
+    watch_flit[0] = direct_queue[claimant][$].flit;
+    watch_edge[0] = -1;
+    while (scoreboard[atomic_queue].size() == 0 && waited < 20) begin
+      cycles(1);
+      waited++;
+    end
+    accepted = edge_now;
+    if (scoreboard[atomic_queue].size() > 0)
+      accepted = int'(scoreboard[atomic_queue][0].accepted);
+    else
+      fail($sformatf("F1: SM %0d's atomic to SM %0d did not enter, the case was not made", claimant, target));
+
+    // The atomic claims SM 2 at accepted + 8, before the first escape head of either stream. The
+    // first escape request to reach SM 2 frees one normal entry, so the atomic is grantable from
+    // early in the stream.
+    while (edge_now < accepted + 5)
+      cycles(1);
+    escape_frees = target;
+    repeat (length)
+      push_direct(0, streamer, target, 1, 1);
+    repeat (side_length)
+      push_direct(0, claimant, other, 1, 1);
+
+    waited = 0;
+    while ((watch_edge[0] < 0 || stream_grant.size() < length) && waited < length + 200) begin
+      seen[0] = port_delivered[0][target][1];
+      seen[1] = port_delivered[0][other][1];
+      if (side_entered < 0 && scoreboard[side_queue].size() > 0)
+        side_entered = int'(scoreboard[side_queue][0].accepted);
+      cycles(1);
+      waited++;
+      if (port_delivered[0][target][1] != seen[0])
+        stream_grant.push_back(edge_now - 2);
+      if (port_delivered[0][other][1] != seen[1])
+        side_grant.push_back(edge_now - 2);
+
+      // Once the first stream grant fixes the last, the stream is lengthened so that the edge
+      // after it is an escape turn, at which the atomic must not be offered
+      if (stream_grant.size() == 1 && added < 0) begin
+        added = 0;
+        while (!escape_turn(stream_grant[0] + length + added))
+          added++;
+        repeat (added)
+          push_direct(0, streamer, target, 1, 1);
+        length += added;
+      end
+    end
+    remaining = scoreboard[side_queue].size();
+
+    if (stream_grant.size() != length || side_entered < 0) begin
+      fail($sformatf("F1: %0d of %0d escape requests from SM %0d to SM %0d granted, SM %0d's first escape request entered at edge %0d, the case was not made",
+                     stream_grant.size(), length, streamer, target, claimant, side_entered));
+    end else begin
+      for (int i = 1; i < stream_grant.size(); i++)
+        if (stream_grant[i] != stream_grant[i - 1] + 1)
+          gaps++;
+      last = stream_grant[$];
+      usable = last_credit_edge[normal] + 2;
+      if (gaps != 0)
+        fail($sformatf("F1: SM %0d's escape stream to SM %0d had %0d gaps, the case was not made", streamer, target,
+                       gaps));
+      if (usable + 40 > last)
+        fail($sformatf("F1: SM %0d's normal credit usable from edge %0d, stream ends at %0d, the case was not made",
+                       target, usable, last));
+      if (side_grant.size() == 0 || remaining == 0)
+        fail($sformatf("F1: SM %0d's escape requests to SM %0d ran out before the atomic's grant, the case was not made",
+                       claimant, other));
+      if (!escape_turn(last + 1))
+        fail($sformatf("F1: the edge after the stream, %0d, is a normal turn, the case was not made", last + 1));
+
+      // SM 3's escape head for SM 6 is always grantable, with 8 credits over a loop of 6 edges,
+      // and it is the only offer at output 6. It reaches its head 3 edges after it enters and
+      // goes at the first escape turn from the edge after. A run of normal turns is at most 15
+      // edges long, so each grant follows the previous one within 16 edges.
+      previous = side_entered + 3;
+      foreach (side_grant[i]) begin
+        if (side_grant[i] > last)
+          break;
+        if (side_grant[i] - previous > longest)
+          longest = side_grant[i] - previous;
+        previous = side_grant[i];
+      end
+      if (last + 1 - previous > longest)
+        longest = last + 1 - previous;
+      if (longest > 16)
+        fail($sformatf("F1: SM %0d's escape requests to SM %0d waited %0d edges for a grant while SM %0d's escape stream to SM %0d lasted (edges %0d to %0d, limit 16)",
+                       claimant, other, longest, streamer, target, stream_grant[0], last));
+
+      // With the atomic grantable as well, SM 3 offers the VC of the turn, so its grants at
+      // SM 6 fall on the escape turns and only there
+      for (int e = usable + 1; e <= last && mismatch < 0; e++) begin
+        bit granted = 1'b0;
+        foreach (side_grant[i])
+          if (side_grant[i] == e)
+            granted = 1'b1;
+        if (granted != escape_turn(e))
+          mismatch = e;
+      end
+      if (mismatch >= 0 && escape_turn(mismatch))
+        fail($sformatf("F1: SM %0d's escape request to SM %0d not granted at edge %0d, an escape turn, with its claimed atomic grantable",
+                       claimant, other, mismatch));
+      else if (mismatch >= 0)
+        fail($sformatf("F1: SM %0d's escape request to SM %0d granted at edge %0d, a normal turn, with its claimed atomic grantable",
+                       claimant, other, mismatch));
+
+      // SM 3 keeps an escape head for SM 6 after the stream, so it offers the atomic only at
+      // normal turns, and it wins at the first of them from L + 1
+      expected = last + 1;
+      while (escape_turn(expected))
+        expected++;
+      if (watch_edge[0] < 0) begin
+        fail($sformatf("F1: SM %0d's claimed atomic to SM %0d not granted by edge %0d (expected %0d)", claimant,
+                       target, edge_now - 2, expected));
+      end else begin
+        grant = watch_edge[0] - 2;
+        if (grant != expected)
+          fail($sformatf("F1: SM %0d's claimed atomic to SM %0d granted at edge %0d, expected %0d, the first normal turn after escape grants from %0d to %0d",
+                         claimant, target, grant, expected, stream_grant[0], last));
+        else
+          $display("F1: escape stream to SM %0d from edge %0d to %0d, SM %0d's escape requests to SM %0d waited at most %0d edges (limit 16), atomic at %0d",
+                   target, stream_grant[0], last, claimant, other, longest, grant);
+      end
+    end
+
+    escape_frees = -1;
+    sink_hold[normal] = 1'b0;
+    wait_idle(800, "F1 escape beside a normal claim");
+    sweep_after_claim($sformatf("F1 claim of SM %0d on SM %0d", claimant, target), 0);
   endtask
 
   // Normal VCs waiting on each other in a ring, drained by the escape VC
@@ -1785,6 +2548,9 @@
     escape_under_claim(0, 2, 1, 3);
     escape_under_claim(2, 6, 1, 3);
     escape_under_claim(6, 3, 4, 5);
+    escape_stream_ahead(300);
+    escape_responses_ahead(300);
+    escape_beside_claim(300);
   endtask
 
   // Random settings and traffic with atomics
