@@ -5,26 +5,41 @@ const
   RSP_DEPTH   : 2;   -- response VC buffer, below the legal 3 to keep the state space small
   REQ_CREDITS : 2;
   STREAM_CREDITS : 5;   -- a credit is back for a grant five edges after its take
-  RSP_CREDITS : 2;
-  -- Edges that an atomic with nothing reserved may lose, on normal and on
-  -- escape. Without the claim only the edges of its own VC's turn count.
+  -- Three response credits let one reservation stay within the hold's first
+  -- term while two go past it.
+  RSP_CREDITS : 3;
+
+  -- Edges that an atomic may lose, on normal and on escape. The count starts
+  -- again at every edge at which the other input offers escape at the output
+  -- (normal only) or more than RSP_CREDITS - 2 of its VC's credits are
+  -- reserved. A normal atomic does not count, and keeps its count over, the
+  -- edges at which its own input offers escape by the turn, since the free
+  -- turn could pick escape at every edge. Without the claim only the edges of
+  -- its own VC's turn count.
   GRANT_BOUND_NORMAL : 15;
-  GRANT_BOUND_ESCAPE : 16;
+  GRANT_BOUND_ESCAPE : 14;
   READY_BOUND : 1;   -- cycles of its own turn a grantable head of SM 0 may lose
   CLAIM_AFTER : 4;   -- losing edges before an atomic asks for a claim on its output
 
-  -- Count against READY_BOUND a turn that a head loses at the edge at which a
-  -- claimed atomic is granted. That loss comes once per claim, and it is left
-  -- out of the bound.
-  COUNT_CLAIM_GRANT : false;
+  -- Count against READY_BOUND a normal turn that a head loses because its
+  -- input offers the atomic of its escape claim instead. Those losses end
+  -- with the claim, and they are left out of the bound.
+  COUNT_CLAIM_TURNS : false;
+
+  -- The rule before DR-37: an input with both VCs grantable offers the VC of
+  -- its claim when it holds one. A normal claim then keeps its input's escape
+  -- head from being offered, and escape waits for normal (F1).
+  CLAIMED_VC_FIRST : false;
 
   -- The bounded waits and the liveness properties are checked in separate
   -- builds, since together they take far longer than five minutes.
   CHECK_BOUNDS   : true;
   CHECK_LIVENESS : true;
 
-  -- Hold ordinary responses to (d, v) only while d has no reservation on v.
-  HOLD_ONLY_WITHOUT_RESERVATION : true;
+  -- The hold's first term applies while reservation[v] is at most this. With
+  -- 0 it is the rule of release 1.1 (DR-31), and with RSP_CREDITS it is the
+  -- plain hold, which deadlocks (DR-11).
+  HOLD_MAX_RESERVED : RSP_CREDITS - 2;
 
   -- Keep the hold on while the atomic is grantable, so that the count it
   -- needs stays at 2 until it wins.
@@ -45,10 +60,11 @@ const
   PROTOCOL_CONTENTION : true;
   PROTOCOL_PAUSE      : true;
   RIVAL_CLAIMS        : true;
+  RIVAL_ON_ESCAPE     : true;   -- false: SM 1's requests in a protocol run are normal only
 
   -- An atomic that has lost CLAIM_AFTER edges claims its output. Other inputs'
-  -- heads for that output on the claimed VC are then not grantable, and the
-  -- owner offers the claimed VC, until the atomic is granted. Without the
+  -- heads for that output on the claimed VC are then not grantable until the
+  -- atomic is granted, and an escape claim's owner offers escape. Without the
   -- claim the atomic can starve against SM 1's requests (DR-20).
   ATOMIC_CLAIM : true;
 
@@ -62,13 +78,22 @@ const
   -- entries only after an escape request arrives never gets one (DR-26).
   MASK_OTHER_VC : false;
 
-  -- A normal atomic that holds the claim beats escape offers at its output at
-  -- the edge at which its input offers it.
-  CLAIM_BEATS_ESCAPE : true;
+  -- Release 1.1's rule: a normal atomic that holds the claim beats escape
+  -- offers at its output at the edge at which its input offers it (DR-34).
+  CLAIM_BEATS_ESCAPE : false;
 
-  -- When both of SM 0's VCs have counted to CLAIM_AFTER, the VC with which the
-  -- output last picked it lets the other ask. With false normal asks first.
+  -- Release 1.1's rule: an input holds one claim, not one for each VC (DR-30).
+  ONE_CLAIM_PER_INPUT : false;
+
+  -- When both of SM 0's VCs have counted to CLAIM_AFTER for one output, the VC
+  -- with which an output last picked it lets the other ask. With false normal
+  -- asks first.
   ALTERNATE_ASKS : true;
+
+  -- In a protocol run SM 0's escape requests go to a second target, which
+  -- frees their entries at any edge, however late. SM 1 returns that
+  -- target's results too. This is the case of DR-30.
+  SIDE_TARGET : false;
 
   -- In a protocol run the target frees a normal flit only at an edge at which
   -- an escape flit reaches it, the cyclic wait that escape must drain. The
@@ -159,6 +184,7 @@ var
   claim           : Claim;
   last_owner      : Port;
   last_claim_vc   : Vc;      -- SM 0's
+  side_claim      : boolean; -- SM 0's escape claim on the second target
 
   -- request class, target's east port
   req_select      : OutputGrant;
@@ -166,6 +192,7 @@ var
   req_east_credit : array [Vc] of 0..1;
   held            : 0..REQ_CREDITS;   -- normal flits the target has not freed yet
   parity          : Vc;
+  side_count      : 0..REQ_CREDITS;   -- second target's escape credits
 
   -- response class, target's slice
   sm_credit       : array [Vc] of 0..RSP_DEPTH;
@@ -246,10 +273,16 @@ begin
 end;
 
 -- In a periodic run SM 0's escape requests go to a third SM that always has
--- credits, so they neither take nor wait for a credit of the output.
+-- credits, and with SIDE_TARGET a protocol run sends them to a second target.
+-- Either way they neither take nor wait for a credit of the output.
 function side(i : Port; v : Vc) : boolean;
 begin
-  return run = PERIODIC & i = REQUESTER & v = 1;
+  return (run = PERIODIC | run = PROTOCOL & SIDE_TARGET) & i = REQUESTER & v = 1;
+end;
+
+function side_credit() : boolean;
+begin
+  return run = PERIODIC | side_count >= 1;
 end;
 
 function to_output(g : Pulse; i : Port) : boolean;
@@ -260,6 +293,12 @@ end;
 function owns_claim(i : Port) : boolean;
 begin
   return claim.valid & claim.input = i;
+end;
+
+-- claim of input i for VC v, on the output or on the second target
+function holds_claim(i : Port; v : Vc) : boolean;
+begin
+  return claim.valid & claim.input = i & claim.vc = v | i = REQUESTER & v = 1 & side_claim;
 end;
 
 function claimed_away(i : Port; v : Vc) : boolean;
@@ -273,10 +312,11 @@ begin
     return false;
   end;
   if i = TARGET then
-    return (run = CONTENTION | run = PROTOCOL & PROTOCOL_CONTENTION | run = PERIODIC & v = 0)
+    return (run = CONTENTION | run = PROTOCOL & PROTOCOL_CONTENTION & (v = 0 | RIVAL_ON_ESCAPE)
+            | run = PERIODIC & v = 0)
            & req_count[v] >= 1;
   end;
-  return req_queue[v].count > 0 & (req_count[v] >= 1 | side(i, v))
+  return req_queue[v].count > 0 & (side(i, v) ? side_credit() : req_count[v] >= 1)
          & (!head_atomic(i, v) | rsp_count[v] >= 2);
 end;
 
@@ -288,32 +328,58 @@ begin
   if HOLD_WHILE_READY & request_grantable(REQUESTER, v) then
     return true;
   end;
-  if HOLD_ONLY_WITHOUT_RESERVATION & reservation[v] > 0 then
-    return false;
-  end;
-  return rsp_count[v] < 2;
+  return rsp_count[v] < 2 & reservation[v] <= HOLD_MAX_RESERVED;
 end;
 
--- VC with which input i asks for a claim, 2 none. SM 1's atomics are not
--- modelled, so its asks come from the edge rule (rival).
-function asking(i : Port; rival : 0..2) : 0..2;
+-- Whether SM 0's queue on VC v may ask for a claim on its head's output
+function may_ask(v : Vc) : boolean;
 begin
-  if !ATOMIC_CLAIM | owns_claim(i) then
+  if ONE_CLAIM_PER_INPUT & (holds_claim(REQUESTER, 0) | holds_claim(REQUESTER, 1)) then
+    return false;
+  end;
+  return ATOMIC_CLAIM & wait_count[v] = CLAIM_AFTER & !holds_claim(REQUESTER, v);
+end;
+
+-- VC with which input i asks for a claim on the output, 2 none. SM 1's
+-- atomics are not modelled, so its asks come from the edge rule (rival).
+function asking(i : Port; rival : 0..2) : 0..2;
+var normal_asks : boolean; escape_asks : boolean;
+begin
+  if !ATOMIC_CLAIM then
     return 2;
   end;
   if i = TARGET then
-    return rival;
+    return owns_claim(TARGET) ? 2 : rival;
   end;
-  if wait_count[0] = CLAIM_AFTER & wait_count[1] = CLAIM_AFTER & ALTERNATE_ASKS then
+  normal_asks := may_ask(0);
+  escape_asks := may_ask(1) & !side(REQUESTER, 1);
+  -- With one claim per input, SM 0 asks with one VC at a time wherever the
+  -- heads go.
+  if ONE_CLAIM_PER_INPUT & normal_asks & may_ask(1) & side(REQUESTER, 1) & ALTERNATE_ASKS then
+    return last_claim_vc = 1 ? 0 : 2;
+  end;
+  if normal_asks & escape_asks & ALTERNATE_ASKS then
     return 1 - last_claim_vc;
   end;
-  if wait_count[0] = CLAIM_AFTER then
+  if normal_asks then
     return 0;
   end;
-  if wait_count[1] = CLAIM_AFTER then
+  if escape_asks then
     return 1;
   end;
   return 2;
+end;
+
+-- SM 0's escape queue asks the second target for a claim
+function asking_side() : boolean;
+begin
+  if !side(REQUESTER, 1) | run = PERIODIC | !may_ask(1) then
+    return false;
+  end;
+  if ONE_CLAIM_PER_INPUT & may_ask(0) & ALTERNATE_ASKS then
+    return last_claim_vc = 0;
+  end;
+  return !(ONE_CLAIM_PER_INPUT & may_ask(0));
 end;
 
 function hold(v : Vc) : boolean;
@@ -364,7 +430,8 @@ startstate "reset"
 begin
   run := kind;
   fed[0] := true;
-  fed[1] := escape_fed;
+  -- Without escape traffic a run with the second target is the claim build's.
+  fed[1] := escape_fed | SIDE_TARGET;
   phase := 0;
   parity := kind = PERIODIC ? offset : 0;
   held := 0;
@@ -397,6 +464,8 @@ begin
   claim.valid := false;
   last_owner := 1;
   last_claim_vc := 1;
+  side_claim := false;
+  side_count := REQ_CREDITS;
   for v : Vc do
     head_buffer[v] := 0;
     req_queue[v].count := 0;
@@ -457,18 +526,21 @@ end;
 -- pause: SM 1 offers no request this cycle
 -- turn: the VC offered by an input whose two VCs are both grantable
 -- rival: 2 none, else the VC of an atomic with which SM 1 asks for a claim
-ruleset arrival : 0..4; pause : boolean; turn : Vc; rival : 0..2 do
+-- side_free: the second target frees an escape entry this cycle
+ruleset arrival : 0..4; pause : boolean; turn : Vc; rival : 0..2; side_free : boolean do
   rule "edge"
     (FREE_TURN | turn = phase)
     & (arrival = 0 | run = PROTOCOL & (arrival <= 2 ? RESPONSES_ON_NORMAL : RESPONSES_ON_ESCAPE))
     & (!pause | run = CONTENTION | run = PROTOCOL & PROTOCOL_CONTENTION & PROTOCOL_PAUSE)
-    & (rival = 2 | run = PROTOCOL & PROTOCOL_CONTENTION & RIVAL_CLAIMS & ATOMIC_CLAIM & !claim.valid & !pause)
+    & (rival = 2 | run = PROTOCOL & PROTOCOL_CONTENTION & RIVAL_CLAIMS & ATOMIC_CLAIM & !claim.valid & !pause
+       & (rival = 0 | RIVAL_ON_ESCAPE))
     & (arrival = 0 | sm_credit[(arrival-1) / 2] > 0)
     & (arrival = 0 | (arrival-1) % 2 = 0 | results_owed > 0)
     & !(pause & owns_claim(TARGET))
     & heads_known()
     & (!pause | request_grantable(TARGET, 0) | request_grantable(TARGET, 1))
     & (turn = 0 | !FREE_TURN | turn_matters())
+    & (!side_free | run = PROTOCOL & SIDE_TARGET & side_count < REQ_CREDITS)
   ==>
   var
     room        : array [Vc] of boolean;
@@ -477,7 +549,13 @@ ruleset arrival : 0..4; pause : boolean; turn : Vc; rival : 0..2 do
     next_read   : Pulse;
     offer       : array [Port] of 0..2;   -- 2 nothing offered
     both        : array [Port] of boolean;
+    by_turn     : array [Port] of boolean;   -- offer taken from the turn
     claim_won   : boolean;
+    escape_offered : boolean;
+    side_ask    : boolean;
+    side_picked : boolean;
+    next_side_claim : boolean;
+    picked_vc   : 0..2;
     ready       : array [Vc] of boolean;
     winner      : 0..2;
     winner_vc   : Vc;
@@ -544,10 +622,14 @@ ruleset arrival : 0..4; pause : boolean; turn : Vc; rival : 0..2 do
         ready[v] := grantable[i][v] & !(i = TARGET & pause);
       end;
       both[i] := ready[0] & ready[1];
-      if both[i] & ATOMIC_CLAIM & owns_claim(i) then
-        offer[i] := claim.vc;
+      by_turn[i] := false;
+      if both[i] & holds_claim(i, 1) then
+        offer[i] := 1;
+      elsif both[i] & CLAIMED_VC_FIRST & holds_claim(i, 0) then
+        offer[i] := 0;
       elsif both[i] & SHARED_POINTER then
         offer[i] := turn;
+        by_turn[i] := true;
       elsif both[i] then
         offer[i] := req_pointer[i];
         req_pointer[i] := 1 - req_pointer[i];
@@ -558,16 +640,21 @@ ruleset arrival : 0..4; pause : boolean; turn : Vc; rival : 0..2 do
       else
         offer[i] := 2;
       end;
+
+      -- F1: with both VCs grantable and no escape claim, the escape head is
+      -- offered at every escape turn.
+      assert !SHARED_POINTER | !both[i] | turn = 0 | holds_claim(i, 1) | offer[i] = 1
+             "escape head offered at its turn";
     end;
 
-    -- side output of a periodic run
+    -- periodic sink or second target
     side_grant := offer[REQUESTER] = 1 & side(REQUESTER, 1);
     if side_grant then
       offer[REQUESTER] := 2;
     end;
 
-    -- request output stage, escape first, round robin inside a VC, except
-    -- that a normal atomic that holds the claim beats escape
+    -- request output stage, escape first, round robin inside a VC
+    escape_offered := offer[0] = 1 | offer[1] = 1;
     winner := 2;
     if CLAIM_BEATS_ESCAPE & ATOMIC_CLAIM & claim.valid & claim.vc = 0 & offer[claim.input] = 0 then
       winner := claim.input;
@@ -598,6 +685,12 @@ ruleset arrival : 0..4; pause : boolean; turn : Vc; rival : 0..2 do
       pop[1] := 1;
       next_grant[REQUESTER].valid := true;
       next_grant[REQUESTER].vc := 1;
+      if run = PROTOCOL then
+        side_count := side_count - 1;
+      end;
+    end;
+    if side_free then
+      side_count := side_count + 1;
     end;
     if winner != 2 then
       w := winner_vc;
@@ -615,20 +708,21 @@ ruleset arrival : 0..4; pause : boolean; turn : Vc; rival : 0..2 do
       next_out.vc := w;
       req_round_robin[w] := 1 - winner;
     end;
+    assert !escape_offered | winner_vc = 1 "escape always wins at its output";
 
-    -- claims: asks and the owner from the registers, the release at the owner's grant
+    -- claims: asks and picks from the registers, the release at the owner's grant
     claim_won := claim.valid & winner = claim.input & winner_vc = claim.vc;
     for i : Port do
       ask[i] := asking(i, rival);
     end;
     next_claim := claim;
     next_owner := last_owner;
-    next_claim_vc := last_claim_vc;
+    picked_vc := 2;
     if claim.valid then
-      assert !grantable[claim.input][claim.vc]
-             | next_grant[claim.input].valid & next_grant[claim.input].vc = claim.vc
+      assert !grantable[claim.input][claim.vc] | claim_won
+             | claim.vc = 0 & (escape_offered | offer[claim.input] != 0)
              "claimed atomic not granted when it can go";
-      if next_grant[claim.input].valid & next_grant[claim.input].vc = claim.vc then
+      if claim_won then
         undefine next_claim;
         next_claim.valid := false;
       end;
@@ -642,7 +736,7 @@ ruleset arrival : 0..4; pause : boolean; turn : Vc; rival : 0..2 do
       if next_owner != last_owner | ask[last_owner] != 2 then
         w := ask[next_owner];
         if next_owner = REQUESTER then
-          next_claim_vc := w;
+          picked_vc := w;
         end;
         if !(SKIP_GRANTED_ASKER & next_grant[next_owner].valid & next_grant[next_owner].vc = w) then
           next_claim.valid := true;
@@ -652,8 +746,23 @@ ruleset arrival : 0..4; pause : boolean; turn : Vc; rival : 0..2 do
       end;
     end;
 
-    -- SM 0's wait counts, and its bounded waits, counted in cycles of the VC's
-    -- own turn, or in every cycle with the claim
+    -- second target, where SM 0 is the only asker
+    side_ask := asking_side();
+    side_picked := !side_claim & side_ask;
+    next_side_claim := side_claim & !side_grant | side_picked & !(SKIP_GRANTED_ASKER & side_grant);
+
+    -- The last-pick VC keeps its value when both VCs are picked at one edge.
+    next_claim_vc := last_claim_vc;
+    if side_picked & picked_vc = 2 then
+      next_claim_vc := 1;
+    elsif !side_picked & picked_vc != 2 then
+      next_claim_vc := picked_vc;
+    end;
+
+    -- SM 0's wait counts, and its bounded waits. A normal head waits for as
+    -- long as SM 1 offers escape at the output, so those edges start its
+    -- counts again. Without the claim an atomic's wait counts only the edges
+    -- of its own VC's turn.
     for v : Vc do
       won[v] := winner = REQUESTER & winner_vc = v | side_grant & v = 1;
       if head_atomic(REQUESTER, v) & !won[v] then
@@ -661,16 +770,18 @@ ruleset arrival : 0..4; pause : boolean; turn : Vc; rival : 0..2 do
       else
         wait_count[v] := 0;
       end;
-      if CHECK_BOUNDS & grantable[REQUESTER][v] & !won[v] then
-        if turn = v & (COUNT_CLAIM_GRANT | !claim_won) then
+      if CHECK_BOUNDS & grantable[REQUESTER][v] & !won[v] & !(v = 0 & offer[TARGET] = 1) then
+        if turn = v & (COUNT_CLAIM_TURNS | v = 1 | !holds_claim(REQUESTER, 1)) then
           assert ready_wait[v] < READY_BOUND "grantable head waits too long";
           ready_wait[v] := ready_wait[v] + 1;
         end;
       else
         ready_wait[v] := 0;
       end;
-      if CHECK_BOUNDS & head_atomic(REQUESTER, v) & reservation[v] = 0 & !won[v] then
-        if ATOMIC_CLAIM | turn = v then
+      -- The second target frees entries at any edge, so its atomics have no bound.
+      if CHECK_BOUNDS & head_atomic(REQUESTER, v) & !won[v] & reservation[v] <= RSP_CREDITS - 2
+         & !(v = 0 & offer[TARGET] = 1) & !side(REQUESTER, v) then
+        if ATOMIC_CLAIM & !(v = 0 & by_turn[REQUESTER] & turn = 1) | turn = v then
           assert grant_wait[v] < (v = 0 ? GRANT_BOUND_NORMAL : GRANT_BOUND_ESCAPE) "atomic waits too long";
           grant_wait[v] := grant_wait[v] + 1;
         end;
@@ -832,6 +943,7 @@ ruleset arrival : 0..4; pause : boolean; turn : Vc; rival : 0..2 do
     claim := next_claim;
     last_owner := next_owner;
     last_claim_vc := next_claim_vc;
+    side_claim := next_side_claim;
     if !FREE_TURN then
       phase := 1 - phase;
     end;
@@ -878,9 +990,11 @@ invariant "one grant per output"
   & !(to_output(req_grant[0], 0) & req_grant[1].valid);
 
 invariant "a claim is held by a waiting atomic"
-  !claim.valid | claim.input != REQUESTER
-  | req_queue[claim.vc].count > 0
-    & (isundefined(req_queue[claim.vc].atomic) | req_queue[claim.vc].atomic);
+  (!claim.valid | claim.input != REQUESTER
+   | req_queue[claim.vc].count > 0
+     & (isundefined(req_queue[claim.vc].atomic) | req_queue[claim.vc].atomic))
+  & (!side_claim
+     | req_queue[1].count > 0 & (isundefined(req_queue[1].atomic) | req_queue[1].atomic));
 
 invariant "a VC that keeps winning is granted every cycle"
   forall v : Vc do
@@ -896,7 +1010,8 @@ liveness "request (0, escape) moves"
 liveness "request (1, normal) moves"
   !CHECK_LIVENESS | run = STREAM | run = PROTOCOL & !PROTOCOL_CONTENTION | on(req_grant[1], 0) = 1;
 liveness "request (1, escape) moves"
-  !CHECK_LIVENESS | run = STREAM | run = PROTOCOL & !PROTOCOL_CONTENTION | run = PERIODIC | on(req_grant[1], 1) = 1;
+  !CHECK_LIVENESS | run = STREAM | run = PROTOCOL & (!PROTOCOL_CONTENTION | !RIVAL_ON_ESCAPE) | run = PERIODIC
+  | on(req_grant[1], 1) = 1;
 liveness "response normal moves"
   !CHECK_LIVENESS | rsp_queue[0].count = 0 | popping(rsp_grant, 0) = 1;
 liveness "response escape moves"

@@ -21,6 +21,10 @@ class Config:
     req_credit: tuple = (8, 8)      # initial east request credits, normal and escape
     rsp_credit: tuple = (8, 8)      # initial east response credits, 2 or more
     claim: bool = True              # the atomic claim, off only to show the wait it bounds
+    claim_per_vc: bool = True       # False gives release 1.1's one claim per input (DR-30)
+    hold_reserved: bool = True      # False gives release 1.1's hold, first term only with
+                                    # nothing reserved (DR-31)
+    claimed_vc_first: bool = False  # True offers the claimed VC first, the rule before DR-37 (F1)
 
 
 @dataclass
@@ -75,7 +79,8 @@ class Block:
         self.east_credit = [[set() for _ in range(PORTS)] for _ in (REQ, RSP)]
 
         # atomic claims of the request allocator: a wait count per queue and a claim per output,
-        # whose owner is also the round robin pointer
+        # whose owner is also the round robin pointer. last_claim_vc is the VC of the input's
+        # last pick.
         self.wait_count = [[0, 0] for _ in range(PORTS)]
         self.claim_valid = [False] * PORTS
         self.claim_owner = [PORTS - 1] * PORTS
@@ -97,12 +102,10 @@ class Block:
     def turn(self):
         return ESCAPE if self.lfsr & 1 else NORMAL
 
-    def claim_of(self, i):
-        """(output, VC) of the claim that input i holds, else None."""
-        for output in range(PORTS):
-            if self.claim_valid[output] and self.claim_owner[output] == i:
-                return output, self.claim_vc[output]
-        return None
+    def claims_of(self, i):
+        """VCs on which input i holds a claim."""
+        return {self.claim_vc[output] for output in range(PORTS)
+                if self.claim_valid[output] and self.claim_owner[output] == i}
 
     def next_claims(self, grants):
         """Wait counts and claims after this edge's request grants."""
@@ -117,32 +120,35 @@ class Block:
         valid = self.claim_valid[:]
         owner = self.claim_owner[:]
         claim_vc = self.claim_vc[:]
-        asks = {}
-        picks = {}
+        asks = {}           # output -> {input: VC}
+        picks = {}          # input -> VCs picked at this edge
         if self.config.claim:
             for i in range(PORTS):
-                if self.claim_of(i) is not None:
-                    continue
-                # one target at a time, the VC of the last claim after the other
-                order = (ESCAPE, NORMAL) if self.last_claim_vc[i] == NORMAL else (NORMAL, ESCAPE)
-                for vc in order:
-                    if self.wait_count[i][vc] == CLAIM_AFTER:
-                        asks[i] = (vc, self.queue[REQ][i][vc][0][0])
-                        break
+                held = self.claims_of(i)
+                wanted = {vc: self.queue[REQ][i][vc][0][0] for vc in (NORMAL, ESCAPE)
+                          if self.wait_count[i][vc] == CLAIM_AFTER and vc not in held}
+                if not self.config.claim_per_vc and held:
+                    wanted = {}
+                # Both VCs asking for one output, or either at all with one claim per input:
+                # the VC of the last pick lets the other ask.
+                if len(wanted) == 2 and (wanted[NORMAL] == wanted[ESCAPE] or not self.config.claim_per_vc):
+                    del wanted[self.last_claim_vc[i]]
+                for vc, dest in wanted.items():
+                    asks.setdefault(dest, {})[i] = vc
         for output in range(PORTS):
             if self.claim_valid[output]:
                 valid[output] = (self.claim_owner[output], self.claim_vc[output]) not in popped
                 continue
-            askers = [i for i, (_, dest) in asks.items() if dest == output]
+            askers = asks.get(output)
             if askers:
                 start = self.claim_owner[output] + 1
                 chosen = min(askers, key=lambda i: (i - start) % PORTS)
-                picks[chosen] = asks[chosen][0]
+                picks.setdefault(chosen, set()).add(askers[chosen])
                 owner[output] = chosen
-                claim_vc[output] = asks[chosen][0]
+                claim_vc[output] = askers[chosen]
                 # An atomic granted at this edge takes no claim, or nothing would release it.
-                valid[output] = (chosen, asks[chosen][0]) not in popped
-        owners = [owner[output] for output in range(PORTS) if valid[output]]
+                valid[output] = (chosen, askers[chosen]) not in popped
+        owners = [(owner[output], claim_vc[output]) for output in range(PORTS) if valid[output]]
         assert len(owners) == len(set(owners))
         return wait_count, valid, owner, claim_vc, picks
 
@@ -153,8 +159,10 @@ class Block:
         # Stay on while the atomic can go, so that the count it needs is not taken again.
         if self.route(REQ, dest, vc) is not None:
             return True
-        # No hold while a reservation is outstanding: its result may sit behind a held response.
-        return self.rsp_count[dest][vc] < 2 and self.reservation[dest][vc] == 0
+        # With more than the initial credit less 2 reserved, the count can reach 2 only through a
+        # result, which may sit behind a held response, so the first term is off.
+        limit = self.config.rsp_credit[vc] - 2 if self.config.hold_reserved else 0
+        return self.rsp_count[dest][vc] < 2 and self.reservation[dest][vc] <= limit
 
     def route(self, cls, i, vc):
         """VC the head of queue (i, vc) is delivered on if granted now, else None."""
@@ -176,15 +184,21 @@ class Block:
             return vc
         return None
 
-    def arbitrate(self, cls):
+    def offers(self, cls):
+        """Input -> (VC offered, VC out) at the input stage, from the state before the edge."""
         offers = {}
-        waiting = False
         for i in range(PORTS):
             routes = [self.route(cls, i, vc) for vc in (NORMAL, ESCAPE)]
-            waiting |= any(self.queue[cls][i][vc] and routes[vc] is None for vc in (NORMAL, ESCAPE))
-            claim = self.claim_of(i) if cls == REQ else None
+            held = self.claims_of(i) if cls == REQ else set()
             if routes[NORMAL] is not None and routes[ESCAPE] is not None:
-                vc = claim[1] if claim else self.turn()
+                # An escape claim's atomic goes at once. A normal claim leaves the choice to the
+                # turn, or the input's escape head would wait for the normal atomic (DR-37).
+                if ESCAPE in held:
+                    vc = ESCAPE
+                elif held and self.config.claimed_vc_first:
+                    vc = NORMAL
+                else:
+                    vc = self.turn()
             elif routes[NORMAL] is not None:
                 vc = NORMAL
             elif routes[ESCAPE] is not None:
@@ -192,15 +206,18 @@ class Block:
             else:
                 continue
             offers[i] = (vc, routes[vc])
-        if waiting:
+        return offers
+
+    def arbitrate(self, cls):
+        offers = self.offers(cls)
+        if any(self.queue[cls][i][vc] and self.route(cls, i, vc) is None
+               for i in range(PORTS) for vc in (NORMAL, ESCAPE)):
             self.credit_wait[cls] += 1
 
+        # escape first at every output, round robin inside a VC
         grants = []
         for output in range(PORTS):
-            # a normal atomic that holds the output's claim beats escape offers
-            claimed = (cls == REQ and self.claim_valid[output] and self.claim_vc[output] == NORMAL
-                       and offers.get(self.claim_owner[output], (None,))[0] == NORMAL)
-            for vc in ((NORMAL,) if claimed else (ESCAPE, NORMAL)):
+            for vc in (ESCAPE, NORMAL):
                 inputs = [i for i, (in_vc, _) in offers.items()
                           if in_vc == vc and self.queue[cls][i][vc][0][0] == output]
                 if inputs:
@@ -295,8 +312,9 @@ class Block:
             assert min(row) >= 0
         self.hold_q = hold
         self.wait_count, self.claim_valid, self.claim_owner, self.claim_vc, picks = claims
-        for i, vc in picks.items():
-            self.last_claim_vc[i] = vc
+        for i, vcs in picks.items():
+            if len(vcs) == 1:
+                self.last_claim_vc[i] = vcs.pop()
         self.east_credit = [[set(c) for c in east_req_credit], [set(c) for c in east_rsp_credit]]
 
         # request slices: head buffer and queue push, SRAM write, SRAM read, input register

@@ -10,9 +10,9 @@ const
   REQ_CREDITS : 2;   -- initial east request credits per VC
   RSP_CREDITS : 2;   -- initial east response credits per VC, the smallest legal value
 
-  -- Hold ordinary responses to (d, v) only while d has no reservation on v.
-  -- With false this is the plain rule, which deadlocks.
-  HOLD_ONLY_WITHOUT_RESERVATION : true;
+  -- The hold's first term applies while reservation[d][v] is at most this.
+  -- With RSP_CREDITS it is the plain rule, which deadlocks.
+  HOLD_MAX_RESERVED : RSP_CREDITS - 2;
 
   -- Keep the hold on while the atomic is grantable.
   HOLD_WHILE_READY : true;
@@ -21,9 +21,10 @@ const
   RESULT_ON_OTHER_VC : true;
 
   -- An atomic at a request head may claim its target while no other atomic
-  -- holds it and its SM holds no claim. Other SMs' requests to that target on
-  -- the atomic's VC are then not granted until the atomic is. The claim is
-  -- taken at any step, which covers every wait count and every order of asks.
+  -- holds it and its SM holds no claim for the atomic's VC. Other SMs'
+  -- requests to that target on the atomic's VC are then not granted until
+  -- the atomic is. The claim is taken at any step, which covers every wait
+  -- count and every order of asks.
   ATOMIC_CLAIM : true;
 
   -- The claim also keeps back other SMs' requests on the other VC.
@@ -103,10 +104,10 @@ end;
 
 -- allocator rules
 
-function holds_claim(s : Sm) : boolean;
+function holds_claim(s : Sm; v : Vc) : boolean;
 begin
   for d : Sm do
-    if claim[d].valid & claim[d].source = s then
+    if claim[d].valid & claim[d].source = s & claim[d].vc = v then
       return true;
     end;
   end;
@@ -140,10 +141,7 @@ begin
   if HOLD_WHILE_READY & request_grantable(d, v) then
     return true;
   end;
-  if HOLD_ONLY_WITHOUT_RESERVATION & reservation[d][v] > 0 then
-    return false;
-  end;
-  return rsp_count[d][v] < 2;
+  return rsp_count[d][v] < 2 & reservation[d][v] <= HOLD_MAX_RESERVED;
 end;
 
 -- 0 or 1 the VC a result is delivered on, 2 ordinary, 3 not grantable
@@ -251,7 +249,7 @@ end;
 
 ruleset i : Sm; v : Vc do
   rule "claim"
-    ATOMIC_CLAIM & head_is_atomic(req_queue[i][v]) & !holds_claim(i)
+    ATOMIC_CLAIM & head_is_atomic(req_queue[i][v]) & !holds_claim(i, v)
     & !claim[message[req_queue[i][v].slot[0]].target].valid
   ==>
   var d : Sm;
@@ -395,9 +393,10 @@ invariant "a claim is held by the atomic at its owner's head"
       & message[req_queue[claim[d].source][claim[d].vc].slot[0]].target = d
   end;
 
-invariant "one claim per SM"
+invariant "one claim per SM and VC"
   forall d : Sm do forall e : Sm do
-    d = e | !claim[d].valid | !claim[e].valid | claim[d].source != claim[e].source
+    d = e | !claim[d].valid | !claim[e].valid
+    | claim[d].source != claim[e].source | claim[d].vc != claim[e].vc
   end end;
 
 invariant "one reservation per result owed"

@@ -61,32 +61,55 @@ allocator=$root/model/allocator.m
 build messages "$messages"
 check messages
 
+# Response credits of 3 reach the hold's first term with one reservation
+# outstanding, and the east response queues need a third slot
+variant messages_credits_3 "$messages" 's/RSP_CREDITS : 2;/RSP_CREDITS : 3;/;s/QUEUE_SLOTS : 2;/QUEUE_SLOTS : 3;/'
+check messages_credits_3
+
 # The pipeline model is too large to check whole in five minutes, so it is
-# checked in seven builds of the same file. Three check the bounded waits and
-# invariants: every run with SM 1 sending no requests in the protocol run, and
-# the protocol run with SM 1's requests and claims, with atomics and responses
-# on normal only and on escape only. Three more check the liveness properties
-# of the same runs, and the last one with a target that frees a normal entry
-# only when an escape request arrives.
-safety='s/CHECK_LIVENESS : true/CHECK_LIVENESS : false/;s/PROTOCOL_CONTENTION : true/PROTOCOL_CONTENTION : false/'
+# checked in nine builds of the same file. Five check the bounded waits and
+# invariants: the stream, contention and periodic runs, the protocol run with
+# SM 1 sending no requests, the protocol run with SM 1's requests and claims,
+# with atomics and responses on normal only and on escape only, and the
+# protocol run with SM 0's escape atomics sent to a second target. Three more
+# check the liveness properties of every run, and the last one a target that
+# frees a normal entry only when an escape request arrives. The protocol run
+# without SM 1's requests has atomics and responses on both VCs, and with 3
+# response credits it runs past five minutes, so it keeps 2.
 protocol='s/FIRST_RUN : STREAM;/FIRST_RUN : PROTOCOL;/'
+no_contention='s/CHECK_LIVENESS : true/CHECK_LIVENESS : false/;s/PROTOCOL_CONTENTION : true/PROTOCOL_CONTENTION : false/'
+safety="$no_contention;s/LAST_RUN  : PROTOCOL;/LAST_RUN  : PERIODIC;/"
+protocol_safety="$no_contention;$protocol;s/  RSP_CREDITS : 3;/  RSP_CREDITS : 2;/"
 on_normal='s/ATOMICS_ON_ESCAPE   : true/ATOMICS_ON_ESCAPE   : false/;s/RESPONSES_ON_ESCAPE : true/RESPONSES_ON_ESCAPE : false/'
 on_escape='s/ATOMICS_ON_NORMAL   : true/ATOMICS_ON_NORMAL   : false/;s/RESPONSES_ON_NORMAL : true/RESPONSES_ON_NORMAL : false/'
 claim="s/CHECK_LIVENESS : true/CHECK_LIVENESS : false/;$protocol;$on_normal"
 claim_escape="s/CHECK_LIVENESS : true/CHECK_LIVENESS : false/;$protocol;$on_escape"
+claim_side="s/CHECK_LIVENESS : true/CHECK_LIVENESS : false/;$protocol;s/RESPONSES_ON_ESCAPE : true/RESPONSES_ON_ESCAPE : false/;s/SIDE_TARGET : false/SIDE_TARGET : true/;s/PROTOCOL_PAUSE      : true/PROTOCOL_PAUSE      : false/;s/RIVAL_ON_ESCAPE     : true/RIVAL_ON_ESCAPE     : false/"
 liveness='s/CHECK_BOUNDS   : true/CHECK_BOUNDS   : false/;s/ATOMICS_ON_ESCAPE   : true/ATOMICS_ON_ESCAPE   : false/;s/PROTOCOL_CONTENTION : true/PROTOCOL_CONTENTION : false/'
-claim_liveness="s/CHECK_BOUNDS   : true/CHECK_BOUNDS   : false/;$protocol;$on_normal"
+# SM 1 does not pause in the claim liveness builds, which came within a minute
+# of the limit with pauses.
+claim_liveness="s/CHECK_BOUNDS   : true/CHECK_BOUNDS   : false/;$protocol;$on_normal;s/PROTOCOL_PAUSE      : true/PROTOCOL_PAUSE      : false/"
 claim_escape_liveness="s/CHECK_BOUNDS   : true/CHECK_BOUNDS   : false/;$protocol;$on_escape"
 drain_liveness="$claim_liveness;s/TARGET_WAITS_FOR_ESCAPE : false/TARGET_WAITS_FOR_ESCAPE : true/"
 
+# A variant that must fail a liveness property keeps 2 response credits. With
+# 3 the proof over the states left runs past five minutes.
+credits_2='s/  RSP_CREDITS : 3;/  RSP_CREDITS : 2;/'
+
 variant allocator_safety "$allocator" "$safety"
 check allocator_safety
+
+variant allocator_protocol "$allocator" "$protocol_safety"
+check allocator_protocol
 
 variant allocator_claim "$allocator" "$claim"
 check allocator_claim
 
 variant allocator_claim_escape "$allocator" "$claim_escape"
 check allocator_claim_escape
+
+variant allocator_claim_side "$allocator" "$claim_side"
+check allocator_claim_side
 
 variant allocator_liveness "$allocator" "$liveness"
 check allocator_liveness
@@ -101,7 +124,7 @@ variant allocator_drain_liveness "$allocator" "$drain_liveness"
 check allocator_drain_liveness
 
 # the counterexamples that the chosen settings remove
-variant messages_plain_hold "$messages" 's/HOLD_ONLY_WITHOUT_RESERVATION : true/HOLD_ONLY_WITHOUT_RESERVATION : false/'
+variant messages_plain_hold "$messages" 's/HOLD_MAX_RESERVED : RSP_CREDITS - 2;/HOLD_MAX_RESERVED : RSP_CREDITS;/'
 expect messages_plain_hold 'deadlock'
 
 variant messages_claim_blocks_owner "$messages" 's/if claim\[d\].valid & claim\[d\].source != i & /if claim[d].valid \& /'
@@ -113,17 +136,21 @@ expect allocator_late_pop 'a VC that keeps winning is granted every cycle'
 variant allocator_depth_3 "$allocator" "$safety;s/QUEUE_DEPTH : 4;/QUEUE_DEPTH : 3;/"
 expect allocator_depth_3 'a VC that keeps winning is granted every cycle'
 
-variant allocator_plain_hold "$allocator" "$liveness;s/HOLD_ONLY_WITHOUT_RESERVATION : true/HOLD_ONLY_WITHOUT_RESERVATION : false/"
+variant allocator_plain_hold "$allocator" "$liveness;$credits_2;s/HOLD_MAX_RESERVED : RSP_CREDITS - 2;/HOLD_MAX_RESERVED : RSP_CREDITS;/"
 expect allocator_plain_hold 'liveness property "request (0, normal) moves" violated'
 
+# DR-31: the hold's first term only with nothing reserved
+variant allocator_hold_unreserved "$allocator" "$claim;s/HOLD_MAX_RESERVED : RSP_CREDITS - 2;/HOLD_MAX_RESERVED : 0;/"
+expect allocator_hold_unreserved 'atomic waits too long'
+
 # DR-15 was found without the claim, which now also removes it
-variant allocator_unregistered_hold "$allocator" "$safety;s/ATOMIC_CLAIM : true/ATOMIC_CLAIM : false/;s/HOLD_WHILE_READY : true/HOLD_WHILE_READY : false/;s/HOLD_REGISTERED : true/HOLD_REGISTERED : false/"
+variant allocator_unregistered_hold "$allocator" "$protocol_safety;s/ATOMIC_CLAIM : true/ATOMIC_CLAIM : false/;s/HOLD_WHILE_READY : true/HOLD_WHILE_READY : false/;s/HOLD_REGISTERED : true/HOLD_REGISTERED : false/"
 expect allocator_unregistered_hold 'atomic waits too long'
 
 variant allocator_own_pointers "$allocator" "$safety;s/SHARED_POINTER : true/SHARED_POINTER : false/"
 expect allocator_own_pointers 'grantable head waits too long'
 
-variant allocator_alternating_turn "$allocator" "$liveness;s/FREE_TURN : true/FREE_TURN : false/"
+variant allocator_alternating_turn "$allocator" "$liveness;$credits_2;s/FREE_TURN : true/FREE_TURN : false/"
 expect allocator_alternating_turn 'liveness property "request (0, normal) moves" violated'
 
 # DR-20: SM 1 takes each request credit as it returns
@@ -135,21 +162,32 @@ expect allocator_claim_at_grant 'a claim is held by a waiting atomic'
 
 # DR-26: a claim that masks both VCs keeps out the escape request that frees the
 # target's normal entries
-variant allocator_claim_both_vcs "$allocator" "$drain_liveness;s/MASK_OTHER_VC : false/MASK_OTHER_VC : true/"
+variant allocator_claim_both_vcs "$allocator" "$drain_liveness;$credits_2;s/MASK_OTHER_VC : false/MASK_OTHER_VC : true/"
 expect allocator_claim_both_vcs 'liveness property "request (1, escape) moves" violated'
 
-variant allocator_claim_behind_escape "$allocator" "$claim;s/CLAIM_BEATS_ESCAPE : true/CLAIM_BEATS_ESCAPE : false/"
-expect allocator_claim_behind_escape 'claimed atomic not granted when it can go'
+# DR-34: release 1.1 let a claimed normal atomic beat escape
+variant allocator_claim_beats_escape "$allocator" "$claim;s/CLAIM_BEATS_ESCAPE : false/CLAIM_BEATS_ESCAPE : true/"
+expect allocator_claim_beats_escape 'escape always wins at its output'
 
-variant allocator_claim_grant_counted "$allocator" "$claim;s/COUNT_CLAIM_GRANT : false/COUNT_CLAIM_GRANT : true/"
-expect allocator_claim_grant_counted 'grantable head waits too long'
+# DR-30: with one claim per input, SM 0's escape claim on the second target
+# keeps its normal atomic from asking
+variant allocator_one_claim "$allocator" "$claim_side;s/ONE_CLAIM_PER_INPUT : false/ONE_CLAIM_PER_INPUT : true/"
+expect allocator_one_claim 'atomic waits too long'
 
-# the wait bounds are tight
-variant allocator_grant_14 "$allocator" "$claim;s/GRANT_BOUND_NORMAL : 15;/GRANT_BOUND_NORMAL : 14;/"
+# F1 (DR-37): with the claimed VC first, a normal claim keeps its input's
+# escape head from being offered
+variant allocator_claimed_vc_first "$allocator" "$claim;s/CLAIMED_VC_FIRST : false/CLAIMED_VC_FIRST : true/"
+expect allocator_claimed_vc_first 'escape head offered at its turn'
+
+variant allocator_claim_turns_counted "$allocator" "$claim_escape;s/COUNT_CLAIM_TURNS : false/COUNT_CLAIM_TURNS : true/"
+expect allocator_claim_turns_counted 'grantable head waits too long'
+
+# the wait bounds are tight; on normal the extra edge comes from an escape claim elsewhere
+variant allocator_grant_14 "$allocator" "$claim_side;s/GRANT_BOUND_NORMAL : 15;/GRANT_BOUND_NORMAL : 14;/"
 expect allocator_grant_14 'atomic waits too long'
 
-variant allocator_grant_escape_15 "$allocator" "$claim_escape;s/GRANT_BOUND_ESCAPE : 16;/GRANT_BOUND_ESCAPE : 15;/"
-expect allocator_grant_escape_15 'atomic waits too long'
+variant allocator_grant_escape_13 "$allocator" "$claim_escape;s/GRANT_BOUND_ESCAPE : 14;/GRANT_BOUND_ESCAPE : 13;/"
+expect allocator_grant_escape_13 'atomic waits too long'
 
 variant allocator_ready_0 "$allocator" "$safety;s/READY_BOUND : 1;/READY_BOUND : 0;/"
 expect allocator_ready_0 'grantable head waits too long'

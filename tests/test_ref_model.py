@@ -1,7 +1,9 @@
 """Checks of the reference model against the figures and cases of the specification."""
 
 import pathlib
+import random
 import sys
+from collections import deque
 
 import pytest
 
@@ -301,25 +303,36 @@ def test_escape_request_overtakes_normal():
 
 
 class ClaimWatch:
-    """Steps the SMs and holds every claimed atomic to its bound at every edge.
+    """Steps the SMs and holds both allocators to escape priority and every claim to its rule
+    at every edge.
 
-    While (c, v) holds the claim on output d, no other input wins d on VC v, and the atomic is
-    granted at the first edge at which the request counter of (d, v) is at least 1 and the
-    response counter of (c, v) at least 2. Other inputs' heads on the other VC may win d at
-    the other edges.
+    An escape offer wins every output at which it is made. While (c, v) holds the claim on
+    output d, no other input wins d on VC v, and the atomic is granted at the first edge at
+    which it is grantable, its input offers it and, on normal, no input offers escape at d.
     """
 
     def __init__(self, sms):
         self.sms = sms
         self.claims = []        # (edge, output, input, VC) as each claim is taken
         self.grants = []        # (edge, output, input, VC) of each claimed atomic
+        self.escape_offers = 0  # outputs with an escape offer, summed over edges and classes
 
     def cycle(self):
         block = self.sms.block
+        offers = [block.offers(cls) for cls in (REQ, RSP)]
+        escape_at = [{block.queue[cls][i][ESCAPE][0][0] for i, (vc, _) in offers[cls].items()
+                      if vc == ESCAPE} for cls in (REQ, RSP)]
         held = [(d, block.claim_owner[d], block.claim_vc[d]) for d in range(PORTS) if block.claim_valid[d]]
-        ready = {d: block.req_count[d][vc] >= 1 and block.rsp_count[c][vc] >= 2 for d, c, vc in held}
+        ready = {d: offers[REQ].get(c, (None,))[0] == vc and (vc == ESCAPE or d not in escape_at[REQ])
+                 for d, c, vc in held}
         self.sms.cycle()
         edge = block.edge_count
+        for cls in (REQ, RSP):
+            for d in escape_at[cls]:
+                granted = block.out_grant[cls][d]
+                assert granted is not None and block.grant[cls][granted[0]] == ESCAPE, \
+                    f"escape offer lost output {d} of class {cls} at edge {edge}"
+                self.escape_offers += 1
         for d, c, vc in held:
             granted = block.out_grant[REQ][d]
             assert granted is None or granted[0] == c or granted[1] != vc, \
@@ -392,17 +405,17 @@ def test_claim_bounds_dr20_atomic(start):
     assert watch.grants[0][0] - head <= 20
 
 
-def atomic_streams(claim, escape_from=None):
+def atomic_streams(claim, escape_from=None, escape_until=None):
     """SMs 3 and 6 send SM 2 normal atomics, which SM 2 answers. SM 2 has one normal request
     credit and frees each request 8 cycles after it arrives. escape_from sends SM 2 escape
-    requests without a break."""
+    requests without a break until edge escape_until."""
     block = Block(Config(req_credit=(1, 16), claim=claim))
     seen = [0]
 
     def traffic(n, cls):
         if cls == REQ and n in (3, 6):
             return Flit(dest=2, source=n, atomic=True, vc=NORMAL)
-        if cls == REQ and n == escape_from:
+        if cls == REQ and n == escape_from and block.edge_count < escape_until:
             return Flit(dest=2, source=n, vc=ESCAPE)
         received = sms.received[REQ][2]
         while cls == RSP and n == 2 and seen[0] < len(received):
@@ -435,26 +448,25 @@ def test_claims_take_turns():
     assert abs(sources.count(3) - sources.count(6)) <= 1
 
 
-def test_escape_stream_does_not_pass_a_claim():
-    # SM 4's escape requests to SM 2 win output 2 in every cycle against normal heads. Without the
-    # claim the atomics of SMs 3 and 6 wait behind them for as long as the stream lasts.
-    sms = atomic_streams(claim=False, escape_from=4)
-    for _ in range(600):
-        sms.cycle()
-    escape = [f.source for f in sms.received[REQ][2]]
-    assert len(escape) >= 500 and set(escape) == {4}
-
-    # A claimed normal atomic beats SM 4's escape offer, so every claimed atomic goes at the
-    # first edge at which SM 2's request credit is back. SM 4's escape heads stay grantable
-    # under the claim and lose output 2 only at the edges of those grants.
-    sms = atomic_streams(claim=True, escape_from=4)
+def test_claimed_atomics_wait_for_an_escape_stream():
+    # SM 4's escape requests to SM 2 win output 2 at every edge until edge 400, with or without
+    # claims (DR-34). The atomics of SMs 3 and 6 claim output 2 in turn but go only after the
+    # stream, and then alternate as before.
+    sms = atomic_streams(claim=True, escape_from=4, escape_until=400)
+    block = sms.block
     watch = ClaimWatch(sms)
+    for _ in range(400):
+        watch.cycle()
+    assert watch.claims and not watch.grants
+    sources = [f.source for f in sms.received[REQ][2]]
+    assert set(sources) == {4} and len(sources) >= 390
+
     for _ in range(600):
         watch.cycle()
-    assert len(watch.grants) >= 20
-    sources = [f.source for f in sms.received[REQ][2]]
-    assert sources.count(4) >= 600 - 2 * len(watch.grants) - 20
-    assert abs(sources.count(3) - sources.count(6)) <= 1
+    atomics = [f.source for f in sms.received[REQ][2] if f.atomic]
+    assert len(watch.grants) >= 20 and watch.grants[0][0] > 400
+    assert len(atomics) >= 20 and abs(atomics.count(3) - atomics.count(6)) <= 1
+    assert block.protocol_errors == 0
 
 
 def test_no_claim_for_an_atomic_granted_as_it_asks():
@@ -484,10 +496,10 @@ def test_no_claim_for_an_atomic_granted_as_it_asks():
     assert not any(block.claim_valid) and block.claim_owner[5] == 0
 
 
-def escape_drain_sms(claim, stream):
+def escape_drain_sms(claim, escapes):
     """SM 2 has one normal request credit, which SM 5's first request takes, and frees that entry
     only once an escape request of SM 3 has reached it. SM 0 then sends SM 2 a normal atomic, and
-    SM 3 its escape requests seven edges later, one or a stream."""
+    SM 3 its escape requests, one a cycle, from seven edges later."""
     block = Block(Config(req_credit=(1, 8), claim=claim))
     sent = {}
 
@@ -501,8 +513,8 @@ def escape_drain_sms(claim, stream):
         if n == 0 and "atomic" not in sent and edge >= 20:
             sent["atomic"] = edge
             return Flit(dest=2, source=0, atomic=True, vc=NORMAL)
-        if n == 3 and edge >= sent.get("atomic", edge) + 7 and (stream or "escape" not in sent):
-            sent.setdefault("escape", edge)
+        if n == 3 and edge >= sent.get("atomic", edge) + 7 and sent.get("escapes", 0) < escapes:
+            sent["escapes"] = sent.get("escapes", 0) + 1
             return Flit(dest=2, source=3, vc=ESCAPE)
         return None
 
@@ -513,10 +525,10 @@ def escape_drain_sms(claim, stream):
     return sms
 
 
-def escape_drain_grants(claim, stream, check=None):
+def escape_drain_grants(claim, escapes, check=None):
     """Edges at output 2, counted from the atomic's arrival at its queue head: the claim, SM 3's
     first escape grant and the atomic's grant."""
-    sms = escape_drain_sms(claim, stream)
+    sms = escape_drain_sms(claim, escapes)
     block = sms.block
     watch = ClaimWatch(sms)
     head = claimed = escape = atomic = None
@@ -549,19 +561,19 @@ def test_escape_drains_under_a_normal_claim():
     # after it reaches its queue and delivered two edges later. SM 2 then returns its normal
     # credit, which a grant can use three edges after that, so the atomic goes 5 edges after the
     # escape grant, as it does without claims.
-    assert escape_drain_grants(claim=False, stream=False) == [None, 8, 13]
-    assert escape_drain_grants(claim=True, stream=False) == [CLAIM_AFTER + 1, 8, 13]
+    assert escape_drain_grants(claim=False, escapes=1) == [None, 8, 13]
+    assert escape_drain_grants(claim=True, escapes=1) == [CLAIM_AFTER + 1, 8, 13]
 
-    # With SM 3 streaming escape requests, every escape head for output 2 that has its request
-    # credit wins output 2 under the normal claim, except at the edge of the atomic's grant.
+    # With SM 3 sending 12 escape requests in a row, every one of them wins output 2 under the
+    # normal claim, and the atomic goes at the edge after the last.
     under_claim = []
 
     def check(claim, escape_waiting, granted):
         if claim == (True, 0, NORMAL) and escape_waiting:
             under_claim.append(granted)
 
-    assert escape_drain_grants(claim=True, stream=True, check=check) == [CLAIM_AFTER + 1, 8, 13]
-    assert under_claim == [(3, ESCAPE)] * 5 + [(0, NORMAL)]
+    assert escape_drain_grants(claim=True, escapes=12, check=check) == [CLAIM_AFTER + 1, 8, 20]
+    assert under_claim == [(3, ESCAPE)] * 12
 
 
 def alternation_sms(escape_phase, normal_phase, period=12):
@@ -635,12 +647,10 @@ def escape_atomic_wait(escape_phase, normal_phase, period=12):
 def test_escape_atomic_asks_between_normal_picks():
     # SM 1's normal atomics wait at their head while SM 6 holds the claim on output 4. Output 4
     # picks input 1 at the edge after SM 6's grant, where SM 4's second credit lets the atomic go
-    # at once, so it takes no claim. SM 1's escape atomic needs a claim on output 2, which SMs 3
-    # and 5 hold in turn. Unless each pick hands the asking turn to the escape VC, the escape
-    # atomic asks only in the four edges after each normal grant, and output 2 can be claimed at
-    # all of them. With the turn handed over it asks until it is picked, behind at most the
-    # claims of SMs 3 and 5, each ended by one escape credit of SM 2, and is granted with the
-    # next, all within four credit periods of reaching its head.
+    # at once, so it takes no claim (DR-28). SM 1's escape atomic needs a claim on output 2, which
+    # SMs 3 and 5 hold in turn. Since an input may hold a claim for each VC, it asks whatever
+    # output 4 does, and it is granted behind at most the claims of SMs 3 and 5, each ended by
+    # one escape credit of SM 2, all within four credit periods of reaching its head.
     period = 12
     phases_with_such_picks = 0
     for escape_phase in range(period):
@@ -727,3 +737,257 @@ def test_request_as_its_entry_is_read():
         block, _ = request_read_block(arrival)
         assert block.dropped == dropped
         assert block.accepted[4][REQ] == 7 - dropped
+
+
+def both_vc_sms(claim_per_vc):
+    """SM 0 sends SM 7 an escape request, which SM 7 keeps until edge 600, and an escape atomic
+    behind it. Three edges later it sends SM 5 a normal atomic, while SM 1 sends SM 5 normal
+    requests and SM 2 sends SM 0 ordinary responses on normal, as in the DR-20 case."""
+    block = Block(Config(req_credit=(1, 1), rsp_credit=(2, 8), claim_per_vc=claim_per_vc))
+
+    def traffic(n, cls):
+        if cls == REQ and n == 1:
+            return Flit(dest=5, source=1, vc=NORMAL)
+        if cls == RSP and n == 2:
+            return Flit(dest=0, source=2, vc=NORMAL)
+        return None
+
+    def frees(cls, output, edge, arrived):
+        if (cls, output) == (REQ, 7):
+            return edge >= 600
+        delay = {(REQ, 5): 4, (RSP, 0): 2}.get((cls, output), 0)
+        return edge - arrived >= delay
+
+    sms = Sms(block, traffic=traffic, keep=True, frees=frees)
+    for _ in range(100):
+        sms.cycle()
+    for flit in (Flit(dest=7, source=0, vc=ESCAPE), Flit(dest=7, source=0, atomic=True, vc=ESCAPE),
+                 None, None, Flit(dest=5, source=0, atomic=True, vc=NORMAL)):
+        sms.next[0][REQ] = flit
+        sms.cycle()
+    return sms
+
+
+def test_claim_for_each_vc_of_an_input():
+    # DR-30. SM 0's escape atomic claims output 7, which frees no escape entry until edge 600.
+    # With one claim per input the normal atomic cannot ask, and SM 1 takes every normal credit
+    # of SM 5 as it returns. With a claim for each VC it claims output 5 and goes as in DR-20.
+    for claim_per_vc, latest in ((False, None), (True, 130)):
+        sms = both_vc_sms(claim_per_vc)
+        block = sms.block
+        watch = ClaimWatch(sms)
+        while block.edge_count < 590 and not atomic_arrived(sms, 5):
+            watch.cycle()
+        assert (7, 0, ESCAPE) in [claim[1:] for claim in watch.claims]
+        if latest is None:
+            assert not atomic_arrived(sms, 5)
+        else:
+            assert atomic_arrived(sms, 5) and block.edge_count <= latest
+            assert (5, 0, NORMAL) in [claim[1:] for claim in watch.claims]
+            assert block.claim_valid[7]
+
+
+def test_both_vcs_ask_one_output():
+    # SM 3's normal and escape atomics both wait for SM 4's request credits. Only one VC of an
+    # input asks an output at a time, normal first after reset, and each pick hands the next
+    # ask to the other VC.
+    block = Block(Config(req_credit=(0, 0)))
+    idle = [None] * PORTS
+    no_credit = [set()] * PORTS
+    for vc in (NORMAL, ESCAPE, NORMAL, ESCAPE):
+        west = [None] * PORTS
+        west[3] = (vc, Flit(dest=4, source=3, atomic=True))
+        block.edge(west, idle, no_credit, no_credit)
+    for _ in range(12):
+        block.edge(idle, idle, no_credit, no_credit)
+    assert block.claim_valid[4] and (block.claim_owner[4], block.claim_vc[4]) == (3, NORMAL)
+
+    order = []
+    for _ in range(3):
+        credit = [set() for _ in range(PORTS)]
+        credit[4] = {block.claim_vc[4]}
+        block.edge(idle, idle, no_credit, no_credit)
+        block.edge(idle, idle, credit, no_credit)
+        while block.claim_valid[4]:
+            block.edge(idle, idle, no_credit, no_credit)
+        order.append(block.out_grant[REQ][4])
+        for _ in range(8):
+            block.edge(idle, idle, no_credit, no_credit)
+    assert order == [(3, NORMAL), (3, ESCAPE), (3, NORMAL)]
+
+
+def reserved_sms(hold_reserved, result_at):
+    """Response credits of 4. SM 0's first normal atomic goes to SM 3, which returns its result
+    at edge result_at, and the second, sent 20 cycles later, to SM 4. SMs 2 and 5 send SM 0
+    ordinary responses on normal without a break, which SM 0 frees two cycles after they
+    arrive."""
+    block = Block(Config(rsp_credit=(4, 8), hold_reserved=hold_reserved))
+
+    def traffic(n, cls):
+        if cls == RSP and n in (2, 5):
+            return Flit(dest=0, source=n, vc=NORMAL)
+        if cls == RSP and n == 3 and sms.received[REQ][3] and block.edge_count >= result_at:
+            sms.received[REQ][3].popleft()
+            return Flit(dest=0, source=3, atomic=True, result_vc=NORMAL)
+        return None
+
+    sms = Sms(block, traffic=traffic, keep=True,
+              frees=lambda cls, output, edge, arrived: (cls, output) != (RSP, 0) or edge - arrived >= 2)
+    sms.req_credit[0][ESCAPE] = 0
+    for _ in range(50):
+        sms.cycle()
+    sms.next[0][REQ] = Flit(dest=3, source=0, atomic=True)
+    for _ in range(20):
+        sms.cycle()
+    sms.next[0][REQ] = Flit(dest=4, source=0, atomic=True)
+    return sms
+
+
+def test_atomic_does_not_wait_for_an_earlier_result():
+    # DR-31. With one of SM 0's four normal response credits reserved, the hold's first term
+    # holds the ordinary responses until the other three are back, so the second atomic goes
+    # while SM 3 still keeps the first one's result. With the first term only while nothing is
+    # reserved, the responses take every credit that returns, and the atomic waits for the
+    # result at edge 400 (the review's case had 406 against 104).
+    for hold_reserved in (True, False):
+        sms = reserved_sms(hold_reserved, result_at=400)
+        block = sms.block
+        start = block.edge_count
+        while not atomic_arrived(sms, 4) and block.edge_count < 600:
+            sms.cycle()
+        if hold_reserved:
+            assert block.edge_count - start <= 30 and block.reservation[0][NORMAL] == 2
+        else:
+            assert block.edge_count > 400 and block.reservation[0][NORMAL] == 1
+        assert block.protocol_errors == 0 and block.dropped == 0
+
+
+def test_escape_wins_every_output():
+    # Random traffic to two hot destinations, with atomics on both VCs that the targets answer
+    # on either VC. ClaimWatch checks escape priority at every output of both classes and every
+    # claim's rule at every edge.
+    block = Block(Config(req_credit=(2, 2), rsp_credit=(3, 3), rsp_depth=3))
+    rng = random.Random(7)
+    owed = [deque() for _ in range(PORTS)]
+
+    def traffic(n, cls):
+        if cls == REQ:
+            if rng.random() < 0.3:
+                return None
+            return Flit(dest=rng.choice((0, 1)) if n > 1 else rng.randrange(2, PORTS), source=n,
+                        atomic=rng.random() < 0.3)
+        received = sms.received[REQ][n]
+        while received:
+            request = received.popleft()
+            if request.atomic:
+                owed[n].append(request)
+            elif rng.random() < 0.8:
+                return Flit(dest=request.source, source=n)
+        if owed[n]:
+            request = owed[n].popleft()
+            return Flit(dest=request.source, source=n, atomic=True, result_vc=rng.choice((NORMAL, ESCAPE)))
+        return None
+
+    sms = Sms(block, traffic=traffic, keep=True)
+    watch = ClaimWatch(sms)
+    for _ in range(3000):
+        watch.cycle()
+    assert len(watch.claims) >= 20 and len(watch.grants) >= 20
+    assert watch.escape_offers >= 1000
+    assert block.protocol_errors == 0 and block.dropped == 0
+
+
+def test_escape_goes_beside_a_normal_claim():
+    # F1 (DR-37). SM 4 streams escape requests to SM 2 until edge 400. SM 3's normal atomic to SM 2
+    # loses output 2 at every edge and claims it, and SM 3's escape requests to SM 6 must still go
+    # at the escape turns while the stream lasts. With the claimed VC offered first, SM 3 offers
+    # its normal atomic at every edge and its escape head is never offered.
+    for claimed_vc_first in (False, True):
+        block = Block(Config(claimed_vc_first=claimed_vc_first))
+
+        def traffic(n, cls):
+            if cls == REQ and n == 4 and block.edge_count < 400:
+                return Flit(dest=2, source=4, vc=ESCAPE)
+            if cls == REQ and n == 3 and block.edge_count > 20:
+                return Flit(dest=6, source=3, vc=ESCAPE)
+            return None
+
+        sms = Sms(block, traffic=traffic, keep=True)
+        for _ in range(10):
+            sms.cycle()
+        sms.next[3][REQ] = Flit(dest=2, source=3, atomic=True, vc=NORMAL)
+        watch = ClaimWatch(sms)
+        while block.edge_count < 100:
+            watch.cycle()
+        assert (2, 3, NORMAL) in [claim[1:] for claim in watch.claims]
+        before = len(sms.received[REQ][6])
+        while block.edge_count < 400:
+            watch.cycle()
+        assert block.claim_valid[2] and block.claim_owner[2] == 3
+        assert {f.source for f in sms.received[REQ][2]} == {4}
+        escape_flits = len(sms.received[REQ][6]) - before
+        if claimed_vc_first:
+            assert escape_flits == 0
+        else:
+            assert escape_flits >= 100
+            while block.edge_count < 500:
+                watch.cycle()
+            assert any(f.source == 3 and f.atomic for f in sms.received[REQ][2])
+        assert block.protocol_errors == 0
+
+
+def test_normal_requests_wait_for_an_escape_stream():
+    # DR-35. SM 5 sends SM 0 escape requests until edge 1,100. SM 2's four normal requests to SM
+    # 0 and the normal atomic behind them, and SM 3's normal atomic, get no grant while the
+    # stream lasts, although SM 3's atomic claims output 0. All six are delivered once it stops.
+    block = Block(Config())
+
+    def traffic(n, cls):
+        if cls == REQ and n == 5 and block.edge_count < 1100:
+            return Flit(dest=0, source=5, vc=ESCAPE)
+        return None
+
+    sms = Sms(block, traffic=traffic, keep=True)
+    for _ in range(50):
+        sms.cycle()
+    for atomic in (False, False, False, False, True):
+        sms.next[2][REQ] = Flit(dest=0, source=2, atomic=atomic, vc=NORMAL)
+        sms.next[3][REQ] = Flit(dest=0, source=3, atomic=True, vc=NORMAL) if atomic else None
+        sms.cycle()
+    watch = ClaimWatch(sms)
+    while block.edge_count < 1100:
+        watch.cycle()
+    assert {f.source for f in sms.received[REQ][0]} == {5}
+    assert (0, 3, NORMAL) in [claim[1:] for claim in watch.claims]
+    run_until_idle(sms)
+    normal = [(f.source, f.atomic) for f in sms.received[REQ][0] if f.source != 5]
+    assert sorted(normal) == [(2, False)] * 4 + [(2, True), (3, True)]
+
+
+def test_normal_responses_wait_for_an_escape_stream():
+    # DR-29, the twin of DR-35 in the response class, which has no claim. SMs 5 and 6 send SM 0
+    # escape responses until edge 1,100. SM 2's ordinary response and the result of SM 0's atomic
+    # on normal wait while the stream lasts and are delivered once it stops.
+    block = Block(Config())
+
+    def traffic(n, cls):
+        if cls == RSP and n in (5, 6) and block.edge_count < 1100:
+            return Flit(dest=0, source=n, vc=ESCAPE)
+        return None
+
+    sms = Sms(block, traffic=traffic, keep=True)
+    sms.next[0][REQ] = Flit(dest=2, source=0, atomic=True, vc=NORMAL)
+    for _ in range(50):
+        sms.cycle()
+    assert block.reservation[0][NORMAL] == 1
+    sms.next[2][RSP] = Flit(dest=0, source=2, vc=NORMAL)
+    sms.cycle()
+    sms.next[2][RSP] = Flit(dest=0, source=2, atomic=True, result_vc=NORMAL)
+    watch = ClaimWatch(sms)
+    while block.edge_count < 1100:
+        watch.cycle()
+    assert {f.source for f in sms.received[RSP][0]} == {5, 6}
+    run_until_idle(sms)
+    normal = [f.atomic for f in sms.received[RSP][0] if f.source == 2]
+    assert normal == [False, True]
+    assert block.reservation[0] == [0, 0]
