@@ -204,10 +204,11 @@ Those findings follow as DR-15 to DR-19.
      - ESC_SIZE of SM 5 at 128 sends everything on escape to SM 0, and SM 2's
        normal requests to SM 0 are never granted. The case is wider (DR-35).
      - medium (raised from low by DR-35)
-     - None in the logic, since escape keeps its fixed priority at the outputs.
-       The specification now states the guarantee as it is: normal is offered
-       in every normal turn but loses at an output that has an escape offer.
-     - The specification, section on allocation
+     - None in the logic. Escape has fixed priority at every output, as
+       the requirements set it, and since release 1.2 without exception. The
+       specification states the outcome: a normal head waits while another
+       input offers escape at its output, and goes once the stream stops.
+     - Run cyclic's DR-35 case (release 1.2)
    * - DR-18
      - A configuration written just before a core reset ends: the
        documents did not say whether the credit counters and SRAM pointers
@@ -340,9 +341,10 @@ and the interface description went to one more reviewer, who had no part in
 the design and was given only those sections and the requirements. The
 reviewer worked cases through a small cycle model of the rules as written and
 reported eight faults. DR-26, DR-27 and DR-28 were fixed before the block was
-built again, and the last two only in the documents. DR-29 to DR-31 stay open:
-each leaves a case in which an atomic's wait is bounded only by other SMs'
-behaviour, not by its own target and requester.
+built again, and the last two only in the documents. DR-29 to DR-31 each left
+a case in which an atomic's wait was bounded only by other SMs' behaviour, not
+by its own target and requester. They stayed open until release 1.2, which
+fixed DR-30 and DR-31 and closed DR-29 by stating the wait.
 
 .. list-table::
    :header-rows: 1
@@ -393,29 +395,40 @@ behaviour, not by its own target and requester.
        an endless stream of escape responses to SM 0, and the claim blocks
        the target's claimed VC meanwhile (500 edges in the reviewer's case).
      - high
-     - Open. The fix would give the response class a claim of its own, which
-       softens the fixed escape priority of the response class that the
-       requirements set, so it needs the customer's decision.
-     - None yet
+     - Closed in release 1.2 by the statement of the wait, with no claim in
+       the response class. Escape responses keep fixed priority at every
+       output, so a result or response on normal waits while they are
+       offered there. The bound on an atomic's wait counts from a window
+       with no other escape offer at its output and the requester's results
+       beyond C - 2 delivered (specification, section The wait of an
+       atomic), and since DR-31's fix a result is needed only beyond C - 2.
+     - Run cyclic's response-class case (release 1.2), the reference model's
+       response twin of DR-35
    * - DR-30
      - One claim per SM. SM 1's escape atomic holds a claim on SM 2, which
        frees no escape entry until edge 600, and SM 1's normal atomic to SM 4
        loses to an escape stream but cannot ask, so its wait rests on a third
        SM.
      - medium
-     - Open. The fix is a claim for each VC of an SM, with one claim per
-       output still, and it needs the models checked again.
-     - None yet
+     - Fixed in release 1.2: an input holds a claim for each VC, and an
+       output still holds one. Where both VCs of an input ask for one output,
+       the VC of the last pick steps aside.
+     - Run atomic's DR-30 case (on release 1.1's RTL 11 of 15 trials were
+       never granted in 200 cycles), the pipeline model's
+       ``allocator_claim_side`` and the variant ``allocator_one_claim``,
+       which must fail, the reference model's DR-30 test
    * - DR-31
      - While a reservation of (i, v) is outstanding the hold's first term is
        off, so ordinary responses take each credit that SM i returns, and the
        atomic waits for the earlier result (edge 406 against 104).
      - medium
-     - Open. The fix is to apply the first term while the reservations are at
-       most the initial response credit less 2, so that the credits not
-       reserved still bring the counter to 2. It changes the hold, which the
-       models must check again.
-     - None yet
+     - Fixed in release 1.2 as proposed: the first term applies while the
+       reservations of (i, v) are at most the initial response credit less
+       2, so the credits not reserved bring the counter to 2.
+     - Run atomic's DR-31 case (on release 1.1's RTL every trial waited 208
+       to 209 cycles for the earlier result), the pipeline model's variant
+       ``allocator_hold_unreserved``, which must fail, the reference model's
+       DR-31 test
    * - DR-32
      - A credit used one edge after its pulse was described as one that "may"
        find its entry still taken, which no bench can check.
@@ -443,7 +456,8 @@ fixes, ran the bench's runs stream, atomic, hotspot, reset_core and latency
 again on a copy (all passed), and added one directed run of its own on that
 copy, not in the bench. It found DR-15, DR-16, DR-18, DR-23 and DR-28 correct
 and no new fault in the claim logic, and reported three findings. None of
-them changes the RTL, and all three stay open.
+them changed the RTL then. Release 1.2 fixed DR-34 in the RTL and closed DR-35
+as stated behaviour, and DR-36 was fixed in the documents.
 
 .. list-table::
    :header-rows: 1
@@ -464,12 +478,15 @@ them changes the RTL, and all three stay open.
        claimed output, so a cyclic wait among normal VCs still drains, but
        the priority is no longer fixed in the request class.
      - medium
-     - Open. It is the same departure that DR-29 would make in the response
-       class, so both need the customer's decision. Masking the other
-       inputs' escape heads for the claimed edge instead is the same
-       departure stated as a mask.
-     - The bench's claim cases show the behaviour but do not flag it as a
-       departure
+     - Fixed in release 1.2. The requirements decide it: escape has fixed
+       priority at every output of both classes, and a claim only masks the
+       other inputs' heads on its VC. The claimed atomic goes at the first
+       edge without an escape offer at its output.
+     - RTL assertion ``escape_offer_wins``, the bench's escape priority
+       check in ``make rtl-random`` (it fails on release 1.1's RTL), run
+       cyclic's DR-26 cases (the atomic at the edge after the stream), the
+       pipeline model's variant ``allocator_claim_beats_escape``, which must
+       fail
    * - DR-35
      - DR-17 is wider than its row said. It needs no ESC_SIZE of 128: with
        the default ESC_SIZE, SM 5 streaming escape requests to SM 0 kept SM
@@ -479,12 +496,11 @@ them changes the RTL, and all three stay open.
        that time. All five were delivered once SM 5 stopped. The claim helps
        only an atomic at the head of its VC.
      - medium
-     - Open. DR-17 is raised from low to medium, and the specification now
-       says that the claim helps an atomic only at the head of its queue.
-       Only a change to the escape priority removes the wait, so it goes to
-       the customer with DR-29 and DR-34. The bench has no case that
-       asserts the documented outcome.
-     - None in the bench (the directed run was not added)
+     - Closed in release 1.2 as stated behaviour. The wait is what fixed
+       escape priority gives, and the specification states it with an
+       example. No claim shortens it any more.
+     - Run cyclic's DR-35 case: none of SM 2's five is granted while SM 5's
+       stream lasts, and all are delivered within 5 edges of its end
    * - DR-36
      - DR-19 fixed the unit of overflow only in part. The placement record
        counts tracks over the derated capacity, the route record gcells over
@@ -495,4 +511,104 @@ them changes the RTL, and all three stay open.
      - The specification now gives overflow in tracks over the derated
        capacity, the placement record's unit, and says that the route
        record's gcell count is a different figure.
+     - Documents only
+
+Review of release 1.2's allocator
+=================================
+
+Release 1.2 gave escape fixed priority at every output (DR-34), a claim for
+each VC of an input (DR-30) and the hold's first term by spare credits
+(DR-31). The changed sections of the specification (Switch allocation,
+Atomics) and of the interface description (VCs and atomics, When requests
+meet) went to one more reviewer who had no part in the design and was given
+only those sections and the requirements. The reviewer worked cases through
+them by hand, with a short script for the LFSR sequence, and reported six
+faults. DR-37 changed the RTL before the block was built again. The others
+changed the documents, and DR-39 stands with a reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-37
+     - An input that held a normal claim offered the claimed VC whenever both
+       of its VCs were grantable. SM 3 holds the normal claim on SM 2 and its
+       atomic is grantable, SM 4 streams escape requests to SM 2, and SM 3
+       has escape requests to SM 6 that nothing else contends for. Input 3
+       offers normal at every edge and loses output 2 each time, so its
+       escape requests never go while SM 4 sends. If SM 4 polls SM 2 until
+       SM 6 writes a flag that SM 6 writes only after SM 3's escape request
+       arrives, the escape VCs deadlock.
+     - high
+     - An input offers its escape claim's VC first, and otherwise the VC of
+       the turn. A normal claim leaves the choice to the turn, and the mask
+       and the hold keep its atomic grantable until a normal turn comes.
+     - RTL assertion ``turn_unless_escape_claim``, run cyclic's DR-37 case
+       (SM 3's escape requests to SM 6 go within 16 edges of each other
+       during the stream, the atomic at the first normal turn after it), the
+       pipeline model's variant ``allocator_claimed_vc_first``, which must
+       fail, the reference model's test of the case
+   * - DR-38
+     - The hold's first term can deadlock with an SM that frees response
+       entries only in order. With RSP_CREDIT_ESCAPE at 2, SM 1 sends
+       escape loads to SM 4 and SM 5 and then an escape atomic. The second
+       load's response arrives first and SM 1 keeps its entry, so the
+       counter is 1, and the atomic at the head holds the first load's
+       response for ever. Release 1.1's first term held in the same case.
+     - high
+     - Documents. The interface (section Credits) now states that an SM must
+       free every entry within a bounded time of receiving its flit, without
+       waiting for any further flit from the block, except that a normal
+       request entry may wait for an escape flit. The specification's
+       argument for the hold names this condition.
+     - Documents only. The bench's SMs free every entry unconditionally.
+   * - DR-39
+     - An output holds one claim, so a normal claim that waits for an escape
+       stream to end keeps an escape atomic from claiming the same output.
+       SM 6's escape atomic to SM 2 then races SM 4's escape stream for the
+       request credits of (2, escape), as in DR-20.
+     - medium
+     - None. The DR-30 fix keeps one claim per output. The wait lasts only
+       while other inputs offer escape at the output, which the bound
+       leaves out. Once the stream stops, SM 6's atomic is the only escape
+       offer there and goes at the next credit, and the normal atomic
+       follows. The specification, section The wait of an atomic, states
+       the case.
+     - Documents only
+   * - DR-40
+     - The bound was a placeholder, counted from a single edge without an
+       escape offer, and exceeded with eight ports. With REQ_CREDIT_NORMAL at
+       1 and seven normal atomics waiting for SM 2, the grants fall 6 edges
+       apart, and the last waits 37 edges against the model's 16.
+     - medium
+     - Documents. The bound is now B + 6k edges over a window of edges with
+       no other escape offer at the output, the requester's results beyond
+       C - 2 delivered and SMs that free entries at the bench's timing. B is
+       the pipeline model's bound for one competitor, and k is the number
+       of claims ahead in the round robin, each costing one request credit
+       loop of 6 edges.
+     - The pipeline model's bound checks (k = 0). Larger k rests on the
+       argument in the specification.
+   * - DR-41
+     - The interface said that an output grants escape at an edge at which
+       any SM's escape flit for it "can be granted", where the specification
+       says "offered". In a normal turn SM 3 has a grantable escape head for
+       SM 0 and offers normal, and output 0 grants SM 4's normal flit, which
+       the interface's wording forbade.
+     - medium
+     - Documents. "Offers" is defined once in the interface and used in the
+       grant rule, the claim's grant condition and the bound.
+     - Documents only
+   * - DR-42
+     - The DR-26 example gave five edges from the escape request's grant to
+       the atomic's. By the documents' own timing it is six: the flit
+       reaches the east output register at g+2, the SM frees the entry at
+       g+3, the credit is captured at g+4 and can be used at g+6.
+     - low
+     - Documents. Both examples say six edges and give the SM's timing.
      - Documents only

@@ -464,7 +464,7 @@ if SM i holds no escape claim. The atomic is loaded into the east output
 register at g+2, the claim ends at g, and d can be claimed again at g+1.
 
 The wait of an atomic of SM i on VC v to SM d is bounded over a window of
-edges from s to s + B + 6k in which all of these hold:
+edges from s on, for as long as all of these hold:
 
 * the atomic is the oldest request of SM i on VC v that the block has read out
   of its SRAM and not granted,
@@ -474,10 +474,14 @@ edges from s to s + B + 6k in which all of these hold:
   east output register, so that a load at edge t gives a credit pulse
   captured at t+2, and SM i does the same for each response entry.
 
-The atomic is then granted by edge s + B + 6k. B is the pipeline model's
-bound (Padstow-DSMC specification, section Model-checking results), and k,
-from 0 to 7, is the number of claims on d that come before the atomic's own
-in the round robin. Each of them costs at most one request credit loop of 6
+The atomic is then granted within B + 6k counted edges after s, with B = 16
+on normal and 15 on escape, and k, from 0 to 7, the number of claims on d that
+come before the atomic's own in the round robin. Every edge counts, except
+that an edge does not count for a normal atomic at which SM i offers its
+escape VC because the turn is escape. So the bound is s + B + 6k where SM i
+has no grantable escape request in the window, and at most
+s + 17 (B + 6k) otherwise, since the turn is never escape for more than 16
+edges in a row (Padstow-DSMC specification, section The wait of an atomic). Each of them costs at most one request credit loop of 6
 edges, from a grant at g through the east output register at g+2 and the
 credit captured at g+4 to a grant at g+6. The model checks only k = 0 with
 one competitor, and the bound for larger k rests on the specification's

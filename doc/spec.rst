@@ -516,10 +516,17 @@ all of these hold:
   output register, and SM i frees each response entry in the same way, which
   is the timing of the testbench's SMs.
 
-The atomic is granted within B + 6k edges of the start of such a window. B is
-the bound that the pipeline model finds for one competitor (section
-Model-checking results). k is the number of claims on d that come before the
-atomic's own in the round robin, from 0 to 7.
+The atomic is granted within B + 6k counted edges of the start of such a
+window. B is the pipeline model's bound for one competitor, 16 on normal and
+15 on escape (section Model-checking results), and k is the number of claims
+on d that come before the atomic's own in the round robin, from 0 to 7. Every
+edge of the window counts, except that an edge does not count for a normal
+atomic when its own input offers its escape VC there because the turn is
+escape. Where the input has no grantable escape head in the window, the bound
+is therefore B + 6k edges. Otherwise the LFSR's runs of at most 16 escape
+turns stretch each counted edge to at most 17 real ones, so the bound is
+17 (B + 6k) = 272 + 102k edges. That figure follows from the counting rule and
+has not been shown tight by the model or the bench.
 
 The 6 edges are the request credit loop at one credit. A grant at edge g loads the
 flit into the east output register at g+2, SM d frees the entry at g+3, the
@@ -1309,31 +1316,43 @@ at the smallest sizes at which requests collide.
      - Time
    * - Messages
      - 3 SMs, 3 requests in all, 2 entries per VC in every buffer, initial
-       response credits of 2, the claim as a restriction on grants
-     - 664,188
-     - 29 s
+       response credits of 2, a claim per SM and VC as a restriction on
+       grants
+     - 664,966
+     - 30 s
+   * - Messages, response credits of 3
+     - as above, with 3 initial response credits, so that the hold's first
+       term also applies with a reservation outstanding
+     - 717,034
+     - 34 s
    * - Allocator pipeline, every run kind
      - 2 ports, queues and head buffers of 4 entries, response buffers of 2,
        one rule per clk_core edge, the turn free at every edge
-     - 5,973,348
-     - 132 s
+     - 6,031,508
+     - 171 s
    * - Allocator pipeline, claim runs
-     - as above, with SM 1 taking request credits toward the same target,
-       on each VC and for liveness (five builds)
-     - 441,258 to 806,333 each
-     - 25 to 97 s each
+     - as above with response credits of 3, SM 1 taking request credits
+       toward the same target on each VC, SM 0's escape requests to a second
+       target, and the liveness builds (seven builds)
+     - 429,903 to 3,276,674 each
+     - 62 to 219 s each
 
 Both check that every credit and reservation has exactly one owner, that no
 flit is lost, repeated or overtaken on its VC, and that the block can always
 drain (no deadlock, and in the pipeline model no queue stuck for ever). The
 pipeline model also checks that a VC that keeps winning is granted every cycle,
-that the rule of 2 never takes a response count below zero, and that an atomic
-with nothing reserved on its VC is granted within 16 edges of reaching its
-head on normal and 17 on escape, whatever the turn, with SMs that free each
-flit at the edge after it reaches their east register. Its variants without
-the claim, with both VCs masked, and with the claim kept at a same-edge grant
-show their counterexamples. The figures are from the last full ``make model``
-on four threads. What each model leaves out is listed in Protocol models and
+that the rule of 2 never takes a response count below zero, that an escape
+offer always wins its output, that an input's grantable escape head is offered
+at its turn, and that an atomic is granted by its 16th counted edge on normal
+and its 15th on escape, counted as section The wait of an atomic says, with
+SMs that free each flit at the edge after it reaches their east register. One
+edge less fails on each VC. Its variants without the claim, with one claim per
+input (DR-30), with release 1.1's hold (DR-31), with the claim beating escape
+(DR-34), with the claimed VC offered first (DR-37), with both VCs masked and
+with the claim kept at a same-edge grant show their counterexamples. The
+figures are from one complete ``make model`` on four threads, started at
+23:49 on 2026-12-20 on a machine loaded with other runs (load 12 to 16), which
+took 32 minutes. What each model leaves out is listed in Protocol models and
 reference model.
 
 For the two new rules we rely on the testbench. The atomic run repeats the case
