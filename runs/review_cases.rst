@@ -328,7 +328,7 @@ When requests meet), and the F1 case checks that model against the grants.
        last stream grant L, since SM 3 still offers escape at escape turns.
      - 16 edges (15 normal turns and the escape turn after them), atomic
        exactly at the first normal turn from L + 1
-   * - R3 order, new
+   * - claim order, new
      - ``atomic``
      - SM 7's normal and escape atomics both wait out at SM 4, which has no
        request credit. SM 1's normal requests and SM 2's and SM 6's escape
@@ -340,7 +340,7 @@ When requests meet), and the F1 case checks that model against the grants.
        because the escape VC claimed SM 4 at the edge after the normal
        atomic's grant.
      - exactly one grant per credit, 4 edges after the credit is set
-   * - R4 both claims, new
+   * - both claims, new
      - ``atomic``
      - SM 7 holds the normal claim on SM 4 and the escape claim on SM 5. A
        credit for each atomic and three escape credits for SM 2's escape
@@ -361,16 +361,16 @@ When requests meet), and the F1 case checks that model against the grants.
        leaves a gap in it, and SM 3's escape request goes at a normal turn
      - pass, stream from 3189 to 3489, SM 3 waited at most 7 edges at SM 6
        (limit 16), atomic at 3492 after escape turns at 3490 and 3491
-   * - R3 order
+   * - claim order
      - pass
      - pass, normal atomic at 24780 and escape atomic at 24790
-   * - R4 both claims
+   * - both claims
      - fail, the normal atomic beats SM 2's escape offer at its output and
        goes first, and the escape atomic follows one edge later
      - pass, escape atomic at 25006 (a normal turn) and normal atomic at
        25009
 
-R3 order passes on release 1.1 as well. There an SM held one claim in all, so
+claim order passes on release 1.1 as well. There an SM held one claim in all, so
 its escape VC could ask only after the normal atomic's grant, which gives the
 same order in this case. Note that the two atomics enter one edge apart, since
 an SM sends one request per edge, so the normal one waits out first and asks
@@ -383,11 +383,11 @@ survivors below). Lines from release 1.1's logs:
    BENCH FAIL edge 3187: escape priority: request output 2 offered escape and granted normal or nothing
    BENCH FAIL edge 3485: F1: SM 3's claimed atomic to SM 2 granted at edge 3188, expected 3486, the first normal turn after escape grants from 3183 to 3483
    BENCH FAIL edge 25085: escape priority: request output 4 offered escape and granted normal or nothing
-   BENCH FAIL edge 25089: R4 both claims: SM 7's normal atomic to SM 4 granted at edge 25086, expected 25089 after escape grants at SM 4 to 25088
+   BENCH FAIL edge 25089: both claims: SM 7's normal atomic to SM 4 granted at edge 25086, expected 25089 after escape grants at SM 4 to 25088
 
 The release 1.1 runs used the bench as it stood before two later edits. The
 stream of the F1 case was not yet lengthened to end before an escape turn, and
-the R4 case stopped watching SM 2's escape requests once both atomics were
+the both-claims case stopped watching SM 2's escape requests once both atomics were
 granted, so on that RTL it also reported the case as not made. Neither edit
 changes a result on release 1.2. The first release 1.2 RTL, which offered the
 claimed VC first, is not kept, so the F1 case was not run on it. By the rule
@@ -437,23 +437,130 @@ in the request allocator:
   can show it. The proof did not finish in its time.
 * ``picked_normal[7]`` stuck at 0, so SM 7's last pick VC is never loaded with
   normal. It shows only when both VCs of SM 7 wait out at one target at the
-  same edge after a normal pick. In R3 order they wait out one edge apart. We
+  same edge after a normal pick. In claim order they wait out one edge apart. We
   tried a second pair after a normal pick at SM 5, but it had the same one
   edge between the atomics and failed on the correct RTL, so it was taken
   out. A test must hold the earlier atomic back by one edge, for example
   behind an ordinary request granted one edge after it reaches its head.
 
-We found no RTL fault. The bars pass with these survivors, and the tests for
-them are still to be written.
+We found no RTL fault. The bars pass with these survivors. Two of them got
+cases of their own, described next.
+
+Cases for the survivors
+-----------------------
+
+Two cases were added at the end of run ``atomic``, so the bench keeps its
+twelve runs. The expected grants follow from the Padstow-DSMC specification,
+sections Switch allocation and Claims, with no figure taken from the RTL.
+In the step-aside case SM 7's two atomics still enter one edge apart, as in claim order. Another
+SM holds the claim on SM 4 while they wait out, so both VCs ask at the edge
+after that claim ends. We did not need to hold one atomic back behind an
+ordinary request.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 50 28
+
+   * - Case
+     - Run
+     - What the bench asserts
+     - Bound
+   * - step aside, new
+     - ``atomic``
+     - SM 1's normal atomic claims SM 4, which has no request credit, while
+       SM 7's normal and escape atomics to SM 4 wait out behind it. At the
+       edge after SM 1's grant both VCs of SM 7 ask, and the normal VC takes
+       the claim, so the next escape credit goes to SM 2. SM 0's normal
+       atomic claims SM 4 after SM 7's normal atomic is granted, and SM 7's
+       second normal atomic waits out beside the escape one. When SM 0's
+       atomic goes, the escape VC must ask, since the last pick was normal.
+       Its claim masks SM 6, so the last escape credit goes to SM 7 and not
+       to SM 6, which comes first in the round robin.
+     - exactly one grant per credit, 4 edges after the credit is set
+   * - claim beside a winner, new
+     - ``atomic``
+     - SM 3 holds one of its two normal response entries, and its normal
+       atomic to SM 0 waits out while SM 6 streams normal requests to SM 0.
+       SM 6 must win output 0 at every edge from a + 4 to a + 8 (a is the
+       edge at which the atomic entered), or the case was not made. The
+       claim taken at a + 8 masks SM 6 from a + 9, and the atomic is granted
+       2 edges after SM 3 returns the credit at a + 30.
+     - no SM 6 grant from a + 9 to the atomic's grant, which is exactly 2
+       edges after the credit
+
+Each case was first run on a copy of the RTL with its mutant applied by hand,
+in a scratch tree outside the checkout, and built with the same Verilator
+options as the sign-off command. Both fail there and pass on the release 1.2
+RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Mutated RTL
+     - Release 1.2 RTL
+   * - step aside
+     - fails with ``picked_normal[7]`` stuck at 0. SM 7's normal VC asks
+       again and takes the claim, and SM 6 gets the last escape credit.
+       The claim-beside-a-winner case passes on this copy.
+     - pass, escape atomic at 25301
+   * - claim beside a winner
+     - fails with ``claim[0].chosen_queue[12]`` stuck at 1. No claim is
+       taken while SM 6 wins output 0, and SM 6 is granted 25 more times
+       before the atomic. The step-aside case passes on this copy.
+     - pass, SM 6's last grant at 25544, atomic at 25570
+
+.. code-block:: text
+
+   BENCH FAIL edge 25307: step aside: second escape credit of SM 4, usable at edge 25301, expected SM 7's escape atomic, which asks after a normal pick, granted SM 6 vc 1 at 25301
+   BENCH FAIL edge 25572: claim beside a winner: SM 6 granted 25 times at SM 0 from edge 25545 (first at 25545) while SM 3's atomic held the claim from 25545
+
+The third survivor, bit 0 of the wait count stuck at 0 in the compare with 4,
+has no case. The compare differs only at a count of 5, and the count stops at
+4 from every reset, so no run can reach it.
+
+We then ran ``signoff run signoff/dsmc.toml --only lock,design,bench,coverage,mutants``
+with 4 threads on the release 1.2 RTL and this bench, on 2026-12-21, with the
+output in ``/var/cache/padstow/h_bench3/function``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before these cases
+     - With them
+   * - bench, runs passed
+     - 12 of 12
+     - 12 of 12
+   * - simulation time of all runs
+     - 4.3 s
+     - 4.3 s (limit 40 s)
+   * - line coverage
+     - 99.5 % (398 of 400)
+     - 99.5 % (398 of 400)
+   * - branch coverage
+     - 99.4 % (160 of 161)
+     - 99.4 % (160 of 161)
+   * - mutants, all modules
+     - 28 of 30, one equivalent
+     - 29 of 30, one equivalent (96.7 %, at least 85 %)
+   * - mutants, control logic
+     - 19 of 20
+     - 20 of 20 (at least 70 %)
+
+Mutants 12 and 107 are now caught by run ``atomic``. Mutant 22, the wait
+count compare, is the one survivor, for the reason above.
+
+``make rtl-random`` then ran the 12 runs with these cases and the priority
+check from random starts for the seeds 5, 41 and 977. All 36 passed, in 166 s
+with 4 CPUs, and both new cases passed for every seed.
 
 Not checked
 -----------
 
 The gate-level runs were not repeated with the new cases. The priority check
 is not part of the sign-off command's bench, so it runs only in ``make
-rtl-random``. No case has both VCs of one SM wait out at one target at the
-same edge, so the rule by which the VC other than the last pick VC asks there
-is covered only by the RTL's own assertion. The sign-off run above used the
-bench before two edits, which change no result on release 1.2: the R4 case
-now also waits for SM 2's three escape grants, and one F1 message was split
-in two.
+rtl-random``. The sign-off run of 2026-12-20 used the bench before two edits,
+which change no result on release 1.2: the both-claims case now also waits for SM 2's
+three escape grants, and one F1 message was split in two. The run of
+2026-12-21 had both edits.

@@ -1070,7 +1070,7 @@
     return grant_log.size() == 1 && grant_log[0] == grant * 16 + source * 2 + vc;
   endfunction
 
-  // R3. SM 7's normal and escape atomics both wait out at SM 4, which starts with no request
+  // Claim order. SM 7's normal and escape atomics both wait out at SM 4, which starts with no request
   // credit. After a core reset the normal VC asks first and takes the claim, and the escape VC
   // asks from the edge after that atomic's grant. SM 1's normal requests and the escape requests
   // of SMs 2 and 6 to SM 4 show which claim stands, since each of them comes before SM 7 in its
@@ -1111,7 +1111,7 @@
           entered[v] = int'(scoreboard[si(0, claimant, target, v)][0].accepted);
     end
     if (entered[0] < 0 || entered[1] < 0) begin
-      fail($sformatf("R3 order: SM %0d's atomics to SM %0d entered at edges %0d and %0d, the case was not made",
+      fail($sformatf("claim order: SM %0d's atomics to SM %0d entered at edges %0d and %0d, the case was not made",
                      claimant, target, entered[0], entered[1]));
       entered[0] = edge_now;
       entered[1] = edge_now;
@@ -1122,7 +1122,7 @@
       cycles(1);
     for (int s = 0; s < 8; s++)
       if (direct_queue[s].size() != 0)
-        fail($sformatf("R3 order: SM %0d still has requests to send, the case was not made", s));
+        fail($sformatf("claim order: SM %0d still has requests to send, the case was not made", s));
 
     // An escape credit goes to SM 2, first after input 7 in the escape round robin, because SM 7
     // holds only the normal claim
@@ -1130,7 +1130,7 @@
     released = edge_now + 4;
     log_grants(target, 10);
     if (!one_grant(2, 1, released))
-      fail($sformatf("R3 order: first escape credit of SM %0d, usable at edge %0d, expected SM 2 escape, granted%s",
+      fail($sformatf("claim order: first escape credit of SM %0d, usable at edge %0d, expected SM 2 escape, granted%s",
                      target, released, grants_seen()));
 
     // A normal credit goes to SM 7's normal atomic, since its claim masks SM 1
@@ -1138,7 +1138,7 @@
     released = edge_now + 4;
     log_grants(target, 10);
     if (!one_grant(claimant, 0, released))
-      fail($sformatf("R3 order: first normal credit of SM %0d, usable at edge %0d, expected SM %0d's normal atomic, granted%s",
+      fail($sformatf("claim order: first normal credit of SM %0d, usable at edge %0d, expected SM %0d's normal atomic, granted%s",
                      target, released, claimant, grants_seen()));
     grant = (grant_log.size() > 0) ? grant_log[0] / 16 : edge_now;
 
@@ -1150,10 +1150,10 @@
     released = edge_now + 4;
     log_grants(target, 10);
     if (!one_grant(claimant, 1, released))
-      fail($sformatf("R3 order: second escape credit of SM %0d, usable at edge %0d, expected SM %0d's escape atomic, granted%s",
+      fail($sformatf("claim order: second escape credit of SM %0d, usable at edge %0d, expected SM %0d's escape atomic, granted%s",
                      target, released, claimant, grants_seen()));
     else
-      $display("R3 order: SM %0d's normal atomic claimed SM %0d first and was granted at %0d, its escape atomic claimed it next and was granted at %0d",
+      $display("claim order: SM %0d's normal atomic claimed SM %0d first and was granted at %0d, its escape atomic claimed it next and was granted at %0d",
                claimant, target, grant, released);
 
     sink_hold[normal] = 1'b0;
@@ -1162,11 +1162,11 @@
       direct_queue[s].delete();
     sink_seed[normal] += 2;
     sink_seed[escape] += 2;
-    wait_idle(200, "R3 order");
-    sweep_after_claim("R3 order", 1);
+    wait_idle(200, "claim order");
+    sweep_after_claim("claim order", 1);
   endtask
 
-  // R4. SM 7 holds the normal claim on SM 4 and the escape claim on SM 5, and both atomics
+  // Both claims. SM 7 holds the normal claim on SM 4 and the escape claim on SM 5, and both atomics
   // become grantable at one edge, a normal turn. The escape atomic goes there, and the normal one
   // waits at SM 4 for SM 2's three escape requests, whose credits come at that edge too.
   task automatic both_claims_grantable();
@@ -1208,7 +1208,7 @@
         entered[1] = int'(scoreboard[si(0, claimant, 5, 1)][0].accepted);
     end
     if (entered[0] < 0 || entered[1] < 0) begin
-      fail($sformatf("R4 both claims: SM %0d's atomics entered at edges %0d and %0d, the case was not made",
+      fail($sformatf("both claims: SM %0d's atomics entered at edges %0d and %0d, the case was not made",
                      claimant, entered[0], entered[1]));
       entered[1] = edge_now;
     end
@@ -1237,25 +1237,235 @@
     for (int v = 0; v < 2; v++)
       grant[v] = (watch_edge[v] < 0) ? -1 : watch_edge[v] - 2;
     if (side_grant.size() != 3 || side_grant[0] != released || side_grant[2] != released + 2)
-      fail($sformatf("R4 both claims: SM 2's escape requests to SM 4 granted %0d times from edge %0d, expected 3 from %0d, the case was not made",
+      fail($sformatf("both claims: SM 2's escape requests to SM 4 granted %0d times from edge %0d, expected 3 from %0d, the case was not made",
                      side_grant.size(), (side_grant.size() > 0) ? side_grant[0] : -1, released));
     if (grant[1] != released)
-      fail($sformatf("R4 both claims: SM %0d's escape atomic to SM 5 granted at edge %0d, expected %0d with both claims grantable",
+      fail($sformatf("both claims: SM %0d's escape atomic to SM 5 granted at edge %0d, expected %0d with both claims grantable",
                      claimant, grant[1], released));
     if (grant[0] != released + 3)
-      fail($sformatf("R4 both claims: SM %0d's normal atomic to SM 4 granted at edge %0d, expected %0d after escape grants at SM 4 to %0d",
+      fail($sformatf("both claims: SM %0d's normal atomic to SM 4 granted at edge %0d, expected %0d after escape grants at SM 4 to %0d",
                      claimant, grant[0], released + 3, released + 2));
     if (grant[1] == released && grant[0] == released + 3)
-      $display("R4 both claims: escape atomic at edge %0d, a normal turn, normal atomic at %0d after SM 2's escape requests",
+      $display("both claims: escape atomic at edge %0d, a normal turn, normal atomic at %0d after SM 2's escape requests",
                grant[1], grant[0]);
 
     sink_hold[normal] = 1'b0;
     sink_hold[escape] = 1'b0;
     sink_hold[side] = 1'b0;
-    wait_idle(200, "R4 both claims");
-    sweep_after_claim("R4 both claims", 1);
+    wait_idle(200, "both claims");
+    sweep_after_claim("both claims", 1);
     axi_write(REQ_CREDIT_NORMAL, 8);
     axi_write(REQ_CREDIT_ESCAPE, 8);
+  endtask
+
+  // Step aside. SM 7's normal and escape atomics wait out at SM 4 while SM 1's normal atomic holds the
+  // claim there, so both VCs ask at the edge after its grant, and the normal VC asks, as after
+  // every core reset. SM 0's normal atomic then takes the claim after SM 7's normal atomic, and
+  // while it holds it SM 7's second normal atomic waits out beside the escape one. After the
+  // normal pick the escape VC must be the one to ask this time. SM 4 starts with no request
+  // credit, and the escape requests of SMs 2 and 6 show which claim SM 7 holds.
+  task automatic step_aside_after_pick();
+    int claimant = 7;
+    int target = 4;
+    int normal = ci(0, target, 0);
+    int escape = ci(0, target, 1);
+    int entered [4];
+    int later = -1;
+    int waited = 0;
+    int released;
+    int grant;
+
+    axi_write(REQ_CREDIT_NORMAL, 0);
+    axi_write(REQ_CREDIT_ESCAPE, 0);
+    axi_write(RSP_CREDIT_NORMAL, 8);
+    axi_write(RSP_CREDIT_ESCAPE, 8);
+    core_reset(2);
+    set_sinks(1, 1);
+    sink_hold[normal] = 1'b1;
+    sink_hold[escape] = 1'b1;
+
+    // SM 1 and SM 7 send their first atomics at one edge
+    push_direct(0, 1, target, 1, 0, 1'b1);
+    push_direct(0, claimant, target, 1, 0, 1'b1);
+    push_direct(0, claimant, target, 1, 1, 1'b1);
+    push_direct(0, claimant, target, 1, 0, 1'b1);
+    push_direct(0, 2, target, 1, 1);
+    push_direct(0, 6, target, 1, 1);
+    while (waited < 20 && (scoreboard[si(0, 1, target, 0)].size() < 1 || scoreboard[si(0, claimant, target, 0)].size() < 2
+                           || scoreboard[si(0, claimant, target, 1)].size() < 1)) begin
+      cycles(1);
+      waited++;
+    end
+    if (waited == 20) begin
+      fail($sformatf("step aside: the atomics of SMs 1 and %0d to SM %0d did not enter, the case was not made",
+                     claimant, target));
+      entered = '{edge_now, edge_now, edge_now, edge_now};
+    end else begin
+      entered[0] = int'(scoreboard[si(0, 1, target, 0)][0].accepted);
+      entered[1] = int'(scoreboard[si(0, claimant, target, 0)][0].accepted);
+      entered[2] = int'(scoreboard[si(0, claimant, target, 1)][0].accepted);
+      entered[3] = int'(scoreboard[si(0, claimant, target, 0)][1].accepted);
+    end
+    if (entered[0] > entered[1])
+      fail($sformatf("step aside: SM 1's atomic entered at edge %0d, after SM %0d's at %0d, the case was not made",
+                     entered[0], claimant, entered[1]));
+
+    // SM 0's atomic enters once SM 1 holds the claim, or it would come first in the round robin
+    while (edge_now < entered[3] + 12)
+      cycles(1);
+    push_direct(0, 0, target, 1, 0, 1'b1);
+    waited = 0;
+    while (later < 0 && waited < 20) begin
+      cycles(1);
+      waited++;
+      if (scoreboard[si(0, 0, target, 0)].size() > 0)
+        later = int'(scoreboard[si(0, 0, target, 0)][0].accepted);
+    end
+    if (later < 0) begin
+      fail($sformatf("step aside: SM 0's atomic to SM %0d did not enter, the case was not made", target));
+      later = edge_now;
+    end
+    while (edge_now < later + 10)
+      cycles(1);
+
+    // SM 1's claim masks SM 7 and SM 0
+    sink_seed[normal]++;
+    released = edge_now + 4;
+    log_grants(target, 10);
+    if (!one_grant(1, 0, released))
+      fail($sformatf("step aside: first normal credit of SM %0d, usable at edge %0d, expected SM 1's normal atomic, granted%s",
+                     target, released, grants_seen()));
+    grant = (grant_log.size() > 0) ? grant_log[0] / 16 : edge_now;
+
+    // Both VCs of SM 7 ask at grant + 1 and the normal one takes the claim. SM 2 comes first after
+    // input 7 in the escape round robin, so it wins unless SM 7 holds the escape claim.
+    while (edge_now < grant + 2)
+      cycles(1);
+    sink_seed[escape]++;
+    released = edge_now + 4;
+    log_grants(target, 10);
+    if (!one_grant(2, 1, released))
+      fail($sformatf("step aside: first escape credit of SM %0d, usable at edge %0d, expected SM 2 escape after SM %0d's normal VC asked first, granted%s",
+                     target, released, claimant, grants_seen()));
+
+    sink_seed[normal]++;
+    released = edge_now + 4;
+    log_grants(target, 10);
+    if (!one_grant(claimant, 0, released))
+      fail($sformatf("step aside: second normal credit of SM %0d, usable at edge %0d, expected SM %0d's first normal atomic, granted%s",
+                     target, released, claimant, grants_seen()));
+    grant = (grant_log.size() > 0) ? grant_log[0] / 16 : edge_now;
+
+    // SM 0 claims at grant + 1, first after input 7. SM 7's second normal atomic waits out by
+    // grant + 5, and from then both of SM 7's VCs want a claim at SM 4.
+    while (edge_now < grant + 4)
+      cycles(1);
+    sink_seed[normal]++;
+    released = edge_now + 4;
+    log_grants(target, 10);
+    if (!one_grant(0, 0, released))
+      fail($sformatf("step aside: third normal credit of SM %0d, usable at edge %0d, expected SM 0's normal atomic, granted%s",
+                     target, released, grants_seen()));
+    grant = (grant_log.size() > 0) ? grant_log[0] / 16 : edge_now;
+
+    // After the normal pick the escape VC asks and claims SM 4 at grant + 1. Its claim masks SM 6,
+    // which comes before input 7 in the escape round robin after SM 2's grant.
+    while (edge_now < grant + 2)
+      cycles(1);
+    sink_seed[escape]++;
+    released = edge_now + 4;
+    log_grants(target, 10);
+    if (!one_grant(claimant, 1, released))
+      fail($sformatf("step aside: second escape credit of SM %0d, usable at edge %0d, expected SM %0d's escape atomic, which asks after a normal pick, granted%s",
+                     target, released, claimant, grants_seen()));
+    else
+      $display("step aside: SM %0d's normal VC asked first at SM %0d and its escape VC asked after the normal pick, escape atomic granted at %0d",
+               claimant, target, released);
+
+    sink_hold[normal] = 1'b0;
+    sink_hold[escape] = 1'b0;
+    sink_seed[normal] += 2;
+    sink_seed[escape] += 2;
+    wait_idle(200, "step aside");
+    sweep_after_claim("step aside", 1);
+    axi_write(REQ_CREDIT_NORMAL, 8);
+    axi_write(REQ_CREDIT_ESCAPE, 8);
+  endtask
+
+  // Claim beside a winner. SM 3's normal atomic to SM 0 waits out for want of a response credit while SM 6's normal
+  // requests win output 0 at every edge. Output 0 picks SM 3 at a + 8, an edge that SM 6 wins,
+  // and the claim taken there masks SM 6 from a + 9 until the atomic's grant, which comes 2 edges
+  // after SM 3 frees its response entry.
+  task automatic claim_beside_winner();
+    int claimant = 3;
+    int target = 0;
+    int streamer = 6;
+    int answer = ci(1, claimant, 0);
+    int q = si(0, streamer, target, 0);
+    int accepted = -1;
+    int waited = 0;
+    int seen;
+    int freed = -1;
+    int grant;
+    int stream_grant [$];
+    int late [$];
+
+    axi_write(RSP_CREDIT_NORMAL, 2);
+    core_reset(2);
+    set_sinks(1, 1);
+
+    // SM 3 keeps one of its two normal response entries
+    sink_hold[answer] = 1'b1;
+    push_direct(1, 5, claimant, 1, 0);
+    wait_delivered(50, "claim beside a winner");
+
+    watch_flit[0] = '0;
+    watch_edge[0] = -1;
+    while (watch_edge[0] < 0 && waited < 200) begin
+      if (waited == 30) begin
+        push_direct(0, claimant, target, 1, 0, 1'b1);
+        watch_flit[0] = direct_queue[claimant][$].flit;
+      end
+      if (scoreboard[q].size() + direct_queue[streamer].size() < 12)
+        push_direct(0, streamer, target, 1, 0);
+      if (accepted < 0 && scoreboard[si(0, claimant, target, 0)].size() > 0)
+        accepted = int'(scoreboard[si(0, claimant, target, 0)][0].accepted);
+      if (accepted >= 0 && edge_now == accepted + 30) begin
+        sink_hold[answer] = 1'b0;
+        freed = 0;
+      end
+      seen = port_delivered[0][target][0];
+      cycles(1);
+      waited++;
+      if (port_delivered[0][target][0] != seen && watch_edge[0] != edge_now)
+        stream_grant.push_back(edge_now - 2);
+      if (freed == 0 && last_credit_edge[answer] >= accepted + 30)
+        freed = last_credit_edge[answer];
+    end
+    direct_queue[streamer].delete();
+    grant = (watch_edge[0] < 0) ? -1 : watch_edge[0] - 2;
+
+    // The case needs SM 6 to win output 0 at every edge up to the pick
+    foreach (stream_grant[i])
+      if (stream_grant[i] > accepted + 8 && (grant < 0 || stream_grant[i] < grant))
+        late.push_back(stream_grant[i]);
+    for (int e = accepted + 4; e <= accepted + 8; e++)
+      if (!(e inside {stream_grant}))
+        fail($sformatf("claim beside a winner: SM %0d not granted at SM %0d at edge %0d, SM %0d's atomic entered at %0d, the case was not made",
+                       streamer, target, e, claimant, accepted));
+    if (late.size() > 0)
+      fail($sformatf("claim beside a winner: SM %0d granted %0d times at SM %0d from edge %0d (first at %0d) while SM %0d's atomic held the claim from %0d",
+                     streamer, late.size(), target, accepted + 9, late[0], claimant, accepted + 9));
+    if (grant < 0 || freed <= 0 || grant != freed + 2)
+      fail($sformatf("claim beside a winner: SM %0d's atomic to SM %0d granted at edge %0d, expected 2 edges after its response credit at %0d",
+                     claimant, target, grant, freed));
+    else if (late.size() == 0)
+      $display("claim beside a winner: SM %0d's last grant at SM %0d at edge %0d, SM %0d's atomic claimed it at %0d and was granted at %0d",
+               streamer, target, accepted + 8, claimant, accepted + 8, grant);
+
+    sink_hold[answer] = 1'b0;
+    wait_idle(200, "claim beside a winner");
+    axi_write(RSP_CREDIT_NORMAL, 8);
   endtask
 
   // Rule of 2 under a saturated response class, and results on either VC
@@ -1417,6 +1627,11 @@
     // Both VCs of one SM asking at one target, and both claims of one SM grantable at one edge
     claims_in_turn();
     both_claims_grantable();
+
+    // Both VCs of one SM asking at one target after a normal pick, and a claim at an edge that
+    // another SM's normal request wins
+    step_aside_after_pick();
+    claim_beside_winner();
   endtask
 
   // A write performed at the clk_cfg edge before the core reset ends (offset 0) is in force
