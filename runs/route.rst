@@ -15,21 +15,22 @@ empty cell, since the kit has no layout for it.
 Results
 -------
 
-Figures of the current build, run R9 below (release 1.1, from ``make route``
-at 8 threads on commit ``46791d3``; a clean clone of that commit gave the same
-DEF byte for byte).
+Figures of the current build, run R10 below (release 1.2, from ``make route``
+at 6 threads on commit ``a5146fc``, whose RTL, constraints and flow the later
+commits keep; a copy of the working tree at 6 threads gave the same DEF byte
+for byte).
 
 ================================  ==============================
 Item                              Routed layout
 ================================  ==============================
-Cells in the netlist              71,107 (fill and taps aside)
-Cell area, utilization            13,110 um2, 58 %
-SLVT cells                        3,435 (4.8 %)
+Cells in the netlist              72,399 (fill and taps aside)
+Cell area, utilization            13,254 um2, 59 %
+SLVT cells                        5,874 (8.1 %)
 Cells banned by the kit update    0
 Global route overflow             0 gcells
 Router violations                 0
 Antenna violations                0 (the kit has no antenna rules)
-Wire length                       581,615 um, 693,858 vias
+Wire length                       592,643 um, 712,983 vias
 ================================  ==============================
 
 Timing on extracted parasitics, with 5 % OCV and 30 ps setup and 8 ps hold
@@ -39,10 +40,10 @@ same parasitics.
 ============================  ==========  ==========
 Worst slack (ps)              SS          FF
 ============================  ==========  ==========
-clk_core setup                +27.4       +250.4
-clk_core hold                 +28.8       +9.7
-clk_cfg setup                 +234.4      +343.8
-clk_cfg hold                  +29.6       +11.8
+clk_core setup                +49.6       +243.6
+clk_core hold                 +16.3       +9.9
+clk_cfg setup                 +236.7      +340.9
+clk_cfg hold                  +35.8       +11.6
 ============================  ==========  ==========
 
 Setup TNS is 0 at both corners. At the port registers the clock report gives:
@@ -50,10 +51,10 @@ Setup TNS is 0 at both corners. At the port registers the clock report gives:
 ============================  ==========  ==========
 Port registers                SS          FF
 ============================  ==========  ==========
-clk_core mean arrival         328.6 ps    201.6 ps
-clk_core skew (max - min)     24.4 ps     25.4 ps
-furthest from the mean        13.3 ps     15.0 ps
-clk_cfg insertion, all regs   333.9 ps    194.8 ps
+clk_core mean arrival         331.1 ps    203.9 ps
+clk_core skew (max - min)     20.3 ps     21.4 ps
+furthest from the mean        12.8 ps     13.5 ps
+clk_cfg insertion, all regs   329.2 ps    193.9 ps
 ============================  ==========  ==========
 
 Every port register lies within 30 ps of the mean at both corners, so
@@ -92,6 +93,7 @@ R6   scan_out buffers, clk_cfg balanced after repair    routed      +63.7     0 
 R7   response credit from the arbitration result (RTL)  routed      +55.4     0         +2.9      0            0        12,910
 R8   kit update's AOI and OAI cells offered (1.1)       routed      +10.9     0         +6.5      0            0        not read
 R9   repair keeps 20 ps of setup in hand                routed      +27.4     0         +9.7      0            0        13,110
+R10  escape priority RTL, fixed pin order (1.2)         routed      +49.6     0         +9.9      0            0        13,254
 ===  =================================================  ==========  ========  ========  ========  ===========  =======  ========
 
 Overflow counts gcells over the real tracks, except in R1. WNS and hold are in
@@ -183,6 +185,16 @@ update's loss with room for the few ps between our timing and sign-off's. The
 worst path came out at +27.4 ps (+22.1 ps with the updated rules), hold at FF
 at +9.7 ps, and the cell area grew to 13,110 um2. R9 is the routed build of
 release 1.1.
+
+**R10.** Release 1.2's RTL (escape at fixed priority, a claim per VC, the
+hold's limit flags, 32 more flops in the atomic tracker) and the fixed pin
+order, with the flow and margins of R9. Synthesis gave 53,656 cells by the
+script's count (53,664 by the tool's) against 52,893. The worst setup path is now a response allocator queue entry at
++49.6 ps, and the 32-bit counter increment that limited R9 sits at +56.9 ps;
+hold at FF is +9.9 ps. Hold repair added 8,985 buffers in all (7,887 after
+the tree, 1,098 on the global routes), against 8,701 in R9. The SLVT share
+rose from 4.8 % to 8.1 %, which repair chose on the longer paths. R10 is the
+routed build of release 1.2.
 
 Not checked here
 ----------------
