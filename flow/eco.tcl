@@ -230,7 +230,8 @@ if {$changing} {
         set old_width [[$inst getMaster] getWidth]
         lassign [$inst getLocation] x y
         set orient [$inst getOrient]
-        if {[regexp {^(\w+)_ASAP7_75t_SL$} $master -> base]} {
+        # An SLVT AOI or OAI cell is banned for its inputs and keeps its flavor below.
+        if {![regexp {^(AO|OA)I} $master] && [regexp {^(\w+)_ASAP7_75t_SL$} $master -> base]} {
             set twin ${base}_ASAP7_75t_$scan_flop_flavor
             if {$twin in $banned || ![$inst swapMaster [$db findMaster $twin]]} {
                 error "$name: no legal twin for $master"
