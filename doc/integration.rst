@@ -504,12 +504,14 @@ timing only where a check fails on the updated kit. Its changes are counted
 against the signed-off layout, and at most 5 % of the placed instances may
 change.
 
-On the release 1.1 build the ECO changed nothing: the routed build, made with
-the update's AOI and OAI cells offered to synthesis and repair, held none of
-them and met every target on the updated kit, so the ECO build is the same
-layout, timed and extracted on the updated kit. The figures below are our own
-timing, one corner a session (``make kit-timing`` on commit ``46791d3``), and
-the count against the signed-off DEF.
+On the release 1.2 build, as on 1.1, the ECO changed nothing: the routed
+build, made with the update's AOI and OAI cells offered to synthesis and
+repair, held none of them, every sequential cell is LVT by the design's own
+rule, and the layout met every target on the updated kit, so the ECO build is
+the same layout, timed and extracted on the updated kit. The figures below are
+our own timing, one corner a session (``make kit-timing`` on the build of
+commit ``a5146fc``, which release 1.2 rebuilds unchanged), and the count
+against the signed-off DEF.
 
 .. list-table::
    :header-rows: 1
@@ -522,11 +524,11 @@ the count against the signed-off DEF.
    * - Banned instances in the ECO build
      - 0
    * - Placed instances changed (at most 5 %)
-     - 0 of 71,115
+     - 0 of 72,407
    * - Worst setup slack at SS, updated kit
-     - +22.1 ps (+27.4 ps on the installed kit)
+     - +40.4 ps (+49.6 ps on the installed kit)
    * - Worst hold slack at FF, updated kit
-     - +9.8 ps (+9.7 ps on the installed kit)
+     - +9.9 ps (+9.9 ps on the installed kit)
 
 Chip integration that moves to the updated kit must load:
 
@@ -580,4 +582,12 @@ What the SMs must do
   put their own number in the source field of every request.
 * Take every delivery at once, since the east ports have no ready, and return
   one east credit for each entry that they free.
+* Free every entry within a bounded time of receiving its flit, without
+  waiting for any further flit from the block. Only a normal request entry may
+  wait for an escape flit. The block's freedom from deadlock and the bound on
+  an atomic's wait rest on this (interface description, section Credits).
+* Expect escape traffic to win every output. A normal flit, an atomic
+  included, waits for as long as another SM keeps sending escape traffic to
+  the same target, and goes once that stops (interface description, section
+  When requests meet).
 * Share ``rst_core_n`` with the block, as described above.

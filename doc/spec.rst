@@ -1272,14 +1272,15 @@ replace an AOI221x1 keep the logic and cost the same:
 * AOI221x1 and the inverter that it alone drives become one AO221x1: one
   resized and one removed, 2 in all, where that inverter exists.
 
-The routed build of release 1.1 holds 71,115 placed instances without fill
-and taps, so 5 % is 3,555 changes. Keeping half of that for timing repair on
-the updated kit, synthesis and repair may leave at most 888 banned instances
-(2 x 888 = 1,776). Above that count a synthesis rule would bar AOI221x1 in
-the Vt that holds most of them, with this arithmetic as its reason. The
-first synthesis with the cell offered chose none (52,893 cells, synthesis
-run record), repair cannot turn another cell into it, and the routed build
-holds none, so the replacement costs 0 and no rule is needed.
+The routed build of release 1.2 holds 72,407 placed instances without fill
+and taps, so 5 % is 3,620 changes. Keeping half of that for timing repair on
+the updated kit, synthesis and repair may leave at most 905 banned instances
+(2 x 905 = 1,810). Above that count a synthesis rule would bar AOI221x1 in
+the Vt that holds most of them, with this arithmetic as its reason. Synthesis
+with the cell offered has chosen none in releases 1.1 and 1.2 (53,656 cells
+in 1.2, synthesis run record), repair cannot turn another cell into it, and
+the routed build holds none, so the replacement costs 0 and no rule is
+needed.
 
 Closing for the update
 ----------------------

@@ -318,3 +318,21 @@ sign-off command's. The records beside this page tell each story.
      - 0
      - 10,725
      - signoff_release.rst
+   * - placement with the fixed pin order (1.1 RTL)
+     - global route
+     - +37.6
+     - 0
+     - not timed
+     - 1
+     - 
+     - 
+     - pin_order.rst
+   * - R10, release 1.2: escape at fixed priority, fixed pin order
+     - routed
+     - +49.6
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 13,254
+     - route.rst

@@ -144,6 +144,30 @@ limits the cell. Repair in the layout cannot turn another cell into an
 AOI221x1, and the routed build's own report
 (``build/pnr/reports/kit_update_cells.rpt``) also counts 0.
 
+Release 1.2: the allocator change
+---------------------------------
+
+Release 1.2 gives escape fixed priority at every output, a claim for each VC
+of an input and the hold's limit flags, and the synthesis script is 1.1's.
+The netlist grew by 763 cells, 32 of them the atomic tracker's new flops;
+we did not break the rest down by unit. The 1.2 column is ``make
+synth`` at 6 threads on commit ``a5146fc``; synthesis still chose no AOI221x1.
+
+=====================================  ==========  ==========
+Figure                                 1.1         1.2
+=====================================  ==========  ==========
+Standard cells (script's count)        52,893      53,656
+Registers                              14,036      14,068
+SLVT share                             4.8 %       4.7 %
+Area (um2, FLOW-040)                   9,894.5     9,993.6
+Layout estimate's spare time (ps)      8           9
+Worst setup slack at 5 % derate (ps)   +38.0       +40.6
+Kit update's AOI and OAI cells         0           0
+=====================================  ==========  ==========
+
+The layout estimate's latest path now ends at a clock gate enable of a
+response VC buffer entry, from the port's registered grant VC.
+
 Not covered here
 ----------------
 
