@@ -336,3 +336,30 @@ sign-off command's. The records beside this page tell each story.
      - 0
      - 13,254
      - route.rst
+   * - release 1.2, routed build of 4eb97bb, sign-off with --record
+     - sign-off
+     - +63.3
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 10,869
+     - signoff_release.rst
+   * - release 1.2, ECO build on the updated kit, sign-off with --record
+     - sign-off (OPEN)
+     - +55.1
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 10,869
+     - signoff_release.rst, eco.rst
+   * - ECO trial: 24 AOI221x1 planted on R10 and replaced (make eco-trial)
+     - ECO and frozen check
+     - +30.0
+     - 0
+     - +9.8
+     - 
+     - 
+     - 
+     - eco.rst

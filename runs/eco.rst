@@ -27,6 +27,45 @@ stage writes ``build/eco`` with one SPEF a corner. ``checks/eco_changes.py``
 then counts the changed instances against ``build/pnr/final.def`` and fails
 above 5 %.
 
+Release 1.2
+-----------
+
+Release 1.2 rebuilt the routed layout from the changed allocator RTL and the
+fixed pin order, with the ECO script of release 1.1 and one fix. The routed
+build again holds no banned cell (0 AOI221x1 in synthesis and in the routed
+netlist, every sequential cell LVT) and meets every target on the updated
+kit, so the ECO replaced nothing and changed nothing. From the make log of the
+record runs on a clean clone of ``4eb97bb``::
+
+    eco: banned instances in the signed-off layout: 0
+    eco: repairs run: none
+    eco: the signed-off layout meets every target on the updated kit, so the ECO changes nothing
+    changed instances: 0 of 72407 (0.00%), limit 5%
+
+The before-and-after figures of both builds against release 1.1 are in the
+release sign-off record, section Release 1.2. On the updated kit the routed
+layout keeps +55.1 ps of setup at SS and +9.3 ps of hold at FF in sign-off
+(+40.4 and +9.9 ps in our own timing).
+
+The trial (``make eco-trial``) on the 1.2 build first stopped with ``no legal
+twin for AOI221x1_ASAP7_75t_SL``. One of the 24 AO221x1 cells that the trial
+turned into AOI221x1 was SLVT, and the ECO's branch for SLVT sequential
+cells matched every banned SLVT name, so it looked for an LVT AOI221x1, which
+the update also bans. The branch now leaves AOI and OAI names to the next
+one, which gives an SLVT AOI221x1 its SLVT AO221x1 twin and an inverter
+(commit ``7cec8aa``). The real build holds no banned cell, so its ECO never
+reaches that code. With the fix the trial replaced all 24 in their own
+footprints::
+
+    eco: banned instances kept in place: 24, left to legalization: 0
+    eco: instances changed: 24 added, 0 removed, 24 resized, 0 moved
+    changed instances: 48 of 72407 (0.07%), limit 5%
+    PASS  frozen       7 of 7 items passed, 235 s
+
+The trial's timing on the updated kit was +30.0 ps of setup at SS and +9.8 ps
+of hold at FF in our own timing. The trial ran in the working build of the
+same sources, not in the release clone.
+
 Release 1.1
 -----------
 

@@ -304,7 +304,8 @@ claimed atomic for as long as another SM streamed escape requests to the
 claimed target. We added a case for that, and two for the order of claims
 that no case had reached before. The bench now models the allocators' LFSR
 from the last core reset, as the interface description gives it (section
-When requests meet), and the F1 case checks that model against the grants.
+When requests meet), and the DR-37 case, named F1 in the bench's messages, checks
+that model against the grants.
 
 .. list-table::
    :header-rows: 1
@@ -314,7 +315,7 @@ When requests meet), and the F1 case checks that model against the grants.
      - Run
      - What the bench asserts
      - Bound
-   * - F1, new
+   * - DR-37 (F1), new
      - ``cyclic``
      - SM 1 holds both normal entries of SM 2, and SM 3's normal atomic to
        SM 2 waits out and claims it. SM 4 then streams 300 escape requests to
@@ -356,7 +357,7 @@ When requests meet), and the F1 case checks that model against the grants.
    * - Check
      - Release 1.1 RTL
      - Release 1.2 RTL
-   * - F1
+   * - DR-37 (F1)
      - fail, the atomic is granted inside the stream (edge 3188), which
        leaves a gap in it, and SM 3's escape request goes at a normal turn
      - pass, stream from 3189 to 3489, SM 3 waited at most 7 edges at SM 6
@@ -386,11 +387,11 @@ survivors below). Lines from release 1.1's logs:
    BENCH FAIL edge 25089: both claims: SM 7's normal atomic to SM 4 granted at edge 25086, expected 25089 after escape grants at SM 4 to 25088
 
 The release 1.1 runs used the bench as it stood before two later edits. The
-stream of the F1 case was not yet lengthened to end before an escape turn, and
+stream of the DR-37 case was not yet lengthened to end before an escape turn, and
 the both-claims case stopped watching SM 2's escape requests once both atomics were
 granted, so on that RTL it also reported the case as not made. Neither edit
 changes a result on release 1.2. The first release 1.2 RTL, which offered the
-claimed VC first, is not kept, so the F1 case was not run on it. By the rule
+claimed VC first, is not kept, so the DR-37 case was not run on it. By the rule
 it broke, SM 3 would offer its atomic at every edge once it was grantable,
 and its escape requests to SM 6 would wait for the whole stream.
 
@@ -562,5 +563,5 @@ The gate-level runs were not repeated with the new cases. The priority check
 is not part of the sign-off command's bench, so it runs only in ``make
 rtl-random``. The sign-off run of 2026-12-20 used the bench before two edits,
 which change no result on release 1.2: the both-claims case now also waits for SM 2's
-three escape grants, and one F1 message was split in two. The run of
+three escape grants, and one DR-37 message was split in two. The run of
 2026-12-21 had both edits.
