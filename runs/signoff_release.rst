@@ -328,3 +328,105 @@ two ``tool:`` rows alone: the ECO changed nothing, so the frozen check has no
 change to judge. The frozen check itself was tried on the 1.1 ECO build
 before these runs, with the same stop, and on the trial copy of ``make
 eco-trial``, where it passed (kit-update ECO record, section Release 1.1).
+
+Release 1.2
+-----------
+
+Release 1.2 changed the allocator RTL (escape at fixed priority at every
+output, a claim per input and VC, the hold's limit flags, an input stage that
+puts only an escape claim ahead of the turn) and fixed the pin order in the
+floorplan script, so both builds were rebuilt and signed off again. A clean
+clone of the release commit ``4eb97bb`` with an empty home folder and its own
+copy of the locked limits ran ``make signoff THREADS=8
+SIGNOFF_FLAGS=--record``, which rebuilt both builds, judged them side by side
+(``-j 7`` each) and wrote ``runs/signoff.csv``::
+
+    SIGNOFF PASS dsmc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN dsmc_eco (not signed off): 27 passed; open: frozen, goals; not applicable: antenna, rebuilt, levels, faults, record
+    changed instances: 0 of 72407 (0.00%), limit 5%
+    rtl-random on rtl, seeds 5 41 977: 36 of 36 runs made, 0 failed or missing, 115 s
+    own checks passed: scan-sim xprop-sim kit-timing floorplan-check clock-check rtl-random
+    own checks passed: scan-sim xprop-sim clock-check kit-cells eco-changes
+    make signoff SIGNOFF_FLAGS=--record rc=0 after 5376 s
+
+The record check has nothing to compare in a run that writes the record, so
+it is not applicable there. The routed DEF of the clone equals, byte for byte,
+the one built in the working tree from the same sources, and ``make
+pin-table`` on the clone found the pin tables of the integration notes equal
+to its routed DEF.
+
+A first attempt on commit ``7cec8aa``, with other runs sharing the machine,
+lost the ECO build's sign-off to the kernel's out-of-memory killer, so its
+make signoff failed; it was stopped and the clone above started afresh with
+nothing else running beside it. To finish in time, the two ``--release`` runs
+started on the same build while the record runs were still going, each with
+its own output folder (``build/release/NAME``), 25 and 64 minutes after the
+record runs began.
+
+The before and after against release 1.1 (record runs on a clean clone of
+``46791d3``). Sign-off figures are the sign-off command's; own timing is
+``make kit-timing`` on the working build of the same sources, one corner and
+one set of extraction rules a session. Port registers are the furthest
+clk_core port register from the mean arrival.
+
+===============================  ====================  ====================  ====================  ====================
+Figure                           Routed build, 1.1     Routed build, 1.2     ECO build, 1.1        ECO build, 1.2
+===============================  ====================  ====================  ====================  ====================
+Setup slack, SS, sign-off        +35.7 ps              +63.3 ps              +31.1 ps              +55.1 ps
+Setup slack, FF, sign-off        +240.5 ps             +246.0 ps             +238.1 ps             +243.8 ps
+Hold slack, SS, sign-off         +29.4 ps              +17.1 ps              +30.0 ps              +17.4 ps
+Hold slack, FF, sign-off         +9.4 ps               +8.8 ps               +9.6 ps               +9.3 ps
+Setup slack, SS, own             +27.4 ps              +49.6 ps              +22.1 ps              +40.4 ps
+Setup slack, FF, own             +244.2 ps             +245.9 ps             +241.8 ps             +244.4 ps
+Hold slack, SS, own              +28.8 ps              +16.3 ps              +28.8 ps              +16.4 ps
+Hold slack, FF, own              +9.7 ps               +9.9 ps               +9.8 ps               +9.9 ps
+Port registers from mean, SS     15.1 ps               10.9 ps               14.9 ps               10.7 ps
+Port registers from mean, TT     12.7 ps               12.2 ps               12.5 ps               12.5 ps
+Port registers from mean, FF     14.3 ps               15.5 ps               14.2 ps               15.8 ps
+IR drop, worst rail              15.05 mV (2.39 %)     14.88 mV (2.36 %)     15.07 mV (2.39 %)     14.97 mV (2.38 %)
+Power at SS                      88.57 mW              88.82 mW              88.92 mW              89.17 mW
+Synthesized cells                52,893                53,656                52,893                53,656
+Placed cells, fill and taps out  71,107                72,399                71,107                72,399
+Hold buffers (tree and route)    8,701                 8,985                 the same layout       the same layout
+Cell area                        10,725 um2            10,869 um2            10,725 um2            10,869 um2
+Wire length                      581,615 um            592,643 um            581,615 um            592,643 um
+Verdict, record run              PASS                  PASS                  OPEN (tool rows)      OPEN (tool rows)
+===============================  ====================  ====================  ====================  ====================
+
+Setup gained 27.6 ps on the routed build: the 32-bit counter increment that
+limited 1.1 now keeps +56.9 ps in our timing, and the worst path is a
+response allocator queue entry (routing run record, R10). Hold at FF lost
+0.6 ps and stays above zero with the 8 ps uncertainty inside it; hold at SS
+fell from +29.4 to +17.1 ps with no target near it. The fixed pin order moved
+every pin by at most 18.7 um along its edge, and the port registers' spread at
+FF grew by 1.2 ps, well inside the specification's 30 ps.
+
+Release runs (1.2)
+~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/dsmc_eco.toml -j 5 --release`` on the clone's build
+ended in 4,849 s::
+
+    ERROR frozen       0 of 1 items passed, 40 s
+    ERROR goals        4 of 5 items passed, 0 s
+            error changed_cells_pct: this run measured no figure cells_added; ...
+    PASS  record       17 of 17 items passed, 0 s
+    figures: ... power_mw=89.168 period_ns=1 setup_slack_ns=0.055087 hold_slack_ns=0.009307 ...
+    SIGNOFF FAIL dsmc_eco (not signed off): 28 passed; failed: frozen, goals; not applicable: antenna, rebuilt, levels, faults
+
+As in releases 1.0 and 1.1, the ECO build fails the release bars on its two
+``tool:`` rows alone, and its figures equal the record. Both tool rows were
+tried again on this build before the release (pending list): the frozen
+check refuses the unchanged DEF as its own start and cannot read the .odb.
+
+``signoff run signoff/dsmc.toml -j 6 --release`` started on the same build 64
+minutes after the record runs began and had not finished when the release was
+landed. By then 23 checks had passed and none had failed (lock, placement,
+design, size, grid, structure, lvs, rtl, equiv, macros, crossings, power,
+parasitics, electrical, slack, corners, ir, routing, bench, coverage,
+gatesim, drc, mutants), with frozen, rebuilt and antenna not applicable. The
+single-threaded constraint audits of the SS corner in each mode were still
+running, and clocks, sdc, constrained, exceptions, goals and record had not
+reported. Its verdict is not recorded here. The routed build has no pending
+row, so the release bars add only the record comparison to the record run,
+which passed every check.
