@@ -5,7 +5,7 @@ KLAYOUT ?= klayout
 CORNERS := SS FF
 
 PNR_CTS_INPUTS := $(PNR)/place.sum $(FUNC_SDC) flow/settings.tcl flow/setup.tcl \
-	flow/reports.tcl flow/cts.tcl tools/route.mk
+	flow/reports.tcl flow/scan.tcl flow/cts.tcl tools/route.mk
 PNR_ROUTE_INPUTS := $(PNR)/cts.sum $(FUNC_SDC) flow/settings.tcl flow/setup.tcl \
 	flow/reports.tcl flow/route.tcl tools/route.mk
 
