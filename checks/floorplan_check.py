@@ -14,6 +14,10 @@ LEF_FILES = ["asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 UTILIZATION_TOLERANCE = 0.02
 ASPECT_TOLERANCE = 0.02
+# A port register's box spans its band's pins (13 um along the edge) and reaches at most
+# 16.6 um in from the edge (the east boxes), so its centre lies within 30 um of its pin
+# along x plus y.
+PORT_REACH = 30.0
 
 
 def read_settings(path):
@@ -232,6 +236,115 @@ def check_pins(report, settings, layout):
                  f"south on {'/'.join(south_layers)}, clocks and AXI at the spine")
 
 
+def port_registers(layout):
+    """Registers and clock gates of each data port, by the floorplan's rule: the port
+    reaches them through buffers and inverters, and at most one gate whose other inputs
+    come from a reset port."""
+    outputs = ("Y", "Q", "QN", "GCLK", "CON", "SN")
+    master = {name: value[0] for name, value in layout.components.items()}
+    pins_of = defaultdict(dict)
+    loads = defaultdict(list)
+    driver = {}
+    port_net = {}
+    for net, connections in layout.nets.items():
+        for instance, pin in connections:
+            if instance == "PIN":
+                port_net[pin] = net
+                continue
+            pins_of[instance][pin] = net
+            if pin in outputs:
+                driver[net] = instance
+            else:
+                loads[net].append((instance, pin))
+
+    def buffer(instance):
+        return re.match(r"(BUF|HB|INV)", master.get(instance, "")) is not None
+
+    def output(instance):
+        return next((pins_of[instance][pin] for pin in outputs if pin in pins_of[instance]), None)
+
+    def driving_port(net):
+        for _ in range(64):
+            if net not in driver:
+                return next((pin for instance, pin in layout.nets.get(net, []) if instance == "PIN"), None)
+            if not buffer(driver[net]):
+                return None
+            net = pins_of[driver[net]].get("A")
+        return None
+
+    def reached(net, gated, depth=0):
+        found = set()
+        if net is None or depth > 64:
+            return found
+        for instance, pin in loads[net]:
+            cell = master.get(instance, "")
+            if (re.match(r"(SDF|DFF)", cell) and pin == "D") or (cell.startswith("ICG") and pin == "ENA"):
+                found.add(instance)
+            elif buffer(instance):
+                found |= reached(output(instance), gated, depth + 1)
+            elif not gated and not re.match(r"(SDF|DFF|ICG|DHL|DLL)", cell) and all(
+                    (driving_port(other) or "").startswith("rst_")
+                    for name, other in pins_of[instance].items() if name not in outputs and name != pin):
+                found |= reached(output(instance), True, depth + 1)
+        return found
+
+    def driving_register(net):
+        for _ in range(64):
+            instance = driver.get(net)
+            if instance is None or not (buffer(instance) or re.match(r"(SDF|DFF)", master[instance])):
+                return None
+            if re.match(r"(SDF|DFF)", master[instance]):
+                return instance
+            net = pins_of[instance].get("A")
+        return None
+
+    registers = {}
+    for port in layout.pins:
+        if re.match(r"(clk|rst|scan)_", port) or port not in port_net:
+            continue
+        net = port_net[port]
+        if net in driver:
+            registers[port] = {driving_register(net)} - {None}
+        else:
+            registers[port] = reached(net, False)
+    return registers
+
+
+def check_port_registers(report, layout, sizes):
+    registers = port_registers(layout)
+    count = 0
+    farthest = (0.0, "")
+    far = []
+    missing = []
+    for port, found in sorted(registers.items()):
+        if port_of_pin(port)[0] and not found:
+            missing.append(port)
+        _, x, y = layout.pins[port]
+        for register in sorted(found):
+            master, location, orient = layout.components[register]
+            if location is None or master not in sizes:
+                far.append((float("inf"), f"{plain(register)} unplaced or of no known cell"))
+                continue
+            width, height = size(sizes, master, orient)
+            distance = abs(location[0] + width / 2 - x) + abs(location[1] + height / 2 - y)
+            count += 1
+            farthest = max(farthest, (distance, plain(register)))
+            if distance > PORT_REACH:
+                far.append((distance, f"{plain(register)} {distance:.1f} um from {port}"))
+    problems = []
+    if not count:
+        problems.append("no port registers found")
+    if missing:
+        problems.append(f"{len(missing)} west and east ports without a port register, such as {missing[0]}")
+    if far:
+        far.sort(reverse=True)
+        problems.append(f"{len(far)} beyond {PORT_REACH:.0f} um, the farthest " +
+                        ", ".join(text for _, text in far[:4]))
+    report.check("port registers", not problems, "; ".join(problems) or
+                 f"{count} port registers of {len(registers)} ports, each within {PORT_REACH:.0f} um "
+                 f"of its pin, the farthest {farthest[0]:.1f} um ({farthest[1]})")
+
+
 def check_layers(report, settings, layout, limits):
     low, high = settings["signal_layers"].split()
     top = limits["routing"]["top_layer"]
@@ -404,6 +517,7 @@ def main():
     check_outline(report, settings, layout, floorplan, sizes)
     check_macros(report, settings, layout, sizes)
     check_pins(report, settings, layout)
+    check_port_registers(report, layout, sizes)
     check_layers(report, settings, layout, limits)
     check_taps(report, settings, layout, sizes)
     check_scan(report, settings, layout)

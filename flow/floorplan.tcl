@@ -334,16 +334,203 @@ scan_swap
 # east. The two classes take boxes side by side, so their buses share out the spine.
 # The placer keeps other cells out of a region, so each box takes only the middle part of
 # its band and leaves the rest of the spine to the centre units.
-proc make_region {name box cells} {
+proc make_region {name boxes cells} {
     global block dbu
     set region [odb::dbRegion_create $block $name]
     $region setRegionType INCLUSIVE
-    lassign $box left low right high
-    odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($low * $dbu)}] \
-        [expr {round($right * $dbu)}] [expr {round($high * $dbu)}]
+    foreach box $boxes {
+        lassign $box left low right high
+        odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($low * $dbu)}] \
+            [expr {round($right * $dbu)}] [expr {round($high * $dbu)}]
+    }
     set group [odb::dbGroup_create $region $name]
     foreach inst $cells { $group addInst $inst }
     puts "region $name: [llength $cells] cells"
+}
+
+# port registers
+# A port's registers are the registers and clock gates that its pin reaches through
+# buffers and inverters alone, or through one more gate whose other inputs come from a
+# reset port, which is how the slices clear their valid and credit registers. A register
+# behind any other logic is no port register and is held by the port budgets alone, as
+# the AXI address decode is. Clock, reset and scan ports have none. The cells on the way
+# join their register's box, because the placer would otherwise keep them out of it.
+proc is_buffer {inst} {
+    regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT" && [$iterm getSigType] eq "SIGNAL"} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+proc driving_port {net} {
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} break
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return ""
+}
+
+proc reset_gate {inst arrival} {
+    foreach iterm [$inst getITerms] {
+        if {$iterm eq $arrival || [$iterm getIoType] ne "INPUT" || [$iterm getSigType] ne "SIGNAL"} continue
+        if {![string match rst_* [driving_port [$iterm getNet]]]} { return 0 }
+    }
+    return 1
+}
+
+# registers that an input net reaches, each with the cells on its way
+proc port_loads {net gated} {
+    set found {}
+    if {$net eq "NULL"} { return $found }
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {([regexp {^(SDF|DFF)} $master] && $pin eq "D") || ([regexp {^ICG} $master] && $pin eq "ENA")} {
+            lappend found [list $inst {}]
+            continue
+        }
+        if {[is_buffer $inst]} {
+            set next $gated
+        } elseif {!$gated && ![regexp {^(SDF|DFF|ICG|DHL|DLL)} $master] && [reset_gate $inst $iterm]} {
+            set next 1
+        } else {
+            continue
+        }
+        foreach load [port_loads [output_net $inst] $next] {
+            lassign $load register path
+            lappend found [list $register [linsert $path 0 $inst]]
+        }
+    }
+    return $found
+}
+
+# the register that drives an output net, with the cells on its way
+proc port_driver {net} {
+    set path {}
+    while {[set driver [$net getFirstOutput]] ne "NULL"} {
+        set inst [$driver getInst]
+        if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+            return [list [list $inst $path]]
+        }
+        if {![is_buffer $inst]} break
+        lappend path $inst
+        set net [[$inst findITerm A] getNet]
+    }
+    return {}
+}
+
+# port registers by band and side
+# A register that ports of two boxes reach could sit beside neither, so it stops the
+# floorplan.
+set owner {}
+set south_pins {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND} || [regexp {^(clk|rst|scan)_} $name]} continue
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $dbu}]
+    if {[$pin xMin] == [$die xMin]} {
+        set key [list west [expr {min(int($y / $band), $port_count - 1)}]]
+    } elseif {[$pin xMax] == [$die xMax]} {
+        set key [list east [expr {min(int($y / $band), $port_count - 1)}]]
+    } else {
+        set key south
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+        set loads [port_loads [$bterm getNet] 0]
+    } else {
+        set loads [port_driver [$bterm getNet]]
+    }
+    if {$key eq "south" && [llength $loads]} {
+        lappend south_pins [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
+    }
+    foreach load $loads {
+        lassign $load register path
+        foreach inst [linsert $path 0 $register] {
+            if {[dict exists $owner $inst] && [dict get $owner $inst] ne $key} {
+                error "[$inst getName] is a port register of both the $key and the [dict get $owner $inst] box"
+            }
+            dict set owner $inst $key
+        }
+    }
+}
+set port_cells {}
+dict for {inst key} $owner {
+    dict lappend port_cells $key $inst
+}
+
+# west port boxes
+# The strip between the edge and the west SRAM column is too narrow for 136 registers
+# beside a band's pins and their hold buffers, so each box takes the whole band. Its
+# edges follow the rows, since the boxes of neighbouring bands meet.
+set top [expr {$core_margin + $core_height}]
+set west_right $die_width
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set west_right [expr {min($west_right, double([[$inst getBBox] xMin]) / $dbu - $sram_halo)}]
+    }
+}
+for {set n 0} {$n < $port_count} {incr n} {
+    set low [expr {max($core_margin + round(($n * $band - $core_margin) / $row_height) * $row_height, $core_margin)}]
+    set high [expr {min($core_margin + round((($n + 1) * $band - $core_margin) / $row_height) * $row_height, $top)}]
+    if {![dict exists $port_cells [list west $n]]} {
+        error "band $n has no port registers on the west edge"
+    }
+    make_region ports_west_$n [list [list [expr {$core_margin + $port_lane}] $low $west_right $high]] \
+        [dict get $port_cells [list west $n]]
+}
+
+# AXI port box
+# One box on each side of the clock and reset pins, which leaves the clock roots and
+# the reset sampling registers their place beside those pins.
+set clock_pins {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        set box [[lindex [[$block findBTerm [get_full_name $source]] getBPins] 0] getBBox]
+        lappend clock_pins [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    }
+}
+if {![llength $south_pins]} {
+    error "no port registers on the south edge"
+}
+set lane_rows [expr {int(ceil($port_lane / $row_height))}]
+set low [expr {$core_margin + $lane_rows * $row_height}]
+set high [expr {$low + $south_port_depth}]
+set boxes {}
+set west_end [expr {[tcl::mathfunc::min {*}$south_pins] - $port_lane}]
+set east_end [expr {[tcl::mathfunc::max {*}$south_pins] + $port_lane}]
+set clock_west [expr {[tcl::mathfunc::min {*}$clock_pins] - $south_clock_clearance}]
+set clock_east [expr {[tcl::mathfunc::max {*}$clock_pins] + $south_clock_clearance}]
+if {$clock_west > $west_end} {
+    lappend boxes [list $west_end $low [expr {min($clock_west, $east_end)}] $high]
+}
+if {$clock_east < $east_end} {
+    lappend boxes [list [expr {max($clock_east, $west_end)}] $low $east_end $high]
+}
+make_region ports_south $boxes [dict get $port_cells south]
+
+# port lanes
+# Left open, the lanes fill with logic at placement, and hold repair then finds no room
+# to size the port buffers or to add delay cells beside them. Soft blockages keep the
+# placer out, and the port buffers and repair after the clock tree may still use them.
+set core_right [expr {$core_margin + $core_width}]
+foreach lane [list [list $core_margin $core_margin [expr {$core_margin + $port_lane}] $top] \
+                  [list [expr {$core_right - $port_lane}] $core_margin $core_right $top] \
+                  [list $west_end $core_margin $east_end $low]] {
+    set blockage [odb::dbBlockage_create $block {*}[lmap value $lane {expr {round($value * $dbu)}}]]
+    $blockage setSoft
 }
 
 # multiplexer gates: combinational cells in the fan-in of exactly one output and class
@@ -362,17 +549,24 @@ for {set n 0} {$n < $port_count} {incr n} {
 }
 set gates {}
 dict for {inst fed} $feeds {
-    if {[llength $fed] == 1} { dict lappend gates [lindex $fed 0] $inst }
+    if {[llength $fed] == 1 && ![dict exists $owner $inst]} { dict lappend gates [lindex $fed 0] $inst }
 }
 
-set top [expr {$core_margin + $core_height}]
+# east and crossbar boxes
+# The east boxes stop short of the edge by the port lane, and take their band's east
+# port registers with the rest of each output.
 for {set n 0} {$n < $port_count} {incr n} {
     set middle [expr {($n + 0.5) * $band}]
     lassign $east_box left right share
     set half [expr {$share * $band / 2}]
-    make_region east_$n [list [expr {$left * $scale_x}] [expr {max($middle - $half, $core_margin)}] \
-                             [expr {$core_margin + $core_width}] [expr {min($middle + $half, $top)}]] \
-        [lmap cell [get_cells -regexp [string map [list %d $n] $output_cells]] {sta::sta_to_db_inst $cell}]
+    set cells [expr {[dict exists $port_cells [list east $n]] ? [dict get $port_cells [list east $n]] : {}}]
+    foreach cell [get_cells -regexp [string map [list %d $n] $output_cells]] {
+        set inst [sta::sta_to_db_inst $cell]
+        if {![dict exists $owner $inst]} { lappend cells $inst }
+    }
+    make_region east_$n [list [list [expr {$left * $scale_x}] [expr {max($middle - $half, $core_margin)}] \
+                                    [expr {$core_right - $port_lane}] [expr {min($middle + $half, $top)}]]] \
+        $cells
     set half [expr {$crossbar_share * $band / 2}]
     dict for {class range} $crossbar_boxes {
         lassign $range left right
@@ -381,8 +575,8 @@ for {set n 0} {$n < $port_count} {incr n} {
         if {[dict exists $gates [list $n $class]]} {
             lappend cells {*}[dict get $gates [list $n $class]]
         }
-        make_region crossbar_${class}_$n [list [expr {$left * $scale_x}] [expr {max($middle - $half, $core_margin)}] \
-                                             [expr {$right * $scale_x}] [expr {min($middle + $half, $top)}]] $cells
+        make_region crossbar_${class}_$n [list [list [expr {$left * $scale_x}] [expr {max($middle - $half, $core_margin)}] \
+                                                   [expr {$right * $scale_x}] [expr {min($middle + $half, $top)}]]] $cells
     }
 }
 

@@ -36,8 +36,9 @@ foreach inst [$block getInsts] {
 # placement groups
 # The crossbars' multiplexers carry synthesis names, and the floorplan holds them in the
 # crossbar boxes, so their groups tell them apart from the east registers that they feed.
+# The port register boxes hold cells that already have their unit's name.
 foreach group [$block getGroups] {
-    regexp {^(east|crossbar_req|crossbar_rsp)_} [$group getName] -> kind
+    if {![regexp {^(east|crossbar_req|crossbar_rsp)_} [$group getName] -> kind]} continue
     set kind [dict get {east east crossbar_req request_crossbar crossbar_rsp response_crossbar} $kind]
     foreach inst [$group getInsts] {
         set unit([$inst getName]) $kind

@@ -39,6 +39,13 @@ set crossbar_cells {u_%s_crossbar\.g_output\[%d\]\..*}
 set east_box {104.0 120.0 0.6}
 set crossbar_boxes {req {60.0 80.0} rsp {80.0 100.0}}
 set crossbar_share 0.5
+# port register boxes in um: the lane beside the pins kept free for the port buffers,
+# the depth of the AXI boxes and their clearance from the clock pins for the roots.
+# The lane is the end cap and 20 sites, which leaves a west box row three scan flops
+# and a buffer.
+set port_lane 1.188
+set south_port_depth 8.64
+set south_clock_clearance 2.0
 
 # pins
 set side_pin_layers {M4 M6}
