@@ -16,7 +16,7 @@ ECO_CONFIG := signoff/dsmc_eco.toml
 include $(sort $(wildcard tools/*.mk))
 
 .PHONY: all test ci function early checks model kit-update kit-cells kit-selftest selftest floorplan-check \
-	clock-check eco-changes eco-changes-selftest own-checks own-checks-eco signoff clean rtl-random
+	clock-check floorplan-check-routed eco-changes eco-changes-selftest own-checks own-checks-eco signoff clean rtl-random
 
 all: place
 
@@ -93,7 +93,7 @@ selftest: scan-sim-selftest xprop-sim-selftest kit-selftest eco-changes-selftest
 # The project's own checks beside the sign-off command. Every one runs, and any failure
 # fails the whole.
 # rtl-random repeats every bench run on the RTL from random register states
-OWN_CHECKS := scan-sim xprop-sim kit-timing floorplan-check clock-check rtl-random
+OWN_CHECKS := scan-sim xprop-sim kit-timing floorplan-check floorplan-check-routed clock-check rtl-random
 
 # The ECO's build takes the same targets on its own folder. Its chains are the signed-off
 # build's, and its floorplan is held by the sign-off's frozen check instead.
@@ -105,6 +105,12 @@ ECO_CHECK_VARS = NETLIST=$(ECO)/final.v SIM=$(BUILD)/sim_eco SCAN_LISTING=$(PNR)
 
 floorplan-check:
 	$(PYTHON) checks/floorplan_check.py --def $(PLACED_DEF) --settings flow/settings.tcl
+
+# The chains are stitched again along the clock tree, so the routed layout is held to the
+# same rules as the placed one.
+floorplan-check-routed:
+	$(PYTHON) checks/floorplan_check.py --def $(PNR)/final.def --floorplan-def $(PNR)/floorplan.def \
+	    --settings flow/settings.tcl
 
 # skew at the port registers, from the routed build's own reports
 CLOCK_CORNERS ?= $(CORNERS)

@@ -305,6 +305,15 @@ proc balance_cfg_clock {stage} {
 }
 balance_cfg_clock tree
 
+# scan chains along the tree
+# The chains were stitched by location before the tree stood, so consecutive flops sat
+# on different leaves and branches and their shift paths took thousands of hold buffers.
+# They are stitched again in the order of the tree.
+source flow/scan.tcl
+scan_restitch $results/scan_chains.txt
+detailed_placement
+estimate_parasitics -placement
+
 # Repair must not size or remove the trunk, branch and pad buffers.
 set_dont_touch [get_cells {clk_core_root clk_core_middle clk_core_band_* clk_core_west_* clk_core_east_*
                            clk_cfg_pad_* sram_clock_*}]
