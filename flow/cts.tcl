@@ -58,8 +58,8 @@ set spine_x [expr {($west_strip_end + $spine_end) / 2 * $scale_x}]
 
 # Creates a clock buffer at x y (um) driven by net input, and returns its output net
 proc clock_buffer {name cell input x y} {
-    global block db dbu clock_flavor
-    set inst [odb::dbInst_create $block [$db findMaster ${cell}_ASAP7_75t_$clock_flavor] $name]
+    global block db dbu trunk_flavor
+    set inst [odb::dbInst_create $block [$db findMaster ${cell}_ASAP7_75t_$trunk_flavor] $name]
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus PLACED
     set output [odb::dbNet_create $block ${name}_net]
@@ -148,7 +148,8 @@ foreach inst [$block getInsts] {
 }
 set leaf_cells [lmap cell $leaf_buffers {string cat $cell _ASAP7_75t_ $clock_flavor}]
 clock_tree_synthesis -clk_nets $gated_nets -buf_list $leaf_cells -root_buf [lindex $leaf_cells end] \
-    -max_skew $clock_skew_target
+    -max_skew $clock_skew_target -sink_clustering_size $gated_cluster_size \
+    -sink_clustering_max_diameter $gated_cluster_diameter
 clock_tree_synthesis -clk_nets [concat [lmap net $tap_nets {$net getName}] clk_cfg] \
     -buf_list $leaf_cells -root_buf [lindex $leaf_cells end] -max_skew $clock_skew_target
 
@@ -178,6 +179,18 @@ proc mean_arrival {iterms} {
     expr {$total / [llength $iterms]}
 }
 
+# Whether a clock gate lies between a clock net and its root
+proc behind_gate {net} {
+    while {[set driver [$net getFirstOutput]] ne "NULL"} {
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            return 1
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return 0
+}
+
 # Puts a clock buffer in front of clock input pins of one net
 proc pad_clock {iterms name} {
     global block db dbu clock_pad_buffer clock_flavor
@@ -203,51 +216,64 @@ estimate_parasitics -placement
 
 # SRAM clock pins onto the register tree
 # The two clock pins of an SRAM load 50 fF, far more than a leaf of registers, so each
-# SRAM gets a buffer of its own. Its input joins the net, on the way up from the
-# nearest ungated register, at which the clock arrives one such buffer's delay before
-# it reaches that register.
-set leaves {}
-foreach tap $tap_nets {
-    foreach iterm [clock_sinks $tap 0] {
-        lassign [$iterm getAvgXY] found x y
-        lappend leaves [list $x $y $iterm]
-    }
-}
+# SRAM gets a buffer of its own. The aim is the mean clock arrival at the registers that
+# drive the SRAM's inputs, less sram_clock_delay, which lets the write inputs meet the
+# SRAM's 50 ps hold at FF without buffers. Release 1.2 aimed at the nearest ungated
+# register and left out the buffer's own delay, so one SRAM was clocked 42 ps after its
+# write data registers at FF.
 set srams {}
 foreach iterm $sram_pins {
     dict lappend srams [$iterm getInst] $iterm
 }
 set sram_buffer [$db findMaster ${sram_clock_buffer}_ASAP7_75t_$clock_flavor]
 dict for {macro pins} $srams {
-    lassign [[lindex $pins 0] getAvgXY] found x y
-    set register [lindex [lsort -real -index 0 [lmap leaf $leaves {
-        list [expr {abs([lindex $leaf 0] - $x) + abs([lindex $leaf 1] - $y)}] [lindex $leaf 2]}]] 0 1]
-    set target [expr {[get_property [get_pins [[$register getInst] getName]/CLK] arrival_max_rise] - $sram_clock_delay}]
-    set net [$register getNet]
-    set feed $net
-    set error Inf
-    while {[set driver [$net getFirstOutput]] ne "NULL"} {
-        set arrival [get_property [get_pins [[$driver getInst] getName]/Y] arrival_max_rise]
-        if {abs($arrival - $target) < $error} {
-            set error [expr {abs($arrival - $target)}]
-            set feed $net
-        }
-        if {$arrival < $target || $net in $tap_nets} break
-        set net [[[$driver getInst] findITerm A] getNet]
-    }
     regexp $sram_owner [$macro getName] -> port
     set name sram_clock_$port
+    set cell [get_cells [$macro getName]]
+    set clock_pins [lmap iterm $pins {[$iterm getMTerm] getName}]
+    set inputs [lmap pin [get_pins -of_objects $cell -filter "direction == input"] {
+        expr {[get_property $pin lib_pin_name] in $clock_pins ? [continue] : $pin}}]
+    set launch [get_pins -of_objects [get_fanin -to $inputs -startpoints_only -only_cells] \
+                    -filter "lib_pin_name == CLK"]
+    set launch_mean [expr {[tcl::mathop::+ {*}[lmap pin $launch {get_property $pin arrival_max_rise}]] / [llength $launch]}]
+    set target [expr {$launch_mean - $sram_clock_delay}]
+
+    lassign [[lindex $pins 0] getAvgXY] found x y
     set inst [odb::dbInst_create $block $sram_buffer $name]
     $inst setLocation [expr {$x + round($sram_halo * $dbu)}] $y
     $inst setPlacementStatus PLACED
     set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
-    [$inst findITerm A] connect $feed
     [$inst findITerm Y] connect $output
     foreach iterm $pins {
         $iterm connect $output
     }
-    puts [format "%s fed from %s, %.1f ps off its aim" $name [$feed getName] $error]
+
+    # Candidate feeds run up the clock path of the first launch register to its branch
+    # net. Each one above the register's clock gate is tried with the buffer in place.
+    set net [[[sta::sta_to_db_inst [get_cells -of_objects [lindex $launch 0]]] findITerm CLK] getNet]
+    set feed NULL
+    set error Inf
+    while {$net ne "NULL"} {
+        set arrival Inf
+        if {![behind_gate $net]} {
+            [$inst findITerm A] connect $net
+            estimate_parasitics -placement
+            set arrival [get_property [get_pins $name/Y] arrival_max_rise]
+            if {abs($arrival - $target) < $error} {
+                set error [expr {abs($arrival - $target)}]
+                set feed $net
+            }
+            [$inst findITerm A] disconnect
+        }
+        set driver [$net getFirstOutput]
+        if {$arrival < $target || $net in $tap_nets || $driver eq "NULL"} break
+        set master [[$driver getInst] getMaster]
+        set net [[[$driver getInst] findITerm [expr {[string match ICG* [$master getName]] ? "CLK" : "A"}]] getNet]
+    }
+    [$inst findITerm A] connect $feed
+    puts [format "%s fed from %s, %.1f ps off its aim of %.1f ps, %d launch registers" \
+              $name [$feed getName] $error $target [llength $launch]]
 }
 detailed_placement
 estimate_parasitics -placement
@@ -321,15 +347,18 @@ set_dont_touch [get_cells {clk_core_root clk_core_middle clk_core_band_* clk_cor
 report_clock_latency
 report_clock_skew
 
+# tree before repair, for the classes of hold repair
+write_db $results/cts_tree.odb
+
 # repair at both corners
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $tree_hold_margin
 detailed_placement
 estimate_parasitics -placement
 unset_dont_touch [get_cells clk_cfg_pad_*]
 if {[balance_cfg_clock repair]} {
-    repair_timing -hold -hold_margin $hold_margin
+    repair_hold $tree_hold_margin
     detailed_placement
 }
 set_dont_touch [get_cells clk_cfg_pad_*]

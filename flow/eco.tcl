@@ -284,8 +284,12 @@ if {$changing} {
     }
     # A hold margin just under zero pads only the ends that miss. At zero the repair also
     # pads ends that meet narrowly, which took five times the buffers on a trial copy.
+    # The kit's delay cells are freed for hold repair alone, as in the flow.
     if {$hold_fails} {
+        set hold_buffers [get_lib_cells [lmap cell $hold_cells {string cat */ $cell _ASAP7_75t_*}]]
+        unset_dont_use $hold_buffers
         repair_timing -hold -hold_margin -0.1
+        set_dont_use $hold_buffers
         lappend repairs hold
     }
     note "repairs run: [expr {[llength $repairs] ? [join $repairs {, }] : {none}}]"

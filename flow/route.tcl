@@ -45,7 +45,7 @@ file rename -force $results/reports/timing_$mode.rpt $results/reports/timing_${m
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

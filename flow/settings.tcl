@@ -98,13 +98,26 @@ set density_regions {
 # Trunk and branch buffers are placed by the flow, and the tree builder makes the
 # leaves below them. Clock wires are estimated on M5, the layer most of them take.
 set clock_flavor L
+# Every register's clock passes through the 26 trunk and branch buffers, so they alone
+# take SLVT: 13 ps off the insertion at SS for about 10 uW more leakage.
+set trunk_flavor SL
 set trunk_buffer BUFx16f
 set branch_buffer BUFx12f
 set leaf_buffers {BUFx4f BUFx6f BUFx8 BUFx12f}
 set clock_estimate_layer M5
 set clock_ndr_layers M5:M7
 set clock_skew_target 30
-set hold_margin 10
+# A clock gate drives about 40 registers, which one cluster takes.
+set gated_cluster_size 64
+set gated_cluster_diameter 60
+# Hold slack that repair keeps in hand, in ps, on top of the 8 ps of uncertainty. The last
+# repair, on global routes, covers what detailed routing and sign-off's extraction took
+# from ends within 15 ps on release 1.2 (4.1 ps at most) and what the kit update's wires
+# took (2.2 ps at most). The repair after the tree adds what global routing took (2.7 ps).
+set hold_margin 7
+set tree_hold_margin 10
+# The kit's delay cells, free to hold repair alone
+set hold_cells {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
 # Setup slack that repair keeps in hand after the tree and on global routes, in ps. The
 # kit update's heavier wires took 10.6 ps from the worst path of release 1.0 in sign-off,
 # and 6 ps from a rebuild that repair had left at +10.9 ps in our timing, which reads a

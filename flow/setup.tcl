@@ -77,3 +77,15 @@ set banned [lsort -unique $banned]
 set_dont_use [get_lib_cells [concat [lmap name $barred {string cat */ $name}] \
                                    */*x1p*_ASAP7_75t_* */*xp*_ASAP7_75t_* \
                                    */DFF* */SDFL* */DHL* */DLL* */$sram_cell]]
+
+# hold repair
+# The kit's delay cells give two to three times the delay of a BUFx2 at FF for about the
+# same area, but they fall under the ban on fractional drives. They are freed for hold
+# repair alone and barred again before any other repair.
+proc repair_hold {margin} {
+    global hold_cells
+    set cells [get_lib_cells [lmap cell $hold_cells {string cat */ $cell _ASAP7_75t_*}]]
+    unset_dont_use $cells
+    repair_timing -hold -hold_margin $margin
+    set_dont_use $cells
+}
