@@ -93,9 +93,9 @@ The south edge uses the same pitch, with even slots on M5 and odd slots on M7.
        ``cfg_rready``, ``cfg_rdata[0]`` to ``[31]``, ``cfg_rresp[0]``, ``[1]``
    * - 8.28 (k - 0.5)
      - ``scan_in[k]`` on M5 and ``scan_out[k]`` on M7 for k = 1 to 15, one
-       slot apart at the middle of the k-th fifteenth of the edge, so the
-       chains' stripes follow their pins from west to east. Chain 11 would
-       fall among the AXI pins and moves west of them to 82.09 and 82.19 um.
+       slot apart at the middle of the k-th fifteenth of the edge. Chain 11
+       would fall among the AXI pins and moves west of them to 82.09 and
+       82.19 um.
 
 Pin order
 ---------
@@ -550,13 +550,16 @@ Scan
 ====
 
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Chain 0 holds the 185
-clk_cfg flops, and chains 1 to 15 hold the clk_core flops, 911 or 912 each, as
-stitched in run G of the placement run record. Every scan flop drives only its
-inverting output, and a chain of odd length ends in an inverter, so each chain
-passes its data unchanged from ``scan_in`` to ``scan_out``. The order of the
-flops within each chain is the one in the hand-off netlist, since the chains
-are stitched by location. The ECO changes no sequential cell, so both builds
-share that order.
+clk_cfg flops, and chains 1 to 15 hold the clk_core flops, 925 or 926 each.
+From release 1.3 the chains are stitched again once the clock tree stands, in
+the order of the tree (specification, section Scan and modes), so each chain
+takes the flops of a run of leaves and starts at the pin nearest to its first
+flop. Every scan flop drives only its inverting output, and a chain of odd
+length ends in an inverter, so each chain passes its data unchanged from
+``scan_in`` to ``scan_out``. The order of the flops within each chain is the
+one in the hand-off netlist and in the build's chain listing
+(``scan_chains.txt``), and it changes from one build to the next. The ECO
+changes no sequential cell, so both builds share that order.
 
 To shift, the tester holds ``scan_en`` at 1, which also opens every clock gate,
 and runs both clocks at 10 ns. The reset pins do not matter while shifting,

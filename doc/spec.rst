@@ -729,10 +729,17 @@ The RTL carries the scan ports with ``scan_out`` tied to 0. After the
 floorplan, the layout swaps every flop for the LVT scan flop of its drive
 strength (``SDFHx1`` to ``SDFHx4``). These drive only QN, so a flop whose Q was
 used gets an inverter behind it. After the first global placement the chains
-are stitched by location. Chain 0 takes the clk_cfg flops, and the clk_core
-flops are cut into fifteen stripes of equal count that run west to east in the
-order of their ``scan_in`` pins. Chain lengths and polarity are given in the
-integration notes, section Scan.
+are stitched by location, so that placement sees their wires. Once the clock
+tree stands they are stitched again in the order of the tree. Chain 0 takes the
+clk_cfg flops. The clk_core flops are ordered by branch, then by clock gate and
+leaf net, with each leaf's flops together, and that order is cut into fifteen
+chains whose lengths differ by at most one register. Consecutive flops then
+share their clock path down to the leaf wherever a chain does not have to leave
+its leaf, so a shift hop sees almost no on-chip variation. In the first build
+with this order, 1,277 of the 14,052 hops change leaf, 421 change clock gate
+and 16 change branch, against 9,098, 8,396 and 1,976 with the stitch by
+location alone. Chain lengths and polarity are given in the integration notes,
+section Scan.
 
 .. list-table::
    :header-rows: 1
@@ -1071,20 +1078,41 @@ spine, with a branch in each band to the west and to the east. Trunk and
 branches use double width and spacing on M5 to M7, and the router picks their
 layers within that range, so they are not held to M7 and M6 as first planned.
 The tree builder makes the leaves below the branches, and the SRAM clock pins
-hang on the register tree. We aimed for about 300 ps of insertion and keep
-every port register within 30 ps of the mean arrival at port registers, at
-every corner. The routed build of the routing record's run R6 gives about
-320 ps at the port registers at SS and 200 ps at FF, with every port register
-within 18 ps of the mean. clk_cfg feeds only the south end of the spine. Its
-few registers get a tree padded to the same insertion as clk_core.
+hang on the register tree. We aim for about 300 ps of insertion and keep every
+port register within 30 ps of the mean arrival at port registers, at every
+corner. The 26 trunk and branch buffers are SLVT, since every register's clock
+passes through them, and the rest of the tree is LVT. Each clock gate's
+registers, about 40, form one cluster of the tree below it. Branches that come
+out early are padded up to the latest one with BUFx4f. The routed build of
+release 1.3 gives 306.7 ps at the port registers at SS and 194.9 ps at FF, with
+every port register within 17 ps of the mean. clk_cfg feeds only the south end
+of the spine. Its few registers get a tree padded to the same insertion as
+clk_core.
+
+Each SRAM has a clock buffer of its own, fed from the clock path of the
+registers that drive its inputs. It is aimed 60 ps at SS before the mean
+arrival at those registers, and the flow measures the arrival with the buffer
+in place at each candidate net on the way up to the branch. An SRAM's inputs
+then meet its 50 ps hold at FF mostly from the registers' own clock to output
+and the early clock. In the first routed build of release 1.3, 14 delay cells
+serve the 1,152 SRAM input bits, against 1,719 hold buffers in release 1.2.
 
 Timing budgets
 ==============
 
 Port budgets count from the mean clock arrival at the port registers, so the
 insertion delay cancels and only a register's distance from that mean counts
-against it. Every port register sits beside its pins and drives, or is driven
-through, one buffer.
+against it. Every port register lies within 30 um of its pin, counted along x
+plus y from the centre of the cell. A port register is a register or clock gate
+that its pin reaches through buffers and inverters alone, or through one more
+gate whose other inputs come from a reset port, as the valid and credit input
+registers are cleared with ``rst_core_n``. The floorplan holds the port
+registers of each SM band in a box beside that band's pins, and the AXI
+registers in two boxes beside the south pins. An input reaches its register
+through the port buffer and the delay cells that hold repair adds, and an
+output register drives its pin through an inverter and the port buffer. A
+register behind any other logic, such as the AXI address decode, is not a port
+register, and its budget alone holds its path.
 
 .. list-table::
    :header-rows: 1
@@ -1126,7 +1154,44 @@ through, one buffer.
 In each row the first 30 ps is the setup uncertainty and the second is the
 furthest a port register may sit from the mean arrival. The remainder carries 5
 % OCV. The minimum outside delay is 0, so hold at FF needs the pin buffer's
-delay to cover the register's lateness plus 8 ps and its hold time.
+delay to cover the register's lateness plus 8 ps and its hold time. The input is
+launched at the reference register's early arrival and the port register checks
+it at its own late arrival, so 5 % OCV on both sides of the tree (about 20 ps at
+FF) comes on top. These inputs take most of the hold repair.
+
+Hold repair
+-----------
+
+Hold repair runs after the tree and again on the global routes, which is the
+last repair. It keeps a margin on top of the 8 ps of hold uncertainty, and each
+margin covers what the later stages take from the ends that sit near it. We
+measured those losses on the routed build of release 1.2, per endpoint at FF,
+over the ends within 15 ps of the margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Change between stages
+     - Largest loss (ps)
+     - 99.9th percentile (ps)
+   * - Tree to global route, after its repair
+     - 2.7
+     - 1.7
+   * - Global route to sign-off's extraction
+     - 4.1
+     - 3.7
+   * - Installed kit to the kit update's wires
+     - 2.2
+     - 0.7
+
+The last repair keeps 4.1 + 2.2 = 6.3 ps, rounded up to 7 ps, so that the
+routed build meets hold on both kits without help from the ECO. The repair
+after the tree adds the 2.7 ps that global routing took and keeps 10 ps. Ends
+further from the margin lost more (up to 10 ps from global route to sign-off
+for ends within 25 ps), but they start that much higher. Hold repair may use
+the kit's delay cells HB1xp67 to HB4xp67, which give two to three times the
+delay of a BUFx2 at FF for about the same area. No other step may use them.
 
 The crossbar cycle, from the head buffer to the east output register, crosses
 up to 260 um of wire and an 8:1 multiplexer. It is closed with margin for the
@@ -1135,8 +1200,9 @@ it is also timed with the updated extraction rules.
 
 The SRAM read is 218 ps from clock to output in the typical model, and the
 sign-off timing adds 10 % for a typical-only view, which gives 240 ps. Its
-setup and hold on inputs are 50 ps each in the same model, so the write-side
-inputs need hold buffering at FF. All SRAM timing figures are estimates.
+setup and hold on inputs are 50 ps each in the same model. The SRAM's early
+clock (section Clock tree) covers that hold at FF. All SRAM timing figures are
+estimates.
 
 Size
 ====
@@ -1228,9 +1294,11 @@ design's own, each with its reason; the update adds only its ban.
    * - Rule
      - Whose
      - Reason
-   * - No fractional drives (``xp``, ``x1p``)
+   * - No fractional drives (``xp``, ``x1p``), but the delay cells HB1xp67 to
+       HB4xp67 in hold repair
      - ours
-     - They crowd pin access in a wire-bound design.
+     - They crowd pin access in a wire-bound design. A delay cell replaces two
+       or three buffers of a hold chain.
    * - No flop without a scan twin (DFFHQx4, DFFLQx4, DFFASRHQNx1), scan flops
        only by the scan swap
      - ours
