@@ -612,3 +612,169 @@ changed the documents, and DR-39 stands with a reason.
      - low
      - Documents. Both examples say six edges and give the SM's timing.
      - Documents only
+
+Review of release 1.3's clocking, scan and hold repair
+======================================================
+
+Release 1.3 stitched the scan chains again along the clock tree, made the
+trunk and branch buffers SLVT, aimed each SRAM's clock at its input registers,
+gave hold repair the kit's delay cells and derived its margins, and held the
+port registers beside their pins. The changed sections of the specification
+(Scan and modes, Clock tree, Timing budgets with Hold repair, the cell rules),
+the integration notes (Clocks, Resets, Scan, Hand-off views) and the flow
+scripts went, with the requirements, to one more reviewer who had no part in
+the change. The reviewer worked scan shift at FF and SS, SRAM writes and reads
+at SS and FF, a core reset and the ECO build on the updated kit through them,
+with timing sessions of one corner each on the first routed build of release
+1.3 (commit ``6dbd607``, the same layout as the release), the scan shift and
+four-state simulations, and a check-derate trial on the SRAM. Every case met
+timing: hold at FF +10.65 ps on the installed kit and +10.75 ps on the updated
+one, setup at SS +42.4 ps and +33.0 ps. The ten findings are about documents
+that did not match the build and about costs that the documents left out. None
+changed the layout. Four leave a flow change for a later build, listed in the
+README's open items.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-43
+     - The hold margins rested on a loss table that named no run, session or
+       population and could not be made again, since release 1.2 kept no
+       global route database. Its ends near the margin were mostly scan hops
+       repaired with BUFx2 and BUFx4, which release 1.3 no longer has. The
+       flow's FF report, with both corners loaded, reads the west input gate
+       enables 4.28 ps lower than a session with the FF Liberty alone
+       (+8.61 against +12.89 ps at ``g_port[6].u_port.u_req_input_gate``),
+       which is as large as the table's largest loss.
+     - medium
+     - Documents. The run record of the hold margins names the builds, the
+       sessions and the counts, and repeats the measurement on release 1.3
+       by running the route script to its repair on the release's tree
+       database. The specification says that the losses are read one
+       corner a session, as sign-off reads them, and that the flow's own
+       two-corner reports read the west inputs low, so the flow repairs
+       them a little further than sign-off needs. The route script still
+       keeps no global route database (open item).
+     - The stage-loss runs of the hold margin record, one corner a session
+       except the global route stage
+   * - DR-44
+     - The cell rules said "Sequential cells in LVT, never RVT or SLVT", but
+       13,705 of the 14,068 scan flops of the routed build are RVT. The swap
+       writes LVT, and setup repair at placement moves flops with spare
+       setup to RVT (7,076 threshold swaps in the placement log), since the
+       flow bars only SLVT sequential cells. Release 1.2 was the same, with
+       13,643 RVT.
+     - medium
+     - Documents. The rule now reads LVT or RVT, never SLVT: the swap writes
+       LVT, and repair keeps LVT where the clock-to-output is needed and
+       takes RVT elsewhere, which leaks less and holds longer. Every figure
+       of releases 1.0 to 1.3 was made this way. The update's SLVT ban still
+       reaches nothing.
+     - The sign-off's slack and power checks on the build as it is; the
+       kit-update count of banned cells, which holds SLVT sequential cells
+       to none
+   * - DR-45
+     - Each SRAM's clock buffer takes its candidate feeds from the clock path
+       of the first of its launch registers, which for six of the eight
+       SRAMs sits on a branch that clocks few of them (``g_port[3]`` is fed
+       below ``clk_core_west_2``, which clocks 8 of its 129 launch
+       registers). The routed SRAM clocks come 36.5 to 56.8 ps before the
+       mean at SS, not 60 ps.
+     - low
+     - None in this release. Hold at every driven SRAM input meets at FF
+       (worst +21.4 ps at ``g_port[1]``) and setup at SS (worst +63.7 ps),
+       so the shortfall costs nothing that is judged. The specification
+       gives the achieved range. Taking the candidates from the branch that
+       clocks most launch registers is left for the next build (open item).
+     - Timing runs of one corner on the routed build (review)
+   * - DR-46
+     - The SDCs derate the SRAM's delays but not its 50 ps setup and hold
+       checks. The early SRAM clock is paid from the setup of its inputs,
+       which the specification did not say: ``g_port[7]`` ``raddr_in[2]`` is
+       the third-worst setup end at +63.7 ps at SS (+52.8 ps on the updated
+       kit), against +115.4 ps for the worst SRAM input of release 1.2.
+     - low
+     - Documents. Section Clock tree states the setup cost. A 10 % derate
+       on the checks takes 5 ps from each: the reviewer's trial read
+       +58.7 ps of setup, and hold keeps about 16 ps, so the constraints
+       stay as they are for this release (open item).
+     - Check-derate trial of the review
+   * - DR-47
+     - The specification said that 14 delay cells serve the 1,152 SRAM input
+       bits. The 14 is right, but only 640 bits are driven (write data, both
+       addresses and both enables, 80 per SRAM), and the 512 write mask
+       bits are tied.
+     - low
+     - Documents. The specification and the clock tree record say 640
+       driven bits.
+     - Documents only
+   * - DR-48
+     - The integration notes said that each chain starts at the pin nearest
+       to its first flop. None does: the restitch matches the pieces to the
+       pins by the sum of both end wires, and the heads lie 10 to 203 um
+       from their ``scan_in``. The chain listing was not named in the
+       hand-off, although the order changes with each build. The sign-off
+       configurations' ``[[inserted]]`` reason and the scan order record
+       still described the stitch by location alone.
+     - low
+     - Documents. The notes describe the matching and name the build's
+       chain listing as part of the hand-off. The reasons and the record
+       are brought up to date. ``make views`` does not yet copy the listing
+       (open item).
+     - Documents only
+   * - DR-49
+     - ``scan_en`` is held constant in both modes, so its fan-out of 14,433
+       ends is never timed. With the case analysis taken out of the shift
+       constraints it settles 1.74 ns after the pin at SS, through up to 15
+       buffers with slews up to 266 ps against the kit's 320 ps. The
+       integration notes did not say how long the tester must wait.
+     - low
+     - Documents. The integration notes give 2 ns at SS between a
+       ``scan_en`` change and the next capture or shift edge.
+     - The review's shift run without the case analysis (not kept as a
+       check)
+   * - DR-50
+     - ``u_core_reset.rst_n`` is placed 124 um from ``rst_core_n`` (74 um in
+       release 1.2). The specification's definition of a port register took
+       it in, while the floorplan and its check give reset ports none, and a
+       floorplan comment said that the reset sampling registers stay beside
+       their pins.
+     - low
+     - Documents. Clock, reset and scan ports have no port register. The
+       reset sampling register is placed toward its fan-out and held by the
+       ``rst_core_n`` budget (+225.5 ps at SS). The floorplan comment is
+       corrected.
+     - Documents only
+   * - DR-51
+     - Delay cells behind the reset gate of the valid and credit inputs now
+       load the ``rst_core_n`` budget. ``rst_core_n`` to
+       ``g_port[7].u_port.req_valid_q`` is the worst of its 113 ends at
+       +67.8 ps at SS (+66.4 ps on the updated kit), against +159.3 ps for
+       the same end in release 1.2. Three delay cells after the gate take
+       146 ps at SS and 65.5 ps at FF, where that end needed them for hold.
+       The documents gave the delay cells' FF delay and area, not their cost
+       in setup at SS.
+     - medium
+     - Documents. Section Hold repair says that a delay cell costs about
+       2.2 times its FF delay in setup at SS, and the ``rst_core_n`` row
+       counts the delay cells of the inputs that the reset gates. Repair
+       only adds a cell where setup keeps its margin, and the worst reset
+       end keeps 67.8 ps. Putting such cells on the pin side of the gate is
+       left for the next build (open item).
+     - Timing runs of one corner on the routed build and on the updated kit
+       (review)
+   * - DR-52
+     - The specification said that each clock gate's registers, about 40,
+       form one cluster. In the routed netlist the median gate clocks 32
+       registers, 16 gates clock 65, above the cluster size of 64, and 181
+       of the 349 gates have more than one buffer below them.
+     - low
+     - Documents. Section Clock tree and the clock tree record give the
+       spread.
+     - Documents only

@@ -553,16 +553,21 @@ Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Chain 0 holds the 185
 clk_cfg flops, and chains 1 to 15 hold the clk_core flops, 925 or 926 each.
 From release 1.3 the chains are stitched again once the clock tree stands, in
 the order of the tree (specification, section Scan and modes), so each chain
-takes the flops of a run of leaves and starts at the pin nearest to its first
-flop. Every scan flop drives only its inverting output, and a chain of odd
-length ends in an inverter, so each chain passes its data unchanged from
-``scan_in`` to ``scan_out``. The order of the flops within each chain is the
-one in the hand-off netlist and in the build's chain listing
-(``scan_chains.txt``), and it changes from one build to the next. The ECO
-changes no sequential cell, so both builds share that order.
+takes the flops of a run of leaves. The fifteen clk_core pieces are matched to
+the pin pairs by the summed length of their two end wires, so a chain's first
+flop can lie far from its ``scan_in`` (up to 203 um in release 1.3). Every scan
+flop drives only its inverting output, and a chain of odd length ends in an
+inverter, so each chain passes its data unchanged from ``scan_in`` to
+``scan_out``. The order of the flops within each chain is the one in the
+hand-off netlist and in the build's chain listing (``build/pnr/scan_chains.txt``,
+written by ``make route``), which goes with the hand-off and changes from one
+build to the next. The ECO changes no sequential cell, so both builds share
+that order.
 
 To shift, the tester holds ``scan_en`` at 1, which also opens every clock gate,
-and runs both clocks at 10 ns. The reset pins do not matter while shifting,
+and runs both clocks at 10 ns. ``scan_en`` reaches its 14,433 loads through a
+buffer tree and settles 1.74 ns after the pin at SS, so the tester must leave
+2 ns between a change of ``scan_en`` and the next clock edge. The reset pins do not matter while shifting,
 because both resets are synchronous and the scan input takes the flop's data
 path. In function ``scan_en`` must be tied to 0.
 

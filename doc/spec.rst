@@ -727,7 +727,8 @@ record, has 348 clock gates. The SRAMs are not scanned.
 
 The RTL carries the scan ports with ``scan_out`` tied to 0. After the
 floorplan, the layout swaps every flop for the LVT scan flop of its drive
-strength (``SDFHx1`` to ``SDFHx4``). These drive only QN, so a flop whose Q was
+strength (``SDFHx1`` to ``SDFHx4``), and setup repair later moves the flops
+with setup to spare to RVT (section The kit update). These drive only QN, so a flop whose Q was
 used gets an inverter behind it. After the first global placement the chains
 are stitched by location, so that placement sees their wires. Once the clock
 tree stands they are stitched again in the order of the tree. Chain 0 takes the
@@ -1081,8 +1082,10 @@ The tree builder makes the leaves below the branches, and the SRAM clock pins
 hang on the register tree. We aim for about 300 ps of insertion and keep every
 port register within 30 ps of the mean arrival at port registers, at every
 corner. The 26 trunk and branch buffers are SLVT, since every register's clock
-passes through them, and the rest of the tree is LVT. Each clock gate's
-registers, about 40, form one cluster of the tree below it. Branches that come
+passes through them, and the rest of the tree is LVT. The tree below a clock
+gate is built with clusters of up to 64 registers. In release 1.3 the median
+gate clocks 32 registers and the largest 65, and 168 of the 349 gates have at
+most one buffer below them. Branches that come
 out early are padded up to the latest one with BUFx4f. The routed build of
 release 1.3 gives 306.7 ps at the port registers at SS and 194.9 ps at FF, with
 every port register within 17 ps of the mean. clk_cfg feeds only the south end
@@ -1092,17 +1095,24 @@ clk_core.
 Each SRAM has a clock buffer of its own, fed from the clock path of the
 registers that drive its inputs. It is aimed 60 ps at SS before the mean
 arrival at those registers, and the flow measures the arrival with the buffer
-in place at each candidate net on the way up to the branch. An SRAM's inputs
-then meet its 50 ps hold at FF mostly from the registers' own clock to output
-and the early clock. In the first routed build of release 1.3, 14 delay cells
-serve the 1,152 SRAM input bits, against 1,719 hold buffers in release 1.2.
+in place at each candidate net on the way up to the branch of the first launch
+register. In release 1.3 the routed SRAM clocks come 36.5 to 56.8 ps before
+that mean at SS, since no candidate on that branch comes earlier. An SRAM's
+inputs then meet its 50 ps hold at FF mostly from the registers' own clock to
+output and the early clock. In release 1.3, 14 delay cells serve the 640
+driven SRAM input bits (the 512 write mask bits are tied), against 1,719 hold
+buffers in release 1.2. The early clock is paid from the setup of the SRAM
+inputs at SS: the worst, ``g_port[7]`` ``raddr_in[2]``, keeps 63.7 ps, against
+115.4 ps for the worst SRAM input of release 1.2.
 
 Timing budgets
 ==============
 
 Port budgets count from the mean clock arrival at the port registers, so the
 insertion delay cancels and only a register's distance from that mean counts
-against it. Every port register lies within 30 um of its pin, counted along x
+against it. Clock, reset and scan ports have no port register, and the reset
+sampling registers are placed toward their fan-out. Every port register lies
+within 30 um of its pin, counted along x
 plus y from the centre of the cell. A port register is a register or clock gate
 that its pin reaches through buffers and inverters alone, or through one more
 gate whose other inputs come from a reset port, as the valid and credit input
@@ -1145,7 +1155,9 @@ register, and its budget alone holds its path.
    * - ``rst_core_n``
      - 500
      - 1,000 - 500 - 30 - 30 = 440
-     - Buffered fan-out to the sampling register and the port registers
+     - Buffered fan-out to the sampling register and the port registers, and
+       the delay cells that hold repair puts behind the reset gates of the
+       valid and credit inputs
    * - ``rst_cfg_n``
      - 1,000
      - 2,000 - 1,000 - 30 - 30 = 940
@@ -1166,32 +1178,44 @@ Hold repair runs after the tree and again on the global routes, which is the
 last repair. It keeps a margin on top of the 8 ps of hold uncertainty, and each
 margin covers what the later stages take from the ends that sit near it. We
 measured those losses on the routed build of release 1.2, per endpoint at FF,
-over the ends within 15 ps of the margin.
+over the ends that sat within 15 ps of hold slack before each change.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 25 25
 
    * - Change between stages
+     - Ends within 15 ps
      - Largest loss (ps)
-     - 99.9th percentile (ps)
-   * - Tree to global route, after its repair
+   * - Tree, after its repair, to global route, after its repair
+     - 4,101
      - 2.7
-     - 1.7
-   * - Global route to sign-off's extraction
+   * - Global route to sign-off's extraction of the routed layout
+     - 2,697
      - 4.1
-     - 3.7
-   * - Installed kit to the kit update's wires
+   * - Installed kit to the kit update's Liberty and wires
+     - 3,281
      - 2.2
-     - 0.7
 
-The last repair keeps 4.1 + 2.2 = 6.3 ps, rounded up to 7 ps, so that the
-routed build meets hold on both kits without help from the ECO. The repair
+Each loss was read one corner a session, with the FF Liberty alone, as
+sign-off reads it (the global route stage aside, which is read inside the
+flow). The run record of the hold margins names the runs and the counts, and
+repeats the measurement on release 1.3. The last repair keeps 4.1 + 2.2 = 6.3
+ps, rounded up to 7 ps, so that the routed build meets hold on both kits
+without help from the ECO. The flow's own reports load both corners in one
+session and read the west input gate enables about 4 ps lower than a session
+of one corner, so the flow repairs those ends a little further than sign-off
+needs. The repair
 after the tree adds the 2.7 ps that global routing took and keeps 10 ps. Ends
 further from the margin lost more (up to 10 ps from global route to sign-off
 for ends within 25 ps), but they start that much higher. Hold repair may use
 the kit's delay cells HB1xp67 to HB4xp67, which give two to three times the
-delay of a BUFx2 at FF for about the same area. No other step may use them.
+delay of a BUFx2 at FF for about the same area. No other step may use them. A
+delay cell costs about 2.2 times its FF delay in setup at SS, so repair adds
+one only where setup keeps its own margin. The reset budget pays for them
+where they sit behind the reset gates of the valid and credit inputs: the
+worst ``rst_core_n`` end keeps 67.8 ps at SS in release 1.3, against 94.7 ps
+in release 1.2.
 
 The crossbar cycle, from the head buffer to the east output register, crosses
 up to 260 um of wire and an 8:1 multiplexer. It is closed with margin for the
@@ -1303,13 +1327,15 @@ design's own, each with its reason; the update adds only its ban.
        only by the scan swap
      - ours
      - Every register becomes a scan flop after the floorplan.
-   * - Sequential cells in LVT, never RVT or SLVT
+   * - Sequential cells in LVT or RVT, never SLVT
      - ours
      - Clock-to-output at 1 GHz. At SS, with a 20 ps clock slew and a 2.9 fF
-       load, SDFHx1 switches in about 73 ps in LVT against 97 ps in RVT, and
-       every allocator and crossbar path starts at a flop. SLVT (58 ps) would
-       leak more and leave less hold margin. The update's ban of SLVT
-       sequential cells falls inside this rule, so it reaches nothing.
+       load, SDFHx1 switches in about 73 ps in LVT against 97 ps in RVT. The
+       scan swap writes LVT, and setup repair moves the flops with setup to
+       spare to RVT, which leaks less and holds longer (13,705 of the 14,068
+       in release 1.3, 13,643 in release 1.2). SLVT (58 ps) would leak more
+       and leave less hold margin. The update's ban of SLVT sequential cells
+       falls inside this rule, so it reaches nothing.
    * - Clock gates only where the RTL instantiates them
      - ours
      - The RTL's gates carry the design's enables and test enable.

@@ -493,8 +493,9 @@ for {set n 0} {$n < $port_count} {incr n} {
 }
 
 # AXI port box
-# One box on each side of the clock and reset pins, which leaves the clock roots and
-# the reset sampling registers their place beside those pins.
+# One box on each side of the clock and reset pins, which leaves the clock roots their
+# place beside those pins. Reset ports have no port register: the sampling registers
+# go toward their fan-out, held by the reset budgets.
 set clock_pins {}
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {

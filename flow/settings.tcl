@@ -99,7 +99,7 @@ set density_regions {
 # leaves below them. Clock wires are estimated on M5, the layer most of them take.
 set clock_flavor L
 # Every register's clock passes through the 26 trunk and branch buffers, so they alone
-# take SLVT: 13 ps off the insertion at SS for about 10 uW more leakage.
+# take SLVT: 18 ps off the insertion at SS for about 10 uW more leakage.
 set trunk_flavor SL
 set trunk_buffer BUFx16f
 set branch_buffer BUFx12f

@@ -118,3 +118,88 @@ Not checked
 The trunk and branch nets carry a double width and spacing rule, but the
 router is free to choose their layers, so the trunk is not held to M7 and the
 branches are not held to M6 as the specification plans.
+
+Release 1.3
+-----------
+
+The tree above stood at 318.6 ps at the port registers at SS, routed, and the
+tree record's estimate put it at 331 ps. We took release 1.2's placed
+database (commit 4eb97bb) and ran a copy of ``flow/cts.tcl`` up to the repair
+with one change at a time, reading the mean arrival over all 14,068 clk_core
+registers at SS on placement parasitics and the clock buffers that the tree
+took. The base row is release 1.2's tree rebuilt.
+
+=====================================================  ==============  ===============
+Change to release 1.2's tree                           SS insertion    Clock buffers
+=====================================================  ==============  ===============
+none                                                   319.1 ps        2,352
+one cluster of up to 64 per clock gate, 60 um wide     315.8 ps        2,168
+the same at the branch trees too                       325.2 ps        2,105
+the same with BUFx8, BUFx12f and BUFx16f leaves        323.5 ps        1,891
+BUFx24 trunk                                           329.9 ps        2,353
+west slices split at x = 40 um into two branches       315.0 ps        2,639
+every clock buffer SLVT                                276.5 ps        2,294
+trunk and branch buffers SLVT                          301.4 ps        2,332
+trunk and branch SLVT, one cluster per clock gate      306.3 ps        2,164
+=====================================================  ==============  ===============
+
+Per branch, the trunk took 137 ps to the earliest branch input and the
+biggest west slices about 166 ps below their branch buffer, with three tree
+levels above the clock gates and two below. Neither wider clusters nor
+stronger leaves took a level out of the west slices, since the builder keeps
+its levels, and a second west branch per band only moved the padding around.
+What shortened the tree was faster cells on the path that every register
+shares. With every clock buffer in SLVT the tree lost 43 ps, but SLVT leaks 6.4
+times as much as LVT at SS (0.43 against 0.067 uW for a BUFx12f), which would
+take release 1.2's 0.70 mW of clock-buffer leakage to about 4.5 mW and undo
+the release's power target. The 26 trunk and branch buffers alone in SLVT took
+18 ps for about 10 uW more leakage. We kept one cluster per clock gate as well, which cost 5 ps
+of that and saved 168 clock buffers (about 0.7 mW of clock power at release
+1.2's 4.4 uW per buffer).
+
+The routed build of release 1.3 (commit 6dbd607, the first build in
+``build/pnr``) gives:
+
+=========================================  ==========  ==========
+At the port registers, routed              SS          FF
+=========================================  ==========  ==========
+clk_core mean arrival                      306.7 ps    194.9 ps
+clk_core skew (max - min)                  23.8 ps     26.2 ps
+clk_cfg mean insertion                     318.1 ps    185.7 ps
+=========================================  ==========  ==========
+
+Below the clock gates the median gate clocks 32 registers and the largest 65,
+and 168 of the 349 gates have at most one buffer below them (DR-52). The branches took 18
+pads in the first round and 4 more in the next three,
+against 25 and 5 on release 1.2's rebuilt tree. clk_cfg still takes nine
+BUFx4f at its root to reach clk_core's insertion.
+
+SRAM clocks
+-----------
+
+Release 1.2 hung each SRAM's buffer on the leaf chain of its nearest ungated
+register, aimed 60 ps before that register's arrival, and left the buffer's
+own 30 ps out of the aim. On the rebuilt tree, SRAM 5's nearest ungated register
+sat in band 6, and its clock reached the SRAM 42 ps after it reached the write
+data registers at FF, so ``wdata_in[63]`` missed hold by 36.4 ps before repair.
+Release 1.2 paid 1,719 hold buffers on the SRAM inputs for that. The buffer now
+takes the mean arrival at the registers that drive the SRAM's inputs, walks up
+their clock path past any clock gate, and keeps the candidate whose measured
+arrival with the buffer in place is nearest to 60 ps before that mean. Every
+SRAM ended on the top net of its branch tree, 1 to 20 ps later than its aim at
+the tree. Routed, the SRAMs are clocked 36.5 to 56.8 ps before the mean of their
+launch registers at SS (25.3 to 39.9 ps at FF), because the candidates run up
+the branch of the first launch register, which for six SRAMs clocks few of
+them (DR-45 in the design review). On release 1.2's placement the worst
+SRAM input then met hold at FF by 19.4 ps before any repair, and the worst SRAM
+input setup at SS fell from 166.7 to 117.6 ps. In the routed build 14 delay
+cells serve the 640 driven SRAM input bits (the 512 write mask bits are tied).
+Routed, the worst SRAM input keeps 63.7 ps of setup at SS and 21.4 ps of hold
+at FF.
+
+Not checked
+-----------
+
+The per-branch breakdown is from placement parasitics on release 1.2's
+placement, not from the routed build. Useful skew on the west input registers,
+which would take most of the remaining hold repair, was not tried.

@@ -145,9 +145,13 @@ On S2's routed build:
   ``tests/test_floorplan_check.py`` now shows that rule failing on a layout
   whose clk_core chains hold 2 and 4 flops, and passing at 2 and 3.
 
-Not run: the sign-off command, equivalence of the routed netlist, shift-mode
-timing after the tree (``timing_shift.rpt`` is written at placement only),
-the hand-off views and the ECO on this build. ``make route`` stopped at the
-picture, where ``flow/picture.tcl`` does not know the new ``ports_*``
-placement groups. The specification's section Scan and modes still describes
-the stitch by location alone.
+Not run on S2: the sign-off command, equivalence of the routed netlist,
+shift-mode timing after the tree (``timing_shift.rpt`` is written at placement
+only), the hand-off views and the ECO. ``make route`` stopped at the picture,
+where ``flow/picture.tcl`` did not yet know the new ``ports_*`` placement
+groups (since mended). The release build of 1.3 is the same layout as S2 and
+was signed off with all of these (``runs/signoff_release.rst``, section
+Release 1.3). Its review worked shift at FF and SS on it (DR-48 and DR-49 in
+the design review): shift hold equals func hold at every endpoint, so the
+func repair covers it. The chain heads lie 10 to 203 um from their
+``scan_in`` pins, since the pieces are matched to the pins by both end wires.

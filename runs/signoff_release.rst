@@ -427,6 +427,18 @@ parasitics, electrical, slack, corners, ir, routing, bench, coverage,
 gatesim, drc, mutants), with frozen, rebuilt and antenna not applicable. The
 single-threaded constraint audits of the SS corner in each mode were still
 running, and clocks, sdc, constrained, exceptions, goals and record had not
-reported. Its verdict is not recorded here. The routed build has no pending
-row, so the release bars add only the record comparison to the record run,
-which passed every check.
+reported. Its verdict was not recorded at that landing. The routed build has
+no pending row, so the release bars add only the record comparison to the
+record run, which passed every check.
+
+The same run was then repeated alone on that clean clone's build, with its own
+output folder and the locked limits as they stood (``signoff run
+signoff/dsmc.toml -j 4 --release``, started after the landing and before any
+change for release 1.3). It finished in 4,902 s::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS dsmc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every figure equalled the record (setup, hold, IR, power, cells, areas and
+the bench figures), and the clocks, sdc, constrained, exceptions and goals
+checks that had not reported before all passed.

@@ -88,7 +88,7 @@ reason = "the interface ignores address bits [1:0], write data bits [31:8] and s
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched by location after the first global placement"
+reason = "scan chains are stitched by location after the first global placement and again along the clock tree"
 
 # Resets come from the chip's reset controller on their own clocks. Half the
 # period is outside, and the other half is kept for the fan-out inside.
