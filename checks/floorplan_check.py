@@ -79,6 +79,17 @@ class Def:
             self.nets[name] = re.findall(r"\( (\S+) (\S+) \)", rest)
         for layer in re.findall(r"(?:ROUTED|NEW) (M\d)", section):
             self.wire_layers.add(layer)
+        self.regions = {}
+        section = self.section(text, "REGIONS")
+        for name, rest in re.findall(r"- (\S+)([^;]*);", section):
+            self.regions[name] = [tuple(int(v) / self.units for v in box) for box in
+                                  re.findall(r"\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", rest)]
+        self.groups = {}
+        section = self.section(text, "GROUPS")
+        for name, rest in re.findall(r"- (\S+)([^;]*);", section):
+            members = rest.split("+")[0].split()
+            region = re.search(r"\+ REGION (\S+)", rest)
+            self.groups[name] = (members, region.group(1) if region else None)
 
     @staticmethod
     def section(text, name):
@@ -345,6 +356,41 @@ def check_port_registers(report, layout, sizes):
                  f"of its pin, the farthest {farthest[0]:.1f} um ({farthest[1]})")
 
 
+def check_regions(report, layout, sizes):
+    """Group members inside their own region and in no other, as the legality check asks."""
+    boxes = [(name, box) for name, region in layout.regions.items() for box in region]
+    problems = []
+    for i, (first, a) in enumerate(boxes):
+        for second, b in boxes[i + 1:]:
+            if first != second and a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]:
+                problems.append(f"regions {first} and {second} overlap")
+    outside = []
+    for group, (members, region) in sorted(layout.groups.items()):
+        if region not in layout.regions:
+            problems.append(f"group {group} has no region")
+            continue
+        for member in members:
+            master, location, orient = layout.components.get(member, (None, None, None))
+            if location is None or master not in sizes:
+                outside.append(f"{plain(member)} unplaced or of no known cell")
+                continue
+            width, height = size(sizes, master, orient)
+            cell = (location[0], location[1], location[0] + width, location[1] + height)
+            inside = any(box[0] <= cell[0] + 1e-6 and cell[2] <= box[2] + 1e-6 and
+                         box[1] <= cell[1] + 1e-6 and cell[3] <= box[3] + 1e-6
+                         for box in layout.regions[region])
+            foreign = [name for name, box in boxes if name != region and
+                       box[0] < cell[2] and cell[0] < box[2] and box[1] < cell[3] and cell[1] < box[3]]
+            if not inside or foreign:
+                where = f"in {foreign[0]}" if foreign else f"outside {region}"
+                outside.append(f"{plain(member)} of {group} {where}")
+    if outside:
+        problems.append(f"{len(outside)} group members misplaced, such as " + ", ".join(outside[:3]))
+    members = sum(len(members) for members, _ in layout.groups.values())
+    report.check("regions", not problems, "; ".join(problems) or
+                 f"{len(layout.regions)} regions apart, {members} group members each inside its own")
+
+
 def check_layers(report, settings, layout, limits):
     low, high = settings["signal_layers"].split()
     top = limits["routing"]["top_layer"]
@@ -518,6 +564,7 @@ def main():
     check_macros(report, settings, layout, sizes)
     check_pins(report, settings, layout)
     check_port_registers(report, layout, sizes)
+    check_regions(report, layout, sizes)
     check_layers(report, settings, layout, limits)
     check_taps(report, settings, layout, sizes)
     check_scan(report, settings, layout)

@@ -334,14 +334,18 @@ scan_swap
 # east. The two classes take boxes side by side, so their buses share out the spine.
 # The placer keeps other cells out of a region, so each box takes only the middle part of
 # its band and leaves the rest of the spine to the centre units.
+# Box edges are snapped to the site and row grid. An edge inside a site let the
+# legalizer leave a cell across it, which the legality check counts as outside.
 proc make_region {name boxes cells} {
-    global block dbu
+    global block dbu core_margin site_width row_height
     set region [odb::dbRegion_create $block $name]
     $region setRegionType INCLUSIVE
     foreach box $boxes {
-        lassign $box left low right high
-        odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($low * $dbu)}] \
-            [expr {round($right * $dbu)}] [expr {round($high * $dbu)}]
+        set corners {}
+        foreach value $box step [list $site_width $row_height $site_width $row_height] {
+            lappend corners [expr {round(($core_margin + round(($value - $core_margin) / $step) * $step) * $dbu)}]
+        }
+        odb::dbBox_create $region {*}$corners
     }
     set group [odb::dbGroup_create $region $name]
     foreach inst $cells { $group addInst $inst }
@@ -521,6 +525,7 @@ if {$clock_east < $east_end} {
     lappend boxes [list [expr {max($clock_east, $west_end)}] $low $east_end $high]
 }
 make_region ports_south $boxes [dict get $port_cells south]
+set south_top $high
 
 # port lanes
 # Left open, the lanes fill with logic at placement, and hold repair then finds no room
@@ -576,8 +581,16 @@ for {set n 0} {$n < $port_count} {incr n} {
         if {[dict exists $gates [list $n $class]]} {
             lappend cells {*}[dict get $gates [list $n $class]]
         }
-        make_region crossbar_${class}_$n [list [list [expr {$left * $scale_x}] [expr {max($middle - $half, $core_margin)}] \
-                                                   [expr {$right * $scale_x}] [expr {min($middle + $half, $top)}]]] $cells
+
+        # Regions must not overlap: a cell of one group inside another group's box
+        # fails the legality check. Band 0's boxes start above the AXI port boxes.
+        set low [expr {max($middle - $half, $core_margin)}]
+        set high [expr {min($middle + $half, $top)}]
+        if {$low < $south_top && $left * $scale_x < $east_end && $right * $scale_x > $west_end} {
+            set high [expr {min($high + $south_top - $low, ($n + 1) * $band)}]
+            set low $south_top
+        }
+        make_region crossbar_${class}_$n [list [list [expr {$left * $scale_x}] $low [expr {$right * $scale_x}] $high]] $cells
     }
 }
 

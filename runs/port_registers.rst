@@ -156,6 +156,29 @@ runs the rule on a small layout, where moving the flit, valid or credit
 register away fails it and a west port without a register fails it too, and on
 a copy of the placed DEF with one flit register moved to the middle of the die.
 
+Overlapping boxes
+-----------------
+
+The first record run of the release build (commit f9b57df) failed the sign-off's
+placement check on eight cells::
+
+    FAIL  placement    3 of 4 items passed, 87 s
+            fail legal: check_placement: region placement (8): _059877_, _074862_ and 6 more
+
+The two AXI boxes reach 11.07 um up from the south edge and crossed the bottom
+of band 0's crossbar boxes, which start at 5.82 um. Eight cells of
+``crossbar_req_0`` sat in the overlap, inside their own box and inside
+``ports_south`` as well, which the legality check counts as misplaced. Our own
+placement check never looked at regions. Band 0's crossbar boxes now start at
+the top of the AXI boxes and keep their height, and ``make floorplan-check``
+has a rule that no two regions overlap and that every group member lies inside
+its own region and in no other. That rule failed on the release build with the
+same eight cells. With the crossbar boxes moved, the next placement left one
+crossbar gate across the edge between a request and a response box, whose
+edges lay inside a site. The box edges are now snapped to the site and row
+grid. ``tests/test_floorplan_check.py`` shows the rule failing on two
+overlapping boxes and on a member outside its box.
+
 Not checked
 -----------
 

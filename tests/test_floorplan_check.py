@@ -201,3 +201,52 @@ def test_scan_chain_one_register_too_long_fails(tmp_path, capsys):
     failed, out = scan_rule(scan_layout(tmp_path, [3] + [2] * 14 + [4]), capsys)
     assert failed == ["scan chains"], out
     assert "clk_core chains from 2 to 4 flops" in out
+
+
+REGION_DEF = """VERSION 5.8 ;
+DESIGN dsmc ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 124254 186300 ) ;
+COMPONENTS 2 ;
+    - port_q SDFHx1_ASAP7_75t_R + PLACED ( 2268 1350 ) N ;
+    - mux_gate AND2x2_ASAP7_75t_R + PLACED ( {mux_gate} ) N ;
+END COMPONENTS
+REGIONS 2 ;
+    - ports ( 2000 1000 ) ( 7000 10000 ) ;
+    - crossbar ( {crossbar} ) ;
+END REGIONS
+GROUPS 2 ;
+    - ports port_q
+      + REGION ports ;
+    - crossbar mux_gate
+      + REGION crossbar ;
+END GROUPS
+END DESIGN
+"""
+
+
+def region_rule(tmp_path, capsys, mux_gate, crossbar):
+    path = tmp_path / "regions.def"
+    path.write_text(REGION_DEF.format(mux_gate=mux_gate, crossbar=crossbar))
+    report = floorplan_check.Report()
+    floorplan_check.check_regions(report, floorplan_check.Def(path), SMALL_SIZES)
+    return report.failed, capsys.readouterr().out
+
+
+def test_group_members_in_their_own_regions_pass(tmp_path, capsys):
+    failed, out = region_rule(tmp_path, capsys, "9000 5000", "8000 4000 ) ( 20000 12000")
+    assert failed == [], out
+
+
+def test_overlapping_regions_fail(tmp_path, capsys):
+    # the crossbar box reaches into the port box, and its gate sits in the overlap
+    failed, out = region_rule(tmp_path, capsys, "6000 5000", "5000 4000 ) ( 20000 12000")
+    assert failed == ["regions"], out
+    assert "regions ports and crossbar overlap" in out
+    assert "mux_gate of crossbar in ports" in out
+
+
+def test_group_member_outside_its_region_fails(tmp_path, capsys):
+    failed, out = region_rule(tmp_path, capsys, "30000 5000", "8000 4000 ) ( 20000 12000")
+    assert failed == ["regions"], out
+    assert "mux_gate of crossbar outside crossbar" in out
