@@ -179,16 +179,17 @@ proc mean_arrival {iterms} {
     expr {$total / [llength $iterms]}
 }
 
-# Whether a clock gate lies between a clock net and its root
-proc behind_gate {net} {
-    while {[set driver [$net getFirstOutput]] ne "NULL"} {
-        set inst [$driver getInst]
-        if {[string match ICG* [[$inst getMaster] getName]]} {
-            return 1
+# A clock net and the nets below it through buffers, clock gates and SRAM buffers aside
+proc ungated_nets {net} {
+    set nets [list $net]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm getIoType] ne "OUTPUT" && [string match BUF* [[$inst getMaster] getName]]
+            && ![string match sram_clock_* [$inst getName]]} {
+            lappend nets {*}[ungated_nets [[$inst findITerm Y] getNet]]
         }
-        set net [[$inst findITerm A] getNet]
     }
-    return 0
+    return $nets
 }
 
 # Puts a clock buffer in front of clock input pins of one net
@@ -249,31 +250,43 @@ dict for {macro pins} $srams {
         $iterm connect $output
     }
 
-    # Candidate feeds run up the clock path of the first launch register to its branch
-    # net. Each one above the register's clock gate is tried with the buffer in place.
-    set net [[[sta::sta_to_db_inst [get_cells -of_objects [lindex $launch 0]]] findITerm CLK] getNet]
-    set feed NULL
-    set error Inf
-    while {$net ne "NULL"} {
-        set arrival Inf
-        if {![behind_gate $net]} {
-            [$inst findITerm A] connect $net
-            estimate_parasitics -placement
-            set arrival [get_property [get_pins $name/Y] arrival_max_rise]
-            if {abs($arrival - $target) < $error} {
-                set error [expr {abs($arrival - $target)}]
-                set feed $net
-            }
-            [$inst findITerm A] disconnect
+    # The branch that clocks most of the launch registers
+    set counts {}
+    foreach pin $launch {
+        set net [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm CLK] getNet]
+        while {$net ni $tap_nets && [set driver [$net getFirstOutput]] ne "NULL"} {
+            set master [[$driver getInst] getMaster]
+            set net [[[$driver getInst] findITerm [expr {[string match ICG* [$master getName]] ? "CLK" : "A"}]] getNet]
         }
-        set driver [$net getFirstOutput]
-        if {$arrival < $target || $net in $tap_nets || $driver eq "NULL"} break
-        set master [[$driver getInst] getMaster]
-        set net [[[$driver getInst] findITerm [expr {[string match ICG* [$master getName]] ? "CLK" : "A"}]] getNet]
+        if {$net in $tap_nets} {
+            dict incr counts $net
+        }
     }
+    set branch [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+
+    # Candidate feeds are that branch's nets above any clock gate. Each is judged by its
+    # driver's arrival plus the buffer's own delay, measured once from the branch net,
+    # and of those within 5 ps of the aim the one nearest to the SRAM wins. A feed low in
+    # the tree loads the branch less than one at its top, which slowed the whole branch.
+    [$inst findITerm A] connect $branch
+    estimate_parasitics -placement
+    set branch_driver [[[$branch getFirstOutput] getInst] getName]
+    set delay [expr {[get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $branch_driver/Y] arrival_max_rise]}]
+    [$inst findITerm A] disconnect
+    set best {}
+    foreach net [ungated_nets $branch] {
+        set driver [[$net getFirstOutput] getInst]
+        set error [expr {abs([get_property [get_pins [$driver getName]/Y] arrival_max_rise] + $delay - $target)}]
+        lassign [$driver getLocation] driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        lappend best [list [expr {max($error, 5.0)}] $distance $net]
+    }
+    set feed [lindex [lsort -real -index 0 [lsort -integer -index 1 $best]] 0 2]
     [$inst findITerm A] connect $feed
-    puts [format "%s fed from %s, %.1f ps off its aim of %.1f ps, %d launch registers" \
-              $name [$feed getName] $error $target [llength $launch]]
+    estimate_parasitics -placement
+    set error [expr {[get_property [get_pins $name/Y] arrival_max_rise] - $target}]
+    puts [format "%s fed from %s, %+.1f ps off its aim of %.1f ps, %d of %d launch registers on its branch" \
+              $name [$feed getName] $error $target [dict get $counts $branch] [llength $launch]]
 }
 detailed_placement
 estimate_parasitics -placement
