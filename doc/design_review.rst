@@ -630,9 +630,10 @@ with timing sessions of one corner each on the first routed build of release
 four-state simulations, and a check-derate trial on the SRAM. Every case met
 timing: hold at FF +10.65 ps on the installed kit and +10.75 ps on the updated
 one, setup at SS +42.4 ps and +33.0 ps. The ten findings are about documents
-that did not match the build and about costs that the documents left out. None
-changed the layout. Four leave a flow change for a later build, listed in the
-README's open items.
+that did not match the build and about costs that the documents left out.
+DR-45 changed how the SRAM clock buffers are fed before the release build, the
+others changed documents, and DR-43, DR-46, DR-48 and DR-51 leave a flow change
+for a later build, listed in the README's open items.
 
 .. list-table::
    :header-rows: 1
@@ -687,12 +688,16 @@ README's open items.
        registers). The routed SRAM clocks come 36.5 to 56.8 ps before the
        mean at SS, not 60 ps.
      - low
-     - None in this release. Hold at every driven SRAM input meets at FF
-       (worst +21.4 ps at ``g_port[1]``) and setup at SS (worst +63.7 ps),
-       so the shortfall costs nothing that is judged. The specification
-       gives the achieved range. Taking the candidates from the branch that
-       clocks most launch registers is left for the next build (open item).
-     - Timing runs of one corner on the routed build (review)
+     - Flow (``d0d2ad0``). The feed now comes from the branch that clocks
+       most of the launch registers, low in its tree, which also took
+       5 ps off the insertion at the port registers. No net of those
+       branches comes early enough for the 60 ps aim, so the release build
+       clocks the SRAMs 22.9 to 49.7 ps before the mean at SS, and the
+       specification gives that range. Hold at every driven SRAM input meets
+       at FF (worst +17.7 ps, 32 delay cells on 640 bits) and setup at SS
+       (worst +82.2 ps).
+     - Timing sessions of one corner on the release build; the sign-off's
+       slack check
    * - DR-46
      - The SDCs derate the SRAM's delays but not its 50 ps setup and hold
        checks. The early SRAM clock is paid from the setup of its inputs,

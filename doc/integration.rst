@@ -555,7 +555,8 @@ From release 1.3 the chains are stitched again once the clock tree stands, in
 the order of the tree (specification, section Scan and modes), so each chain
 takes the flops of a run of leaves. The fifteen clk_core pieces are matched to
 the pin pairs by the summed length of their two end wires, so a chain's first
-flop can lie far from its ``scan_in`` (up to 203 um in release 1.3). Every scan
+flop can lie far from its ``scan_in`` (up to 249 um in the release build of
+1.3). Every scan
 flop drives only its inverting output, and a chain of odd length ends in an
 inverter, so each chain passes its data unchanged from ``scan_in`` to
 ``scan_out``. The order of the flops within each chain is the one in the

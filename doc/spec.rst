@@ -1083,27 +1083,34 @@ hang on the register tree. We aim for about 300 ps of insertion and keep every
 port register within 30 ps of the mean arrival at port registers, at every
 corner. The 26 trunk and branch buffers are SLVT, since every register's clock
 passes through them, and the rest of the tree is LVT. The tree below a clock
-gate is built with clusters of up to 64 registers. In release 1.3 the median
-gate clocks 32 registers and the largest 65, and 168 of the 349 gates have at
-most one buffer below them. Branches that come
-out early are padded up to the latest one with BUFx4f. The routed build of
-release 1.3 gives 306.7 ps at the port registers at SS and 194.9 ps at FF, with
-every port register within 17 ps of the mean. clk_cfg feeds only the south end
+gate is built with clusters of up to 64 registers. In the release build of 1.3
+the median gate clocks 32 registers and the largest 65, and 167 of the 349
+gates have at most one buffer below them. Branches that come
+out early are padded up to the latest one with BUFx4f. The release build of
+1.3 gives 309.1 ps of insertion at the port registers at SS and 199.4 ps at FF,
+with every port register within 15 ps of the mean. Its trunk reaches the
+branch buffers about 18 ps sooner than release 1.2's, but the latest branch sets
+the insertion of every other, and placement moves it by several ps from one
+build to the next (306.7 ps at SS in the first routed build of 1.3). clk_cfg feeds only the south end
 of the spine. Its few registers get a tree padded to the same insertion as
 clk_core.
 
-Each SRAM has a clock buffer of its own, fed from the clock path of the
-registers that drive its inputs. It is aimed 60 ps at SS before the mean
-arrival at those registers, and the flow measures the arrival with the buffer
-in place at each candidate net on the way up to the branch of the first launch
-register. In release 1.3 the routed SRAM clocks come 36.5 to 56.8 ps before
-that mean at SS, since no candidate on that branch comes earlier. An SRAM's
-inputs then meet its 50 ps hold at FF mostly from the registers' own clock to
-output and the early clock. In release 1.3, 14 delay cells serve the 640
-driven SRAM input bits (the 512 write mask bits are tied), against 1,719 hold
-buffers in release 1.2. The early clock is paid from the setup of the SRAM
-inputs at SS: the worst, ``g_port[7]`` ``raddr_in[2]``, keeps 63.7 ps, against
-115.4 ps for the worst SRAM input of release 1.2.
+Each SRAM has a clock buffer of its own, fed from the branch that clocks most
+of the registers that drive its inputs. It is aimed 60 ps at SS before the mean
+arrival at those registers. The flow measures the buffer's own delay once and
+takes, among the branch's nets above any clock gate, the one nearest to the
+SRAM whose arrival with that delay lies within 5 ps of the aim, or the nearest
+in arrival where none does. A feed low in the tree loads the branch less than
+one at its top. The aim is not reached, since even the branch's top net comes
+too late: in the release build the routed SRAM clocks come 22.9 to 49.7 ps
+before the mean at SS and 17.3 to 32.4 ps before it at FF. That is enough for
+the 50 ps hold of the SRAM inputs at FF, with the registers' own clock to
+output. In the release build 32 delay cells serve the 640 driven SRAM input
+bits (the 512 write mask bits are tied), and the worst input keeps 17.7 ps of
+hold at FF, against 1,719 hold buffers on the SRAM inputs of release 1.2. The
+early clock is paid from the setup of the SRAM inputs at SS, and the worst
+(``g_port[0]`` ``raddr_in[3]``) keeps 82.2 ps, against 115.4 ps for the worst
+SRAM input of release 1.2.
 
 Timing budgets
 ==============
@@ -1200,7 +1207,7 @@ over the ends that sat within 15 ps of hold slack before each change.
 Each loss was read one corner a session, with the FF Liberty alone, as
 sign-off reads it (the global route stage aside, which is read inside the
 flow). The run record of the hold margins names the runs and the counts, and
-repeats the measurement on release 1.3. The last repair keeps 4.1 + 2.2 = 6.3
+repeats the measurement on the first routed build of 1.3. The last repair keeps 4.1 + 2.2 = 6.3
 ps, rounded up to 7 ps, so that the routed build meets hold on both kits
 without help from the ECO. The flow's own reports load both corners in one
 session and read the west input gate enables about 4 ps lower than a session
@@ -1214,8 +1221,8 @@ delay of a BUFx2 at FF for about the same area. No other step may use them. A
 delay cell costs about 2.2 times its FF delay in setup at SS, so repair adds
 one only where setup keeps its own margin. The reset budget pays for them
 where they sit behind the reset gates of the valid and credit inputs: the
-worst ``rst_core_n`` end keeps 67.8 ps at SS in release 1.3, against 94.7 ps
-in release 1.2.
+worst ``rst_core_n`` end keeps 77.8 ps at SS in the release build of 1.3
+(67.8 ps in its first routed build), against 94.7 ps in release 1.2.
 
 The crossbar cycle, from the head buffer to the east output register, crosses
 up to 260 um of wire and an 8:1 multiplexer. It is closed with margin for the
@@ -1332,8 +1339,8 @@ design's own, each with its reason; the update adds only its ban.
      - Clock-to-output at 1 GHz. At SS, with a 20 ps clock slew and a 2.9 fF
        load, SDFHx1 switches in about 73 ps in LVT against 97 ps in RVT. The
        scan swap writes LVT, and setup repair moves the flops with setup to
-       spare to RVT, which leaks less and holds longer (13,705 of the 14,068
-       in release 1.3, 13,643 in release 1.2). SLVT (58 ps) would leak more
+       spare to RVT, which leaks less and holds longer (13,575 of the 14,068
+       in the release build of 1.3, 13,643 in release 1.2). SLVT (58 ps) would leak more
        and leave less hold margin. The update's ban of SLVT sequential cells
        falls inside this rule, so it reaches nothing.
    * - Clock gates only where the RTL instantiates them

@@ -363,3 +363,48 @@ sign-off command's. The records beside this page tell each story.
      - 
      - 
      - eco.rst
+   * - hold classes of release 1.2's routed build (make hold-classes)
+     - classification
+     -
+     -
+     -
+     -
+     -
+     -
+     - hold_classes.rst
+   * - P2, port registers in boxes beside their pins
+     - routed
+     - +95.8
+     - 0
+     - +11.1
+     - 0
+     - 0
+     -
+     - port_registers.rst
+   * - R11 = S2, release 1.3's first build: chains along the tree, SLVT trunk, SRAM clocks aimed, delay cells (6dbd607)
+     - routed
+     - +42.4
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 12,607
+     - scan_order.rst, clock_tree.rst
+   * - R12, regions apart and on the site grid (a534dce)
+     - routed
+     - +46.9
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 12,561
+     - port_registers.rst
+   * - R13, release 1.3: SRAM feeds low in the right branch (d0d2ad0)
+     - routed
+     - +52.4
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 12,648
+     - clock_tree.rst, hold_margin.rst

@@ -157,22 +157,32 @@ the release's power target. The 26 trunk and branch buffers alone in SLVT took
 of that and saved 168 clock buffers (about 0.7 mW of clock power at release
 1.2's 4.4 uW per buffer).
 
-The routed build of release 1.3 (commit 6dbd607, the first build in
-``build/pnr``) gives:
+The routed builds of release 1.3 give, at the port registers:
 
-=========================================  ==========  ==========
-At the port registers, routed              SS          FF
-=========================================  ==========  ==========
-clk_core mean arrival                      306.7 ps    194.9 ps
-clk_core skew (max - min)                  23.8 ps     26.2 ps
-clk_cfg mean insertion                     318.1 ps    185.7 ps
-=========================================  ==========  ==========
+=========================================  ==========  ==========  ==========  ==========
+Routed build                               SS          FF          SS skew     FF skew
+=========================================  ==========  ==========  ==========  ==========
+first build (6dbd607)                      306.7 ps    194.9 ps    23.8 ps     26.2 ps
+regions apart (a534dce)                    314.2 ps    200.2 ps    24.8 ps     20.0 ps
+release (d0d2ad0), SRAM feeds low          309.1 ps    199.4 ps    26.5 ps     23.2 ps
+release, clk_cfg mean insertion            306.3 ps    180.3 ps
+=========================================  ==========  ==========  ==========  ==========
+
+The first column is clk_core's insertion as the clock report gives it. The
+trunk of a534dce reached the branch buffers about 18 ps sooner than release
+1.2's routed trunk (``clk_core_west_3`` at 130.5 against 149.2 ps at SS), but its
+latest branch came later. There the padding took four rounds, 33 pads, and
+lifted the latest branch from 301.3 to 313.1 ps on the way. The SRAM buffers
+hung at the top of branch trees that clocked few of their input registers and
+slowed those branches (next section). With the feeds moved low into the right
+branch, the same placement needed one round and 23 pads, and the mean insertion
+at the tree fell from 305.5 to 295.6 ps.
 
 Below the clock gates the median gate clocks 32 registers and the largest 65,
-and 168 of the 349 gates have at most one buffer below them (DR-52). The branches took 18
-pads in the first round and 4 more in the next three,
-against 25 and 5 on release 1.2's rebuilt tree. clk_cfg still takes nine
-BUFx4f at its root to reach clk_core's insertion.
+and 167 of the 349 gates have at most one buffer below them in the release
+build (DR-52). The release's branches took 23 pads, against 30 on release
+1.2's rebuilt tree. clk_cfg still takes eight or nine BUFx4f at its root to
+reach clk_core's insertion.
 
 SRAM clocks
 -----------
@@ -182,20 +192,24 @@ register, aimed 60 ps before that register's arrival, and left the buffer's
 own 30 ps out of the aim. On the rebuilt tree, SRAM 5's nearest ungated register
 sat in band 6, and its clock reached the SRAM 42 ps after it reached the write
 data registers at FF, so ``wdata_in[63]`` missed hold by 36.4 ps before repair.
-Release 1.2 paid 1,719 hold buffers on the SRAM inputs for that. The buffer now
-takes the mean arrival at the registers that drive the SRAM's inputs, walks up
-their clock path past any clock gate, and keeps the candidate whose measured
-arrival with the buffer in place is nearest to 60 ps before that mean. Every
-SRAM ended on the top net of its branch tree, 1 to 20 ps later than its aim at
-the tree. Routed, the SRAMs are clocked 36.5 to 56.8 ps before the mean of their
-launch registers at SS (25.3 to 39.9 ps at FF), because the candidates run up
-the branch of the first launch register, which for six SRAMs clocks few of
-them (DR-45 in the design review). On release 1.2's placement the worst
+Release 1.2 paid 1,719 hold buffers on the SRAM inputs for that. The first build of
+1.3 took the mean arrival at the registers that drive the SRAM's inputs, walked
+up the clock path of the first of them past any clock gate, and kept the
+candidate whose measured arrival with the buffer in place was nearest to 60 ps
+before that mean. Every SRAM ended on the top net of a branch tree, and for six
+SRAMs that branch clocked few of the launch registers (DR-45 in the design
+review), so the routed SRAM clocks came 36.5 to 56.8 ps before the mean at SS.
+The release takes the branch that clocks most of the launch registers and,
+among its nets above the clock gates, the one nearest to the SRAM whose arrival
+plus the buffer's measured delay lies within 5 ps of the aim, or else the
+nearest in arrival. None of the branches offers a net early enough, so every
+SRAM sits 7 to 18 ps after its aim at the tree, and the routed release build
+clocks the SRAMs 22.9 to 49.7 ps before the mean at SS (17.3 to 32.4 ps at FF). On release 1.2's placement the worst
 SRAM input then met hold at FF by 19.4 ps before any repair, and the worst SRAM
-input setup at SS fell from 166.7 to 117.6 ps. In the routed build 14 delay
-cells serve the 640 driven SRAM input bits (the 512 write mask bits are tied).
-Routed, the worst SRAM input keeps 63.7 ps of setup at SS and 21.4 ps of hold
-at FF.
+input setup at SS fell from 166.7 to 117.6 ps. In the first routed build 14
+delay cells served the 640 driven SRAM input bits (the 512 write mask bits are
+tied), and in the release build 32 do. There the worst SRAM input keeps 82.2 ps
+of setup at SS and 17.7 ps of hold at FF.
 
 Not checked
 -----------

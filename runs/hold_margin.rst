@@ -88,10 +88,11 @@ On the global routes release 1.2's repair found 124 ends under its 10 ps margin
 Release 1.3
 -----------
 
-The same points on release 1.3's routed build (commit 6dbd607, the same layout
-as the release clone of f9b57df), with the release's sign-off record run's
-SPEF and the ECO build's SPEF, which is the same layout extracted with the
-update's rules.
+The same points on the first routed build of release 1.3 (commit 6dbd607),
+with the SPEF of a sign-off record run on a clean clone of f9b57df, whose
+layout is the same, and the ECO build's SPEF, which is the same layout
+extracted with the update's rules. The release build moved band 0's crossbar
+boxes and the SRAM clock feeds after this, and was not measured again.
 
 .. list-table::
    :header-rows: 1
@@ -116,7 +117,7 @@ With the chains along the tree, the SRAM clocks early and the delay cells, few
 ends sit near the margin, and they lose less. The worst hold at FF reads
 8.80 ps at the tree, 10.89 ps after the repair on global routes, 10.65 ps with
 our extraction, 10.11 ps with the sign-off's and 10.75 ps on the updated kit.
-The 7 ps margin therefore has about 6 ps to spare on this build. We kept it,
+The 7 ps margin therefore had about 6 ps to spare on that build. We kept it,
 since the release 1.2 population is the larger one and a later netlist may put
 more ends near the margin again.
 
