@@ -63,3 +63,20 @@ $(PNR_PICTURE): $(PLACED_DEF) flow/picture.tcl
 
 pnr-clean:
 	rm -rf $(PNR)
+
+# Setup slack of the port groups at SS on the placed database, against the budgets
+.PHONY: port-budget-check port-budget-selftest
+port-budget-check: $(PNR)/placed.odb
+	$(call pnr_run,port_budgets,RESULTS=$(PNR) STAGE_DB=$(PNR)/placed.odb SDC=$(FUNC_SDC) MODE=func \
+	    REPORT=$(PNR)/reports/port_budgets.rpt,checks/port_budgets.tcl)
+
+# It must fail with the west inputs arriving 500 ps later than their budget allows.
+port-budget-selftest: $(PNR)/placed.odb
+	@mkdir -p $(BUILD)/port_bad
+	sed 's/-max 450 $$west_in/-max 950 $$west_in/' $(FUNC_SDC) > $(BUILD)/port_bad/late.sdc
+	grep -q -- '-max 950 $$west_in' $(BUILD)/port_bad/late.sdc
+	if RESULTS=$(BUILD)/port_bad STAGE_DB=$(PNR)/placed.odb SDC=$(BUILD)/port_bad/late.sdc MODE=func \
+	    REPORT=$(BUILD)/port_bad/port_budgets.rpt $(LAYPNR) -exit checks/port_budgets.tcl > $(BUILD)/port_bad/log 2>&1; then \
+	    echo "port-budget-check passed with the west inputs 500 ps late"; exit 1; fi
+	grep -q '^FAIL: ' $(BUILD)/port_bad/port_budgets.rpt
+	@echo "port-budget-check failed on its bad input, as it must"
