@@ -34,6 +34,7 @@ early: place
 
 checks: place
 	$(PYTHON) checks/floorplan_check.py --def $(PLACED_DEF) --settings flow/settings.tcl
+	$(MAKE) --no-print-directory port-budget-check
 	$(PYTHON) -m pytest -q tests
 
 # kit update, made from the installed kit, and the count of banned cells in the netlist
@@ -88,7 +89,7 @@ eco-changes-selftest:
 	grep -q '^FAIL: ' $(BUILD)/eco_bad/moved.log
 	@echo "eco-changes failed on its bad input, as it must"
 
-selftest: scan-sim-selftest xprop-sim-selftest kit-selftest eco-changes-selftest
+selftest: scan-sim-selftest xprop-sim-selftest kit-selftest eco-changes-selftest port-budget-selftest
 
 # The project's own checks beside the sign-off command. Every one runs, and any failure
 # fails the whole.
