@@ -504,14 +504,15 @@ timing only where a check fails on the updated kit. Its changes are counted
 against the signed-off layout, and at most 5 % of the placed instances may
 change.
 
-On the release 1.2 build, as on 1.1, the ECO changed nothing: the routed
-build, made with the update's AOI and OAI cells offered to synthesis and
-repair, held none of them, every sequential cell is LVT by the design's own
-rule, and the layout met every target on the updated kit, so the ECO build is
-the same layout, timed and extracted on the updated kit. The figures below are
-our own timing, one corner a session (``make kit-timing`` on the build of
-commit ``a5146fc``, which release 1.2 rebuilds unchanged), and the count
-against the signed-off DEF.
+On the release 1.3 build, as on 1.1 and 1.2, the ECO changed nothing: the
+routed build, made with the update's AOI and OAI cells offered to synthesis and
+repair, held none of them, every sequential cell is LVT or RVT by the design's
+own rule, the delay cells that hold repair uses are neither banned nor
+dont_use in the update, and the layout met every target on the updated kit, so
+the ECO build is the same layout, timed and extracted on the updated kit. The
+figures below are our own timing, one corner a session (``make kit-timing`` on
+the release clone of commit ``d0d2ad0``), and the count against the signed-off
+DEF.
 
 .. list-table::
    :header-rows: 1
@@ -524,11 +525,11 @@ against the signed-off DEF.
    * - Banned instances in the ECO build
      - 0
    * - Placed instances changed (at most 5 %)
-     - 0 of 72,407
+     - 0 of 65,031
    * - Worst setup slack at SS, updated kit
-     - +40.4 ps (+49.6 ps on the installed kit)
+     - +41.4 ps (+52.4 ps on the installed kit)
    * - Worst hold slack at FF, updated kit
-     - +9.9 ps (+9.9 ps on the installed kit)
+     - +10.5 ps (+10.4 ps on the installed kit)
 
 Chip integration that moves to the updated kit must load:
 

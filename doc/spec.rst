@@ -1087,8 +1087,10 @@ gate is built with clusters of up to 64 registers. In the release build of 1.3
 the median gate clocks 32 registers and the largest 65, and 167 of the 349
 gates have at most one buffer below them. Branches that come
 out early are padded up to the latest one with BUFx4f. The release build of
-1.3 gives 309.1 ps of insertion at the port registers at SS and 199.4 ps at FF,
-with every port register within 15 ps of the mean. Its trunk reaches the
+1.3 gives 309.1 ps of insertion at the port registers at SS and 199.4 ps at FF
+in the flow's clock report, which reads late arrivals with the 5 % derate, with
+every port register within 15 ps of the mean. Sign-off reads the mean arrival
+of clk_core at SS as 284.7 ps, against 303.4 ps for release 1.2. Its trunk reaches the
 branch buffers about 18 ps sooner than release 1.2's, but the latest branch sets
 the insertion of every other, and placement moves it by several ps from one
 build to the next (306.7 ps at SS in the first routed build of 1.3). clk_cfg feeds only the south end
@@ -1129,7 +1131,11 @@ registers in two boxes beside the south pins. An input reaches its register
 through the port buffer and the delay cells that hold repair adds, and an
 output register drives its pin through an inverter and the port buffer. A
 register behind any other logic, such as the AXI address decode, is not a port
-register, and its budget alone holds its path.
+register, and its budget alone holds its path. The budgets are checked twice:
+``make checks`` times every port group at SS on the placed database and fails
+on a miss, and sign-off times them on the routed build. On the placement of
+release 1.3 the closest group is ``rst_core_n`` at +84.1 ps, and every data
+port group keeps more than 340 ps.
 
 .. list-table::
    :header-rows: 1

@@ -168,7 +168,11 @@ release (d0d2ad0), SRAM feeds low          309.1 ps    199.4 ps    26.5 ps     2
 release, clk_cfg mean insertion            306.3 ps    180.3 ps
 =========================================  ==========  ==========  ==========  ==========
 
-The first column is clk_core's insertion as the clock report gives it. The
+The first column is clk_core's insertion as the clock report gives it, from
+late arrivals with the 5 % derate. The sign-off record run of the release
+reads the mean arrival of clk_core at SS as 284.7 ps (``clock_latency_ns``),
+against 303.4 ps for release 1.2, and the clock power as 10.00 mW against
+11.11 mW. The
 trunk of a534dce reached the branch buffers about 18 ps sooner than release
 1.2's routed trunk (``clk_core_west_3`` at 130.5 against 149.2 ps at SS), but its
 latest branch came later. There the padding took four rounds, 33 pads, and

@@ -27,6 +27,40 @@ stage writes ``build/eco`` with one SPEF a corner. ``checks/eco_changes.py``
 then counts the changed instances against ``build/pnr/final.def`` and fails
 above 5 %.
 
+Release 1.3
+-----------
+
+Release 1.3 rebuilt the routed layout with the same netlist and a new clock
+tree, scan order, SRAM clock feeds and hold repair, and the ECO script gained
+one change: its hold repair may use the kit's delay cells, as the flow's does.
+The routed build again holds no banned cell and meets every target on the
+updated kit, so the ECO replaced nothing and changed nothing (section Release
+1.3 of the release sign-off record). The delay cells that hold repair added
+are all RVT, none is banned by the update, and none is dont_use in its
+Liberty.
+
+The trial (``make eco-trial``) ran on the working build of the release commit
+(``d0d2ad0``), whose layout equals the release clone's. It turned 24 AO221x1
+cells into AOI221x1, and the ECO replaced all of them in their own footprints::
+
+    eco: banned instances kept in place: 24, left to legalization: 0
+    eco: instances changed: 24 added, 0 removed, 24 resized, 0 moved
+    eco: banned instances left: 0; SLVT cells: 5066 of 65047 (7.8%)
+    changed instances: 48 of 65031 (0.07%), limit 5%
+    PASS  frozen       7 of 7 items passed, 281 s
+
+No repair was needed, so the ECO's hold repair with the delay cells ran on
+neither the trial nor the real build.
+
+Both ``tool:`` rows were tried again on this build. The record run's frozen
+check stopped with ``frozen.start is the final layout itself``, since the ECO
+build's DEF is the signed-off DEF, and a copy of the configuration whose start
+is the signed-off ``.odb`` stopped as before::
+
+    ERROR frozen       0 of 1 items passed, 65 s
+            error run: openroad exited with 1: Error: incompatible database schema revision 0.139 > 0.129 The trial's timing on the updated kit was
++41.4 ps of setup at SS and +10.5 ps of hold at FF in our own timing.
+
 Release 1.2
 -----------
 

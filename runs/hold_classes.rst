@@ -247,6 +247,104 @@ threads, with a line added that prints the reference registers of the port
 budgets, wrote the same ``cts.def`` and a ``cts_tree.odb`` equal byte for byte
 to the first.
 
+Release 1.3
+-----------
+
+The same target on release 1.3's routed build, from the clean clone of the
+release commit (``d0d2ad0``), with the power of that clone's sign-off record
+run (86.098 mW, equal to the report's). The tree database is the flow's own
+``cts_tree.odb``. The last column counts the ends below the last repair's
+7 ps margin, which the target reads from the settings of the checkout that
+runs it (release 1.2's table counts them below 10 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Hold cells (1.2)
+     - Hold cells
+     - Area (um2)
+     - Worst slack before repair (ps)
+     - Power (uW)
+     - Endpoints served
+     - Endpoints below 7 ps
+   * - a. scan SI, same leaf
+     - 0
+     - 0
+     - 0
+     - 
+     - 0
+     - 0
+     - 0
+   * - b. scan SI, one branch
+     - 2,181
+     - 20
+     - 1.17
+     - +9.7
+     - 0.7
+     - 20
+     - 0
+   * - b. scan SI, across branches
+     - 1,570
+     - 13
+     - 0.76
+     - -3.0
+     - 0.3
+     - 11
+     - 2
+   * - d. SRAM inputs
+     - 1,719
+     - 32
+     - 2.03
+     - +5.1
+     - 9.9
+     - 32
+     - 5
+   * - e. input ports
+     - 3,460
+     - 1,693
+     - 141.02
+     - -40.8
+     - 240.7
+     - 1,135
+     - 1,127
+   * - f. register to register
+     - 0
+     - 64
+     - 3.73
+     - +13.4
+     - 2.3
+     - 64
+     - 0
+   * - g. clk_cfg and between the clocks
+     - 61
+     - 81
+     - 5.19
+     - +0.7
+     - 0.1
+     - 61
+     - 18
+   * - all hold cells
+     - 8,991
+     - 1,903
+     - 153.89
+     - -40.8
+     - 253.9
+     - 1,323
+     - 1,152
+
+Each fix took the class that it aimed at. The chains along the tree took the
+scan classes from 3,751 cells to 33, the SRAM clocks aimed at their input
+registers took the SRAM inputs from 1,719 to 32, and the delay cells, each
+worth two or three buffers, halved the input ports' count. The cells' area
+fell from 741 to 154 um2 and their power from 1.55 to 0.25 mW. Hold repair
+also sized 904 of the port buffers into delay cells, which the table does not
+count, since they are not cells that repair added. The input ports are now
+nearly all that is left: the input is launched at the reference register's
+early arrival and checked at the port register's late one, so the 5 % OCV of
+the tree stands against the port buffer alone. Useful skew that clocks the
+west input registers early would take most of them, and was not tried.
+
 What the figures do not cover
 -----------------------------
 

@@ -76,6 +76,13 @@ rule gave 15 branch and 1,277 leaf crossings, with 5 chains starting in a
 region. Chain 0 holds 185 flops, chains 1, 2, 4, 7, 8, 11, 13 and 14 hold 926
 and the others 925.
 
+The release build of 1.3 (commit d0d2ad0, with band 0's crossbar boxes moved
+and the SRAM feeds changed) gives from its own report::
+
+                clock   branch     gate     leaf  distance um
+    before          0     1792     8455     9066        20476
+    after           0       16      421     1264        30163
+
 Before repair, on the tree database that ``flow/cts.tcl`` writes, the SI
 pins fed by another flop were timed over both corners against the tree
 stage's hold margin of 10 ps:
