@@ -674,9 +674,10 @@ for a later build, listed in the README's open items.
      - medium
      - Documents. The rule now reads LVT or RVT, never SLVT: the swap writes
        LVT, and repair keeps LVT where the clock-to-output is needed and
-       takes RVT elsewhere, which leaks less and holds longer. Every figure
-       of releases 1.0 to 1.3 was made this way. The update's SLVT ban still
-       reaches nothing.
+       takes RVT elsewhere, which leaks less and holds longer. Releases 1.2
+       and 1.3 were both signed off this way (13,643 and 13,575 RVT flops
+       in their release builds). The update's SLVT ban still reaches
+       nothing.
      - The sign-off's slack and power checks on the build as it is; the
        kit-update count of banned cells, which holds SLVT sequential cells
        to none

@@ -184,9 +184,9 @@ at the tree fell from 305.5 to 295.6 ps.
 
 Below the clock gates the median gate clocks 32 registers and the largest 65,
 and 167 of the 349 gates have at most one buffer below them in the release
-build (DR-52). The release's branches took 23 pads, against 30 on release
-1.2's rebuilt tree. clk_cfg still takes eight or nine BUFx4f at its root to
-reach clk_core's insertion.
+build (DR-52). The release's branches took 23 pads, against 30 in release
+1.2's routed build, clk_cfg takes eight BUFx4f at its root against nine, and
+the trees hold 2,114 clock buffers in all against 2,360.
 
 SRAM clocks
 -----------
