@@ -442,3 +442,89 @@ change for release 1.3). It finished in 4,902 s::
 Every figure equalled the record (setup, hold, IR, power, cells, areas and
 the bench figures), and the clocks, sdc, constrained, exceptions and goals
 checks that had not reported before all passed.
+
+Release 1.3
+-----------
+
+Release 1.3 kept the RTL, testbench, outline and pins and rebuilt both builds
+with the new clock tree, scan order, SRAM clock feeds, hold repair and port
+register boxes. A clean clone of the release commit ``d0d2ad0`` with an empty
+home folder and its own copy of the locked limits, which now hold the
+testbench, ran ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``::
+
+    SIGNOFF PASS dsmc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN dsmc_eco (not signed off): 27 passed; open: frozen, goals; not applicable: antenna, rebuilt, levels, faults, record
+    rtl-random on rtl, seeds 5 41 977: 36 of 36 runs made, 0 failed or missing, 134 s
+    own checks passed: scan-sim xprop-sim kit-timing floorplan-check floorplan-check-routed clock-check rtl-random
+    changed instances: 0 of 65031 (0.00%), limit 5%
+    own checks passed: scan-sim xprop-sim clock-check kit-cells eco-changes
+    make signoff SIGNOFF_FLAGS=--record rc=0 after 4617 s
+
+The clone's placed and tree DEFs equal, byte for byte, the ones built in the
+working tree from the same sources.
+
+A first record run, on commit ``f9b57df``, failed the
+placement check on both builds::
+
+    FAIL  placement    3 of 4 items passed, 87 s
+            fail legal: check_placement: region placement (8): _059877_, _074862_ and 6 more
+
+The AXI port boxes overlapped band 0's crossbar boxes (``runs/port_registers.rst``,
+section Overlapping boxes). It was stopped, the boxes were kept apart and
+snapped to the site grid, and the floorplan check now fails such a layout. A
+second record run, on ``a534dce``, was stopped during its rebuild when the SRAM
+clock feeds were changed (DR-45), and the run above started afresh.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - Setup slack at SS, routed build / ECO build
+     - +63.3 / +55.1 ps
+     - +61.9 / +55.4 ps
+   * - Hold slack at FF, routed build / ECO build
+     - +8.8 / +9.3 ps
+     - +10.4 / +10.4 ps
+   * - Power at SS, routed build / ECO build
+     - 88.8 / 89.2 mW
+     - 86.1 / 86.4 mW
+   * - Clock power and leakage, routed build
+     - 11.11 and 2.19 mW
+     - 10.00 and 2.04 mW
+   * - Mean clk_core arrival at SS
+     - 303.4 ps
+     - 284.7 ps
+   * - Port registers from their mean, SS / TT / FF
+     - 10.9 / 12.2 / 15.5 ps
+     - 13.5 / 11.1 / 12.4 ps
+   * - IR drop, worst rail
+     - 14.88 mV
+     - 14.55 mV
+   * - Cell area, SRAMs aside
+     - 10,869 um2
+     - 10,263 um2
+   * - Placed cells
+     - 72,399
+     - 65,023
+   * - Wire length
+     - 592.6 mm
+     - 554.0 mm
+
+Once the record runs had ended, both release runs started side by side on the
+same build, each with its own output folder, and ended after 3,575 s::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS dsmc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    ERROR frozen       0 of 1 items passed, 52 s
+            error run: frozen.start is the final layout itself [open: tool: ...]
+    ERROR goals        4 of 5 items passed, 0 s
+            error changed_cells_pct: this run measured no figure cells_added; ...
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL dsmc_eco (not signed off): 28 passed; failed: frozen, goals; not applicable: antenna, rebuilt, levels, faults
+
+The routed build is signed off at the release bars. The ECO build fails them
+on its two ``tool:`` rows alone, as in every release since 1.0, with its
+figures equal to the record.
