@@ -58,8 +58,10 @@ build's DEF is the signed-off DEF, and a copy of the configuration whose start
 is the signed-off ``.odb`` stopped as before::
 
     ERROR frozen       0 of 1 items passed, 65 s
-            error run: openroad exited with 1: Error: incompatible database schema revision 0.139 > 0.129 The trial's timing on the updated kit was
-+41.4 ps of setup at SS and +10.5 ps of hold at FF in our own timing.
+            error run: openroad exited with 1: Error: incompatible database schema revision 0.139 > 0.129
+
+The trial's timing on the updated kit was +41.4 ps of setup at SS and +10.5 ps
+of hold at FF in our own timing.
 
 Release 1.2
 -----------
