@@ -408,3 +408,21 @@ sign-off command's. The records beside this page tell each story.
      - 0
      - 12,648
      - clock_tree.rst, hold_margin.rst
+   * - release 1.3, routed build of d0d2ad0, sign-off with --record and --release
+     - sign-off (PASS)
+     - +61.9
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 10,263
+     - signoff_release.rst
+   * - release 1.3, ECO build on the updated kit
+     - sign-off (OPEN; FAIL on the two tool rows with --release)
+     - +55.4
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 10,263
+     - signoff_release.rst, eco.rst
