@@ -16,7 +16,7 @@ ECO_CONFIG := signoff/dsmc_eco.toml
 include $(sort $(wildcard tools/*.mk))
 
 .PHONY: all test ci function early checks model kit-update kit-cells kit-selftest selftest floorplan-check \
-	clock-check floorplan-check-routed eco-changes eco-changes-selftest own-checks own-checks-eco signoff clean rtl-random
+	clock-check floorplan-check-routed floorplan-check-selftest eco-changes eco-changes-selftest own-checks own-checks-eco signoff clean rtl-random
 
 all: place
 
@@ -89,7 +89,8 @@ eco-changes-selftest:
 	grep -q '^FAIL: ' $(BUILD)/eco_bad/moved.log
 	@echo "eco-changes failed on its bad input, as it must"
 
-selftest: scan-sim-selftest xprop-sim-selftest kit-selftest eco-changes-selftest port-budget-selftest
+selftest: scan-sim-selftest xprop-sim-selftest kit-selftest eco-changes-selftest port-budget-selftest \
+	floorplan-check-selftest
 
 # The project's own checks beside the sign-off command. Every one runs, and any failure
 # fails the whole.
@@ -112,6 +113,27 @@ floorplan-check:
 floorplan-check-routed:
 	$(PYTHON) checks/floorplan_check.py --def $(PNR)/final.def --floorplan-def $(PNR)/floorplan.def \
 	    --settings flow/settings.tcl
+
+# The floorplan check must fail on a copy of the placed layout without spare cluster 1 4,
+# and on one in which an input of a spare gate is cut from its tie net.
+floorplan-check-selftest: $(PLACED_DEF)
+	@mkdir -p $(BUILD)/floorplan_bad
+	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } !(inside && /^ *- spare_1_4_/)' \
+	    $(PLACED_DEF) > $(BUILD)/floorplan_bad/no_cluster.def
+	test $$(grep -c '^ *- spare_1_4_.*_ASAP7_' $(PLACED_DEF)) -gt 0
+	! grep -q '^ *- spare_1_4_.*_ASAP7_' $(BUILD)/floorplan_bad/no_cluster.def
+	set -o pipefail; if $(PYTHON) checks/floorplan_check.py --def $(BUILD)/floorplan_bad/no_cluster.def \
+	    --floorplan-def $(PNR)/floorplan.def --settings flow/settings.tcl | tee $(BUILD)/floorplan_bad/no_cluster.log; then \
+	    echo "floorplan-check passed a layout without spare cluster 1 4"; exit 1; fi
+	grep -q '^FAIL  spare clusters' $(BUILD)/floorplan_bad/no_cluster.log
+	sed 's/ ( spare_2_5_nand2_0 A )//' $(PLACED_DEF) > $(BUILD)/floorplan_bad/untied.def
+	grep -q ' ( spare_2_5_nand2_0 A )' $(PLACED_DEF)
+	! grep -q ' ( spare_2_5_nand2_0 A )' $(BUILD)/floorplan_bad/untied.def
+	set -o pipefail; if $(PYTHON) checks/floorplan_check.py --def $(BUILD)/floorplan_bad/untied.def \
+	    --floorplan-def $(PNR)/floorplan.def --settings flow/settings.tcl | tee $(BUILD)/floorplan_bad/untied.log; then \
+	    echo "floorplan-check passed a layout with spare_2_5_nand2_0/A untied"; exit 1; fi
+	grep -q '^FAIL  spare ties .*spare_2_5_nand2_0/A' $(BUILD)/floorplan_bad/untied.log
+	@echo "floorplan-check failed on its bad inputs, as it must"
 
 # skew at the port registers, from the routed build's own reports
 CLOCK_CORNERS ?= $(CORNERS)

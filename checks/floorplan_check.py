@@ -2,6 +2,7 @@
 """Hold a placed DEF and the layout settings to the floorplan and scan targets."""
 
 import argparse
+import math
 import os
 import re
 import sys
@@ -18,6 +19,12 @@ ASPECT_TOLERANCE = 0.02
 # 16.6 um in from the edge (the east boxes), so its centre lies within 30 um of its pin
 # along x plus y.
 PORT_REACH = 30.0
+# Spare cells, as a share of the placed cells (fill and taps aside)
+SPARE_INSTANCE_SHARE = 0.02
+SPARE_AREA_SHARE = 0.03
+# Reach is sampled on a grid of this pitch in um over the standard-cell rows.
+SPARE_SAMPLE_PITCH = 0.5
+SPARE_NAME = re.compile(r"spare_(\d+)_(\d+)_([a-z0-9]+)_(\d+)$")
 
 
 def read_settings(path):
@@ -31,6 +38,34 @@ def read_settings(path):
             value = value[1:-1]
         settings[match.group(1)] = value
     return settings
+
+
+def read_block(path, name):
+    """Lines of a braced multi-line setting, split into words."""
+    text = Path(path).read_text()
+    match = re.search(r"^set\s+" + name + r"\s+\{\n(.*?)^\}", text, re.S | re.M)
+    if not match:
+        raise SystemExit(f"{path}: no setting {name}")
+    return [line.split() for line in match.group(1).splitlines() if line.strip()]
+
+
+def read_lef_pins(platform):
+    """Signal input and output pins of every cell, by direction."""
+    pins = {}
+    for name in LEF_FILES:
+        text = (platform / "lef" / name).read_text()
+        for macro, body in re.findall(r"^MACRO\s+(\S+)\s*\n(.*?)^END\s+\1\s*$", text, re.S | re.M):
+            inputs, outputs = set(), set()
+            for pin, pin_body in re.findall(r"^\s*PIN\s+(\S+)\s*\n(.*?)^\s*END\s+\1\s*$", body, re.S | re.M):
+                if re.search(r"USE\s+(POWER|GROUND)", pin_body):
+                    continue
+                direction = re.search(r"DIRECTION\s+(\w+)", pin_body)
+                if direction and direction.group(1) == "INPUT":
+                    inputs.add(pin)
+                elif direction and direction.group(1) == "OUTPUT":
+                    outputs.add(pin)
+            pins[macro] = (inputs, outputs)
+    return pins
 
 
 def read_lef_sizes(platform):
@@ -380,7 +415,8 @@ def check_regions(report, layout, sizes):
                          box[1] <= cell[1] + 1e-6 and cell[3] <= box[3] + 1e-6
                          for box in layout.regions[region])
             foreign = [name for name, box in boxes if name != region and
-                       box[0] < cell[2] and cell[0] < box[2] and box[1] < cell[3] and cell[1] < box[3]]
+                       box[0] < cell[2] - 1e-6 and cell[0] < box[2] - 1e-6 and
+                       box[1] < cell[3] - 1e-6 and cell[1] < box[3] - 1e-6]
             if not inside or foreign:
                 where = f"in {foreign[0]}" if foreign else f"outside {region}"
                 outside.append(f"{plain(member)} of {group} {where}")
@@ -465,7 +501,8 @@ def check_scan(report, settings, layout):
     def inverting(cell):
         return cell.startswith("INV") or cell.startswith("SDF")
 
-    flops = {name for name, cell in master.items() if cell.startswith("SDF")}
+    # Spare flops are tied off and stand on no chain.
+    flops = {name for name, cell in master.items() if cell.startswith("SDF") and not SPARE_NAME.match(name)}
     plain_flops = [name for name, cell in master.items() if re.match(r"(DFF|DHL|DLL)", cell)]
     problems = []
     if plain_flops:
@@ -542,6 +579,179 @@ def check_scan(report, settings, layout):
                  "none inverts end to end")
 
 
+def standard_cell_spans(layout, sizes, settings):
+    """Row spans by row centre, less the SRAMs and their halos."""
+    halo = float(settings["sram_halo"])
+    macros = []
+    for master, location, orient in layout.components.values():
+        if master == settings["sram_cell"] and location is not None:
+            width, height = size(sizes, master, orient)
+            macros.append((location[0] - halo, location[1] - halo,
+                           location[0] + width + halo, location[1] + height + halo))
+    heights = sorted({row[1] for row in layout.rows})
+    row_height = min(b - a for a, b in zip(heights, heights[1:]))
+    spans = defaultdict(list)
+    for x0, y0, x1 in layout.rows:
+        pieces = [(x0, x1)]
+        for box in macros:
+            if box[1] >= y0 + row_height or box[3] <= y0:
+                continue
+            cut = []
+            for a, b in pieces:
+                if box[2] <= a or box[0] >= b:
+                    cut.append((a, b))
+                    continue
+                if box[0] > a:
+                    cut.append((a, box[0]))
+                if box[2] < b:
+                    cut.append((box[2], b))
+            pieces = cut
+        spans[(y0, y0 + row_height)].extend(pieces)
+    return spans
+
+
+def check_spares(report, settings, layout, sizes, pins, settings_path):
+    columns = int(settings["spare_columns"])
+    rows = int(settings["spare_rows"])
+    reach = float(settings["spare_reach"])
+    flavor = settings["spare_flavor"]
+    required = {}
+    for function, cell, count, level in read_block(settings_path, "spare_mix"):
+        for n in range(int(count)):
+            required[(function, n)] = (f"{cell}_ASAP7_75t_{flavor}", level)
+    required[("tiehi", 0)] = (f"{settings['spare_tie_high']}_ASAP7_75t_{flavor}", None)
+    required[("tielo", 0)] = (f"{settings['spare_tie_low']}_ASAP7_75t_{flavor}", None)
+
+    spares = {}
+    for name, (master, location, orient) in layout.components.items():
+        match = SPARE_NAME.match(name)
+        if match:
+            column, row, function, n = match.groups()
+            spares[(int(column), int(row), function, int(n))] = (name, master, location, orient)
+
+    # mix of every cluster
+    lacking = []
+    complete = 0
+    for column in range(columns):
+        for row in range(rows):
+            missing = []
+            for (function, n), (master, _) in sorted(required.items()):
+                found = spares.get((column, row, function, n))
+                if found is None or found[1] != master or found[2] is None:
+                    missing.append(f"{function}_{n}")
+            if missing:
+                lacking.append(f"cluster {column} {row} lacks {len(missing)} cells, such as {', '.join(missing[:3])}")
+            else:
+                complete += 1
+    extra = [spare[0] for key, spare in spares.items()
+             if key[0] >= columns or key[1] >= rows or (key[2], key[3]) not in required]
+    if extra:
+        lacking.append(f"{len(extra)} spare cells outside the mix, such as {extra[0]}")
+    report.check("spare clusters", not lacking, "; ".join(lacking[:4]) or
+                 f"{complete} clusters of {len(required)} cells on a {columns} x {rows} grid")
+
+    # ties and open outputs
+    connections = defaultdict(dict)
+    for net, members in layout.nets.items():
+        for instance, pin in members:
+            if SPARE_NAME.match(instance):
+                connections[instance][pin] = net
+    untied = []
+    driven = []
+    for (column, row, function, n), (name, master, _, _) in sorted(spares.items()):
+        if (function, n) in (("tiehi", 0), ("tielo", 0)):
+            continue
+        if master not in pins:
+            untied.append(f"{name} ({master}, no pins in the LEF)")
+            continue
+        inputs, outputs = pins[master]
+        level = required.get((function, n), (None, None))[1]
+        tie = f"spare_{column}_{row}_{'tiehi' if level == 'high' else 'tielo'}_0"
+        tie_pin = "H" if level == "high" else "L"
+        for pin in sorted(inputs):
+            net = connections[name].get(pin)
+            if net is None or (tie, tie_pin) not in layout.nets[net]:
+                untied.append(f"{name}/{pin}")
+        for pin in sorted(outputs):
+            if pin in connections[name]:
+                driven.append(f"{name}/{pin}")
+    none = "no spare cells in the layout"
+    report.check("spare ties", not untied and bool(spares), none if not spares else
+                 f"{len(untied)} spare inputs off their cluster's tie net" +
+                 (f", such as {', '.join(untied[:3])}" if untied else ""))
+    report.check("spare outputs", not driven and bool(spares), none if not spares else
+                 f"{len(driven)} spare outputs connected" + (f", such as {', '.join(driven[:3])}" if driven else ""))
+
+    # reach, as the distance from a point of the standard-cell rows to the nearest
+    # spare cell's centre
+    centres = []
+    for name, master, location, orient in spares.values():
+        if location is not None and master in sizes:
+            width, height = size(sizes, master, orient)
+            centres.append((location[0] + width / 2, location[1] + height / 2))
+    bucket = 5.0
+    grid = defaultdict(list)
+    for x, y in centres:
+        grid[(int(x // bucket), int(y // bucket))].append((x, y))
+    farthest = (-1.0, None)
+    samples = 0
+    pitch = SPARE_SAMPLE_PITCH
+    spans = standard_cell_spans(layout, sizes, settings)
+    if spans:
+        low = min(y0 for y0, _ in spans)
+        high = max(y1 for _, y1 in spans)
+        ys = [low + i * pitch for i in range(int((high - low) / pitch) + 1)] + [high]
+    else:
+        ys = []
+    for y in ys:
+        pieces = [piece for (y0, y1), row in spans.items() if y0 <= y <= y1 for piece in row]
+        xs = set()
+        for a, b in pieces:
+            xs |= {a, b}
+            xs |= {a + i * pitch for i in range(1, int((b - a) / pitch) + 1)}
+        for x in sorted(xs):
+            if not any(a <= x <= b for a, b in pieces):
+                continue
+            samples += 1
+            best = float("inf")
+            ring = 0
+            bx, by = int(x // bucket), int(y // bucket)
+            while centres and (ring - 1) * bucket <= min(best, 4 * reach):
+                for i in range(bx - ring, bx + ring + 1):
+                    for j in range(by - ring, by + ring + 1):
+                        if max(abs(i - bx), abs(j - by)) != ring:
+                            continue
+                        for cx, cy in grid.get((i, j), ()):
+                            best = min(best, math.hypot(cx - x, cy - y))
+                ring += 1
+            if best > farthest[0]:
+                farthest = (best, (x, y))
+    if samples == 0 or farthest[1] is None:
+        report.check("spare reach", False, "no standard-cell rows to sample")
+    else:
+        distance, (x, y) = farthest
+        shown = f"{distance:.1f} um" if distance != float("inf") else f"more than {4 * reach:.0f} um"
+        report.check("spare reach", distance <= reach,
+                     f"farthest point of the standard-cell area ({x:.1f}, {y:.1f}) lies {shown} from the "
+                     f"nearest spare cell's centre (limit {reach:.0f} um, {samples} points at {pitch} um)")
+
+    # share of the placed cells
+    skipped = set(settings["filler_cells"].split()) | {settings["tap_cell"].split("_")[0]}
+    cells = [(name, master) for name, (master, location, _) in layout.components.items()
+             if location is not None and master in sizes and master != settings["sram_cell"]
+             and master.split("_")[0] not in skipped]
+    area = sum(sizes[master][0] * sizes[master][1] for _, master in cells)
+    spare_names = {spare[0] for spare in spares.values()}
+    spare_cells = [(name, master) for name, master in cells if name in spare_names]
+    spare_area = sum(sizes[master][0] * sizes[master][1] for _, master in spare_cells)
+    count_share = len(spare_cells) / len(cells) if cells else 1.0
+    area_share = spare_area / area if area else 1.0
+    report.check("spare share", count_share <= SPARE_INSTANCE_SHARE and area_share <= SPARE_AREA_SHARE,
+                 f"{len(spare_cells)} of {len(cells)} placed cells ({100 * count_share:.2f}%, limit "
+                 f"{100 * SPARE_INSTANCE_SHARE:.0f}%), {spare_area:.1f} of {area:.1f} um2 "
+                 f"({100 * area_share:.2f}%, limit {100 * SPARE_AREA_SHARE:.0f}%)")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="placed", required=True, help="placed DEF")
@@ -556,6 +766,7 @@ def main():
     settings = read_settings(args.settings)
     limits = tomllib.loads(Path(args.limits).read_text())
     sizes = read_lef_sizes(platform)
+    pins = read_lef_pins(platform)
     layout = Def(args.placed)
     floorplan = Def(floorplan_path)
 
@@ -568,6 +779,7 @@ def main():
     check_layers(report, settings, layout, limits)
     check_taps(report, settings, layout, sizes)
     check_scan(report, settings, layout)
+    check_spares(report, settings, layout, sizes, pins, args.settings)
     if report.failed:
         print(f"floorplan check failed: {', '.join(report.failed)}")
         return 1

@@ -17,6 +17,11 @@ foreach {layer adjustment} $layer_adjustments {
 global_placement -density $place_density
 scan_stitch $results/scan_chains.txt
 
+# spare cells
+# They are placed and fixed after the stitch, so they join no chain, and before the
+# incremental placement, which moves the other cells out of their way.
+source flow/spares.tcl
+
 # electrical repair
 estimate_parasitics -placement
 repair_design

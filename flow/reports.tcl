@@ -13,6 +13,28 @@ proc report_timing_summary {mode} {
     }
     report_checks -path_delay max -fields {slew capacitance fanout} -digits 1 >> $file
     report_checks -path_delay min -group_path_count 1 -format end >> $file
+    # Spare flops have their clock pins tied low, so the timer lists them as unclocked.
+    set channel [open $results/reports/check_setup_$mode.rpt]
+    set kept {}
+    set spare 0
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^\s+spare_\d+_\d+_sdfh_\d+/CLK$} $line]} {
+            incr spare
+        } elseif {$line ne ""} {
+            lappend kept $line
+        }
+    }
+    close $channel
+    if {[llength $kept] == 1 && [regexp {unclocked register/latch pins?\.$} [lindex $kept 0]]
+        && [regexp {There (?:is|are) (\d+) unclocked} [lindex $kept 0] -> listed] && $listed == $spare} {
+        set kept {}
+    }
+    set channel [open $results/reports/check_setup_$mode.rpt w]
+    if {[llength $kept]} {
+        puts $channel [join $kept \n]
+    }
+    close $channel
+    puts "check_setup: $spare spare flop clock pins left out"
     if {[file size $results/reports/check_setup_$mode.rpt] > 0} {
         error "constraints of $mode leave gaps, see check_setup_$mode.rpt"
     }

@@ -45,6 +45,11 @@ proc scan_swap {} {
     puts "scan swap: $swapped flops"
 }
 
+# Spare flops have every input tied and stand on no chain.
+proc scan_member {inst} {
+    expr {[regexp {^SDFH} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]}
+}
+
 # Source port of a clock net, through clock gates, buffers and inverters
 proc scan_clock_of {net} {
     global scan_clock_cache
@@ -150,8 +155,16 @@ proc scan_chain_end {chain net last length} {
         odb::dbInst_destroy $old_gate
         set old_inverter [$block findInst scan_out_inverter_$chain]
         if {$old_inverter ne "NULL"} {
-            lappend dead [[$old_inverter findITerm A] getNet]
-            odb::dbInst_destroy $old_inverter
+            # Setup repair can hand the inverter functional loads. It then stays, renamed.
+            set true_net [[$old_inverter findITerm Y] getNet]
+            if {$true_net ne "NULL" && [llength [$true_net getITerms]] > 1} {
+                $old_inverter rename scan_out_inverter_${chain}_kept
+                $true_net rename scan_out_true_${chain}_kept
+                puts "scan chain $chain: scan_out_inverter_$chain kept, since it drives logic"
+            } else {
+                lappend dead [[$old_inverter findITerm A] getNet]
+                odb::dbInst_destroy $old_inverter
+            }
         }
         foreach old $dead {
             scan_remove_dangling $old
@@ -261,7 +274,7 @@ proc scan_stitch {chain_file} {
     set cfg {}
     set core {}
     foreach inst [$block getInsts] {
-        if {![regexp {^SDFH} [[$inst getMaster] getName]]} continue
+        if {![scan_member $inst]} continue
         lassign [$inst getLocation] x y
         set flop [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $inst]
         set clock [scan_clock_of [[$inst findITerm CLK] getNet]]
@@ -549,7 +562,7 @@ proc scan_restitch {chain_file} {
     }
     set count 0
     foreach inst [$block getInsts] {
-        if {![regexp {^SDFH} [[$inst getMaster] getName]]} continue
+        if {![scan_member $inst]} continue
         set name [string map {\\ {}} [$inst getName]]
         if {![info exists scan_label($name)]} {
             error "[$inst getName] hangs on no clock tree that the chains follow"

@@ -128,5 +128,29 @@ set sram_clock_buffer BUFx8
 set clock_pad_step 20
 set sram_clock_delay 60
 
+# spare cells
+# Clusters stand on a grid of columns and rows over the core, each near its grid point,
+# and every point of the standard-cell area must lie within spare_reach um of a spare.
+set spare_columns 4
+set spare_rows 10
+set spare_reach 20.0
+set spare_flavor R
+# function, cell, count and the tie net that its inputs take
+set spare_mix {
+    sdfh   SDFHx1   2 low
+    inv    INVx1    4 low
+    nand2  NAND2xp5 2 high
+    nor2   NOR2xp33 2 low
+    aoi22  AOI22xp5 1 low
+    oai22  OAI22xp5 1 high
+    xor2   XOR2xp5  1 low
+    buf    BUFx2    1 low
+    delay  HB1xp67  1 low
+}
+set spare_tie_high TIEHIx1
+set spare_tie_low TIELOx1
+# A cluster takes two rows, its cells packed side by side in each.
+set spare_cluster_rows 2
+
 # routing
 set filler_cells {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}
