@@ -16,7 +16,7 @@ PNR_PICTURE := $(PNR)/placed.png
 PNR_FLOORPLAN_INPUTS := $(SYN_NETLIST) $(FUNC_SDC) flow/settings.tcl flow/setup.tcl \
 	flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl tools/pnr.mk
 PNR_PLACE_INPUTS := $(PNR)/floorplan.sum $(FUNC_SDC) $(SHIFT_SDC) flow/settings.tcl \
-	flow/setup.tcl flow/scan.tcl flow/place.tcl flow/reports.tcl flow/timing.tcl tools/pnr.mk
+	flow/setup.tcl flow/scan.tcl flow/place.tcl flow/spares.tcl flow/reports.tcl flow/timing.tcl tools/pnr.mk
 
 # runs a stage with its log, and adds its wall time to logs/times.txt
 define pnr_run
