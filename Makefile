@@ -90,7 +90,7 @@ eco-changes-selftest:
 	@echo "eco-changes failed on its bad input, as it must"
 
 selftest: scan-sim-selftest xprop-sim-selftest kit-selftest eco-changes-selftest port-budget-selftest \
-	floorplan-check-selftest
+	floorplan-check-selftest spare-list-selftest
 
 # The project's own checks beside the sign-off command. Every one runs, and any failure
 # fails the whole.

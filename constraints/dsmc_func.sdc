@@ -18,9 +18,13 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM has a typical view only, so its own delays get twice the cells' derate.
+# The SRAM has a typical view only, so its own delays and its setup and hold
+# checks get twice the cells' derate. The timer scales a hold check by the early
+# factor, so both check factors are 1.10 to make both requirements grow.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
 
 # Mode
 # The chip holds scan_en low outside test, and the shift mode times the scan

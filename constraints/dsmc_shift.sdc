@@ -17,14 +17,19 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM has a typical view only, so its own delays get twice the cells' derate.
+# The SRAM has a typical view only, so its own delays and its setup and hold
+# checks get twice the cells' derate. The timer scales a hold check by the early
+# factor, so both check factors are 1.10 to make both requirements grow.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
 
 # Mode
 # scan_en stays high for the whole load and unload, which also opens every
-# clock gate through its test enable.
-set_case_analysis 1 [get_ports scan_en]
+# clock gate through its test enable. It is left free here, so that its own
+# fan-out to the scan flops and clock gates is timed against the tester budget
+# below, and the functional paths are timed at the shift period as well.
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

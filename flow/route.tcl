@@ -46,6 +46,33 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_hold $hold_margin
+
+# hold cells ahead of the reset gates
+source flow/hold_gates.tcl
+repair_hold_behind_gates [move_hold_cells_to_pins] $hold_margin
+
+# scan_en's fan-out, hold in the shift mode
+# The function constraints hold scan_en at 0, so its ends are timed only in the shift
+# mode. The shift constraints are laid over the function ones for one hold repair, in
+# which hold is timed from scan_en alone, so that no other path gets delay that the
+# function mode's setup would have to pay for. The function constraints are then read
+# again in full, which picks the port budgets' reference registers anew on the global
+# routes' parasitics and moves the later clk_cfg figures by a few ps.
+set other_starts [all_registers]
+foreach port [all_inputs -no_clocks] {
+    if {[get_name $port] ne "scan_en"} { lappend other_starts $port }
+}
+read_sdc $::env(SHIFT_SDC)
+unset_case_analysis [get_ports scan_en]
+set_false_path -hold -from $other_starts
+report_checks -path_delay min -group_path_count 5 -format end > $results/reports/scan_en_hold.rpt
+set cell_count [llength [get_cells *]]
+repair_hold $hold_margin
+puts "scan_en hold repair: [expr {[llength [get_cells *]] - $cell_count}] cells added"
+report_checks -path_delay min -group_path_count 5 -format end >> $results/reports/scan_en_hold.rpt
+unset_path_exceptions -hold -from $other_starts
+read_sdc $::env(SDC)
+
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -60,6 +87,10 @@ if {$real > 0} {
 }
 report_timing_summary $mode
 file rename -force $results/reports/timing_$mode.rpt $results/reports/timing_${mode}_repaired.rpt
+
+# global route database, repaired, ahead of fill and detailed routing
+# Kept so that what detailed routing takes from the hold margins can be measured again.
+write_db $results/route_gr.odb
 
 # antennas
 # The kit has no antenna rules, so this count is expected to stay at zero.
