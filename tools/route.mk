@@ -6,14 +6,14 @@ CORNERS := SS FF
 
 PNR_CTS_INPUTS := $(PNR)/place.sum $(FUNC_SDC) flow/settings.tcl flow/setup.tcl \
 	flow/reports.tcl flow/scan.tcl flow/cts.tcl tools/route.mk
-PNR_ROUTE_INPUTS := $(PNR)/cts.sum $(FUNC_SDC) flow/settings.tcl flow/setup.tcl \
-	flow/reports.tcl flow/route.tcl tools/route.mk
+PNR_ROUTE_INPUTS := $(PNR)/cts.sum $(FUNC_SDC) $(SHIFT_SDC) flow/settings.tcl flow/setup.tcl \
+	flow/reports.tcl flow/route.tcl flow/hold_gates.tcl tools/route.mk
 
 .PHONY: cts route gds clock-report
 
 cts: $(PNR)/cts.odb $(PNR)/reports/clock_SS.rpt $(PNR)/reports/clock_FF.rpt
 
-route: $(PNR)/final.odb $(PNR)/final.def $(PNR)/final.gds $(PNR)/final.png \
+route: $(PNR)/final.odb $(PNR)/route_gr.odb $(PNR)/final.def $(PNR)/final.gds $(PNR)/final.png \
 	$(PNR)/reports/final_clock_SS.rpt $(PNR)/reports/final_clock_FF.rpt
 
 gds: $(PNR)/final.gds
@@ -37,10 +37,12 @@ $(PNR)/reports/final_clock_%.rpt: $(PNR)/final.def $(PNR)/final_%.spef checks/cl
 	$(call pnr_run,final_clock_$*,DEF=$(PNR)/final.def SPEF=$(PNR)/final_$*.spef CORNER=$* SDC=$(FUNC_SDC) REPORT=$@,checks/clock_report.tcl)
 
 # routing; the timing at both corners is written from the extracted parasitics
+# The shift constraints serve one hold repair of scan_en's fan-out on the global routes.
 $(PNR)/final.odb: $(PNR)/route.sum | $(PNR)/cts.odb
-	$(call pnr_run,route,RESULTS=$(PNR) STAGE_DB=$(PNR)/cts.odb SDC=$(FUNC_SDC) MODE=func,flow/route.tcl)
+	$(call pnr_run,route,RESULTS=$(PNR) STAGE_DB=$(PNR)/cts.odb SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) MODE=func,flow/route.tcl)
 
-$(PNR)/final.def $(PNR)/final.v $(PNR)/final_SS.spef $(PNR)/final_FF.spef: $(PNR)/final.odb
+# the repaired global routes, written by the same run ahead of fill and detailed routing
+$(PNR)/route_gr.odb $(PNR)/final.def $(PNR)/final.v $(PNR)/final_SS.spef $(PNR)/final_FF.spef: $(PNR)/final.odb
 
 $(PNR)/final.gds: $(PNR)/final.def flow/gds.py
 	@mkdir -p $(PNR)/logs

@@ -13,9 +13,9 @@ VIEW_LOGS := $(VIEWS)/logs
 view_files = $(1)/dsmc.gds $(1)/dsmc.lef $(1)/dsmc.v \
 	$(foreach corner,$(VIEW_LIB_CORNERS),$(1)/dsmc_$(corner).lib) \
 	$(foreach corner,$(2),$(1)/dsmc_$(corner).spef) \
-	$(1)/dsmc_func.sdc $(1)/dsmc_shift.sdc
+	$(1)/dsmc_func.sdc $(1)/dsmc_shift.sdc $(1)/dsmc_scan_chains.txt $(1)/dsmc_spares.txt
 
-.PHONY: views views-dsmc views-dsmc-eco pin-table
+.PHONY: views views-dsmc views-dsmc-eco pin-table spare-list-selftest
 
 views: views-dsmc views-dsmc-eco
 
@@ -54,6 +54,15 @@ $(PNR_VIEWS)/dsmc_%.spef: $(PNR)/final_%.spef
 $(PNR_VIEWS)/dsmc_%.sdc: constraints/dsmc_%.sdc
 	$(view_copy)
 
+# The chain listing changes with every build, so it goes with the netlist.
+$(PNR_VIEWS)/dsmc_scan_chains.txt: $(PNR)/scan_chains.txt
+	$(view_copy)
+
+# It fails on a layout without spare cells, which every release from 1.4 on must have.
+$(PNR_VIEWS)/dsmc_spares.txt: $(PNR)/final.def checks/spare_list.py
+	@mkdir -p $(@D)
+	$(PYTHON) checks/spare_list.py --def $< --out $@
+
 $(PNR_VIEWS)/dsmc.lef: $(PNR)/final.odb flow/views.tcl
 	$(call view_run,dsmc_lef,VIEW=lef,$(PNR)/final.odb)
 
@@ -73,6 +82,14 @@ $(ECO_VIEWS)/dsmc_%.spef: $(ECO)/final_%.spef
 $(ECO_VIEWS)/dsmc_%.sdc: constraints/dsmc_%.sdc
 	$(view_copy)
 
+# The ECO changes no sequential cell, so it keeps the routed build's chains.
+$(ECO_VIEWS)/dsmc_scan_chains.txt: $(PNR)/scan_chains.txt
+	$(view_copy)
+
+$(ECO_VIEWS)/dsmc_spares.txt: $(ECO)/final.def checks/spare_list.py
+	@mkdir -p $(@D)
+	$(PYTHON) checks/spare_list.py --def $< --out $@
+
 $(ECO_VIEWS)/dsmc.lef: $(ECO)/final.odb flow/views.tcl
 	$(call view_run,dsmc_eco_lef,VIEW=lef KIT_LIBERTY_DIR=$(KIT_UPDATE)/lib,$(ECO)/final.odb)
 
@@ -88,3 +105,7 @@ PIN_DOC ?= doc/integration.rst
 
 pin-table:
 	$(PYTHON) checks/pin_table.py --def $(PIN_DEF) --doc $(PIN_DOC) --label build/pnr/final.def
+
+# The spare list must pass on a made-up DEF with spares and fail on one without.
+spare-list-selftest:
+	$(PYTHON) checks/spare_list_selftest.py --work $(BUILD)/spare_list_test
