@@ -445,6 +445,16 @@ after the cell, ``dsmc``, in both folders.
    * - SDC
      - ``dsmc_func.sdc``, ``dsmc_shift.sdc``
      - Modes ``func`` and ``shift``, the same in both builds
+   * - Chain listing
+     - ``dsmc_scan_chains.txt``
+     - The order of every scan chain, register by register, as stitched in
+       this build. It changes with every build, so the tester's patterns must
+       be generated from the listing of the netlist that they are run on. The
+       ECO build keeps the routed build's chains.
+   * - Spare cells
+     - ``dsmc_spares.txt``
+     - Every spare cell with its master, cluster and place, taken from the
+       layout (section Metal-only ECO)
 
 The routed build's views are made with the installed kit throughout. The ECO
 build's Liberty models are timed with the updated kit's Liberty, and its SPEF
@@ -567,11 +577,153 @@ build to the next. The ECO changes no sequential cell, so both builds share
 that order.
 
 To shift, the tester holds ``scan_en`` at 1, which also opens every clock gate,
-and runs both clocks at 10 ns. ``scan_en`` reaches its 14,433 loads through a
-buffer tree and settles 1.74 ns after the pin at SS, so the tester must leave
-2 ns between a change of ``scan_en`` and the next clock edge. The reset pins do not matter while shifting,
-because both resets are synchronous and the scan input takes the flop's data
-path. In function ``scan_en`` must be tied to 0.
+and runs both clocks at 10 ns. ``scan_en`` reaches its 14,433 loads (the SE
+pins of 14,068 scan flops and 349 clock gates, and the 16 gates in front of
+``scan_out``) through a buffer tree up to 19 cells deep. The shift constraints
+time it as an input like any other, changing up to 2 ns after a clock edge and
+settled before the next one, and the flow repairs its hold. In the first build
+timed this way, sign-off reads these figures for ``scan_en``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ``scan_en`` to SE pins
+     - SS
+     - FF
+   * - Worst setup slack (ns)
+     - 5.89
+     - 6.94
+   * - Worst hold slack (ps)
+     - 65.0
+     - 23.9
+
+At SS the last SE pin (``g_port[6].u_port.req_flit_q[0]``) sees a change 1.89
+ns after the pin. The clock gates see their clock earlier than the flops do and
+need more setup, so the worst end is the gate
+``g_port[6].u_port.u_req_input_gate``, where a change must reach the pin 2.11 ns before the next clock edge. Like the
+port budgets, that edge is counted at the mean clock arrival at the registers.
+The tester must therefore leave at least 2.5 ns between a change of
+``scan_en`` and the next clock edge, both in shift and around capture, which
+keeps about 0.4 ns for the next builds. The reset pins do not matter while
+shifting, because both resets are synchronous and the scan input takes the
+flop's data path. In function ``scan_en`` must be tied to 0.
+
+Metal fixes after tape-out
+==========================
+
+A fix after tape-out is made in the metal layers alone, on the spare cells that
+the base layers carry (specification, sections Spare cells and Metal-only ECO).
+The stage reads the released routed build and a patch description, and writes
+a new layout whose base layers equal the released ones.
+
+Running it
+----------
+
+The stage is run by ``make metal-eco``. Its inputs and outputs are folders:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 30 45
+
+   * - Variable
+     - Default
+     - Contents
+   * - ``PATCH``
+     - ``build/trial/patch.json``
+     - The patch description.
+   * - ``START``
+     - ``build/pnr``
+     - The released build: ``final.odb``, ``final.def`` and ``final_SS.spef``.
+   * - ``METAL_ECO``
+     - ``build/metal_eco``
+     - ``final.odb``, ``final.def``, ``final.v``, ``final.gds``,
+       ``final_SS.spef`` (with TT and FF), ``views/``, ``reports/`` and
+       ``logs/``.
+
+``make metal-eco-selftest`` then shows that both comparisons below fail on a
+copy of the result with one held wire moved by a track and one fill cell moved
+by a site.
+
+What to check
+-------------
+
+``reports/metal_eco.rpt`` sums up the run and ends in PASS or FAIL. It takes its
+figures from these reports:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Report
+     - Contents
+   * - ``spares.rpt``
+     - Each patch cell with its spare, its distance from the centroid of its
+       pins and, for a register, its clock net.
+   * - ``route.rpt``
+     - Nets routed, nets held, unrouted nets and routing violations in the
+       scratch session, and wiring faults and routing violations in the final
+       layout (``final_drc.rpt``). All counts must be zero.
+   * - ``wiring.rpt``
+     - Start DEF against final DEF, net by net: the nets whose wiring or pins
+       changed, which must all be changed nets, and the statements added and
+       removed on each layer. Only M1 to M7 and V1 to V6 may change.
+   * - ``cells.rpt``
+     - Every component, fill and taps included, with its master, place,
+       orientation and status, and the pins, rows and outline. Nothing may
+       change.
+   * - ``timing_before_*.txt``, ``timing_after_*.txt``
+     - Worst setup and hold slack, TNS and the count of misses by corner and
+       mode, before and after. ``timing_after_*.rpt`` holds the worst paths.
+   * - ``hold.rpt``
+     - The hold repair of the last round.
+
+The sign-off command then runs on the result with the fix's own
+configuration. Its frozen check holds ports, pins, pin order, outline and base
+layers against the released DEF, and the wires of the layers that must not
+change, which are M8, M9 and the vias V7 and V8. Its figures must show no cell
+added, removed, resized or moved, and the same count of rerouted nets as
+``wiring.rpt``.
+
+When a net does not route
+-------------------------
+
+The stage stops at the scratch routing and names the unrouted nets, or the
+count of violations in ``work/round_N/route_drc.rpt``. The scratch DEF is kept
+beside it. Most often a spare in a crowded place cannot be reached without
+moving a neighbour. In that case we name another free spare for the cell under
+``spare``, in a cluster with more room, and run again. Where a pin has no way
+in at all, the neighbouring net that blocks it can be listed under
+``reroute``. Its wires are then removed and routed with the changed nets, and
+the wiring comparison counts it among them, so that the change to its masks is
+seen.
+
+When timing misses
+------------------
+
+Hold is repaired by the stage itself. After each round, every endpoint that
+the ECO brought under the flow's hold margin (7 ps), on a patch net or a net
+whose pins changed, gets a spare HB1xp67 or BUFx2 in front of it, whichever is
+nearest. The patch with these delay cells is then run again from the released
+layout, for at most three rounds (``METAL_ECO_ROUNDS``). Endpoints whose miss
+the ECO did not cause are listed in ``hold.rpt`` and left as they are.
+
+Setup is not repaired by the stage. Where a patch path misses, the worst paths
+in ``timing_after_SS.rpt`` show whether the spares are too far apart or the
+patch has too many levels. A far spare is moved nearer by naming a closer one
+under ``spare``, and a long patch net can be split with a spare BUFx2 as one
+more gate. A patch that has too many levels is synthesized again, and where a
+released path is itself too slow for the fix, the fix needs new base layers.
+
+What is not checked
+-------------------
+
+The stage does not prove the patched netlist against the corrected RTL. That
+is done on the netlist ``final.v`` with the trial's own configuration. Our
+timing comes from the router's own timer. Sign-off times the layout again from
+its own extraction. The clock leaf net that takes a new register is routed
+whole again, so the skew of that leaf's registers moves by a few ps. The kit
+has no antenna rules, and the stage does not check antennas.
 
 What the SMs must do
 ====================

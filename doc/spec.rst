@@ -756,11 +756,20 @@ section Scan.
      - SS (setup and hold), FF (hold)
    * - ``shift``
      - both 10 ns
-     - 1
+     - timed as an input
      - SS (setup and hold), FF (hold)
 
 Capture cycles run with ``scan_en`` at 0 at the shift period, which ``func``
-covers.
+covers. In ``shift``, ``scan_en`` is not held by case analysis. It is timed as
+an input under the tester budget of the scan ports (up to 2 ns after a clock
+edge), so its buffer tree to the SE pins of the scan flops and the test enables
+of the clock gates is checked for setup at SS and hold at FF, and the
+functional paths are timed at the shift period as well. The flow times only
+``func``, so the route stage runs one more hold repair with the shift
+constraints laid over the functional ones, timing hold from ``scan_en`` alone,
+so that no functional path gets delay that its setup in ``func`` would pay for.
+The settling time that the tester must allow is given in the integration notes,
+section Scan.
 
 Floorplan
 =========
@@ -995,6 +1004,130 @@ layer's minimum spacing between edges. A band's sequence then spans 135 x 0.096
 the 1 um keep-out at the die's corners. M5 and M7 have the same track pitches,
 so the south edge takes the same pitch.
 
+Spare cells
+===========
+
+The base layers carry spare cells, so that a late logic fix can be made by
+changing the metal layers alone. The spares stand in 40 clusters on a grid of
+4 columns and 10 rows over the core. Each cluster holds the same small mix of
+cells, with its own tie-high and tie-low cells, and sits on two rows near its
+grid point.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 10 18
+
+   * - Function
+     - Cell
+     - Count
+     - Inputs tied
+   * - ``sdfh``
+     - ``SDFHx1_ASAP7_75t_R``
+     - 2
+     - low
+   * - ``inv``
+     - ``INVx1_ASAP7_75t_R``
+     - 4
+     - low
+   * - ``nand2``
+     - ``NAND2xp5_ASAP7_75t_R``
+     - 2
+     - high
+   * - ``nor2``
+     - ``NOR2xp33_ASAP7_75t_R``
+     - 2
+     - low
+   * - ``aoi22``
+     - ``AOI22xp5_ASAP7_75t_R``
+     - 1
+     - low
+   * - ``oai22``
+     - ``OAI22xp5_ASAP7_75t_R``
+     - 1
+     - high
+   * - ``xor2``
+     - ``XOR2xp5_ASAP7_75t_R``
+     - 1
+     - low
+   * - ``buf``
+     - ``BUFx2_ASAP7_75t_R``
+     - 1
+     - low
+   * - ``delay``
+     - ``HB1xp67_ASAP7_75t_R``
+     - 1
+     - low
+   * - ``tiehi``
+     - ``TIEHIx1_ASAP7_75t_R``
+     - 1
+     - none
+   * - ``tielo``
+     - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - none
+
+The flop is the design's own scan flop, and the delay cell is the one that hold
+repair uses, so an ECO can add a register or mend a hold path from the spares.
+All are RVT. None of them is banned by the kit update (section The kit update).
+
+A spare is named ``spare_<column>_<row>_<function>_<n>``, with columns counted
+from the west and rows from the south, both from 0. For example
+``spare_2_5_nand2_1`` is the second NAND2 of the cluster in the third column
+and sixth row. The tie nets of that cluster are ``spare_2_5_high`` and
+``spare_2_5_low``.
+
+Grid and reach
+--------------
+
+Every point of the standard-cell area (the core rows less the SRAMs and their
+halos) must lie within 20 um of the centre of a spare cell. A grid of 4 by 10
+on the 122.1 x 184.1 um core has a pitch of 30.5 um across and 18.4 um up,
+so a point of the open core is at most half a diagonal (17.8 um) from a grid
+point. Each cluster is placed at the free place nearest its grid point, clear
+of the SRAM halos, the taps, the placement regions and the blockages of the
+port lanes. In each of its two rows the narrow cells stand at the ends, so the
+cluster's outer cell centres lie within 0.1 um of its edges.
+
+The displaced clusters set the reach. Beside the west SRAM column a cluster
+must stand east of the halo, at x = 18.25 um, and the port registers' regions
+fill the strip west of the SRAMs. The farthest point is therefore the core's
+south-west corner, at 19.5 um from the nearest spare. The floorplan check
+samples the standard-cell area on a 0.5 um grid and fails at more than 20 um.
+A fifth column leaves this corner as it is, and only more rows bring it
+closer (19.1 um with 11 rows).
+
+The 40 clusters hold 680 cells and 66.5 um2. After placement that is 1.2% of
+the placed cells and 0.7% of their area, taps and fill aside, against limits
+of 2% and 3%.
+
+Ties and outputs
+----------------
+
+Every input of a spare is on a tie net of its own cluster, and no output is
+connected. The NAND2 and OAI22 inputs go to the tie-high net and every other
+input to the tie-low net, so that both tie cells are in use. The flops' D, SI,
+SE and CLK pins are tied low. A spare flop is therefore on no clock and no
+scan chain. An ECO that uses one connects its clock to a leaf of the tree
+(section Metal-only ECO) and leaves SE and SI tied, so a register added by a
+metal fix is not scanned.
+
+Placement, repair and the clock tree
+------------------------------------
+
+The clusters are added after the first global placement and the first scan
+stitch, legal on rows and sites, and set FIRM. The incremental global
+placement, the detailed placer, the tree builder and repair then leave them
+where they are. The gates, the tie cells and the tie nets are dont_touch, so
+repair neither sizes nor buffers them. The flops are left without dont_touch,
+because the tree builder stops on a dont_touch flop. Their clock pins are tied,
+so no path starts or ends at them, and repair has nothing to change there.
+The timer lists their 80 clock pins as unclocked register pins, and the flow's
+check of the constraints accepts these pins and fails on any other.
+
+The restitch along the clock tree (section Scan and modes) skips every flop
+named ``spare_*``, so the chain listing, the scan simulation and the chain
+rules of the floorplan check see only the design's own flops.
+
 Power grid
 ==========
 
@@ -1168,9 +1301,7 @@ port group keeps more than 340 ps.
    * - ``rst_core_n``
      - 500
      - 1,000 - 500 - 30 - 30 = 440
-     - Buffered fan-out to the sampling register and the port registers, and
-       the delay cells that hold repair puts behind the reset gates of the
-       valid and credit inputs
+     - Buffered fan-out to the sampling register and the port registers
    * - ``rst_cfg_n``
      - 1,000
      - 2,000 - 1,000 - 30 - 30 = 940
@@ -1225,21 +1356,39 @@ for ends within 25 ps), but they start that much higher. Hold repair may use
 the kit's delay cells HB1xp67 to HB4xp67, which give two to three times the
 delay of a BUFx2 at FF for about the same area. No other step may use them. A
 delay cell costs about 2.2 times its FF delay in setup at SS, so repair adds
-one only where setup keeps its own margin. The reset budget pays for them
-where they sit behind the reset gates of the valid and credit inputs: the
-worst ``rst_core_n`` end keeps 77.8 ps at SS in the release build of 1.3
-(67.8 ps in its first routed build), against 94.7 ps in release 1.2.
+one only where setup keeps its own margin.
+
+Repair puts delay cells in front of the register that misses, so for a valid
+or credit input they land between the reset gate and the register, where they
+delay ``rst_core_n`` as well. The reset's own fan-out is long enough for hold
+(the reset path to ``g_port[7].u_port.req_valid_q`` kept 72 ps of hold at FF
+without them in release 1.3), so after the last repair the route stage moves
+each such chain to the gate's data input. The data path then sees the same
+delay as before, and the reset path loses it. Where a reset path would then
+miss the hold margin, repair runs once more. In release 1.3 the worst
+``rst_core_n`` end kept 77.8 ps at SS, and three delay cells behind the gate
+took 146 ps of it at one end.
 
 The crossbar cycle, from the head buffer to the east output register, crosses
 up to 260 um of wire and an 8:1 multiplexer. It is closed with margin for the
 kit update's 10 % more capacitance on M1 to M5, and from the first routed build
 it is also timed with the updated extraction rules.
 
-The SRAM read is 218 ps from clock to output in the typical model, and the
-sign-off timing adds 10 % for a typical-only view, which gives 240 ps. Its
-setup and hold on inputs are 50 ps each in the same model. The SRAM's early
-clock (section Clock tree) covers that hold at FF. All SRAM timing figures are
-estimates.
+The SRAM read is 218 ps from clock to output in the typical model. The SRAM
+has a typical view only, so the flow and sign-off read the same Liberty at SS
+and at FF, and both modes' constraints give it twice the cells' on-chip
+variation derate. Its delays are scaled by 0.90 early and 1.10 late (240 ps for
+the read), and its setup and hold checks by 1.10, so both the 50 ps setup and
+the 50 ps hold of its inputs become 55 ps at every corner. The timer scales a
+hold check by the early factor, which is why that factor is 1.10 too. The
+derate covers variation around the typical SRAM, with twice the cells' room
+because its view was made at one corner. It does not stand in for the SS or FF
+corner itself: the cells' own delays move far more between the corners (the
+clock insertion at the port registers is 309.1 ps at SS and 199.4 ps at FF in
+the release build of 1.3), and the SRAM's figures can be expected to move by a
+similar share once it has views for those corners. The SRAM's early clock
+(section Clock tree) and hold repair cover the larger hold at FF. All SRAM
+timing figures are estimates.
 
 Size
 ====
@@ -1406,6 +1555,94 @@ Closing for the update
   installed kit. The ECO is a script on the signed-off database, with its own
   sign-off configuration holding the same limits and a frozen table for
   ports, logic, clock trees, placement, pins, pin order and outline.
+
+Metal-only ECO
+==============
+
+From release 1.4 the base layers carry clusters of spare cells, so a logic fix
+after tape-out can be made in the metal alone. The ECO connects spare cells
+into the design and routes the nets that change on M1 to M7. Every cell, fill
+cell and tap stays where it was, and every other wire stays as it was, so only
+the masks of M1 to M7 and of the vias between them are made again. M8 and M9,
+which carry power, are never touched.
+
+A spare cluster contains two SDFHx1 flops, four INVx1, two NAND2xp5, two
+NOR2xp33, one AOI22xp5, one OAI22xp5, one XOR2xp5, one BUFx2, one HB1xp67 and
+its own TIEHIx1 and TIELOx1, all in RVT. Every input is tied to the cluster's
+tie nets (``spare_<col>_<row>_high`` and ``_low``), the outputs are open and the
+flop clocks are tied low. A spare is free while none of its outputs is wired.
+
+The patch
+---------
+
+A fix starts from the corrected RTL. It is synthesized into a small patch
+netlist of spare kinds, which is written as a patch description in JSON:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Field
+     - Contents
+   * - ``gates``
+     - One entry a patch gate: its name, its master and a map from its pins to
+       patch nets, for example ``{"A": "n1", "B": "n2", "Y": "n3"}``. A gate can
+       name its spare under ``spare``, and a delay cell can list other masters
+       under ``alternatives``.
+   * - ``flops``
+     - One entry a new register: its name, ``SDFHx1_ASAP7_75t_R``, its ``D``
+       and ``QN`` nets, and under ``clock_like`` an existing register whose
+       clock it must share.
+   * - ``inputs``
+     - For each patch net that an existing net drives, the pin that drives it
+       (``INSTANCE/PIN`` or a port).
+   * - ``outputs``
+     - For each patch net that feeds the existing logic, the pins that are
+       moved onto it.
+   * - ``reroute``
+     - Optional names of existing nets whose wires may be removed and routed
+       again (see below).
+
+Every patch net must have exactly one driver, either a pin under ``inputs`` or
+one patch cell's output. The patch is checked for this before the layout is
+read.
+
+How the stage works
+-------------------
+
+The stage reads the released routed database and maps the patch onto spares.
+Registers go first, then gates in the order of how many of their nets reach
+the released layout. Each cell takes the nearest free spare of its master, by
+Manhattan distance to the centroid of the pins on its nets: the released pins
+under ``inputs`` and ``outputs`` and the spares already taken by the patch.
+A new register keeps SE and SI on the tie-low net. Its CLK goes to a leaf clock
+net of the same clock, clock gate and phase as its ``clock_like`` register,
+namely the one whose driver is nearest the spare.
+
+The spare's inputs are then taken off the tie nets onto the patch nets, its
+outputs are wired to new nets (``eco_<net>``), and the released pins under
+``outputs`` are moved. A net changes when its pins change. That covers the new
+nets, the released nets that gain a pin (an input net, the clock leaf net), the
+nets that lose one, and the tie nets of every cluster that lent a spare. The
+wires of these nets are removed.
+
+The router loads every existing wire and moves neighbours to make way for new
+ones, whatever their wire type. To avoid that, the changed nets are routed in a
+scratch session read from the patched DEF, in which every other net is turned
+into a special net whose shapes are fixed obstacles. Only the changed nets'
+wiring is then copied back into the patched DEF. On release 1.3 with a few
+stand-in spare clusters, a plain incremental route of 12 new tie nets moved the
+wires of 9 other nets, a clock leaf net among them. The scratch routing of the
+same kind of change moved none.
+
+The spliced layout is read back and checked as a whole for opens and routing
+rule violations, extracted with the kit's rules as in the routing stage, and
+timed at SS, TT and FF, one corner a session, in the functional and the shift
+mode. The GDS is merged as for the main build, and the LEF and the SS and FF
+Liberty views are written from the final database.
+
+The procedure, with what to check and what to do when a net does not route or
+timing misses, is in the integration notes, section Metal fixes after tape-out.
 
 Model-checking results
 ======================
