@@ -44,6 +44,10 @@ set cfg [at_mean_arrival clk_cfg]
 set core_in [get_ports {west_req_valid* west_req_vc* west_req_flit* west_rsp_valid* west_rsp_vc* west_rsp_flit* east_req_credit* east_rsp_credit* rst_core_n scan_en scan_in*}]
 set_input_delay {*}$core -max 2000 $core_in
 set_input_delay {*}$core -min 0 $core_in
+
+# scan_en reaches its 14,433 ends through a deep buffer tree, so the tester
+# changes it at least 2.5 ns before the next clock edge.
+set_input_delay {*}$core -max 7500 [get_ports scan_en]
 set core_out [get_ports {west_req_credit* west_rsp_credit* east_req_valid* east_req_vc* east_req_flit* east_rsp_valid* east_rsp_vc* east_rsp_flit* scan_out*}]
 set_output_delay {*}$core -max 2000 $core_out
 set_output_delay {*}$core -min 0 $core_out
