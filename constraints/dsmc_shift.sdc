@@ -45,9 +45,10 @@ set core_in [get_ports {west_req_valid* west_req_vc* west_req_flit* west_rsp_val
 set_input_delay {*}$core -max 2000 $core_in
 set_input_delay {*}$core -min 0 $core_in
 
-# scan_en reaches its 14,433 ends through a deep buffer tree, so the tester
-# changes it at least 2.5 ns before the next clock edge.
-set_input_delay {*}$core -max 7500 [get_ports scan_en]
+# scan_en reaches its 14,433 ends through a deep buffer tree and also opens the
+# scan_out gates, whose outputs the tester strobes 2 ns before the next edge, so
+# the tester changes scan_en within the first 5.5 ns of a cycle.
+set_input_delay {*}$core -max 5500 [get_ports scan_en]
 set core_out [get_ports {west_req_credit* west_rsp_credit* east_req_valid* east_req_vc* east_req_flit* east_rsp_valid* east_rsp_vc* east_rsp_flit* scan_out*}]
 set_output_delay {*}$core -max 2000 $core_out
 set_output_delay {*}$core -min 0 $core_out
