@@ -4,6 +4,7 @@
 import argparse
 import glob
 import gzip
+import hashlib
 import json
 import re
 import sys
@@ -273,7 +274,11 @@ def build_patch(arguments):
             renamed[net] = f"n{len(renamed)}"
         return renamed[net]
 
-    description = {"gates": [], "flops": [], "inputs": {}, "outputs": {}}
+    # Pins are bound by instance name, and names differ between builds, so the layout stage
+    # refuses the patch on any other routed netlist.
+    with open(arguments.routed, "rb") as source:
+        routed_sum = hashlib.sha256(source.read()).hexdigest()
+    description = {"routed_netlist_sha256": routed_sum, "gates": [], "flops": [], "inputs": {}, "outputs": {}}
     for index, gate in enumerate(gates):
         pins = {pin: patch_net(net) for pin, net in sorted(gate["pins"].items())}
         description["gates"].append({"name": f"p{index}", "master": gate["master"], "pins": pins})

@@ -137,69 +137,343 @@ foreach net [$block getNets] {
     }
 }
 
-# Each patch cell goes onto the nearest free spare of its master, flops first, by the
-# centroid of the released pins and mapped patch cells on its nets.
-set placed {}
-set mapping {}
-set remaining $patch_cells
-while {[llength $remaining]} {
-    set best_index -1
-    set best_count -1
-    for {set i 0} {$i < [llength $remaining]} {incr i} {
-        lassign [lindex $remaining $i] kind name master clock_like pins chosen
-        set count [expr {$kind eq "flop" ? 1000 : 0}]
-        foreach {pin net} $pins {
-            if {[dict exists $anchors $net]} { incr count [llength [dict get $anchors $net]] }
-        }
-        if {$count > $best_count} {
-            set best_count $count
-            set best_index $i
-        }
-    }
-    set cell [lindex $remaining $best_index]
-    set remaining [lreplace $remaining $best_index $best_index]
+# Mapping as a group
+# Each patch cell first gets a target point, pulled by the released pins and by the
+# other patch cells on its nets. Spares are then chosen for the least total wire of
+# the patch nets, so that a part of the patch lands together in the clusters nearest
+# its own released pins rather than wherever a free spare happened to remain.
+set fixed {}
+foreach {name points} $anchors { dict set fixed $name $points }
+set cell_pins {}
+set cell_info {}
+set net_cells {}
+foreach cell $patch_cells {
     lassign $cell kind name master clock_like pins chosen
+    dict set cell_info $name [list $kind $master $clock_like $chosen]
+    dict set cell_pins $name $pins
+    foreach {pin net} $pins { dict lappend net_cells $net $name }
+}
 
-    set points {}
-    foreach {pin net} $pins {
-        if {[dict exists $anchors $net]} { lappend points {*}[dict get $anchors $net] }
-    }
-    if {![llength $points] && $kind eq "flop"} {
-        lappend points [inst_center [find_object Inst $clock_like]]
-    }
-    if {![llength $points]} { error "$name: none of its nets reaches a released pin or a mapped cell" }
-    set sum_x 0
-    set sum_y 0
+proc mean_point {points} {
+    set sum_x 0.0
+    set sum_y 0.0
     foreach point $points {
-        incr sum_x [lindex $point 0]
-        incr sum_y [lindex $point 1]
+        set sum_x [expr {$sum_x + [lindex $point 0]}]
+        set sum_y [expr {$sum_y + [lindex $point 1]}]
     }
-    set centroid [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+    list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]
+}
 
-    # A delay cell of hold repair may take any of its masters, whichever is nearest. A
-    # cell that names its spare takes that one.
-    set spare NULL
-    set distance Inf
+# Net weights
+# A net on a deep path of the patch weighs more, up to four times, so that the longest
+# chains of gates get the shortest wires. Depth counts gates from a released pin or a
+# new flop's output to a released pin or a new flop's input.
+set gate_driving {}
+foreach name [dict keys $cell_pins] {
+    if {[lindex [dict get $cell_info $name] 0] ne "gate"} continue
+    foreach {pin net} [dict get $cell_pins $name] {
+        if {$pin eq "Y"} { dict set gate_driving $net $name }
+    }
+}
+proc gate_inputs {name} {
+    global cell_pins
+    set inputs {}
+    foreach {pin net} [dict get $cell_pins $name] { if {$pin ne "Y"} { lappend inputs $net } }
+    return $inputs
+}
+proc depth_in {net} {
+    global gate_driving depth_in_memo
+    if {[info exists depth_in_memo($net)]} { return $depth_in_memo($net) }
+    set depth 0
+    if {[dict exists $gate_driving $net]} {
+        foreach input [gate_inputs [dict get $gate_driving $net]] {
+            set depth [expr {max($depth, 1 + [depth_in $input])}]
+        }
+        if {!$depth} { set depth 1 }
+    }
+    set depth_in_memo($net) $depth
+}
+proc depth_out {net} {
+    global gate_driving net_cells cell_info depth_out_memo
+    if {[info exists depth_out_memo($net)]} { return $depth_out_memo($net) }
+    set depth 0
+    foreach name [expr {[dict exists $net_cells $net] ? [dict get $net_cells $net] : {}}] {
+        if {[lindex [dict get $cell_info $name] 0] ne "gate"} continue
+        foreach {output driver} $gate_driving {
+            if {$driver eq $name && $output ne $net} { set depth [expr {max($depth, 1 + [depth_out $output])}] }
+        }
+    }
+    set depth_out_memo($net) $depth
+}
+set weight_of {}
+set deepest 1
+foreach net [dict keys $net_cells] {
+    set depth [expr {[depth_in $net] + [depth_out $net]}]
+    dict set weight_of $net $depth
+    if {$depth > $deepest} { set deepest $depth }
+}
+
+# Wire added to a released net also slows the released paths through it, which the
+# patch does not see, so such a net weighs three times more again.
+foreach net [dict keys $net_cells] {
+    set weight [expr {1.0 + 3.0 * pow([dict get $weight_of $net] / double($deepest), 2)}]
+    if {[dict exists $patch_inputs $net]} { set weight [expr {3.0 * $weight}] }
+    dict set weight_of $net $weight
+}
+puts "metal eco: deepest path of the patch $deepest gates"
+
+# target points
+set die [$block getDieArea]
+set middle [list [expr {([$die xMin] + [$die xMax]) / 2.0}] [expr {([$die yMin] + [$die yMax]) / 2.0}]]
+set target {}
+foreach name [dict keys $cell_pins] {
+    set points {}
+    foreach {pin net} [dict get $cell_pins $name] {
+        if {[dict exists $fixed $net]} { lappend points {*}[dict get $fixed $net] }
+    }
+    lassign [dict get $cell_info $name] kind master clock_like
+    if {![llength $points] && $kind eq "flop"} { lappend points [inst_center [find_object Inst $clock_like]] }
+    dict set target $name [expr {[llength $points] ? [mean_point $points] : $middle}]
+}
+for {set pass 0} {$pass < 100} {incr pass} {
+    foreach name [dict keys $cell_pins] {
+        set sum_x 0.0
+        set sum_y 0.0
+        set weight 0.0
+        foreach {pin net} [dict get $cell_pins $name] {
+            set points [expr {[dict exists $fixed $net] ? [dict get $fixed $net] : {}}]
+            foreach other [dict get $net_cells $net] {
+                if {$other ne $name} { lappend points [dict get $target $other] }
+            }
+            if {![llength $points]} continue
+            set share [expr {[dict get $weight_of $net] / [llength $points]}]
+            foreach point $points {
+                set sum_x [expr {$sum_x + $share * [lindex $point 0]}]
+                set sum_y [expr {$sum_y + $share * [lindex $point 1]}]
+                set weight [expr {$weight + $share}]
+            }
+        }
+        if {$weight > 0} { dict set target $name [list [expr {$sum_x / $weight}] [expr {$sum_y / $weight}]] }
+    }
+}
+
+# first choice: the pairs of patch cell and free spare, nearest first
+set spare_point {}
+set pairs {}
+foreach name [dict keys $cell_pins] {
+    lassign [dict get $cell_info $name] kind master clock_like chosen
+    lassign [dict get $target $name] x y
     foreach choice $master {
         if {![dict exists $free $choice]} continue
         foreach candidate [dict get $free $choice] {
             if {$chosen ne "-" && [$candidate getName] ne $chosen} continue
-            lassign [inst_center $candidate] x y
-            set d [expr {abs($x - [lindex $centroid 0]) + abs($y - [lindex $centroid 1])}]
-            if {$d < $distance} {
-                set distance $d
-                set spare $candidate
-            }
+            set point [inst_center $candidate]
+            dict set spare_point $candidate $point
+            lappend pairs [list [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}] $name $candidate]
         }
     }
-    if {$spare eq "NULL" && $chosen ne "-"} { error "$name: $chosen is no free spare [join $master { or }]" }
-    if {$spare eq "NULL"} { error "$name: no free spare [join $master { or }] left" }
+}
+set assigned {}
+set taken {}
+foreach pair [lsort -real -index 0 $pairs] {
+    lassign $pair distance name candidate
+    if {[dict exists $assigned $name] || [dict exists $taken $candidate]} continue
+    dict set assigned $name $candidate
+    dict set taken $candidate $name
+}
+foreach name [dict keys $cell_pins] {
+    lassign [dict get $cell_info $name] kind master clock_like chosen
+    if {![dict exists $assigned $name]} {
+        if {$chosen ne "-"} { error "$name: $chosen is no free spare [join $master { or }]" }
+        error "$name: no free spare [join $master { or }] left"
+    }
+}
+
+# half-perimeter wire of one patch net, released pins included
+proc net_wire {net} {
+    global fixed net_cells assigned spare_point weight_of
+    set points [expr {[dict exists $fixed $net] ? [dict get $fixed $net] : {}}]
+    foreach name [dict get $net_cells $net] { lappend points [dict get $spare_point [dict get $assigned $name]] }
+    if {[llength $points] < 2} { return 0 }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    expr {[dict get $weight_of $net] * ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                                        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}
+}
+
+proc nets_wire {nets} {
+    set total 0.0
+    foreach net $nets { set total [expr {$total + [net_wire $net]}] }
+    return $total
+}
+
+proc cell_nets {names} {
+    global cell_pins
+    set nets {}
+    foreach name $names {
+        foreach {pin net} [dict get $cell_pins $name] { if {$net ni $nets} { lappend nets $net } }
+    }
+    return $nets
+}
+
+# Moves to a free spare and swaps of like cells, while the total wire falls.
+set total_before [nets_wire [dict keys $net_cells]]
+for {set pass 0} {$pass < 20} {incr pass} {
+    set gain 0
+    foreach name [dict keys $cell_pins] {
+        lassign [dict get $cell_info $name] kind master clock_like chosen
+        if {$chosen ne "-"} continue
+        set own [cell_nets [list $name]]
+        set current [dict get $assigned $name]
+        set best_cost [nets_wire $own]
+        set best_move {}
+        foreach choice $master {
+            if {![dict exists $free $choice]} continue
+            foreach candidate [dict get $free $choice] {
+                if {[dict exists $taken $candidate]} continue
+                dict set assigned $name $candidate
+                set cost [nets_wire $own]
+                if {$cost < $best_cost} {
+                    set best_cost $cost
+                    set best_move [list move $candidate]
+                }
+            }
+        }
+        dict set assigned $name $current
+        foreach other [dict keys $cell_pins] {
+            if {$other eq $name} continue
+            lassign [dict get $cell_info $other] other_kind other_master other_clock other_chosen
+            if {$other_chosen ne "-" || $other_master ne $master} continue
+            set both [cell_nets [list $name $other]]
+            set before [nets_wire $both]
+            set other_spare [dict get $assigned $other]
+            dict set assigned $name $other_spare
+            dict set assigned $other $current
+            set change [expr {[nets_wire $both] - $before}]
+            dict set assigned $name $current
+            dict set assigned $other $other_spare
+            if {$change < 0 && [nets_wire $own] + $change < $best_cost} {
+                set best_cost [expr {[nets_wire $own] + $change}]
+                set best_move [list swap $other]
+            }
+        }
+        if {![llength $best_move]} continue
+        lassign $best_move how what
+        if {$how eq "move"} {
+            dict unset taken $current
+            dict set taken $what $name
+            dict set assigned $name $what
+        } else {
+            set other_spare [dict get $assigned $what]
+            dict set assigned $name $other_spare
+            dict set assigned $what $current
+            dict set taken $other_spare $name
+            dict set taken $current $what
+        }
+        incr gain
+    }
+    if {!$gain} break
+}
+puts "metal eco: weighted patch wire [format %.1f [expr {$total_before / double($dbu)}]] um after the first choice,\
+      [format %.1f [expr {[nets_wire [dict keys $net_cells]] / double($dbu)}]] um after [expr {$pass + 1}] passes of moves and swaps"
+
+# Buffers on long nets
+# A net that runs farther than BUFFER_DISTANCE um from a spare driver gets a free spare
+# BUFx2 near that driver, because the xp33 and xp5 spare gates give slow edges into
+# that much wire. Released drivers were sized by the flow, so their nets wait for
+# twice the distance and take the buffers that are left, longest runs first. The buffer
+# must sit at most about half-way along the run, where it still splits the wire.
+set buffer_master BUFx2_ASAP7_75t_R
+set buffer_distance [expr {([info exists ::env(BUFFER_DISTANCE)] ? $::env(BUFFER_DISTANCE) : 20) * $dbu}]
+set driver_of {}
+foreach name [dict keys $cell_pins] {
+    foreach {pin net} [dict get $cell_pins $name] {
+        if {$pin in {Y QN Q}} { dict set driver_of $net $name }
+    }
+}
+set output_names [dict keys $patch_outputs]
+set long_nets {}
+foreach net [lsort [dict keys $net_cells]] {
+    if {[dict exists $driver_of $net]} {
+        set source [dict get $spare_point [dict get $assigned [dict get $driver_of $net]]]
+        set released 0
+    } elseif {[dict exists $patch_inputs $net]} {
+        set source [pin_center [find_pin [dict get $patch_inputs $net]]]
+        set released 1
+    } else continue
+    set sinks {}
+    foreach name [dict get $net_cells $net] {
+        if {[dict exists $driver_of $net] && [dict get $driver_of $net] eq $name} continue
+        lappend sinks $name
+    }
+    set ends {}
+    foreach name $sinks { lappend ends [dict get $spare_point [dict get $assigned $name]] }
+    if {$net in $output_names} { lappend ends {*}[dict get $fixed $net] }
+    set reach 0
+    foreach point $ends {
+        set d [expr {abs([lindex $point 0] - [lindex $source 0]) + abs([lindex $point 1] - [lindex $source 1])}]
+        if {$d > $reach} { set reach $d }
+    }
+    if {$reach <= $buffer_distance * (1 + $released)} continue
+    lappend long_nets [list $released [expr {-$reach}] $net $source $sinks $reach]
+}
+set buffers 0
+foreach long_net [lsort -index 0 -integer [lsort -index 1 -real $long_nets]] {
+    lassign $long_net released order net source sinks reach
+    set buffer NULL
+    set nearest Inf
+    foreach candidate [expr {[dict exists $free $buffer_master] ? [dict get $free $buffer_master] : {}}] {
+        if {[dict exists $taken $candidate]} continue
+        set point [inst_center $candidate]
+        set d [expr {abs([lindex $point 0] - [lindex $source 0]) + abs([lindex $point 1] - [lindex $source 1])}]
+        if {$d < $nearest} {
+            set nearest $d
+            set buffer $candidate
+        }
+    }
+    if {$buffer eq "NULL" || $nearest > 0.55 * $reach} {
+        puts "metal eco: net $net runs [format %.1f [expr {$reach / double($dbu)}]] um unbuffered, no free $buffer_master near its driver"
+        continue
+    }
+    set name buffer_$buffers
+    set buffered ${net}_buffered
+    incr buffers
+    dict set spare_point $buffer [inst_center $buffer]
+    dict set taken $buffer $name
+    dict set assigned $name $buffer
+    dict set cell_info $name [list gate $buffer_master - -]
+    dict set target $name [inst_center $buffer]
+    foreach sink $sinks {
+        set pins {}
+        foreach {pin pin_net} [dict get $cell_pins $sink] {
+            lappend pins $pin [expr {$pin_net eq $net ? $buffered : $pin_net}]
+        }
+        dict set cell_pins $sink $pins
+    }
+    dict set cell_pins $name [list A $net Y $buffered]
+    if {$net in $output_names} {
+        set outputs {}
+        foreach {output pins} $patch_outputs { lappend outputs [expr {$output eq $net ? $buffered : $output}] $pins }
+        set patch_outputs $outputs
+    }
+    dict set nets $buffered [odb::dbNet_create $block eco_$buffered]
+    puts "metal eco: [$buffer getName] buffers net $net, [format %.1f [expr {$reach / double($dbu)}]] um from its driver"
+}
+
+# Spares onto the patch nets
+set mapping {}
+foreach name [dict keys $cell_pins] {
+    lassign [dict get $cell_info $name] kind master clock_like chosen
+    set spare [dict get $assigned $name]
     set master [[$spare getMaster] getName]
     dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $spare]
     $spare setDoNotTouch 0
+    lassign [dict get $spare_point $spare] spare_x spare_y
+    lassign [dict get $target $name] target_x target_y
+    set distance [expr {abs($spare_x - $target_x) + abs($spare_y - $target_y)}]
 
     # inputs off the tie nets, outputs onto the patch nets
-    foreach {pin name_of_net} $pins {
+    foreach {pin name_of_net} [dict get $cell_pins $name] {
         set iterm [$spare findITerm $pin]
         if {$iterm eq "NULL"} { error "$name: $master has no pin $pin" }
         mark_changed [$iterm getNet]
@@ -207,7 +481,6 @@ while {[llength $remaining]} {
         set net [dict get $nets $name_of_net]
         $iterm connect $net
         mark_changed $net
-        dict lappend anchors $name_of_net [inst_center $spare]
     }
 
     # A new register takes the leaf clock net of its model register's clock, gate and
@@ -238,7 +511,8 @@ while {[llength $remaining]} {
         set clock_net [$clock_net getName]
     }
     lappend mapping [list $name $master [$spare getName] [expr {$distance / double($dbu)}] \
-                         [expr {[lindex $centroid 0] / double($dbu)}] [expr {[lindex $centroid 1] / double($dbu)}] $clock_net]
+                         [expr {$target_x / double($dbu)}] [expr {$target_y / double($dbu)}] $clock_net \
+                         [expr {$spare_x / double($dbu)}] [expr {$spare_y / double($dbu)}]]
 }
 
 # released pins onto the patch nets
@@ -271,10 +545,12 @@ foreach net [dict values $changed] {
 
 # mapping and changed nets
 set channel [open $reports/spares.rpt w]
-puts $channel [format "%-24s %-24s %-32s %9s %20s  %s" "patch cell" master spare "distance" "centroid um" "clock net"]
+puts $channel [format "%-24s %-24s %-32s %9s %20s %20s  %s" "patch cell" master spare "distance" "target um" "spare um" \
+                   "clock net"]
 foreach row $mapping {
-    lassign $row name master spare distance x y clock_net
-    puts $channel [format "%-24s %-24s %-32s %9.2f %9.2f %10.2f  %s" $name $master $spare $distance $x $y $clock_net]
+    lassign $row name master spare distance x y clock_net spare_x spare_y
+    puts $channel [format "%-24s %-24s %-32s %9.2f %9.2f %10.2f %9.2f %10.2f  %s" $name $master $spare $distance $x $y \
+                       $spare_x $spare_y $clock_net]
 }
 close $channel
 set channel [open $reports/free_spares.txt w]

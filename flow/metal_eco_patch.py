@@ -2,6 +2,7 @@
 """Checks a metal-only ECO's patch description and writes it as Tcl lists for the patch session."""
 
 import argparse
+import hashlib
 import json
 import re
 import sys
@@ -26,11 +27,23 @@ def tcl_list(words):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--patch", required=True)
+    parser.add_argument("--start-netlist", required=True, help="routed netlist of the layout that the patch goes on")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     with open(args.patch) as handle:
         patch = json.load(handle)
+
+    # Pins are bound by instance name, and buffer and gate names differ from one build to
+    # the next, so a patch bound to another build would tap the wrong nets.
+    bound = patch.get("routed_netlist_sha256")
+    if not bound:
+        fail(f"{args.patch} does not say which routed netlist its pins are bound to")
+    with open(args.start_netlist, "rb") as handle:
+        start = hashlib.sha256(handle.read()).hexdigest()
+    if bound != start:
+        fail(f"{args.patch} was bound to another routed netlist than {args.start_netlist}; make the patch again "
+             "from the start layout's netlist")
     gates = patch.get("gates", [])
     flops = patch.get("flops", [])
     inputs = patch.get("inputs", {})

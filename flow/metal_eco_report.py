@@ -47,7 +47,7 @@ def main():
     lines.append(f"rounds of routing and timing: {args.rounds}")
     lines.append(f"spare cells used: {len(spares)} ({', '.join(f'{count} {kind}' for kind, count in sorted(kinds.items()))})")
     lines.append(f"farthest spare: {farthest[2]} for {farthest[0]}, {float(farthest[3]):.2f} um (Manhattan) "
-                 f"from the centroid of its pins")
+                 f"from its target point")
     lines.append(f"nets rerouted: {len(changed)}")
     lines += [line for line in route.splitlines() if line.startswith("metal eco:")]
     lines += [line for line in wiring.splitlines() if line.startswith(("nets with other", "nets outside", "changed layers"))]

@@ -128,9 +128,10 @@ files = ["tb/dsmc_tb_trial.sv"]
 plusargs = ["+test=error_seen"]
 
 # A metal-only change: every start cell, spare cells included, stays where it was with
-# its size, and only the signal layers M1 to M7 and the vias between them may change.
+# its size. The layers listed are held unchanged: the power layers M8 and M9, and the
+# vias V7 and V8 that land on them. Signal layers M1 to M7 may change.
 [frozen]
 start = "$start/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5", "V6"]
+layers = ["M8", "M9", "V7", "V8"]
 reason = "the trial's fix is made in metal on the released layout, with spare cells that the base layers already hold"
