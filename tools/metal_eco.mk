@@ -44,10 +44,10 @@ endef
 # routing rules build it anew, which must never happen after tape-out.
 $(METAL_ECO)/start.sum: FORCE
 	@mkdir -p $(@D)
-	@for file in final.odb final.def final_SS.spef; do \
+	@for file in final.odb final.def final.v final_SS.spef; do \
 	    test -f $(START)/$$file || { echo "$(START)/$$file is missing"; exit 1; }; \
 	done
-	@sha256sum $(START)/final.odb $(START)/final.def $(START)/final_SS.spef > $@.new
+	@sha256sum $(START)/final.odb $(START)/final.def $(START)/final.v $(START)/final_SS.spef > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Each round maps the patch onto spares, routes the changed nets with every other wire
@@ -64,7 +64,8 @@ $(METAL_ECO)/final.def: $(PATCH) $(METAL_ECO)/start.sum $(METAL_ECO_SCRIPTS) $(M
 	    reports=$(METAL_ECO)/reports/round_$$round; \
 	    mkdir -p $$work $$reports; \
 	    cp $(METAL_ECO)/reports/start/* $$reports/; \
-	    $(PYTHON) flow/metal_eco_patch.py --patch $(METAL_ECO)/work/patch_$$round.json --out $$work/patch.tcl; \
+	    $(PYTHON) flow/metal_eco_patch.py --patch $(METAL_ECO)/work/patch_$$round.json --start-netlist $(START)/final.v \
+	        --out $$work/patch.tcl; \
 	    $(call metal_eco_run,patch_$$round,WORK=$$work REPORTS=$$reports PATCH_TCL=$$work/patch.tcl \
 	        START_DB=$(START)/final.odb,flow/metal_eco.tcl); \
 	    $(call metal_eco_run,route_$$round,WORK=$$work PATCHED_DEF=$$work/patched.def \
@@ -117,9 +118,16 @@ metal-eco-checks:
 
 # Both comparisons must fail on a copy of the ECO's layout with one held net's first
 # wire a track further up, and with one fill cell a site further east. The wiring
-# comparison must also fail on the layout itself when its layers are cut to M1 to M3.
+# comparison must also fail on the layout itself when its layers are cut to M1 to M3,
+# and the patch must be refused when it is bound to another routed netlist.
 metal-eco-selftest:
 	@mkdir -p $(METAL_ECO)/bad
+	$(PYTHON) -c "import json; patch = json.load(open('$(PATCH)')); patch['routed_netlist_sha256'] = '0' * 64; \
+	    json.dump(patch, open('$(METAL_ECO)/bad/patch.json', 'w'))"
+	if $(PYTHON) flow/metal_eco_patch.py --patch $(METAL_ECO)/bad/patch.json --start-netlist $(START)/final.v \
+	    --out $(METAL_ECO)/bad/patch.tcl > $(METAL_ECO)/bad/patch.log 2>&1; then \
+	    echo "the patch check passed a patch bound to another netlist"; exit 1; fi
+	grep -q "bound to another routed netlist" $(METAL_ECO)/bad/patch.log
 	awk '/^NETS/ { inside = 1 } /^END NETS/ { inside = 0 } \
 	    inside && !done && /^    - / { name = $$2 } \
 	    inside && !done && /\+ ROUTED M[0-9] \( [0-9]+ [0-9]+ \) \( [0-9]+ \* \)/ && name !~ /^eco_/ { \

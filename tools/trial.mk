@@ -108,7 +108,7 @@ $(TRIAL)/patch/patch_synth.v: trial/patch.sv tools/trial.mk
 	    'report_cell_usage > $(@D)/patch_cells.txt' 'write_netlist $@' > $(@D)/patch_synth.log 2>&1 \
 	    || { tail -n 20 $(@D)/patch_synth.log; false; }
 
-$(TRIAL)/patch.json: $(TRIAL)/patch/patch_synth.v trial/patch_points.json $(TRIAL_CHANGES)/registers.txt
+$(TRIAL)/patch.json: $(TRIAL)/patch/patch_synth.v trial/patch_points.json $(TRIAL_CHANGES)/registers.txt checks/patch_trial.py
 	$(TRIAL_PIN) $(PYTHON) checks/patch_trial.py build --patch-netlist $< --points trial/patch_points.json \
 	    --changes $(TRIAL_CHANGES)/registers.txt --routed $(RELEASE_ROUTED) --liberty $(PATCH_LIBERTY) --out $@
 
