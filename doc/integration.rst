@@ -579,35 +579,40 @@ that order.
 To shift, the tester holds ``scan_en`` at 1, which also opens every clock gate,
 and runs both clocks at 10 ns. ``scan_en`` reaches its 14,433 loads (the SE
 pins of 14,068 scan flops and 349 clock gates, and the 16 gates in front of
-``scan_out``) through a buffer tree up to 19 cells deep. The shift constraints
-time it as an input like any other, changing up to 2 ns after a clock edge and
-settled before the next one, and the flow repairs its hold. In the first build
-timed this way, sign-off reads these figures for ``scan_en``:
+``scan_out``) through a buffer tree about 19 cells deep. The shift constraints
+time it as an input, so the tester's window for a change of ``scan_en`` is
+part of the sign-off. Like the port budgets, the window is counted from the
+mean clock arrival at the registers, which comes about 0.31 ns after the edge
+at the clock pins at SS and 0.17 to 0.20 ns after it at FF.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 50 25 25
 
-   * - ``scan_en`` to SE pins
+   * - ``scan_en``, release build of 1.4
      - SS
      - FF
-   * - Worst setup slack (ns)
-     - 5.89
-     - 6.94
-   * - Worst hold slack (ps)
-     - 65.0
-     - 23.9
+   * - Latest arrival at an SE pin after the change at the pin
+     - 2.09 ns
+     - 1.01 ns
+   * - Worst setup slack, a clock gate's test enable (change 5.5 ns into the cycle)
+     - +2.81 ns
+     - +3.65 ns
+   * - Worst setup slack, ``scan_out[6]`` through its gate, strobed 2 ns before the edge
+     - +0.60 ns
+     - +1.57 ns
+   * - Worst hold slack at an SE pin (change at the mean arrival)
+     - +75.7 ps
+     - +24.7 ps
 
-At SS the last SE pin (``g_port[6].u_port.req_flit_q[0]``) sees a change 1.89
-ns after the pin. The clock gates see their clock earlier than the flops do and
-need more setup, so the worst end is the gate
-``g_port[6].u_port.u_req_input_gate``, where a change must reach the pin 2.11 ns before the next clock edge. Like the
-port budgets, that edge is counted at the mean clock arrival at the registers.
-The tester must therefore leave at least 2.5 ns between a change of
-``scan_en`` and the next clock edge, both in shift and around capture, which
-keeps about 0.4 ns for the next builds. The reset pins do not matter while
-shifting, because both resets are synchronous and the scan input takes the
-flop's data path. In function ``scan_en`` must be tied to 0.
+The tester must therefore change ``scan_en`` no sooner than 0.3 ns after a
+rising edge at the clock pins, and no later than 5.5 ns after it, both in shift
+and around capture. The early bound keeps the hold at FF, which is counted from
+the mean arrival, and the late bound lets the change reach every SE pin and,
+through the ``scan_out`` gates, the pins before the tester's strobe. The same
+window serves ``scan_in``. The reset pins do not matter while shifting,
+because both resets are synchronous and the scan input takes the flop's data
+path. In function ``scan_en`` must be tied to 0.
 
 Metal fixes after tape-out
 ==========================

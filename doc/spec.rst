@@ -1096,6 +1096,15 @@ samples the standard-cell area on a 0.5 um grid and fails at more than 20 um.
 A fifth column leaves this corner as it is, and only more rows bring it
 closer (19.1 um with 11 rows).
 
+The reach is a straight line to the nearest spare of any kind, tie cells
+included, and a wire runs along rows and columns. From the south-west corner
+the nearest spare is 26.4 um away that way, and the nearest flop, NAND2 or
+delay cell 27.9 to 29.1 um. Only the clusters 0_7 and 0_8 lie within 30 um, so
+a fix there draws on four NAND2, two XOR2, two AOI22 and two delay cells. A
+NAND2xp5 driving 27 um takes about 170 ps at SS, so every spare stage of a fix
+at that corner costs about that much. The floorplan check does not measure the
+reach by function.
+
 The 40 clusters hold 680 cells and 66.5 um2. After placement that is 1.2% of
 the placed cells and 0.7% of their area, taps and fill aside, against limits
 of 2% and 3%.
@@ -1365,7 +1374,12 @@ delay ``rst_core_n`` as well. The reset's own fan-out is long enough for hold
 without them in release 1.3), so after the last repair the route stage moves
 each such chain to the gate's data input. The data path then sees the same
 delay as before, and the reset path loses it. Where a reset path would then
-miss the hold margin, repair runs once more. In release 1.3 the worst
+miss the hold margin, repair runs once more, over the whole design: in the
+release build of 1.4 it moved 80 delay cells of 48 registers, the worst moved
+register kept -3.0 ps on the global routes, and the second pass added 38
+delay cells, most of them at flit data registers that the first pass had left
+just above the margin and two of them between a reset gate and its register
+again. In release 1.3 the worst
 ``rst_core_n`` end kept 77.8 ps at SS, and three delay cells behind the gate
 took 146 ps of it at one end.
 
