@@ -400,7 +400,7 @@ Sign-off run with the new cases
 
 We ran ``signoff run signoff/dsmc.toml --only lock,design,bench,coverage,mutants``
 with 4 threads on the release 1.2 RTL of the working tree and this bench, on
-2026-12-20, with the output in ``/var/cache/padstow/h_bench2/function``.
+2026-12-20, with its own output folder beside the working build.
 
 .. list-table::
    :header-rows: 1
@@ -522,7 +522,7 @@ has no case. The compare differs only at a count of 5, and the count stops at
 
 We then ran ``signoff run signoff/dsmc.toml --only lock,design,bench,coverage,mutants``
 with 4 threads on the release 1.2 RTL and this bench, on 2026-12-21, with the
-output in ``/var/cache/padstow/h_bench3/function``.
+output in its own folder beside the working build.
 
 .. list-table::
    :header-rows: 1
