@@ -127,10 +127,77 @@ input gate enables read about 4 ps lower at FF than in a session of one corner
 design review DR-43), so the flow repairs those ends a little further than
 sign-off needs.
 
+Release 1.4
+-----------
+
+The release build of 1.4 is commit ``8a19b54``, made with ``make synth place
+cts route views THREADS=8``. We measured it with ``make hold-margins``, which
+runs the five sessions of ``checks/hold_margin.tcl`` on four threads and joins
+them with ``checks/hold_margin.py`` (22 s in all). The sign-off SPEF is the
+``parasitics/FF.spef`` of a sign-off record run (``make signoff
+SIGNOFF_FLAGS=--record``) on a clean clone of the same commit, built with the
+same thread count. The kit-update SPEF is the ``build/kit_update/final.spef``
+that ``make kit-timing`` extracted with the update's rules in that run. Before
+reading them with this build's databases we compared the two builds'
+``final.def`` with sha256sum, and they are equal byte for byte
+(``9fcbe883...b532999a``), as are ``cts.def``, ``route_gr.odb`` and
+``final_FF.spef``. The rule makes the same comparison itself when
+``HOLD_SPEF_DEF`` names the other clone's DEF.
+
+Every point is read in a session with the FF Liberty alone, and each
+endpoint's worst hold path comes from ``find_timing_paths``, which finds the
+same 30,247 endpoints as before. The tree point is ``cts.odb`` with placement
+parasitics, the clock wires estimated on M5 as the tree stage does it. The
+global route point is ``route_gr.odb``, which the route script now writes
+after its last repair (the second pass behind the reset gates and the
+``scan_en`` repair included), with its own global routes' parasitics. Unlike
+releases 1.2 and 1.3 it is read in a session of its own, and its worst end
+reads 10.95 ps against 10.99 ps in the flow's two-corner report. The own and
+sign-off extractions are ``final.odb`` with ``final_FF.spef`` and with the
+record run's SPEF. The kit update point is ``final.odb`` with the update's FF
+Liberty and its SPEF. That Liberty differs from the installed one only in its
+``dont_use`` marks, so the change comes from the wires alone. As before, the
+kit update is compared with our own extraction on the installed rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Ends within 15 ps before
+     - Largest loss (ps)
+   * - tree to global route
+     - 200
+     - 0.9
+   * - global route to sign-off extraction
+     - 26
+     - 1.4
+   * - global route to own extraction
+     - 26
+     - 0.4
+   * - installed kit to kit update
+     - 24
+     - 0.0 (one end loses 0.002 ps, the other 23 gain)
+
+The worst hold at FF reads 9.02 ps at the tree, 10.95 ps after the repair on
+global routes, 11.14 ps with our extraction, 10.98 ps with the sign-off's and
+11.29 ps on the updated kit. The sign-off record run gives 10.98 ps for FF
+hold in the functional mode, the same as our session with its SPEF. The one
+end below 10 ps at the tree (``g_port[6].u_port.rsp_valid_q``, 9.02 ps) reads
+29.2 ps at the global route point. Widened to 25 ps, the window holds 8,061
+ends at the global route, and the largest loss to the sign-off extraction is
+6.9 ps (``u_config.w_held_q``, from 22.2 to 15.3 ps), at an end that started
+that much higher.
+
+The margins still cover the losses. The last repair keeps 7 ps against
+1.4 + 0.0 = 1.4 ps, and the repair after the tree keeps 10 ps against 0.9 ps
+more. The population is again far smaller than release 1.2's, so we keep the
+margins for the reason given for release 1.3.
+
 Not checked
 -----------
 
-The global route point is read inside the flow with both corners loaded, not in
-a session of its own. The losses at SS, where hold also has to hold, were not
-measured; sign-off's SS hold is well above FF's on both builds. The population
-of release 1.3 is too small for a percentile.
+On releases 1.2 and 1.3 the global route point was read inside the flow with
+both corners loaded, not in a session of its own. The losses at SS, where hold
+also has to hold, were not measured; sign-off's SS hold is well above FF's on
+every build (33.8 ps at SS against 11.0 ps at FF on release 1.4). The
+populations of releases 1.3 and 1.4 are too small for a percentile.
