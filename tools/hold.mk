@@ -1,4 +1,4 @@
-# Hold-repair cells by endpoint class, from laypnr sessions on the routed build and the tree before repair
+# Hold-repair cells by endpoint class, and the hold slack lost between stages, from laypnr sessions
 
 HOLD_DIR ?= $(BUILD)/hold_classes
 HOLD_THREADS ?= 4
@@ -26,3 +26,46 @@ hold-classes:
 	    --signoff-report $(POWER_REPORT) --limits $(POWER_LIMITS) --out $(HOLD_DIR)/hold_classes.rpt \
 	    || exit 1; \
 	echo "hold-classes: $$(( $$(date +%s) - start )) s"
+
+# Hold slack at FF of every endpoint at five points of one build, each in a laypnr session
+# of its own, and what each later stage takes from the ends near the margin
+
+MARGIN_DIR ?= $(BUILD)/hold_margin
+HOLD_SIGNOFF_SPEF ?= $(BUILD)/signoff/dsmc/parasitics/FF.spef
+HOLD_KIT_SPEF ?= $(KIT_UPDATE)/final.spef
+HOLD_KIT_LIBERTY ?= $(KIT_UPDATE)/lib
+# The layout that the two SPEFs were extracted from, when they come from another clone.
+# It must equal this build's final.def byte for byte.
+HOLD_SPEF_DEF ?= $(PNR)/final.def
+
+# point:database:SPEF:Liberty folder, with - for a point that estimates its wires
+HOLD_LIBERTY ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
+MARGIN_POINTS = tree:$(PNR)/cts.odb:-:$(HOLD_LIBERTY) \
+	global_route:$(PNR)/route_gr.odb:-:$(HOLD_LIBERTY) \
+	own:$(PNR)/final.odb:$(PNR)/final_FF.spef:$(HOLD_LIBERTY) \
+	signoff:$(PNR)/final.odb:$(HOLD_SIGNOFF_SPEF):$(HOLD_LIBERTY) \
+	kit:$(PNR)/final.odb:$(HOLD_KIT_SPEF):$(HOLD_KIT_LIBERTY)
+
+.PHONY: hold-margins
+
+# Takes the databases and SPEFs as they are and rebuilds nothing.
+hold-margins:
+	@for file in $(PNR)/cts.odb $(PNR)/route_gr.odb $(PNR)/final.odb $(PNR)/final.def $(PNR)/final_FF.spef \
+	    $(HOLD_SIGNOFF_SPEF) $(HOLD_KIT_SPEF) $(HOLD_SPEF_DEF); do \
+	    [ -f $$file ] || { echo "hold-margins: $$file is missing"; exit 1; }; done
+	@ls $(HOLD_KIT_LIBERTY)/asap7sc7p5t_*_FF_*.lib > /dev/null 2>&1 \
+	    || { echo "hold-margins: no FF Liberty of the kit update in $(HOLD_KIT_LIBERTY)"; exit 1; }
+	@cmp -s $(HOLD_SPEF_DEF) $(PNR)/final.def \
+	    || { echo "hold-margins: $(HOLD_SPEF_DEF) differs from $(PNR)/final.def"; exit 1; }
+	@mkdir -p $(MARGIN_DIR)/logs
+	@start=$$(date +%s); \
+	for entry in $(MARGIN_POINTS); do \
+	    IFS=: read point database spef liberty <<< "$$entry"; log=$(MARGIN_DIR)/logs/$$point.log; \
+	    echo "hold-margins: $$point"; \
+	    POINT=$$point STAGE_DB=$$database SPEF=$$spef LIBERTY_DIR=$$liberty SDC=$(FUNC_SDC) \
+	    THREADS=$(HOLD_THREADS) TSV=$(MARGIN_DIR)/$$point.tsv \
+	        $(LAYPNR) -exit checks/hold_margin.tcl > $$log 2>&1 || { tail -n 5 $$log; exit 1; }; \
+	done; \
+	$(PYTHON) checks/hold_margin.py $(foreach point,tree global-route own signoff kit,--$(point) \
+	    $(MARGIN_DIR)/$(subst -,_,$(point)).tsv) --out $(MARGIN_DIR)/hold_margin.rpt || exit 1; \
+	echo "hold-margins: $$(( $$(date +%s) - start )) s"
