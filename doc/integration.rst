@@ -582,33 +582,31 @@ pins of 14,068 scan flops and 349 clock gates, and the 16 gates in front of
 ``scan_out``) through a buffer tree about 19 cells deep. The shift constraints
 time it as an input, so the tester's window for a change of ``scan_en`` is
 part of the sign-off. Like the port budgets, the window is counted from the
-mean clock arrival at the registers, which comes about 0.31 ns after the edge
-at the clock pins at SS and 0.17 to 0.20 ns after it at FF.
+clock arrival at a register near the mean, which comes 0.31 ns after the edge
+at the clock pins at SS and 0.20 ns after it at FF.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 25 25
 
-   * - ``scan_en``, release build of 1.4
+   * - ``scan_en`` in the sign-off record run of release 1.4
      - SS
      - FF
-   * - Latest arrival at an SE pin after the change at the pin
-     - 2.09 ns
-     - 1.01 ns
-   * - Worst setup slack, a clock gate's test enable (change 5.5 ns into the cycle)
-     - +2.81 ns
-     - +3.65 ns
-   * - Worst setup slack, ``scan_out[6]`` through its gate, strobed 2 ns before the edge
-     - +0.60 ns
-     - +1.57 ns
-   * - Worst hold slack at an SE pin (change at the mean arrival)
-     - +75.7 ps
-     - +24.7 ps
+   * - Worst setup slack at a clock gate's test enable, change 5.5 ns into the cycle
+       (``g_east[6].u_east_port.u_req_flit_gate``)
+     - +2.20 ns
+     - +3.37 ns
+   * - Worst setup slack at ``scan_out[6]`` through its gate, strobed 2 ns before the edge
+     - +0.65 ns
+     - +1.59 ns
+   * - Worst hold slack at an SE pin, change at the clock arrival
+     - +75.9 ps
+     - +23.8 ps
 
-The tester must therefore change ``scan_en`` no sooner than 0.3 ns after a
+The tester must therefore change ``scan_en`` no sooner than 0.31 ns after a
 rising edge at the clock pins, and no later than 5.5 ns after it, both in shift
 and around capture. The early bound keeps the hold at FF, which is counted from
-the mean arrival, and the late bound lets the change reach every SE pin and,
+that arrival, and the late bound lets the change reach every SE pin and,
 through the ``scan_out`` gates, the pins before the tester's strobe. The same
 window serves ``scan_in``. The reset pins do not matter while shifting,
 because both resets are synchronous and the scan input takes the flop's data

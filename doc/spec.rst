@@ -761,9 +761,9 @@ section Scan.
 
 Capture cycles run with ``scan_en`` at 0 at the shift period, which ``func``
 covers. In ``shift``, ``scan_en`` is not held by case analysis. It is timed as
-an input under the tester budget of the scan ports (up to 2 ns after a clock
-edge), so its buffer tree to the SE pins of the scan flops and the test enables
-of the clock gates is checked for setup at SS and hold at FF, and the
+an input that changes from the clock arrival up to 5.5 ns after it, where the
+other scan ports keep the tester budget of 2 ns, so its buffer tree to the SE
+pins of the scan flops and the test enables of the clock gates is checked for setup at SS and hold at FF, and the
 functional paths are timed at the shift period as well. The flow times only
 ``func``, so the route stage runs one more hold repair with the shift
 constraints laid over the functional ones, timing hold from ``scan_en`` alone,
