@@ -20,6 +20,7 @@ CLASSES = {
     "input": "e. input ports",
     "register": "f. register to register",
     "cfg": "g. clk_cfg and between the clocks",
+    "scan_en": "h. scan_en to SE pins, in shift",
     "output": "output ports",
 }
 
@@ -150,6 +151,9 @@ class Classifier:
             return "sram"
         if kind == "si":
             return self.scan(name.rsplit("/", 1)[0])
+        # scan_en is held at 0 in the functional timing, so these ends have no path there
+        if kind == "se":
+            return "scan_en"
         if kind in ("data", "gate"):
             path = self.paths.get(name)
             if path is None:

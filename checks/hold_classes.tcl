@@ -37,7 +37,7 @@ if {$::env(STEP) eq "cells"} {
             if {[[$inst getMaster] isBlock]} {
                 lappend found sram:$name
             } elseif {[$inst findITerm CLK] ne "NULL"} {
-                set kinds {SI si D data ENA gate}
+                set kinds {SI si D data ENA gate SE se}
                 lappend found [expr {[dict exists $kinds $pin] ? [dict get $kinds $pin] : "unknown"}]:$name
             } else {
                 set outputs {}
