@@ -465,7 +465,48 @@ def check_taps(report, settings, layout, sizes):
                  + (f", such as {far[0]}" if far else ""))
 
 
-def check_scan(report, settings, layout):
+def spare_mix(settings, settings_path):
+    """Master and tie level of every cell of a cluster, by function and number."""
+    flavor = settings["spare_flavor"]
+    required = {}
+    for function, cell, count, level in read_block(settings_path, "spare_mix"):
+        for n in range(int(count)):
+            required[(function, n)] = (f"{cell}_ASAP7_75t_{flavor}", level)
+    required[("tiehi", 0)] = (f"{settings['spare_tie_high']}_ASAP7_75t_{flavor}", None)
+    required[("tielo", 0)] = (f"{settings['spare_tie_low']}_ASAP7_75t_{flavor}", None)
+    return required
+
+
+def spare_states(layout, pins, required):
+    """Inputs off their cluster's tie net and connected outputs of every spare but the ties."""
+    connections = defaultdict(dict)
+    for net, members in layout.nets.items():
+        for instance, pin in members:
+            if SPARE_NAME.match(instance):
+                connections[instance][pin] = net
+    states = {}
+    for name, (master, _, _) in layout.components.items():
+        match = SPARE_NAME.match(name)
+        if not match:
+            continue
+        column, row, function, n = match.groups()
+        if function in ("tiehi", "tielo"):
+            continue
+        if master not in pins:
+            states[name] = ([f"{name} ({master}, no pins in the LEF)"], [])
+            continue
+        inputs, outputs = pins[master]
+        level = required.get((function, int(n)), (None, None))[1]
+        tie = f"spare_{column}_{row}_{'tiehi' if level == 'high' else 'tielo'}_0"
+        tie_pin = "H" if level == "high" else "L"
+        untied = [f"{name}/{pin}" for pin in sorted(inputs)
+                  if connections[name].get(pin) is None or (tie, tie_pin) not in layout.nets[connections[name][pin]]]
+        driven = [f"{name}/{pin}" for pin in sorted(outputs) if pin in connections[name]]
+        states[name] = (untied, driven)
+    return states
+
+
+def check_scan(report, settings, layout, free=frozenset(), non_scan=None):
     chains = int(settings["scan_chain_count"])
     pins_of = defaultdict(dict)
     loads = defaultdict(list)
@@ -501,10 +542,20 @@ def check_scan(report, settings, layout):
     def inverting(cell):
         return cell.startswith("INV") or cell.startswith("SDF")
 
-    # Spare flops are tied off and stand on no chain.
-    flops = {name for name, cell in master.items() if cell.startswith("SDF") and not SPARE_NAME.match(name)}
-    plain_flops = [name for name, cell in master.items() if re.match(r"(DFF|DHL|DLL)", cell)]
+    # A free spare flop is tied off and stands on no chain. A used one is a register like
+    # any other, and only a metal-only ECO's own list takes it off the scan rules.
     problems = []
+    listed = set()
+    for name in sorted(non_scan or ()):
+        found = name if name in master else next((n for n in master if plain(n) == plain(name)), None)
+        if found is None or not SPARE_NAME.match(found) or not master[found].startswith("SDF"):
+            problems.append(f"non-scan register {name} is no spare flop of the layout")
+        elif found in free:
+            problems.append(f"non-scan register {name} is a free spare")
+        else:
+            listed.add(found)
+    flops = {name for name, cell in master.items() if cell.startswith("SDF") and name not in free and name not in listed}
+    plain_flops = [name for name, cell in master.items() if re.match(r"(DFF|DHL|DLL)", cell)]
     if plain_flops:
         problems.append(f"{len(plain_flops)} registers without scan, such as {plain(plain_flops[0])}")
     enable = [plain(f) for f in flops if source(pins_of[f].get("SE")) != "scan_en"]
@@ -565,6 +616,9 @@ def check_scan(report, settings, layout):
     missing = flops - set(counted)
     if missing:
         problems.append(f"{len(missing)} scan flops on no chain, such as {plain(sorted(missing)[0])}")
+    if listed:
+        print(f"      {'':22s} {len(listed)} used spare flops listed as non-scan registers: "
+              f"{', '.join(plain(name) for name in sorted(listed))}")
     if clocks.get(0) and clocks[0] != {settings["scan_cfg_clock"]}:
         problems.append(f"chain 0 clocked by {sorted(map(str, clocks[0]))}")
     core = [lengths[c] for c in range(1, chains) if c in lengths]
@@ -610,17 +664,10 @@ def standard_cell_spans(layout, sizes, settings):
     return spans
 
 
-def check_spares(report, settings, layout, sizes, pins, settings_path):
+def check_spares(report, settings, layout, sizes, required, states, used_allowed):
     columns = int(settings["spare_columns"])
     rows = int(settings["spare_rows"])
     reach = float(settings["spare_reach"])
-    flavor = settings["spare_flavor"]
-    required = {}
-    for function, cell, count, level in read_block(settings_path, "spare_mix"):
-        for n in range(int(count)):
-            required[(function, n)] = (f"{cell}_ASAP7_75t_{flavor}", level)
-    required[("tiehi", 0)] = (f"{settings['spare_tie_high']}_ASAP7_75t_{flavor}", None)
-    required[("tielo", 0)] = (f"{settings['spare_tie_low']}_ASAP7_75t_{flavor}", None)
 
     spares = {}
     for name, (master, location, orient) in layout.components.items():
@@ -651,30 +698,22 @@ def check_spares(report, settings, layout, sizes, pins, settings_path):
                  f"{complete} clusters of {len(required)} cells on a {columns} x {rows} grid")
 
     # ties and open outputs
-    connections = defaultdict(dict)
-    for net, members in layout.nets.items():
-        for instance, pin in members:
-            if SPARE_NAME.match(instance):
-                connections[instance][pin] = net
+    # After a metal-only ECO a spare with a wired output is in use, and only the others
+    # are held to their ties.
     untied = []
     driven = []
-    for (column, row, function, n), (name, master, _, _) in sorted(spares.items()):
-        if (function, n) in (("tiehi", 0), ("tielo", 0)):
+    used = 0
+    for _, (name, _, _, _) in sorted(spares.items()):
+        if name not in states:
             continue
-        if master not in pins:
-            untied.append(f"{name} ({master}, no pins in the LEF)")
+        name_untied, name_driven = states[name]
+        if used_allowed and name_driven:
+            used += 1
             continue
-        inputs, outputs = pins[master]
-        level = required.get((function, n), (None, None))[1]
-        tie = f"spare_{column}_{row}_{'tiehi' if level == 'high' else 'tielo'}_0"
-        tie_pin = "H" if level == "high" else "L"
-        for pin in sorted(inputs):
-            net = connections[name].get(pin)
-            if net is None or (tie, tie_pin) not in layout.nets[net]:
-                untied.append(f"{name}/{pin}")
-        for pin in sorted(outputs):
-            if pin in connections[name]:
-                driven.append(f"{name}/{pin}")
+        untied += name_untied
+        driven += name_driven
+    if used_allowed:
+        print(f"      {'':22s} {used} spare cells in use after a metal-only ECO")
     none = "no spare cells in the layout"
     report.check("spare ties", not untied and bool(spares), none if not spares else
                  f"{len(untied)} spare inputs off their cluster's tie net" +
@@ -759,6 +798,8 @@ def main():
     parser.add_argument("--settings", required=True, help="flow/settings.tcl")
     parser.add_argument("--limits", default="signoff/dsmc.limits.toml", help="locked limits")
     parser.add_argument("--platform", help="ASAP7 platform folder (default: $FLOW_HOME/platforms/asap7)")
+    parser.add_argument("--non-scan", help="registers that a metal-only ECO made of spare flops, each as the first "
+                        "word of a line; the layout is then taken as one after such an ECO, whose used spares are wired")
     args = parser.parse_args()
 
     platform = Path(args.platform or Path(os.environ["FLOW_HOME"]) / "platforms" / "asap7")
@@ -778,8 +819,15 @@ def main():
     check_regions(report, layout, sizes)
     check_layers(report, settings, layout, limits)
     check_taps(report, settings, layout, sizes)
-    check_scan(report, settings, layout)
-    check_spares(report, settings, layout, sizes, pins, args.settings)
+    non_scan = None
+    if args.non_scan:
+        non_scan = [line.split()[0] for line in Path(args.non_scan).read_text().splitlines()
+                    if line.strip() and not line.startswith("#")]
+    required = spare_mix(settings, args.settings)
+    states = spare_states(layout, pins, required)
+    free = {name for name, (untied, driven) in states.items() if not untied and not driven}
+    check_scan(report, settings, layout, free, non_scan)
+    check_spares(report, settings, layout, sizes, required, states, non_scan is not None)
     if report.failed:
         print(f"floorplan check failed: {', '.join(report.failed)}")
         return 1

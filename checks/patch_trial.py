@@ -244,7 +244,7 @@ def build_patch(arguments):
 
     def driver_pin(point):
         kind, _, name = point.partition(":")
-        if kind == "pin":
+        if kind in ("pin", "tree"):
             instance, pin = name.rsplit("/", 1)
             if instance not in routed.cells or pin not in routed.cells[instance][1]:
                 sys.exit(f"{point} is not in the routed netlist")
@@ -264,7 +264,7 @@ def build_patch(arguments):
             if net is None or net not in routed.driver:
                 sys.exit(f"{point}: no driven next-state net in the routed netlist")
             return routed.driver[net]
-        sys.exit(f"cut point {point} is neither pin:, port: nor next:")
+        sys.exit(f"cut point {point} is neither pin:, tree:, port: nor next:")
 
     # Nets p<k> for every patch net
     renamed = {}
@@ -285,6 +285,11 @@ def build_patch(arguments):
     for port, point in sorted(points["inputs"].items()):
         instance, pin = driver_pin(point)
         description["inputs"][patch_net(port)] = pin if instance == "PORT" else f"{escape(instance)}/{pin}"
+        # A tree: input names the root of a buffered net (a reset, an enable). The layout
+        # may take it from any net of that tree with the root's polarity, and the proof
+        # below uses the root, which carries the same value.
+        if point.startswith("tree:"):
+            description.setdefault("taps", []).append(patch_net(port))
     for port, sinks in sorted(points["outputs"].items()):
         for sink in sinks:
             instance, pin = sink.rsplit("/", 1)

@@ -41,6 +41,14 @@ proc pin_center {pin} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+proc driver_point {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [pin_center $iterm] }
+    }
+    foreach bterm [$net getBTerms] { return [pin_center $bterm] }
+    error "net [$net getName] has no driver"
+}
+
 proc inst_center {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -80,6 +88,8 @@ foreach {name source} $patch_inputs {
     set net [$pin getNet]
     if {$net eq "NULL"} { error "$source drives no net" }
     dict set nets $name $net
+    # A tapped input is placed by its readers alone, since its tree reaches them anyway.
+    if {$name in $patch_taps} continue
     dict lappend anchors $name [pin_center $pin]
 }
 foreach {name pins} $patch_outputs {
@@ -120,19 +130,28 @@ proc clock_source {net} {
     error "clock path above [$net getName] is too deep"
 }
 
-# leaf clock nets: nets that clock registers, by their source
+# leaf clock nets by their source
+# A leaf clocks scan flops and nothing else. A net that also drives a buffer, a clock
+# gate or an SRAM sits higher in a tree or outside the registers' balance.
 set leaves {}
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
-    set clocks_register 0
+    set registers 0
+    set others 0
     set driver NULL
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { set driver $iterm }
-        if {[[$iterm getMTerm] getName] eq "CLK" && ![string match spare_* [[$iterm getInst] getName]]} {
-            set clocks_register 1
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [[$inst getMaster] getName]]} {
+            if {![string match spare_* [$inst getName]]} { incr registers }
+        } else {
+            incr others
         }
     }
-    if {$clocks_register && $driver ne "NULL"} {
+    if {$registers && !$others && $driver ne "NULL"} {
         dict lappend leaves [clock_source $net] [list $net [pin_center $driver]]
     }
 }
@@ -377,6 +396,81 @@ for {set pass 0} {$pass < 20} {incr pass} {
 puts "metal eco: weighted patch wire [format %.1f [expr {$total_before / double($dbu)}]] um after the first choice,\
       [format %.1f [expr {[nets_wire [dict keys $net_cells]] / double($dbu)}]] um after [expr {$pass + 1}] passes of moves and swaps"
 
+# Taps on buffer trees
+# A tapped input takes the net of its root's tree, at the root's polarity, whose pins
+# lie nearest the spares that read it. The new wire then stays short and loads one
+# branch of the tree instead of its root.
+proc buffer_tree {root} {
+    set found [list $root 0]
+    set queue [list $root 0]
+    while {[llength $queue]} {
+        set queue [lassign $queue net inverted]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(BUF|INV|CKINV|HB)} $master]} continue
+            set output [$inst findITerm Y]
+            if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+            set flip [expr {[regexp {^(INV|CKINV)} $master] ? !$inverted : $inverted}]
+            lappend found [$output getNet] $flip
+            lappend queue [$output getNet] $flip
+        }
+    }
+    return $found
+}
+
+proc reach_of {pins readers} {
+    set total 0.0
+    foreach reader $readers {
+        set nearest Inf
+        foreach point $pins {
+            set d [expr {abs([lindex $point 0] - [lindex $reader 0]) + abs([lindex $point 1] - [lindex $reader 1])}]
+            if {$d < $nearest} { set nearest $d }
+        }
+        set total [expr {$total + $nearest}]
+    }
+    return $total
+}
+
+set tap_point {}
+set tap_rows {}
+foreach name $patch_taps {
+    if {![dict exists $net_cells $name]} continue
+    set readers [lmap cell [dict get $net_cells $name] {dict get $spare_point [dict get $assigned $cell]}]
+    set root [dict get $nets $name]
+    set root_reach [reach_of [list [driver_point $root]] $readers]
+    set chosen $root
+    set best Inf
+    set tree_nets 0
+    foreach {net inverted} [buffer_tree $root] {
+        if {$inverted} continue
+        incr tree_nets
+        set pins [lmap iterm [$net getITerms] {pin_center $iterm}]
+        set reach [reach_of $pins $readers]
+        if {$reach < $best} {
+            set best $reach
+            set chosen $net
+            set chosen_pins $pins
+        }
+    }
+    set nearest Inf
+    foreach point $chosen_pins {
+        set d [reach_of [list $point] $readers]
+        if {$d < $nearest} {
+            set nearest $d
+            dict set tap_point $name $point
+        }
+    }
+    dict set nets $name $chosen
+    set count [llength $readers]
+    lappend tap_rows [list $name [$root getName] [$chosen getName] $tree_nets $count \
+                          [expr {$root_reach / $count / double($dbu)}] [expr {$best / $count / double($dbu)}]]
+    puts [format "metal eco: input %s taps %s of the tree of %s (%d nets at its polarity), %.1f um from its %d\
+                  readers on average against %.1f um at the root" $name [$chosen getName] [$root getName] $tree_nets \
+              [expr {$best / $count / double($dbu)}] $count [expr {$root_reach / $count / double($dbu)}]]
+}
+
 # Buffers on long nets
 # A net that runs farther than BUFFER_DISTANCE um from a spare driver gets a free spare
 # BUFx2 near that driver, because the xp33 and xp5 spare gates give slow edges into
@@ -397,6 +491,9 @@ foreach net [lsort [dict keys $net_cells]] {
     if {[dict exists $driver_of $net]} {
         set source [dict get $spare_point [dict get $assigned [dict get $driver_of $net]]]
         set released 0
+    } elseif {[dict exists $tap_point $net]} {
+        set source [dict get $tap_point $net]
+        set released 1
     } elseif {[dict exists $patch_inputs $net]} {
         set source [pin_center [find_pin [dict get $patch_inputs $net]]]
         set released 1
@@ -462,6 +559,7 @@ foreach long_net [lsort -index 0 -integer [lsort -index 1 -real $long_nets]] {
 
 # Spares onto the patch nets
 set mapping {}
+set new_registers {}
 foreach name [dict keys $cell_pins] {
     lassign [dict get $cell_info $name] kind master clock_like chosen
     set spare [dict get $assigned $name]
@@ -483,9 +581,14 @@ foreach name [dict keys $cell_pins] {
         mark_changed $net
     }
 
-    # A new register takes the leaf clock net of its model register's clock, gate and
-    # phase whose driver is nearest. SE and SI stay on the tie-low net.
+    # A new register takes a leaf of its model register's clock, gate and phase. The
+    # model's own leaf is kept unless another leaf's driver is more than 10 um nearer
+    # the spare. Another leaf of the same clock can arrive a few ps apart from the
+    # model's, which a few um less wire do not repay. SE and SI stay on the tie-low net.
     set clock_net -
+    set leaf_distance -
+    set sinks_before -
+    set sinks_after -
     if {$kind eq "flop"} {
         set model [find_object Inst $clock_like]
         if {$model eq "NULL"} { error "$name: no register $clock_like" }
@@ -493,8 +596,11 @@ foreach name [dict keys $cell_pins] {
         if {$model_net eq "NULL"} { error "$name: $clock_like has no clock" }
         set source [clock_source $model_net]
         lassign [inst_center $spare] x y
+        set leaf_margin [expr {10 * $dbu}]
+        set point [driver_point $model_net]
+        set own [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
         set clock_net $model_net
-        set nearest Inf
+        set nearest $own
         foreach leaf [expr {[dict exists $leaves $source] ? [dict get $leaves $source] : {}}] {
             lassign $leaf net point
             set d [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
@@ -503,16 +609,28 @@ foreach name [dict keys $cell_pins] {
                 set clock_net $net
             }
         }
+        if {$own - $nearest <= $leaf_margin} {
+            set clock_net $model_net
+            set nearest $own
+        }
+        set leaf_distance [format %.2f [expr {$nearest / double($dbu)}]]
         set iterm [$spare findITerm CLK]
         mark_changed [$iterm getNet]
         if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+        set sinks_before [expr {[llength [$clock_net getITerms]] - 1}]
         $iterm connect $clock_net
+        set sinks_after [expr {[llength [$clock_net getITerms]] - 1}]
         mark_changed $clock_net
+        puts [format "metal eco: %s clocked by %s, its driver %.1f um from the spare (the model's own leaf %.1f um),\
+                      %d sinks before and %d after" [$spare getName] [$clock_net getName] [expr {$nearest / double($dbu)}] \
+                  [expr {$own / double($dbu)}] $sinks_before $sinks_after]
+        lappend new_registers [list [$spare getName] [$model getName] $name]
         set clock_net [$clock_net getName]
     }
     lappend mapping [list $name $master [$spare getName] [expr {$distance / double($dbu)}] \
                          [expr {$target_x / double($dbu)}] [expr {$target_y / double($dbu)}] $clock_net \
-                         [expr {$spare_x / double($dbu)}] [expr {$spare_y / double($dbu)}]]
+                         [expr {$spare_x / double($dbu)}] [expr {$spare_y / double($dbu)}] $leaf_distance \
+                         $sinks_before $sinks_after]
 }
 
 # released pins onto the patch nets
@@ -545,12 +663,23 @@ foreach net [dict values $changed] {
 
 # mapping and changed nets
 set channel [open $reports/spares.rpt w]
-puts $channel [format "%-24s %-24s %-32s %9s %20s %20s  %s" "patch cell" master spare "distance" "target um" "spare um" \
-                   "clock net"]
+puts $channel [format "%-24s %-24s %-32s %9s %20s %20s  %-40s %9s %13s" "patch cell" master spare "distance" "target um" \
+                   "spare um" "clock net" "driver um" "sinks"]
 foreach row $mapping {
-    lassign $row name master spare distance x y clock_net spare_x spare_y
-    puts $channel [format "%-24s %-24s %-32s %9.2f %9.2f %10.2f %9.2f %10.2f  %s" $name $master $spare $distance $x $y \
-                       $spare_x $spare_y $clock_net]
+    lassign $row name master spare distance x y clock_net spare_x spare_y leaf_distance sinks_before sinks_after
+    puts $channel [format "%-24s %-24s %-32s %9.2f %9.2f %10.2f %9.2f %10.2f  %-40s %9s %6s %6s" $name $master $spare \
+                       $distance $x $y $spare_x $spare_y $clock_net $leaf_distance $sinks_before $sinks_after]
+}
+close $channel
+
+# new registers, for their clock arrival and for the floorplan check's non-scan list
+set channel [open $reports/new_registers.txt w]
+foreach row $new_registers { puts $channel [join $row " "] }
+close $channel
+set channel [open $reports/taps.rpt w]
+puts $channel [format "%-20s %-24s %-24s %10s %8s %10s %10s" input root tapped "tree nets" readers "root um" "tap um"]
+foreach row $tap_rows {
+    puts $channel [format "%-20s %-24s %-24s %10d %8d %10.1f %10.1f" {*}$row]
 }
 close $channel
 set channel [open $reports/free_spares.txt w]

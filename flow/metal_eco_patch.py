@@ -103,9 +103,13 @@ def main():
     if not isinstance(reroute, list):
         fail("reroute must be a list of net names")
     lines.append("set patch_reroute {" + tcl_list(reroute) + "}")
+    taps = patch.get("taps", [])
+    if not isinstance(taps, list) or any(net not in inputs for net in taps):
+        fail("taps must list patch inputs, each the root of a buffer tree")
+    lines.append("set patch_taps {" + tcl_list(taps) + "}")
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    print(f"patch: {len(flops)} flops, {len(gates)} gates, {len(inputs)} released inputs, "
+    print(f"patch: {len(flops)} flops, {len(gates)} gates, {len(inputs)} released inputs ({len(taps)} from buffer trees), "
           f"{sum(len(pins) for pins in outputs.values())} released pins moved")
 
 

@@ -95,3 +95,41 @@ foreach mode $modes {
 }
 close $figures
 close $ends
+
+# every endpoint's slack, setup at SS and hold at FF, against which the ECO's losses are found
+set sides [dict get {SS max TT {} FF min} $corner]
+set channel [open $reports/slacks_${label}_$corner.txt w]
+foreach mode $modes {
+    foreach side $sides {
+        foreach {pin slack} [misses $side ${mode}_$corner 1e6] {
+            puts $channel "${mode}_$corner $side $pin $slack"
+        }
+    }
+}
+close $channel
+
+# clock arrival of each new register against its model register
+# The file lists the spare flop, then the model, one pair a line.
+if {[info exists ::env(NEW_REGISTERS)]} {
+    set_mode func
+    set channel [open $::env(NEW_REGISTERS)]
+    set pairs [split [string trim [read $channel]] "\n"]
+    close $channel
+    set channel [open $reports/clock_${label}_$corner.txt w]
+    foreach line $pairs {
+        if {$line eq ""} continue
+        lassign $line register model
+        set late {}
+        set early {}
+        foreach name [list $register $model] {
+            set pin [get_pins -quiet $name/CLK]
+            if {[llength $pin] != 1} { error "no clock pin $name/CLK in the timing graph" }
+            lappend late [get_property $pin arrival_max_rise]
+            lappend early [get_property $pin arrival_min_rise]
+        }
+        puts $channel [format "func_%s %s late %.1f early %.1f model %s late %.1f early %.1f difference %.1f %.1f" $corner \
+                           $register [lindex $late 0] [lindex $early 0] $model [lindex $late 1] [lindex $early 1] \
+                           [expr {[lindex $late 0] - [lindex $late 1]}] [expr {[lindex $early 0] - [lindex $early 1]}]]
+    }
+    close $channel
+}
