@@ -8,9 +8,9 @@ TRIAL_RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$
 TRIAL_CPUS ?= $(SYN_CPUS)
 TRIAL_PIN = $(if $(TRIAL_CPUS),taskset -c $(TRIAL_CPUS))
 
-# The released synthesis and routed netlist that the patch starts from
+# The released synthesis, and the routed netlist of the metal-only ECO's start that the patch binds to
 RELEASE_NETLIST ?= $(SYN_NETLIST)
-RELEASE_ROUTED ?= $(PNR)/final.v
+RELEASE_ROUTED ?= $(START)/final.v
 
 .PHONY: trial-synth trial-changes trial-patch trial-patch-equiv trial-patch-selftest trial-bench trial-bench-locked
 
