@@ -617,42 +617,69 @@ Metal fixes after tape-out
 
 A fix after tape-out is made in the metal layers alone, on the spare cells that
 the base layers carry (specification, sections Spare cells and Metal-only ECO).
-The stage reads the released routed build and a patch description, and writes
-a new layout whose base layers equal the released ones.
+The stage reads the build whose masks were made and a patch description made
+from that build's netlist, and writes a new layout whose base layers equal the
+released ones. Both layouts are timed on the kit that the masks were made
+with.
 
 Running it
 ----------
 
-The stage is run by ``make metal-eco``. Its inputs and outputs are folders:
+The stage is run by ``make metal-eco``. Its inputs and outputs are set by
+these variables:
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 30 45
+   :widths: 22 22 56
 
    * - Variable
      - Default
      - Contents
    * - ``PATCH``
      - ``build/trial/patch.json``
-     - The patch description.
+     - The patch description. It records the SHA-256 of ``START``'s
+       ``final.v``, and the stage refuses it on any other start.
    * - ``START``
      - ``build/pnr``
-     - The released build: ``final.odb``, ``final.def`` and ``final_SS.spef``.
+     - The build whose masks were made, ``build/pnr`` (the routed build) or
+       ``build/eco`` (the ECO build on the kit update), with ``final.odb``,
+       ``final.def``, ``final.v`` and ``final_SS.spef``. It is only read, and
+       make never builds it.
+   * - ``METAL_ECO_KIT``
+     - ``installed``
+     - The kit that the masks were made with, ``installed`` or ``updated``.
+       Its Liberty times the start and the fix, and its extraction rules
+       extract both. ``updated`` reads the kit update in ``build/kit_update``,
+       which ``make kit-update`` must have written first.
    * - ``METAL_ECO``
      - ``build/metal_eco``
      - ``final.odb``, ``final.def``, ``final.v``, ``final.gds``,
        ``final_SS.spef`` (with TT and FF), ``views/``, ``reports/`` and
        ``logs/``.
 
-``make metal-eco-selftest`` then shows that both comparisons below fail on a
-copy of the result with one held wire moved by a track and one fill cell moved
-by a site.
+``START`` and ``METAL_ECO_KIT`` go together, and the stage does not check that
+they agree. A fix on the routed build takes the defaults. A fix on the ECO
+build is run, for the trial, as ``make trial-patch metal-eco START=build/eco
+METAL_ECO_KIT=updated``. The trial's patch is written from ``START``'s
+``final.v``, but it is not made again when only ``START`` changes, so a patch
+that the stage refuses as bound to another netlist must be deleted first. The
+stage itself runs again when a file of the start changes, when the chosen
+kit's extraction rules or the kit update's Liberty change, or when the kit is
+changed.
+
+``make metal-eco-selftest`` then shows that each check fails on a bad input:
+the wiring and base-cell comparisons on a copy of the result with one held
+wire moved by a track and one fill cell moved by a site, the wiring comparison
+on the result with its layers cut to M1 to M3, the patch check on a patch
+bound to another netlist, the floorplan check on the result with an empty
+list of non-scan registers, and the summary with one released endpoint's setup
+slack at SS set to -1 ps.
 
 What to check
 -------------
 
-``reports/metal_eco.rpt`` sums up the run and ends in PASS or FAIL. It takes its
-figures from these reports:
+``reports/metal_eco.rpt`` sums up the run and ends in PASS or FAIL. It names
+the start and the kit, and takes its figures from these reports:
 
 .. list-table::
    :header-rows: 1
@@ -661,8 +688,15 @@ figures from these reports:
    * - Report
      - Contents
    * - ``spares.rpt``
-     - Each patch cell with its spare, its distance from the centroid of its
-       pins and, for a register, its clock net.
+     - Each patch cell with its spare, its distance from its target point and
+       both places. For a new register it also gives the clock leaf, the
+       distance from the leaf's driver to the spare and the leaf's sinks
+       before and after.
+   * - ``taps.rpt``
+     - Each input given as a tree with its root, the net tapped, the count of
+       tree nets at the root's polarity, its readers, and their mean distance
+       from the root's driver and from the tap. A tap on the root itself means
+       that no other net of the tree is nearer.
    * - ``route.rpt``
      - Nets routed, nets held, unrouted nets and routing violations in the
        scratch session, and wiring faults and routing violations in the final
@@ -675,18 +709,87 @@ figures from these reports:
      - Every component, fill and taps included, with its master, place,
        orientation and status, and the pins, rows and outline. Nothing may
        change.
+   * - ``new_registers.txt``
+     - One line for each spare flop that the fix uses, with its model register
+       and its name in the patch. These are the non-scan registers of the fix.
+   * - ``floorplan.rpt``
+     - The floorplan and scan check on the fix's layout, with
+       ``new_registers.txt`` as its non-scan registers. It must end in
+       "floorplan check passed" and name every used spare flop as a non-scan
+       register.
    * - ``timing_before_*.txt``, ``timing_after_*.txt``
      - Worst setup and hold slack, TNS and the count of misses by corner and
-       mode, before and after. ``timing_after_*.rpt`` holds the worst paths.
+       mode, for the start extracted again with the kit's rules and for the
+       fix. A worst slack may not fall below zero, or below its figure before
+       where that was negative, and the count of hold misses may not rise.
+       ``timing_after_*.rpt`` holds the worst paths.
+   * - ``clock_after_*.txt``
+     - The late and early clock arrival of each new register and of its model
+       at each corner, and their difference. The summary gives SS and FF.
+   * - ``lost_slack.rpt``
+     - Every endpoint of the start whose setup slack at SS or hold slack at FF
+       fell, by scene, with its slack before and after. None may go below
+       zero. The summary counts the losses and gives the ten largest.
    * - ``hold.rpt``
      - The hold repair of the last round.
+
+A new register's clock should arrive within a few ps of its model's. A
+difference of tens of ps means that it hangs on a leaf at another level of the
+tree, and its paths must then be looked at by hand, because the stage does not
+fail on it. The endpoints whose pins the patch moves, and those on paths
+through the released pins that it taps, lose most in ``lost_slack.rpt`` by
+design. A loss
+elsewhere points at a released net that the patch loads, or at a new wire
+beside an old one.
+
+In the trial on the release build's layout, installed kit, the fix gave these
+figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Spares used
+     - 51 (11 BUFx2, 8 INVx1, 19 NAND2xp5, 12 NOR2xp33, 1 SDFHx1)
+   * - Nets rerouted
+     - 107
+   * - Worst setup slack at SS, ``func``, before and after
+     - 93.6 to 52.5 ps
+   * - Worst hold slack at FF, before and after
+     - 11.1 to 11.1 ps
+   * - New register's late clock arrival against its model
+     - 4.0 ps earlier at SS, 3.2 ps later at FF
+   * - Endpoint and scene pairs that lost slack
+     - 55,847, of which 1,693 by 1 ps or more, 416 by 10 ps or more and none
+       below zero
+
+The same trial on the ECO build's layout, updated kit (``START=build/eco
+METAL_ECO_KIT=updated``), went from 87.1 to 39.9 ps of setup slack at SS in
+``func`` and kept 11.3 ps of hold slack at FF.
+
+On the release build the largest loss outside the patch was at the D pin of
+``u_counters.error_value_q[31]``, 103.7 to 52.5 ps at SS, on a path through
+``u_counters.error_q[7]``'s QN, which the patch taps. Most of the small losses
+came from the clock. A rerouted net ran on M7 on the track next to the
+clk_core trunk for 21.7 um, which raised the trunk's wire capacitance from
+15.27 to 16.92 fF and delayed every clk_core flop's clock by 1.0 ps at FF.
 
 The sign-off command then runs on the result with the fix's own
 configuration. Its frozen check holds ports, pins, pin order, outline and base
 layers against the released DEF, and the wires of the layers that must not
 change, which are M8, M9 and the vias V7 and V8. Its figures must show no cell
 added, removed, resized or moved, and the same count of rerouted nets as
-``wiring.rpt``.
+``wiring.rpt``. In the trial on the release build's layout, installed kit, the
+frozen check passed 9 of 9 with 107 nets rerouted. The trial's configuration
+starts from the routed build on the installed kit. A fix on the ECO build needs
+its start on ``build/eco`` and the kit update's corners, as the ECO build's own
+configuration has them.
+
+The spare flops that the fix uses are on no scan chain. The chain listing of
+the start still holds, and ``new_registers.txt`` goes with it to test
+generation, which must take those registers as non-scan registers.
 
 When a net does not route
 -------------------------
@@ -707,26 +810,38 @@ When timing misses
 Hold is repaired by the stage itself. After each round, every endpoint that
 the ECO brought under the flow's hold margin (7 ps), on a patch net or a net
 whose pins changed, gets a spare HB1xp67 or BUFx2 in front of it, whichever is
-nearest. The patch with these delay cells is then run again from the released
-layout, for at most three rounds (``METAL_ECO_ROUNDS``). Endpoints whose miss
-the ECO did not cause are listed in ``hold.rpt`` and left as they are.
+nearest. The patch with these delay cells is then run again from the start,
+for at most three rounds (``METAL_ECO_ROUNDS``). Endpoints whose miss the ECO
+did not cause are listed in ``hold.rpt`` and left as they are.
 
-Setup is not repaired by the stage. Where a patch path misses, the worst paths
-in ``timing_after_SS.rpt`` show whether the spares are too far apart or the
-patch has too many levels. A far spare is moved nearer by naming a closer one
-under ``spare``, and a long patch net can be split with a spare BUFx2 as one
-more gate. A patch that has too many levels is synthesized again, and where a
-released path is itself too slow for the fix, the fix needs new base layers.
+Setup is not repaired by the stage, but the stage fails when an endpoint of
+the start goes below zero. The worst paths in ``timing_after_SS.rpt`` and the
+losses in ``lost_slack.rpt`` show whether the spares are too far apart, the
+patch has too many levels, or the patch loads a released net too much. A far
+spare is moved nearer by naming a closer one under ``spare``. The stage
+buffers a new net itself where a free BUFx2 stands near its driver, and names
+each long net that found none in ``logs/patch_<round>.log`` as running
+unbuffered. Such a net can be split with a spare BUFx2 as one more gate. A
+reset or another buffered signal is given as ``tree:``, so that the patch
+loads a branch near its readers instead of the root. A patch that has too many
+levels is synthesized again, and where a released path is itself too slow for
+the fix, the fix needs new base layers.
 
 What is not checked
 -------------------
 
 The stage does not prove the patched netlist against the corrected RTL. That
-is done on the netlist ``final.v`` with the trial's own configuration. Our
-timing comes from the router's own timer. Sign-off times the layout again from
-its own extraction. The clock leaf net that takes a new register is routed
-whole again, so the skew of that leaf's registers moves by a few ps. The kit
-has no antenna rules, and the stage does not check antennas.
+is done on the netlist ``final.v`` with the trial's own configuration. The
+patch's own proof takes a tapped input from its root, so only the proof on
+``final.v`` sees the net that was tapped. Our timing comes from the router's
+own timer. Sign-off times the layout again from its own extraction. The
+endpoints are compared one by one for setup at SS and hold at FF only, and an
+endpoint that the fix adds, such as a new register's D, has no figure before
+and appears only in the worst slacks. The new register's clock arrival is
+reported and not judged. The clock leaf net that takes a new register is
+routed whole again, so the skew of that leaf's registers moves by a few ps,
+which ``lost_slack.rpt`` shows. The kit has no antenna rules, and the stage
+does not check antennas.
 
 What the SMs must do
 ====================

@@ -723,7 +723,8 @@ Scan is full, in 16 chains, and no chain crosses a clock. Every register bank
 of several bits that has a load enable sits behind a ``dsmc_clock_gate`` (ASAP7
 ICG) whose test enable is ``scan_en``, so every gate is open during shift.
 Registers of one to three bits load every cycle instead. The first synthesis, recorded in the synthesis run
-record, has 348 clock gates. The SRAMs are not scanned.
+record, has 348 clock gates. The SRAMs are not scanned, and neither is a
+register that a metal-only fix puts on a spare flop (section Spare cells).
 
 The RTL carries the scan ports with ``scan_out`` tied to 0. After the
 floorplan, the layout swaps every flop for the LVT scan flop of its drive
@@ -1115,10 +1116,28 @@ Ties and outputs
 Every input of a spare is on a tie net of its own cluster, and no output is
 connected. The NAND2 and OAI22 inputs go to the tie-high net and every other
 input to the tie-low net, so that both tie cells are in use. The flops' D, SI,
-SE and CLK pins are tied low. A spare flop is therefore on no clock and no
-scan chain. An ECO that uses one connects its clock to a leaf of the tree
-(section Metal-only ECO) and leaves SE and SI tied, so a register added by a
-metal fix is not scanned.
+SE and CLK pins are tied low, so a free spare flop is on no clock and no scan
+chain.
+
+A metal fix that uses a spare flop connects its CLK to a leaf of the clock
+tree and its D and QN to the patch (section Metal-only ECO), and leaves SE and
+SI on the tie-low net. The flop is then a functional register on no scan
+chain, and scan no longer covers every register of the block. The stage lists
+such registers in ``reports/new_registers.txt`` (integration notes, section
+Metal fixes after tape-out).
+
+The floorplan check exempts only free spares from its scan rules. A spare is
+free when every input is on its cluster's tie net and no output is wired. A
+spare flop in use is held to the rules of any scan flop (SE on ``scan_en``,
+a place on a chain) and fails them, unless the check is given the fix's list
+with ``--non-scan``. With the list, the spares in use are also let off the tie
+and open-output rules, every other spare is still held to them, and a listed
+name that is not a used spare flop of the layout fails. On the released
+layout the check runs without a list, so any spare that is wired fails.
+In the trial on the release build's layout, installed kit, the check failed on
+the fix's layout with an empty list (``spare_2_2_sdfh_1`` with SE not on
+``scan_en`` and on no chain) and passed with the stage's list, naming one used
+spare flop and 51 spares in use.
 
 Placement, repair and the clock tree
 ------------------------------------
@@ -1134,8 +1153,8 @@ The timer lists their 80 clock pins as unclocked register pins, and the flow's
 check of the constraints accepts these pins and fails on any other.
 
 The restitch along the clock tree (section Scan and modes) skips every flop
-named ``spare_*``, so the chain listing, the scan simulation and the chain
-rules of the floorplan check see only the design's own flops.
+named ``spare_*``, so the chain listing and the scan simulation see only the
+design's own flops.
 
 Power grid
 ==========
@@ -1578,13 +1597,15 @@ after tape-out can be made in the metal alone. The ECO connects spare cells
 into the design and routes the nets that change on M1 to M7. Every cell, fill
 cell and tap stays where it was, and every other wire stays as it was, so only
 the masks of M1 to M7 and of the vias between them are made again. M8 and M9,
-which carry power, are never touched.
+which carry power, and the vias V7 and V8 that land on them are never touched.
 
 A spare cluster contains two SDFHx1 flops, four INVx1, two NAND2xp5, two
 NOR2xp33, one AOI22xp5, one OAI22xp5, one XOR2xp5, one BUFx2, one HB1xp67 and
 its own TIEHIx1 and TIELOx1, all in RVT. Every input is tied to the cluster's
 tie nets (``spare_<col>_<row>_high`` and ``_low``), the outputs are open and the
-flop clocks are tied low. A spare is free while none of its outputs is wired.
+flop clocks are tied low. The stage takes a spare as free while none of its
+outputs is wired, and the floorplan check also wants every input on its tie
+net (section Spare cells).
 
 The patch
 ---------
@@ -1598,6 +1619,9 @@ netlist of spare kinds, which is written as a patch description in JSON:
 
    * - Field
      - Contents
+   * - ``routed_netlist_sha256``
+     - The SHA-256 of the routed netlist (``final.v``) of the start build,
+       whose instance names the patch uses.
    * - ``gates``
      - One entry a patch gate: its name, its master and a map from its pins to
        patch nets, for example ``{"A": "n1", "B": "n2", "Y": "n3"}``. A gate can
@@ -1606,10 +1630,14 @@ netlist of spare kinds, which is written as a patch description in JSON:
    * - ``flops``
      - One entry a new register: its name, ``SDFHx1_ASAP7_75t_R``, its ``D``
        and ``QN`` nets, and under ``clock_like`` an existing register whose
-       clock it must share.
+       clock source, clock gate and phase it must share.
    * - ``inputs``
      - For each patch net that an existing net drives, the pin that drives it
        (``INSTANCE/PIN`` or a port).
+   * - ``taps``
+     - Optional patch nets under ``inputs`` whose pin is the root of a buffer
+       tree, such as a reset synchronizer's output. The stage may take each
+       from any net of that tree at the root's polarity (see below).
    * - ``outputs``
      - For each patch net that feeds the existing logic, the pins that are
        moved onto it.
@@ -1619,26 +1647,86 @@ netlist of spare kinds, which is written as a patch description in JSON:
 
 Every patch net must have exactly one driver, either a pin under ``inputs`` or
 one patch cell's output. The patch is checked for this before the layout is
-read.
+read, and it is checked against the start. Buffer and gate names differ from
+one build to the next, so a patch whose pins were named on another build would
+tap the wrong nets. The stage therefore stops unless the start's ``final.v``
+has the SHA-256 that the patch records, and a patch is made again from the
+netlist of the build that it goes on.
+
+The trial gives the patch's connections to the released logic as cut points,
+from which the description is written. Besides ``pin:INSTANCE/PIN`` for a
+plain pin, an input can be given as ``tree:INSTANCE/PIN``, the root of a
+buffered signal such as a reset or an enable, which also puts it under
+``taps``. The trial's two resets are given as ``tree:`` at the QN pins of
+their synchronizers (``u_core_reset`` and ``u_cfg_reset``). The proof of the
+patch against the corrected RTL uses the root, which carries the same value as
+every net of its tree at the root's polarity.
 
 How the stage works
 -------------------
 
-The stage reads the released routed database and maps the patch onto spares.
-Registers go first, then gates in the order of how many of their nets reach
-the released layout. Each cell takes the nearest free spare of its master, by
-Manhattan distance to the centroid of the pins on its nets: the released pins
-under ``inputs`` and ``outputs`` and the spares already taken by the patch.
-A new register keeps SE and SI on the tie-low net. Its CLK goes to a leaf clock
-net of the same clock, clock gate and phase as its ``clock_like`` register,
-namely the one whose driver is nearest the spare.
+The start is the build whose masks were made, and the kit is the one that
+they were made with. That is the routed build on the installed kit, or the ECO
+build on the kit update (section The kit update). The stage first extracts
+the start again with that kit's rules and times it with that kit's Liberty at
+SS, TT and FF, so that the start and the fix are compared with the same rules,
+whichever parasitics the start was released with.
+
+The patch is mapped onto free spares as a group. Each patch cell first gets a
+target point, the weighted mean of the released pins on its nets and of the
+target points of the patch cells that share them, found by repeated averaging.
+A net weighs more the deeper the path of the patch that it lies on, up to four
+times, so that the longest chains of gates get the shortest wires. A net that
+an existing net drives weighs three times more again, because wire added to it
+also slows the released paths through it. A tapped input does not pull, since
+its tree reaches the readers anyway. Each cell then takes the free spare of
+its master nearest its target, nearest pairs first, and cells are moved to
+other free spares or swapped with like cells for as long as the weighted
+half-perimeter wire of the patch nets falls. A cell that names its spare keeps
+it.
+
+A tapped input is taken from the net of its root's tree that lies nearest the
+spares that read it. The stage follows the root through buffers and inverters
+(BUF, INV, CKINV and HB cells), keeps the nets behind an even count of
+inverters, and takes the net whose pins are nearest the readers in sum, at its
+pin nearest them. The root itself can be the nearest. A reset taken at the
+root loads the synchronizer's output, where every reset path of its domain
+starts. In the trial on the release build's layout, installed kit, the core
+reset taken at the root raised that net's wire from 0.28 to 2.69 fF and cost
+the worst path through it 9.6 ps. Tapped from ``_015212_``, a net of its tree
+4.3 um from the reader against 34.7 um at the root, it left the root at
+0.28 fF.
+
+A new net that runs more than 20 um from a spare driver to its farthest reader
+gets a free spare BUFx2 near that driver, because the xp33 and xp5 spare gates
+give slow edges into that much wire. A net that a released pin drives gets one
+only beyond 40 um, since the flow sized that driver. Nets with spare drivers
+are served first, longest first, and a buffer is used only where it stands at
+most 0.55 of the run from the driver, so that it still splits the wire. A net
+that finds none is named in the patch session's log as running unbuffered.
+
+A new register keeps SE and SI on the tie-low net, and its CLK goes to a leaf
+of its ``clock_like`` register's clock. A leaf is a net whose every load is the
+clock pin of one of the design's scan flops, so a net that also drives a
+buffer, a clock gate or an SRAM never counts. The leaf must come from the same
+clock source (the clock port, or the clock gate above its buffers) through the
+same parity of inverters as the model's. The model's own leaf is kept unless
+the driver of another such leaf is more than 10 um nearer the spare, because
+another leaf of the same clock can arrive a few ps apart from the model's,
+which a few um less wire do not repay. In the trial on the release build's
+layout, installed kit, the new register went to ``spare_2_2_sdfh_1`` on
+``clknet_leaf_34_clk_core_west_2_net``, whose driver is 7.6 um from the spare,
+with 2 sinks before and 3 after. A net that also clocks clock gates sits
+higher in the tree. Under a rule that took any net with a clock pin, the
+trial's flop pinned to ``spare_2_2_sdfh_0`` went to a net of two clock gates
+and a buffer, and its clock came 67.9 ps early at SS.
 
 The spare's inputs are then taken off the tie nets onto the patch nets, its
 outputs are wired to new nets (``eco_<net>``), and the released pins under
 ``outputs`` are moved. A net changes when its pins change. That covers the new
-nets, the released nets that gain a pin (an input net, the clock leaf net), the
-nets that lose one, and the tie nets of every cluster that lent a spare. The
-wires of these nets are removed.
+nets, the released nets that gain a pin (an input net, a tapped net of a tree,
+the clock leaf net), the nets that lose one, and the tie nets of every cluster
+that lent a spare. The wires of these nets are removed.
 
 The router loads every existing wire and moves neighbours to make way for new
 ones, whatever their wire type. To avoid that, the changed nets are routed in a
@@ -1650,10 +1738,15 @@ wires of 9 other nets, a clock leaf net among them. The scratch routing of the
 same kind of change moved none.
 
 The spliced layout is read back and checked as a whole for opens and routing
-rule violations, extracted with the kit's rules as in the routing stage, and
-timed at SS, TT and FF, one corner a session, in the functional and the shift
-mode. The GDS is merged as for the main build, and the LEF and the SS and FF
-Liberty views are written from the final database.
+rule violations, extracted with the chosen kit's rules, and timed with its
+Liberty at SS, TT and FF, one corner a session, in the functional and the
+shift mode. Every endpoint's setup slack at SS and hold slack at FF is then
+compared with the start's. The endpoints of the start that lost slack are
+listed, and the stage fails if one of them goes below zero. The floorplan and
+scan check runs on the fix's layout with the stage's list of new registers as
+its non-scan registers (section Spare cells). The GDS is merged as for the
+main build, and the LEF and the SS and FF Liberty views are written from the
+final database with the chosen kit's Liberty.
 
 The procedure, with what to check and what to do when a net does not route or
 timing misses, is in the integration notes, section Metal fixes after tape-out.
