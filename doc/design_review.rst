@@ -784,3 +784,181 @@ for a later build, listed in the README's open items.
      - Documents. Section Clock tree and the clock tree record give the
        spread.
      - Documents only
+
+Review of release 1.4's spare cells, metal-only ECO and constraints
+===================================================================
+
+Release 1.4 adds 40 clusters of spare cells to the base layers, a metal-only
+ECO stage that maps a patch onto them, and a trial fix made with it, and it
+changes the constraints: the SRAM's setup and hold checks are derated as its
+delays are, and ``scan_en`` is timed in shift. The specification's new
+sections (Spare cells, Metal-only ECO) and its changed sections (Scan and
+modes, Timing budgets with Hold repair), the integration notes (Scan, Metal
+fixes after tape-out) and both modes' constraints went, with the requirements,
+to one more reviewer who had no part in the change. The reviewer worked six
+cases through them: a fix at the
+point of the standard-cell area farthest from any cluster, a fix that needs a
+register with the core reset, hold of a new connection at FF and setup at SS,
+scan shift and the scan check with a used spare flop off the chains, the kit
+update on a layout with spares, and ``scan_en`` settling as the shift
+constraints now time it. The eight findings follow. DR-54 changed the shift
+constraints before the release build, DR-55 to DR-57 changed the metal-only
+ECO stage and the floorplan check after it, and DR-58 gave the stage a choice
+of kit. The failing cases of DR-55 to DR-58 below are the ones reproduced,
+before the stage was changed, on a working build of commit ``8a19b54`` whose
+layout equals the release build's byte for byte.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-53
+     - The integration notes took the ``scan_en`` settling figures from a
+       working build and counted the tester's window from the mean clock
+       arrival without saying how far that lies from the clock pins, so a
+       tester program written from them could not place the window.
+     - low
+     - Documents. The notes give the window from the edge at the clock pins
+       (0.31 ns to 5.5 ns after it), with the slacks of the sign-off record
+       run of the release.
+     - The sign-off record run of release 1.4 (shift mode, SS and FF)
+   * - DR-54
+     - The shift constraints timed ``scan_en`` with the scan ports' tester
+       budget of 2 ns, while the integration notes asked the tester for
+       2.5 ns before the next edge, so the window that the notes gave was
+       not the one that sign-off checked. The worst clock gate needs its
+       test enable 2.34 ns before the edge.
+     - medium
+     - Constraints. ``scan_en`` now changes up to 5.5 ns into the cycle
+       (``8b9e36a``). A first try at 7.5 ns (``d054e45``) made the path from
+       ``scan_en`` through a ``scan_out`` gate, 1.88 ns long, miss the 2 ns
+       output budget by 1.46 ns at SS, and the kit-update ECO began
+       repairing it. At 5.5 ns that path keeps +0.65 ns and the worst test
+       enable +2.20 ns at SS in sign-off.
+     - The sign-off slack check in shift mode on both builds
+   * - DR-55
+     - A new register took the leaf clock net of its model's clock, gate and
+       phase whose driver lay nearest the spare, and any net with a CLK pin
+       counted as a leaf, clock gates and buffer inputs included. For
+       clk_core, ungated, 411 nets qualified and 156 of them clock scan
+       flops, and at 52 of the 80 spare flop sites the nearest one clocks
+       none. With the trial's flop put on ``spare_2_2_sdfh_0`` the stage
+       clocked it from ``clknet_leaf_13_clk_core_west_2_net``, which feeds
+       two clock gates and a buffer, and its clock came 67.9 ps before its
+       model's at SS and 35.3 ps at FF.
+     - medium
+     - Flow (``50bce16``). A leaf must clock only scan flops of the model's
+       clock, gate and phase, and the model's own leaf is kept unless
+       another leaf's driver is more than 10 um nearer. The spares report
+       gives the leaf, its distance and its sinks before and after, and the
+       stage's timing the new flop's clock against its model's. On the trial
+       the flop's clock comes 4.0 ps before its model's at SS and 3.2 ps
+       after it at FF. The arrival has no limit of its own, and the 10 um
+       rests on one case (open item).
+     - The trial on the release build's layout (metal-only ECO
+       record); the same flop put on two other spares
+   * - DR-56
+     - A register that needs the core reset took it from one fixed pin, the
+       QN of the reset synchronizer's register, wherever its spare lay. In
+       the trial that wire took the root net from 0.28 to 2.69 fF, the worst
+       setup through it fell from 185.1 to 175.5 ps at SS, and the new flop's
+       D kept 8.19 ps of hold at FF, the worst of the layout, against the
+       7 ps margin. Nothing reported the released paths whose slack the
+       change took.
+     - medium
+     - Flow (``50bce16``). A patch input can name a signal's tree, and the
+       stage taps the nearest net of that tree at the same polarity: the
+       core reset now comes 4.3 um from its reader, the root net keeps
+       0.28 fF and the new flop 37.3 ps of hold at FF. The stage compares
+       every endpoint's setup at SS and hold at FF with the start and fails
+       if a released endpoint goes below zero (``lost_slack.rpt``).
+     - The trial on the release build's layout; the patch's proof
+       (``make trial-patch-equiv``); the stage's self-test with one
+       endpoint's slack set below zero
+   * - DR-57
+     - The floorplan check exempted every ``spare_*`` flop from its scan
+       rules by name. On the trial's ECO layout it passed the scan chains
+       while ``spare_2_3_sdfh_0`` was clocked, wired, on no chain and had SE
+       tied low, and the stage never ran the check. The documents said
+       nothing of a used spare flop in scan shift or the scan check.
+     - medium
+     - Flow and check (``50bce16``). Only free spares are exempt. The stage
+       lists the spare flops that it uses as non-scan registers and runs the
+       floorplan check on its layout with that list, and a used spare flop
+       that the list does not name fails the check. The specification and
+       the integration notes say that such a register is not scanned, that
+       the start's chain listing still holds, and that the list goes with
+       it to test generation.
+     - The stage's self-test (an empty list fails the check on the
+       trial's flop); ``make floorplan-check-selftest``; the floorplan check
+       in the trial
+   * - DR-58
+     - The stage timed, extracted and repaired with the installed kit
+       alone and started from the routed build, while a fix after tape-out
+       has to be judged on the layout whose masks were made and on the kit
+       they were made with. Here that is the ECO build on the updated kit,
+       on which the trial's setup at SS is 12.6 ps lower than on the
+       installed kit.
+     - medium
+     - Flow (``50bce16``, ``758c20c``). ``METAL_ECO_KIT`` and ``START``
+       choose the kit and the start build, and the start is extracted again
+       with the chosen rules. The trial on the ECO build and the updated
+       kit takes setup at SS from 87.1 to 39.9 ps and keeps hold at FF at
+       11.3 ps. The trial's sign-off configuration judges the installed
+       kit's build, and nothing ties the kit to its start build (open
+       item).
+     - The trial on the ECO build with the updated kit (working build
+       of the release's layout)
+   * - DR-59
+     - The floorplan check measures the reach as a straight line to the
+       nearest spare of any kind, tie cells included, while a wire runs along
+       rows and columns. From the core's south-west corner, 19.5 um from a
+       spare by that measure, the nearest spare is 26.4 um away along the
+       routes, and the nearest flop, NAND2 or delay cell 27.9 to 29.1 um.
+       Only clusters 0_7 and 0_8 lie within 30 um, and a NAND2xp5 driving
+       27 um takes about 170 ps at SS.
+     - low
+     - Documents. Section Spare cells gives the reach along the routes at
+       that corner, the cells within 30 um and the cost of each spare
+       stage there. The check still measures the reach to any spare, which
+       is what the requirement states (open item).
+     - Documents only
+   * - DR-60
+     - Section Hold repair said that repair runs once more where a reset
+       path would miss its margin after the move. The second pass runs over
+       the whole design: on the release build it added 38 delay cells, most
+       at flit data registers that the first pass had left just above the
+       margin, and two of them between a reset gate and its register again.
+     - low
+     - Documents. Section Hold repair describes the second pass as it runs.
+       Restricting it to the moved registers is left open.
+     - The route log of the release build
+
+The flow changes that the review of release 1.3 left open are all made in this
+release, each with its run:
+
+- DR-43: the route script writes ``route_gr.odb`` after its repairs on the
+  global routes, and ``make hold-margins`` reads the five points of the hold
+  margins from the databases, one corner a session. On the release build the
+  largest loss from the global routes to the sign-off extraction is 1.4 ps,
+  inside the 7 ps margin (hold margin record, section Release 1.4).
+- DR-46: both modes' constraints derate the SRAM's setup and hold checks by
+  1.10, as its delays are, and the specification gives the derate's basis
+  (section Timing budgets). The sign-off record run reads the worst SRAM
+  input at +138.4 ps of setup at SS (``g_port[2]`` ``raddr_in[6]``) and
+  +16.5 ps of hold at FF (``g_port[0]`` ``wdata_in[51]``). Release 1.3's
+  layout under the derated checks read +77.2 and +12.7 ps (record of the
+  review fixes of 1.4).
+- DR-48: ``make views`` hands off the chain listing and the spare list of
+  both builds.
+- DR-49: ``scan_en`` is timed in the shift mode (DR-53 and DR-54 above).
+- DR-51: the route stage moves the delay cells of the reset-gated inputs to
+  the pin side of the gate (``flow/hold_gates.tcl``). On the release build it
+  moved 80 cells of 48 registers, and the worst ``rst_core_n`` end keeps
+  +129.9 ps at SS in sign-off (``g_port[4].u_port.west_rsp_credit[0]``),
+  against +67.8 ps in release 1.3.

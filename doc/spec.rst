@@ -1372,8 +1372,10 @@ over the ends that sat within 15 ps of hold slack before each change.
 Each loss was read one corner a session, with the FF Liberty alone, as
 sign-off reads it (the global route stage aside, which is read inside the
 flow). The run record of the hold margins names the runs and the counts, and
-repeats the measurement on the first routed build of 1.3. The last repair keeps 4.1 + 2.2 = 6.3
-ps, rounded up to 7 ps, so that the routed build meets hold on both kits
+repeats the measurement on the first routed build of 1.3 and on the release
+build of 1.4, where ``make hold-margins`` reads every point from a database,
+the global routes' included, and the largest loss is 1.4 ps. The last repair
+keeps 4.1 + 2.2 = 6.3 ps, rounded up to 7 ps, so that the routed build meets hold on both kits
 without help from the ECO. The flow's own reports load both corners in one
 session and read the west input gate enables about 4 ps lower than a session
 of one corner, so the flow repairs those ends a little further than sign-off

@@ -366,3 +366,56 @@ power, and the SRAMs' share rests on a typical-only model and the 2 mW figure,
 so the shares are estimates. The shift mode is not looked at, since repair runs
 in the functional mode alone. Whether a given hold cell could be removed or
 replaced by a delay cell was not checked.
+
+Release 1.4
+-----------
+
+``make hold-classes`` on the release build of 1.4 (a working build of commit
+``8a19b54``, equal byte for byte to the clean clone's), with the power table
+of that clone's sign-off record run. The count first failed on the four delay
+cells that the route stage's ``scan_en`` repair adds at SE pins, which are no
+endpoint of the functional timing, so the check now gives them a class of
+their own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Cells
+     - Area (um2)
+     - Power (uW)
+   * - input ports
+     - 1,898
+     - 154.9
+     - 269.3
+   * - register to register
+     - 128
+     - 7.5
+     - 4.0
+   * - SRAM inputs
+     - 74
+     - 4.8
+     - 20.5
+   * - clk_cfg and between the clocks
+     - 65
+     - 3.8
+     - 0.1
+   * - scan SI, across leaves and branches
+     - 30
+     - 1.8
+     - 1.5
+   * - ``scan_en`` to SE pins, in shift
+     - 4
+     - 0.2
+     - 0.0
+   * - all
+     - 2,199
+     - 172.9
+     - 295.3
+
+Against release 1.3's 1,903 cells, the SRAM inputs take 42 more under the
+derated checks, register-to-register paths 64 more and the input ports 205
+more, while clk_cfg takes 16 fewer and the scan links 3 fewer. The second
+hold pass after the cells are moved ahead of the reset gates added 38 of
+them, and this record does not separate the rest between the new placement
+around the spares and the derated checks.
