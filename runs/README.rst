@@ -426,3 +426,48 @@ sign-off command's. The records beside this page tell each story.
      - 0
      - 10,263
      - signoff_release.rst, eco.rst
+   * - scan_en window of 7.5 ns in the shift constraints (d054e45), working build
+     - routed
+     - -1,460 in shift (``scan_en`` through a ``scan_out`` gate)
+     - 
+     - not read
+     - 
+     - 
+     - 
+     - review_fixes_14.rst
+   * - R14, release 1.4: spare cells, SRAM checks derated, scan_en timed in shift, hold cells ahead of the reset gates (8a19b54)
+     - routed
+     - +93.6
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 12,665
+     - spare_cells.rst, review_fixes_14.rst, hold_margin.rst
+   * - release 1.4, routed build of 8a19b54, sign-off with --record and --release
+     - sign-off (PASS)
+     - +101.9
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 10,280
+     - signoff_release.rst
+   * - release 1.4, ECO build on the updated kit
+     - sign-off (OPEN; FAIL on the two tool rows with --release)
+     - +97.1
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 10,280
+     - signoff_release.rst, eco.rst
+   * - metal-only rehearsal on the release build (trial patch, installed kit)
+     - sign-off (PASS)
+     - +64.9
+     - 0
+     - +10.2
+     - 
+     - 0
+     - 10,280
+     - metal_eco.rst

@@ -29,3 +29,18 @@ dsmc_eco,setup_slack_ns,0.097096
 dsmc_eco,synth_cells,53709
 dsmc_eco,timed_endpoints,74927
 dsmc_eco,wire_length_um,572384
+dsmc_trial,bench_credit_grant_cycles,2
+dsmc_trial,bench_flit_rate_permille,617
+dsmc_trial,bench_request_latency_cycles,6
+dsmc_trial,cell_area_um2,10279.6
+dsmc_trial,core_area_um2,22482.4
+dsmc_trial,die_area_um2,23148.5
+dsmc_trial,excepted_endpoints,0
+dsmc_trial,exceptions,1
+dsmc_trial,hold_slack_ns,0.010178
+dsmc_trial,period_ns,1
+dsmc_trial,power_mw,86.1486
+dsmc_trial,setup_slack_ns,0.064863
+dsmc_trial,synth_cells,53718
+dsmc_trial,timed_endpoints,74929
+dsmc_trial,wire_length_um,573907

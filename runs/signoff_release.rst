@@ -528,3 +528,116 @@ same build, each with its own output folder, and ended after 3,575 s::
 The routed build is signed off at the release bars. The ECO build fails them
 on its two ``tool:`` rows alone, as in every release since 1.0, with its
 figures equal to the record.
+
+Release 1.4
+-----------
+
+Release 1.4 kept the RTL, testbench, outline and pins and rebuilt both builds
+with the spare cells, the derated SRAM checks, ``scan_en`` timed in shift and
+the delay cells moved ahead of the reset gates. A clean clone of the release
+commit ``8a19b54`` with an empty home folder ran ``make signoff THREADS=8
+SIGNOFF_FLAGS=--record`` in 3,477 s, which passed, but the clone had no copy
+of the locked limits beside it, so both runs read the lock check as N/A::
+
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    SIGNOFF PASS dsmc: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The release runs that had started after it were stopped, the locked limits
+were copied beside the clone, and ``make signoff THREADS=8
+SIGNOFF_FLAGS=--record`` ran again on the same clone in 3,452 s. In between,
+a make command in the working tree, pointed by mistake at the clone's routed
+build to reduce its picture, had rewritten the place stage's stamp file with
+other paths, so make ran place, tree and route again from the same inputs.
+The routed DEF came out equal byte for byte (sha256 ``9fcbe883...``) to the
+first run's and to the working build's::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    SIGNOFF PASS dsmc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN dsmc_eco (not signed off): 27 passed; open: frozen, goals; not applicable: antenna, rebuilt, levels, faults, record
+    rtl-random on rtl, seeds 5 41 977: 36 of 36 runs made, 0 failed or missing, 57 s
+    own checks passed: scan-sim xprop-sim kit-timing floorplan-check floorplan-check-routed clock-check rtl-random
+    changed instances: 0 of 65802 (0.00%), limit 5%
+    own checks passed: scan-sim xprop-sim clock-check kit-cells eco-changes
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4
+   * - Setup slack at SS, routed build / ECO build
+     - +61.9 / +55.4 ps
+     - +101.9 / +97.1 ps
+   * - Hold slack at FF, routed build / ECO build
+     - +10.4 / +10.4 ps
+     - +11.0 / +11.1 ps
+   * - Setup and hold at the worst SRAM input, SS and FF, checks derated
+     - not derated
+     - +138.4 and +16.5 ps
+   * - ``scan_en`` in shift: setup at SS, hold at FF
+     - held by case analysis
+     - +0.65 ns (``scan_out[6]``), +23.8 ps
+   * - Power at SS, routed build / ECO build
+     - 86.1 / 86.4 mW
+     - 86.1 / 86.5 mW
+   * - Clock power and leakage, routed build
+     - 10.00 and 2.04 mW
+     - 10.26 and 2.01 mW
+   * - Mean clk_core arrival at SS
+     - 284.7 ps
+     - 282.9 ps
+   * - Port registers from their mean, SS / TT / FF
+     - 13.5 / 11.1 / 12.4 ps
+     - 11.6 / 10.0 / 11.2 ps
+   * - IR drop, worst rail
+     - 14.55 mV
+     - 14.48 mV
+   * - Cell area, SRAMs aside
+     - 10,263 um2
+     - 10,280 um2, 66.5 of them spares
+   * - Placed cells
+     - 65,023
+     - 65,794, 680 of them spares
+   * - Hold-repair cells
+     - 1,903
+     - 2,199
+   * - Synthesized cells
+     - 53,656
+     - 53,709
+   * - Wire length
+     - 554.0 mm
+     - 572.4 mm
+
+Once the record runs had ended, both release runs started side by side on the
+same build, each with its own output folder, and nothing else ran beside
+them::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  slack        36 of 36 items passed, 379 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS dsmc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    ERROR frozen       0 of 1 items passed, 67 s
+            error run: frozen.start is the final layout itself [open: tool: ...]
+    ERROR goals        4 of 5 items passed, 0 s
+            error changed_cells_pct: this run measured no figure cells_added; ...
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL dsmc_eco (not signed off): 28 passed; failed: frozen, goals; not applicable: antenna, rebuilt, levels, faults
+
+Both ended after 2,430 s. The routed build is signed off at the release bars.
+The ECO build fails them on its two ``tool:`` rows alone, as in every release
+since 1.0, with its figures equal to the record. Both rows were tried again
+on this build: the frozen check with the signed-off DEF as its start stops as
+above, and with the signed-off ``.odb`` it cannot read the database
+(``incompatible database schema revision 0.139 > 0.129``).
+
+Then the metal-only rehearsal ran on the same clone's build, at commit
+``f985f07`` of the stage, with nothing else beside it but a CI run on another
+clone: ``make metal-eco`` passed in 201 s, and ``signoff run
+signoff/dsmc_trial.toml --record`` ended after 1,770 s::
+
+    PASS  frozen       9 of 9 items passed, 172 s
+    SIGNOFF PASS dsmc_trial: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its figures and the change itself are in the metal-only ECO record.
