@@ -537,9 +537,9 @@ with the spare cells, the derated SRAM checks, ``scan_en`` timed in shift and
 the delay cells moved ahead of the reset gates. A clean clone of the release
 commit ``8a19b54`` with an empty home folder ran ``make signoff THREADS=8
 SIGNOFF_FLAGS=--record`` in 3,477 s, which passed, but the clone had no copy
-of the locked limits beside it, so both runs read the lock check as N/A::
+of the locked limits beside it, so both runs read the lock check as N/A,
+having nothing to compare::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     SIGNOFF PASS dsmc: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 The release runs that had started after it were stopped, the locked limits
