@@ -571,6 +571,9 @@ first run's and to the working build's::
    * - Hold slack at FF, routed build / ECO build
      - +10.4 / +10.4 ps
      - +11.0 / +11.1 ps
+   * - Setup slack at FF and hold slack at SS, routed build / ECO build
+     - not kept in the records
+     - +266.5 / +265.3 ps and +33.8 / +34.1 ps
    * - Setup and hold at the worst SRAM input, SS and FF, checks derated
      - not derated
      - +138.4 and +16.5 ps
@@ -595,6 +598,9 @@ first run's and to the working build's::
    * - Cell area, SRAMs aside
      - 10,263 um2
      - 10,280 um2, 66.5 of them spares
+   * - Spare cells and their power at SS
+     - none
+     - 680 cells, 0.67 uW (leakage alone, since every input is tied)
    * - Placed cells
      - 65,023
      - 65,794, 680 of them spares

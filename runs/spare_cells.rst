@@ -64,7 +64,8 @@ release build's cells and area are the sign-off record run's.
      - 10,280
 
 The 680 spares take 1.03 % of the placed cells and 0.65 % of the cell area
-(66.5 um2), against limits of 2 % and 3 %. The two builds without spares differ
+(66.5 um2), against limits of 2 % and 3 %. In the sign-off record run's power
+table they draw 0.67 uW at SS, all of it leakage, since every input is tied. The two builds without spares differ
 by about 30 ps of setup at placement and 16 ps at route, which is more than the
 spares' own effect, so one run each cannot separate it. The extra delay cells
 come with the SRAM check derate (specification, section Timing budgets), not
