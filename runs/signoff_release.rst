@@ -647,3 +647,15 @@ signoff/dsmc_trial.toml --record`` ended after 1,770 s::
     SIGNOFF PASS dsmc_trial: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 Its figures and the change itself are in the metal-only ECO record.
+
+The later commits change the metal-only ECO stage, the floorplan check's rule
+for used spare flops, the hold-class count, documents and records. To show
+that none of them changes the release build or its sign-off, a clean clone of
+``2419b3b`` with an empty home folder and the locked limits beside it ran the
+same two steps. ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` passed in
+2,591 s with the same routed DEF (sha256 ``9fcbe883...``), the same recorded
+figures and the own checks passed on both builds, and the release runs, side
+by side with nothing else beside them, ended after 2,086 s::
+
+    SIGNOFF PASS dsmc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL dsmc_eco (not signed off): 28 passed; failed: frozen, goals; not applicable: antenna, rebuilt, levels, faults
