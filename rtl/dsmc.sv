@@ -202,7 +202,10 @@ module dsmc #(
   logic [15:0] reserve_use;
   logic [15:0] head_atomic;
   logic [15:0] head_atomic_ready;
+  logic [15:0] claimed_heads;
+  logic [7:0]  claimed_outputs;
   logic [15:0] reserved;
+  logic [15:0] few_reserved;
   logic [15:0] hold;
 
   dsmc_credit u_credit (
@@ -235,6 +238,7 @@ module dsmc #(
     .init_rsp_normal   (rsp_credit_normal),
     .init_rsp_escape   (rsp_credit_escape),
     .reserved          (reserved),
+    .few_reserved      (few_reserved),
     .hold              (hold)
   );
 
@@ -249,6 +253,8 @@ module dsmc #(
   logic [7:0]  req_protocol_error_unused;
   logic [15:0] rsp_head_atomic_unused;
   logic [15:0] rsp_head_atomic_ready_unused;
+  logic [15:0] rsp_claimed_heads_unused;
+  logic [7:0]  rsp_claimed_outputs_unused;
   logic [15:0] rsp_atomic_take_unused;
 
   dsmc_allocator #(
@@ -265,9 +271,14 @@ module dsmc #(
     .count_ok        (req_ok),
     .atomic_ok       (rsp_ok2),
     .reserved        (16'h0000),
+    .few_reserved    (few_reserved),
     .hold            (16'h0000),
+    .claim_hold      (16'h0000),
+    .sender_claimed  (8'h00),
     .head_atomic     (head_atomic),
     .head_atomic_ready (head_atomic_ready),
+    .claimed_heads   (claimed_heads),
+    .claimed_outputs (claimed_outputs),
     .count_take      (req_count_take),
     .atomic_take     (atomic_take),
     .reserve_use     (req_reserve_use_unused),
@@ -296,9 +307,14 @@ module dsmc #(
     .count_ok        (rsp_ok),
     .atomic_ok       (16'h0000),
     .reserved        (reserved),
+    .few_reserved    (16'h0000),
     .hold            (hold),
+    .claim_hold      (claimed_heads),
+    .sender_claimed  (claimed_outputs),
     .head_atomic     (rsp_head_atomic_unused),
     .head_atomic_ready (rsp_head_atomic_ready_unused),
+    .claimed_heads   (rsp_claimed_heads_unused),
+    .claimed_outputs (rsp_claimed_outputs_unused),
     .count_take      (rsp_count_take),
     .atomic_take     (rsp_atomic_take_unused),
     .reserve_use     (reserve_use),
@@ -324,6 +340,7 @@ module dsmc #(
   dsmc_crossbar u_req_crossbar (
     .clk         (clk_core),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .grant_valid (req_out_grant_valid),
     .grant_input (req_out_grant_input),
     .grant_vc    (req_out_grant_vc),
@@ -336,6 +353,7 @@ module dsmc #(
   dsmc_crossbar u_rsp_crossbar (
     .clk         (clk_core),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .grant_valid (rsp_out_grant_valid),
     .grant_input (rsp_out_grant_input),
     .grant_vc    (rsp_out_grant_vc),

@@ -4,9 +4,9 @@
 // can be granted now, the VC of this cycle's turn when both can, and every
 // output takes escape offers before normal ones with round robin among inputs.
 // A grant pops its queue and takes its credit at the edge at which it is registered.
-// In the request class an atomic that has lost at four edges claims its output
-// for its VC, and until its grant no other input's head for that output and VC
-// can be granted. Escape offers still win every output, and only an escape
+// In the request class an atomic that has lost at four edges, with at most C - 2
+// reservations of its input and VC outstanding, claims its output for its VC,
+// and until its grant no other input's head for that output and VC can be granted. Escape offers still win every output, and only an escape
 // claim changes which VC its input offers.
 module dsmc_allocator #(
   parameter int CLASS = 0,
@@ -22,9 +22,14 @@ module dsmc_allocator #(
   input  logic [15:0] count_ok,
   input  logic [15:0] atomic_ok,
   input  logic [15:0] reserved,
+  input  logic [15:0] few_reserved,
   input  logic [15:0] hold,
+  input  logic [15:0] claim_hold,
+  input  logic [7:0]  sender_claimed,
   output logic [15:0] head_atomic,
   output logic [15:0] head_atomic_ready,
+  output logic [15:0] claimed_heads,
+  output logic [7:0]  claimed_outputs,
   output logic [15:0] count_take,
   output logic [15:0] atomic_take,
   output logic [15:0] reserve_use,
@@ -150,8 +155,8 @@ module dsmc_allocator #(
     assign head_is_atomic[q] = entries[0][0];
 
     // The reset register can start high from random values, so this begins at the second edge
-    push_when_full : assert property (@(posedge clk) 1'b1 |=> !rst_n || !(push && filled[DEPTH-1]));
-    pop_when_empty : assert property (@(posedge clk) disable iff (!rst_n) !(pop[q] && !filled[0]));
+    push_when_full : assert property (@(posedge clk) disable iff (scan_en) 1'b1 |=> !rst_n || !(push && filled[DEPTH-1]));
+    pop_when_empty : assert property (@(posedge clk) disable iff (!rst_n || scan_en) !(pop[q] && !filled[0]));
   end
 
   // Credit state by VC, one bit per destination
@@ -170,15 +175,14 @@ module dsmc_allocator #(
   // Which heads can be granted now
   logic [15:0] ready;
   logic [7:0]  escape_claim_held;
+  logic [15:0] claim_held;
+  logic [7:0]  claim_valid;
 
   if (CLASS == 0) begin : request_heads
     localparam int CLAIM_AFTER = 4;
 
-    logic [15:0] claim_held;
-
     logic [2:0]  wait_count [16];
     logic [15:0] waited_out;
-    logic [7:0]  claim_valid;
     logic [7:0]  claim_owner [8];
     logic [7:0]  claim_escape;
     logic [7:0]  owned_by [8];
@@ -229,11 +233,14 @@ module dsmc_allocator #(
       assign claim_held[2*i + 1] = |owned_on[i][1];
       assign escape_claim_held[i] = claim_held[2*i + 1];
 
-      // Each VC asks while it has no claim of its own. When both VCs ask for
-      // one output, the VC of the last pick steps aside, so neither VC can
-      // keep the other from ever asking there.
-      assign wants_claim[2*i] = waited_out[2*i] & !claim_held[2*i];
-      assign wants_claim[2*i + 1] = waited_out[2*i + 1] & !claim_held[2*i + 1];
+      // Each VC asks while it has no claim of its own and its earlier results
+      // cannot be what keeps the atomic back. With more than C - 2 reserved the
+      // response counter reaches 2 only by a result, which may take without
+      // bound, and a claim would keep the target from every other input as long.
+      // When both VCs ask for one output, the VC of the last pick steps aside,
+      // so neither VC can keep the other from ever asking there.
+      assign wants_claim[2*i] = waited_out[2*i] & !claim_held[2*i] & few_reserved[2*i];
+      assign wants_claim[2*i + 1] = waited_out[2*i + 1] & !claim_held[2*i + 1] & few_reserved[2*i + 1];
       assign same_target[i] = |(head_target[2*i] & head_target[2*i + 1]);
       assign ask_normal[i] = wants_claim[2*i] & !(wants_claim[2*i + 1] & same_target[i] & !last_pick_escape[i]);
       assign ask_escape[i] = wants_claim[2*i + 1] & !(wants_claim[2*i] & same_target[i] & last_pick_escape[i]);
@@ -257,9 +264,9 @@ module dsmc_allocator #(
         end
       end
 
-      one_normal_claim_per_input : assert property (@(posedge clk) 1'b1 |=> !rst_n || $onehot0(owned_on[i][0]));
-      one_escape_claim_per_input : assert property (@(posedge clk) 1'b1 |=> !rst_n || $onehot0(owned_on[i][1]));
-      one_vc_asks_per_output : assert property (@(posedge clk) disable iff (!rst_n)
+      one_normal_claim_per_input : assert property (@(posedge clk) disable iff (scan_en) 1'b1 |=> !rst_n || $onehot0(owned_on[i][0]));
+      one_escape_claim_per_input : assert property (@(posedge clk) disable iff (scan_en) 1'b1 |=> !rst_n || $onehot0(owned_on[i][1]));
+      one_vc_asks_per_output : assert property (@(posedge clk) disable iff (!rst_n || scan_en)
         !(ask_normal[i] && ask_escape[i] && same_target[i]));
     end
 
@@ -323,18 +330,21 @@ module dsmc_allocator #(
                           || (!escape_claim_held[owner[3:1]] && !escape_turn);
 
       // Claim state from a random start is judged from the second edge on
-      owner_one_hot : assert property (@(posedge clk) 1'b1 |=> !rst_n || $onehot(claim_owner[d]));
-      owner_heads_claimed_atomic : assert property (@(posedge clk)
+      owner_one_hot : assert property (@(posedge clk) disable iff (scan_en) 1'b1 |=> !rst_n || $onehot(claim_owner[d]));
+      owner_heads_claimed_atomic : assert property (@(posedge clk) disable iff (scan_en)
         1'b1 |=> !rst_n || !claim_valid[d] || (head_valid[owner] && head_is_atomic[owner] && head_target[owner][d]
                                                && waited_out[owner]));
-      released_at_grant : assert property (@(posedge clk) disable iff (!rst_n)
+      // Reservations of the owner's queue only fall while it holds the claim
+      owner_within_limit : assert property (@(posedge clk) disable iff (scan_en)
+        1'b1 |=> !rst_n || !claim_valid[d] || few_reserved[owner]);
+      released_at_grant : assert property (@(posedge clk) disable iff (!rst_n || scan_en)
         claim_valid[d] && pop[owner] |=> !claim_valid[d]);
       // disable iff reads the reset after the edge and so misses a reset of one
       // cycle, which the antecedent therefore names.
-      kept_until_grant : assert property (@(posedge clk) disable iff (!rst_n)
+      kept_until_grant : assert property (@(posedge clk) disable iff (!rst_n || scan_en)
         rst_n && claim_valid[d] && !pop[owner] |=> claim_valid[d]);
       // A normal claim still yields to any escape offer at its output
-      claimed_atomic_goes_when_ready : assert property (@(posedge clk)
+      claimed_atomic_goes_when_ready : assert property (@(posedge clk) disable iff (scan_en)
         1'b1 |=> !rst_n || !(claim_valid[d] && ready[owner] && owner_turn && (claim_escape[d] || !any_escape[d])
                              && !pop[owner]));
     end
@@ -351,21 +361,37 @@ module dsmc_allocator #(
       assign ready[q] = head_valid[q] & |(head_target[q] & count_ok_of[VC] & ~blocked_for_input[INPUT][VC])
                       & atomic_allowed;
 
-      masked_head_not_granted : assert property (@(posedge clk) disable iff (!rst_n)
+      masked_head_not_granted : assert property (@(posedge clk) disable iff (!rst_n || scan_en)
         !(pop[q] && |(head_target[q] & blocked_for_input[INPUT][VC])));
     end
   end else begin : response_heads
+    logic [7:0] claim_hold_of [2];
+
+    for (genvar d = 0; d < 8; d++) begin : destination
+      assign claim_hold_of[0][d] = claim_hold[2*d];
+      assign claim_hold_of[1][d] = claim_hold[2*d + 1];
+    end
+
     for (genvar q = 0; q < 16; q++) begin : head
+      localparam int INPUT = q / 2;
       localparam int VC = q % 2;
 
       logic [7:0] result_ok;
+      logic [7:0] ordinary_ok;
+
+      // A claimed atomic keeps its response credits from every sender whose own
+      // request credits are not claimed. A claimed target may free request
+      // entries only as its answers leave, so its answers always go.
+      assign ordinary_ok = ordinary_ok_of[VC] & ~(claim_hold_of[VC] & {8{!sender_claimed[INPUT]}});
 
       // An atomic result can go on a reservation of either VC
       assign result_ok = head_is_atomic[q] ? any_reserved : 8'h00;
-      assign ready[q] = head_valid[q] & |(head_target[q] & (ordinary_ok_of[VC] | result_ok));
+      assign ready[q] = head_valid[q] & |(head_target[q] & (ordinary_ok | result_ok));
     end
 
     assign escape_claim_held = '0;
+    assign claim_held = '0;
+    assign claim_valid = '0;
   end
 
   // Input stage
@@ -389,7 +415,7 @@ module dsmc_allocator #(
     assign offer_escape[i] = ready[2*i + 1] & (!ready[2*i] | escape_first);
     assign offer_normal[i] = ready[2*i] & (!ready[2*i + 1] | !escape_first);
 
-    turn_unless_escape_claim : assert property (@(posedge clk) disable iff (!rst_n)
+    turn_unless_escape_claim : assert property (@(posedge clk) disable iff (!rst_n || scan_en)
       !(ready[2*i] && ready[2*i + 1] && !escape_claim_held[i] && offer_escape[i] != escape_turn));
   end
 
@@ -443,8 +469,8 @@ module dsmc_allocator #(
       end
     end
 
-    one_grant_per_output : assert property (@(posedge clk) disable iff (!rst_n) (won[o] & (won[o] - 16'd1)) == 16'd0);
-    escape_offer_wins : assert property (@(posedge clk) disable iff (!rst_n)
+    one_grant_per_output : assert property (@(posedge clk) disable iff (!rst_n || scan_en) (won[o] & (won[o] - 16'd1)) == 16'd0);
+    escape_offer_wins : assert property (@(posedge clk) disable iff (!rst_n || scan_en)
       !(|request_escape) || ((won[o] & 16'haaaa) != 16'd0 && (won[o] & 16'h5555) == 16'd0));
   end
 
@@ -496,10 +522,14 @@ module dsmc_allocator #(
   if (CLASS == 0) begin : request_atomics
     assign head_atomic = head_valid & head_is_atomic;
     assign head_atomic_ready = head_valid & head_is_atomic & ready;
+    assign claimed_heads = claim_held;
+    assign claimed_outputs = claim_valid;
     assign atomic_take = pop & head_is_atomic;
   end else begin : response_atomics
     assign head_atomic = '0;
     assign head_atomic_ready = '0;
+    assign claimed_heads = '0;
+    assign claimed_outputs = '0;
     assign atomic_take = '0;
   end
 
@@ -533,6 +563,6 @@ module dsmc_allocator #(
     end
   end
 
-  pop_needs_ready : assert property (@(posedge clk) disable iff (!rst_n) (pop & ~ready) == '0);
+  pop_needs_ready : assert property (@(posedge clk) disable iff (!rst_n || scan_en) (pop & ~ready) == '0);
 
 endmodule

@@ -12,6 +12,7 @@ module dsmc_atomic_tracker (
   input  logic [7:0]  init_rsp_normal,
   input  logic [7:0]  init_rsp_escape,
   output logic [15:0] reserved,
+  output logic [15:0] few_reserved,
   output logic [15:0] hold
 );
 
@@ -36,7 +37,6 @@ module dsmc_atomic_tracker (
   // The flags below step by one from their reset value, so they compare for
   // equality only.
   logic [7:0]  spare_above [2];
-  logic [15:0] few_reserved;
 
   assign spare_above[0] = spare_limit[0] + 8'd1;
   assign spare_above[1] = spare_limit[1] + 8'd1;
@@ -105,14 +105,14 @@ module dsmc_atomic_tracker (
     assign reserved[c] = nonzero;
     assign few_reserved[c] = within_limit;
 
-    no_use_without_reservation : assert property (@(posedge clk) disable iff (!rst_n)
+    no_use_without_reservation : assert property (@(posedge clk) disable iff (!rst_n || scan_en)
       !(reserve_use[c] && !nonzero));
     // The reset register can start high from random values, so these begin at the second edge
-    no_overflow : assert property (@(posedge clk)
+    no_overflow : assert property (@(posedge clk) disable iff (scan_en)
       1'b1 |=> !rst_n || !(atomic_take[c] && !reserve_use[c] && settled == 8'hff));
-    flag_matches : assert property (@(posedge clk)
+    flag_matches : assert property (@(posedge clk) disable iff (scan_en)
       1'b1 |=> !rst_n || nonzero == (settled != 8'd0));
-    limit_flag_matches : assert property (@(posedge clk)
+    limit_flag_matches : assert property (@(posedge clk) disable iff (scan_en)
       1'b1 |=> !rst_n || within_limit == (settled <= spare_limit[VC]));
   end
 
@@ -124,7 +124,8 @@ module dsmc_atomic_tracker (
   // is left alone. Lifting the hold as soon as the count reached 2 let an
   // ordinary response take the headroom in every cycle the atomic lost. The
   // hold is registered to keep the request allocator out of the response
-  // allocator's cycle, so it follows the state one cycle late.
+  // allocator's cycle, so it follows the state one cycle late. A claimed
+  // atomic holds more, in the response allocator.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold <= '0;

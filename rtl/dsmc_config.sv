@@ -92,19 +92,23 @@ module dsmc_config #(
   logic aw_held_next;
   logic w_held_next;
   logic bvalid_next;
+  logic bvalid_q;
 
   assign perform = aw_held_q & w_held_q;
   assign aw_held_next = rst_n & (aw_fire | (aw_held_q & ~perform));
   assign w_held_next = rst_n & (w_fire | (w_held_q & ~perform));
-  assign bvalid_next = rst_n & (perform | (cfg_bvalid & ~cfg_bready));
+  assign bvalid_next = rst_n & (perform | (bvalid_q & ~cfg_bready));
 
   always_ff @(posedge clk) begin
     aw_held_q <= aw_held_next;
     w_held_q <= w_held_next;
     cfg_awready <= rst_pin_n & ~aw_held_next & ~bvalid_next;
     cfg_wready <= rst_pin_n & ~w_held_next & ~bvalid_next;
-    cfg_bvalid <= rst_pin_n & bvalid_next;
+    bvalid_q <= rst_pin_n & bvalid_next;
   end
+
+  // AXI drives the valids low during reset, so the pin gates them before its first sampling edge
+  assign cfg_bvalid = bvalid_q & rst_pin_n;
 
   // Write address and data holding registers
   logic [9:0] write_word_q;
@@ -251,15 +255,18 @@ module dsmc_config #(
   logic ar_held_q;
   logic ar_held_next;
   logic rvalid_next;
+  logic rvalid_q;
 
   assign ar_held_next = rst_n & ar_fire;
-  assign rvalid_next = rst_n & (ar_held_q | (cfg_rvalid & ~cfg_rready));
+  assign rvalid_next = rst_n & (ar_held_q | (rvalid_q & ~cfg_rready));
 
   always_ff @(posedge clk) begin
     ar_held_q <= ar_held_next;
     cfg_arready <= rst_pin_n & ~ar_held_next & ~rvalid_next;
-    cfg_rvalid <= rst_pin_n & rvalid_next;
+    rvalid_q <= rst_pin_n & rvalid_next;
   end
+
+  assign cfg_rvalid = rvalid_q & rst_pin_n;
 
   // Read sample at the AR handshake
   logic [9:0]  read_word;

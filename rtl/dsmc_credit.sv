@@ -135,14 +135,14 @@ module dsmc_credit (
 
     // Counts never go below zero, and the flags follow the counts. The reset register can
     // start high from random values, so each check begins at the second edge.
-    req_not_negative : assert property (@(posedge clk)
+    req_not_negative : assert property (@(posedge clk) disable iff (scan_en)
       1'b1 |=> !rst_n || (req_count >= 8'(req_pending) && !(req_take[c] && req_settled == 8'd0)));
-    rsp_not_negative : assert property (@(posedge clk)
+    rsp_not_negative : assert property (@(posedge clk) disable iff (scan_en)
       1'b1 |=> !rst_n || ({1'b0, rsp_count} >= 9'(rsp_pending[1]) + 9'(rsp_pending[0])
                           && {1'b0, rsp_settled} >= 9'(rsp_take[c]) + 9'(rsp_atomic_take[c])));
-    req_flag_matches : assert property (@(posedge clk)
+    req_flag_matches : assert property (@(posedge clk) disable iff (scan_en)
       1'b1 |=> !rst_n || req_ok_flag == (req_count != 8'(req_pending)));
-    rsp_flags_match : assert property (@(posedge clk)
+    rsp_flags_match : assert property (@(posedge clk) disable iff (scan_en)
       1'b1 |=> !rst_n || (rsp_ok_flag == ({1'b0, rsp_count} >= 9'd1 + 9'(rsp_pending[1]) + 9'(rsp_pending[0]))
                           && rsp_ok2_flag == ({1'b0, rsp_count} >= 9'd2 + 9'(rsp_pending[1]) + 9'(rsp_pending[0]))));
   end

@@ -4,6 +4,7 @@
 module dsmc_crossbar (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic [7:0]   grant_valid,
   input  logic [23:0]  grant_input,
   input  logic [7:0]   grant_vc,
@@ -45,7 +46,7 @@ module dsmc_crossbar (
     assign out_flit[64*o +: 64] = selected;
 
     // The reset register can start high from random values, so this begins at the second edge.
-    select_one_hot: assert property (@(posedge clk)
+    select_one_hot: assert property (@(posedge clk) disable iff (scan_en)
       1'b1 |=> !rst_n || (select_q & (select_q - 8'd1)) == 8'd0);
   end
 

@@ -68,9 +68,9 @@ module dsmc_flit_buffer #(
 
   // Occupancy hazards. The reset register can start high from random values, so each check
   // begins at the second edge.
-  no_overflow: assert property (@(posedge clk)
+  no_overflow: assert property (@(posedge clk) disable iff (scan_en)
     1'b1 |=> !rst_n || !(push && !pop && count_q == COUNT_BITS'(DEPTH)));
-  no_underflow: assert property (@(posedge clk)
+  no_underflow: assert property (@(posedge clk) disable iff (scan_en)
     1'b1 |=> !rst_n || !(pop && count_q == '0));
 
 endmodule

@@ -220,7 +220,7 @@ module dsmc_port #(
     end
 
     // The reset register can start high from random values, so this begins at the second edge
-    partition_kept: assert property (@(posedge clk) 1'b1 |=> !rst_n || stored_q <= size);
+    partition_kept: assert property (@(posedge clk) disable iff (scan_en) 1'b1 |=> !rst_n || stored_q <= size);
   end
 
   // SRAM write at the tail of the flit's VC
