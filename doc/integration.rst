@@ -350,10 +350,9 @@ two as single-cycle paths with the edges aligned at our pins, so any offset
 that the chip leaves between them adds to their uncertainty and has to be
 agreed and timed again. Our two trees are balanced to the same insertion delay.
 
-The AXI4-Lite master must drive and sample the ``cfg_*`` ports on clk_cfg, or
-on clk_core in the cycles that end at a clk_cfg rising edge. The port budgets
-are in the specification, section Timing budgets. In scan shift both clocks run
-at 10 ns.
+The AXI4-Lite master must drive and sample the ``cfg_*`` ports on clk_cfg. The
+port budgets are in the specification, section Timing budgets. In scan shift
+both clocks run at 10 ns.
 
 Resets
 ======
@@ -607,10 +606,10 @@ The tester must therefore change ``scan_en`` no sooner than 0.31 ns after a
 rising edge at the clock pins, and no later than 5.5 ns after it, both in shift
 and around capture. The early bound keeps the hold at FF, which is counted from
 that arrival, and the late bound lets the change reach every SE pin and,
-through the ``scan_out`` gates, the pins before the tester's strobe. The same
-window serves ``scan_in``. The reset pins do not matter while shifting,
-because both resets are synchronous and the scan input takes the flop's data
-path. In function ``scan_en`` must be tied to 0.
+through the ``scan_out`` gates, the pins before the tester's strobe.
+``scan_in`` keeps the tester budget of 2 ns. The reset pins do not matter while
+shifting, because both resets are synchronous and the scan input takes the
+flop's data path. In function ``scan_en`` must be tied to 0.
 
 Metal fixes after tape-out
 ==========================
@@ -869,5 +868,6 @@ What the SMs must do
 * Expect escape traffic to win every output. A normal flit, an atomic
   included, waits for as long as another SM keeps sending escape traffic to
   the same target, and goes once that stops (interface description, section
-  When requests meet).
+  When requests meet). An ordinary response to an SM also waits while that
+  SM's atomic, ready to go, loses its target to escape traffic.
 * Share ``rst_core_n`` with the block, as described above.

@@ -430,17 +430,18 @@ grant SM 4's normal request at that edge.
 
 An atomic can also lose every returning request credit of its destination to
 other SMs, so the block keeps that credit for it with a claim on the
-destination. Take an atomic of SM i on VC v to SM d that becomes, at edge k,
+destination. Take an atomic of SM i on VC v to SM d that becomes, at edge t,
 the oldest request of SM i on VC v that the block has read out of its SRAM and
-not granted. If it is not granted at edges k+1 to k+4, it asks for a claim on
+not granted. If it is not granted at edges t+1 to t+4, it asks for a claim on
 d for VC v from then on, unless SM i already holds a claim for VC v. An SM
 holds at most one claim for each VC, and a target at most one claim in all.
 The atomic takes the claim at the first edge at which d has no claim and SM i
 is the first asking SM after d's last owner, counting up from it and from 7
 round to 0. An SM becomes d's last owner whenever d picks it, even if its
 atomic is granted at that edge and takes no claim. The last owner is SM 7
-after a core reset. While it keeps asking, at most seven other claims on d
-come before it, and each ends with its own atomic's grant.
+after a core reset. While it asks, d picks every other SM at most once before
+SM i, and SM i at most once for its other VC before this one (see below), and
+each claim ends with its own atomic's grant.
 
 When both VCs of SM i ask for a claim on the same target, only the VC other
 than the one with which a target last picked SM i asks there. That VC is
@@ -464,7 +465,7 @@ if SM i holds no escape claim. The atomic is loaded into the east output
 register at g+2, the claim ends at g, and d can be claimed again at g+1.
 
 The wait of an atomic of SM i on VC v to SM d is bounded over a window of
-edges from s on, for as long as all of these hold:
+edges in which all of these hold:
 
 * the atomic is the oldest request of SM i on VC v that the block has read out
   of its SRAM and not granted,
@@ -474,19 +475,20 @@ edges from s on, for as long as all of these hold:
   east output register, so that a load at edge t gives a credit pulse
   captured at t+2, and SM i does the same for each response entry.
 
-The atomic is then granted within B + 6k counted edges after s, with B = 16
-on normal and 15 on escape, and k, from 0 to 7, the number of claims on d that
-come before the atomic's own in the round robin. Every edge counts, except
-that an edge does not count for a normal atomic at which SM i offers its
-escape VC because the turn is escape. So the bound is s + B + 6k where SM i
-has no grantable escape request in the window, and at most
-s + 17 (B + 6k) otherwise, since the turn is never escape for more than 16
-edges in a row (Padstow-DSMC specification, section The wait of an atomic). Each of them costs at most one request credit loop of 6
-edges, from a grant at g through the east output register at g+2 and the
-credit captured at g+4 to a grant at g+6. The model checks only k = 0 with
-one competitor, and the bound for larger k rests on the specification's
-argument (section The wait of an atomic). An atomic queued behind ordinary
-normal requests waits for them first.
+s is the edge at which all of these first hold, and the edges from s+1 up to
+the grant are counted, so the grant comes by s + B + 6k. B is 16 on normal and
+15 on escape. k is the number of claims on d other than its own that are held
+at some edge from s to its grant, of either VC and SM i's own included (at
+most 18). Each of them costs at most one request credit loop of 6 edges, from
+a grant at g through the east output register at g+2 and the credit captured
+at g+4 to a grant at g+6. The exception is a normal atomic, for which an edge
+at which SM i offers its escape VC because the turn is escape is not counted.
+The turn is never escape for more than 16 edges in a row, so the grant then
+comes by s + 17 (B + 6k) at the latest (Padstow-DSMC specification, section
+The wait of an atomic). The model checks only k = 0 with one competitor, and
+the bound for larger k rests on the specification's argument (section The wait
+of an atomic). An atomic queued behind ordinary normal requests waits for them
+first.
 
 For example, SM 2 frees a normal entry only after an escape request from SM 3
 arrives, while SM 0's normal atomic holds a claim on SM 2. SM 3's request is
@@ -608,8 +610,10 @@ depth. The counters are 32 bits and wrap. A flit is counted in ACCEPTED when
 the block takes it into its VC's buffer, so a dropped flit is not counted, and
 in DELIVERED when the east output register is loaded with it. Both reach the
 counter two clk_core edges after the edge at which the west input register or
-the east output register takes the flit. A write of 0x100 to ESC_SIZE[p] is a
-write of 0, because only bits [7:0] count.
+the east output register takes the flit. A cycle counted in CREDIT_WAIT or
+PROTOCOL_ERRORS reaches its counter at the clk_core edge after the one that ends
+it. A write of 0x100 to ESC_SIZE[p] is a write of 0, because only bits [7:0]
+count.
 
 A write is checked in this order, and the first rule that applies gives the
 response: an unmapped address gives DECERR, a read-only register gives SLVERR,
@@ -675,6 +679,9 @@ Core reset
      - At the pins
    * - E to H-1
      - West flits and east credits offered at these edges are ignored
+   * - E
+     - A credit or delivery loaded before the reset can still show. The SMs,
+       which reset at this edge, ignore it.
    * - E+1 to H+1
      - The SMs sample every ``west_*_credit`` and ``east_*_valid`` bit as 0
    * - H, H+1, ...
@@ -713,10 +720,11 @@ Configuration reset
        the reset is taken at H+1
 
 A transaction whose response was not handshaken before E is dropped with no
-response, and the master must abandon it. The registers hold their reset values
-from edge E+1. Traffic goes on with the working copies already loaded, and the
-defaults only come into force at the next core reset. The event counters keep
-counting.
+response, and the master must abandon it. A write whose address and data were
+both taken before E is still performed at E, and only its response is dropped.
+The registers hold their reset values from edge E+1. Traffic goes on with the
+working copies already loaded, and the defaults only come into force at the
+next core reset. The event counters keep counting.
 
 Both resets together
 --------------------
@@ -905,9 +913,8 @@ falls back to the escape VC when the normal one has no credit, except for
 atomic results, which never fall back. Every request carries its own address,
 so no two requests share one and the fallback needs no ordering rule here. The
 SMs register the block's credits, so a credit pulse loaded at edge t is used
-from edge t + 2. Requests include atomics. Responses are
-sent independently of the requests, except that each atomic request delivered
-is answered by one atomic result on its VC. An SM model that sees a delivery at
-edge k drives its credit so that the block captures it at edge k+1. The
-measuring window starts after at least 500 cycles of load and lasts at least
-2,000 cycles.
+from edge t + 2. No request is an atomic, and responses are sent
+independently of the requests. An SM model that sees a delivery at edge k
+drives its credit so that the block captures it at edge k+1. The measuring
+window starts after at least 500 cycles of load and lasts at least 2,000
+cycles.

@@ -516,17 +516,29 @@ all of these hold:
   output register, and SM i frees each response entry in the same way, which
   is the timing of the testbench's SMs.
 
-The atomic is granted within B + 6k counted edges of the start of such a
-window. B is the pipeline model's bound for one competitor, 16 on normal and
-15 on escape (section Model-checking results), and k is the number of claims
-on d that come before the atomic's own in the round robin, from 0 to 7. Every
-edge of the window counts, except that an edge does not count for a normal
-atomic when its own input offers its escape VC there because the turn is
-escape. Where the input has no grantable escape head in the window, the bound
-is therefore B + 6k edges. Otherwise the LFSR's runs of at most 16 escape
-turns stretch each counted edge to at most 17 real ones, so the bound is
-17 (B + 6k) = 272 + 102k edges. That figure follows from the counting rule and
-has not been shown tight by the model or the bench.
+Let s be the edge at which all of these first hold. The edges from s+1 up to
+the grant are counted, and the atomic is granted by its (B + 6k)th counted
+edge. B is the pipeline model's bound for one competitor, 16 on normal and 15
+on escape (section Model-checking results), counted in the same way. k is the
+number of claims on d other than the atomic's own that are held at some edge
+from s to its grant, of either VC and input i's own included. An edge does not
+count for a normal atomic when its own input offers its escape VC there
+because the turn is escape. Where the input has no grantable escape head in
+the window, every edge counts and the grant comes by s + B + 6k. Otherwise the
+LFSR's runs of at most 16 escape turns stretch each counted edge to at most 17
+real ones, so the grant comes by s + 17 (B + 6k), which is s + 272 + 102k on
+normal. That figure follows from the counting rule and has not been shown
+tight by the model or the bench.
+
+Claims of both VCs count, because d holds one claim in all, and k is at most
+18. The atomic's queue asks from edge s+4 at the latest. Up to then d can pass
+through three claims, the one held at s and two more, because a claim lasts at
+least one edge and d stays free for one edge between owners. From then on
+input i asks at every edge, so d picks every other input at most once before
+input i. When input i's other VC also waits for d and v was the last pick VC,
+the other VC asks in its place (section Claims), d picks input i for that VC
+first, and every other input can then come once more before input i's claim
+for v. That makes 3 + 7 + 1 + 7.
 
 The 6 edges are the request credit loop at one credit. A grant at edge g loads the
 flit into the east output register at g+2, SM d frees the entry at g+3, the
