@@ -360,8 +360,13 @@ Resets
 Both resets are synchronous and active low. The chip must drive ``rst_core_n``
 from a clk_core register and ``rst_cfg_n`` from a clk_cfg register, and route
 each as a single-cycle path within the outside budget of the specification,
-section Timing budgets (half the period). A pulse of one cycle is enough for
-either reset alone.
+section Timing budgets (half the period). ``rst_cfg_n`` also reaches
+``cfg_bvalid`` and ``cfg_rvalid`` through gates alone, so that both are low for
+as long as it is low. That path is timed within the reset's input budget and
+the AXI output budget together, in one clk_cfg cycle, so the chip's timing must
+include the path from its reset register through the block to the master's
+register that samples the valids. A pulse of one cycle is enough for either
+reset alone.
 
 The block and the cluster's eight SMs share ``rst_core_n``, and they must all
 see it at the same clk_core edges, because the SMs' credit counts and the
@@ -869,5 +874,7 @@ What the SMs must do
   included, waits for as long as another SM keeps sending escape traffic to
   the same target, and goes once that stops (interface description, section
   When requests meet). An ordinary response to an SM also waits while that
-  SM's atomic, ready to go, loses its target to escape traffic.
+  SM's atomic, ready to go, loses its target to escape traffic, and while
+  that SM's atomic holds a claim, unless an atomic holds a claim on the
+  sender.
 * Share ``rst_core_n`` with the block, as described above.

@@ -372,21 +372,26 @@ reserves one of those credits for the result, as a reservation of (i, v).
 
 Ordinary responses to SM i on VC v are held while the oldest request of SM i on
 VC v that the block has read out of its SRAM (its west request credit
-returned) and not yet granted is an atomic, and either of these is true:
+returned) and not yet granted is an atomic, and any of these is true:
 
 * the counter of (i, v) is below 2 and the outstanding reservations of (i, v)
   number at most C - 2, where C is the initial response credit of VC v
   (RSP_CREDIT_NORMAL or RSP_CREDIT_ESCAPE) in force since the last core reset,
 * the atomic is grantable now (Padstow-DSMC specification, section Switch
-  allocation), a term that takes in the claims described below.
+  allocation), a term that takes in the claims described below,
+* the atomic holds a claim (below), and the response comes from an SM on
+  which no SM holds a claim.
 
 The first case lets the counter climb back to 2, because the credits that are
 not reserved all come back to it as SM i frees entries. It does not apply
 while more than C - 2 reservations are outstanding, because the counter then
 reaches 2 only after a result is delivered, and that result may be queued
 behind an ordinary response. The second case keeps the counter at 2 until the
-atomic is granted, whatever is reserved. Atomic results that find a
-reservation are never held.
+atomic is granted, whatever is reserved. The third keeps it at 2 while a
+claimed atomic waits for the request credit that its claim keeps. It never
+holds the answers of a claimed SM, because such an SM may free request entries
+only as its answers leave, and the claim may be waiting for one of those
+entries. Atomic results that find a reservation are never held.
 
 For example, with RSP_CREDIT_NORMAL at 4, SM 1's normal atomic waits with the
 counter of (1, normal) at 1 and one earlier result outstanding. One is at most
@@ -394,16 +399,19 @@ counter of (1, normal) at 1 and one earlier result outstanding. One is at most
 entry and the counter reaches 2, and the atomic does not wait for the earlier
 result. With three results outstanding it would.
 
-The hold is registered, so it acts one edge late. A response grant at edge g
-is held if the conditions were true of the block's state after edge g-2,
-whereas the grant itself looks at the state after edge g-1. Seen at the east
-port, a held response is not loaded into the east output register at g+2. So
-when the atomic is granted at edge a, ordinary responses to (i, v) are still
-held at a+1, and the first of them can be granted at a+2 and loaded into the
-east output register at a+4, unless the next request is also an atomic that
-holds them. At the other end, an atomic that becomes the oldest such request at
-edge k holds responses from edge k+2, so an ordinary response can still be
-granted at k+1, together with the atomic when the counter is at 2 or more.
+The first two cases are registered, so they act one edge late. A response grant
+at edge g is held by them if they were true of the block's state after edge
+g-2, whereas the grant itself looks at the state after edge g-1. The third case
+is not registered. It holds a response grant at edge g if the claim is held
+after edge g-1, so from the edge after the atomic takes the claim up to the
+edge of its grant. Seen at the east port, a held response is not loaded into
+the east output register at g+2. So when the atomic is granted at edge a,
+ordinary responses to (i, v) are still held at a+1, and the first of them can
+be granted at a+2 and loaded into the east output register at a+4, unless the
+next request is also an atomic that holds them. At the other end, an atomic
+that becomes the oldest such request at edge k holds responses from edge k+2,
+so an ordinary response can still be granted at k+1, together with the atomic
+when the counter is at 2 or more.
 
 At each edge the block offers at most one flit of each SM in each class for
 grant. On each VC the candidate is the SM's oldest flit of that class and VC
@@ -433,7 +441,10 @@ other SMs, so the block keeps that credit for it with a claim on the
 destination. Take an atomic of SM i on VC v to SM d that becomes, at edge t,
 the oldest request of SM i on VC v that the block has read out of its SRAM and
 not granted. If it is not granted at edges t+1 to t+4, it asks for a claim on
-d for VC v from then on, unless SM i already holds a claim for VC v. An SM
+d for VC v from then on, unless SM i already holds a claim for VC v, and only
+while at most C - 2 reservations of (i, v) are outstanding. Those rise only at
+the grant of the atomic itself, so an atomic that holds a claim stays within
+that limit, and its counter reaches 2 without waiting for a result. An SM
 holds at most one claim for each VC, and a target at most one claim in all.
 The atomic takes the claim at the first edge at which d has no claim and SM i
 is the first asking SM after d's last owner, counting up from it and from 7
@@ -470,25 +481,30 @@ edges in which all of these hold:
 * the atomic is the oldest request of SM i on VC v that the block has read out
   of its SRAM and not granted,
 * no other SM offers an escape request to d,
-* at most C - 2 reservations of (i, v) are outstanding,
+* at most C - 2 reservations of (i, v) are outstanding, as the claim's ask
+  ensures for the owner of every claim,
 * SM d frees each request entry at the edge after the flit is loaded into its
   east output register, so that a load at edge t gives a credit pulse
-  captured at t+2, and SM i does the same for each response entry.
+  captured at t+2, and SM i and every SM whose claim on d is counted in k
+  (below) do the same for each response entry,
+* SM i gets ordinary responses on VC v only from SM d and from SMs on which no
+  claim is held, and the owner of each claim counted in k gets them on that
+  claim's VC only from SMs on which no claim is held.
 
 s is the edge at which all of these first hold, and the edges from s+1 up to
 the grant are counted, so the grant comes by s + B + 6k. B is 16 on normal and
 15 on escape. k is the number of claims on d other than its own that are held
-at some edge from s to its grant, of either VC and SM i's own included (at
-most 18). Each of them costs at most one request credit loop of 6 edges, from
-a grant at g through the east output register at g+2 and the credit captured
-at g+4 to a grant at g+6. The exception is a normal atomic, for which an edge
-at which SM i offers its escape VC because the turn is escape is not counted.
-The turn is never escape for more than 16 edges in a row, so the grant then
-comes by s + 17 (B + 6k) at the latest (Padstow-DSMC specification, section
-The wait of an atomic). The model checks only k = 0 with one competitor, and
-the bound for larger k rests on the specification's argument (section The wait
-of an atomic). An atomic queued behind ordinary normal requests waits for them
-first.
+at some edge from s to its grant, of either VC and SM i's own included (at most
+18). Each of them costs at most one request credit loop of 6 edges, from a
+grant at g through the east output register at g+2 and the credit captured at
+g+4 to a grant at g+6. The exception is an edge at which, because the turn is
+escape, SM i offers its escape VC while its atomic is normal, or the owner of a
+normal claim on d counted in k offers its escape VC while it holds that claim.
+Such an edge is not counted, and since the turn is never escape for more than
+16 edges in a row, the grant then comes by s + 17 (B + 6k) at the latest
+(Padstow-DSMC specification, section The wait of an atomic). The model checks
+only k = 0 with one competitor. An atomic queued behind ordinary normal
+requests waits for them first.
 
 For example, SM 2 frees a normal entry only after an escape request from SM 3
 arrives, while SM 0's normal atomic holds a claim on SM 2. SM 3's request is
@@ -711,10 +727,11 @@ Configuration reset
      - At the pins
    * - E to H-1
      - No AXI handshake counts
+   * - E to H+1
+     - ``cfg_bvalid`` and ``cfg_rvalid`` are sampled 0. The pin gates them
+       directly, so they are 0 from the cycle in which it falls.
    * - E+1 to H
      - ``cfg_awready``, ``cfg_wready`` and ``cfg_arready`` are sampled 0
-   * - E+1 to H+1
-     - ``cfg_bvalid`` and ``cfg_rvalid`` are sampled 0
    * - H+1
      - The readies are 1, so an access presented in the first cycle after
        the reset is taken at H+1
@@ -796,7 +813,8 @@ When requests meet
        (i, v) are outstanding (C as in section VCs and atomics), ordinary
        responses to (i, v) are then held until the counter reaches 2.
        Otherwise they go on while the counter is at 1 or more. At 0 both
-       wait.
+       wait. While the atomic holds a claim, ordinary responses to (i, v)
+       from SMs on which no claim is held wait at any count.
    * - Request of another SM to a claimed target, on the claim's VC
      - Not granted while the claim lasts, and CREDIT_WAIT counts those
        cycles. It can be granted from the edge after the claiming atomic's

@@ -218,7 +218,7 @@ hold (section Atomics) and CREDIT_WAIT use the same definition.
      - it is an atomic result and its requester d has a reservation on v
        (delivered on v) or else on the other VC (delivered there), with no
        credit check. Otherwise the response counter of (d, v) is at least 1
-       and responses to (d, v) are not held.
+       and the response is not held (section Atomics).
 
 In the input stage, each input offers one grantable VC. When both are
 grantable it offers the VC of the allocator's turn, unless it holds an escape
@@ -288,11 +288,13 @@ second credit for the response allocator, which may take it in the same cycle,
 so the counter can fall by 2 at one edge without going below 0.
 
 Ordinary responses to (i, v) are held while the head of request queue (i, v)
-is an atomic and either of these is true:
+is an atomic and any of these is true:
 
 * the response counter of (i, v) is below 2 and the reservation count of
   (i, v) is at most C - 2,
-* the atomic is grantable now (section Switch allocation).
+* the atomic is grantable now (section Switch allocation),
+* the atomic holds a claim (section Claims), and no input holds a claim on
+  the response's sender.
 
 Here C is the initial response credit of VC v (RSP_CREDIT_NORMAL or
 RSP_CREDIT_ESCAPE), as loaded at the last core reset. With nothing reserved,
@@ -335,18 +337,41 @@ grantable now and holds nothing by this term. Worded without the claim, the
 term let such an atomic hold ordinary responses for ever, one of them in front
 of the result that the claiming atomic waited for (DR-27).
 
-The hold is a register in ``dsmc_atomic_tracker``, computed from the state
-that a grant at edge k sees and applied to the response grant at edge k+1.
-This keeps the request allocator's decision out of the response allocator's
-cycle. The lag shows at both ends. When an atomic reaches the head with the
-counter already at 2 or more, an ordinary response can still be granted at
-the first edge at which the atomic can be, which the rule of 2 allows. And the
-hold stays on for the edge after the atomic's grant, although the atomic has
-left the queue by then. The tracker keeps C - 2 for each VC, loaded at the
-same edges as the response counters, and a registered flag for each (i, v)
-that says whether the reservation count is at most C - 2. The flag is updated
-like the flag that says whether anything is reserved, so the compare stays out
-of the allocation cycle.
+The third term, the claim term, keeps what the first has gathered for a
+claimed atomic while the request credit that its claim keeps is on its way
+back. The atomic is not grantable then, so the second term is off, and once
+the counter is at 2 the first is off too. Without the third term, ordinary
+responses could take the counter down just before the request credit arrived,
+and the atomic then waited for it to climb again. The term never holds the
+answers of a claimed SM. Such an SM may free request entries only as its
+answers leave (DR-21), and a claim on it may wait for exactly such an entry,
+so holding its answers to the claimant could deadlock. With two claims it could
+deadlock crosswise, with input i claiming d, input j claiming d', and both
+d's answer to j and d''s answer to i held. With the exemption, the end of a
+claim depends on nothing that the term holds. The claimed request credit comes
+back as the target frees entries, and the counter reaches 2 as SM i frees
+entries, because a claim is taken only with at most C - 2 reserved (section
+Claims), so the claim needs no result. A result that finds a reservation is
+never held, and one queued behind a held response waits only until the claim
+ends, so the term cannot bring back DR-11 or DR-27 either. It holds nothing
+for an atomic that holds no claim.
+
+The first two terms are a register in ``dsmc_atomic_tracker``, computed from
+the state that a grant at edge k sees and applied to the response grant at edge
+k+1. This keeps the request allocator's decision out of the response
+allocator's cycle. The lag shows at both ends. When an atomic reaches the head
+with the counter already at 2 or more, an ordinary response can still be
+granted at the first edge at which the atomic can be, which the rule of 2
+allows. And the hold stays on for the edge after the atomic's grant, although
+the atomic has left the queue by then. The tracker keeps C - 2 for each VC,
+loaded at the same edges as the response counters, and a registered flag for
+each (i, v) that says whether the reservation count is at most C - 2. The flag
+is updated like the flag that says whether anything is reserved, so the compare
+stays out of the allocation cycle. The claim term needs no such register,
+because it comes from the claim registers through a gate or two. The response
+allocator reads them directly, so a response grant at edge g sees the claims
+after edge g-1, and responses are held from the edge after a claim is taken
+through the edge of its atomic's grant.
 
 Claims
 ------
@@ -356,11 +381,23 @@ its request credit for it. Each request queue (i, v) counts the edges at which
 its head is an atomic and is not granted. The count stops at 4, and a grant or
 a head that is not an atomic sets it to 0. From a count of 4 the queue asks for
 a claim on its head's destination d, as long as input i holds no claim for VC
-v. An output holds at most one claim, which names its owner input and VC. An
-input can hold one claim for each VC, so at most two, and they are on
-different outputs (DR-30). At an edge at which output d has no claim, d picks
-the first asking input after its last owner, in round robin, and gives it the
-claim for the VC that asks. The last owner is input 7 after a core reset.
+v and the tracker's flag says that at most C - 2 reservations of (i, v) are
+outstanding, the flag that the hold's first term reads. An output holds at
+most one claim, which names its owner input and VC. An input can hold one
+claim for each VC, so at most two, and they are on different outputs (DR-30).
+At an edge at which output d has no claim, d picks the first asking input
+after its last owner, in round robin, and gives it the claim for the VC that
+asks. The last owner is input 7 after a core reset.
+
+The limit on reservations keeps a claim from waiting for a result. With more
+than C - 2 reserved, the response counter of (i, v) can reach 2 only through
+one of the earlier results, which may take as long as a third SM takes to
+answer, or as long as escape traffic to SM i's own port lasts. A claim would
+keep the target's request credits, and every other input's requests to it on
+that VC, for all that time. Within the limit the counter reaches 2 as SM i
+frees entries (section Atomics). Reservations of (i, v) rise only at the grant
+of the queue's own atomic, so an owner stays within the limit until its claim
+ends.
 
 While input c holds the claim on d for VC v, the other inputs' heads for d on
 VC v are not grantable now, and they count as waiting for CREDIT_WAIT. This
@@ -452,7 +489,8 @@ normal request credit of SM 2.
        pick whether or not the atomic is granted at that edge, and kept when
        two outputs pick the input on both VCs at one edge
 
-That is 136 flip-flops. The response allocator has no claims.
+That is 136 flip-flops. The response allocator has no claims of its own and
+reads these for the hold's claim term.
 
 The claim fixes DR-20. SM 0's normal atomic waited for the rule of 2 while
 SM 1 sent normal requests to the same target without a break. Each request
@@ -460,8 +498,12 @@ credit came back while SM 0's response counter was below 2, and SM 1 took it.
 The counter reached 2 just after, so the hold's second term was false, the
 hold let go, and ordinary responses took the counter back down. The two
 resources were taken in no fixed order. The claim takes the target first and
-keeps its request credit, and the hold's first term then brings the response
-counter to 2, so neither can be lost again.
+keeps its request credit, which cannot be lost again. The hold's first term
+then brings the response counter to 2, and the claim term keeps it there
+against every sender that is not itself claimed. An answer from a claimed SM
+can still take the counter down, but the first term then brings it back as
+SM 0 frees entries, and once the request credit is in, the atomic is
+grantable now and the second term holds every sender.
 
 The claim first masked the other inputs' heads for d on both VCs. That broke
 the rule that escape always drains (DR-26). When SM 2 frees a normal entry
@@ -513,8 +555,12 @@ all of these hold:
 * at most C - 2 reservations of (i, v) are outstanding, so the requester's
   earlier results beyond that have been delivered,
 * SM d frees each request entry at the edge after the flit reaches its east
-  output register, and SM i frees each response entry in the same way, which
-  is the timing of the testbench's SMs.
+  output register, and SM i and the owner of every claim counted in k below
+  free each response entry in the same way, which is the timing of the
+  testbench's SMs,
+* SM i gets ordinary responses on VC v only from SM d and from SMs on which no
+  claim is held, and the owner of each claim counted in k gets them on that
+  claim's VC only from SMs on which no claim is held.
 
 Let s be the edge at which all of these first hold. The edges from s+1 up to
 the grant are counted, and the atomic is granted by its (B + 6k)th counted
@@ -522,13 +568,14 @@ edge. B is the pipeline model's bound for one competitor, 16 on normal and 15
 on escape (section Model-checking results), counted in the same way. k is the
 number of claims on d other than the atomic's own that are held at some edge
 from s to its grant, of either VC and input i's own included. An edge does not
-count for a normal atomic when its own input offers its escape VC there
-because the turn is escape. Where the input has no grantable escape head in
-the window, every edge counts and the grant comes by s + B + 6k. Otherwise the
-LFSR's runs of at most 16 escape turns stretch each counted edge to at most 17
-real ones, so the grant comes by s + 17 (B + 6k), which is s + 272 + 102k on
-normal. That figure follows from the counting rule and has not been shown
-tight by the model or the bench.
+count when, because the turn is escape, input i offers its escape VC while its
+atomic is normal, or the owner of a normal claim on d counted in k offers its
+escape VC while it holds that claim. Where no such edge occurs, every edge
+counts and the grant comes by s + B + 6k. Otherwise the LFSR's runs of at most
+16 escape turns stretch each counted edge to at most 17 real ones, so the grant
+comes by s + 17 (B + 6k), which is s + 272 + 102k on normal. That figure
+follows from the counting rule and has not been shown tight by the model or the
+bench.
 
 Claims of both VCs count, because d holds one claim in all, and k is at most
 18. The atomic's queue asks from edge s+4 at the latest. Up to then d can pass
@@ -540,16 +587,21 @@ the other VC asks in its place (section Claims), d picks input i for that VC
 first, and every other input can then come once more before input i's claim
 for v. That makes 3 + 7 + 1 + 7.
 
-The 6 edges are the request credit loop at one credit. A grant at edge g loads the
-flit into the east output register at g+2, SM d frees the entry at g+3, the
+The 6 edges are the request credit loop at one credit. A grant at edge g loads
+the flit into the east output register at g+2, SM d frees the entry at g+3, the
 block captures the credit at g+4, and a grant can use it at g+6 (section
-Pipelines). Each claim ahead of the atomic ends with its own
-atomic's grant, and with one request credit of (d, v) those grants are at
-least one loop apart. For example, with REQ_CREDIT_NORMAL at 1 and no escape
-traffic, seven inputs whose normal atomics for SM 2 all wait are granted one
-every 6 edges, so the last is granted 36 edges after the first. The model has
-two ports and checks only k = 0 with one competitor. The bound for k above 0
-rests on this argument.
+Pipelines). Each claim ahead of the atomic ends with its own atomic's grant,
+which needs only the request credit that the claim keeps and two response
+credits of the owner's input. The ask rule keeps every owner within C - 2
+reservations, as the window requires of input i, so the hold's first term
+brings the owner's counter to 2 as the owner frees entries, and the claim term
+keeps it there. The window and the counting rule cover the rest. The owner
+frees its response entries at once, no claimed SM's answer takes the credits
+that the claim term keeps, and no edge counts at which a normal claim's owner
+offers escape because of the turn. For example, with REQ_CREDIT_NORMAL at 1 and
+no escape traffic, seven inputs whose normal atomics for SM 2 all wait are
+granted one every 6 edges, so the last is granted 36 edges after the first. The
+model has two ports and checks only k = 0 with one competitor.
 
 One claim per output can also make an escape atomic wait behind a normal
 claim. Say SM 3 holds the normal claim on SM 2 while SM 4 streams escape
@@ -707,14 +759,19 @@ in the next cycle.
 The registers that the outside sees or that accept a transfer use the pin
 itself. West input valids and east credit inputs are ANDed with ``rst_core_n``,
 and the AXI handshakes count only while ``rst_cfg_n`` is high. West credit
-outputs, east valids, bvalid and rvalid are ANDed with their pin and with their
-domain's reset register. The pin term stops a transfer at the first edge of a
-reset. The register term matters after a one-cycle pulse, because the logic
-behind these outputs is only cleared at the edge at which the pin is first
-sampled high, and a value computed before the reset must not leave at that
-edge. The AXI readies are ANDed with the pin alone and take their idle value
-while the reset register is low, so the first access after a configuration
-reset is taken one cycle after the pin rises.
+outputs, east valids and the registers behind bvalid and rvalid load with their
+pin and their domain's reset register ANDed in. The pin term stops a transfer
+at the first edge of a reset. The register term matters after a one-cycle
+pulse, because the logic behind these outputs is only cleared at the edge at
+which the pin is first sampled high, and a value computed before the reset must
+not leave at that edge. The bvalid and rvalid ports are then those registers
+ANDed with the ``rst_cfg_n`` pin itself, so they are 0 for as long as the pin
+is low, from the cycle in which it falls, because AXI requires a slave to drive
+both valids low during reset. That path from the pin to the two ports has no
+register and is timed within the reset's input budget and the AXI output budget
+(section Timing budgets). The AXI readies are ANDed with the pin alone and take
+their idle value while the reset register is low, so the first access after a
+configuration reset is taken one cycle after the pin rises.
 
 A synchronous reset acts only on a clock edge, so every clock-gated bank that
 has a reset value has the inverted reset register ORed into its gate's enable.
@@ -724,9 +781,9 @@ working copies of the configuration. It leaves the AXI side and the
 configuration registers alone. Nothing accepted before a core reset is
 delivered after it, and the SMs, which share the pin, start their credit counts
 again from the configured values. A configuration reset alone drops the AXI
-readies, returns the configuration registers to their defaults and leaves
-traffic running on the working copies. The edges at the pins are given in the
-interface description, section Resets.
+readies and valids, returns the configuration registers to their defaults and
+leaves traffic running on the working copies. The edges at the pins are given
+in the interface description, section Resets.
 
 Scan and modes
 ==============
@@ -738,22 +795,25 @@ Registers of one to three bits load every cycle instead. The first synthesis, re
 record, has 348 clock gates. The SRAMs are not scanned, and neither is a
 register that a metal-only fix puts on a spare flop (section Spare cells).
 
-The RTL carries the scan ports with ``scan_out`` tied to 0. After the
-floorplan, the layout swaps every flop for the LVT scan flop of its drive
-strength (``SDFHx1`` to ``SDFHx4``), and setup repair later moves the flops
-with setup to spare to RVT (section The kit update). These drive only QN, so a flop whose Q was
-used gets an inverter behind it. After the first global placement the chains
-are stitched by location, so that placement sees their wires. Once the clock
-tree stands they are stitched again in the order of the tree. Chain 0 takes the
-clk_cfg flops. The clk_core flops are ordered by branch, then by clock gate and
-leaf net, with each leaf's flops together, and that order is cut into fifteen
-chains whose lengths differ by at most one register. Consecutive flops then
-share their clock path down to the leaf wherever a chain does not have to leave
-its leaf, so a shift hop sees almost no on-chip variation. In the first build
-with this order, 1,277 of the 14,052 hops change leaf, 421 change clock gate
-and 16 change branch, against 9,098, 8,396 and 1,976 with the stitch by
-location alone. Chain lengths and polarity are given in the integration notes,
-section Scan.
+The RTL carries the scan ports with ``scan_out`` tied to 0. Its assertions
+are disabled while ``scan_en`` is high, when the open clock gates load values
+that mean nothing, and apply in full while it is low.
+
+After the floorplan, the layout swaps every flop for the LVT scan flop of its
+drive strength (``SDFHx1`` to ``SDFHx4``), and setup repair later moves the
+flops with setup to spare to RVT (section The kit update). These drive only QN,
+so a flop whose Q was used gets an inverter behind it. After the first global
+placement the chains are stitched by location, so that placement sees their
+wires. Once the clock tree stands they are stitched again in the order of the
+tree. Chain 0 takes the clk_cfg flops. The clk_core flops are ordered by
+branch, then by clock gate and leaf net, with each leaf's flops together, and
+that order is cut into fifteen chains whose lengths differ by at most one
+register. Consecutive flops then share their clock path down to the leaf
+wherever a chain does not have to leave its leaf, so a shift hop sees almost no
+on-chip variation. In the first build with this order, 1,277 of the 14,052 hops
+change leaf, 421 change clock gate and 16 change branch, against 9,098, 8,396
+and 1,976 with the stitch by location alone. Chain lengths and polarity are
+given in the integration notes, section Scan.
 
 .. list-table::
    :header-rows: 1
@@ -1346,14 +1406,20 @@ port group keeps more than 340 ps.
      - 1,000
      - 2,000 - 1,000 - 30 - 30 = 940
      - Buffered fan-out to the sampling register and the AXI registers
+   * - ``rst_cfg_n`` to ``cfg_bvalid``, ``cfg_rvalid``
+     - 1,000 in, 800 out
+     - 2,000 - 1,000 - 800 - 30 = 170
+     - Buffer, AND gate, buffer, wire
 
 In each row the first 30 ps is the setup uncertainty and the second is the
-furthest a port register may sit from the mean arrival. The remainder carries 5
-% OCV. The minimum outside delay is 0, so hold at FF needs the pin buffer's
-delay to cover the register's lateness plus 8 ps and its hold time. The input is
-launched at the reference register's early arrival and the port register checks
-it at its own late arrival, so 5 % OCV on both sides of the tree (about 20 ps at
-FF) comes on top. These inputs take most of the hold repair.
+furthest a port register may sit from the mean arrival. The path from
+``rst_cfg_n`` to the two valids passes no register, so it has only the first.
+The remainder carries 5 % OCV. The minimum outside delay is 0, so hold at FF
+needs the pin buffer's delay to cover the register's lateness plus 8 ps and its
+hold time. The input is launched at the reference register's early arrival and
+the port register checks it at its own late arrival, so 5 % OCV on both sides
+of the tree (about 20 ps at FF) comes on top. These inputs take most of the
+hold repair.
 
 Hold repair
 -----------
