@@ -56,23 +56,25 @@ module dsmc_tb;
 
   dsmc dut (.*);
 
-  // Clocks, rising edges aligned
-  initial begin
-    void'($value$plusargs("period_ns=%f", period_ns));
-    forever begin
-      #(period_ns / 2.0);
-      clk_core = 1'b1;
-      clk_cfg = ~clk_cfg;
-      #(period_ns / 2.0);
-      clk_core = 1'b0;
-    end
-  end
-
   `include "dsmc_tb_state.svh"
   `include "dsmc_tb_check.svh"
   `include "dsmc_tb_axi.svh"
   `include "dsmc_tb_step.svh"
   `include "dsmc_tb_runs.svh"
+
+  // Clocks, rising edges aligned. In scan shift clk_cfg runs at the core period.
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk_core = 1'b1;
+      clk_cfg = cfg_at_core_rate ? 1'b1 : ~clk_cfg;
+      #(period_ns / 2.0);
+      if (cfg_at_core_rate)
+        clk_cfg = 1'b0;
+      clk_core = 1'b0;
+    end
+  end
 
   // Watchdog
   initial begin
@@ -103,6 +105,7 @@ module dsmc_tb;
       "stream":     run_stream();
       "cyclic":     run_cyclic();
       "mix":        run_mix();
+      "scan":       run_scan();
       default:      fail($sformatf("unknown run '%s'", test_name));
     endcase
     finish_run();

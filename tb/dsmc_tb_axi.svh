@@ -390,3 +390,18 @@
       rst_cfg_n = 1'b1;
     end
   endtask
+
+  // Both valids must be low for as long as rst_cfg_n is, from the cycle in which the pin falls.
+  // They are judged in the middle of every clk_core cycle, which is what the next edge samples.
+  int cfg_low_edges = 0;
+
+  always @(negedge clk_core) begin
+    #(period_ns / 4.0);
+    if (cfg_checking && rst_cfg_n === 1'b0) begin
+      if (!clk_cfg)
+        cfg_low_edges++;
+      if (cfg_bvalid !== 1'b0 || cfg_rvalid !== 1'b0)
+        fail($sformatf("cfg_bvalid %b and cfg_rvalid %b with rst_cfg_n low, sampled so at clk_core edge %0d%s",
+                       cfg_bvalid, cfg_rvalid, edge_now + 1, clk_cfg ? "" : ", a clk_cfg edge"));
+    end
+  end

@@ -1468,6 +1468,271 @@
     axi_write(RSP_CREDIT_NORMAL, 8);
   endtask
 
+  // SM 5's first atomic, to SM 6, leaves (5, vc) at 1 with one reservation, above C - 2 = 0, so
+  // its second atomic, to SM 4, can only become grantable through the first one's result. On
+  // normal that result waits at east port 5 behind SM 7's 300 escape responses to SM 5, and on
+  // escape SM 6 sends it late. SM 0's atomic and SM 1's plain request to SM 4 enter two edges after
+  // the edge at which SM 5's atomic could take a claim, and must not wait for that result.
+  task automatic atomic_beside_result_wait(int vc);
+    int target = 4;
+    int stream = 300;
+    int late = 120;
+    int bound = vc ? 21 : 22;
+    int limit = bound + 6;
+    int held = ci(1, 3, 0);
+    int blocked = si(0, 5, target, vc);
+    int send_at = -1;
+    int blocked_entered = -1;
+    int blocked_grant = -1;
+    int accepted [2] = '{-1, -1};
+    int head [2] = '{-1, -1};
+    int grant [2];
+    int waited = 0;
+    int seen;
+    int gaps = 0;
+    bit answered = 1'b0;
+    bit waiting = 1'b0;
+    string name = vc ? "escape" : "normal";
+    int stream_grant [$];
+
+    results_on = 1'b0;
+    for (int p = 0; p < 8; p++)
+      axi_write(ESC_SIZE + 12'(4 * p), (vc == 1 && (p == 0 || p == 1 || p == 5)) ? 128 : 16);
+    axi_write(REQ_CREDIT_NORMAL, vc ? 8 : 1);
+    axi_write(REQ_CREDIT_ESCAPE, vc ? 1 : 8);
+    axi_write(RSP_CREDIT_NORMAL, vc ? 8 : 2);
+    axi_write(RSP_CREDIT_ESCAPE, vc ? 2 : 255);
+    core_reset(2);
+    set_sinks(2, 2);
+    watch_flit[0] = '0;
+    watch_flit[1] = '0;
+    watch_edge[0] = -1;
+    watch_edge[1] = -1;
+
+    push_direct(0, 5, 6, 1, vc, 1'b1);
+    while (reservation[5 * 2 + vc] == 0 && waited < 40) begin
+      cycles(1);
+      waited++;
+    end
+    cycles(8);
+    waited = 0;
+    if (reservation[5 * 2 + vc] != 1)
+      fail($sformatf("%s atomic beside a result wait: SM 5 holds %0d reservations, the case was not made", name,
+                     reservation[5 * 2 + vc]));
+
+    // SM 3 keeps its normal response entries, so SM 7's normal response VC fills with flits for
+    // it, and SM 7's responses to SM 5 fall back to escape
+    if (vc == 0) begin
+      sink_hold[held] = 1'b1;
+      repeat (force_credit[2] + rsp_depth)
+        push_direct(1, 7, 3, 1, 0);
+      cycles(30);
+      if (sm_credit[ci(1, 7, 0)] != 0 || direct_queue[8 + 7].size() != 0)
+        fail($sformatf("normal atomic beside a result wait: SM 7 holds %0d normal response credits, the case was not made",
+                       sm_credit[ci(1, 7, 0)]));
+      repeat (stream)
+        push_direct(1, 7, 5, 0, 0);
+    end else begin
+      send_at = edge_now;
+    end
+
+    while ((watch_edge[0] < 0 || watch_edge[1] < 0 || blocked_grant < 0) && waited < stream + 300) begin
+      if (vc == 0 && !answered && stream_grant.size() > 0) begin
+        push_direct(1, 6, 5, 1, 0, 1'b1);
+        answered = 1'b1;
+        send_at = edge_now + 4;
+      end
+      if (edge_now == send_at)
+        push_direct(0, 5, target, 1, vc, 1'b1);
+      if (blocked_entered < 0 && scoreboard[blocked].size() > 0)
+        blocked_entered = int'(scoreboard[blocked][0].accepted);
+      if (blocked_entered >= 0 && edge_now == blocked_entered + 8) begin
+        push_direct(0, 0, target, 1, vc, 1'b1);
+        watch_flit[0] = direct_queue[0][$].flit;
+        push_direct(0, 1, target, 1, vc);
+        watch_flit[1] = direct_queue[1][$].flit;
+      end
+      for (int i = 0; i < 2; i++) begin
+        if (accepted[i] < 0 && scoreboard[si(0, i, target, vc)].size() > 0) begin
+          accepted[i] = int'(scoreboard[si(0, i, target, vc)][0].accepted);
+          if (i == 0)
+            waiting = scoreboard[blocked].size() > 0;
+        end
+        if (head[i] < 0 && accepted[i] >= 0 && last_west_credit[ci(0, i, vc)] >= accepted[i])
+          head[i] = last_west_credit[ci(0, i, vc)];
+      end
+      if (vc == 1 && !answered && head[0] >= 0 && edge_now == head[0] + late - 2) begin
+        push_direct(1, 6, 5, 1, 1, 1'b1);
+        answered = 1'b1;
+      end
+      seen = port_delivered[1][5][1];
+      cycles(1);
+      waited++;
+      if (vc == 0 && port_delivered[1][5][1] != seen)
+        stream_grant.push_back(edge_now - 2);
+      if (blocked_grant < 0 && blocked_entered >= 0 && scoreboard[blocked].size() == 0)
+        blocked_grant = edge_now - 2;
+    end
+    while (vc == 0 && stream_grant.size() < stream && waited < stream + 300) begin
+      seen = port_delivered[1][5][1];
+      cycles(1);
+      waited++;
+      if (port_delivered[1][5][1] != seen)
+        stream_grant.push_back(edge_now - 2);
+    end
+
+    // The case needs SM 5's atomic to be waiting when SM 0's enters, and on normal an escape
+    // stream to SM 5 without a gap from before that atomic entered
+    for (int i = 1; i < stream_grant.size(); i++)
+      if (stream_grant[i] != stream_grant[i - 1] + 1)
+        gaps++;
+    if (vc == 0 && (stream_grant.size() != stream || gaps != 0 || blocked_entered < 0 ||
+                    stream_grant[0] > blocked_entered))
+      fail($sformatf("normal atomic beside a result wait: %0d of %0d escape responses to SM 5 with %0d gaps, SM 5's atomic entered at edge %0d, the case was not made",
+                     stream_grant.size(), stream, gaps, blocked_entered));
+    if (!waiting || head[0] < 0 || head[1] != head[0])
+      fail($sformatf("%s atomic beside a result wait: SM 0's atomic entered at edge %0d with SM 5's %0swaiting, heads at %0d and %0d, the case was not made",
+                     name, accepted[0], waiting ? "" : "not ", head[0], head[1]));
+
+    // SM 0's window starts at its head, where it has nothing reserved and nothing else offers
+    // escape to SM 4. On escape SM 1's request is offered there as well, but only from the edge
+    // at which input 0, first in SM 4's round robin after the core reset, can win. SM 1's request reaches its head with SM 0's atomic and needs one request credit of
+    // SM 4, which at most that atomic takes first, so it is granted within the atomic's bound and
+    // one credit loop of 6 edges, far short of a 300-edge stream or an answer 120 edges late.
+    for (int i = 0; i < 2; i++)
+      grant[i] = (watch_edge[i] < 0) ? -1 : watch_edge[i] - 2;
+    if (grant[0] < 0 || grant[0] - head[0] > bound)
+      fail($sformatf("%s atomic beside a result wait: SM 0's atomic to SM %0d granted at edge %0d, %0d counted edges after its head at %0d (limit %0d), SM 5's atomic granted at %0d",
+                     name, target, grant[0], grant[0] - head[0], head[0], bound, blocked_grant));
+    if (grant[1] < 0 || grant[1] - head[1] > limit)
+      fail($sformatf("%s atomic beside a result wait: SM 1's request to SM %0d granted at edge %0d, %0d edges after its head at %0d (limit %0d), SM 5's atomic granted at %0d",
+                     name, target, grant[1], grant[1] - head[1], head[1], limit, blocked_grant));
+    $display("%s atomic beside a result wait: SM 0's atomic granted %0d counted edges after its head (limit %0d), SM 1's request %0d edges after its head (limit %0d), SM 5's atomic at edge %0d",
+             name, grant[0] - head[0], bound, grant[1] - head[1], limit, blocked_grant);
+
+    sink_hold[held] = 1'b0;
+    push_direct(1, target, 5, 1, vc, 1'b1);
+    push_direct(1, target, 0, 1, vc, 1'b1);
+    wait_idle(400, $sformatf("%s atomic beside a result wait", name));
+    for (int k = 0; k < 16; k++)
+      if (reservation[k] != 0)
+        fail($sformatf("%s atomic beside a result wait: %0d reservations of SM %0d vc %0d left", name,
+                       reservation[k], k / 2, k % 2));
+    results_on = 1'b1;
+  endtask
+
+  // The hold gathers response credits for a claimed atomic, and the claim must keep them while
+  // its request credit is on its way back. Edges are counted from e, at which SM 5's first atomic
+  // enters. Once it is granted with one reservation, within C - 2 = 1, SM 5's second atomic, A,
+  // is the oldest request of (5, normal), loses SM 2's first request credit to SM 4 and claims SM 2,
+  // while ordinary responses from SMs 3 and 1 compete for the credits of (5, normal).
+  task automatic claim_keeps_response_credits();
+    int e;
+    int x;
+    int q = si(0, 5, 2, 0);
+    int accepted = -1;
+    int read_out = -1;
+    int first;
+    int start;
+    int grant;
+    int waited = 0;
+    int seen [2];
+    bit late_send = 1'b0;
+    int response_grant [$];
+    int other_grant [$];
+    int held [$];
+
+    results_on = 1'b0;
+    for (int p = 0; p < 8; p++)
+      axi_write(ESC_SIZE + 12'(4 * p), 1);
+    axi_write(REQ_CREDIT_NORMAL, 1);
+    axi_write(REQ_CREDIT_ESCAPE, 8);
+    axi_write(RSP_CREDIT_NORMAL, 3);
+    axi_write(RSP_CREDIT_ESCAPE, 8);
+    core_reset(2);
+    set_sinks(2, 2);
+    cycles(4);
+
+    // Flits pushed now are in the west input registers at edge_now + 2. SM 1 holds RSP_DEPTH
+    // response credits, so its last responses go as they come back.
+    e = edge_now + 2;
+    watch_flit[0] = '0;
+    watch_edge[0] = -1;
+    watch_edge[1] = -1;
+    while (watch_edge[0] < 0 && waited < 100) begin
+      x = edge_now + 2;
+      if (x == e) begin
+        push_direct(0, 5, 1, 1, 0, 1'b1);
+        watch_flit[1] = direct_queue[5][$].flit;
+      end
+      if (x >= e && x <= e + 3)
+        push_direct(1, 3, 5, 1, 0);
+      if (x == e + 4)
+        push_direct(0, 7, 2, 1, 0, 1'b1);
+      if (x == e + 5) begin
+        push_direct(0, 5, 2, 1, 0, 1'b1);
+        watch_flit[0] = direct_queue[5][$].flit;
+      end
+      if (x == e + 5 || x == e + 7 || x == e + 9 || x == e + 11)
+        push_direct(0, 4, 2, 1, 0);
+      if (x >= e + 7 && x <= e + 11)
+        push_direct(1, 1, 5, 1, 0);
+      seen[0] = port_delivered[1][5][0];
+      seen[1] = port_delivered[0][2][0];
+      cycles(1);
+      waited++;
+      for (int s = 0; s < 16; s++)
+        if (s != 8 + 1 && direct_queue[s].size() > 0)
+          late_send = 1'b1;
+      if (port_delivered[1][5][0] != seen[0])
+        response_grant.push_back(edge_now - 2);
+      if (port_delivered[0][2][0] != seen[1] && watch_edge[0] != edge_now)
+        other_grant.push_back(edge_now - 2);
+      if (accepted < 0 && scoreboard[q].size() > 0)
+        accepted = int'(scoreboard[q][0].accepted);
+      if (read_out < 0 && accepted >= 0 && last_west_credit[ci(0, 5, 0)] >= accepted)
+        read_out = last_west_credit[ci(0, 5, 0)];
+    end
+    grant = (watch_edge[0] < 0) ? -1 : watch_edge[0] - 2;
+
+    // A's window starts where it is the oldest request of (5, normal) read out of the SRAM and
+    // not granted, once it is read out and SM 5's first atomic has been granted
+    first = (watch_edge[1] < 0) ? -1 : watch_edge[1] - 2;
+    start = (first > read_out) ? first : read_out;
+
+    // The case needs every flit at its edge, the first atomic granted before A's window, and A to
+    // wait out four edges and claim SM 2 at the fifth after losing a request credit of SM 2 to SM 4
+    if (late_send || accepted != e + 5 || read_out < 0 || first < 0 || first >= grant || other_grant.size() < 2 ||
+        other_grant[1] >= grant || grant <= start + 5)
+      fail($sformatf("claim keeps response credits: A entered at edge %0d (e + 5 = %0d), read out at %0d, the first atomic granted at %0d, A at %0d after %0d grants at SM 2, flits %0ssent at their edges, the case was not made",
+                     accepted, e + 5, read_out, first, grant, other_grant.size(), late_send ? "not " : ""));
+
+    // A response grant from start + 6 on sees the claim taken at start + 5, and no ordinary
+    // response to SM 5 may take a credit gathered for A up to A's grant
+    foreach (response_grant[i])
+      if (response_grant[i] >= start + 6 && (grant < 0 || response_grant[i] <= grant))
+        held.push_back(response_grant[i] - start);
+    if (held.size() > 0)
+      fail($sformatf("claim keeps response credits: %0d ordinary responses to SM 5 granted while A held its claim, the first at counted edge %0d",
+                     held.size(), held[0]));
+    if (grant < 0 || grant - start > 16)
+      fail($sformatf("claim keeps response credits: A granted at edge %0d, counted edge %0d from the start of its window at %0d (limit 16)",
+                     grant, grant - start, start));
+    else
+      $display("claim keeps response credits: A granted at counted edge %0d from the start of its window at e + %0d (limit 16), %0d ordinary responses to SM 5 granted before it",
+               grant - start, start - e, response_grant.size());
+
+    push_direct(1, 1, 5, 1, 0, 1'b1);
+    push_direct(1, 2, 5, 1, 0, 1'b1);
+    push_direct(1, 2, 7, 1, 0, 1'b1);
+    wait_idle(300, "claim keeps response credits");
+    for (int k = 0; k < 16; k++)
+      if (reservation[k] != 0)
+        fail($sformatf("claim keeps response credits: %0d reservations of SM %0d vc %0d left", reservation[k],
+                       k / 2, k % 2));
+    results_on = 1'b1;
+  endtask
+
   // Rule of 2 under a saturated response class, and results on either VC
   task automatic run_atomic();
     int requester = 2;
@@ -1632,6 +1897,12 @@
     // another SM's normal request wins
     step_aside_after_pick();
     claim_beside_winner();
+
+    // No claim for an atomic that waits for its own earlier result, and a claim that keeps the
+    // response credits gathered for its atomic
+    atomic_beside_result_wait(0);
+    atomic_beside_result_wait(1);
+    claim_keeps_response_credits();
   endtask
 
   // A write performed at the clk_cfg edge before the core reset ends (offset 0) is in force
@@ -1803,6 +2074,34 @@
     if (!write_aborted)
       fail("write with only its address taken survived the configuration reset");
     check_defaults();
+
+    // Write response and read data both left waiting as the pin falls
+    for (int length = 1; length < 4; length++) begin
+      int edges = cfg_low_edges;
+      int earlier = errors;
+      write_start(ESC_SIZE + 12'h08, 60 + length, 4'hF, 0, 0, 40);
+      read_start(REQ_CREDIT_NORMAL, 0, 40);
+      limit = 0;
+      while (!(b_seen && r_seen) && limit < 40) begin
+        cycles(1);
+        limit++;
+      end
+      if (cfg_bvalid !== 1'b1 || cfg_rvalid !== 1'b1)
+        fail($sformatf("configuration reset of %0d: cfg_bvalid %b and cfg_rvalid %b before it, the case was not made",
+                       length, cfg_bvalid, cfg_rvalid));
+      cfg_reset(length);
+      write_wait();
+      read_wait();
+      if (!write_aborted || !read_aborted)
+        fail($sformatf("configuration reset of %0d: the waiting write or read survived it", length));
+      if (cfg_low_edges - edges != length)
+        fail($sformatf("configuration reset of %0d: pin sampled low at %0d clk_cfg edges, the case was not made",
+                       length, cfg_low_edges - edges));
+      else if (errors == earlier)
+        $display("configuration reset of %0d with a write response and read data waiting: both valids low at every edge",
+                 length);
+      check_defaults();
+    end
 
     // Offered as the pin falls and while it is low, taken in the first cycle after
     for (int length = 1; length < 4; length++) begin
@@ -2794,4 +3093,51 @@
       end
     end
     drain(4000);
+  endtask
+
+  // Scan shift in mid-traffic. Open clock gates load whatever their banks see, so nothing of the
+  // block's state is kept. The sign-off bench runs without the RTL's assertions, so a shift that
+  // trips them fails only in the simulator runs that evaluate them, which take every run on the RTL.
+  task automatic run_scan();
+    int length;
+    int resets [2];
+    int first;
+    int moved;
+    for (int p = 0; p < 8; p++)
+      axi_write(ESC_SIZE + 12'(4 * p), 40);
+    axi_write(REQ_CREDIT_NORMAL, 5);
+    axi_write(RSP_CREDIT_ESCAPE, 3);
+    core_reset(2);
+    set_sinks(1, 4);
+    gen_atomic = 50;
+    max_age = 1500;
+    traffic(1'b1, 1'b1, 800);
+    for (int shift = 0; shift < 2; shift++) begin
+      cycles($urandom_range(400, 200));
+      write_wait();
+      read_wait();
+      length = (shift == 0) ? $urandom_range(1500, 200) : 200;
+      resets = '{core_resets, cfg_resets};
+      shift_left = length;
+      first = edge_now + 2;
+      while (shift_left > 0 || scan_en || !rst_core_n)
+        cycles(1);
+      cycles(1);
+      if (core_resets != resets[0] + 1 || cfg_resets != resets[1] + 1)
+        fail($sformatf("scan shift of %0d cycles: %0d core and %0d configuration resets after it, the case was not made",
+                       length, core_resets - resets[0], cfg_resets - resets[1]));
+
+      // Both resets put the registers back, and traffic runs on the defaults
+      moved = count_sum(0) + count_sum(1);
+      check_defaults();
+      cycles(300);
+      if (count_sum(0) + count_sum(1) == moved)
+        fail($sformatf("scan shift of %0d cycles: no flit delivered after it", length));
+      $display("scan shift from clk_core edge %0d to %0d, then both resets: %0d flits delivered in the next %0d cycles",
+               first, first + length - 1, count_sum(0) + count_sum(1) - moved, edge_now - core_release_edge);
+      axi_write(REQ_CREDIT_NORMAL, 3);
+      axi_write(ESC_SIZE + 12'h0C, 64);
+      core_reset(2);
+    end
+    cycles(300);
   endtask

@@ -25,6 +25,10 @@
   int edge_now = 0;
   int errors = 0;
 
+  // Scan shift edges still to come
+  int shift_left = 0;
+  bit cfg_at_core_rate = 1'b0;
+
   // Reset pins
   int core_reset_left = 0;
   int cfg_reset_left = 0;
@@ -243,5 +247,7 @@
         counter_ring[r][i] = 0;
     end
     escape_frees = -1;
+    shift_left = 0;
+    cfg_at_core_rate = 1'b0;
     clear_axi();
   endfunction

@@ -243,9 +243,47 @@
       sm_credit[k] = sm_init[k];
   endfunction
 
+  // Scan shift. The SM models, the master and every check wait, and both reset pins are low for
+  // the last three shift edges. When shift ends the pins stay low and the resets run on, so the
+  // block and the bench's models are both reset before traffic starts again.
+  function automatic void shift_step();
+    if (shift_left > 0) begin
+      scan_en = 1'b1;
+      cfg_at_core_rate = 1'b1;
+      rst_core_n = (shift_left > 3);
+      rst_cfg_n = (shift_left > 3);
+      shift_left--;
+    end else begin
+      scan_en = 1'b0;
+      cfg_at_core_rate = 1'b0;
+      core_reset_left = 8;
+      cfg_reset_left = 2;
+    end
+    core_checking = 1'b0;
+    cfg_checking = 1'b0;
+    scan_in = 16'($urandom);
+    for (int s = 0; s < 16; s++)
+      drive_valid[s] = 1'b0;
+    drive_west();
+    east_req_credit = '0;
+    east_rsp_credit = '0;
+    cfg_awvalid = 1'b0;
+    cfg_wvalid = 1'b0;
+    cfg_bready = 1'b0;
+    cfg_arvalid = 1'b0;
+    cfg_rready = 1'b0;
+  endfunction
+
   always @(negedge clk_core) begin
-    bit core_pin;
     edge_now++;
+    if (shift_left > 0 || scan_en)
+      shift_step();
+    else
+      edge_step();
+  end
+
+  task automatic edge_step();
+    bit core_pin;
     core_pin = rst_core_n;
 
     // SM counters take the west credits loaded at the edge before
@@ -319,4 +357,4 @@
       drive_east_credits(edge_now + 1);
     end
     core_pin_prev = core_pin;
-  end
+  endtask
