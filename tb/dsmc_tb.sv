@@ -98,14 +98,16 @@ module dsmc_tb;
       "workload":   run_workload();
       "hotspot":    run_hotspot();
       "atomic":     run_atomic();
-      "reset_core": run_reset_core();
+      "reset_core": begin
+        run_reset_core();
+        run_scan();
+      end
       "reset_cfg":  run_reset_cfg();
       "config":     run_config();
       "partition":  run_partition();
       "stream":     run_stream();
       "cyclic":     run_cyclic();
       "mix":        run_mix();
-      "scan":       run_scan();
       default:      fail($sformatf("unknown run '%s'", test_name));
     endcase
     finish_run();

@@ -25,8 +25,7 @@
   "bench": {"top": "dsmc_tb", "files": ["tb/dsmc_tb.sv"], "inc": ["tb"], "data": [], "seconds": 40,
             "plusargs": ["+test=latency", "+test=workload", "+test=hotspot", "+test=atomic",
                          "+test=reset_core", "+test=reset_cfg", "+test=config", "+test=partition",
-                         "+test=stream", "+test=cyclic", "+test=mix +seed=1", "+test=mix +seed=2",
-                         "+test=scan"]},
+                         "+test=stream", "+test=cyclic", "+test=mix +seed=1", "+test=mix +seed=2"]},
   "spec": "doc/spec.rst",
   "model": "model/dsmc_ref.py",
   "macros": ["fakeregfile_128x64"],
