@@ -71,6 +71,9 @@ set_output_delay {*}$cfg -min 0 $cfg_out
 # west and east edges, which read rst_core_n directly.
 set_input_delay {*}$core -max 500 [get_ports rst_core_n]
 set_input_delay {*}$core -min 0 [get_ports rst_core_n]
+# rst_cfg_n also gates cfg_bvalid and cfg_rvalid on their way out, since AXI
+# wants both low during reset. That path gets what the two budgets leave,
+# 170 ps of the clk_cfg period.
 set_input_delay {*}$cfg -max 1000 [get_ports rst_cfg_n]
 set_input_delay {*}$cfg -min 0 [get_ports rst_cfg_n]
 
