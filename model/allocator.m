@@ -85,6 +85,17 @@ const
   -- Release 1.1's rule: an input holds one claim, not one for each VC (DR-30).
   ONE_CLAIM_PER_INPUT : false;
 
+  -- SM 0's queue on VC v asks for a claim only while reservation[v] is at
+  -- most this. With RSP_CREDITS it asks whatever is reserved (release 1.4).
+  CLAIM_MAX_RESERVED : RSP_CREDITS - 2;
+
+  -- While SM 0 holds a claim for VC v, SM 1's ordinary responses on v are not
+  -- granted unless output 1, SM 1's own port, is claimed. SM 1 is the target
+  -- of every claim on output 1, so only the escape claim on the second target
+  -- holds them.
+  CLAIM_HOLD : true;
+  CLAIMED_SENDER_EXEMPT : true;
+
   -- When both of SM 0's VCs have counted to CLAIM_AFTER for one output, the VC
   -- with which an output last picked it lets the other ask. With false normal
   -- asks first.
@@ -337,7 +348,8 @@ begin
   if ONE_CLAIM_PER_INPUT & (holds_claim(REQUESTER, 0) | holds_claim(REQUESTER, 1)) then
     return false;
   end;
-  return ATOMIC_CLAIM & wait_count[v] = CLAIM_AFTER & !holds_claim(REQUESTER, v);
+  return ATOMIC_CLAIM & wait_count[v] = CLAIM_AFTER & !holds_claim(REQUESTER, v)
+         & reservation[v] <= CLAIM_MAX_RESERVED;
 end;
 
 -- VC with which input i asks for a claim on the output, 2 none. SM 1's
@@ -387,6 +399,12 @@ begin
   return HOLD_REGISTERED ? hold_q[v] : next_hold(v);
 end;
 
+-- claim term of the hold, read from the claim registers
+function claim_holds(v : Vc) : boolean;
+begin
+  return CLAIM_HOLD & holds_claim(REQUESTER, v) & !(CLAIMED_SENDER_EXEMPT & claim.valid);
+end;
+
 -- 0 or 1 the VC a result is delivered on, 2 ordinary, 3 not grantable
 function response_route(v : Vc) : 0..3;
 begin
@@ -399,7 +417,7 @@ begin
   if rsp_queue[v].result[0] & reservation[1-v] > 0 then
     return 1-v;
   end;
-  if rsp_count[v] >= 1 & !hold(v) then
+  if rsp_count[v] >= 1 & !hold(v) & !claim_holds(v) then
     return 2;
   end;
   return 3;
@@ -995,6 +1013,10 @@ invariant "a claim is held by a waiting atomic"
      & (isundefined(req_queue[claim.vc].atomic) | req_queue[claim.vc].atomic))
   & (!side_claim
      | req_queue[1].count > 0 & (isundefined(req_queue[1].atomic) | req_queue[1].atomic));
+
+invariant "a claim's owner is within the reservation limit"
+  (!claim.valid | claim.input != REQUESTER | reservation[claim.vc] <= CLAIM_MAX_RESERVED)
+  & (!side_claim | reservation[1] <= CLAIM_MAX_RESERVED);
 
 invariant "a VC that keeps winning is granted every cycle"
   forall v : Vc do

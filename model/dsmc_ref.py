@@ -25,6 +25,11 @@ class Config:
     hold_reserved: bool = True      # False gives release 1.1's hold, first term only with
                                     # nothing reserved (DR-31)
     claimed_vc_first: bool = False  # True offers the claimed VC first, the rule before DR-37 (F1)
+    claim_limit: bool = True        # False lets an atomic ask for a claim on its wait count alone,
+                                    # with any number reserved (release 1.4)
+    claim_hold: bool = True         # False gives release 1.4's hold, without the claim term
+    hold_claimed_senders: bool = False  # True holds a claimed target's answers too, which
+                                        # deadlocks a target that frees entries as they leave
 
 
 @dataclass
@@ -126,7 +131,8 @@ class Block:
             for i in range(PORTS):
                 held = self.claims_of(i)
                 wanted = {vc: self.queue[REQ][i][vc][0][0] for vc in (NORMAL, ESCAPE)
-                          if self.wait_count[i][vc] == CLAIM_AFTER and vc not in held}
+                          if self.wait_count[i][vc] == CLAIM_AFTER and vc not in held
+                          and self.within_limit(i, vc)}
                 if not self.config.claim_per_vc and held:
                     wanted = {}
                 # Both VCs asking for one output, or either at all with one claim per input:
@@ -151,6 +157,20 @@ class Block:
         owners = [(owner[output], claim_vc[output]) for output in range(PORTS) if valid[output]]
         assert len(owners) == len(set(owners))
         return wait_count, valid, owner, claim_vc, picks
+
+    def within_limit(self, i, vc):
+        """At most C - 2 reservations of (i, vc), or the claim's ask ignores them."""
+        if not self.config.claim_limit:
+            return True
+        return self.reservation[i][vc] <= self.config.rsp_credit[vc] - 2
+
+    def claim_holds(self, sender, dest, vc):
+        """Whether a claim of dest for vc holds sender's ordinary responses to it."""
+        if not self.config.claim_hold or vc not in self.claims_of(dest):
+            return False
+        # A claimed target may free request entries only as its answers leave, so its answers
+        # always go, or the claimed atomic could wait for ever for its request credit.
+        return self.config.hold_claimed_senders or not self.claim_valid[sender]
 
     def next_hold(self, dest, vc):
         head = self.queue[REQ][dest][vc]
@@ -180,7 +200,8 @@ class Block:
             return vc
         if atomic and self.reservation[dest][1 - vc] > 0:
             return 1 - vc
-        if self.rsp_count[dest][vc] >= 1 and not self.hold_q[dest][vc]:
+        if self.rsp_count[dest][vc] >= 1 and not self.hold_q[dest][vc] \
+                and not self.claim_holds(i, dest, vc):
             return vc
         return None
 
@@ -312,6 +333,10 @@ class Block:
             assert min(row) >= 0
         self.hold_q = hold
         self.wait_count, self.claim_valid, self.claim_owner, self.claim_vc, picks = claims
+        # reservations of a queue rise only at its own atomic's grant, which ends its claim
+        for output in range(PORTS):
+            assert not self.claim_valid[output] or self.within_limit(self.claim_owner[output],
+                                                                     self.claim_vc[output])
         for i, vcs in picks.items():
             if len(vcs) == 1:
                 self.last_claim_vc[i] = vcs.pop()

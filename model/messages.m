@@ -30,6 +30,19 @@ const
   -- The claim also keeps back other SMs' requests on the other VC.
   MASK_OTHER_VC : false;
 
+  -- An atomic asks for a claim only while its SM has at most this many
+  -- reservations on the atomic's VC. With RSP_CREDITS it asks whatever is
+  -- reserved, the rule of release 1.4.
+  CLAIM_MAX_RESERVED : RSP_CREDITS - 2;
+
+  -- While an SM holds a claim for VC v, ordinary responses to it on v are
+  -- not granted, except those whose sender is itself a claimed target.
+  CLAIM_HOLD : true;
+  CLAIMED_SENDER_EXEMPT : true;
+
+  -- A target answers a request only on the request's VC.
+  ANSWER_ON_REQUEST_VC : false;
+
 type
   Sm     : scalarset(SM_COUNT);
   Vc     : 0..1;
@@ -131,6 +144,14 @@ begin
   return !message[k].atomic | rsp_count[i][v] >= 2;
 end;
 
+-- Claim term of the hold, for a response from t to d on v. A claimed target
+-- may free request entries only as its answers leave, so its answers are
+-- never held by this term.
+function claim_holds(t : Sm; d : Sm; v : Vc) : boolean;
+begin
+  return CLAIM_HOLD & holds_claim(d, v) & !(CLAIMED_SENDER_EXEMPT & claim[t].valid);
+end;
+
 -- The hold acts on the state of the same step. Its register lags by one edge,
 -- which only the pipeline model has.
 function hold(d : Sm; v : Vc) : boolean;
@@ -156,7 +177,7 @@ begin
   if message[k].atomic & reservation[d][1-v] > 0 then
     return 1-v;
   end;
-  if rsp_count[d][v] >= 1 & !hold(d, v) then
+  if rsp_count[d][v] >= 1 & !hold(d, v) & !claim_holds(t, d, v) then
     return 2;
   end;
   return 3;
@@ -250,6 +271,7 @@ end;
 ruleset i : Sm; v : Vc do
   rule "claim"
     ATOMIC_CLAIM & head_is_atomic(req_queue[i][v]) & !holds_claim(i, v)
+    & reservation[i][v] <= CLAIM_MAX_RESERVED
     & !claim[message[req_queue[i][v].slot[0]].target].valid
   ==>
   var d : Sm;
@@ -320,7 +342,7 @@ end;
 ruleset t : Sm; v : Vc; w : Vc do
   rule "target answers"
     east_req[t][v].count > 0 & west_rsp_credit[t][w] > 0
-    & (v = w | RESULT_ON_OTHER_VC | !message[east_req[t][v].slot[0]].atomic)
+    & (v = w | !ANSWER_ON_REQUEST_VC & (RESULT_ON_OTHER_VC | !message[east_req[t][v].slot[0]].atomic))
   ==>
   var k : MsgId;
   begin
@@ -391,6 +413,11 @@ invariant "a claim is held by the atomic at its owner's head"
     !claim[d].valid
     | head_is_atomic(req_queue[claim[d].source][claim[d].vc])
       & message[req_queue[claim[d].source][claim[d].vc].slot[0]].target = d
+  end;
+
+invariant "a claim's owner is within the reservation limit"
+  forall d : Sm do
+    !claim[d].valid | reservation[claim[d].source][claim[d].vc] <= CLAIM_MAX_RESERVED
   end;
 
 invariant "one claim per SM and VC"

@@ -66,14 +66,22 @@ check messages
 variant messages_credits_3 "$messages" 's/RSP_CREDITS : 2;/RSP_CREDITS : 3;/;s/QUEUE_SLOTS : 2;/QUEUE_SLOTS : 3;/'
 check messages_credits_3
 
+# One response entry per VC, one request credit and answers on the request's
+# VC only: a target whose response VC is full cannot answer, so it frees no
+# request entry until a response leaves
+tight='s/RSP_ENTRIES : 2;/RSP_ENTRIES : 1;/;s/REQ_CREDITS : 2;/REQ_CREDITS : 1;/;s/ANSWER_ON_REQUEST_VC : false;/ANSWER_ON_REQUEST_VC : true;/'
+variant messages_answer_on_request_vc "$messages" "$tight"
+check messages_answer_on_request_vc
+
 # The pipeline model is too large to check whole in five minutes, so it is
-# checked in nine builds of the same file. Five check the bounded waits and
+# checked in ten builds of the same file. Five check the bounded waits and
 # invariants: the stream, contention and periodic runs, the protocol run with
 # SM 1 sending no requests, the protocol run with SM 1's requests and claims,
 # with atomics and responses on normal only and on escape only, and the
-# protocol run with SM 0's escape atomics sent to a second target. Three more
-# check the liveness properties of every run, and the last one a target that
-# frees a normal entry only when an escape request arrives. The protocol run
+# protocol run with SM 0's escape atomics sent to a second target. Four more
+# check the liveness properties of every run and of the second target, whose
+# claim holds SM 1's escape responses, and the last one a target that frees a
+# normal entry only when an escape request arrives. The protocol run
 # without SM 1's requests has atomics and responses on both VCs, and with 3
 # response credits it runs past five minutes, so it keeps 2.
 protocol='s/FIRST_RUN : STREAM;/FIRST_RUN : PROTOCOL;/'
@@ -84,13 +92,17 @@ on_normal='s/ATOMICS_ON_ESCAPE   : true/ATOMICS_ON_ESCAPE   : false/;s/RESPONSES
 on_escape='s/ATOMICS_ON_NORMAL   : true/ATOMICS_ON_NORMAL   : false/;s/RESPONSES_ON_NORMAL : true/RESPONSES_ON_NORMAL : false/'
 claim="s/CHECK_LIVENESS : true/CHECK_LIVENESS : false/;$protocol;$on_normal"
 claim_escape="s/CHECK_LIVENESS : true/CHECK_LIVENESS : false/;$protocol;$on_escape"
-claim_side="s/CHECK_LIVENESS : true/CHECK_LIVENESS : false/;$protocol;s/RESPONSES_ON_ESCAPE : true/RESPONSES_ON_ESCAPE : false/;s/SIDE_TARGET : false/SIDE_TARGET : true/;s/PROTOCOL_PAUSE      : true/PROTOCOL_PAUSE      : false/;s/RIVAL_ON_ESCAPE     : true/RIVAL_ON_ESCAPE     : false/"
+side='s/SIDE_TARGET : false/SIDE_TARGET : true/;s/PROTOCOL_PAUSE      : true/PROTOCOL_PAUSE      : false/;s/RIVAL_ON_ESCAPE     : true/RIVAL_ON_ESCAPE     : false/'
+claim_side="s/CHECK_LIVENESS : true/CHECK_LIVENESS : false/;$protocol;s/RESPONSES_ON_ESCAPE : true/RESPONSES_ON_ESCAPE : false/;$side"
 liveness='s/CHECK_BOUNDS   : true/CHECK_BOUNDS   : false/;s/ATOMICS_ON_ESCAPE   : true/ATOMICS_ON_ESCAPE   : false/;s/PROTOCOL_CONTENTION : true/PROTOCOL_CONTENTION : false/'
 # SM 1 does not pause in the claim liveness builds, which came within a minute
 # of the limit with pauses.
 claim_liveness="s/CHECK_BOUNDS   : true/CHECK_BOUNDS   : false/;$protocol;$on_normal;s/PROTOCOL_PAUSE      : true/PROTOCOL_PAUSE      : false/"
 claim_escape_liveness="s/CHECK_BOUNDS   : true/CHECK_BOUNDS   : false/;$protocol;$on_escape"
 drain_liveness="$claim_liveness;s/TARGET_WAITS_FOR_ESCAPE : false/TARGET_WAITS_FOR_ESCAPE : true/"
+# SM 0's atomics on escape only, to the second target, and SM 1's responses on
+# escape only, so that the escape claim holds them
+side_liveness="s/CHECK_BOUNDS   : true/CHECK_BOUNDS   : false/;$protocol;s/ATOMICS_ON_NORMAL   : true/ATOMICS_ON_NORMAL   : false/;s/RESPONSES_ON_NORMAL : true/RESPONSES_ON_NORMAL : false/;$side"
 
 # A variant that must fail a liveness property keeps 2 response credits. With
 # 3 the proof over the states left runs past five minutes.
@@ -120,6 +132,9 @@ check allocator_claim_liveness
 variant allocator_claim_escape_liveness "$allocator" "$claim_escape_liveness"
 check allocator_claim_escape_liveness
 
+variant allocator_side_liveness "$allocator" "$side_liveness"
+check allocator_side_liveness
+
 variant allocator_drain_liveness "$allocator" "$drain_liveness"
 check allocator_drain_liveness
 
@@ -129,6 +144,11 @@ expect messages_plain_hold 'deadlock'
 
 variant messages_claim_blocks_owner "$messages" 's/if claim\[d\].valid & claim\[d\].source != i & /if claim[d].valid \& /'
 expect messages_claim_blocks_owner 'deadlock'
+
+# DR-21: a claim term that also holds the claimed target's answers keeps the
+# request credit that the claimed atomic waits for
+variant messages_claim_holds_every_sender "$messages" "$tight;s/CLAIMED_SENDER_EXEMPT : true;/CLAIMED_SENDER_EXEMPT : false;/"
+expect messages_claim_holds_every_sender 'deadlock'
 
 variant allocator_late_pop "$allocator" "$safety;s/POP_AT_SLICE_GRANT : true/POP_AT_SLICE_GRANT : false/"
 expect allocator_late_pop 'a VC that keeps winning is granted every cycle'
@@ -157,8 +177,11 @@ expect allocator_alternating_turn 'liveness property "request (0, normal) moves"
 variant allocator_no_claim "$allocator" "$claim;s/ATOMIC_CLAIM : true/ATOMIC_CLAIM : false/"
 expect allocator_no_claim 'atomic waits too long'
 
+# The stale claim is found by whichever of two checks the search meets first:
+# the next head is not an atomic, or the grant has raised the owner's
+# reservations above the limit
 variant allocator_claim_at_grant "$allocator" "$claim;s/SKIP_GRANTED_ASKER : true/SKIP_GRANTED_ASKER : false/"
-expect allocator_claim_at_grant 'a claim is held by a waiting atomic'
+expect allocator_claim_at_grant 'a claim is held by a waiting atomic\|a claim.s owner is within the reservation limit'
 
 # DR-26: a claim that masks both VCs keeps out the escape request that frees the
 # target's normal entries

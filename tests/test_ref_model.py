@@ -821,7 +821,7 @@ def reserved_sms(hold_reserved, result_at):
     at edge result_at, and the second, sent 20 cycles later, to SM 4. SMs 2 and 5 send SM 0
     ordinary responses on normal without a break, which SM 0 frees two cycles after they
     arrive."""
-    block = Block(Config(rsp_credit=(4, 8), hold_reserved=hold_reserved))
+    block = Block(Config(rsp_credit=(4, 8), hold_reserved=hold_reserved, claim_hold=hold_reserved))
 
     def traffic(n, cls):
         if cls == RSP and n in (2, 5):
@@ -848,7 +848,8 @@ def test_atomic_does_not_wait_for_an_earlier_result():
     # holds the ordinary responses until the other three are back, so the second atomic goes
     # while SM 3 still keeps the first one's result. With the first term only while nothing is
     # reserved, the responses take every credit that returns, and the atomic waits for the
-    # result at edge 400 (the review's case had 406 against 104).
+    # result at edge 400 (the review's case had 406 against 104). Release 1.1 had no claim term
+    # either, which would hold the responses once the atomic claims SM 4.
     for hold_reserved in (True, False):
         sms = reserved_sms(hold_reserved, result_at=400)
         block = sms.block
@@ -991,3 +992,170 @@ def test_normal_responses_wait_for_an_escape_stream():
     normal = [f.atomic for f in sms.received[RSP][0] if f.source == 2]
     assert normal == [False, True]
     assert block.reservation[0] == [0, 0]
+
+
+def limit_sms(claim_limit):
+    """Response credits of 2 and one request credit per port on normal. SM 5's first normal
+    atomic goes to SM 6, which returns its result at edge 400, and its second to SM 4 finds its
+    response counter at 1. SM 0 then sends SM 4 a normal atomic and SM 1 an ordinary normal
+    request."""
+    block = Block(Config(req_credit=(1, 8), rsp_credit=(2, 8), claim_limit=claim_limit))
+
+    def traffic(n, cls):
+        if cls == RSP and n == 6 and sms.received[REQ][6] and block.edge_count >= 400:
+            sms.received[REQ][6].popleft()
+            return Flit(dest=5, source=6, atomic=True, result_vc=NORMAL)
+        return None
+
+    sms = Sms(block, traffic=traffic, keep=True)
+    for _ in range(50):
+        sms.cycle()
+    sms.next[5][REQ] = Flit(dest=6, source=5, atomic=True, vc=NORMAL)
+    for _ in range(20):
+        sms.cycle()
+    assert block.reservation[5][NORMAL] == 1 and block.rsp_count[5][NORMAL] == 1
+    sms.next[5][REQ] = Flit(dest=4, source=5, atomic=True, vc=NORMAL)
+    for _ in range(12):
+        sms.cycle()
+    sms.next[0][REQ] = Flit(dest=4, source=0, atomic=True, vc=NORMAL)
+    sms.next[1][REQ] = Flit(dest=4, source=1, vc=NORMAL)
+    return sms
+
+
+def test_claim_only_within_the_reservation_limit():
+    # SM 5's second atomic has one reservation outstanding, above C - 2 = 0, so its counter can
+    # reach 2 only through SM 6's result. It takes no claim, and SM 0's atomic and SM 1's request
+    # to SM 4 go within the bound of 16 counted edges. Asking on the wait count alone, it claims
+    # SM 4 and keeps both of them out until the result comes at edge 400.
+    for claim_limit in (True, False):
+        sms = limit_sms(claim_limit)
+        block = sms.block
+        claimed = block.claim_valid[4] and block.claim_owner[4] == 5
+        watch = ClaimWatch(sms)
+        head = None
+        granted = {}
+        while block.edge_count < 600 and len(granted) < 2:
+            watch.cycle()
+            if head is None and block.queue[REQ][0][NORMAL]:
+                head = block.edge_count
+            winner = block.out_grant[REQ][4]
+            if winner in ((0, NORMAL), (1, NORMAL)):
+                granted[winner[0]] = block.edge_count
+        if claim_limit:
+            assert not claimed and 5 not in [claim[2] for claim in watch.claims]
+            assert max(granted.values()) - head <= 16
+        else:
+            assert claimed and min(granted.values()) > 400
+        assert block.protocol_errors == 0 and block.dropped == 0
+
+
+def gathered_sms(claim_hold):
+    """REQ_CREDIT_NORMAL 1, RSP_CREDIT_NORMAL 3 and escape partitions of 1 entry. SM 5's first
+    normal atomic goes to SM 1, which keeps its result, while SM 3 sends SM 5 four ordinary
+    responses. Four edges later SM 7 sends SM 2 a normal atomic, and one edge after that SM 5
+    its atomic A to SM 2, while SM 4 sends SM 2 ordinary requests at every second edge and SM 1
+    sends SM 5 ordinary responses."""
+    block = Block(Config(req_credit=(1, 8), rsp_credit=(3, 8), esc_size=1, claim_hold=claim_hold))
+    start = 60
+    plan = {start: [(5, REQ, Flit(dest=1, source=5, atomic=True, vc=NORMAL))],
+            start + 4: [(7, REQ, Flit(dest=2, source=7, atomic=True, vc=NORMAL))],
+            start + 5: [(5, REQ, Flit(dest=2, source=5, atomic=True, vc=NORMAL))]}
+    for k in range(4):
+        plan.setdefault(start + k, []).append((3, RSP, Flit(dest=5, source=3, vc=NORMAL)))
+    for k in (5, 7, 9, 11):
+        plan.setdefault(start + k, []).append((4, REQ, Flit(dest=2, source=4, vc=NORMAL)))
+    for k in range(7, 12):
+        plan.setdefault(start + k, []).append((1, RSP, Flit(dest=5, source=1, vc=NORMAL)))
+    sms = Sms(block, traffic=lambda n, cls: None, keep=True)
+    return sms, plan
+
+
+def test_claimed_atomic_keeps_its_response_credits():
+    # A loses SM 2's request credit to SM 4, claims SM 2, and the hold's first term brings (5,
+    # normal) to 2 while the credit that the claim keeps is still on its way back. The claim term
+    # then holds SM 1's responses to SM 5, so the count stays at 2 and A goes as the credit
+    # arrives. Without the term the hold lets go at 2, two of SM 1's responses take the count to
+    # 0, and A waits for it to climb again.
+    waits = {}
+    for claim_hold in (True, False):
+        sms, plan = gathered_sms(claim_hold)
+        block = sms.block
+        watch = ClaimWatch(sms)
+        head = gathered = None
+        taken = 0
+        while block.edge_count < 200:
+            for n, cls, flit in plan.get(block.edge_count + 1, []):
+                sms.next[n][cls] = flit
+            watch.cycle()
+            queue = block.queue[REQ][5][NORMAL]
+            if head is None and queue and queue[0] == (2, True):
+                head = block.edge_count
+            claimed = block.claim_valid[2] and block.claim_owner[2] == 5
+            if claimed and block.rsp_count[5][NORMAL] >= 2:
+                gathered = block.edge_count
+            if gathered is not None and claimed and block.out_grant[RSP][5] is not None:
+                taken += 1
+            if block.out_grant[REQ][2] == (5, NORMAL):
+                waits[claim_hold] = block.edge_count - head
+                break
+        assert (2, 5, NORMAL) in [claim[1:] for claim in watch.claims] and gathered is not None
+        assert (taken == 0) == claim_hold
+        assert block.protocol_errors == 0 and block.dropped == 0
+    assert waits[True] <= 16 and waits[False] > waits[True]
+
+
+def answer_freed_sms(hold_claimed_senders):
+    """DR-21's second case. REQ_CREDIT_NORMAL 2. SM 0 sends SM 1 fourteen loads and then an
+    atomic on normal, and keeps every response entry until edge 150. SM 1 answers in order on
+    normal and frees a request entry only as the block accepts one of its answers. Eight answers
+    take SM 0's response credits, four fill SM 1's response VC, and the last two loads take SM
+    1's request credits, so the atomic waits for a credit that only an answer can free."""
+    block = Block(Config(req_credit=(2, 8), hold_claimed_senders=hold_claimed_senders))
+    pending = deque(Flit(dest=1, source=0, vc=NORMAL) for _ in range(14))
+    pending.append(Flit(dest=1, source=0, atomic=True, vc=NORMAL))
+    freed = [0]
+
+    def traffic(n, cls):
+        if (n, cls) == (0, REQ) and pending:
+            return pending.popleft()
+        received = sms.received[REQ][1]
+        if (n, cls) == (1, RSP) and received:
+            request = received.popleft()
+            return Flit(dest=0, source=1, atomic=request.atomic, result_vc=NORMAL, vc=NORMAL)
+        return None
+
+    def frees(cls, output, edge, arrived):
+        if (cls, output) == (RSP, 0):
+            return edge >= 150
+        if (cls, output) == (REQ, 1):
+            if freed[0] >= block.accepted[1][RSP]:
+                return False
+            freed[0] += 1
+        return True
+
+    sms = Sms(block, traffic=traffic, keep=True, frees=frees)
+    return sms
+
+
+def test_claimed_target_answers_go():
+    # SM 0's atomic claims output 1. SM 1's answers to SM 0 must go once SM 0 frees its entries,
+    # since SM 1 is the claimed target, or no request entry of SM 1 is freed and the atomic that
+    # holds the claim never gets its credit. A claim term that holds every sender deadlocks here.
+    for hold_claimed_senders in (False, True):
+        sms = answer_freed_sms(hold_claimed_senders)
+        block = sms.block
+        watch = ClaimWatch(sms)
+        while block.edge_count < 140:
+            watch.cycle()
+        assert (1, 0, NORMAL) in [claim[1:] for claim in watch.claims]
+        assert not atomic_arrived(sms, 1) and block.req_count[1][NORMAL] == 0
+        assert len(block.rsp_buffer[1][NORMAL]) == block.config.rsp_depth
+        while block.edge_count < 600 and not atomic_arrived(sms, 1):
+            watch.cycle()
+        if hold_claimed_senders:
+            assert not atomic_arrived(sms, 1) and block.claim_valid[1]
+        else:
+            assert atomic_arrived(sms, 1)
+            run_until_idle(sms)
+            assert block.reservation == [[0, 0]] * PORTS
+            assert block.rsp_count[0] == [8, 8]
