@@ -27,6 +27,31 @@ stage writes ``build/eco`` with one SPEF a corner. ``checks/eco_changes.py``
 then counts the changed instances against ``build/pnr/final.def`` and fails
 above 5 %.
 
+Release 1.5
+-----------
+
+Release 1.5 rebuilt the routed layout from the mended RTL with release 1.4's
+flow and the same ECO script. The routed build holds no banned cell (synthesis
+chose no AOI or OAI of five inputs, and no spare is one) and meets every
+target on the updated kit, so the ECO replaced nothing and changed nothing::
+
+    eco: banned instances in the signed-off layout: 0
+    eco: repairs run: none
+    eco: the signed-off layout meets every target on the updated kit, so the ECO changes nothing
+    eco: banned instances left: 0; SLVT cells: 5935 of 66117 (9.0%)
+    changed instances: 0 of 66125 (0.00%), limit 5%
+
+Our timing on the updated kit gave +10.5 ps of setup at SS (the path from
+``rst_cfg_n`` to the valids) and +12.1 ps of hold at FF (``make kit-timing``),
+and the sign-off's ECO run +55.1 ps and +10.8 ps. Both ``tool:`` rows were
+tried again on this build. The record run's frozen check stopped with
+``frozen.start is the final layout itself``, and a copy of the configuration
+whose start is the signed-off ``.odb``, run on a working build whose routed
+DEF equals the clone's, stopped as before::
+
+    ERROR frozen       0 of 1 items passed, 64 s
+            error run: openroad exited with 1: Error: incompatible database schema revision 0.139 > 0.129
+
 Release 1.3
 -----------
 

@@ -161,3 +161,67 @@ stage compares endpoints for setup at SS and hold at FF only. The trial's
 sign-off configuration judges the installed kit's build, so the updated-kit
 run above has our own timing only. No bench ran on the ECO layout's netlist
 beyond the sign-off command's gate-level runs.
+
+Release 1.5
+-----------
+
+Release 1.5 changed the RTL, so the rehearsal ran again on its build, with the
+trial's copy of the configuration block carrying the same mend of the AXI
+valids as the released one. It ran in the working tree on a build whose
+routed DEF and synthesized netlist equal the release clone's byte for byte
+(sha256 ``6d307def...`` and ``73a884dd...``), while the clone's record runs
+went on beside it. ``make trial-bench trial-patch-equiv`` took 141 s::
+
+    trial case fails on the released RTL and passes on the trial's
+    build/trial/patched.v: 39 gates and 1 flops added, 5 pins moved
+    Verdict: EQUIVALENT (exit 0)
+
+``make metal-eco`` passed in 238 s, in one round:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+     - Release 1.5
+   * - Spare cells used
+     - 51
+     - 49: 19 NAND2xp5, 12 NOR2xp33, 8 INVx1, 9 BUFx2, 1 SDFHx1
+   * - Nets rerouted
+     - 107
+     - 102, on M1 to M7 and V1 to V6 only
+   * - Base cells changed
+     - 0
+     - 0
+   * - Farthest spare from its target point
+     - 51.9 um
+     - 49.5 um (``spare_1_1_nand2_0`` for gate p33)
+   * - New register's clock against its model's, SS and FF
+     - 4.0 ps before and 3.2 ps after
+     - 9.9 and 7.8 ps after (``clknet_leaf_20_clk_core_west_1_net``)
+   * - Setup at SS in the stage's timing, before and after
+     - +93.6 and +52.5 ps
+     - +10.9 and +11.0 ps (the ``rst_cfg_n`` path, which the patch does
+       not touch)
+   * - Largest setup loss at SS on a released path the patch does not take over
+     - 51.2 ps (``u_counters.error_value_q[31]``)
+     - 34.9 ps (``u_counters.read_data[17]``, 252.8 ps left)
+   * - Largest hold loss at FF
+     - 1.0 ps
+     - 5.1 ps (``west_req_credit[13]``, 48.8 ps left)
+
+``signoff run signoff/dsmc_trial.toml --record`` took 4,678 s on four
+threads, with the clone's sign-off runs beside it::
+
+    PASS  frozen       9 of 9 items passed, 348 s
+    PASS  equiv        6 of 6 items passed, 1005 s
+    PASS  slack        36 of 36 items passed, 1331 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS dsmc_trial: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup at SS stays at +55.6 ps, the release build's path from ``rst_cfg_n``,
+hold at FF reads +10.73 ps against the release build's +10.40 ps, and power
+86.10 mW against 86.09 mW. The trial's own synthesis has 53,724 cells against
+the release's 54,075, which the proof above ties to the release's routed
+netlist with the patch. The cause of the hold loss at the west credit outputs
+was not traced.
