@@ -419,3 +419,60 @@ more, while clk_cfg takes 16 fewer and the scan links 3 fewer. The second
 hold pass after the cells are moved ahead of the reset gates added 38 of
 them, and this record does not separate the rest between the new placement
 around the spares and the derated checks.
+
+Release 1.5
+-----------
+
+``make hold-classes`` on a working build whose routed DEF equals the release
+clone's byte for byte, with the power table and the scan listing of that
+clone's sign-off record run. A first count on the working tree's own listing
+failed on 46 cells, because a later make step there had rewritten the listing
+at placement, before the route stage stitched the chains again; the clone's
+listing matches the layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Cells
+     - Area (um2)
+     - Power (uW)
+   * - input ports
+     - 1,828
+     - 149.9
+     - 261.6
+   * - register to register
+     - 195
+     - 11.4
+     - 6.4
+   * - SRAM inputs
+     - 172
+     - 10.4
+     - 45.9
+   * - clk_cfg and between the clocks
+     - 91
+     - 5.3
+     - 0.1
+   * - scan SI, across leaves and branches
+     - 36
+     - 2.1
+     - 0.8
+   * - output ports
+     - 2
+     - 0.1
+     - 0.8
+   * - ``scan_en`` to SE pins, in shift
+     - 1
+     - 0.1
+     - 0.0
+   * - all
+     - 2,325
+     - 179.3
+     - 315.6
+
+Against release 1.4's 2,199 cells, the SRAM inputs take 98 more and
+register-to-register paths 67 more, while the input ports take 70 fewer. The
+two output-port cells, which release 1.4's build did not have, sit on
+``west_rsp_credit[9]`` and ``west_req_credit[8]``; the paths from
+``rst_cfg_n`` to the AXI valids took none. This record does not trace the
+rest of the change, which comes with a new placement of the mended netlist.

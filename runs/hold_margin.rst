@@ -193,6 +193,41 @@ The margins still cover the losses. The last repair keeps 7 ps against
 more. The population is again far smaller than release 1.2's, so we keep the
 margins for the reason given for release 1.3.
 
+Release 1.5
+-----------
+
+``make hold-margins`` ran the same five sessions on a working build of the
+mended RTL whose ``final.def`` equals the release clone's byte for byte
+(``6d307def...``), with the clone's sign-off FF SPEF and kit-update SPEF
+(``HOLD_SPEF_DEF`` names the clone's DEF, and the rule compared them), on two
+threads in 38 s. It finds the same 30,247 endpoints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Ends within 15 ps before
+     - Largest loss (ps)
+   * - tree to global route
+     - 613
+     - 1.08
+   * - global route to sign-off extraction
+     - 43
+     - 1.77
+   * - global route to own extraction
+     - 43
+     - 0.66
+   * - installed kit to kit update
+     - 56
+     - 0.10
+
+The worst hold at FF reads 4.56 ps at the tree (``g_port[7]``'s request input
+gate), 12.00 ps on global routes, 11.88 ps with our extraction, 10.65 ps with
+the sign-off's and 12.08 ps on the updated kit. The sign-off record run gives
+10.40 ps at the same end, 0.25 ps below our session with its SPEF, which this
+record does not explain. The last repair keeps 7 ps against 1.77 ps of loss,
+so the margins still cover it.
+
 Not checked
 -----------
 
