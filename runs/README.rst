@@ -471,3 +471,48 @@ sign-off command's. The records beside this page tell each story.
      - 0
      - 10,280
      - metal_eco.rst
+   * - R15, release 1.5's RTL on 1.4's flow: claim limit, claim term, AXI valids gated, assertions off in shift (ec59d0f)
+     - routed
+     - +10.9 (``rst_cfg_n`` to the valids)
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 12,664
+     - port_rules_15.rst
+   * - the same layout, sign-off on the working build with the scan case as a 13th bench run
+     - sign-off (FAIL: design, 13 bench runs against 12; record)
+     - +55.6
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 10,279
+     - port_rules_15.rst
+   * - release 1.5, routed build of 14287be, sign-off with --record and --release
+     - sign-off (PASS)
+     - +55.6
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 10,279
+     - signoff_release.rst
+   * - release 1.5, ECO build on the updated kit
+     - sign-off (OPEN; FAIL on the two tool rows with --release)
+     - +55.1
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 10,279
+     - signoff_release.rst, eco.rst
+   * - metal-only rehearsal on release 1.5's build (trial patch, installed kit)
+     - sign-off (PASS)
+     - +55.6
+     - 0
+     - +10.7
+     - 
+     - 0
+     - 10,279
+     - metal_eco.rst

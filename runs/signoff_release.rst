@@ -659,3 +659,121 @@ by side with nothing else beside them, ended after 2,086 s::
 
     SIGNOFF PASS dsmc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF FAIL dsmc_eco (not signed off): 28 passed; failed: frozen, goals; not applicable: antenna, rebuilt, levels, faults
+
+Release 1.5
+-----------
+
+Release 1.5 changed the RTL (the four port rules, ``runs/port_rules_15.rst``)
+and the testbench, and kept the flow, floorplan, pins, constraints and spare
+cells of 1.4. A clean clone of the release commit ``14287be`` with an empty
+home folder and the locked limits beside it ran ``make signoff THREADS=8
+SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record`` in 5,500 s, with a working build's
+sign-off and a model run beside it for part of the time. It passed. The
+routed DEF equals the working build's byte for byte (sha256
+``6d307def...``)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    SIGNOFF PASS dsmc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN dsmc_eco (not signed off): 27 passed; open: frozen, goals; not applicable: antenna, rebuilt, levels, faults, record
+    rtl-random on rtl, seeds 5 41 977: 36 of 36 runs made, 0 failed or missing, 119 s
+    own checks passed: scan-sim xprop-sim kit-timing floorplan-check floorplan-check-routed clock-check rtl-random
+    changed instances: 0 of 66125 (0.00%), limit 5%
+    own checks passed: scan-sim xprop-sim clock-check kit-cells eco-changes
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+     - Release 1.5
+   * - Setup slack at SS, routed build / ECO build
+     - +101.9 / +97.1 ps
+     - +55.6 / +55.1 ps
+   * - Worst setup path at SS, routed build
+     - between registers
+     - ``rst_cfg_n`` to ``cfg_bvalid`` (+55.6 ps); between registers +66.2 ps
+       (``claim_escape[3]`` to ``last_pick_escape[7]``)
+   * - Hold slack at FF, routed build / ECO build
+     - +11.0 / +11.1 ps
+     - +10.4 / +10.8 ps
+   * - Setup slack at FF and hold slack at SS, routed build / ECO build
+     - +266.5 / +265.3 ps and +33.8 / +34.1 ps
+     - +111.7 / +111.6 ps (the ``rst_cfg_n`` path) and +36.9 / +36.9 ps
+   * - Setup and hold at the worst SRAM input, SS and FF, checks derated
+     - +138.4 and +16.5 ps
+     - +98.1 and +18.3 ps
+   * - ``scan_en`` in shift: setup at SS, hold at FF
+     - +0.65 ns (``scan_out[6]``), +23.8 ps
+     - +0.81 ns (``scan_out[0]``), +27.2 ps
+   * - Power at SS, routed build / ECO build
+     - 86.1 / 86.5 mW
+     - 86.1 / 86.4 mW
+   * - Clock power and leakage, routed build
+     - 10.26 and 2.01 mW
+     - 10.02 and 2.07 mW
+   * - Mean clk_core arrival at SS
+     - 282.9 ps
+     - 290.3 ps
+   * - Port registers from their mean, SS / TT / FF
+     - 11.6 / 10.0 / 11.2 ps
+     - 17.8 / 15.6 / 15.4 ps
+   * - IR drop, worst rail
+     - 14.48 mV
+     - 14.56 mV
+   * - Cell area, SRAMs aside
+     - 10,280 um2, 66.5 of them spares
+     - 10,279 um2, 66.5 of them spares
+   * - Placed cells
+     - 65,794, 680 of them spares
+     - 66,117, 680 of them spares
+   * - Hold-repair cells
+     - 2,199
+     - 2,325
+   * - Synthesized cells
+     - 53,709
+     - 54,075
+   * - SLVT share of the routed cells
+     - 7.3 %
+     - 9.0 %
+   * - Wire length
+     - 572.4 mm
+     - 580.3 mm
+
+The new path from ``rst_cfg_n`` through the gate to the two valids has 170 ps
+of the clk_cfg period between the two budgets, and the delay cell that hold
+repair puts at the ``rst_cfg_n`` port for the sampling register (64 ps at SS)
+lies on it. The worst path between registers now runs through the request
+allocator's claim pick, whose ask also reads the reservation flag, and keeps
+35.7 ps less than 1.4's worst. The cause of the loss and of the higher SLVT
+share was not traced further.
+
+Once the record runs had ended, both release runs started side by side on the
+same build, each with its own output folder, while the rehearsal's sign-off
+ran on a working build. The first dsmc run was killed by the kernel's
+out-of-memory handler after 347 s, with three sign-off runs on the machine
+(its main process held 7.4 GB of the 47 GB). It was started again when the
+rehearsal's run was in its last step, single-threaded, beside the ECO's::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        36 of 36 items passed, 449 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS dsmc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    ERROR frozen       0 of 1 items passed, 40 s
+            error run: frozen.start is the final layout itself [open: tool: ...]
+    ERROR goals        4 of 5 items passed, 0 s
+            error changed_cells_pct: this run measured no figure cells_added; ...
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL dsmc_eco (not signed off): 28 passed; failed: frozen, goals; not applicable: antenna, rebuilt, levels, faults
+
+The dsmc run took 3,365 s and the ECO's 3,650 s. The routed build is signed
+off at the release bars. The ECO build fails them on its two ``tool:`` rows
+alone, as in every release since 1.0, with its figures equal to the record.
+Both rows were tried again on this build (kit-update ECO record, section
+Release 1.5).
+
+The metal-only rehearsal of this release ran on a working build equal to the
+clone's, beside the clone's record runs (metal-only ECO record, section
+Release 1.5): ``signoff run signoff/dsmc_trial.toml --record`` gave SIGNOFF
+PASS with 29 passed and the frozen check 9 of 9.
