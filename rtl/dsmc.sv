@@ -305,7 +305,7 @@ module dsmc #(
     .push_dest       (rsp_push_dest),
     .push_atomic     (rsp_push_atomic),
     .count_ok        (rsp_ok),
-    .atomic_ok       (16'h0000),
+    .atomic_ok       (rsp_ok2),
     .reserved        (reserved),
     .few_reserved    (16'h0000),
     .hold            (hold),

@@ -366,10 +366,15 @@ module dsmc_allocator #(
     end
   end else begin : response_heads
     logic [7:0] claim_hold_of [2];
+    logic [7:0] counter_two_of [2];
 
+    // In the response class atomic_ok carries, per destination and VC, the
+    // flag that the destination's response counter stands at 2 or more.
     for (genvar d = 0; d < 8; d++) begin : destination
       assign claim_hold_of[0][d] = claim_hold[2*d];
       assign claim_hold_of[1][d] = claim_hold[2*d + 1];
+      assign counter_two_of[0][d] = atomic_ok[2*d];
+      assign counter_two_of[1][d] = atomic_ok[2*d + 1];
     end
 
     for (genvar q = 0; q < 16; q++) begin : head
@@ -381,8 +386,14 @@ module dsmc_allocator #(
 
       // A claimed atomic keeps its response credits from every sender whose own
       // request credits are not claimed. A claimed target may free request
-      // entries only as its answers leave, so its answers always go.
-      assign ordinary_ok = ordinary_ok_of[VC] & ~(claim_hold_of[VC] & {8{!sender_claimed[INPUT]}});
+      // entries only as its answers leave, so its answers go while the
+      // claimant's counter stands at 2 or more, and wait below 2. The first
+      // term of the hold, a register, stops them there one edge later anyway,
+      // since a claim owner has at most C - 2 reservations, so this adds no
+      // wait on which a claim could depend; read in the same cycle, it keeps
+      // two such answers from taking both credits that the first term gathered.
+      assign ordinary_ok = ordinary_ok_of[VC]
+                         & ~(claim_hold_of[VC] & ({8{!sender_claimed[INPUT]}} | ~counter_two_of[VC]));
 
       // An atomic result can go on a reservation of either VC
       assign result_ok = head_is_atomic[q] ? any_reserved : 8'h00;
