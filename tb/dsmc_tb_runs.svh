@@ -1733,6 +1733,135 @@
     results_on = 1'b1;
   endtask
 
+  // The claimed target's own answers to the claimant. Edges are counted from e. SM 5's first
+  // atomic, to SM 0, is granted before e and SM 0 keeps its result, so (5, normal) stands at 2
+  // with one reservation, within C - 2 = 1. A, SM 5's atomic to SM 2, loses SM 2's one request
+  // credit to SM 4 and claims SM 2, and SM 2 answers SM 5 as that credit comes back.
+  task automatic claim_keeps_target_answers();
+    int e;
+    int x;
+    int k = ci(1, 5, 0);
+    int q = si(0, 5, 2, 0);
+    int accepted = -1;
+    int read_out = -1;
+    int first;
+    int start;
+    int grant;
+    int waited = 0;
+    int seen [3];
+    int under_claim = 0;
+    bit late_send = 1'b0;
+    int answer_grant [$];
+    int answer_count [$];
+    int other_grant [$];
+    int low [$];
+    int low_count [$];
+
+    results_on = 1'b0;
+    for (int p = 0; p < 8; p++)
+      axi_write(ESC_SIZE + 12'(4 * p), 1);
+    axi_write(REQ_CREDIT_NORMAL, 1);
+    axi_write(REQ_CREDIT_ESCAPE, 8);
+    axi_write(RSP_CREDIT_NORMAL, 3);
+    axi_write(RSP_CREDIT_ESCAPE, 8);
+    core_reset(2);
+    set_sinks(2, 2);
+    cycles(4);
+
+    // First atomic of SM 5
+    watch_flit[0] = '0;
+    watch_edge[0] = -1;
+    watch_edge[1] = -1;
+    push_direct(0, 5, 0, 1, 0, 1'b1);
+    watch_flit[1] = direct_queue[5][$].flit;
+    while (watch_edge[1] < 0 && waited < 40) begin
+      cycles(1);
+      waited++;
+    end
+    cycles(8);
+    first = (watch_edge[1] < 0) ? -1 : watch_edge[1] - 2;
+    if (first < 0 || reservation[5 * 2] != 1 || mirror_count[k] != 2)
+      fail($sformatf("claim keeps target answers: SM 5 holds %0d reservations with (5, normal) at %0d, the case was not made",
+                     reservation[5 * 2], mirror_count[k]));
+
+    // Flits pushed now are in the west input registers at edge_now + 2. The count of (5, normal)
+    // that each of SM 2's answers met is the mirror's before the takes at its delivery.
+    e = edge_now + 2;
+    waited = 0;
+    while (watch_edge[0] < 0 && waited < 100) begin
+      x = edge_now + 2;
+      if (x == e + 4) begin
+        push_direct(1, 2, 5, 1, 0);
+        push_direct(0, 5, 2, 1, 0, 1'b1);
+        watch_flit[0] = direct_queue[5][$].flit;
+      end
+      if (x == e + 8)
+        push_direct(0, 4, 2, 1, 0);
+      if (x >= e + 15 && x <= e + 17)
+        push_direct(1, 2, 5, 1, 0);
+      seen[0] = port_delivered[1][5][0];
+      seen[1] = port_delivered[0][2][0];
+      seen[2] = deliver_total[ci(1, 2, 0)];
+      cycles(1);
+      waited++;
+      for (int s = 0; s < 16; s++)
+        if (direct_queue[s].size() > 0)
+          late_send = 1'b1;
+      if (deliver_total[ci(1, 2, 0)] != seen[2]) begin
+        answer_grant.push_back(edge_now - 2);
+        answer_count.push_back(mirror_count[k] + port_delivered[1][5][0] - seen[0] + (watch_edge[0] == edge_now));
+      end
+      if (port_delivered[0][2][0] != seen[1] && watch_edge[0] != edge_now)
+        other_grant.push_back(edge_now - 2);
+      if (accepted < 0 && scoreboard[q].size() > 0)
+        accepted = int'(scoreboard[q][0].accepted);
+      if (read_out < 0 && accepted >= 0 && last_west_credit[ci(0, 5, 0)] >= accepted)
+        read_out = last_west_credit[ci(0, 5, 0)];
+    end
+    grant = (watch_edge[0] < 0) ? -1 : watch_edge[0] - 2;
+    start = (first > read_out) ? first : read_out;
+
+    // A response grant from start + 6 on sees the claim taken at start + 5
+    foreach (answer_grant[i])
+      if (answer_grant[i] >= start + 6 && (grant < 0 || answer_grant[i] <= grant)) begin
+        under_claim++;
+        if (answer_count[i] < 2) begin
+          low.push_back(answer_grant[i] - start);
+          low_count.push_back(answer_count[i]);
+        end
+      end
+
+    // The case needs every flit at its edge, SM 2's first answer granted by the start of A's
+    // window, SM 4's request granted at SM 2 before A, A waiting past start + 5 to claim SM 2,
+    // and an answer of SM 2 granted while A held that claim
+    if (late_send || accepted != e + 4 || read_out < 0 || first >= e || answer_grant.size() == 0 ||
+        answer_grant[0] > start || other_grant.size() == 0 || (grant >= 0 && other_grant[0] >= grant) ||
+        (grant >= 0 && grant <= start + 5) || under_claim == 0)
+      fail($sformatf("claim keeps target answers: A entered at edge %0d (e + 4 = %0d), read out at %0d, the first atomic granted at %0d, A at %0d, %0d of SM 2's answers granted, %0d under the claim, %0d grants at SM 2, flits %0ssent at their edges, the case was not made",
+                     accepted, e + 4, read_out, first, grant, answer_grant.size(), under_claim, other_grant.size(),
+                     late_send ? "not " : ""));
+
+    // Answers of the claimed SM wait while the count is below 2
+    if (low.size() > 0)
+      fail($sformatf("claim keeps target answers: %0d of SM 2's answers to SM 5 granted with (5, normal) below 2 while A held its claim, the first at counted edge %0d with a count of %0d",
+                     low.size(), low[0], low_count[0]));
+    if (grant < 0 || grant - start > 16)
+      fail($sformatf("claim keeps target answers: A granted at edge %0d, counted edge %0d from the start of its window at %0d (limit 16)",
+                     grant, grant - start, start));
+    else
+      $display("claim keeps target answers: A granted at counted edge %0d from the start of its window at e + %0d (limit 16), %0d of SM 2's answers to SM 5 granted under the claim",
+               grant - start, start - e, under_claim);
+
+    push_direct(1, 0, 5, 1, 0, 1'b1);
+    push_direct(1, 2, 5, 1, 0, 1'b1);
+    wait_idle(300, "claim keeps target answers");
+    for (int r = 0; r < 16; r++)
+      if (reservation[r] != 0)
+        fail($sformatf("claim keeps target answers: %0d reservations of SM %0d vc %0d left", reservation[r],
+                       r / 2, r % 2));
+    results_on = 1'b1;
+  endtask
+
   // Rule of 2 under a saturated response class, and results on either VC
   task automatic run_atomic();
     int requester = 2;
@@ -1899,10 +2028,11 @@
     claim_beside_winner();
 
     // No claim for an atomic that waits for its own earlier result, and a claim that keeps the
-    // response credits gathered for its atomic
+    // response credits gathered for its atomic, from other SMs and from its target
     atomic_beside_result_wait(0);
     atomic_beside_result_wait(1);
     claim_keeps_response_credits();
+    claim_keeps_target_answers();
   endtask
 
   // A write performed at the clk_cfg edge before the core reset ends (offset 0) is in force
