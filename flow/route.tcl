@@ -42,9 +42,12 @@ report_timing_summary $mode
 file rename -force $results/reports/timing_$mode.rpt $results/reports/timing_${mode}_global_route.rpt
 
 # repair on global routes, at both corners
+# No buffering here. After sizing only cfg_bvalid and cfg_rvalid stay under the margin,
+# and the rst_cfg_n and AXI output budgets set their slack through one gate. Buffering
+# gained them 4 ps for 203 buffers and some 1,800 resized cells.
 global_route -start_incremental
 repair_design
-repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+repair_timing -setup -skip_pin_swap -skip_buffering -setup_margin $setup_margin
 repair_hold $hold_margin
 
 # hold cells ahead of the reset gates
