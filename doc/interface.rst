@@ -380,7 +380,8 @@ returned) and not yet granted is an atomic, and any of these is true:
 * the atomic is grantable now (Padstow-DSMC specification, section Switch
   allocation), a term that takes in the claims described below,
 * the atomic holds a claim (below), and the response comes from an SM on
-  which no SM holds a claim.
+  which no SM holds a claim, or from a claimed SM while the counter of (i, v)
+  is below 2.
 
 The first case lets the counter climb back to 2, because the credits that are
 not reserved all come back to it as SM i frees entries. It does not apply
@@ -388,10 +389,13 @@ while more than C - 2 reservations are outstanding, because the counter then
 reaches 2 only after a result is delivered, and that result may be queued
 behind an ordinary response. The second case keeps the counter at 2 until the
 atomic is granted, whatever is reserved. The third keeps it at 2 while a
-claimed atomic waits for the request credit that its claim keeps. It never
-holds the answers of a claimed SM, because such an SM may free request entries
-only as its answers leave, and the claim may be waiting for one of those
-entries. Atomic results that find a reservation are never held.
+claimed atomic waits for the request credit that its claim keeps. It holds the
+answers of a claimed SM only below 2, because such an SM may free request
+entries only as its answers leave, and the claim may be waiting for one of
+those entries. Below 2 the first case holds them too, one edge later, and the
+third case closes that edge. So answers of a claimed SM can take the counter
+of (i, v) down to 1, but no further. Atomic results that find a reservation
+are never held.
 
 For example, with RSP_CREDIT_NORMAL at 4, SM 1's normal atomic waits with the
 counter of (1, normal) at 1 and one earlier result outstanding. One is at most
@@ -403,6 +407,7 @@ The first two cases are registered, so they act one edge late. A response grant
 at edge g is held by them if they were true of the block's state after edge
 g-2, whereas the grant itself looks at the state after edge g-1. The third case
 is not registered. It holds a response grant at edge g if the claim is held
+after edge g-1, and for a claimed sender if the counter of (i, v) is below 2
 after edge g-1, so from the edge after the atomic takes the claim up to the
 edge of its grant. Seen at the east port, a held response is not loaded into
 the east output register at g+2. So when the atomic is granted at edge a,
@@ -814,7 +819,8 @@ When requests meet
        responses to (i, v) are then held until the counter reaches 2.
        Otherwise they go on while the counter is at 1 or more. At 0 both
        wait. While the atomic holds a claim, ordinary responses to (i, v)
-       from SMs on which no claim is held wait at any count.
+       from SMs on which no claim is held wait at any count, and those from
+       a claimed SM wait below 2.
    * - Request of another SM to a claimed target, on the claim's VC
      - Not granted while the claim lasts, and CREDIT_WAIT counts those
        cycles. It can be granted from the edge after the claiming atomic's

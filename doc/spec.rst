@@ -342,19 +342,29 @@ claimed atomic while the request credit that its claim keeps is on its way
 back. The atomic is not grantable then, so the second term is off, and once
 the counter is at 2 the first is off too. Without the third term, ordinary
 responses could take the counter down just before the request credit arrived,
-and the atomic then waited for it to climb again. The term never holds the
-answers of a claimed SM. Such an SM may free request entries only as its
-answers leave (DR-21), and a claim on it may wait for exactly such an entry,
-so holding its answers to the claimant could deadlock. With two claims it could
-deadlock crosswise, with input i claiming d, input j claiming d', and both
-d's answer to j and d''s answer to i held. With the exemption, the end of a
-claim depends on nothing that the term holds. The claimed request credit comes
-back as the target frees entries, and the counter reaches 2 as SM i frees
-entries, because a claim is taken only with at most C - 2 reserved (section
-Claims), so the claim needs no result. A result that finds a reservation is
-never held, and one queued behind a held response waits only until the claim
-ends, so the term cannot bring back DR-11 or DR-27 either. It holds nothing
-for an atomic that holds no claim.
+and the atomic then waited for it to climb again. The term holds the answers
+of an SM on which no claim is held at any count, and the answers of a claimed
+SM only while the claimant's counter is below 2.
+
+A claimed SM may free request entries only as its answers leave (DR-21), and a
+claim on it may wait for exactly such an entry, so holding its answers to the
+claimant at any count could deadlock. With two claims it could deadlock
+crosswise, with input i claiming d, input j claiming d', and both d's answer
+to j and d''s answer to i held. Below 2 the first term holds those answers
+anyway, one edge later, because a claim is taken only with at most C - 2
+reserved (section Claims). So the claim term adds no wait on which a claim
+could depend, and the end of a claim depends on nothing that the first term
+would not hold. The claimed request credit comes back as the target frees
+entries, and the counter reaches 2 as SM i frees entries, so the claim needs
+no result. What the claim term adds for a claimed sender is the edge that the
+first term's register loses. Without it, two answers of the claimed target at
+consecutive edges could take both credits that the first term had gathered,
+the second at the edge after the first had taken the counter below 2, just as
+the claimed request credit came back, and the atomic then waited for two more
+entries to be freed. A result that finds a reservation is never held, and one
+queued behind a held response waits only until the claim ends, so the term
+cannot bring back DR-11 or DR-27 either. It holds nothing for an atomic that
+holds no claim.
 
 The first two terms are a register in ``dsmc_atomic_tracker``, computed from
 the state that a grant at edge k sees and applied to the response grant at edge
@@ -368,8 +378,9 @@ loaded at the same edges as the response counters, and a registered flag for
 each (i, v) that says whether the reservation count is at most C - 2. The flag
 is updated like the flag that says whether anything is reserved, so the compare
 stays out of the allocation cycle. The claim term needs no such register,
-because it comes from the claim registers through a gate or two. The response
-allocator reads them directly, so a response grant at edge g sees the claims
+because it comes from the claim registers and the response counters'
+registered 2-or-more flags through a gate or two. The response allocator reads
+them directly, so a response grant at edge g sees the claims and counters
 after edge g-1, and responses are held from the edge after a claim is taken
 through the edge of its atomic's grant.
 
@@ -499,11 +510,12 @@ The counter reached 2 just after, so the hold's second term was false, the
 hold let go, and ordinary responses took the counter back down. The two
 resources were taken in no fixed order. The claim takes the target first and
 keeps its request credit, which cannot be lost again. The hold's first term
-then brings the response counter to 2, and the claim term keeps it there
-against every sender that is not itself claimed. An answer from a claimed SM
-can still take the counter down, but the first term then brings it back as
-SM 0 frees entries, and once the request credit is in, the atomic is
-grantable now and the second term holds every sender.
+then brings the response counter to 2, and the claim term keeps it there.
+It holds every sender that is not itself claimed, and a claimed SM's answers
+while the counter is below 2. So answers from a claimed SM can take the
+counter down to 1, but no further, the first term brings it back as SM 0
+frees entries, and once the request credit is in, the atomic is grantable now
+and the second term holds every sender.
 
 The claim first masked the other inputs' heads for d on both VCs. That broke
 the rule that escape always drains (DR-26). When SM 2 frees a normal entry
