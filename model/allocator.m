@@ -18,6 +18,12 @@ const
   -- its own VC's turn count.
   GRANT_BOUND_NORMAL : 15;
   GRANT_BOUND_ESCAPE : 14;
+
+  -- An edge at which SM 1 offers escape at the output also starts an escape
+  -- atomic's count again, as the bound's window has it. With false those
+  -- edges count, which is stricter.
+  RIVAL_ESCAPE_RESTARTS : false;
+
   READY_BOUND : 1;   -- cycles of its own turn a grantable head of SM 0 may lose
   CLAIM_AFTER : 4;   -- losing edges before an atomic asks for a claim on its output
 
@@ -90,11 +96,20 @@ const
   CLAIM_MAX_RESERVED : RSP_CREDITS - 2;
 
   -- While SM 0 holds a claim for VC v, SM 1's ordinary responses on v are not
-  -- granted unless output 1, SM 1's own port, is claimed. SM 1 is the target
-  -- of every claim on output 1, so only the escape claim on the second target
-  -- holds them.
+  -- granted unless output 1, SM 1's own port, is claimed and SM 0's count on
+  -- v is at 2 or more. SM 1 is the target of every claim on output 1, so at 2
+  -- or more only the escape claim on the second target holds them. With
+  -- CLAIMED_SENDERS_BELOW_2 false a claimed SM 1's responses go at any count
+  -- (release 1.5).
   CLAIM_HOLD : true;
   CLAIMED_SENDER_EXEMPT : true;
+  CLAIMED_SENDERS_BELOW_2 : true;
+
+  -- Each SM frees a flit at the edge after it reaches the SM's east register
+  -- and returns the credit from a register of its own, so the block captures
+  -- it two edges after the load and a credit taken at edge k comes back for a
+  -- grant at k+6. With false the SMs return it one edge sooner.
+  REGISTERED_SMS : false;
 
   -- When both of SM 0's VCs have counted to CLAIM_AFTER for one output, the VC
   -- with which an output last picked it lets the other ask. With false normal
@@ -201,6 +216,7 @@ var
   req_select      : OutputGrant;
   req_east        : Pulse;
   req_east_credit : array [Vc] of 0..1;
+  req_sm_credit   : array [Vc] of 0..1;
   held            : 0..REQ_CREDITS;   -- normal flits the target has not freed yet
   parity          : Vc;
   side_count      : 0..REQ_CREDITS;   -- second target's escape credits
@@ -222,6 +238,7 @@ var
   rsp_select      : Pulse;
   rsp_east        : Pulse;
   rsp_east_credit : Pulse;
+  rsp_sm_credit   : Pulse;
 
   -- checker state
   fed             : array [Vc] of boolean;
@@ -402,7 +419,8 @@ end;
 -- claim term of the hold, read from the claim registers
 function claim_holds(v : Vc) : boolean;
 begin
-  return CLAIM_HOLD & holds_claim(REQUESTER, v) & !(CLAIMED_SENDER_EXEMPT & claim.valid);
+  return CLAIM_HOLD & holds_claim(REQUESTER, v)
+         & !(CLAIMED_SENDER_EXEMPT & claim.valid & (rsp_count[v] >= 2 | !CLAIMED_SENDERS_BELOW_2));
 end;
 
 -- 0 or 1 the VC a result is delivered on, 2 ordinary, 3 not grantable
@@ -469,6 +487,7 @@ begin
   clear_pulse(req_east);
   for v : Vc do
     req_east_credit[v] := 0;
+    req_sm_credit[v] := 0;
   end;
   undefine rsp_grant;
   rsp_grant.valid := false;
@@ -477,6 +496,7 @@ begin
   clear_pulse(rsp_select);
   clear_pulse(rsp_east);
   clear_pulse(rsp_east_credit);
+  clear_pulse(rsp_sm_credit);
   rsp_pointer := 0;
   undefine claim;
   claim.valid := false;
@@ -597,6 +617,7 @@ ruleset arrival : 0..4; pause : boolean; turn : Vc; rival : 0..2; side_free : bo
     grantable   : array [Port] of array [Vc] of boolean;
     routes      : array [Vc] of 0..3;
     w           : Vc;
+    freed       : array [Vc] of 0..1;
   begin
     -- grant conditions and the hold register input, from the state before the edge
     for i : Port do
@@ -798,7 +819,7 @@ ruleset arrival : 0..4; pause : boolean; turn : Vc; rival : 0..2; side_free : bo
       end;
       -- The second target frees entries at any edge, so its atomics have no bound.
       if CHECK_BOUNDS & head_atomic(REQUESTER, v) & !won[v] & reservation[v] <= RSP_CREDITS - 2
-         & !(v = 0 & offer[TARGET] = 1) & !side(REQUESTER, v) then
+         & !((v = 0 | RIVAL_ESCAPE_RESTARTS) & offer[TARGET] = 1) & !side(REQUESTER, v) then
         if ATOMIC_CLAIM & !(v = 0 & by_turn[REQUESTER] & turn = 1) | turn = v then
           assert grant_wait[v] < (v = 0 ? GRANT_BOUND_NORMAL : GRANT_BOUND_ESCAPE) "atomic waits too long";
           grant_wait[v] := grant_wait[v] + 1;
@@ -862,28 +883,34 @@ ruleset arrival : 0..4; pause : boolean; turn : Vc; rival : 0..2; side_free : bo
 
     -- east ports: the SM frees each flit at once and returns its credit,
     -- except for the normal flits of a periodic run or of a target that waits
-    -- for escape
+    -- for escape. A registered SM returns it one edge later.
     if run = PERIODIC then
       held := held + on(req_east, 0);
-      req_east_credit[0] := 0;
-      req_east_credit[1] := 0;
+      freed[0] := 0;
+      freed[1] := 0;
       if parity = 1 & held > 0 then
         held := held - 1;
-        req_east_credit[0] := 1;
+        freed[0] := 1;
       end;
       parity := 1 - parity;
     elsif run = PROTOCOL & TARGET_WAITS_FOR_ESCAPE then
       held := held + on(req_east, 0);
-      req_east_credit[0] := 0;
-      req_east_credit[1] := on(req_east, 1);
+      freed[0] := 0;
+      freed[1] := on(req_east, 1);
       if on(req_east, 1) = 1 & held > 0 then
         held := held - 1;
-        req_east_credit[0] := 1;
+        freed[0] := 1;
       end;
     else
       for v : Vc do
-        req_east_credit[v] := on(req_east, v);
+        freed[v] := on(req_east, v);
       end;
+    end;
+    if REGISTERED_SMS then
+      req_east_credit := req_sm_credit;
+      req_sm_credit := freed;
+    else
+      req_east_credit := freed;
     end;
     clear_pulse(req_east);
     if req_select.valid then
@@ -894,7 +921,12 @@ ruleset arrival : 0..4; pause : boolean; turn : Vc; rival : 0..2; side_free : bo
     end;
     req_select := req_out_grant;
 
-    rsp_east_credit := rsp_east;
+    if REGISTERED_SMS then
+      rsp_east_credit := rsp_sm_credit;
+      rsp_sm_credit := rsp_east;
+    else
+      rsp_east_credit := rsp_east;
+    end;
     rsp_east := rsp_select;
     assert !rsp_select.valid | (rsp_slice_grant.valid & rsp_slice_grant.delivery = rsp_select.vc)
            "response select and slice disagree";
@@ -973,13 +1005,13 @@ end;
 invariant "request credits conserved"
   forall v : Vc do
     req_count[v] + granted(req_out_grant, v) + granted(req_select, v)
-    + on(req_east, v) + req_east_credit[v] + (v = 0 ? held : 0) = initial_credits()
+    + on(req_east, v) + req_sm_credit[v] + req_east_credit[v] + (v = 0 ? held : 0) = initial_credits()
   end;
 
 invariant "response credits conserved"
   forall v : Vc do
     rsp_count[v] + reservation[v] + delivering(rsp_grant, v) + on(rsp_select, v)
-    + on(rsp_east, v) + on(rsp_east_credit, v) = RSP_CREDITS
+    + on(rsp_east, v) + on(rsp_sm_credit, v) + on(rsp_east_credit, v) = RSP_CREDITS
   end;
 
 invariant "west response credits conserved"

@@ -28,8 +28,11 @@ class Config:
     claim_limit: bool = True        # False lets an atomic ask for a claim on its wait count alone,
                                     # with any number reserved (release 1.4)
     claim_hold: bool = True         # False gives release 1.4's hold, without the claim term
-    hold_claimed_senders: bool = False  # True holds a claimed target's answers too, which
-                                        # deadlocks a target that frees entries as they leave
+    hold_claimed_senders: bool = False  # True holds a claimed target's answers at any count,
+                                        # which deadlocks a target that frees entries as they
+                                        # leave
+    claimed_senders_below_2: bool = True    # False lets a claimed target's answers go at any
+                                            # count (release 1.5)
 
 
 @dataclass
@@ -168,9 +171,13 @@ class Block:
         """Whether a claim of dest for vc holds sender's ordinary responses to it."""
         if not self.config.claim_hold or vc not in self.claims_of(dest):
             return False
-        # A claimed target may free request entries only as its answers leave, so its answers
-        # always go, or the claimed atomic could wait for ever for its request credit.
-        return self.config.hold_claimed_senders or not self.claim_valid[sender]
+        if self.config.hold_claimed_senders or not self.claim_valid[sender]:
+            return True
+        # A claimed target may free request entries only as its answers leave, so its answers go
+        # while the count is at 2 or more, or the claimed atomic could wait for ever for its
+        # request credit. Below 2 they wait, in the same cycle, since the registered first term
+        # acts one edge late and two answers could take both credits that it gathered.
+        return self.config.claimed_senders_below_2 and self.rsp_count[dest][vc] < 2
 
     def next_hold(self, dest, vc):
         head = self.queue[REQ][dest][vc]

@@ -36,9 +36,12 @@ const
   CLAIM_MAX_RESERVED : RSP_CREDITS - 2;
 
   -- While an SM holds a claim for VC v, ordinary responses to it on v are
-  -- not granted, except those whose sender is itself a claimed target.
+  -- not granted, except those whose sender is itself a claimed target while
+  -- the owner's count on v is at 2 or more. With CLAIMED_SENDERS_BELOW_2
+  -- false a claimed target's answers go at any count (release 1.5).
   CLAIM_HOLD : true;
   CLAIMED_SENDER_EXEMPT : true;
+  CLAIMED_SENDERS_BELOW_2 : true;
 
   -- A target answers a request only on the request's VC.
   ANSWER_ON_REQUEST_VC : false;
@@ -145,11 +148,12 @@ begin
 end;
 
 -- Claim term of the hold, for a response from t to d on v. A claimed target
--- may free request entries only as its answers leave, so its answers are
--- never held by this term.
+-- may free request entries only as its answers leave, so this term holds its
+-- answers only below a count of 2, where the hold's first term holds them too.
 function claim_holds(t : Sm; d : Sm; v : Vc) : boolean;
 begin
-  return CLAIM_HOLD & holds_claim(d, v) & !(CLAIMED_SENDER_EXEMPT & claim[t].valid);
+  return CLAIM_HOLD & holds_claim(d, v)
+         & !(CLAIMED_SENDER_EXEMPT & claim[t].valid & (rsp_count[d][v] >= 2 | !CLAIMED_SENDERS_BELOW_2));
 end;
 
 -- The hold acts on the state of the same step. Its register lags by one edge,

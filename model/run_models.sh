@@ -74,7 +74,7 @@ variant messages_answer_on_request_vc "$messages" "$tight"
 check messages_answer_on_request_vc
 
 # The pipeline model is too large to check whole in five minutes, so it is
-# checked in ten builds of the same file. Five check the bounded waits and
+# checked in twelve builds of the same file. Five check the bounded waits and
 # invariants: the stream, contention and periodic runs, the protocol run with
 # SM 1 sending no requests, the protocol run with SM 1's requests and claims,
 # with atomics and responses on normal only and on escape only, and the
@@ -83,7 +83,8 @@ check messages_answer_on_request_vc
 # claim holds SM 1's escape responses, and the last one a target that frees a
 # normal entry only when an escape request arrives. The protocol run
 # without SM 1's requests has atomics and responses on both VCs, and with 3
-# response credits it runs past five minutes, so it keeps 2.
+# response credits it runs past five minutes, so it keeps 2. The last two
+# check the bounds with registered SMs (below).
 protocol='s/FIRST_RUN : STREAM;/FIRST_RUN : PROTOCOL;/'
 no_contention='s/CHECK_LIVENESS : true/CHECK_LIVENESS : false/;s/PROTOCOL_CONTENTION : true/PROTOCOL_CONTENTION : false/'
 safety="$no_contention;s/LAST_RUN  : PROTOCOL;/LAST_RUN  : PERIODIC;/"
@@ -138,6 +139,19 @@ check allocator_side_liveness
 variant allocator_drain_liveness "$allocator" "$drain_liveness"
 check allocator_drain_liveness
 
+# The SMs of the builds above return each credit one edge sooner than those of
+# the bound's window. These two have registered SMs and one request credit.
+# On normal SM 1's requests take no claims, the window with k = 0. On escape
+# SM 1's escape offers start the count again, as the window has it.
+registered_sms='s/  REQ_CREDITS : 2;/  REQ_CREDITS : 1;/;s/REGISTERED_SMS : false;/REGISTERED_SMS : true;/'
+registered="$claim;$registered_sms;s/RIVAL_CLAIMS        : true/RIVAL_CLAIMS        : false/"
+variant allocator_claim_registered "$allocator" "$registered"
+check allocator_claim_registered
+
+registered_escape="$claim_escape;$registered_sms;s/RIVAL_ESCAPE_RESTARTS : false;/RIVAL_ESCAPE_RESTARTS : true;/"
+variant allocator_claim_escape_registered "$allocator" "$registered_escape"
+check allocator_claim_escape_registered
+
 # the counterexamples that the chosen settings remove
 variant messages_plain_hold "$messages" 's/HOLD_MAX_RESERVED : RSP_CREDITS - 2;/HOLD_MAX_RESERVED : RSP_CREDITS;/'
 expect messages_plain_hold 'deadlock'
@@ -173,6 +187,12 @@ expect allocator_own_pointers 'grantable head waits too long'
 variant allocator_alternating_turn "$allocator" "$liveness;$credits_2;s/FREE_TURN : true/FREE_TURN : false/"
 expect allocator_alternating_turn 'liveness property "request (0, normal) moves" violated'
 
+# Release 1.5: SM 1 answers its claimant at any count, and two answers take
+# both credits that the hold's first term gathered as the claimed credit
+# comes back
+variant allocator_claimed_sender_any_count "$allocator" "$registered;s/CLAIMED_SENDERS_BELOW_2 : true;/CLAIMED_SENDERS_BELOW_2 : false;/"
+expect allocator_claimed_sender_any_count 'atomic waits too long'
+
 # DR-20: SM 1 takes each request credit as it returns
 variant allocator_no_claim "$allocator" "$claim;s/ATOMIC_CLAIM : true/ATOMIC_CLAIM : false/"
 expect allocator_no_claim 'atomic waits too long'
@@ -205,12 +225,13 @@ expect allocator_claimed_vc_first 'escape head offered at its turn'
 variant allocator_claim_turns_counted "$allocator" "$claim_escape;s/COUNT_CLAIM_TURNS : false/COUNT_CLAIM_TURNS : true/"
 expect allocator_claim_turns_counted 'grantable head waits too long'
 
-# the wait bounds are tight; on normal the extra edge comes from an escape claim elsewhere
-variant allocator_grant_14 "$allocator" "$claim_side;s/GRANT_BOUND_NORMAL : 15;/GRANT_BOUND_NORMAL : 14;/"
+# The normal bound is reached with registered SMs. With unregistered SMs an
+# escape atomic holds one edge less, and two less fail.
+variant allocator_grant_14 "$allocator" "$registered;s/GRANT_BOUND_NORMAL : 15;/GRANT_BOUND_NORMAL : 14;/"
 expect allocator_grant_14 'atomic waits too long'
 
-variant allocator_grant_escape_13 "$allocator" "$claim_escape;s/GRANT_BOUND_ESCAPE : 14;/GRANT_BOUND_ESCAPE : 13;/"
-expect allocator_grant_escape_13 'atomic waits too long'
+variant allocator_grant_escape_12 "$allocator" "$claim_escape;s/GRANT_BOUND_ESCAPE : 14;/GRANT_BOUND_ESCAPE : 12;/"
+expect allocator_grant_escape_12 'atomic waits too long'
 
 variant allocator_ready_0 "$allocator" "$safety;s/READY_BOUND : 1;/READY_BOUND : 0;/"
 expect allocator_ready_0 'grantable head waits too long'

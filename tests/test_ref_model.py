@@ -1159,3 +1159,202 @@ def test_claimed_target_answers_go():
             run_until_idle(sms)
             assert block.reservation == [[0, 0]] * PORTS
             assert block.rsp_count[0] == [8, 8]
+
+
+def claimed_answer_sms(claimed_senders_below_2):
+    """REQ_CREDIT_NORMAL 1, RSP_CREDIT_NORMAL 3 and escape partitions of 1 entry, with every SM
+    freeing each entry at the edge after its delivery. SM 5's normal atomic to SM 0, whose result
+    SM 0 keeps, leaves one reservation of (5, normal) and its counter at 2 by edge e0. At e0+4 SM 2
+    sends SM 5 an ordinary response and SM 5 its atomic A to SM 2, at e0+8 SM 4 sends SM 2 a plain
+    request, and at e0+15, e0+16 and e0+17 SM 2 sends SM 5 three more ordinary responses."""
+    block = Block(Config(req_credit=(1, 8), rsp_credit=(3, 8), esc_size=1,
+                         claimed_senders_below_2=claimed_senders_below_2))
+    sms = Sms(block, traffic=lambda n, cls: None, keep=True,
+              frees=lambda cls, output, edge, arrived: edge - arrived >= 1)
+    sms.next[5][REQ] = Flit(dest=0, source=5, atomic=True, vc=NORMAL)
+    for _ in range(40):
+        sms.cycle()
+    assert block.reservation[5][NORMAL] == 1 and block.rsp_count[5][NORMAL] == 2
+    e0 = block.edge_count
+    plan = {e0 + 4: [(2, RSP, Flit(dest=5, source=2, vc=NORMAL)),
+                     (5, REQ, Flit(dest=2, source=5, atomic=True, vc=NORMAL))],
+            e0 + 8: [(4, REQ, Flit(dest=2, source=4, vc=NORMAL))]}
+    for k in (15, 16, 17):
+        plan[e0 + k] = [(2, RSP, Flit(dest=5, source=2, vc=NORMAL))]
+    return sms, plan, e0
+
+
+def test_claimed_target_answers_keep_the_count():
+    # A becomes the oldest read-out request of (5, normal) at s = e0+7, with the count at 1 after
+    # SM 2's first response. The hold's first term brings it back to 2 at e0+11, and at e0+12 SM 4's
+    # request takes SM 2's request credit while A claims SM 2. The credit is back at e0+17, where
+    # SM 2's next answer takes the count to 1. SM 2 is the claimed target, and below 2 the claim term
+    # holds its answers in the same cycle, so the count is back at 2 at e0+22 and A goes at e0+23,
+    # its 16th counted edge. With release 1.5's rule a claimed target's answers go at any count, the
+    # registered first term lets a second one through at e0+18, and A goes at its 17th.
+    for below_2, counted, answers in ((True, 16, [17]), (False, 17, [17, 18])):
+        sms, plan, e0 = claimed_answer_sms(below_2)
+        block = sms.block
+        watch = ClaimWatch(sms)
+        head = None
+        under_claim = []
+        while block.edge_count < e0 + 40:
+            for n, cls, flit in plan.get(block.edge_count + 1, []):
+                sms.next[n][cls] = flit
+            claimed = block.claim_valid[2] and block.claim_owner[2] == 5
+            watch.cycle()
+            queue = block.queue[REQ][5][NORMAL]
+            if head is None and queue and queue[0] == (2, True):
+                head = block.edge_count
+            if claimed and block.out_grant[RSP][5] is not None:
+                under_claim.append(block.edge_count - e0)
+            if block.out_grant[REQ][2] == (5, NORMAL):
+                break
+        assert head == e0 + 7
+        assert watch.claims == [(e0 + 12, 2, 5, NORMAL)]
+        assert [grant[0] - head for grant in watch.grants] == [counted]
+        assert under_claim == answers
+        assert block.protocol_errors == 0 and block.dropped == 0
+
+
+class WindowWatch:
+    """Steps the SMs and counts, for every atomic, its edges over the window of the bound on its
+    wait, as the interface description defines it, for traffic on the normal VC only.
+
+    The window of an atomic of (i, v) to d holds while the atomic is at its queue head, at most
+    C - 2 reservations of (i, v) are outstanding, and neither SM i nor the owner of a claim on d
+    counted in k gets an ordinary response on that VC from another claimed SM (SM d excepted for
+    SM i). An edge that breaks it starts the count again. k counts the claims on d other than the
+    atomic's own held at any edge of the window. Without escape traffic every edge counts.
+    """
+
+    def __init__(self, sms):
+        self.sms = sms
+        self.waits = {}         # (i, v) -> [start, counted, dest, claims]
+        self.taken = [0] * PORTS
+        self.grants = []        # (counted, k, source, dest, start)
+
+    def claim_on(self, d):
+        block = self.sms.block
+        return (block.claim_owner[d], block.claim_vc[d], self.taken[d]) if block.claim_valid[d] else None
+
+    def cycle(self):
+        block = self.sms.block
+        limit = [credit - 2 for credit in block.config.rsp_credit]
+        reserved = [row[:] for row in block.reservation]
+        claimed = block.claim_valid[:]
+        before = [self.claim_on(d) for d in range(PORTS)]
+        heads = {(t, vc): block.queue[RSP][t][vc][0] for t in range(PORTS) for vc in (NORMAL, ESCAPE)
+                 if block.queue[RSP][t][vc]}
+        self.sms.cycle()
+        edge = block.edge_count
+        assert not any(block.queue[cls][n][ESCAPE] for cls in (REQ, RSP) for n in range(PORTS))
+
+        ordinary = []
+        for t in range(PORTS):
+            vc = block.grant[RSP][t]
+            if vc is not None:
+                dest, atomic = heads[(t, vc)]
+                if not (atomic and (reserved[dest][vc] or reserved[dest][1 - vc])):
+                    ordinary.append((dest, vc, t))
+        for d in range(PORTS):
+            if block.claim_valid[d] and self.claim_on(d)[:2] != (before[d] or (None, None))[:2]:
+                self.taken[d] += 1
+
+        for (i, v), wait in list(self.waits.items()):
+            start, counted, d, claims = wait
+            owners = {claim[:2] for claim in claims}
+            broken = reserved[i][v] > limit[v] or any(
+                claimed[t] and ((dest, vc) == (i, v) and t != d or (dest, vc) in owners)
+                for dest, vc, t in ordinary)
+            wait[:] = [edge, 0, d, set()] if broken else [start, counted + 1, d, claims]
+            if block.grant[REQ][i] == v:
+                if not broken:
+                    self.grants.append((wait[1], len(claims), i, d, start))
+                del self.waits[(i, v)]
+
+        for i in range(PORTS):
+            for v in (NORMAL, ESCAPE):
+                queue = block.queue[REQ][i][v]
+                if queue and queue[0][1] and (i, v) not in self.waits:
+                    self.waits[(i, v)] = [edge, 0, queue[0][0], set()]
+        for (i, v), wait in self.waits.items():
+            claim = self.claim_on(wait[2])
+            if claim and claim[:2] != (i, v):
+                wait[3].add(claim)
+
+
+def random_atomic_sms(seed, claimed_senders_below_2, cycles, answer_freed=False):
+    """RSP_DEPTH 6, REQ_CREDIT_NORMAL 1, RSP_CREDIT_NORMAL 3 and escape partitions of 1 entry. Every
+    SM sends requests on normal to random destinations, 30% of them atomics, in 30% of the cycles
+    before the given edge, and answers each on normal 0 to 40 edges after it arrives. Every SM
+    frees each entry at the edge after its delivery, except that with answer_freed it frees a
+    request entry only as the block accepts one of its answers."""
+    block = Block(Config(rsp_depth=6, req_credit=(1, 8), rsp_credit=(3, 8), esc_size=1,
+                         claimed_senders_below_2=claimed_senders_below_2))
+    rng = random.Random(seed)
+    owed = [[] for _ in range(PORTS)]
+    freed = [0] * PORTS
+
+    def traffic(n, cls):
+        edge = block.edge_count
+        if cls == REQ:
+            if edge >= cycles or rng.random() >= 0.3:
+                return None
+            dest = rng.choice([d for d in range(PORTS) if d != n])
+            return Flit(dest=dest, source=n, atomic=rng.random() < 0.3, vc=NORMAL)
+        received = sms.received[REQ][n]
+        while received:
+            owed[n].append((edge + rng.randint(0, 40), received.popleft()))
+        due = [answer for answer in owed[n] if answer[0] <= edge]
+        if not due:
+            return None
+        answer = min(due, key=lambda answer: answer[0])
+        owed[n].remove(answer)
+        request = answer[1]
+        return Flit(dest=request.source, source=n, atomic=request.atomic, result_vc=NORMAL, vc=NORMAL)
+
+    def frees(cls, output, edge, arrived):
+        if cls == REQ and answer_freed:
+            if freed[output] >= block.accepted[output][RSP]:
+                return False
+            freed[output] += 1
+            return True
+        return edge - arrived >= 1
+
+    sms = Sms(block, traffic=traffic, keep=True, frees=frees)
+    return sms, owed
+
+
+@pytest.mark.parametrize("seed", range(3))
+def test_random_atomics_within_the_bound(seed):
+    # Random traffic at RSP_DEPTH 6 with a claimed target answering its claimant. Every atomic whose
+    # window holds up to its grant is granted by its (16 + 6k)th counted edge.
+    sms, _ = random_atomic_sms(seed, True, cycles=3000)
+    watch = WindowWatch(sms)
+    while sms.block.edge_count < 3000:
+        watch.cycle()
+    assert len(watch.grants) >= 500
+    late = [grant for grant in watch.grants if grant[0] > 16 + 6 * grant[1]]
+    assert not late
+    assert max(counted for counted, *_ in watch.grants) >= 14
+    assert sms.block.protocol_errors == 0 and sms.block.dropped == 0
+
+
+def test_answer_freed_traffic_drains():
+    # The same traffic for 1,000 edges, with SMs that free a request entry only as the block
+    # accepts one of their answers. The claim term holds a claimed target's answers while their
+    # claimant's count is below 2, and the block must still drain once the requests stop.
+    sms, owed = random_atomic_sms(5, True, cycles=1000, answer_freed=True)
+    block = sms.block
+    watch = ClaimWatch(sms)
+    while block.edge_count < 1000:
+        watch.cycle()
+    assert len(watch.claims) >= 20
+    for _ in range(20000):
+        watch.cycle()
+        if block.idle() and not any(owed) and not any(f for port in sms.next for f in port):
+            break
+    assert block.idle() and not any(owed)
+    assert block.reservation == [[0, 0]] * PORTS
+    assert block.protocol_errors == 0 and block.dropped == 0
