@@ -1863,7 +1863,7 @@ at the smallest sizes at which requests collide.
        response credits of 2, a claim per SM and VC as a restriction on
        grants
      - 659,562
-     - 32 s
+     - 33 s
    * - Messages, response credits of 3
      - as above, with 3 initial response credits, so that the hold's first
        term also applies with a reservation outstanding
@@ -1879,39 +1879,54 @@ at the smallest sizes at which requests collide.
      - 2 ports, queues and head buffers of 4 entries, response buffers of 2,
        one rule per clk_core edge, the turn free at every edge
      - 5,958,193
-     - 190 s
+     - 187 s
    * - Allocator pipeline, claim runs
      - as above with response credits of 3, SM 1 taking request credits
        toward the same target on each VC, SM 0's escape requests to a second
        target, and the liveness builds (eight builds)
-     - 73,980 to 3,315,996 each
-     - 11 to 231 s each
+     - 73,980 to 3,305,228 each
+     - 13 to 245 s each
+   * - Allocator pipeline, registered SMs
+     - the claim runs with one request credit and SMs whose credits are
+       captured two edges after the load, as in the bound's window, on normal
+       without SM 1's claims and on escape (two builds)
+     - 138,806 and 306,023
+     - 6 and 21 s
 
 Both check that every credit and reservation has exactly one owner, that no
 flit is lost, repeated or overtaken on its VC, and that the block can always
 drain (no deadlock, and in the pipeline model no queue stuck for ever). Both
 also check that a claim is held only while its owner has at most C - 2
-reservations on the claim's VC, and both have the claim term of the hold,
-which in the pipeline model holds SM 1's responses only under SM 0's escape
-claim on the second target, since SM 1 is the target of every claim on its
-own port. The pipeline model also checks that a VC that keeps winning is
-granted every cycle, that the rule of 2 never takes a response count below
-zero, that an escape offer always wins its output, that an input's grantable
-escape head is offered at its turn, and that an atomic is granted by its 16th
-counted edge on normal and its 15th on escape, counted as section The wait of
-an atomic says, with SMs that free each flit at the edge after it reaches
-their east register. One edge less fails on each VC. Its variants without the
-claim, with one claim per input (DR-30), with release 1.1's hold (DR-31),
-with the claim beating escape (DR-34), with the claimed VC offered first
-(DR-37), with both VCs masked and with the claim kept at a same-edge grant
-show their counterexamples. In the message model a claim term that also holds
-the claimed target's answers deadlocks when that target frees request entries
-only as its answers leave (DR-21). The limit on a claim's ask shortens the
-waits of other inputs, which neither model bounds, so the testbench and the
-reference model cover it. The figures are from one complete ``make model`` on
-four threads, started at 00:14 on 2026-12-22 on a machine loaded with other
-runs (load 3 to 18), which took 37 minutes. What each model leaves out is
-listed in Protocol models and reference model.
+reservations on the claim's VC, and both have the claim term of the hold
+with its count. In the pipeline model SM 1 is the target of every claim on its
+own port, so its answers to SM 0 are held below a count of 2 under SM 0's
+claims on output 1, and at any count under SM 0's escape claim on the second
+target. The message model has no clock, so its hold's first term already
+holds those answers in the same step. The pipeline model also checks that a
+VC that keeps winning is granted every cycle, that the rule of 2 never takes a
+response count below zero, that an escape offer always wins its output, that
+an input's grantable escape head is offered at its turn, and that an atomic is
+granted by its 16th counted edge on normal and its 15th on escape, counted as
+section The wait of an atomic says. Thirteen of its builds have SMs whose
+credits come back one edge sooner than in the bound's window, and the two
+registered builds have the window's timing. The normal bound is reached only
+in the registered normal build, where one edge less fails. The escape bound
+holds with at least one edge to spare, and the escape claim build fails two
+edges below it. With release 1.5's claim term the registered normal build
+shows the case of the claimed target's answers: SM 1's request takes the one
+request credit as SM 0's atomic claims output 1, two of SM 1's answers take
+the count from 2 to 0 as the credit comes back, and the atomic waits too long.
+Its variants without the claim, with one claim per input (DR-30), with release
+1.1's hold (DR-31), with the claim beating escape (DR-34), with the claimed VC
+offered first (DR-37), with both VCs masked and with the claim kept at a
+same-edge grant show their counterexamples. In the message model a claim term
+that holds the claimed target's answers at any count deadlocks when that target
+frees request entries only as its answers leave (DR-21). The limit on a
+claim's ask shortens the waits of other inputs, which neither model bounds, so
+the testbench and the reference model cover it. The figures are from one
+complete ``make model`` on four threads, started at 06:27 on 2026-12-22 on a
+machine loaded with other runs (load 4 to 16), which took 35 minutes. What
+each model leaves out is listed in Protocol models and reference model.
 
 For the two new rules we rely on the testbench. The atomic run repeats the case
 of DR-15 at response credits of 2 and 3, with SM 1 returning each credit 1 to 4
