@@ -27,6 +27,39 @@ stage writes ``build/eco`` with one SPEF a corner. ``checks/eco_changes.py``
 then counts the changed instances against ``build/pnr/final.def`` and fails
 above 5 %.
 
+Release 1.6
+-----------
+
+Release 1.6 rebuilt the routed layout from the mended RTL, with the setup
+repair on global routes run without buffering. Synthesis chose one AOI221x1,
+the first cell in any release's routed build that the kit update bans, so
+the ECO replaced a banned cell on a real build for the first time. It put
+an AO221x1 in the AOI221x1's place and an inverter beside it, which restores
+the output's sense. Only the seven nets of the two cells were routed again, and
+no repair was needed on the updated kit::
+
+    eco: banned instances in the signed-off layout: 1
+    eco: banned instances kept in place: 1, left to legalization: 0
+    eco: repairs run: none
+    eco: nets routed again: 7
+    eco: instances changed: 1 added, 0 removed, 1 resized, 0 moved
+    eco:   AOI221x1 to AO221x1                           1
+    eco:   added INVx1                                   1
+    eco: banned instances left: 0; SLVT cells: 5997 of 65566 (9.1%)
+    changed instances: 2 of 65573 (0.00%), limit 5%
+
+Our timing on the updated kit, before and after the change, gave +8.0 ps of
+setup at SS (the path from ``rst_cfg_n`` to the valids) and +6.7 ps of hold at
+FF. The sign-off's ECO record run gave +52.5 ps of setup at SS and
++2.5 ps of hold at FF, on the same two paths as the routed build's.
+
+With the ECO build no longer equal to the signed-off DEF, the sign-off
+command's frozen check ran on it and passed all seven items, first in a run of
+the frozen check alone on the first routed build of the mended RTL and then
+in the record run. Both ``tool:`` rows, the frozen check and the goal on the
+share of changed instances that takes its figures from it, were removed from
+``signoff/pending``.
+
 Release 1.5
 -----------
 

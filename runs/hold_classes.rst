@@ -476,3 +476,56 @@ two output-port cells, which release 1.4's build did not have, sit on
 ``west_rsp_credit[9]`` and ``west_req_credit[8]``; the paths from
 ``rst_cfg_n`` to the AXI valids took none. This record does not trace the
 rest of the change, which comes with a new placement of the mended netlist.
+
+Release 1.6
+-----------
+
+``make hold-classes`` on a working build whose routed DEF equals the release
+clone's byte for byte (``78f7c6e3...``), with the power table of that clone's
+sign-off record run. The power table adds up to the sign-off's 86.25 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Cells
+     - Area (um2)
+     - Power (uW)
+   * - input ports
+     - 1,762
+     - 142.5
+     - 247.6
+   * - register to register
+     - 247
+     - 14.4
+     - 7.9
+   * - SRAM inputs
+     - 43
+     - 2.8
+     - 12.0
+   * - clk_cfg and between the clocks
+     - 119
+     - 6.9
+     - 0.1
+   * - scan SI, across leaves and branches
+     - 26
+     - 1.5
+     - 0.7
+   * - output ports
+     - 0
+     - 0.0
+     - 0.0
+   * - ``scan_en`` to SE pins, in shift
+     - 1
+     - 0.1
+     - 0.0
+   * - all
+     - 2,198
+     - 168.2
+     - 268.2
+
+Against release 1.5's 2,325 cells, the SRAM inputs take 129 fewer and the
+input ports 66 fewer, while register-to-register paths take 52 more and the
+clk_cfg class 28 more. The new placement of the mended netlist and the repair
+on global routes without buffering come together here, and this record does
+not separate them.

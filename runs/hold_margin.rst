@@ -228,6 +228,44 @@ the sign-off's and 12.08 ps on the updated kit. The sign-off record run gives
 record does not explain. The last repair keeps 7 ps against 1.77 ps of loss,
 so the margins still cover it.
 
+Release 1.6
+-----------
+
+The same five sessions ran on a working build of release 1.6 whose
+``final.def`` equals the release clone's byte for byte (``78f7c6e3...``), with
+the clone's sign-off FF SPEF and kit-update SPEF, on two threads in 36 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Ends within 15 ps before
+     - Largest loss (ps)
+   * - tree to global route
+     - 404
+     - 3.06
+   * - global route to sign-off extraction
+     - 36
+     - 1.41
+   * - global route to own extraction
+     - 36
+     - 0.62
+   * - installed kit to kit update
+     - 38
+     - 0.29
+
+The ends near the margin lose no more than in 1.5, but the worst end is new
+and lies outside them. ``g_port[5].u_port.esc_q[1]``, fed from
+``u_config.g_esc[5].value_q[1]`` on clk_cfg, reads 23.18 ps at the tree and
+24.31 ps in the global-route database, which is written before the repair on
+global routes. It then reads 6.23 ps with our extraction of the routed build,
+2.04 ps with the sign-off's SPEF and 6.72 ps on the updated kit. The sign-off
+record run gives 2.06 ps. So the repair on global routes and the moves that
+follow it took some 18 ps from this end and left it near the 7 ps margin, and
+the sign-off's extraction took 4.2 ps more, where the other ends lost at most
+1.41 ps. The path crosses from clk_cfg to clk_core, so it also depends on both
+trees' insertion. Neither step was traced further.
+
 Not checked
 -----------
 
