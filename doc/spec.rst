@@ -1658,10 +1658,10 @@ and taps, so 5 % is 3,620 changes. Keeping half of that for timing repair on
 the updated kit, synthesis and repair may leave at most 905 banned instances
 (2 x 905 = 1,810). Above that count a synthesis rule would bar AOI221x1 in
 the Vt that holds most of them, with this arithmetic as its reason. Synthesis
-with the cell offered has chosen none in releases 1.1 and 1.2 (53,656 cells
-in 1.2, synthesis run record), repair cannot turn another cell into it, and
-the routed build holds none, so the replacement costs 0 and no rule is
-needed.
+with the cell offered chooses one in the current netlist (53,654 cells),
+repair cannot turn another cell into it, and the ECO makes it an AO221x1 in
+place with an INVx1 behind it, 2 changes of the routed build's 65,573 placed
+instances without fill and taps, so no rule is needed.
 
 Closing for the update
 ----------------------
