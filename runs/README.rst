@@ -516,3 +516,39 @@ sign-off command's. The records beside this page tell each story.
      - 0
      - 10,279
      - metal_eco.rst
+   * - R16a, release 1.6's RTL on 1.5's flow: claim term for claimed senders (52198b5)
+     - routed
+     - +7.2 (``rst_cfg_n`` to ``cfg_rvalid``)
+     - 0
+     - +10.0
+     - not kept
+     - 0
+     - 12,735
+     - claim_term_16.rst
+   * - R16, the same from the clock tree, setup repair on global routes without buffering (8c25262)
+     - routed
+     - +7.6 (``rst_cfg_n`` to ``cfg_rvalid``)
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 12,704
+     - claim_term_16.rst
+   * - release 1.6, routed build of 04aeedb, sign-off with --record and --release
+     - sign-off (PASS)
+     - +52.8
+     - 0
+     - +2.1
+     - 0
+     - 0
+     - 10,319
+     - signoff_release.rst
+   * - release 1.6, ECO build on the updated kit
+     - sign-off (PASS with --record; with --release only the record check failed, against 1.5's record)
+     - +52.5
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 10,319
+     - signoff_release.rst, eco.rst

@@ -777,3 +777,99 @@ The metal-only rehearsal of this release ran on a working build equal to the
 clone's, beside the clone's record runs (metal-only ECO record, section
 Release 1.5): ``signoff run signoff/dsmc_trial.toml --record`` gave SIGNOFF
 PASS with 29 passed and the frozen check 9 of 9.
+
+Release 1.6
+-----------
+
+Release 1.6 changed the RTL (the claim term for claimed senders,
+``runs/claim_term_16.rst``), the testbench and the setup repair on global
+routes, and kept the floorplan, pins, constraints and spare cells of 1.5. A
+clean clone of the release commit ``04aeedb`` with an empty home folder and
+the locked limits beside it ran ``make signoff THREADS=8 SIGNOFF_JOBS=6
+SIGNOFF_FLAGS=--record`` in 5,314 s. It passed, with SIGNOFF PASS on both
+configurations (dsmc 28 passed, dsmc_eco 29 passed with the frozen check 7 of
+7) and the own checks of both builds, and wrote the record that
+``runs/signoff.csv`` holds since ``01465ff``.
+
+``signoff run signoff/dsmc.toml --release`` then ran on the same clone, with
+its own output folder, and printed::
+
+    SIGNOFF PASS dsmc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+in 3,527 s, with the record check 17 of 17. The ECO build's ``--release`` run,
+beside it, had not ended when the machine was shut down, and its output was
+lost with the machine.
+
+Both were judged again with ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``
+on a second clean clone of ``04aeedb``, with an empty home folder. Its routed
+and ECO DEFs equal the first clone's byte for byte (sha256 ``78f7c6e3...`` and
+``5527d38b...``). Both configurations failed on the record check alone::
+
+    FAIL  record       16 of 17 items passed, 0 s
+            fail wire_length_um: 5.6686e+05, recorded as 5.8034e+05 (within 1.16e+04)
+    SIGNOFF FAIL dsmc (not signed off): 27 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    FAIL  record       15 of 17 items passed, 0 s
+            fail listed: 1 figures are not in runs/signoff.csv (--record writes them): changed_cells_pct
+            fail wire_length_um: 5.6686e+05, recorded as 5.8034e+05 (within 1.16e+04)
+    SIGNOFF FAIL dsmc_eco (not signed off): 28 passed; failed: record; not applicable: lock, antenna, rebuilt, levels, faults
+    own checks passed: scan-sim xprop-sim kit-timing floorplan-check floorplan-check-routed clock-check rtl-random
+    own checks passed: scan-sim xprop-sim clock-check kit-cells eco-changes
+
+The commit ``04aeedb`` holds release 1.5's record, since 1.6's was written by
+the record run and landed after it, so the record check compared 1.6's build
+with 1.5's figures. Every figure of both reports equals release 1.6's record
+in ``runs/signoff.csv`` (15 figures of dsmc and 16 of dsmc_eco compared; the
+cell area is recorded to 0.1 um2). The lock check was not applicable, since the
+locked limits were put beside that clone only after its sign-off runs had
+started. A ``--release`` run of the ECO build on a clone of a commit that holds
+the 1.6 record (``7f48608`` or later; no build input differs from
+``04aeedb``) has not been made, and stays an open item.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (second clone's reports, equal to the record)
+     - Release 1.5
+     - Release 1.6
+   * - Setup slack at SS, routed build / ECO build
+     - +55.6 / +55.1 ps
+     - +52.8 / +52.5 ps
+   * - Hold slack at FF, routed build / ECO build
+     - +10.4 / +10.8 ps
+     - +2.06 / +2.46 ps
+   * - Setup slack at FF and hold slack at SS, routed build
+     - +111.7 ps and +36.9 ps
+     - +109.5 ps and +28.9 ps
+   * - ``scan_en`` in shift: setup at SS, routed build
+     - +0.81 ns
+     - +1.11 ns
+   * - Power at SS, routed build / ECO build
+     - 86.1 / 86.4 mW
+     - 86.25 / 86.57 mW
+   * - Clock power and leakage, routed build
+     - 10.02 and 2.07 mW
+     - 10.11 and 2.08 mW
+   * - Mean clk_core arrival at SS
+     - 290.3 ps
+     - 286.7 ps
+   * - Port registers from their mean at SS, routed build
+     - 17.8 ps
+     - 17.3 ps
+   * - IR drop, worst rail, routed build / ECO build
+     - 14.56 mV
+     - 14.61 / 14.63 mV
+   * - Cell area, SRAMs aside
+     - 10,279 um2
+     - 10,319 um2
+   * - Placed cells, routed build / ECO build
+     - 66,117
+     - 65,565 / 65,566
+   * - Synthesized cells
+     - 54,075
+     - 53,654
+   * - Wire length
+     - 580.3 mm
+     - 566.9 mm
+   * - ECO build: changes
+     - none
+     - 1 cell resized in place, 1 added, 10 nets rerouted (0.003 %)
